@@ -12,16 +12,19 @@ QUADRANT := build/tdc_quadrant
 QUADRANT_RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tdc_quadrant.json)
 QUADRANT_SDC := constraints/tdc_quadrant.func.sdc constraints/tdc_quadrant.shift.sdc
 QUADRANT_VIEWS := $(QUADRANT)/views/tdc_quadrant.lef $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib)
+QUADRANT_PLACE_VIEWS := $(foreach corner,$(CORNERS),$(QUADRANT)/views_place/tdc_quadrant_$(corner).lib)
 
 .PHONY: quadrant synth-quadrant floorplan-quadrant pdn-quadrant place-quadrant views-quadrant \
+	cts-quadrant route-quadrant report-quadrant views-place-quadrant \
 	sizes-quadrant early-quadrant ci-flow clean-quadrant FORCE
 
-quadrant: place-quadrant views-quadrant
+quadrant: route-quadrant report-quadrant views-quadrant
 synth-quadrant: $(QUADRANT)/1_synth.v
 floorplan-quadrant: $(QUADRANT)/2_floorplan.odb
 pdn-quadrant: $(QUADRANT)/3_pdn.odb
 place-quadrant: $(QUADRANT)/4_place.odb
 views-quadrant: $(QUADRANT_VIEWS)
+views-place-quadrant: $(QUADRANT)/views/tdc_quadrant.lef $(QUADRANT_PLACE_VIEWS)
 
 # A stage's signature changes only with the content of its sources and
 # settings, so a fresh checkout or a touched file does not rerun the flow.
@@ -66,23 +69,69 @@ $(QUADRANT)/3_pdn.odb: $(QUADRANT)/2_floorplan.odb $(QUADRANT)/stamps/pdn.sig
 	$(call run,SOURCE=$< RESULT=$@ $(OPENROAD) flow/quadrant_pdn.tcl,$(QUADRANT)/logs/3_pdn.log)
 
 # placement
-$(QUADRANT)/stamps/place.sig: flow/place.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+# eight own chains at each level, on scan_in and scan_out 0 to 7
+SCAN_CHAINS := 0 1 2 3 4 5 6 7
+
+$(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature)
 
 $(QUADRANT)/4_place.odb: $(QUADRANT)/3_pdn.odb $(QUADRANT)/stamps/place.sig
 	$(call run,SOURCE=$< RESULT=$@ GLOBAL_RESULT=$(QUADRANT)/4_1_global.odb SDC=constraints/tdc_quadrant.func.sdc \
-	  REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 $(OPENROAD) flow/place.tcl,$(QUADRANT)/logs/4_place.log)
+	  REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" \
+	  $(OPENROAD) flow/place.tcl,$(QUADRANT)/logs/4_place.log)
 
-# timing views and abstract
+# clock tree and timing repair at both corners
+$(QUADRANT)/stamps/cts.sig: flow/cts.tcl flow/clock_root.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+	$(call signature)
+
+$(QUADRANT)/5_cts.odb: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/cts.sig
+	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports \
+	  ROUTING_LAYERS=met1-met4 CTS_HOOK=flow/clock_root.tcl $(OPENROAD) flow/cts.tcl,$(QUADRANT)/logs/5_cts.log)
+
+# global and detailed routing, antennas, decap and fill
+$(QUADRANT)/stamps/route.sig: flow/route.tcl flow/quadrant_route_hook.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+	$(call signature)
+
+$(QUADRANT)/6_final.odb: $(QUADRANT)/5_cts.odb $(QUADRANT)/stamps/route.sig
+	$(call run,SOURCE=$< RESULT=$@ DEF=$(QUADRANT)/6_final.def VERILOG=$(QUADRANT)/6_final.v \
+	  GUIDES=$(QUADRANT)/route.guide GLOBAL_ROUTE_RESULT=$(QUADRANT)/6_1_global_route.odb \
+	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 ROUTE_HOOK=flow/quadrant_route_hook.tcl \
+	  $(OPENROAD) flow/route.tcl,$(QUADRANT)/logs/6_route.log)
+
+# extraction at each corner, for the views and the flow's own timing report
+$(QUADRANT)/spef/6_final_%.spef: $(QUADRANT)/6_final.odb flow/extract.tcl
+	$(call run,SOURCE=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl,$(QUADRANT)/logs/7_extract_$*.log)
+
+QUADRANT_SPEFS := $(foreach corner,$(CORNERS),$(QUADRANT)/spef/6_final_$(corner).spef)
+
+$(QUADRANT)/reports/final_%_summary.txt: $(QUADRANT)/6_final.odb $(QUADRANT_SPEFS) flow/final_report.tcl
+	$(call run,SOURCE=$< MODE=$* SDC=constraints/tdc_quadrant.$*.sdc REPORTS=$(QUADRANT)/reports \
+	  $(foreach corner,$(CORNERS),SPEF_$(corner)=$(QUADRANT)/spef/6_final_$(corner).spef) \
+	  $(OPENROAD) flow/final_report.tcl,$(QUADRANT)/logs/8_report_$*.log)
+
+route-quadrant: $(QUADRANT)/6_final.odb
+cts-quadrant: $(QUADRANT)/5_cts.odb
+report-quadrant: $(QUADRANT)/reports/final_func_summary.txt $(QUADRANT)/reports/final_shift_summary.txt
+
+# Timing views and abstract. The abstract of the placed partition already
+# obstructs every layer up to met4 over the whole core, so it serves the
+# routed partition too. The top is placed with the views of the placed
+# partition and routed with those of the routed one.
 $(QUADRANT)/stamps/views.sig: flow/abstract.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature)
 
 $(QUADRANT)/views/tdc_quadrant.lef: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/views.sig
-	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/5_abstract.log)
+	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/9_abstract.log)
 
-$(QUADRANT)/views/tdc_quadrant_%.lib: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/views.sig
+# views of the routed partition, one corner a session
+$(QUADRANT)/views/tdc_quadrant_%.lib: $(QUADRANT)/6_final.odb $(QUADRANT)/spef/6_final_%.spef $(QUADRANT)/stamps/views.sig
+	$(call run,TOP=tdc_quadrant CORNER=$* SOURCE=$< SPEF=$(QUADRANT)/spef/6_final_$*.spef \
+	  SDC=constraints/tdc_quadrant.func.sdc LIBERTY=$@ $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/9_views_$*.log)
+
+# views of the placed partition, with which the top is placed
+$(QUADRANT)/views_place/tdc_quadrant_%.lib: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/views.sig
 	$(call run,TOP=tdc_quadrant CORNER=$* SOURCE=$< SDC=constraints/tdc_quadrant.func.sdc LIBERTY=$@ \
-	  $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/5_views_$*.log)
+	  $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/9_views_place_$*.log)
 
 # cell counts for each RLS_ENGINES setting; the flow itself takes the RTL's default
 SIZES := 1 2 3
@@ -131,3 +180,6 @@ ci-floorplan: check-floorplan-ci check-floorplan-bad
 
 -include flow/top.mk
 -include tb/bench.mk
+-include flow/gds.mk
+-include tb/sim.mk
+-include scripts/flat.mk

@@ -15,7 +15,14 @@ if {[info exists ::env(LEF)]} {
 set corner [require_env CORNER]
 read_libraries [list $corner]
 set ::timing_view 1
-read_constraints [require_env SDC]
-set_wire_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_constraints [require_env SDC]
+  set_propagated_clock [all_clocks]
+} else {
+  read_constraints [require_env SDC]
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 write_timing_model -library_name [require_env TOP]_$corner [require_env LIBERTY]

@@ -27,6 +27,19 @@ proc read_libraries {corners} {
   }
 }
 
+# The scan enable is freed from its case analysis in the flow, because repair
+# skips a constant net and would leave its thousands of loads unbuffered. Its
+# paths get three functional cycles, the 40 ns of the shift clock, so that
+# repair does not spend itself on them.
+proc free_scan_enable {} {
+  set ports [expr {[info exists ::env(FREE_PORTS)] ? $::env(FREE_PORTS) : "scan_en"}]
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+    set_multicycle_path 3 -setup -from [get_ports $port]
+    set_multicycle_path 2 -hold -from [get_ports $port]
+  }
+}
+
 proc set_wire_parasitics {} {
   set_layer_rc -layer li1 -capacitance 1.499e-04 -resistance 7.176e-02
   set_layer_rc -layer met1 -capacitance 1.72375e-04 -resistance 8.929e-04

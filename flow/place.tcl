@@ -10,16 +10,7 @@ read_db [require_env SOURCE]
 set block [ord::get_db_block]
 read_libraries $::corners
 read_constraints [require_env SDC]
-# The scan enable is freed from its case analysis here, because repair skips
-# a constant net and would leave its thousands of loads unbuffered. Its paths
-# get three functional cycles, the 40 ns of the shift clock, so that repair
-# does not spend itself on them.
-set free_ports [expr {[info exists ::env(FREE_PORTS)] ? $::env(FREE_PORTS) : "scan_en"}]
-foreach port $free_ports {
-  unset_case_analysis [get_ports $port]
-  set_multicycle_path 3 -setup -from [get_ports $port]
-  set_multicycle_path 2 -hold -from [get_ports $port]
-}
+free_scan_enable
 set_wire_parasitics
 set layers [expr {[info exists ::env(ROUTING_LAYERS)] ? $::env(ROUTING_LAYERS) : "met1-met4"}]
 set_routing_layers -signal $layers -clock met3-[lindex [split $layers -] 1]
@@ -36,6 +27,21 @@ check_constrained $reports/check_setup_netlist.txt
 # global placement
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $density -timing_driven
+
+# partial blockages guide global placement only; the legalizer would take
+# them as hard and refuse the taps under them
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# scan chains and port buffers
+if {[info exists ::env(SCAN_EDGE)]} {
+  source [file dirname [info script]]/scan_stitch.tcl
+  stitch_scan_chains $block $::env(SCAN_EDGE) $::env(SCAN_CHAINS) $reports/scan_chains.txt
+}
+buffer_ports
 if {[info exists ::env(GLOBAL_RESULT)]} {
   write_db $::env(GLOBAL_RESULT)
 }

@@ -23,7 +23,12 @@ TAP_MASTER = "sky130_fd_sc_hd__tapvpwrvgnd_1"
 TAP_PITCH = 28.0
 
 # pin windows, from the west edge
-INPUT_WINDOW = (4.0, 84.0)
+# The input window spans nearly all of the RAM channel above the partition
+# (128.38 um), since 190 inputs in 80 um overflowed global routing at the
+# corner below them.
+INPUT_WINDOW = (4.0, 124.0)
+# met4 pins stay west of the first met4 strap pair of the grid
+MET4_WINDOW_END = 80.0
 SCAN_OUT_GAP = 4.0
 SCAN_OUT_PITCH = 1.84
 OUTPUT_PITCH = 2.76
@@ -85,7 +90,7 @@ def input_slots(count):
     # both layers are full.
     low, high = INPUT_WINDOW
     while True:
-        upper = tracks("met4", low, high)
+        upper = tracks("met4", low, min(high, MET4_WINDOW_END))
         lower = tracks("met2", low, high)
         if len(upper) >= count:
             slots = spread(upper, count)

@@ -7,6 +7,21 @@ set block [ord::get_db_block]
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
+# Cells below the input window are held to half density, so that the input
+# nets can fan out. The blockage comes after the taps, which would otherwise
+# cut their rows around it.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set window_end 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [llength [$bterm getBPins]]} {
+    set window_end [expr {max($window_end, [[$bterm getBBox] xMax])}]
+  }
+}
+set keepout [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - 80 * $dbu}] \
+  [expr {$window_end + 40 * $dbu}] [$core yMax]]
+$keepout setMaxDensity 50
+
 # supply nets
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
 add_global_connection -net VPWR -pin_pattern {^VPB$}

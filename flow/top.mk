@@ -9,11 +9,11 @@ RAM_LIB := $(KIT)/$(RAM)_TT_1p8V_25C.lib
 FRONTEND_LEF := views/readout_frontend.lef
 FRONTEND_LIBS := $(foreach corner,$(CORNERS),views/readout_frontend_$(corner).lib)
 
-# partition views; a stand-in folder can be given while the partition is not placed
-QUADRANT_VIEW_DIR ?= $(QUADRANT)/views
-QUADRANT_LEF := $(QUADRANT_VIEW_DIR)/tdc_quadrant.lef
+# partition views: the top is placed with those of the placed partition,
+# and its tree is built and routed with those of the routed one
+QUADRANT_LEF := $(QUADRANT)/views/tdc_quadrant.lef
 TOP_MACRO_LEFS := $(RAM_LEF) $(FRONTEND_LEF) $(QUADRANT_LEF)
-top_macro_libs = $(RAM_LIB) views/readout_frontend_$(1).lib $(QUADRANT_VIEW_DIR)/tdc_quadrant_$(1).lib
+top_macro_libs = $(RAM_LIB) views/readout_frontend_$(1).lib $(QUADRANT)/$(2)/tdc_quadrant_$(1).lib
 
 .PHONY: top kit-views frontend-views synth-top floorplan-top pdn-top place-top early-top \
 	check-floorplan check-floorplan-ci check-floorplan-bad picture-top picture-quadrant clean-top
@@ -59,14 +59,63 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/pdn.sig
 	$(call run,SOURCE=$< RESULT=$@ $(OPENROAD) flow/top_pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
 # placement
-$(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
-	  $(foreach corner,$(CORNERS),$(QUADRANT_VIEW_DIR)/tdc_quadrant_$(corner).lib) FORCE
+$(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
+	  $(QUADRANT_PLACE_VIEWS) FORCE
 	$(call signature)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/place.sig
-	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc UNCONSTRAINED_UNTIL_SCAN='scan_out*' REPORTS=$(TOP_BUILD)/reports \
-	  ROUTING_LAYERS=met1-met5 $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner))") \
+	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
+	  ROUTING_LAYERS=met1-met5 SCAN_EDGE=west SCAN_CHAINS="$(SCAN_CHAINS)" \
+	  $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views_place)") \
 	  $(OPENROAD) flow/place.tcl,$(TOP_BUILD)/logs/4_place.log)
+
+# clock trunk, tree and timing repair, with the views of the routed partition
+TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views)")
+
+$(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
+	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
+	$(call signature)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
+	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
+	  ROUTING_LAYERS=met1-met5 CTS_HOOK=flow/top_clock_trunk.tcl $(TOP_ROUTED_LIBS) \
+	  $(OPENROAD) flow/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
+
+# routing
+$(TOP_BUILD)/stamps/route.sig: flow/route.tcl flow/common.tcl $(TOP_SDC) FORCE
+	$(call signature)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/route.sig
+	$(call run,SOURCE=$< RESULT=$@ DEF=$(TOP_BUILD)/6_final.def VERILOG=$(TOP_BUILD)/6_final.v \
+	  GUIDES=$(TOP_BUILD)/route.guide GLOBAL_ROUTE_RESULT=$(TOP_BUILD)/6_1_global_route.odb \
+	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) \
+	  $(OPENROAD) flow/route.tcl,$(TOP_BUILD)/logs/6_route.log)
+
+$(TOP_BUILD)/spef/6_final_%.spef: $(TOP_BUILD)/6_final.odb flow/extract.tcl
+	$(call run,SOURCE=$< CORNER=$* SPEF=$@ $(TOP_ROUTED_LIBS) $(OPENROAD) flow/extract.tcl,$(TOP_BUILD)/logs/7_extract_$*.log)
+
+TOP_SPEFS := $(foreach corner,$(CORNERS),$(TOP_BUILD)/spef/6_final_$(corner).spef)
+
+$(TOP_BUILD)/reports/final_%_summary.txt: $(TOP_BUILD)/6_final.odb $(TOP_SPEFS) flow/final_report.tcl
+	$(call run,SOURCE=$< MODE=$* SDC=constraints/kaval_tdc.$*.sdc REPORTS=$(TOP_BUILD)/reports $(TOP_ROUTED_LIBS) \
+	  $(foreach corner,$(CORNERS),SPEF_$(corner)=$(TOP_BUILD)/spef/6_final_$(corner).spef) \
+	  $(OPENROAD) flow/final_report.tcl,$(TOP_BUILD)/logs/8_report_$*.log)
+
+.PHONY: cts-top route-top report-top clock-report
+cts-top: $(TOP_BUILD)/5_cts.odb
+route-top: $(TOP_BUILD)/6_final.odb
+report-top: $(TOP_BUILD)/reports/final_func_summary.txt $(TOP_BUILD)/reports/final_shift_summary.txt
+
+# own record of the trees: arrival at every register and macro clock pin
+$(QUADRANT)/reports/clock_%.txt: $(QUADRANT)/6_final.odb $(QUADRANT)/spef/6_final_%.spef flow/clock_report.tcl
+	$(call run,SOURCE=$< CORNER=$* SPEF=$(QUADRANT)/spef/6_final_$*.spef SDC=constraints/tdc_quadrant.func.sdc REPORT=$@ \
+	  $(OPENROAD) flow/clock_report.tcl,$(QUADRANT)/logs/9_clock_$*.log)
+
+$(TOP_BUILD)/reports/clock_%.txt: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/spef/6_final_%.spef flow/clock_report.tcl
+	$(call run,SOURCE=$< CORNER=$* SPEF=$(TOP_BUILD)/spef/6_final_$*.spef SDC=constraints/kaval_tdc.func.sdc REPORT=$@ \
+	  MACRO_LIBS_$*="$(call top_macro_libs,$*,views)" $(OPENROAD) flow/clock_report.tcl,$(TOP_BUILD)/logs/9_clock_$*.log)
+
+clock-report: $(foreach level,$(QUADRANT) $(TOP_BUILD),$(level)/reports/clock_ss_100C_1v60.txt $(level)/reports/clock_ff_n40C_1v95.txt)
 
 # constraints and taps by signoff, on the synthesized netlist
 early-top: $(TOP_BUILD)/1_synth.v
@@ -81,7 +130,7 @@ check-floorplan-ci: $(QUADRANT)/4_place.odb $(TOP_BUILD)/3_pdn.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $< --floorplan $(TOP_BUILD)/3_pdn.odb
 
 # the check must refuse a top with one RAM turned to N
-check-floorplan-bad: $(TOP_BUILD)/3_pdn.odb
+check-floorplan-bad: $(TOP_BUILD)/3_pdn.odb $(QUADRANT)/4_place.odb
 	@mkdir -p $(TOP_BUILD)/cases
 	$(OPENROAD_PYTHON) tests/cases/turn_ram.py $< $(TOP_BUILD)/cases/ram_north.odb
 	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(TOP_BUILD)/cases/ram_north.odb > $(TOP_BUILD)/cases/ram_north.log 2>&1; then \
@@ -89,6 +138,12 @@ check-floorplan-bad: $(TOP_BUILD)/3_pdn.odb
 	@grep -q "^FAIL orientations" $(TOP_BUILD)/cases/ram_north.log || { cat $(TOP_BUILD)/cases/ram_north.log; exit 1; }
 	@grep "^FAIL" $(TOP_BUILD)/cases/ram_north.log
 	@echo "check-floorplan-bad: the turned RAM was refused"
+	$(OPENROAD_PYTHON) tests/cases/cut_chain.py $(QUADRANT)/4_place.odb $(TOP_BUILD)/cases/chain_cut.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(TOP_BUILD)/cases/chain_cut.odb --floorplan $< > $(TOP_BUILD)/cases/chain_cut.log 2>&1; then \
+	  cat $(TOP_BUILD)/cases/chain_cut.log; echo "FAIL: the check passed a chain that skips a flop"; exit 1; fi
+	@grep -q "^FAIL scan chains" $(TOP_BUILD)/cases/chain_cut.log || { cat $(TOP_BUILD)/cases/chain_cut.log; exit 1; }
+	@grep "^FAIL" $(TOP_BUILD)/cases/chain_cut.log
+	@echo "check-floorplan-bad: the cut chain was refused"
 
 # pictures of the placed levels
 picture-top: $(TOP_BUILD)/4_place.odb

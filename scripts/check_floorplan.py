@@ -10,7 +10,8 @@ FRONTEND_MASTER = "readout_frontend"
 
 # partition
 UTILIZATION_PCT = (53.0, 56.0)
-INPUT_WINDOW_UM = (0.0, 100.0)
+# the RAM channel above the partition is 128.38 um wide
+INPUT_WINDOW_UM = (0.0, 128.0)
 QUADRANT_TOP_LAYER = "met4"
 
 # top
@@ -19,6 +20,10 @@ FRONTEND_KEEP_OUT_UM = 25.0
 MAX_PLAIN_CHANNEL_UM = 30.0
 MERGER_BAND_MAX_PCT = 68.0
 GCELL_UM = 6.9
+
+# scan: eight own chains at each level
+SCAN_CHAINS = 8
+MAX_CHAIN = 1000
 RAM_TOP_OFFSET_UM = 0.8
 WEST_PORTS = r"(clk|rst_n|cmd_\w+|shot_start|scan_\w+)"
 SOUTH_PORTS = r"ts_\w+"
@@ -115,6 +120,71 @@ def check_scan(block):
     item("scan enable", flops > 0 and not loose, f"SCE on scan_en, directly or through buffers, at {flops - len(plain) - len(loose)} scan flip-flops" + (f", not: {' '.join(loose[:5])}" if loose else ""))
 
 
+def chain_loads(net, seen):
+    # scan inputs on a net, through repair buffers
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        name = iterm.getMTerm().getName()
+        if name == "SCD":
+            found.append(inst)
+        elif BUFFER.fullmatch(inst.getMaster().getName()) and inst.getId() not in seen:
+            seen.add(inst.getId())
+            output = next((other.getNet() for other in inst.getITerms() if other.isOutputSignal()), None)
+            if output is not None:
+                found += chain_loads(output, seen)
+    return found
+
+
+def reaches_port(net, name, seen):
+    if any(term.getName() == name for term in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and BUFFER.fullmatch(inst.getMaster().getName()) and inst.getId() not in seen:
+            seen.add(inst.getId())
+            output = next((other.getNet() for other in inst.getITerms() if other.isOutputSignal()), None)
+            if output is not None and reaches_port(output, name, seen):
+                return True
+    return False
+
+
+def check_chains(block):
+    # each own chain from scan_in[i] to scan_out[i], every scan flop on one
+    scan_flops = {inst.getId() for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None}
+    covered = set()
+    problems = []
+    lengths = []
+    for index in range(SCAN_CHAINS):
+        term = block.findBTerm(f"scan_in[{index}]")
+        net = term.getNet() if term else None
+        length = 0
+        while net is not None:
+            loads = chain_loads(net, set())
+            if len(loads) != 1:
+                break
+            flop = loads[0]
+            if flop.getId() in covered:
+                problems.append(f"chain {index} meets {flop.getName()} twice")
+                net = None
+                break
+            covered.add(flop.getId())
+            length += 1
+            net = flop.findITerm("Q").getNet()
+        if net is None or not reaches_port(net, f"scan_out[{index}]", set()):
+            problems.append(f"chain {index} does not end on scan_out[{index}] after {length} flops")
+        lengths.append(length)
+    missing = len(scan_flops - covered)
+    if missing:
+        problems.append(f"{missing} scan flops on no chain")
+    longest = max(lengths) if lengths else 0
+    if longest > MAX_CHAIN:
+        problems.append(f"a chain of {longest} flops")
+    placed_item("scan chains", not problems and lengths, f"{len(lengths)} chains of {min(lengths)} to {longest} flops (at most {MAX_CHAIN}), {len(covered)} of {len(scan_flops)} scan flops" + (f", {'; '.join(problems[:5])}" if problems else ""))
+
+
 def check_layer(block, tech, name):
     wanted = tech.findLayer(name).getRoutingLevel()
     level = block.getMaxRoutingLayer()
@@ -162,6 +232,7 @@ def check_quadrant(block, tech, micron):
 
     check_layer(block, tech, QUADRANT_TOP_LAYER)
     check_scan(block)
+    check_chains(block)
 
 
 def check_top(block, tech, micron):
@@ -241,6 +312,7 @@ def check_top(block, tech, micron):
 
     check_layer(block, tech, TOP_LAYER)
     check_scan(block)
+    check_chains(block)
 
 
 def main():

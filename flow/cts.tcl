@@ -1,0 +1,75 @@
+source [file dirname [info script]]/common.tcl
+set_thread_count 4
+
+set reports [require_env REPORTS]
+set sdc [require_env SDC]
+set slow [lindex $::corners 0]
+set fast [lindex $::corners 1]
+
+read_db [require_env SOURCE]
+set block [ord::get_db_block]
+read_libraries $::corners
+read_constraints $sdc
+free_scan_enable
+set_wire_parasitics
+set layers [expr {[info exists ::env(ROUTING_LAYERS)] ? $::env(ROUTING_LAYERS) : "met1-met4"}]
+set_routing_layers -signal $layers -clock met3-[lindex [split $layers -] 1]
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_max_fanout 24 [current_design]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# clock tree
+# A hook can build part of the tree by hand (the top's trunk) and name the
+# nets below it that the tree builder is to buffer.
+set cts_args {}
+if {[info exists ::env(CTS_HOOK)]} {
+  source $::env(CTS_HOOK)
+}
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+  -apply_ndr none -dont_use_dummy_load {*}$cts_args
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# Port budgets count from the mean register arrival, which the SDC measures
+# again once the tree is built.
+set ::clock_tree_built 1
+read_constraints $sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $reports/cts_skew.txt
+report_clock_latency -include_internal_latency -digits 3 > $reports/cts_latency.txt
+
+# timing repair at both corners
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# checks
+check_placement -verbose
+global_connect
+check_supply_pins $block
+check_macros $block
+check_constrained $reports/check_setup_cts.txt
+
+# reports
+report_checks -path_delay max -corner $slow -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/cts_setup.txt
+report_checks -path_delay min -corner $fast -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_clock_skew -digits 3 >> $reports/cts_skew.txt
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db [require_env RESULT]

@@ -1,0 +1,81 @@
+source [file dirname [info script]]/common.tcl
+set_thread_count 4
+
+set reports [require_env REPORTS]
+set slow [lindex $::corners 0]
+set fast [lindex $::corners 1]
+
+read_db [require_env SOURCE]
+set block [ord::get_db_block]
+read_libraries $::corners
+set ::clock_tree_built 1
+read_constraints [require_env SDC]
+free_scan_enable
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set layers [require_env ROUTING_LAYERS]
+set top_layer [lindex [split $layers -] 1]
+set_routing_layers -signal $layers -clock met3-$top_layer
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_max_fanout 24 [current_design]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route
+# Lower layers keep room for pin access, which halves detailed routing.
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+if {$top_layer eq "met5"} {
+  set_global_routing_layer_adjustment met5 0.15
+}
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+global_route -guide_file [require_env GUIDES] -congestion_iterations 50 \
+  -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair on global-route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -guide_file [require_env GUIDES]
+estimate_parasitics -global_routing
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -guide_file [require_env GUIDES]
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner $slow -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/grt_setup.txt
+report_checks -path_delay min -corner $fast -format full_clock_expanded -digits 3 > $reports/grt_hold.txt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+if {[info exists ::env(GLOBAL_ROUTE_RESULT)]} {
+  write_db $::env(GLOBAL_ROUTE_RESULT)
+}
+
+# decap and fill go in before detailed routing, so that the router sees them
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+  -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+# checks
+global_connect
+check_supply_pins $block
+check_macros $block
+write_db [require_env RESULT]
+write_def [require_env DEF]
+write_verilog [require_env VERILOG]

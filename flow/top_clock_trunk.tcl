@@ -1,0 +1,167 @@
+# Clock trunk of the top. The clock enters on the west edge and runs along
+# the channel between the RAM row and the partitions. At each pitch a station
+# buffer feeds three branches: up the RAM channel to the RAM, the capture band
+# and the front end, straight down into the partition's clock pin, and down
+# the partition channel to the merger band. The tree builder then buffers only
+# the branch nets and the nets behind clock gates, so the trunk stays as drawn.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+proc trunk_master {name} {
+  set master [$::db findMaster sky130_fd_sc_hd__$name]
+  if {$master eq "NULL"} {
+    fail "clock trunk: no cell $name"
+  }
+  return $master
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list $inst [[$inst getBBox] xMin]]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 1 $found] {
+    lappend sorted [lindex $pair 0]
+  }
+  return $sorted
+}
+
+set quadrants [macros_of tdc_quadrant]
+set rams [macros_of sky130_sram_2kbyte_1rw1r_32x512_8]
+if {[llength $quadrants] != 4 || [llength $rams] != 4} {
+  fail "clock trunk: [llength $quadrants] partitions and [llength $rams] RAMs"
+}
+
+# geometry
+set quadrant_top [[[lindex $quadrants 0] getBBox] yMax]
+set ram_bottom [[[lindex $rams 0] getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {(($quadrant_top + $ram_bottom) / 2 / $row_height) * $row_height}]
+set pitch [expr {[[[lindex $rams 1] getBBox] xMin] - [[[lindex $rams 0] getBBox] xMin]}]
+set ram_channel [expr {$pitch - [[[lindex $rams 0] getBBox] dx]}]
+set first_pitch [expr {[[[lindex $rams 0] getBBox] xMin] - $ram_channel}]
+
+# branch of a sink: partition pins by instance, others by pitch and by side of the trunk
+proc pitch_index {x} {
+  set index [expr {int(floor(double($x - $::first_pitch) / $::pitch))}]
+  return [expr {max(0, min(3, $index))}]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+foreach index {0 1 2 3} {
+  set branch_sinks(up_$index) {}
+  set branch_sinks(down_$index) {}
+  set branch_sinks(quadrant_$index) {}
+}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set position [lsearch -exact $quadrants $inst]
+  if {$position >= 0} {
+    lappend branch_sinks(quadrant_$position) $iterm
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {$y > $trunk_y ? "up" : "down"}]
+  lappend branch_sinks(${side}_[pitch_index $x]) $iterm
+}
+
+# buffers of the trunk, placed by hand and fixed once legal; their nets are
+# named apart from them, since a parasitics file reads NET:N as a pin of an
+# instance of the same name
+set trunk_cells {}
+proc trunk_buffer {name master x y input output} {
+  set inst [odb::dbInst_create $::block [trunk_master $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lappend ::trunk_cells $inst
+  return $inst
+}
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+foreach name [array names branch_sinks] {
+  foreach iterm $branch_sinks($name) {
+    $iterm disconnect
+  }
+}
+
+set trunk [trunk_net clknet_trunk]
+trunk_buffer clk_trunk_root clkbuf_16 [expr {[$core xMin] + 4 * $dbu}] $trunk_y $clock_net $trunk
+set branch_nets {}
+foreach index {0 1 2 3} {
+  set quadrant [lindex $quadrants $index]
+  set station_x [expr {$first_pitch + $index * $pitch + $ram_channel / 2}]
+  set station [trunk_net clknet_station_$index]
+  trunk_buffer clk_station_$index clkbuf_16 $station_x $trunk_y $trunk $station
+
+  # up the RAM channel
+  if {[llength $branch_sinks(up_$index)]} {
+    set net [trunk_net clknet_up_$index]
+    trunk_buffer clk_up_$index clkbuf_16 $station_x [expr {$trunk_y + 2 * $row_height}] $station $net
+    foreach iterm $branch_sinks(up_$index) {
+      $iterm connect $net
+    }
+    lappend branch_nets $net
+  }
+
+  # the partition's own pin
+  set pin [lindex $branch_sinks(quadrant_$index) 0]
+  set net [trunk_net clknet_quadrant_$index]
+  set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+  trunk_buffer clk_quadrant_$index clkbuf_8 $pin_x [expr {$trunk_y - 2 * $row_height}] $station $net
+  $pin connect $net
+
+  # down the partition channel west of the partition
+  if {[llength $branch_sinks(down_$index)]} {
+    set west_edge [expr {$index == 0 ? [$core xMin] : [[[lindex $quadrants [expr {$index - 1}]] getBBox] xMax]}]
+    set channel_x [expr {($west_edge + [[$quadrant getBBox] xMin]) / 2}]
+    set net [trunk_net clknet_down_$index]
+    trunk_buffer clk_down_$index clkbuf_16 [expr {max($channel_x, [$core xMin] + 4 * $dbu)}] $trunk_y $station $net
+    foreach iterm $branch_sinks(down_$index) {
+      $iterm connect $net
+    }
+    lappend branch_nets $net
+  }
+  puts [format "clock trunk: pitch %d, %d sinks up, %d down, partition pin %s" $index \
+    [llength $branch_sinks(up_$index)] [llength $branch_sinks(down_$index)] [[$pin getInst] getName]]
+}
+
+# legal places for the trunk, then fixed
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# nets behind clock gates get trees of their own
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets $net
+    }
+  }
+}
+set names {}
+foreach net [concat $branch_nets $gated_nets] {
+  lappend names [$net getName]
+}
+puts "clock trunk: [llength $branch_nets] branch nets and [llength $gated_nets] gated nets for the tree builder"
+set cts_args [list -clk_nets $names]
