@@ -88,15 +88,23 @@ $(QUADRANT)/5_cts.odb: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/cts.sig
 	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports \
 	  ROUTING_LAYERS=met1-met4 CTS_HOOK=flow/clock_root.tcl $(OPENROAD) flow/cts.tcl,$(QUADRANT)/logs/5_cts.log)
 
-# global and detailed routing, antennas, decap and fill
-$(QUADRANT)/stamps/route.sig: flow/route.tcl flow/quadrant_route_hook.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+# global routing, repair on its parasitics and antennas
+$(QUADRANT)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature)
 
-$(QUADRANT)/6_final.odb: $(QUADRANT)/5_cts.odb $(QUADRANT)/stamps/route.sig
+$(QUADRANT)/6_1_global_route.odb: $(QUADRANT)/5_cts.odb $(QUADRANT)/stamps/global_route.sig
+	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(QUADRANT)/route.guide \
+	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
+	  $(OPENROAD) flow/global_route.tcl,$(QUADRANT)/logs/6_1_global_route.log)
+
+# decap, fill and detailed routing
+$(QUADRANT)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
+	$(call signature)
+
+$(QUADRANT)/6_final.odb: $(QUADRANT)/6_1_global_route.odb $(QUADRANT)/stamps/detail_route.sig
 	$(call run,SOURCE=$< RESULT=$@ DEF=$(QUADRANT)/6_final.def VERILOG=$(QUADRANT)/6_final.v \
-	  GUIDES=$(QUADRANT)/route.guide GLOBAL_ROUTE_RESULT=$(QUADRANT)/6_1_global_route.odb \
-	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 ROUTE_HOOK=flow/quadrant_route_hook.tcl \
-	  $(OPENROAD) flow/route.tcl,$(QUADRANT)/logs/6_route.log)
+	  GUIDES=$(QUADRANT)/route.guide REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
+	  $(OPENROAD) flow/detail_route.tcl,$(QUADRANT)/logs/6_2_detail_route.log)
 
 # extraction at each corner, for the views and the flow's own timing report
 $(QUADRANT)/spef/6_final_%.spef: $(QUADRANT)/6_final.odb flow/extract.tcl

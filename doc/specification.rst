@@ -335,6 +335,17 @@ its level. Chain i of quadrant q uses the top ports ``scan_in[8 + 8q + i]``
 and ``scan_out[8 + 8q + i]``, and the top's own chains use bits 0 to 7. Scan
 shift runs at 25 MHz with ``scan_en`` high, which also opens every clock gate.
 
+The flip-flops are swapped for their scan twins after the floorplan and
+stitched after global placement. The flip-flops of a level are cut into 8
+slices of equal count along the edge that holds its scan ports (the top edge
+of a quadrant, the west edge of the top). Each chain runs away from that edge
+through one half of its slice and back through the other, so that it starts
+and ends near its ports, and the chains take their port indices in the order
+of the ports along the edge. A quadrant's chains hold 587 or 588 flip-flops
+(4,699 in all). Every chain runs on rising edges of one clock, with no
+lock-up latch, so shift hold between clock-gate branches is met by hold
+repair in the flow, where ``scan_en`` is left free.
+
 Floorplan
 ---------
 

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# Cells below the input window are held to half density, so that the input
+# Cells below the input window are held to 40% density, so that the input
 # nets can fan out. The blockage comes after the taps, which would otherwise
 # cut their rows around it.
 set dbu [$block getDbUnitsPerMicron]
@@ -18,9 +18,9 @@ foreach bterm [$block getBTerms] {
     set window_end [expr {max($window_end, [[$bterm getBBox] xMax])}]
   }
 }
-set keepout [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - 80 * $dbu}] \
-  [expr {$window_end + 40 * $dbu}] [$core yMax]]
-$keepout setMaxDensity 50
+set keepout [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - 120 * $dbu}] \
+  [expr {$window_end + 60 * $dbu}] [$core yMax]]
+$keepout setMaxDensity 40
 
 # supply nets
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power

@@ -21,13 +21,15 @@ set_max_fanout 24 [current_design]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # global route
-# Lower layers keep room for pin access, which halves detailed routing.
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+# Lower layers keep room for pin access. The partition's input corner
+# overflowed with 0.6 and 0.45 on met1 and met2, and by 3 tracks with 0.45
+# and 0.35.
+set_global_routing_layer_adjustment met1 0.4
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
 if {$top_layer eq "met5"} {
-  set_global_routing_layer_adjustment met5 0.15
+  set_global_routing_layer_adjustment met5 0.1
 }
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
@@ -58,24 +60,5 @@ report_checks -path_delay max -corner $slow -format full_clock_expanded -fields 
 report_checks -path_delay min -corner $fast -format full_clock_expanded -digits 3 > $reports/grt_hold.txt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-if {[info exists ::env(GLOBAL_ROUTE_RESULT)]} {
-  write_db $::env(GLOBAL_ROUTE_RESULT)
-}
-
-# decap and fill go in before detailed routing, so that the router sees them
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
-check_antennas -report_file $reports/antenna.rpt
-
-# checks
-global_connect
-check_supply_pins $block
-check_macros $block
 write_db [require_env RESULT]
-write_def [require_env DEF]
-write_verilog [require_env VERILOG]
+
