@@ -101,10 +101,18 @@ $(QUADRANT)/6_1_global_route.odb: $(QUADRANT)/5_cts.odb $(QUADRANT)/stamps/globa
 $(QUADRANT)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
 
-$(QUADRANT)/6_final.odb: $(QUADRANT)/6_1_global_route.odb $(QUADRANT)/stamps/detail_route.sig
-	$(call run,SOURCE=$< RESULT=$@ DEF=$(QUADRANT)/6_final.def VERILOG=$(QUADRANT)/6_final.v \
+$(QUADRANT)/6_2_route.odb: $(QUADRANT)/6_1_global_route.odb $(QUADRANT)/stamps/detail_route.sig
+	$(call run,SOURCE=$< RESULT=$@ DEF=$(QUADRANT)/6_2_route.def VERILOG=$(QUADRANT)/6_2_route.v \
 	  GUIDES=$(QUADRANT)/route.guide REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
 	  $(OPENROAD) flow/detail_route.tcl,$(QUADRANT)/logs/6_2_detail_route.log)
+
+# antenna repair on the routed database
+$(QUADRANT)/stamps/antenna.sig: flow/antenna.tcl flow/common.tcl FORCE
+	$(call signature)
+
+$(QUADRANT)/6_3_antenna.odb: $(QUADRANT)/6_2_route.odb $(QUADRANT)/stamps/antenna.sig
+	$(call run,SOURCE=$< RESULT=$@ DEF=$(QUADRANT)/6_3_antenna.def VERILOG=$(QUADRANT)/6_3_antenna.v \
+	  REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 $(OPENROAD) flow/antenna.tcl,$(QUADRANT)/logs/6_3_antenna.log)
 
 # extraction at each corner, for the views and the flow's own timing report
 $(QUADRANT)/spef/6_final_%.spef: $(QUADRANT)/6_final.odb flow/extract.tcl
@@ -166,6 +174,26 @@ ci-flow: place-quadrant early-quadrant
 
 clean-quadrant:
 	rm -rf $(QUADRANT)
+
+# Full sign-off from a clean checkout: both levels to GDS, the command on
+# each (the partition first, since the top reads its run), then the
+# project's own checks. Every step runs, and the target fails if any did.
+.PHONY: signoff signoff-quadrant signoff-top own-checks
+signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
+	signoff run signoff/tdc_quadrant.toml -j 4
+
+signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+	signoff run signoff/kaval_tdc.toml -j 4
+
+own-checks: scan-sim fourstate flat-timing frontend-ir check-floorplan clock-report
+
+signoff:
+	@failed=""; \
+	for step in signoff-quadrant signoff-top own-checks; do \
+	  $(MAKE) -k $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # every landing: model tests, bench, mutants and coverage, the partition's
 # flow through placement, early sign-off of both levels, floorplan check

@@ -407,6 +407,20 @@ code delay of 1.0 ns needs no hold repair on the 209 code nets. The select
 pins (``read``, ``row``, ``pair``) are left to hold repair at the fast
 corner.
 
+Each quadrant's tree starts at a ``clkbuf_16`` beside its clock pin, so that
+the pin's driver sees one input and the wire to the middle of the partition
+is driven from inside it. The tree builder then balances the free registers
+against the two clock-gate branches (lanes and RLS engine). The top's trunk
+is drawn by ``flow/top_clock_trunk.tcl``. A root buffer beside the west pin
+drives the trunk net along the trunk channel to four station buffers, one at
+the centre of each RAM channel. Each station drives three branch buffers.
+The up branch feeds the RAM, the capture band and, in the channel under it,
+the front end's clock pin. The partition branch drives the quadrant's clock
+pin alone. The down branch stands above the partition channel west of its
+quadrant and feeds the merger band's slice of that pitch. The tree builder
+buffers only the branch nets and the nets behind clock gates, so the trunk
+stays as drawn.
+
 The top grid uses met4 and met5, with supply pins on met5 at the west and
 east edges, which are the sources for IR analysis. The quadrants use met1
 rails and met4 straps with their supply pins on met4, reached by the top's
@@ -418,6 +432,46 @@ The specification's 3% static IR limit per rail is shared as 2% at the top
 and 1% inside a quadrant. The front end's supply pins are held to 2%. The
 front end draws 15 mA (27 mW) and each RAM 4 mA (7.2 mW); figures resting on
 these are estimates.
+
+Partition port budgets
+----------------------
+
+The quadrant's SDC (``constraints/tdc_quadrant.func.sdc`` and
+``.shift.sdc``) gives every data port a budget against the mean register
+arrival, as the top's SDC does at its own ports. Every quadrant input and
+output is registered at the partition edge, so a port path crosses one level
+with a register at each end, and the cycle is shared between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period (ns)
+     - input delay, max / min (ns)
+     - output delay, max / min (ns)
+     - left inside the quadrant (ns)
+   * - func
+     - 13.333
+     - 6.0 / 0.0
+     - 6.0 / 0.0
+     - 6.933
+   * - shift
+     - 40.0
+     - 12.0 / 0.0
+     - 12.0 / 0.0
+     - 27.6
+
+The share inside the quadrant is the period less the budget and the 0.4 ns
+setup uncertainty. On an input it holds a port buffer and the wire to the
+input register, and on an output the register's clock-to-output and the
+port buffer, so a small part of it is used. The outside share carries the
+long part: the captured codes and the calibration word from the capture band
+down the RAM channel (about 700 um), and the stamps into the merger band.
+A minimum delay of 0 means that the quadrant meets hold by itself, with the
+outside path adding nothing. Both levels count the budget from their own
+mean register arrival, so the budgets add up to the period only if the top's
+tree brings each quadrant's registers to the top's mean arrival, which is
+what the partition branch of the trunk is balanced for.
 
 Sizes
 -----

@@ -22,8 +22,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set channel [open $reports/final_${mode}_summary.txt w]
 foreach corner $::corners {
   puts $channel [format "%s setup_wns %.3f hold_wns %.3f" $corner \
-    [sta::worst_slack_corner $corner max] [sta::worst_slack_corner $corner min]]
+    [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
 }
-puts $channel [format "setup_tns %.3f" [sta::total_negative_slack_cmd max]]
+puts $channel [format "setup_tns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 close $channel
 puts [read [open $reports/final_${mode}_summary.txt]]

@@ -87,16 +87,24 @@ $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(TO
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/global_route.sig
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(TOP_BUILD)/route.guide \
-	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) \
+	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) THREADS=8 \
 	  $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_1_global_route.odb $(TOP_BUILD)/stamps/detail_route.sig
-	$(call run,SOURCE=$< RESULT=$@ DEF=$(TOP_BUILD)/6_final.def VERILOG=$(TOP_BUILD)/6_final.v \
-	  GUIDES=$(TOP_BUILD)/route.guide REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 \
+$(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_1_global_route.odb $(TOP_BUILD)/stamps/detail_route.sig
+	$(call run,SOURCE=$< RESULT=$@ DEF=$(TOP_BUILD)/6_2_route.def VERILOG=$(TOP_BUILD)/6_2_route.v \
+	  GUIDES=$(TOP_BUILD)/route.guide REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 THREADS=8 \
 	  $(OPENROAD) flow/detail_route.tcl,$(TOP_BUILD)/logs/6_2_detail_route.log)
+
+# antenna repair on the routed database
+$(TOP_BUILD)/stamps/antenna.sig: flow/antenna.tcl flow/common.tcl FORCE
+	$(call signature)
+
+$(TOP_BUILD)/6_3_antenna.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/stamps/antenna.sig
+	$(call run,SOURCE=$< RESULT=$@ DEF=$(TOP_BUILD)/6_3_antenna.def VERILOG=$(TOP_BUILD)/6_3_antenna.v \
+	  REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(OPENROAD) flow/antenna.tcl,$(TOP_BUILD)/logs/6_3_antenna.log)
 
 $(TOP_BUILD)/spef/6_final_%.spef: $(TOP_BUILD)/6_final.odb flow/extract.tcl
 	$(call run,SOURCE=$< CORNER=$* SPEF=$@ $(TOP_ROUTED_LIBS) $(OPENROAD) flow/extract.tcl,$(TOP_BUILD)/logs/7_extract_$*.log)

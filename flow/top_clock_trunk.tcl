@@ -44,7 +44,7 @@ set ram_bottom [[[lindex $rams 0] getBBox] yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y [expr {(($quadrant_top + $ram_bottom) / 2 / $row_height) * $row_height}]
 set pitch [expr {[[[lindex $rams 1] getBBox] xMin] - [[[lindex $rams 0] getBBox] xMin]}]
-set ram_channel [expr {$pitch - [[[lindex $rams 0] getBBox] dx]}]
+set ram_channel [expr {$pitch - [[[lindex $rams 0] getBBox] getDX]}]
 set first_pitch [expr {[[[lindex $rams 0] getBBox] xMin] - $ram_channel}]
 
 # branch of a sink: partition pins by instance, others by pitch and by side of the trunk
@@ -164,4 +164,4 @@ foreach net [concat $branch_nets $gated_nets] {
   lappend names [$net getName]
 }
 puts "clock trunk: [llength $branch_nets] branch nets and [llength $gated_nets] gated nets for the tree builder"
-set cts_args [list -clk_nets $names]
+set cts_args [list -clk_nets [join $names " "]]

@@ -1,5 +1,7 @@
 include = "signoff/kaval_tdc.limits.toml"
 design = "design.json"
+# the top's decks and gate-level runs are long, so every time-out is tripled
+patience = 3
 
 [[macro]]
 name = "readout_frontend"

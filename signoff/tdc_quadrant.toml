@@ -1,5 +1,6 @@
 include = "signoff/tdc_quadrant.limits.toml"
 design = "designs/tdc_quadrant.json"
+patience = 2
 
 [files]
 synth = "build/tdc_quadrant/1_synth.v"

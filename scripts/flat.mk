@@ -1,0 +1,98 @@
+FLAT := build/flat
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_MODES := func shift
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+FLAT_STA := sta -no_init -exit scripts/flat_timing.tcl
+FLAT_RAM_LIB := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# each level's final netlist and parasitics, from its sign-off run or, with
+# FLAT_SOURCE=flow, from the flow's own final stage; CORNER is replaced
+SIGNOFF_TOP ?= build/signoff/kaval_tdc
+SIGNOFF_QUADRANT ?= build/signoff/tdc_quadrant
+FLAT_SOURCE ?= signoff
+ifeq ($(FLAT_SOURCE),flow)
+FLAT_TOP_NETLIST ?= build/kaval_tdc/6_final.v
+FLAT_QUADRANT_NETLIST ?= build/tdc_quadrant/6_final.v
+FLAT_TOP_SPEF ?= build/kaval_tdc/spef/6_final_CORNER.spef
+FLAT_QUADRANT_SPEF ?= build/tdc_quadrant/spef/6_final_CORNER.spef
+else
+FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
+FLAT_QUADRANT_NETLIST ?= $(SIGNOFF_QUADRANT)/layout/final.v
+FLAT_TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
+FLAT_QUADRANT_SPEF ?= $(SIGNOFF_QUADRANT)/parasitics/CORNER.spef
+endif
+
+flat_mode = $(firstword $(subst -, ,$(1)))
+flat_corner = $(lastword $(subst -, ,$(1)))
+flat_env = MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) OUT=$(FLAT)/$(1) DRY=$(FLAT_DRY) \
+  RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=views/readout_frontend_$(call flat_corner,$(1)).lib \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) QUADRANT_NETLIST=$(FLAT_QUADRANT_NETLIST) \
+  TOP_SPEF=$(subst CORNER,$(call flat_corner,$(1)),$(FLAT_TOP_SPEF)) \
+  QUADRANT_SPEF=$(subst CORNER,$(call flat_corner,$(1)),$(FLAT_QUADRANT_SPEF))
+
+.PHONY: flat-timing flat-timing-dry flat-timing-bad frontend-ir frontend-ir-bad
+
+# The four sessions run side by side. A session that stops leaves no summary,
+# which the gathering step counts as a failure.
+flat-timing:
+	@rm -f $(FLAT)/summary.txt $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/summary.txt)
+	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 4 $(addprefix $(FLAT)/session-,$(FLAT_SESSIONS))
+	@SESSIONS="$(addprefix $(FLAT)/,$(FLAT_SESSIONS))" SUMMARY=$(FLAT)/summary.txt $(FLAT_STA)
+
+$(FLAT)/session-%: FORCE
+	$(call run,$(call flat_env,$*) $(FLAT_STA),$(FLAT)/$*/flat.log)
+
+# Placed netlists for a run without parasitics, from copies of the databases
+# that the flow may rewrite meanwhile. The databases are not prerequisites,
+# so that this target never starts the flow.
+flat-timing-dry:
+	@mkdir -p $(FLAT)/place
+	@for level in kaval_tdc tdc_quadrant; do \
+	  test -s build/$$level/4_place.odb || { echo "FAIL: no build/$$level/4_place.odb"; exit 1; }; \
+	  cp build/$$level/4_place.odb $(FLAT)/place/$$level.odb; \
+	  echo "read_db $(FLAT)/place/$$level.odb; write_verilog $(FLAT)/place/$$level.v.new" | \
+	    openroad -no_init -exit > $(FLAT)/place/$$level.log 2>&1; \
+	  mv $(FLAT)/place/$$level.v.new $(FLAT)/place/$$level.v; \
+	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing FLAT_DRY=1 FLAT=$(FLAT)/dry \
+	  FLAT_TOP_NETLIST=$(FLAT)/place/kaval_tdc.v FLAT_QUADRANT_NETLIST=$(FLAT)/place/tdc_quadrant.v
+
+# The run must refuse a partition SPEF cut short, as an extraction stopped
+# halfway leaves it: the nets it lacks have no parasitics.
+FLAT_BAD := $(FLAT)/bad
+FLAT_BAD_SESSION := func-ss_100C_1v60
+
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD)
+	@source=$(subst CORNER,$(call flat_corner,$(FLAT_BAD_SESSION)),$(FLAT_QUADRANT_SPEF)); \
+	  test -s $$source || { echo "FAIL: no partition SPEF $$source to cut"; exit 1; }; \
+	  half=$$(( $$(grep -c '^\*D_NET' $$source) / 2 )); \
+	  awk -v half=$$half '/^\*D_NET/ { nets++ } nets > half { exit } { print }' $$source > $(FLAT_BAD)/tdc_quadrant_cut.spef
+	@if $(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/$(FLAT_BAD_SESSION) QUADRANT_SPEF=$(FLAT_BAD)/tdc_quadrant_cut.spef \
+	  $(FLAT_STA) > $(FLAT_BAD)/flat.log 2>&1; then \
+	  tail -20 $(FLAT_BAD)/flat.log; echo "FAIL: flat timing passed a partition SPEF cut in half"; exit 1; fi
+	@grep -q "^FAIL: .* loaded drivers lack parasitics" $(FLAT_BAD)/flat.log || { tail -20 $(FLAT_BAD)/flat.log; exit 1; }
+	@grep "^FAIL" $(FLAT_BAD)/flat.log
+	@echo "flat-timing-bad: the cut SPEF was refused"
+
+# static drop at the front end's supply pins, from the top's sign-off IR check
+FRONTEND_IR := $(SIGNOFF_TOP)/ir
+FRONTEND_IR_CASES := tests/cases/frontend_ir
+
+frontend-ir:
+	@mkdir -p $(FLAT)
+	$(PYTHON) scripts/frontend_ir.py $(FRONTEND_IR) | tee $(FLAT)/frontend_ir.txt
+
+# The check must pass a drop within 2% and refuse one above it, and a file
+# without the front end's rows.
+frontend-ir-bad:
+	@mkdir -p $(FLAT)
+	@$(PYTHON) scripts/frontend_ir.py $(FRONTEND_IR_CASES)/pass
+	@for case in over_limit no_frontend; do \
+	  if $(PYTHON) scripts/frontend_ir.py $(FRONTEND_IR_CASES)/$$case > $(FLAT)/frontend_ir_$$case.txt; then \
+	    cat $(FLAT)/frontend_ir_$$case.txt; echo "FAIL: the IR check passed $$case"; exit 1; fi; \
+	done
+	@grep -q "^VPWR .* fail$$" $(FLAT)/frontend_ir_over_limit.txt || { cat $(FLAT)/frontend_ir_over_limit.txt; exit 1; }
+	@grep -q "no row for u_frontend/VPWR" $(FLAT)/frontend_ir_no_frontend.txt || { cat $(FLAT)/frontend_ir_no_frontend.txt; exit 1; }
+	@cat $(FLAT)/frontend_ir_over_limit.txt $(FLAT)/frontend_ir_no_frontend.txt
+	@echo "frontend-ir-bad: the drop above 2% and the file without the front end were refused"
