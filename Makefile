@@ -52,11 +52,13 @@ $(QUADRANT)/1_synth.v: $(QUADRANT)/stamps/synth.sig
 	  NETLIST=$@ REPORTS=$(QUADRANT)/reports yosys -c flow/synth.tcl,$(QUADRANT)/logs/1_synth.log)
 
 # floorplan and scan flops
-$(QUADRANT)/stamps/floorplan.sig: flow/quadrant_floorplan.py flow/scan_swap.py FORCE
+# the netlist counts by content, so a synthesis that gives the same netlist
+# does not start the layout again
+$(QUADRANT)/stamps/floorplan.sig: $(QUADRANT)/1_synth.v flow/quadrant_floorplan.py flow/scan_swap.py FORCE
 	$(call signature)
 
-$(QUADRANT)/2_floorplan.odb: $(QUADRANT)/1_synth.v $(QUADRANT)/stamps/floorplan.sig
-	$(call run,TOP=tdc_quadrant NETLIST=$< RESULT=$(QUADRANT)/2_1_floorplan.odb \
+$(QUADRANT)/2_floorplan.odb: $(QUADRANT)/stamps/floorplan.sig | $(QUADRANT)/1_synth.v
+	$(call run,TOP=tdc_quadrant NETLIST=$(QUADRANT)/1_synth.v RESULT=$(QUADRANT)/2_1_floorplan.odb \
 	  $(OPENROAD_PYTHON) flow/quadrant_floorplan.py,$(QUADRANT)/logs/2_1_floorplan.log)
 	$(call run,SOURCE=$(QUADRANT)/2_1_floorplan.odb RESULT=$@ \
 	  $(OPENROAD_PYTHON) flow/scan_swap.py,$(QUADRANT)/logs/2_2_scan_swap.log)

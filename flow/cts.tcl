@@ -31,6 +31,9 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -apply_ndr none -dont_use_dummy_load {*}$cts_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(CTS_POST_HOOK)]} {
+  source $::env(CTS_POST_HOOK)
+}
 repair_clock_nets
 detailed_placement
 

@@ -42,11 +42,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.sig $(RAM_LIB)
 	  MACRO_LIBS="$(RAM_LIB)" NETLIST=$@ REPORTS=$(TOP_BUILD)/reports yosys -c flow/synth.tcl,$(TOP_BUILD)/logs/1_synth.log)
 
 # floorplan and scan flops
-$(TOP_BUILD)/stamps/floorplan.sig: flow/top_floorplan.py flow/scan_swap.py $(TOP_MACRO_LEFS) FORCE
+$(TOP_BUILD)/stamps/floorplan.sig: $(TOP_BUILD)/1_synth.v flow/top_floorplan.py flow/scan_swap.py $(TOP_MACRO_LEFS) FORCE
 	$(call signature)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/stamps/floorplan.sig
-	$(call run,NETLIST=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" RESULT=$(TOP_BUILD)/2_1_floorplan.odb \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sig | $(TOP_BUILD)/1_synth.v
+	$(call run,NETLIST=$(TOP_BUILD)/1_synth.v MACRO_LEFS="$(TOP_MACRO_LEFS)" RESULT=$(TOP_BUILD)/2_1_floorplan.odb \
 	  $(OPENROAD_PYTHON) flow/top_floorplan.py,$(TOP_BUILD)/logs/2_1_floorplan.log)
 	$(call run,SOURCE=$(TOP_BUILD)/2_1_floorplan.odb RESULT=$@ \
 	  $(OPENROAD_PYTHON) flow/scan_swap.py,$(TOP_BUILD)/logs/2_2_scan_swap.log)
@@ -72,14 +72,16 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/place.sig
 # clock trunk, tree and timing repair, with the views of the routed partition
 TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views)")
 
-$(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
+$(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/common.tcl \
+	  $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) $(QUADRANT)/reports/clock_ss_100C_1v60.txt \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
-	  ROUTING_LAYERS=met1-met5 CTS_HOOK=flow/top_clock_trunk.tcl $(TOP_ROUTED_LIBS) \
-	  $(OPENROAD) flow/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
+	  ROUTING_LAYERS=met1-met5 CTS_HOOK=flow/top_clock_trunk.tcl CTS_POST_HOOK=flow/top_clock_balance.tcl \
+	  QUADRANT_INSERTION_NS=$$(awk '$$1 == "registers" {print $$8}' $(QUADRANT)/reports/clock_ss_100C_1v60.txt) \
+	  $(TOP_ROUTED_LIBS) $(OPENROAD) flow/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
 
 # routing
 $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(TOP_SDC) FORCE

@@ -52,8 +52,19 @@ module calibration_port (
     end
   end
 
+  // Checks start after the first reset, because the state they compare is
+  // random before it, in silicon and in gate-level simulation from random
+  // starts. The flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(read_launch && !port_busy));
     end
   end

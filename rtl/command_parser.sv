@@ -115,8 +115,19 @@ module command_parser (
     end
   end
 
+  // Checks start after the first reset, because the state they compare is
+  // random before it, in silicon and in gate-level simulation from random
+  // starts. The flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(calibration_accept && calibration_pending));
       assert (in_payload == (payload_remaining != '0));
     end

@@ -139,13 +139,25 @@ module stamp_merger (
 
     assign ts_data[64 * slice + 63:LOW] = slice_beat[64 * slice + 63:LOW];
 
+    // the last flag has no reset, so it is held low while no beat is valid
     if (slice == 3) begin : gen_last
-      assign ts_last = slice_beat[256];
+      assign ts_last = slice_beat[256] & slice_valid;
+    end
+  end
+
+  // Checks start after the first reset, because the state they compare is
+  // random before it, in silicon and in gate-level simulation from random
+  // starts. The flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (stamp_valid == {4{stamp_valid[0]}});
       assert (!(fifo_write && fifo_count == 5'(DEPTH)));
       assert (gen_slice[0].slice_valid == ts_valid);

@@ -1,0 +1,119 @@
+# Branch balancing after the tree builder. It builds each branch net and each
+# gated net as a tree of its own and balances none against another, so the
+# free registers, the RAMs and the front end come out about 1.5 ns before the
+# gated registers at the slow corner. Every load of a branch net starts a
+# group (a subtree, a clock gate or a macro pin). Each group early of the
+# latest by more than the tolerance gets clock buffers in front of its load
+# pin, one at a time, until it is within half a buffer of the target. A
+# partition's pin counts with its own register insertion, so that its
+# registers meet the top's.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set quadrant_insertion [require_env QUADRANT_INSERTION_NS]
+set tolerance 0.10
+set delay_cell sky130_fd_sc_hd__clkbuf_2
+
+# the load pin of a branch net that a clock pin descends from
+proc group_of {pin} {
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^clk_(up|down|quadrant)_[0-3]$} [get_full_name $cell]]} {
+      return $pin
+    }
+    set next ""
+    foreach name {A CLK} {
+      set candidate [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $name"]
+      if {$candidate ne ""} {
+        set next $candidate
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set pin $next
+  }
+  return ""
+}
+
+# groups: load pin -> clock pins below it, registers and macro clock pins
+set sinks [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == input"] {
+      if {[regexp {^clk[0-9]?$} [get_property $pin lib_pin_name]]} {
+        lappend sinks $pin
+      }
+    }
+  }
+}
+array set members {}
+array set load_pin {}
+set seen {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  set root [group_of $pin]
+  if {$root eq ""} {
+    continue
+  }
+  set key [get_full_name $root]
+  set load_pin($key) $root
+  lappend members($key) $pin
+}
+
+proc group_mean {key} {
+  set total 0.0
+  foreach pin $::members($key) {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "tdc_quadrant"} {
+      set arrival [expr {$arrival + $::quadrant_insertion}]
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $::members($key)]}]
+}
+
+proc report_groups {title} {
+  puts "clock balance: $title"
+  foreach key [lsort [array names ::members]] {
+    puts [format "  %-52s %5d sinks, mean %.3f ns" $key [llength $::members($key)] [group_mean $key]]
+  }
+}
+
+report_groups "before"
+set target 0.0
+foreach key [array names members] {
+  set target [expr {max($target, [group_mean $key])}]
+}
+puts [format "clock balance: target %.3f ns" $target]
+
+set count 0
+foreach key [lsort [array names members]] {
+  for {set step 0} {$step < 24} {incr step} {
+    if {$target - [group_mean $key] < $tolerance} {
+      break
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load_pin($key)]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr count
+    insert_buffer -load_pins $load_pin($key) -buffer_cell $delay_cell -location [list $x $y] \
+      -buffer_name clk_balance_$count -net_name clknet_balance_$count
+    estimate_parasitics -placement
+  }
+}
+puts "clock balance: $count buffers"
+report_groups "after"
