@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set quadrant_insertion [require_env QUADRANT_INSERTION_NS]
 set tolerance 0.10
-set delay_cell sky130_fd_sc_hd__clkbuf_2
+set delay_cell sky130_fd_sc_hd__clkbuf_4
 
 # the load pin of a branch net that a clock pin descends from
 proc group_of {pin} {
@@ -74,16 +74,29 @@ foreach pin $sinks {
   lappend members($key) $pin
 }
 
+# the mean of a large group is taken over an even sample of 64 of its pins,
+# since the timer is asked again after every buffer
+proc sample {key} {
+  set pins $::members($key)
+  set step [expr {max(1, [llength $pins] / 64)}]
+  set chosen {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend chosen [lindex $pins $index]
+  }
+  return $chosen
+}
+
 proc group_mean {key} {
   set total 0.0
-  foreach pin $::members($key) {
+  set pins [sample $key]
+  foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "tdc_quadrant"} {
       set arrival [expr {$arrival + $::quadrant_insertion}]
     }
     set total [expr {$total + $arrival}]
   }
-  return [expr {$total / [llength $::members($key)]}]
+  return [expr {$total / [llength $pins]}]
 }
 
 proc report_groups {title} {
@@ -100,20 +113,50 @@ foreach key [array names members] {
 }
 puts [format "clock balance: target %.3f ns" $target]
 
-set count 0
-foreach key [lsort [array names members]] {
-  for {set step 0} {$step < 24} {incr step} {
-    if {$target - [group_mean $key] < $tolerance} {
-      break
-    }
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $load_pin($key)]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+# Buffers go in by rounds: each group early by more than the tolerance gets
+# as many as its deficit over the delay of one buffer, first estimated and
+# then measured on the round before.
+proc insert_delay {key number} {
+  global block dbu count delay_cell load_pin
+  # beside the load pin itself, which on a partition is far from its centre
+  set box [[sta::sta_to_db_pin $load_pin($key)] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  for {set index 0} {$index < $number} {incr index} {
     incr count
     insert_buffer -load_pins $load_pin($key) -buffer_cell $delay_cell -location [list $x $y] \
       -buffer_name clk_balance_$count -net_name clknet_balance_$count
-    estimate_parasitics -placement
   }
+}
+
+set count 0
+set unit 0.25
+for {set round 1} {$round <= 3} {incr round} {
+  set placed {}
+  foreach key [lsort [array names members]] {
+    set deficit [expr {$target - [group_mean $key]}]
+    if {$deficit < $tolerance} {
+      continue
+    }
+    # the first round, on an estimated delay, stops short of the target
+    set share [expr {$round == 1 ? 0.6 : 1.0}]
+    set number [expr {max(1, int(round($share * $deficit / $unit)))}]
+    dict set placed $key [list $number [group_mean $key]]
+    insert_delay $key $number
+  }
+  if {[dict size $placed] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set gained 0.0
+  set buffers 0
+  dict for {key record} $placed {
+    lassign $record number before
+    set gained [expr {$gained + [group_mean $key] - $before}]
+    incr buffers $number
+  }
+  set unit [expr {max(0.05, $gained / $buffers)}]
+  puts [format "clock balance: round %d, %d buffers in %d groups, %.3f ns a buffer" $round $buffers [dict size $placed] $unit]
 }
 puts "clock balance: $count buffers"
 report_groups "after"
