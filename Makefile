@@ -116,6 +116,13 @@ $(QUADRANT)/6_3_antenna.odb: $(QUADRANT)/6_2_route.odb $(QUADRANT)/stamps/antenn
 	$(call run,SOURCE=$< RESULT=$@ DEF=$(QUADRANT)/6_3_antenna.def VERILOG=$(QUADRANT)/6_3_antenna.v \
 	  REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 $(OPENROAD) flow/antenna.tcl,$(QUADRANT)/logs/6_3_antenna.log)
 
+# final database: the antenna stage's result; the timing ECO stage
+# (flow/eco.mk) takes its place once a level has violations that it fixes
+$(QUADRANT)/6_final.odb: $(QUADRANT)/6_3_antenna.odb
+	cp $(QUADRANT)/6_3_antenna.def $(QUADRANT)/6_final.def
+	cp $(QUADRANT)/6_3_antenna.v $(QUADRANT)/6_final.v
+	cp $< $@
+
 # extraction at each corner, for the views and the flow's own timing report
 $(QUADRANT)/spef/6_final_%.spef: $(QUADRANT)/6_final.odb flow/extract.tcl
 	$(call run,SOURCE=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl,$(QUADRANT)/logs/7_extract_$*.log)

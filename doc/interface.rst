@@ -58,7 +58,8 @@ Timestamp stream
 
 Beat i of a frame carries read i, that is row i / 8 and column pair k = i mod
 8. Entry ``ts_data[64q + 32l + 31 : 64q + 32l]`` belongs to quadrant q and
-lane l, which is column 16q + 2k + l. ``ts_last`` is high on beat 511 only.
+lane l, which is column 16q + 2k + l. ``ts_last`` is high on beat 511 only,
+and it is low whenever ``ts_valid`` is low.
 Frames follow each other in the order of their shots, and the beats of a
 frame in read order.
 
