@@ -206,10 +206,12 @@ signoff:
 
 # every landing: model tests, bench, mutants and coverage, the partition's
 # flow through placement, early sign-off of both levels, floorplan check
-.PHONY: ci ci-model ci-function ci-engines ci-floorplan
+.PHONY: ci ci-model ci-function ci-engines ci-floorplan ci-fourstate
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-flow early-top
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-flow early-top ci-fourstate
 	$(MAKE) ci-floorplan
+
+ci-fourstate: fourstate fourstate-bad
 
 ci-model:
 	$(PYTHON) tests/test_model.py
