@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+# stage outputs made by pattern rules (extractions) are kept
+.SECONDARY:
 .DEFAULT_GOAL := quadrant
 
 OPENROAD := openroad -no_init -threads 4 -exit
@@ -116,12 +118,8 @@ $(QUADRANT)/6_3_antenna.odb: $(QUADRANT)/6_2_route.odb $(QUADRANT)/stamps/antenn
 	$(call run,SOURCE=$< RESULT=$@ DEF=$(QUADRANT)/6_3_antenna.def VERILOG=$(QUADRANT)/6_3_antenna.v \
 	  REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 $(OPENROAD) flow/antenna.tcl,$(QUADRANT)/logs/6_3_antenna.log)
 
-# final database: the antenna stage's result; the timing ECO stage
-# (flow/eco.mk) takes its place once a level has violations that it fixes
-$(QUADRANT)/6_final.odb: $(QUADRANT)/6_3_antenna.odb
-	cp $(QUADRANT)/6_3_antenna.def $(QUADRANT)/6_final.def
-	cp $(QUADRANT)/6_3_antenna.v $(QUADRANT)/6_final.v
-	cp $< $@
+# The final database, 6_final.odb, is the ECO round of flow/eco.mk on the
+# antenna stage's result.
 
 # extraction at each corner, for the views and the flow's own timing report
 $(QUADRANT)/spef/6_final_%.spef: $(QUADRANT)/6_final.odb flow/extract.tcl
@@ -230,3 +228,4 @@ ci-floorplan: check-floorplan-ci check-floorplan-bad
 -include flow/gds.mk
 -include tb/sim.mk
 -include scripts/flat.mk
+-include flow/eco.mk

@@ -16,14 +16,22 @@ Hand-off views
      - state
    * - front-end LEF and Liberty (slow, typical, fast)
      - generated into ``views/`` by ``views/make_frontend_views.py``
-   * - quadrant LEF abstract and Liberty, one file per corner
-     - ``make views-quadrant``, from the placed quadrant
+   * - quadrant LEF abstract
+     - ``make views-quadrant``, written from the placed quadrant, whose
+       abstract already obstructs met1 to met4 over its core
+   * - quadrant Liberty, one file per corner
+     - ``make views-quadrant``, from the routed quadrant and its extraction,
+       one corner a session
    * - quadrant port budgets
-     - ``constraints/tdc_quadrant.func.sdc`` and ``.shift.sdc``
+     - ``constraints/tdc_quadrant.func.sdc`` and ``.shift.sdc``, derived in
+       the specification
+   * - quadrant GDS and netlist
+     - ``make gds-quadrant``, ``build/tdc_quadrant/6_final.gds`` and
+       ``6_final.v``
    * - top SDC by mode
      - ``constraints/kaval_tdc.func.sdc`` and ``.shift.sdc``
-   * - GDS, flat netlist, SPEF, top LEF and Liberty
-     - not built yet; they follow routing
+   * - top GDS, flat netlist and SPEF
+     - not delivered yet; they follow the top's routing
 
 Figures that rest on the typical-only RAM model or on the front end's own
 views are estimates.

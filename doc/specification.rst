@@ -349,9 +349,9 @@ repair in the flow, where ``scan_en`` is left free.
 Floorplan
 ---------
 
-The die is 2,184.08 x 2,012.80 um (1.085:1, 4.40 mm2), derived by the
+The die is 2,184.08 x 2,069.92 um (1.055:1, 4.52 mm2), derived by the
 floorplan scripts from the macros' sizes and the quadrant's measured area. It
-is fixed at RTL freeze. From north to south it holds five bands.
+was fixed at RTL freeze (see below). From north to south it holds five bands.
 
 .. list-table::
    :header-rows: 1
@@ -363,14 +363,15 @@ is fixed at RTL freeze. From north to south it holds five bands.
      - 140 + 25 halo
      - ``u_frontend``, 1,600 um wide, met1 to met4 obstructed
    * - capture
-     - 50.3
+     - 52.2
      - code and calibration capture, sequencer, RAM address registers
    * - RAM row
      - 683.1
      - four RAMs turned to E, each with a channel of 128.4 um to its west
    * - clock trunk channel
-     - 26.4
-     - the ``clk`` trunk
+     - 81.6
+     - the ``clk`` trunk, and the horizontal buses (configuration and scan
+       to the quadrants)
    * - partitions
      - 932.96
      - ``u_quadrant_0`` to ``_3``, 518.42 um wide at a 544.92 um pitch
@@ -432,6 +433,36 @@ The specification's 3% static IR limit per rail is shared as 2% at the top
 and 1% inside a quadrant. The front end's supply pins are held to 2%. The
 front end draws 15 mA (27 mW) and each RAM 4 mA (7.2 mW); figures resting on
 these are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 12be263. Its last changes came from the first
+full pass: ``ts_last`` is held low while no beat is valid (the four-state
+simulation found it unknown for 420 cycles after reset), and every RTL
+assertion waits for a first reset (gate-level simulation from random starts
+failed on the merger's check of the stamp valids before the reset had reached
+it). From here on an RTL change needs a report line, a review finding or a
+failing test that asks for it.
+
+The outline is fixed with it. Its width is four partition pitches of
+518.42 + 26.5 um, cut to the site grid at 2,179.48 um, and two core margins
+of 2.3 um, which gives 2,184.08 um. The partition's width was chosen for the
+ratio. Its height is the sum of the
+bands: the merger band of 149.6 um (its cells fill 54.1% of it at
+placement), the partition of 932.96 um (its cells with scan twins and taps
+fill 54% of its core before port buffers, 55.1% after them), the trunk
+channel of 81.6 um, the RAMs turned to E (683.1 um), the capture band
+(52.2 um), the front end's halo (25 um) and the front end (140 um), with the
+core margins: 2,069.92 um. The ratio is 1.055:1, wider than tall.
+
+The trunk channel was 26.4 um until the first global routing of the top.
+That routing overflowed by 6,500 tracks, four fifths of them horizontal and
+two thirds in the RAM row, where the RAMs leave only met5, and most of the
+rest over the partitions. The nets in the overflowed cells were the static
+configuration buses to all four quadrants, the RAM write data, the
+calibration words and the scan chains, all running east to west. The channel
+was widened to carry them below the RAMs, for 57 um of die height.
 
 Partition port budgets
 ----------------------

@@ -17,7 +17,11 @@ PARTITION_CHANNEL = 26.5
 MIN_RAM_CHANNEL = 60.0
 MAX_PLAIN_CHANNEL = 30.0
 MERGER_BAND = 150.0
-TRUNK_CHANNEL = 25.0
+# The channel between the RAM row and the partitions carries the clock trunk
+# and the horizontal buses: the static configuration to all four partitions
+# and their scan chains. At 25 um, global routing overflowed by 6,500 tracks,
+# mostly horizontal, over the RAMs and partitions where only met5 is free.
+TRUNK_CHANNEL = 80.0
 CAPTURE_BAND = 50.0
 FRONTEND_HALO = 25.0
 MIN_ROW_WIDTH = 14.0

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is at the slow corner
-(ss_100C_1v60) with ideal clocks and placement parasitics, hold at the fast
-corner (ff_n40C_1v95); no run has reached routing, so overflow and DRC counts
-are not yet measured. Area is the die.
+Each row is one run that decided something. Setup is at the slow corner
+(ss_100C_1v60) and hold at the fast corner (ff_n40C_1v95). Before the clock
+tree the clocks are ideal and the parasitics are placement estimates; after it
+the clocks are propagated; at sign-off the parasitics are extracted. Overflow
+is global routing's, in tracks. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +60,46 @@ are not yet measured. Area is the die.
      - not run
      - 2,184.08 x 2,012.80
      - Top placement
+   * - quadrant, 8 chains stitched, input window 80 um
+     - bff1b6f
+     - global route
+     - +0.189 (placement)
+     - 0
+     - +0.025 (tree)
+     - 1,962
+     - not run
+     - 518.42 x 932.96
+     - Quadrant clock tree and routing
+   * - quadrant, window 120 um, cells under it at 40%, adjustments 0.4/0.3/0.15/0.1
+     - 77acd18
+     - global route
+     - -0.014
+     - 
+     - +0.029
+     - 0
+     - not run
+     - 518.42 x 932.96
+     - Quadrant clock tree and routing
+   * - quadrant routed, antenna stage, first full sign-off
+     - c5ceac1
+     - sign-off
+     - +0.566
+     - 0
+     - +0.054
+     - 0
+     - 0 (router and KLayout)
+     - 518.42 x 932.96
+     - Quadrant sign-off
+   * - top, trunk channel 26.4 um, trunk, tree and balance
+     - 5b7c47d
+     - global route
+     - +0.082 (tree)
+     - 0
+     - +0.073 (tree)
+     - 6,500
+     - not run
+     - 2,184.08 x 2,012.80
+     - Top clock trunk and balance; specification, RTL freeze
    * - testbench and mutants
      - b375da4
      - RTL simulation

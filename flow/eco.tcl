@@ -1,0 +1,302 @@
+source [file dirname [info script]]/common.tcl
+set_thread_count 4
+
+set reports [require_env REPORTS]
+file mkdir $reports
+set result [require_env RESULT]
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+proc timing_figures {} {
+  set figures [dict create]
+  foreach corner $::corners {
+    dict set figures $corner setup_wns [sta::worst_slack -corner $corner -max]
+    dict set figures $corner setup_tns [sta::total_negative_slack -corner $corner -max]
+    dict set figures $corner hold_wns [sta::worst_slack -corner $corner -min]
+    dict set figures $corner hold_tns [sta::total_negative_slack -corner $corner -min]
+  }
+  dict set figures count setup [sta::endpoint_violation_count max]
+  dict set figures count hold [sta::endpoint_violation_count min]
+  dict set figures count slew [sta::max_slew_violation_count]
+  dict set figures count capacitance [sta::max_capacitance_violation_count]
+  return $figures
+}
+
+proc write_figures {figures path} {
+  set lines [list [format "%-14s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]]
+  foreach corner $::corners {
+    set row [dict get $figures $corner]
+    lappend lines [format "%-14s %10.3f %10.3f %10.3f %10.3f" $corner \
+      [dict get $row setup_wns] [dict get $row setup_tns] [dict get $row hold_wns] [dict get $row hold_tns]]
+  }
+  lappend lines "" [format "%-14s %10s" violations count]
+  dict for {check count} [dict get $figures count] {
+    lappend lines [format "%-14s %10d" $check $count]
+  }
+  set text [join $lines \n]
+  puts $text
+  set channel [open $path w]
+  puts $channel $text\n
+  close $channel
+  report_check_types -max_slew -max_capacitance -violators >> $path
+}
+
+# Every instance with its master, origin and orientation, and every signal
+# net with its pins, to tell afterwards what the edits changed.
+proc placement_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc connection_state {block} {
+  set state [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set state [$net getName] [net_pins $net]
+    }
+  }
+  return $state
+}
+
+proc changed_insts {block placement} {
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    if {![dict exists $placement $name] || [dict get $placement $name] ne $now} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Cells that the edits left alone are locked, so that legalization moves
+# only new and resized ones.
+proc lock_unchanged {block placement} {
+  set changed [changed_insts $block $placement]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc unrouted_nets {block} {
+  set names [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      dict set names [$net getName] 1
+    }
+  }
+  return $names
+}
+
+# The wires of a net whose pins changed or moved are removed, and the net
+# is routed again from its updated guides. Nets given as unrouted lose any
+# wires as well.
+proc destroy_touched_wires {block placement connections {unrouted {}}} {
+  set changed [changed_insts $block $placement]
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins [net_pins $net]
+    set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne $pins || [dict exists $unrouted $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set dirty 1
+      }
+    }
+    if {$dirty} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend touched $name
+    }
+  }
+  puts "eco: [dict size $changed] instances new, resized or moved, [llength $touched] nets to route again"
+  return $touched
+}
+
+proc legalize {block placement} {
+  set locked [lock_unchanged $block $placement]
+  detailed_placement
+  unlock $locked
+  check_placement -verbose
+}
+
+# DRT-1231 (a pin without access point) can stop the router on a net that
+# the edits did not touch. That net's wires are removed and the route is
+# run again.
+proc route_detailed {block round} {
+  for {set attempt 1} {1} {incr attempt} {
+    set command [list detailed_route -output_drc $::reports/eco_route_drc_$round.rpt -verbose 1]
+    set output ""
+    if {![catch {tee -variable output $command} message]} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt > 2 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+      fail "detailed route: $message"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "detailed route: no net on $pin"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: wires of [[$iterm getNet] getName] removed for $pin"
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    fail "$violations routing violations, see $::reports/eco_route_drc_$round.rpt"
+  }
+  if {![design_is_routed -verbose]} {
+    fail "nets are left unrouted"
+  }
+}
+
+# session
+read_db [require_env SOURCE]
+set block [ord::get_db_block]
+read_libraries $::corners
+set_wire_parasitics
+foreach corner $::corners {
+  read_spef -corner $corner [require_env SPEF_$corner]
+}
+set ::clock_tree_built 1
+read_constraints [require_env SDC]
+free_scan_enable
+set_propagated_clock [all_clocks]
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+set before [timing_figures]
+write_figures $before $reports/eco_before.txt
+set counts [dict get $before count]
+set violations [expr {[dict get $counts setup] + [dict get $counts hold] + [dict get $counts slew] + [dict get $counts capacitance]}]
+
+if {$violations == 0} {
+  puts "eco: no setup, hold, slew or capacitance violation, so the database is written unchanged"
+  file copy -force [require_env SOURCE] $result
+  write_def [require_env DEF]
+  write_verilog [require_env VERILOG]
+  file copy -force $reports/eco_before.txt $reports/eco_after.txt
+  exit 0
+}
+
+# routing setup as at global route
+set layers [require_env ROUTING_LAYERS]
+set top_layer [lindex [split $layers -] 1]
+set_routing_layers -signal $layers -clock met3-$top_layer
+set_global_routing_layer_adjustment met1 0.4
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
+if {$top_layer eq "met5"} {
+  set_global_routing_layer_adjustment met5 0.1
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set antennas_before [check_antennas]
+
+# edits
+remove_fillers
+set placement [placement_state $block]
+set connections [connection_state $block]
+# Global routes only guide the nets that are routed again, since every other
+# net keeps its wires, so congestion is allowed in them.
+global_route -start_incremental -allow_congestion
+# Untouched nets keep their extracted parasitics. Without a source, nets that
+# repair_design changes would be timed with no wire at all, so they are
+# estimated from placement. No fanout limit is set, since sign-off judges
+# none and every split net has to be routed again.
+est::set_parasitics_src placement
+repair_design
+# Changed nets are timed on global-route estimates until they are routed, so
+# both margins allow 50 ps for the spread against extraction.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+legalize $block $placement
+destroy_touched_wires $block $placement $connections
+global_route -end_incremental -allow_congestion
+
+# antennas, fill and detailed route
+# Decap and fill go in before each route, so that the router sees them, and
+# come out again when diodes need sites.
+for {set round 1} {1} {incr round} {
+  set placement [placement_state $block]
+  set connections [connection_state $block]
+  # the antenna repair draws wires from global routes on nets that have none
+  # and leaves them behind, unconnected, so those nets are cleared again
+  set unrouted [unrouted_nets $block]
+  set locked [lock_unchanged $block $placement]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
+  unlock $locked
+  destroy_touched_wires $block $placement $connections $unrouted
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  route_detailed $block $round
+  set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+  puts "eco: round $round, $antennas antenna violations, $antennas_before before the edits"
+  if {$antennas <= $antennas_before} {
+    break
+  }
+  if {$round == 3} {
+    fail "$antennas antenna violations against $antennas_before before the edits, see $reports/eco_antenna.rpt"
+  }
+  remove_fillers
+}
+
+# checks
+global_connect
+check_supply_pins $block
+check_macros $block
+write_db $result
+write_def [require_env DEF]
+write_verilog [require_env VERILOG]
+
+# timing on the routed edits
+# Extraction rewrites every wire in its own order, which the router cannot
+# read back (DRT-1010), so it runs only once the database is written.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+array set rule_of {
+  ss_100C_1v60 max
+  ff_n40C_1v95 min
+}
+foreach corner $::corners {
+  set spef [file dirname $result]/spef/eco_after_$corner.spef
+  file mkdir [file dirname $spef]
+  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rule_of($corner).calibre
+  write_spef $spef
+  read_spef -corner $corner $spef
+}
+write_figures [timing_figures] $reports/eco_after.txt

@@ -1,0 +1,59 @@
+Quadrant sign-off
+=================
+
+``signoff run signoff/tdc_quadrant.toml -j 4`` on the routed partition
+(``6_final.odb`` after antenna repair, GDS streamed by ``flow/gds.mk``), run
+twice. The command's own figures are in ``runs/signoff.csv``.
+
+First run
+---------
+
+::
+
+    SIGNOFF FAIL tdc_quadrant (not signed off): 24 passed; failed: gatesim, clocks, electrical, record
+    figures: ... setup_slack_ns=0.56647 hold_slack_ns=0.05372 ... power_mw=9.3403 ...
+
+Timing (30 items), DRC (236 rules, no marker), LVS (60,496 instances), IR,
+routing, antennas, equivalence, crossings, bench, coverage and mutants
+passed. Four checks failed.
+
+gatesim failed every run on the synthesized and the final netlist from the
+random starts:
+
+::
+
+    [20000] %Error: stamp_merger.sv:149: Assertion failed in kaval_tdc_tb.dut.u_stamp_merger
+
+The merger's check that the four stamp valids agree was armed by the top's
+internal reset register, which is random at 20 ns, while the partition's
+valid bits were random too. Every RTL assertion now waits for a first reset
+through a flag that has no load in the netlist (commit 12be263). The same
+commit holds ``ts_last`` low without a valid beat, which the four-state
+simulation asked for.
+
+electrical failed on one input net of the partition and on the diodes that
+antenna repair put on it and on ``scan_in[6]``'s net:
+
+::
+
+    fail slew/func/ss_100C_1v60: 26 pins over; worst ANTENNA_503/DIODE 1.606 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst input2487/X 107.7 fF (at most 100.7)
+
+Both nets run from the top edge to a register across the partition, the
+first flop of chain 6 and the register of ``cfg_ref_delay[9]`` in the RLS
+engine, and carry 11 diodes each. The flow's repair ran on estimated
+parasitics and saw no violation.
+
+clocks failed on one leaf net of the RLS engine's gated tree, whose 11 sinks
+spread over 100 x 250 um:
+
+::
+
+    fail slew/func/tt_025C_1v80: 155.93 ps (at most 150), g_engine[0].u_engine.capture_raw_code[3]_reg/CLK; 3 of 4699 pins over
+
+record failed because ``runs/signoff.csv`` had no row yet.
+
+The electrical and clock-slew misses stand in ``signoff/pending``. Their fix
+is an ECO round on the routed partition (driver sizing on the two nets and a
+split of the leaf net). It was not made in this pass, because the partition's
+timing views feed the top's tree, which was being built from them.
