@@ -49,13 +49,18 @@ global_route -start_incremental
 global_route -end_incremental -guide_file [require_env GUIDES]
 estimate_parasitics -global_routing
 
-# antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -guide_file [require_env GUIDES]
-estimate_parasitics -global_routing
+# Antennas. At the top, 703 long nets broke the rule here, and the 1,176
+# diodes and 547 jumpers of this repair overflowed the incremental route
+# (GRT-0232), so the top leaves them to the antenna stage after detailed
+# routing, which sees the real wires.
+if {![info exists ::env(SKIP_GLOBAL_ANTENNA)]} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental -guide_file [require_env GUIDES]
+  estimate_parasitics -global_routing
+}
 report_checks -path_delay max -corner $slow -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/grt_setup.txt
 report_checks -path_delay min -corner $fast -format full_clock_expanded -digits 3 > $reports/grt_hold.txt
 report_worst_slack -max -digits 3

@@ -90,7 +90,7 @@ $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(TO
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/global_route.sig
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(TOP_BUILD)/route.guide \
 	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) THREADS=8 \
-	  $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
+	  SKIP_GLOBAL_ANTENNA=1 $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
