@@ -57,3 +57,41 @@ The electrical and clock-slew misses stand in ``signoff/pending``. Their fix
 is an ECO round on the routed partition (driver sizing on the two nets and a
 split of the leaf net). It was not made in this pass, because the partition's
 timing views feed the top's tree, which was being built from them.
+
+ECO round and second run
+------------------------
+
+The ECO stage (``flow/eco.tcl``) read the antenna stage's database with its
+own extraction at both corners, resized the two input buffers, added one hold
+buffer and one diode, and routed the six changed nets again (533 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup, ss
+     - +0.567 ns
+     - +0.567 ns
+   * - hold, ff
+     - +0.049 ns
+     - +0.053 ns
+   * - slew violations
+     - 26
+     - 0
+   * - capacitance violations
+     - 1
+     - 0
+
+The run after it ended ``SIGNOFF OPEN tdc_quadrant (not signed off): 25
+passed; open: gatesim, clocks``. The clock-slew item is unchanged, since the
+ECO round sizes data nets only. gatesim still failed at 20 ns: the assertion
+flag of commit 12be263 is armed by one high sample of the internal reset, and
+a random start can give that sample for one cycle before the reset pipeline
+delivers its true value. The runs from all ones pass. Arming after two
+consecutive reset cycles closes it, but a trial synthesis with that change
+gave a different top netlist (11,423 cells against 11,291), because the
+assertions take part in elaboration, so the change waits for the next pass
+of the top's layout. The scan shift simulation passed on the ECO netlist
+(8 chains, 256 bits each, no mismatch, no unknown).

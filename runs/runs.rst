@@ -100,6 +100,26 @@ is global routing's, in tracks. Area is the die.
      - not run
      - 2,184.08 x 2,012.80
      - Top clock trunk and balance; specification, RTL freeze
+   * - quadrant ECO round, second full sign-off (SIGNOFF OPEN)
+     - 4823a74
+     - sign-off
+     - +0.566
+     - 0
+     - +0.054
+     - 0
+     - 0 (router and KLayout)
+     - 518.42 x 932.96
+     - Quadrant sign-off
+   * - top, trunk channel 81.6 um, antenna repair after detailed routing
+     - 4823a74
+     - global route
+     - +0.065
+     - 0
+     - +0.080
+     - 0
+     - not run
+     - 2,184.08 x 2,069.92
+     - Top routing
    * - testbench and mutants
      - b375da4
      - RTL simulation
