@@ -342,7 +342,7 @@ of a quadrant, the west edge of the top). Each chain runs away from that edge
 through one half of its slice and back through the other, so that it starts
 and ends near its ports, and the chains take their port indices in the order
 of the ports along the edge. A quadrant's chains hold 587 or 588 flip-flops
-(4,699 in all). Every chain runs on rising edges of one clock, with no
+(4,699 in all), and the top's 674 or 675 (5,397). Every chain runs on rising edges of one clock, with no
 lock-up latch, so shift hold between clock-gate branches is met by hold
 repair in the flow, where ``scan_en`` is left free.
 
