@@ -120,6 +120,16 @@ is global routing's, in tracks. Area is the die.
      - not run
      - 2,184.08 x 2,069.92
      - Top routing
+   * - top, detailed route and antenna stage
+     - 67e33db
+     - antenna repair (2 nets left)
+     - +0.114 (flat)
+     - 0
+     - -0.029 (flat)
+     - 0
+     - 0 (router)
+     - 2,184.08 x 2,069.92
+     - Top routing
    * - testbench and mutants
      - b375da4
      - RTL simulation

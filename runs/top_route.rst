@@ -68,7 +68,27 @@ At the top, antennas are now left to the stage after detailed routing, which
 sees the real wires. Detailed routing took 1,143 s at 8 threads and ended
 with no violation, and left 405 antenna nets (466 pins). The antenna stage's
 first round inserted 2,839 diodes, and its incremental route came down from
-9,810 violations to none. 19 nets were left for its second round.
+9,810 violations to none. The second round left 5 nets and the third 2, each
+round's route ending with no violation, and the stage then failed as it
+must:
+
+::
+
+    antenna round 1: 405 nets
+    antenna round 2: 19 nets
+    antenna round 3: 5 nets
+    FAIL: 2 nets still break the antenna rules, see build/kaval_tdc/reports/antenna.rpt
+
+The two nets left are clock leaf nets of two FIFO entries
+(``clknet_leaf_10_u_stamp_merger.gen_entry[11].entry_clk`` and
+``clknet_leaf_8_u_stamp_merger.gen_entry[9].entry_clk``), long leaf wires in
+the merger band. Each round takes the fillers out and puts them back, so its incremental
+route works over the whole die (2,797 violations at the start of the second
+round) and took 10 to 15 minutes. The top therefore has no final database,
+GDS or sign-off run in this pass. The next pass repairs the top's antennas
+at global routing with diodes only (no jumpers), which kept the incremental
+route clear of the overflow that the jumpers caused, and gives the stage
+after detailed routing more rounds.
 
 Flat timing on the routed top
 -----------------------------

@@ -13,7 +13,7 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 The design is not signed off. The partition is routed, streamed to GDS and
 run through `signoff` in full; its remaining misses are listed in
-`signoff/pending`. The top is placed, clocked by its drawn trunk and routed with no router violation; its antenna repair, final database, GDS and sign-off run are not finished. The RTL is frozen at commit 12be263,
+`signoff/pending`. The top is placed, clocked by its drawn trunk and routed with no router violation, but its antenna stage left 2 of 405 nets after three rounds, so it has no final database, GDS or sign-off run yet. The RTL is frozen at commit 12be263,
 with the outline of 2,184.08 x 2,069.92 um.
 
 ## Targets and results
@@ -58,7 +58,7 @@ Open:
   for an ECO round on the routed partition (`flow/eco.tcl`, tested on a copy:
   26 slew and 1 capacitance violations to none).
 - Gate-level simulation from random starts at both levels (`signoff/pending`).
-- The top: antenna repair (19 nets left after its first round), the ECO round, GDS, the top's sign-off run, its IR and front-end supply drop, and the scan shift simulation on its final netlist.
+- The top: antenna repair (2 of 405 nets left after three rounds), the ECO round, GDS, the top's sign-off run, its IR and front-end supply drop, and the scan shift simulation on its final netlist.
 - Flat timing ends `FLAT FAIL` on one hold path (-0.029 ns) from an input
   port, whose budget counts from the mean over both levels' registers.
 
