@@ -4,9 +4,8 @@
 # gated registers at the slow corner. Every load of a branch net starts a
 # group (a subtree, a clock gate or a macro pin). Each group early of the
 # latest by more than the tolerance gets clock buffers in front of its load
-# pin, one at a time, until it is within half a buffer of the target. A
-# partition's pin counts with its own register insertion, so that its
-# registers meet the top's.
+# pin, by rounds as below. A partition's pin counts with its own register
+# insertion, so that its registers meet the top's.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -134,14 +133,15 @@ set unit 0.25
 for {set round 1} {$round <= 3} {incr round} {
   set placed {}
   foreach key [lsort [array names members]] {
-    set deficit [expr {$target - [group_mean $key]}]
+    set before [group_mean $key]
+    set deficit [expr {$target - $before}]
     if {$deficit < $tolerance} {
       continue
     }
     # the first round, on an estimated delay, stops short of the target
     set share [expr {$round == 1 ? 0.6 : 1.0}]
     set number [expr {max(1, int(round($share * $deficit / $unit)))}]
-    dict set placed $key [list $number [group_mean $key]]
+    dict set placed $key [list $number $before]
     insert_delay $key $number
   }
   if {[dict size $placed] == 0} {

@@ -1,14 +1,4 @@
-proc fail {message} {
-  puts stderr "FAIL: $message"
-  exit 1
-}
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 proc require_file {path} {
   if {![file isfile $path] || [file size $path] == 0} {
