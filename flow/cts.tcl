@@ -48,7 +48,18 @@ report_clock_skew -digits 3 > $reports/cts_skew.txt
 report_clock_latency -include_internal_latency -digits 3 > $reports/cts_latency.txt
 
 # timing repair at both corners
-repair_design -slew_margin 10 -cap_margin 10
+# The top's long nets are routed with about twice the capacitance that the
+# placement estimate gives (a 1,080 um scan net: 0.369 pF extracted), so
+# the top asks for wider margins and a longest wire (REPAIR_SLEW_MARGIN,
+# REPAIR_CAP_MARGIN, MAX_WIRE_UM); the partition keeps 10, 10 and none.
+set repair_args {}
+foreach {flag name fallback} {-slew_margin REPAIR_SLEW_MARGIN 10 -cap_margin REPAIR_CAP_MARGIN 10} {
+  lappend repair_args $flag [expr {[info exists ::env($name)] ? $::env($name) : $fallback}]
+}
+if {[info exists ::env(MAX_WIRE_UM)]} {
+  lappend repair_args -max_wire_length $::env(MAX_WIRE_UM)
+}
+repair_design {*}$repair_args
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05

@@ -72,14 +72,21 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/place.sig
 # clock trunk, tree and timing repair, with the views of the routed partition
 TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views)")
 
-$(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/common.tcl \
-	  $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) $(QUADRANT)/reports/clock_ss_100C_1v60.txt \
+# Leaf split: at most 10 clock pins within 120 um behind each leaf buffer
+# (flow/clock_leaf_split.tcl). Repair: the top's long nets extract at about
+# twice the estimated capacitance, hence wider margins and a longest wire of
+# 600 um (runs/runs.rst); margins of 50 and 40 stopped repair_design with a
+# segmentation fault.
+TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_MARGIN=25 MAX_WIRE_UM=600
+
+$(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/clock_leaf_split.tcl \
+	  flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) $(QUADRANT)/reports/clock_ss_100C_1v60.txt \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
-	$(call signature)
+	$(call signature,$(TOP_CTS_ARGS))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
-	  ROUTING_LAYERS=met1-met5 CTS_HOOK=flow/top_clock_trunk.tcl CTS_POST_HOOK=flow/top_clock_balance.tcl \
+	  ROUTING_LAYERS=met1-met5 CTS_HOOK=flow/top_clock_trunk.tcl CTS_POST_HOOK=flow/top_clock_balance.tcl $(TOP_CTS_ARGS) \
 	  QUADRANT_INSERTION_NS=$$(awk '$$1 == "registers" {print $$8}' $(QUADRANT)/reports/clock_ss_100C_1v60.txt) \
 	  $(TOP_ROUTED_LIBS) $(OPENROAD) flow/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
 

@@ -7,6 +7,8 @@
 # pin, by rounds as below. A partition's pin counts with its own register
 # insertion, so that its registers meet the top's.
 
+source [file join [file dirname [info script]] clock_leaf_split.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set quadrant_insertion [require_env QUADRANT_INSERTION_NS]
