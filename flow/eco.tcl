@@ -251,8 +251,8 @@ proc split_mixed_clock_nets {block mixed} {
 
 # A tie cell that serves pins far apart drives a long net, which never
 # switches but whose slew breaks the limit at the far pins. Each of its pins
-# gets a tie cell of its own beside it. The diodes that antenna repair put
-# on such a net go with it, since the new nets are short.
+# gets a tie cell of its own beside it; the diodes that antenna repair put
+# on such a net stay with the old tie cell.
 proc tie_nets {block} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -278,20 +278,181 @@ proc tie_nets {block} {
   return $nets
 }
 
+# The split makes and destroys nothing before the incremental route starts,
+# and destroys nothing after it: tie cells and diodes destroyed after it
+# stayed in its state and the antenna repair stopped on them (segmentation
+# faults), and the nets that repair_tie_fanout made before it were left
+# without guides (18 unrouted). So each pin gets a new tie cell of the same
+# output beside it, and the old tie cell keeps its diodes alone.
 proc split_tie_nets {block nets} {
-  set removed 0
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+  set count 0
   foreach net $nets {
+    set named {}
+    set output ""
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        odb::dbInst_destroy $inst
-        incr removed
+      if {[$iterm isOutputSignal]} {
+        set output [[$iterm getMTerm] getName]
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      }
+    }
+    if {$output eq ""} {
+      fail "eco: tie net [$net getName] has no driver"
+    }
+    foreach pair [lsort -index 0 $named] {
+      set iterm [lindex $pair 1]
+      lassign [$iterm getAvgXY] ok x y
+      # names carry the round, since a second round starts from the first's
+      set inst [odb::dbInst_create $block $master eco_tie_${::tag}_$count]
+      set tie_net [odb::dbNet_create $block eco_tie_net_${::tag}_$count]
+      if {$inst eq "NULL" || $tie_net eq "NULL"} {
+        fail "eco: tie cell eco_tie_${::tag}_$count exists already"
+      }
+      incr count
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$inst findITerm $output] connect $tie_net
+    }
+  }
+  puts "eco: [llength $nets] tie nets split into $count tie cells"
+}
+
+# Routed slew. A net that the router drew around the front end or through
+# crowded channels can extract at twice the capacitance of its placement
+# estimate, which repair_design judges by, so it leaves it. Each net with a
+# load over the threshold (the slow corner's extracted slew) is cut by
+# where its loads lie, in groups of at most 16 within 200 um: a clock net
+# gets a copy of its driver, on the same input, at each further group, so
+# that the tree keeps its depth; a data net gets a buffer halfway between
+# its driver and each group that is more than 100 um away.
+proc slew_groups {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= 16 && $width + $height <= 200 * $::eco_dbu} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [slew_groups [lrange $sorted 0 [expr {$half - 1}]]] [slew_groups [lrange $sorted $half end]]]
+}
+
+proc routed_slew_nets {block threshold} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      fail "routed slew: the timer has no net [$net getName]"
+    }
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $threshold} {
+        lappend found [list [$net getName] $net $driver]
+        break
       }
     }
   }
-  puts "eco: [llength $nets] tie nets split, $removed diodes removed from them"
-  repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
-  repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+  return [lsort -index 0 $found]
+}
+
+proc repair_routed_slew {block nets} {
+  set count 0
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  foreach entry $nets {
+    lassign $entry name net driver
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set clock [string match *clkbuf* [$master getName]]
+    set points {}
+    set named {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        continue
+      }
+      lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+    }
+    foreach pair [lsort -index 0 $named] {
+      set iterm [lindex $pair 1]
+      set box [$iterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set groups {}
+    foreach group [slew_groups $points] {
+      set x 0
+      set y 0
+      foreach point $group {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      lappend groups [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $group]
+    }
+    set groups [lsort -integer -index 0 $groups]
+    if {$clock} {
+      # the nearest group stays with the driver
+      set groups [lrange $groups 1 end]
+      set input [[$driver_inst findITerm A] getNet]
+    } else {
+      set kept {}
+      foreach group $groups {
+        if {[lindex $group 0] > 100 * $::eco_dbu} {
+          lappend kept $group
+        }
+      }
+      set groups $kept
+    }
+    foreach group $groups {
+      lassign $group distance x y members
+      # names carry the round, since a second round starts from the first's
+      set inst [odb::dbInst_create $block [expr {$clock ? $master : $buffer}] eco_slew_${::tag}_$count]
+      set new_net [odb::dbNet_create $block eco_slew_net_${::tag}_$count]
+      if {$inst eq "NULL" || $new_net eq "NULL"} {
+        fail "eco: cell eco_slew_${::tag}_$count exists already"
+      }
+      incr count
+      if {$clock} {
+        $new_net setSigType CLOCK
+        $inst setLocation $x $y
+        [$inst findITerm A] connect $input
+      } else {
+        $inst setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+        [$inst findITerm A] connect $net
+      }
+      $inst setPlacementStatus PLACED
+      foreach point $members {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$inst findITerm X] connect $new_net
+    }
+    puts "eco: routed slew on $name ([expr {$clock ? "clock" : "data"}]), [llength $points] loads, [llength $groups] new drivers"
+  }
+  puts "eco: $count cells for routed slew on [llength $nets] nets"
 }
 
 # session
@@ -318,8 +479,14 @@ puts "eco: [dict size $mixed] clock nets drive both tree buffers and flip-flops"
 set split_ties [expr {[info exists ::env(SPLIT_TIE_NETS)] && $::env(SPLIT_TIE_NETS)}]
 set ties [expr {$split_ties ? [tie_nets $block] : {}}]
 puts "eco: [llength $ties] tie nets drive more than one pin"
+set eco_dbu [$block getDbUnitsPerMicron]
+set slew_nets {}
+if {[info exists ::env(ROUTED_SLEW_NS)]} {
+  set slew_nets [routed_slew_nets $block $::env(ROUTED_SLEW_NS)]
+}
+puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold"
 
-if {$violations == 0 && [dict size $mixed] == 0 && [llength $ties] == 0} {
+if {$violations == 0 && [dict size $mixed] == 0 && [llength $ties] == 0 && [llength $slew_nets] == 0} {
   puts "eco: no setup, hold, slew or capacitance violation, no clock net and no tie net to split, so the database is written unchanged"
   file copy -force [require_env SOURCE] $result
   write_def [require_env DEF]
@@ -350,16 +517,16 @@ set antennas_before [check_antennas]
 remove_fillers
 set placement [placement_state $block]
 set connections [connection_state $block]
-# The tie nets' diodes go before the incremental route starts: destroyed
-# after it, they stayed in its state, and the next antenna repair stopped on
-# them (segmentation fault).
-if {[llength $ties]} {
-  split_tie_nets $block $ties
-}
 # Global routes only guide the nets that are routed again, since every other
 # net keeps its wires, so congestion is allowed in them.
 global_route -start_incremental -allow_congestion
+if {[llength $ties]} {
+  split_tie_nets $block $ties
+}
 split_mixed_clock_nets $block $mixed
+if {[llength $slew_nets]} {
+  repair_routed_slew $block $slew_nets
+}
 # Untouched nets keep their extracted parasitics. Without a source, nets that
 # repair_design changes would be timed with no wire at all, so they are
 # estimated from placement. No fanout limit is set, since sign-off judges
