@@ -170,6 +170,26 @@ is global routing's, in tracks. Area is the die.
      - not run
      - 2,184.08 x 2,069.92
      - Top sign-off
+   * - top, leaf split and 600 um longest wire, placed top
+     - e8799ff
+     - global route
+     - +0.051
+     - 0
+     - -0.052
+     - 17 cells allowed
+     - not run
+     - 2,184.08 x 2,069.92
+     - Top sign-off
+   * - top, third layout, ECO with routed-slew step, sign-off
+     - 9fd42fa
+     - sign-off
+     - -0.153
+     - -0.153
+     - +0.050
+     - 17 cells allowed
+     - 0
+     - 2,184.08 x 2,069.92
+     - Top sign-off
    * - testbench and mutants
      - b375da4
      - RTL simulation

@@ -121,3 +121,63 @@ The IR miss (2.92% to 1.19%) and the LVS shorts are closed. The four misses
 left are listed in ``signoff/pending``. The scan shift simulation passed on
 the final netlists of both levels (40 top chains, no mismatch, no unknown).
 Flat timing was not rerun on this layout.
+
+Third run
+---------
+
+The top laid out again from its placement (the second run's 4_place.odb)
+with the tree and repair of commit e8799ff and the ECO of commit 9fd42fa:
+
+- Tree: every register and macro clock pin behind a leaf buffer of its own
+  group (at most 10 pins within 120 um; 1,786 buffers on 429 nets,
+  ``flow/clock_leaf_split.tcl``), then the branch balancing as before
+  (target 5.51 ns at ss, 5.29 before). Repair with a longest wire of 600 um
+  and margins of 30 and 25 (716 buffers in 685 nets). On the placed top,
+  with placement parasitics at ss, no register clock pin was over 0.16 ns
+  (0.147 ns worst); the same estimate gave 2,958 over on the second run's
+  tree. Margins of 50 and 40 stopped repair_design with a segmentation
+  fault in three trials.
+- Global route: 17 congested cells allowed (1 before), setup -0.948 and
+  hold -1.658 ns before repair, +0.051 and -0.052 ns after.
+- Detailed route 1,745 s, no violation; antenna stage 2,480 s (548, 28 and
+  6 nets, then none).
+- Extracted at ss before the ECO, 28 nets had a load over 0.70 ns, among
+  them two capture-tree nets at 1.845 ns (0.963 pF of wire on one
+  clkbuf_16, drawn around the front end) and data nets whose placement
+  estimate had been under the limit. The ECO's new routed-slew step gave
+  the clock nets copies of their drivers and the data nets buffers halfway
+  (43 cells, then 21 in round 2). Its first tries failed: repair_tie_fanout
+  before the incremental route left 18 tie nets unrouted; after it, the
+  antenna repair crashed on the tie cells it destroys; round 2 stopped on a
+  cell name of round 1. Ties are now split by hand after the route starts.
+- ECO round 1: -0.198 ns setup, -0.166 ns hold at ss after routing; round 2:
+  -0.138 ns setup, +0.051 ns hold at ff, 79 slew pins, no capacitance pin.
+
+``signoff run signoff/kaval_tdc.toml -j 8 --record``:
+
+::
+
+    SIGNOFF FAIL kaval_tdc (not signed off): 27 passed; failed: clocks; open: slack, electrical; not applicable: frozen, rebuilt, faults, record
+    fail pending/slew/*: nothing fails under the pending row kaval_tdc:clocks:slew/*: remove the row
+    fail slew/func/ss_100C_1v60 ... worst ANTENNA_130/DIODE 3.705 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_calibration_ram_3.u_sram/dout0[4] 28.31 fF (at most 27.56)
+    fail output_setup/func/ss_100C_1v60: -0.15321 ns (at least 0), u_quadrant_1/scan_out[3] to scan_out[19]; 1 of 299 endpoints miss
+
+The clock slew at tt is met (125.8 ps worst, 272.8 before; skew 0.80 ns,
+port skew 0.264 ns, hold +0.050 ns, IR 1.194%, power 153.1 mW, 22,598
+placed cells): the check's only miss was the stale pending
+row, now removed. DRC, LVS, IR, gatesim and the other checks passed again.
+The slew misses left (79 pins at ss) are 58 antenna diodes that stayed on
+the two former tie nets, whose tie cells now drive only them over the old
+long routes, and the capture tree one level up from where the ECO copied
+its drivers (16 copy inputs and 3 tree buffers at 1.6 to 1.7 ns). The next
+ECO should destroy the tie nets' diodes before the incremental route (as
+in the second run) and cut the capture tree at its root net, or keep its
+buffers clear of the front end's keep-out at the tree step.
+
+Flat timing (``make flat-timing`` on this run's netlists and extraction):
+FLAT FAIL, -0.111 ns setup at ss in func mode (the same scan output) and
+-0.030 ns on the front end's code window hold at ss (launch 1.000 ns);
+hold +0.042 ns at ff and every other item passed. RAM clock pins arrive
+from 3.116 to 6.192 ns at ss against 5.435 to 6.276 ns at the top's
+registers, which this run did not explain.
