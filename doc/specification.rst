@@ -422,6 +422,20 @@ quadrant and feeds the merger band's slice of that pitch. The tree builder
 buffers only the branch nets and the nets behind clock gates, so the trunk
 stays as drawn.
 
+The tree builder's leaf nets behind the merger's FIFO entries held up to 30
+registers over 840 um, since each entry's registers run along the whole
+merger band, and their clock pins reached 272.8 ps at tt after routing. So
+every register and macro clock pin of the top, partitions aside, then goes
+behind a leaf buffer of its own group (``flow/clock_leaf_split.tcl``): the
+pins of each leaf net are halved at the median of the longer side until a
+group holds at most 10 pins within 120 um (width plus height), with a
+``clkbuf_8`` (``clkbuf_4`` for one or two pins) at its centre. Every pin
+gets the same one level, so the depth stays even. The limit comes from the
+second layout, where the routed slew at tt was at most 0.94 times (0.73 in
+the median) the placement estimate at ss, so groups are kept under 0.16 ns
+of that estimate. On the third layout the clock pins' worst slew at tt was
+125.8 ps.
+
 Because each of those nets is built as a tree of its own, the groups below
 the branch nets are balanced afterwards (``flow/top_clock_balance.tcl``).
 Each load of a branch net (a subtree, a clock gate or a macro pin) is a
@@ -431,7 +445,10 @@ quadrant's pin counts with its registers' own mean insertion (2.951 ns at the
 slow corner, from the quadrant's clock report), so that its registers and the
 top's meet, and the front end's pin is a group of its own at the same mean,
 as planned. On the routed floorplan the step placed 127 buffers, and the
-groups ended between 5.10 and 5.27 ns at the slow corner.
+groups ended between 5.10 and 5.27 ns at the slow corner; in a trial of the
+leaf split's settings on the placed top (before its pin order was fixed),
+it placed 137, with groups between 5.44 and 5.60 ns at the slow corner
+(placement estimate).
 
 The top grid uses met4 and met5, with supply pins on met5 at the west and
 east edges, which are the sources for IR analysis. The quadrants use met1
