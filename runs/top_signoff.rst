@@ -181,3 +181,6 @@ FLAT FAIL, -0.111 ns setup at ss in func mode (the same scan output) and
 hold +0.042 ns at ff and every other item passed. RAM clock pins arrive
 from 3.116 to 6.192 ns at ss against 5.435 to 6.276 ns at the top's
 registers, which this run did not explain.
+
+The scan shift simulation (``make -f tb/sim.mk scan-sim-top``) passed on
+this layout's final netlists: SCAN PASS, 40 chains.
