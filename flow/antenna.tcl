@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 set layers [require_env ROUTING_LAYERS]
 set top_layer [lindex [split $layers -] 1]
 set_routing_layers -signal $layers -clock met3-$top_layer
-set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::tie_cell -left 1 -right 1
 
 proc route_clean {report} {
   detailed_route -output_drc $report -verbose 1
@@ -27,9 +26,9 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   remove_fillers
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
   detailed_placement
-  filler_placement $fillers
+  filler_placement $::fill_cells
   global_connect
   check_placement -verbose
   route_clean $reports/antenna_route_drc.rpt
@@ -60,7 +59,7 @@ proc violating_pins {report} {
 }
 
 proc add_pin_diodes {block pins round} {
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set master [[ord::get_db] findMaster $::diode_cell]
   set nets [dict create]
   set diodes {}
   set index 0
@@ -105,7 +104,7 @@ for {set round 1} {$count > 0 && $round <= 2} {incr round} {
   global_route -start_incremental -allow_congestion
   add_pin_diodes $block [violating_pins $reports/antenna_pins_[expr {$round - 1}].rpt] $round
   global_route -end_incremental -allow_congestion
-  filler_placement $fillers
+  filler_placement $::fill_cells
   global_connect
   check_placement -verbose
   route_clean $reports/antenna_route_drc.rpt

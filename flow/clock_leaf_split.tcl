@@ -42,26 +42,6 @@ proc leaf_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 
-# halving at the median of the larger side until each part fits
-proc leaf_clusters {points} {
-  set xs {}
-  set ys {}
-  foreach point $points {
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= $::leaf_max_sinks && $width + $height <= $::leaf_max_span} {
-    return [list $points]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
-    [leaf_clusters [lrange $sorted $half end]]]
-}
-
 proc leaf_master {count} {
   # clkbuf_4 left 4 pins over 150 um at 0.183 ns (slow corner, estimated)
   set name [expr {$count <= 2 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8"}]
@@ -109,7 +89,7 @@ set leaf_count 0
 set leaf_pins 0
 foreach entry $leaf_nets {
   lassign $entry net points
-  foreach cluster [leaf_clusters $points] {
+  foreach cluster [median_clusters $points $leaf_max_sinks $leaf_max_span] {
     set x 0
     set y 0
     foreach point $cluster {

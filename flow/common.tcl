@@ -1,6 +1,11 @@
 set ::kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set ::corners {ss_100C_1v60 ff_n40C_1v95}
 
+# cells of the kit that the flow places by name
+set ::diode_cell sky130_fd_sc_hd__diode_2
+set ::tie_cell sky130_fd_sc_hd__conb_1
+set ::fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
 proc fail {message} {
   puts stderr "FAIL: $message"
   exit 1
@@ -171,4 +176,40 @@ proc check_macros {block} {
     fail "illegal macro placement"
   }
   puts "macros: [expr {[llength $boxes] / 2}] placed legally"
+}
+
+# extraction rules of each corner: worst capacitance for slow, least for fast
+proc extraction_rules {corner} {
+  array set rule_of {
+    ss_100C_1v60 max
+    tt_025C_1v80 nom
+    ff_n40C_1v95 min
+  }
+  if {![info exists rule_of($corner)]} {
+    fail "no extraction rules for corner $corner"
+  }
+  return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rule_of($corner).calibre
+}
+
+# Points {x y ...} (database units) are halved at the median of the larger
+# side of their box until each part holds at most max_count points within
+# max_span (width plus height). The top's leaf split and the ECO's
+# routed-slew step cut nets by where their loads lie with it; callers sort
+# the points by pin name first, so that equal coordinates keep one order.
+proc median_clusters {points max_count max_span} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $max_count && $width + $height <= $max_span} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [median_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+    [median_clusters [lrange $sorted $half end] $max_count $max_span]]
 }

@@ -10,7 +10,7 @@ set_routing_layers -signal $layers -clock met3-$top_layer
 read_guides [require_env GUIDES]
 
 # decap and fill go in before detailed routing, so that the router sees them
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 

@@ -18,7 +18,7 @@ set top_layer [lindex [split $layers -] 1]
 set_routing_layers -signal $layers -clock met3-$top_layer
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_max_fanout 24 [current_design]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::tie_cell -left 1 -right 1
 
 # global route
 # Lower layers keep room for pin access. The partition's input corner
@@ -67,7 +67,7 @@ estimate_parasitics -global_routing
 # (GRT-0232), so the top leaves them to the antenna stage after detailed
 # routing, which sees the real wires.
 if {![info exists ::env(SKIP_GLOBAL_ANTENNA)]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
