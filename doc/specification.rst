@@ -422,6 +422,18 @@ quadrant and feeds the merger band's slice of that pitch. The tree builder
 buffers only the branch nets and the nets behind clock gates, so the trunk
 stays as drawn.
 
+A clock gate whose registers lie in more than one pitch gets a copy for each
+further pitch, on the same enable and test enable, which takes that pitch's
+registers; it is placed at the register nearest to the middle of them, and
+the trunk hands it to its pitch's branch like any other sink. On the third
+layout the capture gate, one cell in the second pitch, drove a tree from
+edge to edge over the capture band and the RAM channels, whose upper nets
+were drawn around the front end and broke the slew limit at the slow corner
+(1.6 to 1.7 ns), and each of the 16 FIFO entries' gates drove the whole
+merger band. With the copies, 51 in all (three for each of these 17 gates),
+no gated tree leaves its pitch. The equivalence check of sign-off takes
+cloned gates as the same enable.
+
 The tree builder's leaf nets behind the merger's FIFO entries held up to 30
 registers over 840 um, since each entry's registers run along the whole
 merger band, and their clock pins reached 272.8 ps at tt after routing. So
@@ -438,17 +450,23 @@ of that estimate. On the third layout the clock pins' worst slew at tt was
 
 Because each of those nets is built as a tree of its own, the groups below
 the branch nets are balanced afterwards (``flow/top_clock_balance.tcl``).
-Each load of a branch net (a subtree, a clock gate or a macro pin) is a
-group, and ``clkbuf_4`` cells go in front of its load pin until its mean
-arrival at the slow corner is within 0.1 ns of the latest group. A
-quadrant's pin counts with its registers' own mean insertion (2.951 ns at the
-slow corner, from the quadrant's clock report), so that its registers and the
-top's meet, and the front end's pin is a group of its own at the same mean,
-as planned. On the routed floorplan the step placed 127 buffers, and the
-groups ended between 5.10 and 5.27 ns at the slow corner; in a trial of the
-leaf split's settings on the placed top (before its pin order was fixed),
-it placed 137, with groups between 5.44 and 5.60 ns at the slow corner
-(placement estimate).
+Each load of a branch net (a subtree or a clock gate) is a group, and
+``clkbuf_4`` cells go in front of its load pin until its mean arrival at the
+slow corner is within 0.1 ns of the latest group. A quadrant's pin counts
+with its registers' own mean insertion (2.951 ns at the slow corner, from
+the quadrant's clock report), so that its registers and the top's meet.
+Each RAM clock pin and the front end's pin are then groups of their own,
+balanced at the pin to the same target, since the tree builder gives macro
+pins a shallower path than the registers beside them: on the third layout
+the flat run had the RAM clock pins at 3.1 to 6.2 ns at the slow corner
+against 5.4 to 6.3 ns at the top's registers, and in a trial of the gate
+copies on the placed top the front end's pin came at 2.78 ns and the RAMs'
+at 2.78 to 3.73 ns, against a target of 4.62 ns (placement estimate). The
+front end's pin thus sits at the mean register arrival, as planned. On the
+fourth layout the step placed 129 buffers, 63 below the branch nets and 66
+at the macro pins, and the groups ended between 4.535 and 4.719 ns at the
+slow corner (placement estimate, tree step's log); on the routed floorplan
+it had placed 127, with groups between 5.10 and 5.27 ns.
 
 The top grid uses met4 and met5, with supply pins on met5 at the west and
 east edges, which are the sources for IR analysis. The quadrants use met1
@@ -542,6 +560,26 @@ outside path adding nothing. Both levels count the budget from their own
 mean register arrival, so the budgets add up to the period only if the top's
 tree brings each quadrant's registers to the top's mean arrival, which is
 what the partition branch of the trunk is balanced for.
+
+The flow's port buffering takes the kit's smallest buffer, which is the
+delay cell ``clkdlybuf4s15_1`` (0.626 ns at the slow corner on the third
+layout's ``scan_out[19]``). The top's output ports, whose paths cross the die
+to the west and south edges, get ``buf_4`` port buffers instead; its inputs
+keep the delay cell, which serves their hold at the fast corner. The
+quadrant's ports keep the delay cell at both sides, as signed off.
+
+The quadrants' scan outputs cross the die from each quadrant's top edge to
+the west edge, up to 1,900 um, within the 3.8 ns that the top's output
+budget leaves after the quadrant's own clock-to-output (5.43 ns from its
+clock pin on ``scan_out[38]``). Repair strung up to 13 buffers of mixed
+sizes on such a path, and the fourth layout's first global route missed
+by 0.126 ns on ``scan_out[38]``. So at the tree step every output port whose
+driver lies over 500 um away loses the one-load buffers between them, its
+port buffer aside, and gets a ``buf_8`` every 400 um along the trunk channel
+and the west channel (``flow/top_port_chains.tcl``). The
+top's constant pins (the RAMs' unused second port and write-mask pins), on
+one tie cell for each value, get a tie cell of their own beside each pin at
+placement, so that no tie net crosses the die.
 
 Sizes
 -----

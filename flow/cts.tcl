@@ -16,7 +16,7 @@ set layers [expr {[info exists ::env(ROUTING_LAYERS)] ? $::env(ROUTING_LAYERS) :
 set_routing_layers -signal $layers -clock met3-[lindex [split $layers -] 1]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_max_fanout 24 [current_design]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::tie_cell -left 1 -right 1
 
 # clock tree
 # A hook can build part of the tree by hand (the top's trunk) and name the
@@ -52,6 +52,10 @@ report_clock_latency -include_internal_latency -digits 3 > $reports/cts_latency.
 # placement estimate gives (a 1,080 um scan net: 0.369 pF extracted), so
 # the top asks for wider margins and a longest wire (REPAIR_SLEW_MARGIN,
 # REPAIR_CAP_MARGIN, MAX_WIRE_UM); the partition keeps 10, 10 and none.
+# A hook can rebuild paths ahead of the repair (the top's long output paths).
+if {[info exists ::env(PRE_REPAIR_HOOK)]} {
+  source $::env(PRE_REPAIR_HOOK)
+}
 set repair_args {}
 foreach {flag name fallback} {-slew_margin REPAIR_SLEW_MARGIN 10 -cap_margin REPAIR_CAP_MARGIN 10} {
   lappend repair_args $flag [expr {[info exists ::env($name)] ? $::env($name) : $fallback}]

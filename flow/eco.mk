@@ -12,11 +12,13 @@ eco-quadrant: $(QUADRANT)/6_final.odb
 eco-top: $(TOP_BUILD)/6_final.odb
 
 # flip-flops on branch nets of either level's tree go behind a buffer of
-# their own, and the top's tie cells get one for each pin (flow/eco.tcl)
+# their own (flow/eco.tcl)
 QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
-# and nets over 0.70 ns of extracted slew at the slow corner are cut by
-# their loads' places (0.75 ns is the limit)
-TOP_ECO_OPTIONS := SPLIT_TIE_NETS=1 SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70
+# and at the top, nets over 0.70 ns of extracted slew at the slow corner are
+# cut by their loads' places (0.75 ns is the limit), and drivers over their
+# capacitance limit get a buffer beside them; the top's tie cells get one
+# for each pin at placement (flow/place.tcl)
+TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
 define eco_rounds

@@ -6,7 +6,6 @@ file mkdir $reports
 set result [require_env RESULT]
 # reports and parasitics of this round carry the result's name
 set tag [file rootname [file tail $result]]
-set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 proc timing_figures {} {
   set figures [dict create]
@@ -249,102 +248,15 @@ proc split_mixed_clock_nets {block mixed} {
   }
 }
 
-# A tie cell that serves pins far apart drives a long net, which never
-# switches but whose slew breaks the limit at the far pins. Each of its pins
-# gets a tie cell of its own beside it; the diodes that antenna repair put
-# on such a net stay with the old tie cell.
-proc tie_nets {block} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      # pins other than the tie's own and the diodes'
-      set pins 0
-      foreach load [[$iterm getNet] getITerms] {
-        if {$load ne $iterm && [[[$load getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-          incr pins
-        }
-      }
-      if {$pins > 1} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-# The split makes and destroys nothing before the incremental route starts,
-# and destroys nothing after it: tie cells and diodes destroyed after it
-# stayed in its state and the antenna repair stopped on them (segmentation
-# faults), and the nets that repair_tie_fanout made before it were left
-# without guides (18 unrouted). So each pin gets a new tie cell of the same
-# output beside it, and the old tie cell keeps its diodes alone.
-proc split_tie_nets {block nets} {
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-  set count 0
-  foreach net $nets {
-    set named {}
-    set output ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [[$iterm getMTerm] getName]
-      } elseif {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-        lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
-      }
-    }
-    if {$output eq ""} {
-      fail "eco: tie net [$net getName] has no driver"
-    }
-    foreach pair [lsort -index 0 $named] {
-      set iterm [lindex $pair 1]
-      lassign [$iterm getAvgXY] ok x y
-      # names carry the round, since a second round starts from the first's
-      set inst [odb::dbInst_create $block $master eco_tie_${::tag}_$count]
-      set tie_net [odb::dbNet_create $block eco_tie_net_${::tag}_$count]
-      if {$inst eq "NULL" || $tie_net eq "NULL"} {
-        fail "eco: tie cell eco_tie_${::tag}_$count exists already"
-      }
-      incr count
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      $iterm disconnect
-      $iterm connect $tie_net
-      [$inst findITerm $output] connect $tie_net
-    }
-  }
-  puts "eco: [llength $nets] tie nets split into $count tie cells"
-}
-
 # Routed slew. A net that the router drew around the front end or through
 # crowded channels can extract at twice the capacitance of its placement
 # estimate, which repair_design judges by, so it leaves it. Each net with a
 # load over the threshold (the slow corner's extracted slew) is cut by
-# where its loads lie, in groups of at most 16 within 200 um: a clock net
-# gets a copy of its driver, on the same input, at each further group, so
-# that the tree keeps its depth; a data net gets a buffer halfway between
-# its driver and each group that is more than 100 um away.
-proc slew_groups {points} {
-  set xs {}
-  set ys {}
-  foreach point $points {
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= 16 && $width + $height <= 200 * $::eco_dbu} {
-    return [list $points]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [slew_groups [lrange $sorted 0 [expr {$half - 1}]]] [slew_groups [lrange $sorted $half end]]]
-}
-
+# where its loads lie, in groups of at most 16 within 200 um
+# (median_clusters): a clock net gets a copy of its driver, on the same
+# input, at each further group, so that the tree keeps its depth; a data
+# net gets a buffer halfway between its driver and each group that is more
+# than 100 um away.
 proc routed_slew_nets {block threshold} {
   set found {}
   foreach net [$block getNets] {
@@ -357,7 +269,7 @@ proc routed_slew_nets {block threshold} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq $::tie_cell} {
       continue
     }
     set sta_net [get_nets -quiet [$net getName]]
@@ -374,6 +286,71 @@ proc routed_slew_nets {block threshold} {
   return [lsort -index 0 $found]
 }
 
+# Routed capacitance. A driver over its capacitance limit on the extracted
+# wires (the third layout's RAM output at 28.31 fF against 27.56 fF) gets a
+# buffer beside its pin that takes all its loads, so that it drives only
+# that buffer's input. The drivers come from the timer's own report, and a
+# line of it that is not read stops the round.
+proc routed_capacitance_nets {block} {
+  set text ""
+  tee -variable text {report_check_types -max_capacitance -violators}
+  set found {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      fail "routed capacitance: cannot read '$line'"
+    }
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] != 1} {
+      fail "routed capacitance: the timer finds [llength $sta_pin] pins named $pin"
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      fail "routed capacitance: $pin is not a driving pin on a net"
+    }
+    lappend found [list [[$iterm getNet] getName] [$iterm getNet] $iterm]
+  }
+  return [lsort -unique -index 0 $found]
+}
+
+proc repair_routed_capacitance {block nets} {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set count 0
+  foreach entry $nets {
+    lassign $entry name net driver
+    # names carry the round, since a second round starts from the first's
+    set inst [odb::dbInst_create $block $master eco_cap_${::tag}_$count]
+    set new_net [odb::dbNet_create $block eco_cap_net_${::tag}_$count]
+    if {$inst eq "NULL" || $new_net eq "NULL"} {
+      fail "eco: cell eco_cap_${::tag}_$count exists already"
+    }
+    incr count
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $new_net
+      incr loads
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+    lassign [$driver getAvgXY] ok x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "eco: routed capacitance on $name, $loads loads behind eco_cap_${::tag}_[expr {$count - 1}]"
+  }
+  puts "eco: $count buffers for routed capacitance"
+}
+
 proc repair_routed_slew {block nets} {
   set count 0
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
@@ -385,7 +362,7 @@ proc repair_routed_slew {block nets} {
     set points {}
     set named {}
     foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
         continue
       }
       lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
@@ -400,7 +377,7 @@ proc repair_routed_slew {block nets} {
     }
     lassign [$driver getAvgXY] ok dx dy
     set groups {}
-    foreach group [slew_groups $points] {
+    foreach group [median_clusters $points 16 [expr {200 * $::eco_dbu}]] {
       set x 0
       set y 0
       foreach point $group {
@@ -476,18 +453,17 @@ set violations [expr {[dict get $counts setup] + [dict get $counts hold] + [dict
 set split_clock [expr {[info exists ::env(SPLIT_CLOCK_NETS)] && $::env(SPLIT_CLOCK_NETS)}]
 set mixed [expr {$split_clock ? [mixed_clock_nets $block] : [dict create]}]
 puts "eco: [dict size $mixed] clock nets drive both tree buffers and flip-flops"
-set split_ties [expr {[info exists ::env(SPLIT_TIE_NETS)] && $::env(SPLIT_TIE_NETS)}]
-set ties [expr {$split_ties ? [tie_nets $block] : {}}]
-puts "eco: [llength $ties] tie nets drive more than one pin"
 set eco_dbu [$block getDbUnitsPerMicron]
 set slew_nets {}
+set capacitance_nets {}
 if {[info exists ::env(ROUTED_SLEW_NS)]} {
   set slew_nets [routed_slew_nets $block $::env(ROUTED_SLEW_NS)]
+  set capacitance_nets [routed_capacitance_nets $block]
 }
-puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold"
+puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold, [llength $capacitance_nets] drivers over their capacitance limit"
 
-if {$violations == 0 && [dict size $mixed] == 0 && [llength $ties] == 0 && [llength $slew_nets] == 0} {
-  puts "eco: no setup, hold, slew or capacitance violation, no clock net and no tie net to split, so the database is written unchanged"
+if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0} {
+  puts "eco: no setup, hold, slew or capacitance violation, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
   file copy -force [require_env SOURCE] $result
   write_def [require_env DEF]
   write_verilog [require_env VERILOG]
@@ -510,7 +486,7 @@ set_global_routing_layer_adjustment met4 0.1
 if {$top_layer eq "met5"} {
   set_global_routing_layer_adjustment met5 0.1
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::tie_cell -left 1 -right 1
 set antennas_before [check_antennas]
 
 # edits
@@ -520,12 +496,12 @@ set connections [connection_state $block]
 # Global routes only guide the nets that are routed again, since every other
 # net keeps its wires, so congestion is allowed in them.
 global_route -start_incremental -allow_congestion
-if {[llength $ties]} {
-  split_tie_nets $block $ties
-}
 split_mixed_clock_nets $block $mixed
 if {[llength $slew_nets]} {
   repair_routed_slew $block $slew_nets
+}
+if {[llength $capacitance_nets]} {
+  repair_routed_capacitance $block $capacitance_nets
 }
 # Untouched nets keep their extracted parasitics. Without a source, nets that
 # repair_design changes would be timed with no wire at all, so they are
@@ -551,10 +527,10 @@ for {set round 1} {1} {incr round} {
   # and leaves them behind, unconnected, so those nets are cleared again
   set unrouted [unrouted_nets $block]
   set locked [lock_unchanged $block $placement]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
+  repair_antennas $::diode_cell -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
   unlock $locked
   destroy_touched_wires $block $placement $connections $unrouted
-  filler_placement $fill_cells
+  filler_placement $::fill_cells
   global_connect
   check_placement -verbose
   route_detailed $block $round
@@ -580,15 +556,10 @@ write_verilog [require_env VERILOG]
 # timing on the routed edits
 # Extraction rewrites every wire in its own order, which the router cannot
 # read back (DRT-1010), so it runs only once the database is written.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-array set rule_of {
-  ss_100C_1v60 max
-  ff_n40C_1v95 min
-}
 foreach corner $::corners {
   set spef [file dirname $result]/spef/eco_${tag}_$corner.spef
   file mkdir [file dirname $spef]
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rule_of($corner).calibre
+  extract_parasitics -ext_model_file [extraction_rules $corner]
   write_spef $spef
   read_spef -corner $corner $spef
 }

@@ -41,7 +41,23 @@ if {[info exists ::env(SCAN_EDGE)]} {
   source [file dirname [info script]]/scan_stitch.tcl
   stitch_scan_chains $block $::env(SCAN_EDGE) $::env(SCAN_CHAINS) $reports/scan_chains.txt
 }
-buffer_ports
+# Port buffers. buffer_ports takes the kit's smallest buffer, which is the
+# delay cell clkdlybuf4s15_1 (0.6 ns at the slow corner); the top's outputs,
+# which cross the die to reach their edge, get OUTPUT_BUFFER instead.
+if {[info exists ::env(OUTPUT_BUFFER)]} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
+} else {
+  buffer_ports
+}
+# A tie cell whose pins lie far apart drives a long net that breaks the slew
+# limit at its far pins and collects antenna diodes. With TIE_SEPARATION_UM,
+# each pin gets a tie cell of its own beside it.
+if {[info exists ::env(TIE_SEPARATION_UM)]} {
+  foreach output {HI LO} {
+    repair_tie_fanout -separation $::env(TIE_SEPARATION_UM) $::tie_cell/$output
+  }
+}
 if {[info exists ::env(GLOBAL_RESULT)]} {
   write_db $::env(GLOBAL_RESULT)
 }
@@ -53,7 +69,7 @@ report_worst_slack -max
 
 # legalization
 # conb_1 abutting some cells breaks npc.2, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::tie_cell -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 

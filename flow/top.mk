@@ -59,13 +59,19 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/pdn.sig
 	$(call run,SOURCE=$< RESULT=$@ $(OPENROAD) flow/top_pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
 # placement
+# Output ports get buf_4 buffers in place of buffer_ports' delay cell, which
+# cost the third layout's scan output 0.626 ns of its 0.153 ns miss; the RAMs'
+# constant pins, on two tie cells at the east edge, get a tie cell each
+# (runs/runs.rst).
+TOP_PLACE_ARGS := OUTPUT_BUFFER=sky130_fd_sc_hd__buf_4 TIE_SEPARATION_UM=2
+
 $(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
 	  $(QUADRANT_PLACE_VIEWS) FORCE
-	$(call signature)
+	$(call signature,$(TOP_PLACE_ARGS))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/place.sig
 	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
-	  ROUTING_LAYERS=met1-met5 SCAN_EDGE=west SCAN_CHAINS="$(SCAN_CHAINS)" \
+	  ROUTING_LAYERS=met1-met5 SCAN_EDGE=west SCAN_CHAINS="$(SCAN_CHAINS)" $(TOP_PLACE_ARGS) \
 	  $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views_place)") \
 	  $(OPENROAD) flow/place.tcl,$(TOP_BUILD)/logs/4_place.log)
 
@@ -78,8 +84,14 @@ TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_m
 # 600 um (runs/runs.rst); margins of 50 and 40 stopped repair_design with a
 # segmentation fault.
 TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_MARGIN=25 MAX_WIRE_UM=600
+# Output paths whose driver lies over 500 um from the port get a chain of
+# buf_8 every 400 um in place of the buffers that repair strung on them
+# (flow/top_port_chains.tcl): scan_out[38] went from -0.014 to +0.900 ns
+# after repair on the placed tree (placement estimate, runs/runs.rst).
+TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
+	PORT_CHAIN_CELL=sky130_fd_sc_hd__buf_8
 
-$(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/clock_leaf_split.tcl \
+$(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/clock_leaf_split.tcl flow/top_port_chains.tcl \
 	  flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) $(QUADRANT)/reports/clock_ss_100C_1v60.txt \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_CTS_ARGS))

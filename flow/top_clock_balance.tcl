@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 array set members {}
 array set load_pin {}
+set macro_groups [dict create]
 set seen {}
 foreach pin $sinks {
   set name [get_full_name $pin]
@@ -66,11 +67,21 @@ foreach pin $sinks {
     continue
   }
   dict set seen $name 1
-  set root [group_of $pin]
+  # A RAM's or the front end's clock pin is a group of its own, balanced
+  # at the pin: the tree builder gives macro pins a shallower path than the
+  # registers beside them, so on a trial of the gate copies the front end's
+  # pin came 1.8 ns before the registers of its branch (placement estimate,
+  # slow corner), which no group above it can mend.
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  set macro [expr {[$master isBlock] && [$master getName] ne "tdc_quadrant"}]
+  set root [expr {$macro ? $pin : [group_of $pin]}]
   if {$root eq ""} {
     continue
   }
   set key [get_full_name $root]
+  if {$macro} {
+    dict set macro_groups $key 1
+  }
   set load_pin($key) $root
   lappend members($key) $pin
 }
@@ -130,35 +141,52 @@ proc insert_delay {key number} {
   }
 }
 
-set count 0
-set unit 0.25
-for {set round 1} {$round <= 3} {incr round} {
-  set placed {}
-  foreach key [lsort [array names members]] {
-    set before [group_mean $key]
-    set deficit [expr {$target - $before}]
-    if {$deficit < $tolerance} {
-      continue
+# Groups below the branch nets go first, then the macro pins, which sit
+# below them and so see their buffers too.
+proc balance_rounds {keys} {
+  global target tolerance
+  set unit 0.25
+  for {set round 1} {$round <= 3} {incr round} {
+    set placed {}
+    foreach key $keys {
+      set before [group_mean $key]
+      set deficit [expr {$target - $before}]
+      if {$deficit < $tolerance} {
+        continue
+      }
+      # the first round, on an estimated delay, stops short of the target
+      set share [expr {$round == 1 ? 0.6 : 1.0}]
+      set number [expr {max(1, int(round($share * $deficit / $unit)))}]
+      dict set placed $key [list $number $before]
+      insert_delay $key $number
     }
-    # the first round, on an estimated delay, stops short of the target
-    set share [expr {$round == 1 ? 0.6 : 1.0}]
-    set number [expr {max(1, int(round($share * $deficit / $unit)))}]
-    dict set placed $key [list $number $before]
-    insert_delay $key $number
+    if {[dict size $placed] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set gained 0.0
+    set buffers 0
+    dict for {key record} $placed {
+      lassign $record number before
+      set gained [expr {$gained + [group_mean $key] - $before}]
+      incr buffers $number
+    }
+    set unit [expr {max(0.05, $gained / $buffers)}]
+    puts [format "clock balance: round %d, %d buffers in %d groups, %.3f ns a buffer" $round $buffers [dict size $placed] $unit]
   }
-  if {[dict size $placed] == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  set gained 0.0
-  set buffers 0
-  dict for {key record} $placed {
-    lassign $record number before
-    set gained [expr {$gained + [group_mean $key] - $before}]
-    incr buffers $number
-  }
-  set unit [expr {max(0.05, $gained / $buffers)}]
-  puts [format "clock balance: round %d, %d buffers in %d groups, %.3f ns a buffer" $round $buffers [dict size $placed] $unit]
 }
+
+set count 0
+set macro_keys {}
+set group_keys {}
+foreach key [lsort [array names members]] {
+  if {[dict exists $macro_groups $key]} {
+    lappend macro_keys $key
+  } else {
+    lappend group_keys $key
+  }
+}
+balance_rounds $group_keys
+balance_rounds $macro_keys
 puts "clock balance: $count buffers"
 report_groups "after"

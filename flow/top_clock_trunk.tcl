@@ -53,6 +53,97 @@ proc pitch_index {x} {
   return [expr {max(0, min(3, $index))}]
 }
 
+# Clock gates. A gate whose registers lie in more than one pitch carries its
+# gated tree across the die: on the third layout the capture gate's tree ran
+# from edge to edge over the capture band and the RAM channels, and its
+# upper nets, drawn around the front end, broke the slew limit; each FIFO
+# entry's gate drove the whole merger band. Such a gate keeps the registers
+# of its own pitch and gets a copy, on the same enable and test enable, for
+# each further pitch, placed at the register nearest to the middle of that
+# pitch's registers. A copy is a sink of the clock like the gate, so the
+# trunk below hands it to its pitch's branch.
+proc clone_gates_by_pitch {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      lappend gates [list [$inst getName] $inst]
+    }
+  }
+  set copies 0
+  foreach pair [lsort -index 0 $gates] {
+    set inst [lindex $pair 1]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set by_pitch [dict create]
+    set named {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      }
+    }
+    foreach entry [lsort -index 0 $named] {
+      set iterm [lindex $entry 1]
+      set box [$iterm getBBox]
+      dict lappend by_pitch [pitch_index [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {[dict size $by_pitch] < 2} {
+      continue
+    }
+    set box [$inst getBBox]
+    set own [pitch_index [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {![dict exists $by_pitch $own]} {
+      fail "clock gates: [$inst getName] has no register in its own pitch $own"
+    }
+    foreach pitch [lsort -integer [dict keys $by_pitch]] {
+      if {$pitch == $own} {
+        continue
+      }
+      set points [dict get $by_pitch $pitch]
+      set copy [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_pitch$pitch]
+      set net [odb::dbNet_create $::block [$gated getName]_pitch$pitch]
+      if {$copy eq "NULL" || $net eq "NULL"} {
+        fail "clock gates: a copy of [$inst getName] for pitch $pitch exists already"
+      }
+      $net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set sx 0
+      set sy 0
+      foreach point $points {
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+      }
+      set sx [expr {$sx / [llength $points]}]
+      set sy [expr {$sy / [llength $points]}]
+      set nearest ""
+      set best 0
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest [lindex $point 2]
+          set best $distance
+        }
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$copy findITerm GCLK] connect $net
+      $copy setLocation {*}[[$nearest getInst] getLocation]
+      $copy setPlacementStatus PLACED
+      incr copies
+      puts [format "clock gates: %s, %d registers of pitch %d behind a copy" [$inst getName] [llength $points] $pitch]
+    }
+  }
+  puts "clock gates: $copies copies"
+}
+clone_gates_by_pitch
+
 set clock_net [[$block findBTerm clk] getNet]
 foreach index {0 1 2 3} {
   set branch_sinks(up_$index) {}
