@@ -446,7 +446,7 @@ gets the same one level, so the depth stays even. The limit comes from the
 second layout, where the routed slew at tt was at most 0.94 times (0.73 in
 the median) the placement estimate at ss, so groups are kept under 0.16 ns
 of that estimate. On the third layout the clock pins' worst slew at tt was
-125.8 ps.
+125.8 ps, and on the fourth 102.5 ps (sign-off).
 
 Because each of those nets is built as a tree of its own, the groups below
 the branch nets are balanced afterwards (``flow/top_clock_balance.tcl``).

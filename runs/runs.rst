@@ -190,6 +190,36 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,069.92
      - Top sign-off
+   * - top, gate copies, macro pins balanced, buf_4 output ports, tie per pin (chains not yet)
+     - b9cfaac (without the chains)
+     - global route
+     - -0.126
+     - 
+     - +0.080
+     - 22 cells allowed
+     - not run
+     - 2,184.08 x 2,069.92
+     - Top sign-off
+   * - top, fourth layout: the above with repeater chains on long output paths
+     - b9cfaac
+     - global route
+     - +0.095
+     - 0
+     - +0.081
+     - 2 cells allowed
+     - 0 (detailed route)
+     - 2,184.08 x 2,069.92
+     - Top sign-off
+   * - top, fourth layout, ECO, sign-off
+     - b9cfaac
+     - sign-off
+     - -0.019
+     - -0.019
+     - +0.053
+     - 2 cells allowed
+     - 0
+     - 2,184.08 x 2,069.92
+     - Top sign-off
    * - testbench and mutants
      - b375da4
      - RTL simulation

@@ -184,3 +184,81 @@ registers, which this run did not explain.
 
 The scan shift simulation (``make -f tb/sim.mk scan-sim-top``) passed on
 this layout's final netlists: SCAN PASS, 40 chains.
+
+Fourth run
+----------
+
+The top laid out again from a new placement with the flow at commit
+b9cfaac. What changed, and why, from the third run's misses:
+
+- Placement: output ports get ``buf_4`` port buffers in place of
+  buffer_ports' ``clkdlybuf4s15_1`` (0.626 ns on the third run's
+  ``scan_out[19]``), and repair_tie_fanout gives each of the 56 constant RAM
+  pins its own tie cell (the third run's 58 slew misses on antenna diodes sat
+  on the two tie nets that crossed the die). Placement took 2,328 s.
+- Tree step: the capture gate and the 16 FIFO entries' gates, whose registers
+  span pitches, get a copy for each further pitch (51 copies); RAM and
+  front-end clock pins are balanced at the pin after the subtree groups. In
+  a trial on the third run's placement, before that change, the front end's
+  pin came at 2.78 ns and the RAMs' at 2.78 to 3.73 ns against a target of
+  4.59 ns (placement estimate, ss); with it, the macro pins ended between
+  4.535 and 4.663 ns against a target of 4.624 ns (129 balance buffers).
+- Global route with those changes: -0.126 ns setup after repair, on
+  ``scan_out[38]`` (``u_quadrant_3/scan_out[6]`` to the west edge, 3.94 ns
+  through 11 buffers, some side by side and some 600 um apart), 22 congested
+  cells allowed. The route was stopped and the tree step given repeater
+  chains (``flow/top_port_chains.tcl``): 24 scan outputs lost 191 buffers
+  and got 72 ``buf_8``, one every 400 um along the channels. On the placed
+  tree the worst scan output went from -0.014 to +0.900 ns after repair
+  (placement estimate).
+- Global route again: +0.095 ns setup and +0.081 ns hold after repair,
+  2 congested cells allowed. Detailed route 1,747 s, no violation. Antenna
+  stage 1,793 s: 431 nets, then 7 and 1, then one pin diode.
+- ECO: before it, on the extraction, -0.057 ns setup (1 endpoint), +0.042 ns
+  hold and 13 slew pins, no capacitance pin (the third run had -0.133 ns and
+  105 slew pins). Round 1 put 16 cells on 17 nets over the routed-slew
+  threshold; round 2 (589 s) put 3 on 7, and its repair estimated +0.073 ns
+  on the last setup endpoint.
+
+``signoff run signoff/kaval_tdc.toml -j 8 --record``:
+
+::
+
+    SIGNOFF FAIL kaval_tdc (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, faults, record
+    fail setup/func/ss_100C_1v60: -0.019178 ns (at least 0), ts_ready to u_stamp_merger.gen_entry[15].u_clock_gate.u_cell_pitch3/GATE; 1 of 11798 endpoints miss, by 0.01918 ns in all
+    fail slew/func/ss_100C_1v60: 3 pins over; worst ANTENNA_1605/DIODE 1.322 ns (at most 0.75), ANTENNA_2519/DIODE 1.086 ns (at most 0.75)
+    fail slew/func/tt_025C_1v80: 1 pins over; worst ANTENNA_1605/DIODE 0.9019 ns (at most 0.75)
+    fail pending/capacitance/*: nothing fails under the pending row kaval_tdc:electrical:capacitance/*: remove the row
+    fail pending/output_setup/*: nothing fails under the pending row kaval_tdc:slack:output_setup/*: remove the row
+
+The scan outputs and the RAM output's load are met, and their pending rows
+are removed. Clocks passed: clock slew 102.5 ps at tt (125.8 before), port
+skew 0.309 ns, latency 4.835 ns at ss (5.56 before), the check's skew figure
+1.236 ns (0.80 before). Hold +0.053 ns, IR 1.194%, power 153.6 mW, 20,622
+placed cells (22,598 before), wire 1.836 m (1.955 before). DRC, LVS (109,560
+instances), gatesim (24 of 24), equivalence, crossings and the rest passed.
+
+The two misses:
+
+- Slew: the three pins are on one net, net9066, from ``wire9202`` in the
+  west channel. Round 2 put its only load behind a buffer halfway
+  (``eco_slew_6_final_2``), but its two antenna diodes, placed for its old
+  route 1,000 um south, stayed on the driver's side, since the routed-slew
+  step leaves diodes where they are. Next: move each diode to the new net of
+  the group nearest it, before the incremental route starts.
+- Setup: the enables of the FIFO gates' copies start in the merger's middle
+  and cross to the east pitch through six wire buffers; the ECO's repair
+  judged its buffer on placement parasitics of the rerouted net (+0.073 ns)
+  and the extraction gave -0.019 ns. Next: a wider setup margin for rerouted
+  nets in the ECO, or an enable register copy per pitch.
+
+Flat timing (``make flat-timing`` on this run's netlists and extraction):
+FLAT PASS. Setup +0.111 ns at ss in func mode, against sign-off's -0.019 ns
+on the same mode and corner (the cause of the difference was not looked
+into), hold +0.053 ns at ff, code window hold
++0.364 ns at ss (-0.030 before) and +0.700 ns at ff. At ss the RAM clock pins
+arrive at 4.656 to 5.176 ns, the front end's at 4.772 ns, the top's
+registers at 4.301 to 5.599 ns and the quadrants' at 4.575 to 5.249 ns.
+
+The scan shift simulation (``make -f tb/sim.mk scan-sim-top``) passed on
+this layout's final netlists: SCAN PASS, 40 chains.

@@ -15,56 +15,65 @@ The partition `tdc_quadrant` is signed off: `signoff run
 signoff/tdc_quadrant.toml` ended SIGNOFF PASS with 27 checks passed (flow at
 commit ac4e018, recorded in commit e2b86ad; its database was rebuilt from
 global routing at commit f68311e and came out byte-identical). The top
-`kaval_tdc` is not signed off: its third layout (tree at commit e8799ff, ECO
-at commit 9fd42fa, `signoff run signoff/kaval_tdc.toml`, recorded) ended
-SIGNOFF FAIL with 27 checks passed, the clock check failing only on its
-stale pending row (removed since), and two items open in `signoff/pending`:
-electrical (79 slew pins at ss, one RAM output load) and one scan output
-0.153 ns short of setup. Clock slew at tt is now met (125.8 ps). DRC, LVS,
-IR (1.194%), gatesim, levels and hold passed. The RTL is frozen at commit
-12be263, with the outline of 2,184.08 x 2,069.92 um.
+`kaval_tdc` is not signed off: its fourth layout (flow at commit b9cfaac,
+laid out from a new placement, `signoff run signoff/kaval_tdc.toml`,
+recorded) ended SIGNOFF FAIL with 28 checks passed and two items open in
+`signoff/pending`: one setup endpoint 0.019 ns short at ss, and three slew
+pins at ss on one net. Clocks, DRC, LVS, IR (1.194%), gatesim, levels,
+hold and the scan outputs passed, and flat timing passed (FLAT PASS). The
+RTL is frozen at commit 12be263, with the outline of 2,184.08 x 2,069.92 um.
 
 ## Targets and results
 
 Each figure names its run; the run records are in `runs/`. Partition figures
 are from its sign-off run recorded in commit e2b86ad; top figures from the
-top's third sign-off run (flow at 9fd42fa, recorded in `runs/signoff.csv`).
+top's fourth sign-off run (flow at b9cfaac, recorded in `runs/signoff.csv`).
 Figures resting on the typical-only RAM model or on the front end's own
 views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns; top -0.153 ns on one scan output in func mode (1 of 299 port endpoints), every other endpoint met | sign-off, both levels | partition met; top open |
-| hold at ff | partition +0.054 ns; top +0.050 ns | sign-off, both levels | met |
-| front-end interface at both corners | code window hold -0.030 ns at ss; codes hold +0.529 ns, select hold +0.369 ns (ff); setups met | `make flat-timing` on the third layout (estimate) | open by 30 ps |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns; top -0.019 ns on one clock-gate enable (1 of 11,798 endpoints), scan outputs met | sign-off, both levels | partition met; top open |
+| hold at ff | partition +0.054 ns; top +0.053 ns | sign-off, both levels | met |
+| front-end interface at both corners | code window hold +0.364 ns (ss), +0.700 ns (ff); select hold +0.228 ns (ff); setups met | `make flat-timing` on the fourth layout (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | partition utilization 54% | 54% at the floorplan, 57.5% routed | floorplan check, partition sign-off | met at placement |
 | outline near 1.1:1, wider than tall | 2,184.08 x 2,069.92 um (1.055:1) | top floorplan | met |
 | static IR (1% partition, 2% top, front end 2%) | partition 0.015%; top 1.194% at the front end's pin | sign-off ir, both levels | met |
-| clock slew 150 ps at tt | partition 94.9 ps; top 125.8 ps | sign-off clocks | met |
-| electrical limits | partition clean; top 79 slew pins (ss) and 1 capacitance pin over | sign-off electrical | top open |
+| clock slew 150 ps at tt | partition 94.9 ps; top 102.5 ps | sign-off clocks | met |
+| electrical limits | partition clean; top 3 slew pins at ss (1 at tt), all on one net; capacitance met | sign-off electrical | top open |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim-quadrant`, `make -f tb/sim.mk scan-sim-top` (final netlists) | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` (CI) | met |
 | coverage 90%, mutants | lines 97.5%, branches 95.7%; 28 of 30 and 18 of 20 | partition sign-off | met |
 | gate-level simulation from random starts | 22 of 22 (partition), 24 of 24 (top) | sign-off gatesim | met |
-| DRC and LVS | no marker at either level; LVS clean (60,497 and 111,140 instances) | sign-off | met |
+| DRC and LVS | no marker at either level; LVS clean (60,497 and 109,560 instances) | sign-off | met |
 | size: about 16,000 cells a quadrant, 13,000 at the top | 23,666 and 11,291 synthesized | synthesis | missed: one RLS engine is about 13,000 cells |
 
 ## Status
 
 Closed: specification, RTL (frozen), bench with coverage and mutants in CI,
 constraints, scan and its shift simulations at both levels, the four-state
-simulation, and the partition from RTL to a signed-off GDS (SIGNOFF PASS).
-The top is routed and streamed to GDS; its third sign-off run leaves two items open, and its clock slew is met.
+simulation, flat timing (FLAT PASS on the top's fourth layout), and the
+partition from RTL to a signed-off GDS (SIGNOFF PASS). The top is routed and
+streamed to GDS; its fourth sign-off run leaves two items open.
 
 Open (each in `signoff/pending`):
-- Top data and clock-buffer slew at ss: 58 antenna diodes left on the two former tie nets, and the capture tree's upper nets, drawn around the front end (`runs/top_signoff.rst`, third run).
-- One RAM output load (28.31 fF against 27.56 fF).
-- Top scan output `scan_out[19]`, 0.153 ns short in func mode.
-- Flat timing: FLAT FAIL on the third layout, the same scan output and the front end's code window hold at ss (-0.030 ns).
-- The third layout's RAM clock pins arrive from 3.1 to 6.2 ns at ss against 5.4 to 6.3 ns at the top's registers (flat timing); not yet explained.
-- The clock-split procedure is written in `flow/eco.tcl` only, and the quadrant's recorded PASS was made with the flow at ac4e018; its clock-tree step, rerun with commit e8799ff's script, came out with one instance mirrored differently (optimize_mirroring), not byte-identical.
+- One setup endpoint at ss, 0.019 ns short: `ts_ready` to the enable of a
+  clock-gate copy in the east pitch, whose enable crosses the die
+  (`runs/top_signoff.rst`, fourth run).
+- Slew at ss on one net (three pins, 1.322 ns worst): the ECO buffered the
+  net's load but left its two antenna diodes on the driver's side.
+
+Weaknesses:
+- The quadrant's recorded PASS was made with the flow at ac4e018; its
+  clock-tree step, rerun with later scripts, came out with one instance
+  mirrored differently (optimize_mirroring), not byte-identical.
+- The quadrant's ports keep buffer_ports' delay cell (clkdlybuf4s15_1); only
+  the top's outputs were changed.
+- The ECO judges its repairs on placement parasitics for the nets that it
+  routes again, which left the setup endpoint above 0.09 ns short of its
+  estimate.
 
 ## Documents
 
