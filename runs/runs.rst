@@ -220,6 +220,16 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,069.92
      - Top sign-off
+   * - top, fourth layout, trial of a third ECO round outside the flow (diodes off the slew nets, 0.2 ns setup margin)
+     - b9cfaac (scratch copy of flow/eco.tcl)
+     - ECO, own extraction
+     - +0.121
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 2,184.08 x 2,069.92
+     - Top sign-off
    * - testbench and mutants
      - b375da4
      - RTL simulation

@@ -262,3 +262,15 @@ registers at 4.301 to 5.599 ns and the quadrants' at 4.575 to 5.249 ns.
 
 The scan shift simulation (``make -f tb/sim.mk scan-sim-top``) passed on
 this layout's final netlists: SCAN PASS, 40 chains.
+
+A trial of a third ECO round, outside the flow (a scratch copy of
+``flow/eco.tcl`` run once on this run's final database and the flow's own
+extraction of it; nothing of it is committed or in the GDS): the diodes on
+the nets over the routed-slew threshold were removed before the incremental
+route (16 diodes on 6 nets), and the setup margin of the repair was 0.2 ns
+in place of 0.05. Its repair resized 4 gates and swapped 2 pins on the 7
+endpoints under 0.2 ns. On its own extraction it read +0.121 ns setup at
+ss, +0.054 ns hold at ff, and 2 slew pins at 0.77 ns on another net
+(``_10644_``); it was not signed off. It is the next change to the ECO,
+with a third round, and the slew threshold of its routed-slew step is to
+come down so that nets just under the limit are caught.
