@@ -90,14 +90,7 @@ set leaf_pins 0
 foreach entry $leaf_nets {
   lassign $entry net points
   foreach cluster [median_clusters $points $leaf_max_sinks $leaf_max_span] {
-    set x 0
-    set y 0
-    foreach point $cluster {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
-    set x [expr {$x / [llength $cluster]}]
-    set y [expr {$y / [llength $cluster]}]
+    lassign [point_centroid $cluster] x y
     # cell and net named apart, since a parasitics file reads NET:N as a
     # pin of an instance of the same name
     set inst [odb::dbInst_create $leaf_block [leaf_master [llength $cluster]] clk_leaf_$leaf_count]

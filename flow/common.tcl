@@ -191,6 +191,17 @@ proc extraction_rules {corner} {
   return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rule_of($corner).calibre
 }
 
+# The mean of points {x y ...} (database units), rounded down as integers.
+proc point_centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 # Points {x y ...} (database units) are halved at the median of the larger
 # side of their box until each part holds at most max_count points within
 # max_span (width plus height). The top's leaf split and the ECO's

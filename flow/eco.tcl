@@ -378,14 +378,7 @@ proc repair_routed_slew {block nets} {
     lassign [$driver getAvgXY] ok dx dy
     set groups {}
     foreach group [median_clusters $points 16 [expr {200 * $::eco_dbu}]] {
-      set x 0
-      set y 0
-      foreach point $group {
-        incr x [lindex $point 0]
-        incr y [lindex $point 1]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
+      lassign [point_centroid $group] x y
       lappend groups [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $group]
     }
     set groups [lsort -integer -index 0 $groups]

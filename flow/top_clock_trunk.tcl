@@ -113,14 +113,7 @@ proc clone_gates_by_pitch {} {
           [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
       }
-      set sx 0
-      set sy 0
-      foreach point $points {
-        incr sx [lindex $point 0]
-        incr sy [lindex $point 1]
-      }
-      set sx [expr {$sx / [llength $points]}]
-      set sy [expr {$sy / [llength $points]}]
+      lassign [point_centroid $points] sx sy
       set nearest ""
       set best 0
       foreach point $points {
