@@ -2,7 +2,8 @@
 # extraction at the slow and the fast corner. Round 1 starts from the
 # antenna stage; round 2 starts from round 1's database and the extraction
 # that round 1 made of it, for what the routes of round 1's edits changed.
-# A round with nothing to mend copies its database.
+# The top has a third round on the same terms, for what round 2's routes
+# changed. A round with nothing to mend copies its database.
 .PHONY: eco-quadrant eco-top
 
 ECO_FROM := 6_3_antenna
@@ -14,13 +15,16 @@ eco-top: $(TOP_BUILD)/6_final.odb
 # flip-flops on branch nets of either level's tree go behind a buffer of
 # their own (flow/eco.tcl)
 QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
-# and at the top, nets over 0.70 ns of extracted slew at the slow corner are
-# cut by their loads' places (0.75 ns is the limit), and drivers over their
-# capacitance limit get a buffer beside them; the top's tie cells get one
-# for each pin at placement (flow/place.tcl)
-TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70
+# and at the top, nets over 0.65 ns of extracted slew at the slow corner are
+# cut by their loads' places (0.75 ns is the limit; a net at 0.70 ns or
+# under on the fourth layout rose to 0.77 ns once rerouted) and lose their
+# antenna diodes, drivers over their capacitance limit get a buffer beside
+# them, and setup is repaired to a 0.2 ns margin; the top's tie cells get
+# one for each pin at placement (flow/place.tcl)
+TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.65 ECO_SETUP_MARGIN=0.2
 
-# round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
+# rounds 1 and 2: $(1) level folder, $(2) SDC, $(3) layers, $(4) options
+# and views, $(5) name of round 2's result
 define eco_rounds
 $(1)/spef/$(ECO_FROM)_%.spef: $(1)/$(ECO_FROM).odb flow/extract.tcl
 	$$(call run,SOURCE=$$< CORNER=$$* SPEF=$$@ $(4) $$(OPENROAD) flow/extract.tcl,$(1)/logs/6_4_extract_$$*.log)
@@ -31,8 +35,8 @@ $(1)/6_4_eco.odb: $(1)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(1)/spef
 	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_4_eco.log)
 
-$(1)/6_final.odb: $(1)/6_4_eco.odb $(1)/stamps/eco.sig
-	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/6_final.def VERILOG=$(1)/6_final.v \
+$(1)/$(5).odb: $(1)/6_4_eco.odb $(1)/stamps/eco.sig
+	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(5).def VERILOG=$(1)/$(5).v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_6_4_eco_$(corner).spef) \
 	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_5_eco.log)
@@ -42,11 +46,18 @@ endef
 $(QUADRANT)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature,$(QUADRANT_ECO_OPTIONS))
 
-$(eval $(call eco_rounds,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS)))
+$(eval $(call eco_rounds,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS),6_final))
 
 # top, with the views of the routed partition
 $(TOP_BUILD)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_ECO_OPTIONS))
 
-$(eval $(call eco_rounds,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS)))
+$(eval $(call eco_rounds,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_5_eco))
+
+# round 3 of the top, from round 2's database and extraction
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_5_eco.odb $(TOP_BUILD)/stamps/eco.sig
+	$(call run,SOURCE=$< RESULT=$@ DEF=$(TOP_BUILD)/6_final.def VERILOG=$(TOP_BUILD)/6_final.v \
+	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(TOP_BUILD)/spef/eco_6_5_eco_$(corner).spef) \
+	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 \
+	  $(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS) $(OPENROAD) flow/eco.tcl,$(TOP_BUILD)/logs/6_6_eco.log)

@@ -351,6 +351,30 @@ proc repair_routed_capacitance {block nets} {
   puts "eco: $count buffers for routed capacitance"
 }
 
+# The antenna diodes of a net that the routed-slew step cuts were placed for
+# its old route and stay on the driver's side of the new buffers, where the
+# fourth layout's net9066 kept 1.322 ns of slew from two of them. They are
+# removed before the cut, and the antenna repair after the route places what
+# the new wires need.
+proc remove_slew_diodes {block nets} {
+  set count 0
+  foreach entry $nets {
+    set net [lindex $entry 1]
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::diode_cell} {
+        lappend diodes $inst
+      }
+    }
+    foreach inst $diodes {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  puts "eco: $count antenna diodes removed from [llength $nets] routed-slew nets"
+}
+
 proc repair_routed_slew {block nets} {
   set count 0
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
@@ -488,6 +512,9 @@ set placement [placement_state $block]
 set connections [connection_state $block]
 # Global routes only guide the nets that are routed again, since every other
 # net keeps its wires, so congestion is allowed in them.
+if {[llength $slew_nets]} {
+  remove_slew_diodes $block $slew_nets
+}
 global_route -start_incremental -allow_congestion
 split_mixed_clock_nets $block $mixed
 if {[llength $slew_nets]} {
@@ -503,8 +530,11 @@ if {[llength $capacitance_nets]} {
 est::set_parasitics_src placement
 repair_design
 # Changed nets are timed on global-route estimates until they are routed, so
-# both margins allow 50 ps for the spread against extraction.
-repair_timing -setup -setup_margin 0.05
+# both margins allow 50 ps for the spread against extraction by default.
+# ECO_SETUP_MARGIN sets a wider setup margin: on the fourth top layout a
+# fix judged at +0.073 ns came out at -0.019 ns once routed.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.05
 legalize $block $placement
 destroy_touched_wires $block $placement $connections
