@@ -15,13 +15,15 @@ eco-top: $(TOP_BUILD)/6_final.odb
 # flip-flops on branch nets of either level's tree go behind a buffer of
 # their own (flow/eco.tcl)
 QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
-# and at the top, nets over 0.65 ns of extracted slew at the slow corner are
-# cut by their loads' places (0.75 ns is the limit; a net at 0.70 ns or
-# under on the fourth layout rose to 0.77 ns once rerouted) and lose their
-# antenna diodes, drivers over their capacitance limit get a buffer beside
-# them, and setup is repaired to a 0.2 ns margin; the top's tie cells get
-# one for each pin at placement (flow/place.tcl)
-TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.65 ECO_SETUP_MARGIN=0.2
+# and at the top, nets over 0.70 ns of extracted slew at the slow corner are
+# cut by their loads' places (0.75 ns is the limit) and lose their antenna
+# diodes, drivers over their capacitance limit get a buffer beside them, and
+# setup is repaired to a 0.2 ns margin; a net that a round's routes push
+# over the limit is left to the next round. At 0.65 ns the step took 54
+# nets on the fifth layout, the clock trunk among them, whose copies cost
+# 0.64 ns of setup. The top's tie cells get one for each pin at placement
+# (flow/place.tcl).
+TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ECO_SETUP_MARGIN=0.2
 
 # rounds 1 and 2: $(1) level folder, $(2) SDC, $(3) layers, $(4) options
 # and views, $(5) name of round 2's result
