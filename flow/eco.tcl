@@ -373,6 +373,39 @@ proc remove_slew_diodes {block nets} {
     }
   }
   puts "eco: $count antenna diodes removed from [llength $nets] routed-slew nets"
+  close_diode_name_gaps $block
+}
+
+# repair_antennas names its diodes ANTENNA_<n> from the first free n
+# upwards and fails on the next taken name (a segmentation fault in
+# setDiodeLoc on the fifth top layout, after 42 diodes were removed). The
+# highest-numbered diodes therefore take the names of the removed ones, so
+# that the numbers run without a gap.
+proc close_diode_name_gaps {block} {
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set numbers [lsort -integer $numbers]
+  set renamed 0
+  set next 1
+  while {[llength $numbers] > 0} {
+    if {[lindex $numbers 0] == $next} {
+      set numbers [lrange $numbers 1 end]
+    } else {
+      set last [lindex $numbers end]
+      set numbers [lrange $numbers 0 end-1]
+      set inst [$block findInst ANTENNA_$last]
+      if {![$inst rename ANTENNA_$next]} {
+        fail "eco: ANTENNA_$last cannot be renamed ANTENNA_$next"
+      }
+      incr renamed
+    }
+    incr next
+  }
+  puts "eco: $renamed antenna diodes renamed to close the gaps in their numbers"
 }
 
 proc repair_routed_slew {block nets} {
@@ -534,7 +567,12 @@ repair_design
 # ECO_SETUP_MARGIN sets a wider setup margin: on the fourth top layout a
 # fix judged at +0.073 ns came out at -0.019 ns once routed.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair inserts no buffers: rebuffering builds its trees from global
+# routes, which the incremental routing holds only for the nets that it
+# routes again, and on the fifth top layout's second round it stopped with
+# RSZ-0074 on a clock-gate enable that kept its wires. Sizing, pin swaps,
+# buffer removal and cloning stay.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin 0.05
 legalize $block $placement
 destroy_touched_wires $block $placement $connections
