@@ -230,6 +230,56 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,069.92
      - Top sign-off
+   * - quadrant, rebuilt from a clean build on a new machine, sign-off
+     - 388e5ad
+     - sign-off
+     - +0.566
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 
+     - Quadrant sign-off
+   * - top, fifth layout (from a clean build; the same placement, tree and global route as the fourth), ECO with a 0.65 ns routed-slew threshold
+     - 388e5ad
+     - ECO round 1, stopped
+     - -0.639 (estimate in repair)
+     - 
+     - 
+     - 
+     - 
+     - 2,184.08 x 2,069.92
+     - Top sign-off
+   * - top, fifth layout, ECO round 1 with 0.70 ns, diodes removed
+     - 1caa8ae
+     - ECO round 1, stopped (segmentation fault in repair_antennas)
+     - +0.212 (estimate in repair)
+     - 0
+     - +0.075
+     - 
+     - 
+     - 2,184.08 x 2,069.92
+     - Top sign-off
+   * - top, fifth layout, ECO round 2 with rebuffering in setup repair
+     - 1caa8ae and the diode renaming of 42992d9, uncommitted
+     - ECO round 2, stopped (RSZ-0074)
+     - +0.156
+     - 0
+     - +0.028
+     - 
+     - 
+     - 2,184.08 x 2,069.92
+     - Top sign-off
+   * - top, fifth layout, three ECO rounds, sign-off
+     - 42992d9
+     - sign-off
+     - +0.201
+     - 0
+     - +0.050
+     - 2 cells allowed
+     - 0
+     - 2,184.08 x 2,069.92
+     - Top sign-off
    * - testbench and mutants
      - b375da4
      - RTL simulation

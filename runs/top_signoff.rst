@@ -274,3 +274,94 @@ ss, +0.054 ns hold at ff, and 2 slew pins at 0.77 ns on another net
 (``_10644_``); it was not signed off. It is the next change to the ECO,
 with a third round, and the slew threshold of its routed-slew step is to
 come down so that nets just under the limit are caught.
+
+Fifth run
+---------
+
+The whole design rebuilt from a clean build folder on a new machine: the
+partition with the flow of commit 388e5ad, the top with that of commit
+42992d9. The partition was laid out again and signed off again (``signoff run signoff/tdc_quadrant.toml -j 6 --record``: SIGNOFF
+PASS, 27 passed, setup +0.566 ns, hold +0.054 ns; its recorded figures came
+out equal to those of commit e2b86ad). The top's floorplan, placement
+(949 s), tree (73 s: 51 gate copies, 129 balance buffers, target 4.624 ns)
+and global route (152 s: +0.095 ns setup and +0.081 ns hold after repair,
+2 congested cells allowed) gave the same figures as the fourth run.
+Detailed route 594 s, no violation; antenna stage 636 s.
+
+Before the ECO, on the flow's extraction: +0.049 ns setup at ss, +0.014 ns
+hold at ff, 15 slew pins, no capacitance pin. The ECO took four tries:
+
+- Routed-slew threshold 0.65 ns (commit 388e5ad): the step took 54 nets,
+  the clock trunk among them (``clknet_trunk``, 3 copies of its driver), and
+  removed 134 diodes. The setup repair then started at -0.639 ns on the
+  gate copies' enables and stopped::
+
+      [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+  Cause: the trunk's driver copies delayed the branches behind them. Fix:
+  the threshold back at 0.70 ns (commit 1caa8ae), which takes 21 nets (2
+  trunk branches with a diode at 0.86 and 0.70 ns, no trunk root). A
+  scratch copy of round 1, stopped after its repairs, read +0.212 ns setup
+  and 1 slew pin on its estimate, against 10 slew pins without the diode
+  removal.
+- 0.70 ns with the diodes removed: the antenna repair after the route
+  stopped with a segmentation fault in ``grt::RepairAntennas::setDiodeLoc``.
+  Two scratch copies isolated it: without buffer removal in the setup
+  repair it still crashed; without the diode removal it did not. Cause:
+  repair_antennas names a new diode after the first free ``ANTENNA_<n>``
+  and does not skip names that are taken further on, so the 42 gaps left by
+  the removed diodes made it create a cell whose name existed. Fix
+  (commit 42992d9): the highest-numbered diodes take the removed ones'
+  names.
+- Round 1 then passed (651 s; on its own extraction, +0.215 ns setup,
+  +0.028 ns hold, 2 slew pins at 0.78 ns on ``_10643_``). Round 2 stopped
+  in the setup repair::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin '_11487_/Y' and net 'u_stamp_merger.gen_entry\[15\].entry_enable' at grid (783150, 93150): found route to 1 pins, expected 4
+
+  Cause: rebuffering builds its trees from global routes, which the
+  incremental routing holds only for the nets it routes again. Fix (commit
+  42992d9): setup repair without buffer insertion (sizing, pin swaps,
+  buffer removal and cloning stay). Round 1 was run again with it and gave
+  the same figures.
+- With commit 42992d9: round 1 651 s, round 2 272 s (read +0.156 ns setup
+  in a fresh session, against the +0.215 ns that round 1 read in its own;
+  2 gates sized up, 1 pin swap, 2 hold buffers; after it +0.202 ns setup,
+  +0.051 ns hold, no slew or capacitance pin), round 3 199 s (nothing to
+  mend, the same figures).
+
+The partition's ECO stamp was written by hand for this run after the ECO
+changes: its options set none of the new steps (no routed-slew threshold),
+its setup repair had nothing to repair (+0.566 ns), so the partition's ECO
+was not run again; the recorded partition sign-off above is from the
+partition as built before those changes.
+
+``signoff run signoff/kaval_tdc.toml -j 8 --record`` (after the two
+pending rows were removed):
+
+::
+
+    SIGNOFF PASS kaval_tdc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    setup/func/ss_100C_1v60: 0.20097 ns (at least 0), ts_ready to u_stamp_merger.gen_entry[15].u_clock_gate.u_cell_pitch3/GATE
+    hold/func/ff_n40C_1v95: 0.049944 ns (at least 0), u_stamp_merger.merger_beat[53]_reg/Q to u_stamp_merger.fifo_entry[3651]_reg/D
+    slew/func/ss_100C_1v60: 0 pins over; worst u_calibration_ram_0.u_sram/addr0[7] 0.5711 ns (at most 0.75)
+    capacitance/func/ss_100C_1v60: 0 pins over; worst u_calibration_ram_3.u_sram/dout0[4] 23.2 fF (at most 27.56)
+
+Clock slew 101.8 ps at tt, latency 4.836 ns at ss, port skew 0.337 ns at ss
+(at most 0.5), the check's skew figure 1.230 ns. IR 1.194% (VPWR) at the
+front end, power 153.6 mW, 20,615 placed cells, wire 1.833 m, LVS 109,558
+instances, DRC (524 s), gatesim 24 of 24, equivalence, levels and goals
+passed. An earlier run of the same command on the same database, stopped
+before its LVS and DRC had ended, failed slack and electrical only on the
+then stale pending rows ("nothing fails under the pending row").
+
+Flat timing (``make flat-timing``): FLAT PASS. Setup +0.344 ns at ss in func
+mode (sign-off +0.201 ns; flat timing reads the partitions' netlists and
+parasitics where sign-off reads their views, and the difference was not
+looked into further), hold +0.050 ns at ff, code window hold +0.361 ns at ss
+and +0.702 ns at ff, select hold +0.217 ns at ff. At ss the RAM clock pins
+arrive at 4.678 to 5.185 ns, the front end's at 4.779 ns, the top's
+registers at 4.306 to 5.598 ns and the quadrants' at 4.561 to 5.230 ns.
+
+The scan shift simulation (``make -f tb/sim.mk scan-sim-top``) on this
+layout's final netlists: SCAN PASS, 40 chains.

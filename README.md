@@ -11,69 +11,78 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level](runs/kaval_tdc_layout.png)
 
-The partition `tdc_quadrant` is signed off: `signoff run
-signoff/tdc_quadrant.toml` ended SIGNOFF PASS with 27 checks passed (flow at
-commit ac4e018, recorded in commit e2b86ad; its database was rebuilt from
-global routing at commit f68311e and came out byte-identical). The top
-`kaval_tdc` is not signed off: its fourth layout (flow at commit b9cfaac,
-laid out from a new placement, `signoff run signoff/kaval_tdc.toml`,
-recorded) ended SIGNOFF FAIL with 28 checks passed and two items open in
-`signoff/pending`: one setup endpoint 0.019 ns short at ss, and three slew
-pins at ss on one net. Clocks, DRC, LVS, IR (1.194%), gatesim, levels,
-hold and the scan outputs passed, and flat timing passed (FLAT PASS). The
-RTL is frozen at commit 12be263, with the outline of 2,184.08 x 2,069.92 um.
+Both levels are signed off. The partition `tdc_quadrant`: `signoff run
+signoff/tdc_quadrant.toml` ended SIGNOFF PASS with 27 checks passed, on a
+layout rebuilt from a clean build folder with the flow at commit 388e5ad
+(its recorded figures equal those first recorded in commit e2b86ad). The
+top `kaval_tdc`: its fifth layout (flow at commit 42992d9, rebuilt from a
+clean build folder) ended SIGNOFF PASS with 30 checks passed in `signoff
+run signoff/kaval_tdc.toml` (recorded in `runs/signoff.csv`), with setup
++0.201 ns at ss and hold +0.050 ns at ff; `signoff/pending` is empty. Flat
+timing passed (FLAT PASS). The RTL is frozen at commit 12be263, with the
+outline of 2,184.08 x 2,069.92 um.
 
 ## Targets and results
 
 Each figure names its run; the run records are in `runs/`. Partition figures
-are from its sign-off run recorded in commit e2b86ad; top figures from the
-top's fourth sign-off run (flow at b9cfaac, recorded in `runs/signoff.csv`).
+are from its sign-off run on the flow at 388e5ad (the same figures as
+recorded in commit e2b86ad); top figures from the top's fifth sign-off run
+(flow at 42992d9, recorded in `runs/signoff.csv`).
 Figures resting on the typical-only RAM model or on the front end's own
 views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns; top -0.019 ns on one clock-gate enable (1 of 11,798 endpoints), scan outputs met | sign-off, both levels | partition met; top open |
-| hold at ff | partition +0.054 ns; top +0.053 ns | sign-off, both levels | met |
-| front-end interface at both corners | code window hold +0.364 ns (ss), +0.700 ns (ff); select hold +0.228 ns (ff); setups met | `make flat-timing` on the fourth layout (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns; top +0.201 ns, scan outputs +0.958 ns | sign-off, both levels | met |
+| hold at ff | partition +0.054 ns; top +0.050 ns | sign-off, both levels | met |
+| front-end interface at both corners | code window hold +0.361 ns (ss), +0.702 ns (ff); select hold +0.217 ns (ff); setups met | `make flat-timing` on the fifth layout (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | partition utilization 54% | 54% at the floorplan, 57.5% routed | floorplan check, partition sign-off | met at placement |
 | outline near 1.1:1, wider than tall | 2,184.08 x 2,069.92 um (1.055:1) | top floorplan | met |
-| static IR (1% partition, 2% top, front end 2%) | partition 0.015%; top 1.194% at the front end's pin | sign-off ir, both levels | met |
-| clock slew 150 ps at tt | partition 94.9 ps; top 102.5 ps | sign-off clocks | met |
-| electrical limits | partition clean; top 3 slew pins at ss (1 at tt), all on one net; capacitance met | sign-off electrical | top open |
+| static IR (1% partition, 2% top, front end 2%) | partition 0.015%; top 1.194% at the front end's pin | sign-off ir, both levels; `make frontend-ir` | met |
+| clock slew 150 ps at tt | partition 94.9 ps; top 101.8 ps | sign-off clocks | met |
+| electrical limits | both levels clean; top worst slew 0.571 ns at ss (limit 0.75), capacitance 23.2 of 27.56 fF | sign-off electrical | met |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim-quadrant`, `make -f tb/sim.mk scan-sim-top` (final netlists) | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` (CI) | met |
 | coverage 90%, mutants | lines 97.5%, branches 95.7%; 28 of 30 and 18 of 20 | partition sign-off | met |
 | gate-level simulation from random starts | 22 of 22 (partition), 24 of 24 (top) | sign-off gatesim | met |
-| DRC and LVS | no marker at either level; LVS clean (60,497 and 109,560 instances) | sign-off | met |
+| DRC and LVS | no marker at either level; LVS clean (60,497 and 109,558 instances) | sign-off | met |
 | size: about 16,000 cells a quadrant, 13,000 at the top | 23,666 and 11,291 synthesized | synthesis | missed: one RLS engine is about 13,000 cells |
 
 ## Status
 
 Closed: specification, RTL (frozen), bench with coverage and mutants in CI,
 constraints, scan and its shift simulations at both levels, the four-state
-simulation, flat timing (FLAT PASS on the top's fourth layout), and the
-partition from RTL to a signed-off GDS (SIGNOFF PASS). The top is routed and
-streamed to GDS; its fourth sign-off run leaves two items open.
+simulation, flat timing (FLAT PASS on the top's fifth layout), and both
+levels from RTL to a signed-off GDS (SIGNOFF PASS at each;
+`runs/quadrant_signoff.rst`, `runs/top_signoff.rst`, fifth run).
 
-Open (each in `signoff/pending`):
-- One setup endpoint at ss, 0.019 ns short: `ts_ready` to the enable of a
-  clock-gate copy in the east pitch, whose enable crosses the die
-  (`runs/top_signoff.rst`, fourth run).
-- Slew at ss on one net (three pins, 1.322 ns worst): the ECO buffered the
-  net's load but left its two antenna diodes on the driver's side.
+Open: nothing in `signoff/pending`.
 
 Weaknesses:
-- The quadrant's recorded PASS was made with the flow at ac4e018; its
-  clock-tree step, rerun with later scripts, came out with one instance
-  mirrored differently (optimize_mirroring), not byte-identical.
+- The top's margins are thin at the fast corner: hold +0.050 ns (flat
+  timing agrees, +0.050 ns), on a FIFO entry's data pin.
+- Flat timing reads +0.344 ns of setup at ss where sign-off, with the
+  partitions' views, reads +0.201 ns on the same endpoint; the cause was not
+  looked into.
+- The ECO judges its repairs on placement parasitics for the nets that it
+  routes again: round 1 read +0.215 ns in its own session and the next
+  round, from the same extraction in a fresh session, +0.156 ns.
+- The partition's ECO stamp was set by hand in the build that gave these
+  figures, after the ECO's top-only changes, so the partition was not run
+  again through its ECO with the last `flow/eco.tcl`; its options reach
+  none of the new steps and its setup repair had nothing to do.
+- A round of the ECO with nothing to mend copies its database with the
+  source's date cut to the second, so `make` can take that round as out of
+  date and run it again.
 - The quadrant's ports keep buffer_ports' delay cell (clkdlybuf4s15_1); only
   the top's outputs were changed.
-- The ECO judges its repairs on placement parasitics for the nets that it
-  routes again, which left the setup endpoint above 0.09 ns short of its
-  estimate.
+- Building a pin's centre point is written three times in the flow (the
+  leaf split, the ECO's routed-slew step, the clock-gate copies), and the
+  ECO's capacitance step builds by hand what `insert_buffer` does.
+- `make` runs that overlap race on the stages' signature files; run one at
+  a time.
 
 ## Documents
 
@@ -87,7 +96,7 @@ Weaknesses:
 
 ## Tools
 
-The project needs the machine's `signoff` command (version 1.6), which is the
+The project needs the machine's `signoff` command (version 1.6d), which is the
 sign-off of this project, with Yosys, OpenROAD, Verilator, Icarus Verilog,
 KLayout (with its Python module), Python 3 and the sky130A PDK
 (sky130_fd_sc_hd and sky130_sram_macros) under `PDK_ROOT`, and the
