@@ -136,3 +136,19 @@ recorded in commit e2b86ad):
 The run before it, on the same database with the clock-slew row still in
 ``signoff/pending``, ended FAIL on that row alone ("nothing fails under the
 pending row"), which was then removed.
+
+Rebuilt from a clean build folder
+---------------------------------
+
+The partition was laid out again from RTL on a new machine, with the flow of
+commit 388e5ad, and its ECO rounds, views and GDS again with that of commit
+9e2344d; the second pass gave a byte-identical database, abstract, timing
+views and GDS. ``signoff run signoff/tdc_quadrant.toml -j 6 --record``:
+SIGNOFF PASS, 27 passed, with setup +0.566 ns and hold +0.054 ns; the
+recorded figures in ``runs/signoff.csv`` came out unchanged. With the release
+bars (``signoff run signoff/tdc_quadrant.toml -j 8 --release --out
+build/signoff/tdc_quadrant_release``)::
+
+    SIGNOFF PASS tdc_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+``make -f tb/sim.mk scan-sim-quadrant``: SCAN PASS, 8 chains.

@@ -331,10 +331,13 @@ hold at ff, 15 slew pins, no capacitance pin. The ECO took four tries:
   mend, the same figures).
 
 The partition's ECO stamp was written by hand for this run after the ECO
-changes: its options set none of the new steps (no routed-slew threshold),
-its setup repair had nothing to repair (+0.566 ns), so the partition's ECO
-was not run again; the recorded partition sign-off above is from the
-partition as built before those changes.
+changes, so that the partition's ECO was not run again before the top's.
+Its options set none of the new steps (no routed-slew threshold), and its
+setup repair had nothing to repair (+0.566 ns). After the top's sign-off,
+the stamp was removed and the partition's two ECO rounds, views and GDS
+were run again with the flow at 9e2344d: its final database, DEF, netlist,
+abstract, three timing views and GDS came out byte-identical to those that
+were signed off (``cmp``), so the top's inputs are unchanged.
 
 ``signoff run signoff/kaval_tdc.toml -j 8 --record`` (after the two
 pending rows were removed):
@@ -365,3 +368,10 @@ registers at 4.306 to 5.598 ns and the quadrants' at 4.561 to 5.230 ns.
 
 The scan shift simulation (``make -f tb/sim.mk scan-sim-top``) on this
 layout's final netlists: SCAN PASS, 40 chains.
+
+With the release bars (``signoff run signoff/kaval_tdc.toml -j 6 --release
+--out build/signoff/kaval_tdc_release``, the same database):
+
+::
+
+    SIGNOFF PASS kaval_tdc: 31 passed; not applicable: frozen, rebuilt, faults

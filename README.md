@@ -13,11 +13,13 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 Both levels are signed off. The partition `tdc_quadrant`: `signoff run
 signoff/tdc_quadrant.toml` ended SIGNOFF PASS with 27 checks passed, on a
-layout rebuilt from a clean build folder with the flow at commit 388e5ad
-(its recorded figures equal those first recorded in commit e2b86ad). The
+layout rebuilt from a clean build folder (flow at commit 388e5ad; its ECO,
+views and GDS run again at 9e2344d came out byte-identical; its recorded
+figures equal those first recorded in commit e2b86ad). The
 top `kaval_tdc`: its fifth layout (flow at commit 42992d9, rebuilt from a
 clean build folder) ended SIGNOFF PASS with 30 checks passed in `signoff
-run signoff/kaval_tdc.toml` (recorded in `runs/signoff.csv`), with setup
+run signoff/kaval_tdc.toml` (recorded in `runs/signoff.csv`; 31 passed
+with `--release`), with setup
 +0.201 ns at ss and hold +0.050 ns at ff; `signoff/pending` is empty. Flat
 timing passed (FLAT PASS). The RTL is frozen at commit 12be263, with the
 outline of 2,184.08 x 2,069.92 um.
@@ -69,10 +71,6 @@ Weaknesses:
 - The ECO judges its repairs on placement parasitics for the nets that it
   routes again: round 1 read +0.215 ns in its own session and the next
   round, from the same extraction in a fresh session, +0.156 ns.
-- The partition's ECO stamp was set by hand in the build that gave these
-  figures, after the ECO's top-only changes, so the partition was not run
-  again through its ECO with the last `flow/eco.tcl`; its options reach
-  none of the new steps and its setup repair had nothing to do.
 - A round of the ECO with nothing to mend copies its database with the
   source's date cut to the second, so `make` can take that round as out of
   date and run it again.
