@@ -514,13 +514,18 @@ puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold,
 
 if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0} {
   puts "eco: no setup, hold, slew or capacitance violation, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
+  # file copy keeps the source's date, cut to the second, which make would
+  # take as older than the source; the copies are dated now
   file copy -force [require_env SOURCE] $result
+  file mtime $result [clock seconds]
   write_def [require_env DEF]
   write_verilog [require_env VERILOG]
   file copy -force $reports/eco_${tag}_before.txt $reports/eco_${tag}_after.txt
   foreach corner $::corners {
     file mkdir [file dirname $result]/spef
-    file copy -force [require_env SPEF_$corner] [file dirname $result]/spef/eco_${tag}_$corner.spef
+    set spef [file dirname $result]/spef/eco_${tag}_$corner.spef
+    file copy -force [require_env SPEF_$corner] $spef
+    file mtime $spef [clock seconds]
   }
   exit 0
 }

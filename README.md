@@ -71,9 +71,6 @@ Weaknesses:
 - The ECO judges its repairs on placement parasitics for the nets that it
   routes again: round 1 read +0.215 ns in its own session and the next
   round, from the same extraction in a fresh session, +0.156 ns.
-- A round of the ECO with nothing to mend copies its database with the
-  source's date cut to the second, so `make` can take that round as out of
-  date and run it again.
 - The quadrant's ports keep buffer_ports' delay cell (clkdlybuf4s15_1); only
   the top's outputs were changed.
 - Building a pin's centre point is written three times in the flow (the
