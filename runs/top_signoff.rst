@@ -379,7 +379,7 @@ With the release bars (``signoff run signoff/kaval_tdc.toml -j 6 --release
 A round of the ECO with nothing to mend copied its database with the
 source's date cut to the second, so that ``make`` took the copy as older
 than its source and ran that round again at every call. The copies are now
-dated when they are made (commit following 9e2344d in ``flow/eco.tcl``).
+dated when they are made (commit b6a51ee, in ``flow/eco.tcl``).
 With it, the ECO rounds, views and GDS of both levels were run again: the
 final databases, DEFs, netlists, GDS files and the partition's abstract came
 out byte-identical (``cmp``) to those signed off above, and a second

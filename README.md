@@ -20,7 +20,9 @@ top `kaval_tdc`: its fifth layout (flow at commit 42992d9, rebuilt from a
 clean build folder) ended SIGNOFF PASS with 30 checks passed in `signoff
 run signoff/kaval_tdc.toml` (recorded in `runs/signoff.csv`; 31 passed
 with `--release`), with setup
-+0.201 ns at ss and hold +0.050 ns at ff; `signoff/pending` is empty. Flat
++0.201 ns at ss and hold +0.050 ns at ff; `signoff/pending` is empty.
+With the flow at commit b6a51ee, both levels' ECO rounds, views and GDS
+were run again and came out byte-identical to the signed-off ones. Flat
 timing passed (FLAT PASS). The RTL is frozen at commit 12be263, with the
 outline of 2,184.08 x 2,069.92 um.
 
