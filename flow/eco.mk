@@ -25,9 +25,8 @@ QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
 # (flow/place.tcl).
 TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ECO_SETUP_MARGIN=0.2
 
-# rounds 1 and 2: $(1) level folder, $(2) SDC, $(3) layers, $(4) options
-# and views, $(5) name of round 2's result
-define eco_rounds
+# round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
+define eco_first_round
 $(1)/spef/$(ECO_FROM)_%.spef: $(1)/$(ECO_FROM).odb flow/extract.tcl
 	$$(call run,SOURCE=$$< CORNER=$$* SPEF=$$@ $(4) $$(OPENROAD) flow/extract.tcl,$(1)/logs/6_4_extract_$$*.log)
 
@@ -36,30 +35,32 @@ $(1)/6_4_eco.odb: $(1)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(1)/spef
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/$(ECO_FROM)_$(corner).spef) \
 	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_4_eco.log)
+endef
 
-$(1)/$(5).odb: $(1)/6_4_eco.odb $(1)/stamps/eco.sig
-	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(5).def VERILOG=$(1)/$(5).v \
-	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_6_4_eco_$(corner).spef) \
+# a later round, from the previous round's database and the extraction that
+# it made: $(1) to $(4) as above, $(5) previous result, $(6) this round's
+# result, $(7) its log
+define eco_next_round
+$(1)/$(6).odb: $(1)/$(5).odb $(1)/stamps/eco.sig
+	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(6).def VERILOG=$(1)/$(6).v \
+	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_$(5)_$(corner).spef) \
 	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
-	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_5_eco.log)
+	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/$(7).log)
 endef
 
 # quadrant
 $(QUADRANT)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature,$(QUADRANT_ECO_OPTIONS))
 
-$(eval $(call eco_rounds,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS),6_final))
+$(eval $(call eco_first_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS)))
+$(eval $(call eco_next_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS),6_4_eco,6_final,6_5_eco))
 
 # top, with the views of the routed partition
 $(TOP_BUILD)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_ECO_OPTIONS))
 
-$(eval $(call eco_rounds,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_5_eco))
-
-# round 3 of the top, from round 2's database and extraction
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_5_eco.odb $(TOP_BUILD)/stamps/eco.sig
-	$(call run,SOURCE=$< RESULT=$@ DEF=$(TOP_BUILD)/6_final.def VERILOG=$(TOP_BUILD)/6_final.v \
-	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(TOP_BUILD)/spef/eco_6_5_eco_$(corner).spef) \
-	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 \
-	  $(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS) $(OPENROAD) flow/eco.tcl,$(TOP_BUILD)/logs/6_6_eco.log)
+$(eval $(call eco_first_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS)))
+$(eval $(call eco_next_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_4_eco,6_5_eco,6_5_eco))
+# round 3, for what round 2's routes changed
+$(eval $(call eco_next_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_5_eco,6_final,6_6_eco))
