@@ -73,6 +73,13 @@ Weaknesses:
 - The ECO judges its repairs on placement parasitics for the nets that it
   routes again: round 1 read +0.215 ns in its own session and the next
   round, from the same extraction in a fresh session, +0.156 ns.
+- The ECO's placement and connection snapshots are keyed by instance name
+  and are taken before the routed-slew step removes diodes and renames the
+  highest-numbered ones into the gaps, so each renamed diode counts as a
+  moved cell: it is left unlocked in legalization and its net is routed
+  again (in round 1, 80 cells and 96 nets counted, against 38 and 80 with no
+  diode removal in a scratch run). Mending it changes the layout, so it
+  waits for the next layout run.
 - The quadrant's ports keep buffer_ports' delay cell (clkdlybuf4s15_1); only
   the top's outputs were changed.
 - Building a pin's centre point is written three times in the flow (the
