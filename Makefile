@@ -5,6 +5,21 @@ SHELL := /bin/bash
 .SECONDARY:
 .DEFAULT_GOAL := quadrant
 
+# One make at a time on the build folder, since two runs race on the
+# stages' signature files. The outer make takes the lock and runs the goals
+# in an inner one, which every recursive make inherits.
+ifeq ($(BUILD_LOCK_HELD),)
+lock_goals := $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))
+.PHONY: $(lock_goals)
+$(firstword $(lock_goals)):
+	@mkdir -p build
+	@exec 9> build/.make.lock; \
+	  if ! flock -n 9; then echo "make: another make holds build/.make.lock, waiting for it to end"; flock 9; fi; \
+	  $(MAKE) --no-print-directory BUILD_LOCK_HELD=1 $(lock_goals)
+$(filter-out $(firstword $(lock_goals)),$(lock_goals)):
+	@:
+else
+
 OPENROAD := openroad -no_init -threads 4 -exit
 OPENROAD_PYTHON := openroad -python -threads 4 -exit
 PYTHON ?= python3
@@ -122,12 +137,18 @@ $(QUADRANT)/6_3_antenna.odb: $(QUADRANT)/6_2_route.odb $(QUADRANT)/stamps/antenn
 # antenna stage's result.
 
 # extraction at each corner, for the views and the flow's own timing report
-$(QUADRANT)/spef/6_final_%.spef: $(QUADRANT)/6_final.odb flow/extract.tcl
+$(QUADRANT)/stamps/extract.sig: flow/extract.tcl flow/common.tcl FORCE
+	$(call signature)
+
+$(QUADRANT)/spef/6_final_%.spef: $(QUADRANT)/6_final.odb $(QUADRANT)/stamps/extract.sig
 	$(call run,SOURCE=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl,$(QUADRANT)/logs/7_extract_$*.log)
 
 QUADRANT_SPEFS := $(foreach corner,$(CORNERS),$(QUADRANT)/spef/6_final_$(corner).spef)
 
-$(QUADRANT)/reports/final_%_summary.txt: $(QUADRANT)/6_final.odb $(QUADRANT_SPEFS) flow/final_report.tcl
+$(QUADRANT)/stamps/report.sig: flow/final_report.tcl flow/clock_report.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+	$(call signature)
+
+$(QUADRANT)/reports/final_%_summary.txt: $(QUADRANT)/6_final.odb $(QUADRANT_SPEFS) $(QUADRANT)/stamps/report.sig
 	$(call run,SOURCE=$< MODE=$* SDC=constraints/tdc_quadrant.$*.sdc REPORTS=$(QUADRANT)/reports \
 	  $(foreach corner,$(CORNERS),SPEF_$(corner)=$(QUADRANT)/spef/6_final_$(corner).spef) \
 	  $(OPENROAD) flow/final_report.tcl,$(QUADRANT)/logs/8_report_$*.log)
@@ -165,7 +186,7 @@ $(QUADRANT)/views_place/tdc_quadrant_%.lib: $(QUADRANT)/4_place.odb $(QUADRANT)/
 
 # cell counts for each RLS_ENGINES setting; the flow itself takes the RTL's default
 SIZES := 1 2 3
-$(QUADRANT)/sizes/rls_%/synth_cells.txt: $(QUADRANT_RTL) flow/synth.tcl
+$(QUADRANT)/sizes/rls_%/synth_cells.txt: $(QUADRANT)/stamps/synth.sig
 	$(call run,TOP=tdc_quadrant RTL_FILES="$(QUADRANT_RTL)" PARAMS="RLS_ENGINES=$*" \
 	  NETLIST=$(@D)/synth.v REPORTS=$(@D) yosys -c flow/synth.tcl,$(@D)/synth.log)
 
@@ -240,3 +261,5 @@ ci-floorplan:
 -include tb/sim.mk
 -include scripts/flat.mk
 -include flow/eco.mk
+
+endif

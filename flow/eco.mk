@@ -27,7 +27,7 @@ TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ECO_SETUP_MARGIN=0.2
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
 define eco_first_round
-$(1)/spef/$(ECO_FROM)_%.spef: $(1)/$(ECO_FROM).odb flow/extract.tcl
+$(1)/spef/$(ECO_FROM)_%.spef: $(1)/$(ECO_FROM).odb $(1)/stamps/extract.sig
 	$$(call run,SOURCE=$$< CORNER=$$* SPEF=$$@ $(4) $$(OPENROAD) flow/extract.tcl,$(1)/logs/6_4_extract_$$*.log)
 
 $(1)/6_4_eco.odb: $(1)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(1)/spef/$(ECO_FROM)_$(corner).spef) $(1)/stamps/eco.sig

@@ -546,13 +546,19 @@ set antennas_before [check_antennas]
 
 # edits
 remove_fillers
-set placement [placement_state $block]
-set connections [connection_state $block]
-# Global routes only guide the nets that are routed again, since every other
-# net keeps its wires, so congestion is allowed in them.
+# The diodes go before the snapshots, since a renamed diode would count as
+# a moved cell, and the routed-slew nets are routed again in any case.
 if {[llength $slew_nets]} {
   remove_slew_diodes $block $slew_nets
 }
+set placement [placement_state $block]
+set connections [connection_state $block]
+set slew_names [dict create]
+foreach entry $slew_nets {
+  dict set slew_names [lindex $entry 0] 1
+}
+# Global routes only guide the nets that are routed again, since every other
+# net keeps its wires, so congestion is allowed in them.
 global_route -start_incremental -allow_congestion
 split_mixed_clock_nets $block $mixed
 if {[llength $slew_nets]} {
@@ -580,7 +586,7 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin 0.05
 legalize $block $placement
-destroy_touched_wires $block $placement $connections
+destroy_touched_wires $block $placement $connections $slew_names
 global_route -end_incremental -allow_congestion
 
 # antennas, fill and detailed route

@@ -17,16 +17,16 @@ gds-quadrant: $(QUADRANT)/6_final.gds
 gds-top: $(TOP_BUILD)/6_final.gds
 
 # DEF of the final database, and run-time technology files with absolute LEF paths
-$(QUADRANT)/gds/stream.def: $(QUADRANT)/6_final.odb flow/gds_def.tcl flow/common.tcl
+$(QUADRANT)/gds/stream.def: $(QUADRANT)/6_final.odb $(QUADRANT)/stamps/gds.sig
 	$(call run,SOURCE=$< DEF=$@ $(OPENROAD) flow/gds_def.tcl,$(QUADRANT)/logs/10_1_gds_def.log)
 
-$(TOP_BUILD)/gds/stream.def: $(TOP_BUILD)/6_final.odb flow/gds_def.tcl flow/common.tcl
+$(TOP_BUILD)/gds/stream.def: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/gds.sig
 	$(call run,SOURCE=$< DEF=$@ $(OPENROAD) flow/gds_def.tcl,$(TOP_BUILD)/logs/10_1_gds_def.log)
 
-$(QUADRANT)/gds/klayout.lyt: $(GDS_STOCK_LYT) $(GDS_CELL_LEFS) flow/gds_lyt.py
+$(QUADRANT)/gds/klayout.lyt: $(GDS_STOCK_LYT) $(GDS_CELL_LEFS) $(QUADRANT)/stamps/gds.sig
 	$(PYTHON) flow/gds_lyt.py $< $@ $(GDS_CELL_LEFS)
 
-$(TOP_BUILD)/gds/klayout.lyt: $(GDS_STOCK_LYT) $(GDS_CELL_LEFS) $(GDS_TOP_MACRO_LEFS) flow/gds_lyt.py
+$(TOP_BUILD)/gds/klayout.lyt: $(GDS_STOCK_LYT) $(GDS_CELL_LEFS) $(GDS_TOP_MACRO_LEFS) $(TOP_BUILD)/stamps/gds.sig
 	$(PYTHON) flow/gds_lyt.py $< $@ $(GDS_CELL_LEFS) $(GDS_TOP_MACRO_LEFS)
 
 # quadrant

@@ -26,7 +26,10 @@ pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 
 # run-time copies of the RAM views
-$(RAM_LEF) $(RAM_LIB) &: flow/kit_views.py
+$(KIT)/stamps/views.sig: flow/kit_views.py FORCE
+	$(call signature)
+
+$(RAM_LEF) $(RAM_LIB) &: $(KIT)/stamps/views.sig
 	$(PYTHON) flow/kit_views.py $(KIT)
 
 # front-end views, committed
@@ -130,12 +133,18 @@ $(TOP_BUILD)/6_3_antenna.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/stamps/ant
 	$(call run,SOURCE=$< RESULT=$@ DEF=$(TOP_BUILD)/6_3_antenna.def VERILOG=$(TOP_BUILD)/6_3_antenna.v \
 	  REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 THREADS=8 $(OPENROAD) flow/antenna.tcl,$(TOP_BUILD)/logs/6_3_antenna.log)
 
-$(TOP_BUILD)/spef/6_final_%.spef: $(TOP_BUILD)/6_final.odb flow/extract.tcl
+$(TOP_BUILD)/stamps/extract.sig: flow/extract.tcl flow/common.tcl FORCE
+	$(call signature)
+
+$(TOP_BUILD)/spef/6_final_%.spef: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/extract.sig
 	$(call run,SOURCE=$< CORNER=$* SPEF=$@ $(TOP_ROUTED_LIBS) $(OPENROAD) flow/extract.tcl,$(TOP_BUILD)/logs/7_extract_$*.log)
 
 TOP_SPEFS := $(foreach corner,$(CORNERS),$(TOP_BUILD)/spef/6_final_$(corner).spef)
 
-$(TOP_BUILD)/reports/final_%_summary.txt: $(TOP_BUILD)/6_final.odb $(TOP_SPEFS) flow/final_report.tcl
+$(TOP_BUILD)/stamps/report.sig: flow/final_report.tcl flow/clock_report.tcl flow/common.tcl $(TOP_SDC) FORCE
+	$(call signature)
+
+$(TOP_BUILD)/reports/final_%_summary.txt: $(TOP_BUILD)/6_final.odb $(TOP_SPEFS) $(TOP_BUILD)/stamps/report.sig
 	$(call run,SOURCE=$< MODE=$* SDC=constraints/kaval_tdc.$*.sdc REPORTS=$(TOP_BUILD)/reports $(TOP_ROUTED_LIBS) \
 	  $(foreach corner,$(CORNERS),SPEF_$(corner)=$(TOP_BUILD)/spef/6_final_$(corner).spef) \
 	  $(OPENROAD) flow/final_report.tcl,$(TOP_BUILD)/logs/8_report_$*.log)
@@ -146,11 +155,11 @@ route-top: $(TOP_BUILD)/6_final.odb
 report-top: $(TOP_BUILD)/reports/final_func_summary.txt $(TOP_BUILD)/reports/final_shift_summary.txt
 
 # own record of the trees: arrival at every register and macro clock pin
-$(QUADRANT)/reports/clock_%.txt: $(QUADRANT)/6_final.odb $(QUADRANT)/spef/6_final_%.spef flow/clock_report.tcl
+$(QUADRANT)/reports/clock_%.txt: $(QUADRANT)/6_final.odb $(QUADRANT)/spef/6_final_%.spef $(QUADRANT)/stamps/report.sig
 	$(call run,SOURCE=$< CORNER=$* SPEF=$(QUADRANT)/spef/6_final_$*.spef SDC=constraints/tdc_quadrant.func.sdc REPORT=$@ \
 	  $(OPENROAD) flow/clock_report.tcl,$(QUADRANT)/logs/9_clock_$*.log)
 
-$(TOP_BUILD)/reports/clock_%.txt: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/spef/6_final_%.spef flow/clock_report.tcl
+$(TOP_BUILD)/reports/clock_%.txt: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/spef/6_final_%.spef $(TOP_BUILD)/stamps/report.sig
 	$(call run,SOURCE=$< CORNER=$* SPEF=$(TOP_BUILD)/spef/6_final_$*.spef SDC=constraints/kaval_tdc.func.sdc REPORT=$@ \
 	  MACRO_LIBS_$*="$(call top_macro_libs,$*,views)" $(OPENROAD) flow/clock_report.tcl,$(TOP_BUILD)/logs/9_clock_$*.log)
 
@@ -177,6 +186,12 @@ check-floorplan-bad: $(TOP_BUILD)/3_pdn.odb $(QUADRANT)/4_place.odb
 	@grep -q "^FAIL orientations" $(TOP_BUILD)/cases/ram_north.log || { cat $(TOP_BUILD)/cases/ram_north.log; exit 1; }
 	@grep "^FAIL" $(TOP_BUILD)/cases/ram_north.log
 	@echo "check-floorplan-bad: the turned RAM was refused"
+	$(OPENROAD_PYTHON) tests/cases/frontend_at_edge.py $< $(TOP_BUILD)/cases/frontend_edge.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(TOP_BUILD)/cases/frontend_edge.odb > $(TOP_BUILD)/cases/frontend_edge.log 2>&1; then \
+	  cat $(TOP_BUILD)/cases/frontend_edge.log; echo "FAIL: the check passed a front end at the north edge"; exit 1; fi
+	@grep -q "^FAIL front-end clearance" $(TOP_BUILD)/cases/frontend_edge.log || { cat $(TOP_BUILD)/cases/frontend_edge.log; exit 1; }
+	@grep "^FAIL" $(TOP_BUILD)/cases/frontend_edge.log
+	@echo "check-floorplan-bad: the front end at the north edge was refused"
 	$(OPENROAD_PYTHON) tests/cases/cut_chain.py $(QUADRANT)/4_place.odb $(TOP_BUILD)/cases/chain_cut.odb
 	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(TOP_BUILD)/cases/chain_cut.odb --floorplan $< > $(TOP_BUILD)/cases/chain_cut.log 2>&1; then \
 	  cat $(TOP_BUILD)/cases/chain_cut.log; echo "FAIL: the check passed a chain that skips a flop"; exit 1; fi

@@ -21,8 +21,11 @@ MERGER_BAND = 150.0
 # and the horizontal buses: the static configuration to all four partitions
 # and their scan chains. At 25 um, global routing overflowed by 6,500 tracks,
 # mostly horizontal, over the RAMs and partitions where only met5 is free.
-TRUNK_CHANNEL = 80.0
-CAPTURE_BAND = 50.0
+# At 81.6 um its routed wires took a third of its horizontal tracks, so it
+# gives most of the front end's north clearance.
+TRUNK_CHANNEL = 60.0
+CAPTURE_BAND = 47.0
+# clear of cells on all four sides of the front end, inside the outline
 FRONTEND_HALO = 25.0
 MIN_ROW_WIDTH = 14.0
 PIN_PITCH = 2.72
@@ -155,8 +158,8 @@ quadrant_y = core_y0 + snap_near(MERGER_BAND, row_height)
 quadrant_top = quadrant_y + quadrant_height
 ram_top = snap_near(quadrant_top + TRUNK_CHANNEL + ram_height, GCELL, RAM_TOP_OFFSET)
 ram_y = ram_top - ram_height
-core_y1 = snap_up(ram_top + CAPTURE_BAND + FRONTEND_HALO + frontend_height, row_height, core_y0)
-frontend_y = core_y1 - frontend_height
+core_y1 = snap_up(ram_top + CAPTURE_BAND + 2 * FRONTEND_HALO + frontend_height, row_height, core_y0)
+frontend_y = core_y1 - FRONTEND_HALO - frontend_height
 frontend_x = snap_near(core_x0 + (core_x1 - core_x0 - frontend_width) / 2, MACRO_X_GRID)
 die_height = core_y1 + core_y0
 
@@ -164,7 +167,7 @@ print(f"top_floorplan: die {die_width:.2f} x {die_height:.2f} um, core ({core_x0
 print(f"top_floorplan: pitch {pitch:.2f} um, RAM channel {ram_channel:.2f} um, partition channel {PARTITION_CHANNEL:.2f} um")
 print(f"top_floorplan: merger band {quadrant_y - core_y0:.2f} um, partitions at y {quadrant_y:.2f}, trunk channel {ram_y - quadrant_top:.2f} um")
 print(f"top_floorplan: RAM row {ram_y:.2f} to {ram_top:.2f} um (top {ram_top - RAM_TOP_OFFSET:.2f} + {RAM_TOP_OFFSET} = {(ram_top - RAM_TOP_OFFSET) / GCELL:.0f} x {GCELL})")
-print(f"top_floorplan: capture band {frontend_y - FRONTEND_HALO - ram_top:.2f} um, front end at ({frontend_x:.2f}, {frontend_y:.2f})")
+print(f"top_floorplan: capture band {frontend_y - FRONTEND_HALO - ram_top:.2f} um, front end at ({frontend_x:.2f}, {frontend_y:.2f}), {core_y1 - frontend_y - frontend_height:.2f} um below the core's top")
 print(f"top_floorplan: quadrant input window {window_west:.2f} to {window_east:.2f} um from its west edge")
 
 # die, core and tracks
@@ -216,7 +219,9 @@ for side, names in sorted(sides.items()):
     print(f"top_floorplan: RAM port 0 faces {side}: {len(names)} pins ({', '.join(buses)})")
 
 # keep-outs: front-end halo and strips too narrow for taps
-halo_box = (frontend_x - FRONTEND_HALO, frontend_y - FRONTEND_HALO, frontend_x + frontend_width + FRONTEND_HALO, core_y1)
+halo_box = (frontend_x - FRONTEND_HALO, frontend_y - FRONTEND_HALO, frontend_x + frontend_width + FRONTEND_HALO, frontend_y + frontend_height + FRONTEND_HALO)
+if halo_box[3] > core_y1 + 1e-6:
+    sys.exit(f"top_floorplan: the front end's halo reaches {halo_box[3]:.2f} um, over the core's top at {core_y1:.2f} um")
 blockage(*halo_box, soft=False)
 partition_edges = [core_x0] + [x for inst_x in quadrant_x for x in (inst_x, inst_x + quadrant_width)] + [core_x1]
 for west, east in zip(partition_edges[0::2], partition_edges[1::2]):

@@ -256,6 +256,29 @@ def check_top(block, tech, micron):
     frontend = macros[FRONTEND_MASTER][0].getBBox()
     margin = int(round(FRONTEND_KEEP_OUT_UM * block.getDbUnitsPerMicron()))
     keep_out = odb.Rect(frontend.xMin() - margin, frontend.yMin() - margin, frontend.xMax() + margin, frontend.yMax() + margin)
+    inside = core.xMin() <= keep_out.xMin() and keep_out.xMax() <= core.xMax() and core.yMin() <= keep_out.yMin() and keep_out.yMax() <= core.yMax()
+    covered = any(
+        not blockage.isSoft()
+        and blockage.getBBox().xMin() <= keep_out.xMin()
+        and keep_out.xMax() <= blockage.getBBox().xMax()
+        and blockage.getBBox().yMin() <= keep_out.yMin()
+        and keep_out.yMax() <= blockage.getBBox().yMax()
+        for blockage in block.getBlockages()
+    )
+    clearance = {
+        "west": micron(frontend.xMin() - core.xMin()),
+        "east": micron(core.xMax() - frontend.xMax()),
+        "south": micron(frontend.yMin() - core.yMin()),
+        "north": micron(core.yMax() - frontend.yMax()),
+    }
+    item(
+        "front-end clearance",
+        inside and covered,
+        f"{FRONTEND_KEEP_OUT_UM} um on every side inside the core, under a hard placement blockage"
+        + f" (to the core's edges: {', '.join(f'{side} {gap:.2f}' for side, gap in clearance.items())} um)"
+        + ("" if inside else ", the band leaves the core")
+        + ("" if covered else ", no hard blockage covers the band"),
+    )
     cells = standard_cells(block)
     near = [inst.getName() for inst in cells if overlaps(inst.getBBox(), keep_out)]
     placed_item("front-end keep-out", not near, f"no standard cell within {FRONTEND_KEEP_OUT_UM} um of the front end" + (f", found {len(near)}: {' '.join(near[:5])}" if near else ""))
