@@ -220,7 +220,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml -j 4
 
-own-checks: scan-sim fourstate flat-timing frontend-ir check-floorplan clock-report
+own-checks: scan-sim fourstate flat-timing frontend-ir ir-levels check-floorplan clock-report
 
 signoff:
 	@failed=""; \
@@ -232,10 +232,13 @@ signoff:
 
 # every landing: model tests, bench, mutants and coverage, the partition's
 # flow through placement, early sign-off of both levels, floorplan check
-.PHONY: ci ci-model ci-function ci-engines ci-floorplan ci-fourstate
+.PHONY: ci ci-model ci-function ci-engines ci-floorplan ci-fourstate ci-ir
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-flow early-top ci-fourstate
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-flow early-top ci-fourstate ci-ir
 	$(MAKE) ci-floorplan
+
+# the IR checks' refusal cases
+ci-ir: frontend-ir-bad ir-levels-bad
 
 ci-fourstate: fourstate fourstate-bad
 

@@ -83,6 +83,24 @@ frontend-ir:
 	@mkdir -p $(FLAT)
 	$(PYTHON) scripts/frontend_ir.py $(FRONTEND_IR) | tee $(FLAT)/frontend_ir.txt
 
+# drop per supply net summed over the top and the partition, against the
+# specification's 3% per rail
+.PHONY: ir-levels ir-levels-bad
+ir-levels:
+	@mkdir -p $(FLAT)
+	$(PYTHON) scripts/ir_levels.py $(SIGNOFF_TOP)/ir $(SIGNOFF_QUADRANT)/ir | tee $(FLAT)/ir_levels.txt
+
+# the check must refuse a sum over 3% and a single level
+ir-levels-bad:
+	@mkdir -p $(FLAT)
+	@if $(PYTHON) scripts/ir_levels.py $(FRONTEND_IR_CASES)/pass $(FRONTEND_IR_CASES)/over_limit > $(FLAT)/ir_levels_over.txt; then \
+	  cat $(FLAT)/ir_levels_over.txt; echo "FAIL: the summed IR check passed 3.37%"; exit 1; fi
+	@grep -q "^VPWR .* fail " $(FLAT)/ir_levels_over.txt || { cat $(FLAT)/ir_levels_over.txt; exit 1; }
+	@if $(PYTHON) scripts/ir_levels.py $(FRONTEND_IR_CASES)/pass > $(FLAT)/ir_levels_single.txt; then \
+	  cat $(FLAT)/ir_levels_single.txt; echo "FAIL: the summed IR check passed one level"; exit 1; fi
+	@cat $(FLAT)/ir_levels_over.txt $(FLAT)/ir_levels_single.txt
+	@echo "ir-levels-bad: the sum over 3% and the single level were refused"
+
 # The check must pass a drop within 2% and refuse one above it, and a file
 # without the front end's rows.
 frontend-ir-bad:
