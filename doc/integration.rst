@@ -1,72 +1,331 @@
 Kaval-TDC integration notes
 ===========================
 
-Kaval-TDC is delivered as a hard block with its front end placed inside it.
-The chip integrates the top level ``kaval_tdc``, which holds four hardened
-``tdc_quadrant`` partitions, four calibration RAMs and the front end
-``readout_frontend`` as a black box.
+Kaval-TDC is delivered as one hard block, ``kaval_tdc``, on sky130_fd_sc_hd.
+It contains four hardened ``tdc_quadrant`` partitions, four calibration RAMs
+(``sky130_sram_2kbyte_1rw1r_32x512_8``) and the readout front end
+``readout_frontend``, which is placed inside the block as a black box. The
+chip places the block, joins its supply ring to the block's met5 supply pins
+on the west and east edges, and connects the signal pins on the west and
+south edges. The north edge has no pins.
 
-Hand-off views
---------------
+Outline and placement
+---------------------
+
+The outline is 2,184.08 x 2,069.92 um (1.055:1, 4.52 mm2), with the origin
+at the south-west corner and the core from (2.30, 2.72) to (2,181.78,
+2,067.20) um. Pin sides and coordinates below are for the block placed in R0.
+The block uses every routing layer from met1 to met5, and the chip routes
+nothing over it.
+
+The front end lies along the north side of the block at (291.64, 1,902.20)
+to (1,891.64, 2,042.20) um. Its oscillator period moves with local supply
+and substrate noise, so it needs 25 um clear of cells on every side and no
+routing below met5 over it. Both are met inside the outline:
+
+- A hard placement blockage from (266.64, 1,877.20) to (1,916.64,
+  2,067.20) um keeps every cell of the block 25 um away from the strip on
+  all four sides. The strip's north edge is 25.00 um below the core's top
+  edge and 27.72 um below the die's, so a chip cell placed against the
+  block's north edge stays outside the band.
+- The front end's LEF obstructs met1 to met4 over the whole strip, and only
+  the block's met5 supply straps cross it.
+
+The chip therefore needs no keep-out of its own for the front end.
+
+Pins
+----
+
+Signal pins are 1.0 um long from the die edge. West-edge pins are on met3,
+0.60 um wide at a pitch of 2.72 um, and south-edge pins on met2, 0.28 um
+wide. The coordinates are those of the floorplan in ``flow/top_floorplan.py``
+and the exact shapes are in the top abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer
+     - pins, north to south or west to east
+     - position (um)
+   * - west
+     - met3
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[31]``,
+       ``shot_start``
+     - y 1,734.04 to 1,827.12, starting one pitch below the RAM row's top
+       edge
+   * - west
+     - met3
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
+       ``scan_out[39]``
+     - y 1,158.76 to 1,374.24, beside the south end of the RAM row
+   * - west
+     - met3
+     - ``scan_en``, ``clk``, ``rst_n``
+     - y 1,112.52 to 1,118.56, in the middle of the clock trunk channel
+   * - south
+     - met2
+     - ``ts_data[64q]`` to ``ts_data[64q + 63]`` under quadrant q (0 to 3)
+     - 64 pins at 8.10 um across each partition's width, x 6.53 to 2,152.25
+       in all
+   * - south
+     - met2
+     - ``ts_valid``, ``ts_ready``, ``ts_last``
+     - x 1,077.87 to 1,080.91, at a pitch of 1.38 um in the channel between
+       quadrants 1 and 2
+   * - west and east
+     - met5
+     - ``VPWR``, ``VGND``
+     - one pin at each end of every horizontal met5 strap, y 4.20 to
+       2,059.40
+   * - north
+     - 
+     - none
+     - 
+
+Power
+-----
+
+The block has one supply, ``VPWR`` and ``VGND`` at 1.8 V. Its top grid runs
+on met4 and met5, and its supply pins are 2.0 um long on the ends of the met5
+straps. The regular straps are 1.6 um wide at a pitch of 27.2 um for each
+net, so ``VPWR`` and ``VGND`` alternate every 13.6 um, and the four straps
+over the RAMs' supply bars are 1.7 um wide. Each edge has 76 ``VPWR`` and 78
+``VGND`` pins. The block's IR analysis takes every one of these pins as an
+ideal source, so the chip ring must join all of them at both edges.
+
+The static IR limit is 3% per rail, and 2% at the front end's supply pins
+(Kaval-TDC specification, clocking and power). The drops of the levels add along the supply path, so the
+limit is shared out between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the rail (static IR)
+     - measured from
+   * - top grid, every cell and macro pin of the top level
+     - 2%
+     - the block's met5 supply pins
+   * - inside a partition
+     - 1%
+     - the partition's met4 supply pins
+   * - front end's supply pins, on the top grid
+     - 2%
+     - the block's met5 supply pins
+   * - chip grid, up to the block's met5 supply pins
+     - none of the 3%, and none of the front end's 2%
+     - the chip's supply pads
+
+The two levels of the block take the whole 3%, and the top grid alone takes
+the front end's 2%. Any drop in the chip's grid at the block's pins adds to
+both. The chip's drop must therefore fit within the margin that the
+delivered layout's sign-off IR figures leave under these limits, or the
+shares must be cut for the chip. The IR analysis draws 15 mA (27 mW) for the
+front end and 4 mA (7.2 mW) for each RAM.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. It runs at 75 MHz (13.333 ns) in functional mode
+and at 25 MHz (40.0 ns) in scan shift, and it enters on the west edge in the
+clock trunk channel. The top's Liberty states the block's timing from its
+``clk`` pin at each corner.
+
+The reset and ``shot_start`` rules are those of the specification
+(Kaval-TDC specification, reset and flow control). ``rst_n`` is active low
+and synchronous to ``clk``, and it is timed as a data input. It must be
+sampled low at 4 or more consecutive rising edges of ``clk``. Counting the first rising edge at which ``rst_n`` is sampled high
+as edge 1, ``cmd_ready`` and ``ts_valid`` are low after edges 1 and 2 and
+can rise after edge 3, so the first command word is transferred at edge 4
+at the earliest.
+
+``shot_start`` is a one-cycle pulse, and it is taken only while the
+sequencer is idle. The first edge at which it can be taken after reset is
+edge 3. A pulse at edge 1 or 2, during reset, or while a frame is being
+acquired or read is ignored and gives no frame, with nothing at the ports to
+show it. The sensor controller and the histogram engine count shots to align
+frames, so the controller must not count such a pulse. A pulse sent after
+the previous frame's ``ts_last`` beat has been transferred always finds the
+sequencer idle.
+
+Port timing
+-----------
+
+The port budgets of ``constraints/kaval_tdc.func.sdc`` and ``.shift.sdc``
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - input delay, max / min (ns)
+     - output delay, max / min (ns)
+   * - func
+     - ``cmd_valid``, ``cmd_data``
+     - 6.0 / 0.0
+     - 
+   * - func
+     - ``cmd_ready``
+     - 
+     - 6.0 / 0.0
+   * - func
+     - ``shot_start``
+     - 4.7 / 0.0
+     - 
+   * - func
+     - ``ts_ready``
+     - 6.0 / 0.0
+     - 
+   * - func
+     - ``ts_valid``, ``ts_data``, ``ts_last``
+     - 
+     - 6.7 / 0.0
+   * - func
+     - ``rst_n``, ``scan_en``, ``scan_in``
+     - 6.0 / 0.0
+     - 
+   * - func
+     - ``scan_out``
+     - 
+     - 6.7 / 0.0
+   * - shift
+     - every input
+     - 12.0 / 0.0
+     - 
+   * - shift
+     - every output
+     - 
+     - 12.0 / 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock period (ns)
+     - uncertainty, setup / hold (ns)
+     - ``scan_en``
+   * - func
+     - 13.333
+     - 0.4 / 0.05
+     - held at 0
+   * - shift
+     - 40.0
+     - 0.4 / 0.05
+     - held at 1
+
+In both modes every input is driven by a ``sky130_fd_sc_hd__buf_2``, every
+output drives 20 fF, the transition limit is 0.75 ns, and delays are derated
+by 5% (10% on the RAMs' cells). The delays are counted from the clock's
+arrival at the block's registers, taken at the register clock pin nearest
+the mean arrival. The hand-off SDC gives them as numbers.
+
+The budgets assume that the chip's registers on these paths are clocked at
+that arrival. An input must then arrive within its maximum input delay of
+the edge, and the chip's path from an output pin to its register, setup
+included, may take the maximum output delay. A minimum of 0 ns leaves hold
+to the chip. An input must not change before the edge, and the chip's
+registers must hold against an output that can change at the edge.
+
+Front end
+---------
+
+The front end's views are in ``views/``. They are generated by
+``views/make_frontend_views.py`` from the specification's figures, not
+from a layout of the front end.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - state
-   * - front-end LEF and Liberty (slow, typical, fast)
-     - generated into ``views/`` by ``views/make_frontend_views.py``
-   * - quadrant LEF abstract
-     - ``make views-quadrant``, written from the routed quadrant, so that
-       its obstructions on met1 to met4 reach 0.27 um from its west edge,
-       where its own wires run; the placed quadrant's abstract left a 4.3 um
-       strip open, and the top's wires there shorted to the quadrant's met2
-   * - quadrant Liberty, one file per corner
-     - ``make views-quadrant``, from the routed quadrant and its extraction,
-       one corner a session
-   * - quadrant port budgets
-     - ``constraints/tdc_quadrant.func.sdc`` and ``.shift.sdc``, derived in
-       the specification
-   * - quadrant GDS and netlist
-     - ``make gds-quadrant``, ``build/tdc_quadrant/6_final.gds`` and
-       ``6_final.v``
-   * - top SDC by mode
-     - ``constraints/kaval_tdc.func.sdc`` and ``.shift.sdc``
-   * - top GDS, flat netlist and SPEF
-     - not delivered yet; they follow the top's routing
+     - contents
+   * - ``readout_frontend.lef``
+     - 1,600 x 140 um, signal pins on met2 along its south edge, ``VPWR``
+       and ``VGND`` bars on met5 across its width (1.6 um, alternating every
+       13.6 um), met1 to met4 obstructed over the whole strip except a notch
+       around each met2 pin
+   * - ``readout_frontend_ss_100C_1v60.lib``,
+       ``readout_frontend_tt_025C_1v80.lib``,
+       ``readout_frontend_ff_n40C_1v95.lib``
+     - timing at each corner, and 27 mW as the cell's power
 
-Figures that rest on the typical-only RAM model or on the front end's own
-views are estimates.
+.. list-table::
+   :header-rows: 1
 
-Clock and reset
----------------
+   * - figure
+     - value
+   * - internal clock latency
+     - 0.9 ns
+   * - ``code`` and ``code_valid`` after its ``clk`` pin
+     - change from 1.0 ns and are settled by 4.5 ns (1.0 ns in the fast
+       view, 2.5 ns typical, 4.5 ns slow)
+   * - ``read``, ``row``, ``pair`` at its ``clk`` pin
+     - 2.0 ns setup, 0.3 ns hold (the views give ``shot`` and ``freeze``
+       the same)
+   * - input capacitance
+     - 5 fF
+   * - supply
+     - 1.8 V, 15 mA
+   * - static IR at its supply pins
+     - 2%
 
-``clk`` is the only functional clock, 75 MHz in functional mode and 25 MHz in
-scan shift, and it enters on the west edge. ``rst_n`` is synchronous to
-``clk`` and must stay low for at least 4 rising edges.
+The front end's clock pin is balanced as an ordinary sink at the mean
+register arrival of the top. The top GDS holds ``readout_frontend`` as an
+empty cell, which the chip fills with the front end's layout.
 
-The sensor controller must not count a shot until the block can take it.
-``shot_start`` is taken from the third rising edge at which ``rst_n`` is
-sampled high. A pulse at the first or second such edge is ignored and gives
-no frame, and so is a pulse while a frame is being acquired or read. A
-controller that counts shots to align frames must keep to these rules.
-
-Front end
+Estimates
 ---------
 
-The front end's strip spans the north edge. It needs 25 um clear of cells on
-its west, east and south sides and no routing below met5 over it, because its
-oscillator period moves with local supply and substrate noise. Its supply
-pins are on met5 and are joined by the top grid, whose drop at those pins is
-held to 2%.
+Figures that rest on the RAM's typical-only model or on the front end's own
+views are estimates:
 
-Its clock pin is balanced as an ordinary sink at the mean register arrival.
-Its codes are valid 1.0 to 4.5 ns after that pin, and its select inputs need
-2.0 ns of setup and 0.3 ns of hold there.
+- timing of every path into and out of the calibration RAMs, whose slow and
+  fast figures come from the typical view with a 10% derate
+- the front end's interface timing (code window, select setup and hold,
+  internal clock latency)
+- IR drop and power, which rest on the front end's 15 mA and the RAMs' 4 mA
 
-Power
------
+Measured figures (IR drop, timing slack) are not given in this note. They
+are those of the delivered layout's sign-off.
 
-The top grid is fed at met5 pins on the west and east edges. The static drop
-budget is 2% at the top and 1% inside each quadrant. The front end draws
-15 mA and each RAM 4 mA in the IR analysis.
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/``. Corner names are
+``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - top GDS
+     - ``kaval_tdc.gds``
+     - the top with the partitions' GDS and the kit's standard cells and
+       RAM merged in, ``readout_frontend`` left empty
+   * - top abstract
+     - ``kaval_tdc.lef``
+     - outline, pins and obstructions
+   * - top Liberty
+     - ``kaval_tdc_<corner>.lib``
+     - timing model at ss, tt and ff
+   * - flat netlist
+     - ``kaval_tdc.v``
+     - one gate-level netlist of both levels, with the RAMs and the front
+       end as instances
+   * - SPEF
+     - ``kaval_tdc_<corner>.spef``, ``tdc_quadrant_<corner>.spef``
+     - extracted parasitics of each level at each corner
+   * - SDC
+     - ``kaval_tdc.func.sdc``, ``kaval_tdc.shift.sdc``,
+       ``tdc_quadrant.func.sdc``, ``tdc_quadrant.shift.sdc``
+     - each mode for each level, with the port delays as numbers (the
+       partition's files are its budget SDC)
+   * - partition views
+     - ``tdc_quadrant.lef``, ``tdc_quadrant_<corner>.lib``
+     - abstract of the routed partition and its timing model at each corner
+   * - front-end views
+     - ``readout_frontend.lef``, ``readout_frontend_<corner>.lib``
+     - the views of ``views/``
