@@ -351,43 +351,87 @@ Floorplan
 
 The die is 2,184.08 x 2,069.92 um (1.055:1, 4.52 mm2), derived by the
 floorplan scripts from the macros' sizes and the quadrant's measured area. It
-was fixed at RTL freeze (see below). From north to south it holds five bands.
+was fixed at RTL freeze (see below). The core runs from (2.30, 2.72) to
+(2,181.78, 2,067.20) um, and from north to south it holds these bands.
 
 .. list-table::
    :header-rows: 1
 
    * - band
      - height (um)
+     - y (um)
      - contents
+   * - front-end clearance, north
+     - 25.00
+     - 2,042.20 to 2,067.20
+     - no cells
    * - front end
-     - 140 + 25 halo
-     - ``u_frontend``, 1,600 um wide, met1 to met4 obstructed
+     - 140.00
+     - 1,902.20 to 2,042.20
+     - ``u_frontend``, 1,600 um wide from x 291.64 um, met1 to met4
+       obstructed
+   * - front-end clearance, south
+     - 25.00
+     - 1,877.20 to 1,902.20
+     - no cells
    * - capture
-     - 52.2
+     - 47.90
+     - 1,829.30 to 1,877.20
      - code and calibration capture, sequencer, RAM address registers
    * - RAM row
-     - 683.1
-     - four RAMs turned to E, each with a channel of 128.4 um to its west
+     - 683.10
+     - 1,146.20 to 1,829.30
+     - four RAMs turned to E, each with a channel of 128.38 um to its west
    * - clock trunk channel
-     - 81.6
+     - 60.92
+     - 1,085.28 to 1,146.20
      - the ``clk`` trunk, and the horizontal buses (configuration and scan
        to the quadrants)
    * - partitions
      - 932.96
+     - 152.32 to 1,085.28
      - ``u_quadrant_0`` to ``_3``, 518.42 um wide at a 544.92 um pitch
    * - merger
-     - 149.6
+     - 149.60
+     - 2.72 to 152.32
      - merger, FIFO, output registers, stream ports on the south edge
+
+The front end's oscillator period moves with local supply and substrate
+noise, so no cell may lie within 25 um of it on any side. One hard placement
+blockage from (266.64, 1,877.20) to (1,916.64, 2,067.20) um covers the strip
+and that band on all four sides, inside the core. The strip's north edge is
+25.00 um below the core's top edge and 27.72 um below the die's, so chip
+integration can place logic against the block's north edge without
+reaching the band. The floorplan check refuses a front end whose 25 um band
+leaves the core or is not covered by a hard blockage.
+
+The 25 um north of the strip was found inside the frozen outline, in the two
+bands whose routing left room for it. The trunk channel gave 20.70 um (81.62
+to 60.92 um) and the capture band 4.30 um (52.20 to 47.90 um). On the fifth
+layout's routed DEF, with the horizontal wire length in each band taken
+against its tracks, the trunk channel's wires took 31.9% of its met1 and
+30.8% of its met3 horizontal tracks, and the capture band's 24.5% and 36.6%.
+After routing, cells filled 8.8% of the trunk channel's rows and 35.8% of
+the capture band's. The same wires and cells at the new heights come to
+about 43% of the trunk channel's met1 tracks, 41% of its met3 tracks and 12%
+of its rows, and 39% of the capture band's rows. These are scaled from the
+fifth layout, not measured on the new floorplan. The RAM row's top edge
+stays on the global routing grid, 0.8 um above a cell boundary (1,829.30 =
+265 x 6.9 + 0.8 um, with cells of 15 met2 pitches), which sets the trunk
+channel's height, and the capture band takes what is left below the
+clearance.
 
 The RAM row and the partition row share the pitch of 544.92 um (the quadrant
 width plus a 26.5 um channel), so each RAM channel lies above the west part
-of its quadrant's top edge, where the quadrant's inputs enter (4.3 to 83.4 um
-from its west edge). The stamp outputs leave each quadrant on its bottom
-edge. The command parser sits in the west channel next to the west-edge
-ports. The RAMs keep the front end, which is sensitive to supply noise, apart
-from the quadrants' multipliers. Turned to E, 70 of a RAM's port-0 pins face
-its channel and the other 10 (upper address bits, clock and selects) face the
-capture band.
+of its quadrant's top edge, where the quadrant's inputs enter (4.30 to
+122.66 um from its west edge). The channels run the 683.10 um of the RAM row
+from the trunk channel up to the capture band, and the captured codes and
+calibration words go down them to the quadrants. The stamp outputs leave
+each quadrant on its bottom edge. The command parser sits at the top of the
+west channel next to the west-edge ports. The RAMs keep the front end, which
+is sensitive to supply noise, apart from the quadrants' multipliers. Turned
+to E, 70 of a RAM's port-0 pins face its channel and the other 10 (upper
+address bits, clock and selects) face the capture band.
 
 The quadrant's core is sized so that its cells with their scan twins and its
 taps fill 54% of it; the margin of 10 sites and 2 rows lies outside that
@@ -506,12 +550,15 @@ The outline is fixed with it. Its width is four partition pitches of
 518.42 + 26.5 um, cut to the site grid at 2,179.48 um, and two core margins
 of 2.3 um, which gives 2,184.08 um. The partition's width was chosen for the
 ratio. Its height is the sum of the
-bands: the merger band of 149.6 um (its cells fill 54.1% of it at
+bands: the merger band of 149.60 um (its cells fill 54.1% of it at
 placement), the partition of 932.96 um (its cells with scan twins and taps
 fill 54% of its core before port buffers, 55.1% after them), the trunk
-channel of 81.6 um, the RAMs turned to E (683.1 um), the capture band
-(52.2 um), the front end's halo (25 um) and the front end (140 um), with the
-core margins: 2,069.92 um. The ratio is 1.055:1, wider than tall.
+channel of 60.92 um, the RAMs turned to E (683.10 um), the capture band of
+47.90 um, the front end of 140.00 um with 25.00 um of clearance south and
+north of it, and two core margins of 2.72 um, which gives 2,069.92 um. The
+ratio is 1.055:1, wider than tall. The front end's north clearance was
+added after the freeze by narrowing the trunk channel and the capture band
+(see `Floorplan`_), so the outline did not change.
 
 The trunk channel was 26.4 um until the first global routing of the top.
 That routing overflowed by 6,500 tracks, four fifths of them horizontal and
@@ -519,7 +566,9 @@ two thirds in the RAM row, where the RAMs leave only met5, and most of the
 rest over the partitions. The nets in the overflowed cells were the static
 configuration buses to all four quadrants, the RAM write data, the
 calibration words and the scan chains, all running east to west. The channel
-was widened to carry them below the RAMs, for 57 um of die height.
+was widened to 81.62 um to carry them below the RAMs, for 57 um of die
+height. It later gave 20.70 um back for the front end's north clearance and
+is now 60.92 um.
 
 Partition port budgets
 ----------------------
