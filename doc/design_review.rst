@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
-reading of the plan added the cases R9 to R11. Each row gives the failing
-case, its severity, the fix taken into the specification, and the test or run
-that covers it. A run named here that has not yet been made is marked as
-open in the README's status table.
+reading of the plan added the cases R9 to R11, and R12 was added after the
+fifth top layout. Each row gives the failing case, its severity, the fix
+taken into the specification, and the test or run that covers it. A run
+named here that has not yet been made is marked as open in the README's
+status table.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,18 @@ open in the README's status table.
        taken (the third with ``rst_n`` sampled high) and that an earlier
        pulse is ignored. The integration notes repeat it.
      - bench run ``shot_rules``
+   * - R12
+     - The front end sat against the north edge of the core, 2.72 um from
+       the die edge, with no clearance north of it inside the outline. Chip
+       integration could then place switching logic against its 1,600 um
+       long side, and neither the floorplan check nor sign-off saw it, since
+       the block's cells kept their distance and the outline ended at the
+       strip.
+     - medium
+     - The clearance lies inside the outline on all four sides, as one hard
+       placement blockage, taken from the trunk channel and the capture
+       band with the outline unchanged. The floorplan check refuses a front
+       end whose 25 um band leaves the core or has no hard blockage, which
+       ``make check-floorplan-bad`` shows on a front end moved back to the
+       edge.
+     - make check-floorplan and check-floorplan-bad on the sixth top layout
