@@ -21,10 +21,12 @@ MERGER_BAND = 150.0
 # and the horizontal buses: the static configuration to all four partitions
 # and their scan chains. At 25 um, global routing overflowed by 6,500 tracks,
 # mostly horizontal, over the RAMs and partitions where only met5 is free.
-# At 81.6 um its routed wires took a third of its horizontal tracks, so it
-# gives most of the front end's north clearance.
-TRUNK_CHANNEL = 60.0
-CAPTURE_BAND = 47.0
+# The front end's north clearance is added to the die's height. Taken from
+# this channel (60.9 um) and the capture band (47.9 um) instead, it left
+# 1,515 congested cells at global routing, over the first RAM and across the
+# front end, where nets went round by the new band north of it.
+TRUNK_CHANNEL = 80.0
+CAPTURE_BAND = 50.0
 # clear of cells on all four sides of the front end, inside the outline
 FRONTEND_HALO = 25.0
 MIN_ROW_WIDTH = 14.0
