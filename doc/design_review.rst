@@ -124,9 +124,8 @@ status table.
        strip.
      - medium
      - The clearance lies inside the outline on all four sides, as one hard
-       placement blockage, taken from the trunk channel and the capture
-       band with the outline unchanged. The floorplan check refuses a front
-       end whose 25 um band leaves the core or has no hard blockage, which
-       ``make check-floorplan-bad`` shows on a front end moved back to the
-       edge.
+       placement blockage, and the die was grown by 24.48 um in height for
+       it. The floorplan check refuses a front end whose 25 um band leaves
+       the core or has no hard blockage, which ``make check-floorplan-bad``
+       shows on a front end moved back to the edge.
      - make check-floorplan and check-floorplan-bad on the sixth top layout

@@ -12,19 +12,19 @@ south edges. The north edge has no pins.
 Outline and placement
 ---------------------
 
-The outline is 2,184.08 x 2,069.92 um (1.055:1, 4.52 mm2), with the origin
+The outline is 2,184.08 x 2,094.40 um (1.043:1, 4.57 mm2), with the origin
 at the south-west corner and the core from (2.30, 2.72) to (2,181.78,
-2,067.20) um. Pin sides and coordinates below are for the block placed in R0.
+2,091.68) um. Pin sides and coordinates below are for the block placed in R0.
 The block uses every routing layer from met1 to met5, and the chip routes
 nothing over it.
 
-The front end lies along the north side of the block at (291.64, 1,902.20)
-to (1,891.64, 2,042.20) um. Its oscillator period moves with local supply
+The front end lies along the north side of the block at (291.64, 1,926.68)
+to (1,891.64, 2,066.68) um. Its oscillator period moves with local supply
 and substrate noise, so it needs 25 um clear of cells on every side and no
 routing below met5 over it. Both are met inside the outline:
 
-- A hard placement blockage from (266.64, 1,877.20) to (1,916.64,
-  2,067.20) um keeps every cell of the block 25 um away from the strip on
+- A hard placement blockage from (266.64, 1,901.68) to (1,916.64,
+  2,091.68) um keeps every cell of the block 25 um away from the strip on
   all four sides. The strip's north edge is 25.00 um below the core's top
   edge and 27.72 um below the die's, so a chip cell placed against the
   block's north edge stays outside the band.
@@ -52,17 +52,17 @@ and the exact shapes are in the top abstract.
      - met3
      - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[31]``,
        ``shot_start``
-     - y 1,734.04 to 1,827.12, starting one pitch below the RAM row's top
+     - y 1,754.44 to 1,847.52, starting one pitch below the RAM row's top
        edge
    * - west
      - met3
      - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
        ``scan_out[39]``
-     - y 1,158.76 to 1,374.24, beside the south end of the RAM row
+     - y 1,179.16 to 1,394.64, beside the south end of the RAM row
    * - west
      - met3
      - ``scan_en``, ``clk``, ``rst_n``
-     - y 1,112.52 to 1,118.56, in the middle of the clock trunk channel
+     - y 1,123.40 to 1,129.44, in the middle of the clock trunk channel
    * - south
      - met2
      - ``ts_data[64q]`` to ``ts_data[64q + 63]`` under quadrant q (0 to 3)
@@ -76,8 +76,8 @@ and the exact shapes are in the top abstract.
    * - west and east
      - met5
      - ``VPWR``, ``VGND``
-     - one pin at each end of every horizontal met5 strap, y 4.20 to
-       2,059.40
+     - one pin at each end of every horizontal met5 strap, y 28.68 to
+       2,083.88 (power grid of the floorplan at commit 53267e6)
    * - north
      - 
      - none
@@ -95,8 +95,10 @@ over the RAMs' supply bars are 1.7 um wide. Each edge has 76 ``VPWR`` and 78
 ideal source, so the chip ring must join all of them at both edges.
 
 The static IR limit is 3% per rail, and 2% at the front end's supply pins
-(Kaval-TDC specification, clocking and power). The drops of the levels add along the supply path, so the
-limit is shared out between them:
+(Kaval-TDC specification, clocking and power). Both limits apply to the
+block's own drop, measured from its met5 supply pins at the die edge. The
+drops of the two levels add along the supply path, so the 3% is shared
+between them:
 
 .. list-table::
    :header-rows: 1
@@ -113,16 +115,10 @@ limit is shared out between them:
    * - front end's supply pins, on the top grid
      - 2%
      - the block's met5 supply pins
-   * - chip grid, up to the block's met5 supply pins
-     - none of the 3%, and none of the front end's 2%
-     - the chip's supply pads
 
-The two levels of the block take the whole 3%, and the top grid alone takes
-the front end's 2%. Any drop in the chip's grid at the block's pins adds to
-both. The chip's drop must therefore fit within the margin that the
-delivered layout's sign-off IR figures leave under these limits, or the
-shares must be cut for the chip. The IR analysis draws 15 mA (27 mW) for the
-front end and 4 mA (7.2 mW) for each RAM.
+The chip's own drop from its supply pads to the block's pins is outside
+these figures. The IR analysis draws 15 mA (27 mW) for the front end and
+4 mA (7.2 mW) for each RAM.
 
 Clock and reset
 ---------------

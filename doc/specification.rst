@@ -349,10 +349,12 @@ repair in the flow, where ``scan_en`` is left free.
 Floorplan
 ---------
 
-The die is 2,184.08 x 2,069.92 um (1.055:1, 4.52 mm2), derived by the
-floorplan scripts from the macros' sizes and the quadrant's measured area. It
-was fixed at RTL freeze (see below). The core runs from (2.30, 2.72) to
-(2,181.78, 2,067.20) um, and from north to south it holds these bands.
+The die is 2,184.08 x 2,094.40 um (1.043:1, 4.57 mm2), derived by the
+floorplan scripts from the macros' sizes and the quadrant's measured area.
+The outline was fixed at RTL freeze and has since grown by 24.48 um in height
+for the front end's north clearance (see below). The core runs from (2.30,
+2.72) to (2,181.78, 2,091.68) um, and from north to south it holds these
+bands.
 
 .. list-table::
    :header-rows: 1
@@ -363,28 +365,28 @@ was fixed at RTL freeze (see below). The core runs from (2.30, 2.72) to
      - contents
    * - front-end clearance, north
      - 25.00
-     - 2,042.20 to 2,067.20
+     - 2,066.68 to 2,091.68
      - no cells
    * - front end
      - 140.00
-     - 1,902.20 to 2,042.20
+     - 1,926.68 to 2,066.68
      - ``u_frontend``, 1,600 um wide from x 291.64 um, met1 to met4
        obstructed
    * - front-end clearance, south
      - 25.00
-     - 1,877.20 to 1,902.20
+     - 1,901.68 to 1,926.68
      - no cells
    * - capture
-     - 47.90
-     - 1,829.30 to 1,877.20
+     - 51.68
+     - 1,850.00 to 1,901.68
      - code and calibration capture, sequencer, RAM address registers
    * - RAM row
      - 683.10
-     - 1,146.20 to 1,829.30
+     - 1,166.90 to 1,850.00
      - four RAMs turned to E, each with a channel of 128.38 um to its west
    * - clock trunk channel
-     - 60.92
-     - 1,085.28 to 1,146.20
+     - 81.62
+     - 1,085.28 to 1,166.90
      - the ``clk`` trunk, and the horizontal buses (configuration and scan
        to the quadrants)
    * - partitions
@@ -398,28 +400,36 @@ was fixed at RTL freeze (see below). The core runs from (2.30, 2.72) to
 
 The front end's oscillator period moves with local supply and substrate
 noise, so no cell may lie within 25 um of it on any side. One hard placement
-blockage from (266.64, 1,877.20) to (1,916.64, 2,067.20) um covers the strip
+blockage from (266.64, 1,901.68) to (1,916.64, 2,091.68) um covers the strip
 and that band on all four sides, inside the core. The strip's north edge is
 25.00 um below the core's top edge and 27.72 um below the die's, so chip
 integration can place logic against the block's north edge without
 reaching the band. The floorplan check refuses a front end whose 25 um band
 leaves the core or is not covered by a hard blockage.
 
-The 25 um north of the strip was found inside the frozen outline, in the two
-bands whose routing left room for it. The trunk channel gave 20.70 um (81.62
-to 60.92 um) and the capture band 4.30 um (52.20 to 47.90 um). On the fifth
-layout's routed DEF, with the horizontal wire length in each band taken
-against its tracks, the trunk channel's wires took 31.9% of its met1 and
-30.8% of its met3 horizontal tracks, and the capture band's 24.5% and 36.6%.
-After routing, cells filled 8.8% of the trunk channel's rows and 35.8% of
-the capture band's. The same wires and cells at the new heights come to
-about 43% of the trunk channel's met1 tracks, 41% of its met3 tracks and 12%
-of its rows, and 39% of the capture band's rows. These are scaled from the
-fifth layout, not measured on the new floorplan. The RAM row's top edge
-stays on the global routing grid, 0.8 um above a cell boundary (1,829.30 =
-265 x 6.9 + 0.8 um, with cells of 15 met2 pitches), which sets the trunk
-channel's height, and the capture band takes what is left below the
-clearance.
+The clearance was first taken inside the frozen outline, 20.70 um from the
+trunk channel (81.62 to 60.92 um) and 4.30 um from the capture band (52.20 to
+47.90 um). That floorplan, the sixth layout (build at commit 20d75b1),
+placed without trouble, with cells in 32.8% of the capture band's rows and
+6.6% of the trunk channel's. Its first global routing, however, left 1,515
+congested cells with 1,538 tracks of overflow, where the fifth layout had 1
+to 2. Of these, 718 were horizontal over the first RAM (x 130 to 550 um),
+where only met5 is free and its straps leave no capacity, and 453 were
+vertical across the front end, because nets ran over it to use the free
+band north of it as a horizontal channel. Another 65 lay in the trunk
+channel itself. The worst slack at that global routing, before repair, was
+-0.562 ns for setup and -0.463 ns for hold. Neither band could give up the
+height, so the die grew instead.
+
+In the final floorplan the north clearance is added to the die's height,
+and every band of the fifth layout keeps its height except the capture band.
+The RAM row's top edge stays on the global routing grid, 0.8 um above a cell
+boundary (1,850.00 = 268 x 6.9 + 0.8 um, with cells of 15 met2 pitches),
+which sets the trunk channel at 81.62 um. The core's top edge stays on the
+row grid, and the die-area goal allows at most 25 um of growth, so the
+capture band takes what is left below the clearance. It is 51.68 um, 0.52 um
+less than on the fifth layout. No placement or routing figures of this
+floorplan are given yet.
 
 The RAM row and the partition row share the pitch of 544.92 um (the quadrant
 width plus a 26.5 um channel), so each RAM channel lies above the west part
@@ -546,19 +556,23 @@ assertions off until ``rst_n`` has been low at three rising edges in a row
 synthesis does not read, was refused by sign-off's design check, which
 allows no code that one tool reads and another does not.
 
-The outline is fixed with it. Its width is four partition pitches of
-518.42 + 26.5 um, cut to the site grid at 2,179.48 um, and two core margins
-of 2.3 um, which gives 2,184.08 um. The partition's width was chosen for the
-ratio. Its height is the sum of the
-bands: the merger band of 149.60 um (its cells fill 54.1% of it at
-placement), the partition of 932.96 um (its cells with scan twins and taps
-fill 54% of its core before port buffers, 55.1% after them), the trunk
-channel of 60.92 um, the RAMs turned to E (683.10 um), the capture band of
-47.90 um, the front end of 140.00 um with 25.00 um of clearance south and
-north of it, and two core margins of 2.72 um, which gives 2,069.92 um. The
-ratio is 1.055:1, wider than tall. The front end's north clearance was
-added after the freeze by narrowing the trunk channel and the capture band
-(see `Floorplan`_), so the outline did not change.
+The outline was fixed with it at 2,184.08 x 2,069.92 um (1.055:1). Its
+width is four partition pitches of 518.42 + 26.5 um, cut to the site grid at
+2,179.48 um, and two core margins of 2.3 um, which gives 2,184.08 um. The
+partition's width was chosen for the ratio. After the fifth layout the
+height grew by 24.48 um for the front end's 25 um north clearance (see
+`Floorplan`_), and the die is now 2,184.08 x 2,094.40 um (1.043:1, wider
+than tall, 4,574,337 um2). That is within sign-off's die-area goal of
+4,575,500 um2, the frozen outline with 25 um more height. The height is the
+sum of the bands: the merger band of 149.60 um (its cells fill 54.1% of it
+at placement), the partition of 932.96 um (its cells with scan twins and
+taps fill 54% of its core before port buffers, 55.1% after them), the trunk
+channel of 81.62 um, the RAMs turned to E (683.10 um), the capture band of
+51.68 um, the front end of 140.00 um with 25.00 um of clearance south and
+north of it, and two core margins of 2.72 um, which gives 2,094.40 um. The
+north clearance adds 25 um to the frozen height, and the row grid takes
+0.52 um of it back from the capture band (52.20 to 51.68 um), so the height
+grew by 24.48 um.
 
 The trunk channel was 26.4 um until the first global routing of the top.
 That routing overflowed by 6,500 tracks, four fifths of them horizontal and
@@ -567,8 +581,7 @@ rest over the partitions. The nets in the overflowed cells were the static
 configuration buses to all four quadrants, the RAM write data, the
 calibration words and the scan chains, all running east to west. The channel
 was widened to 81.62 um to carry them below the RAMs, for 57 um of die
-height. It later gave 20.70 um back for the front end's north clearance and
-is now 60.92 um.
+height.
 
 Partition port budgets
 ----------------------
