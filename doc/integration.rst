@@ -25,8 +25,10 @@ Hand-off views
      - ``make views-quadrant``, from the routed quadrant and its extraction,
        one corner a session
    * - quadrant port budgets
-     - ``constraints/tdc_quadrant.func.sdc`` and ``.shift.sdc``, derived in
-       the specification
+     - the layout's uniform budgets in ``constraints/tdc_quadrant.func.sdc``
+       and ``.shift.sdc``, and the sign-off's budgets, measured on the top,
+       in ``constraints/tdc_quadrant.budget.sdc``, derived in the
+       specification
    * - quadrant GDS and netlist
      - ``make gds-quadrant``, ``build/tdc_quadrant/6_final.gds`` and
        ``6_final.v``

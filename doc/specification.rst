@@ -524,11 +524,13 @@ was widened to carry them below the RAMs, for 57 um of die height.
 Partition port budgets
 ----------------------
 
-The quadrant's SDC (``constraints/tdc_quadrant.func.sdc`` and
-``.shift.sdc``) gives every data port a budget against the mean register
-arrival, as the top's SDC does at its own ports. Every quadrant input and
-output is registered at the partition edge, so a port path crosses one level
-with a register at each end, and the cycle is shared between the two levels.
+Every quadrant input and output is registered at the partition edge, so a
+port path crosses one level with a register at each end, and the cycle is
+shared between the two levels. Each level counts its share from its own mean
+register arrival, as the top's SDC does at its own ports.
+
+The quadrant was laid out against one budget for every data port, given in
+``constraints/tdc_quadrant.func.sdc`` and ``.shift.sdc``:
 
 .. list-table::
    :header-rows: 1
@@ -556,10 +558,163 @@ port buffer, so a small part of it is used. The outside share carries the
 long part: the captured codes and the calibration word from the capture band
 down the RAM channel (about 700 um), and the stamps into the merger band.
 A minimum delay of 0 means that the quadrant meets hold by itself, with the
-outside path adding nothing. Both levels count the budget from their own
-mean register arrival, so the budgets add up to the period only if the top's
-tree brings each quadrant's registers to the top's mean arrival, which is
-what the partition branch of the trunk is balanced for.
+outside path adding nothing.
+
+The quadrant is signed off against budgets measured on the top's routed
+timing instead. They are given in ``constraints/tdc_quadrant.budget.sdc``,
+which the quadrant's sign-off reads after the mode's own SDC, and as the
+port limits of its sign-off configuration. The layout flow reads only the
+functional SDC, so the layout is the one built against the uniform budget.
+
+Outside delay
+~~~~~~~~~~~~~
+
+A port's outside delay is the value that its ``set_input_delay`` or
+``set_output_delay`` would need to model the top exactly. It is read on the
+signed-off top, which sees each quadrant through its timing views, at ss for
+the maximum and at ff for the minimum, in each mode, one mode and corner a
+session (``scripts/port_budgets.tcl``). Every time counts from the same edge
+at the top's ``clk`` port. The reference M is the quadrant's mean register
+arrival as the top sees it: the midpoint of the early and late clock arrival
+at the quadrant's ``clk`` pin, plus the quadrant's own mean register
+insertion at that corner from its clock report (2.952 ns at ss and 1.111 ns
+at ff), which the top's tree step also reads (``QUADRANT_INSERTION_NS``).
+
+An input delay places the data at the pin that long after the reference
+clock, with ``-max`` for the latest and ``-min`` for the earliest data. The
+maximum outside delay of an input is therefore its latest arrival at the pin
+less M, and the minimum its earliest arrival less M.
+
+An output delay D requires the data at the pin by T - D after the reference
+clock for setup (``-max``), and held until -D after it for hold (``-min``),
+where T is the mode's period. With R the top's required time at the pin, the
+maximum outside delay of an output is T + M - R for setup, and the minimum
+M - R for hold.
+
+The quadrant's SDC applies its own uncertainty (0.4 ns setup, 0.05 ns hold)
+to every port path, so the top's uncertainty is taken out of R, to avoid
+counting it twice. A group's figure is the largest maximum and the smallest
+minimum over its ports on all four quadrants.
+
+The quadrant's sign-off counts from the register nearest its mean, at the
+early or late arrival that each check takes, not at the midpoint. On an
+input the midpoint lies on the safe side of that, by half the early-to-late
+spread of the quadrant's clock pin and of that register (about 0.25 ns at ss
+on ``u_quadrant_1``). On an output the two halves work against each other.
+
+Budgets
+~~~~~~~
+
+Each budget is the group's figure with a margin, rounded outward to
+0.05 ns: 0.5 ns above the maximum and 0.05 ns below the minimum. The setup
+margin leaves room for one more repeater on a long route of the top when it
+is laid out again, since the repeater stages on the measured paths take 0.2
+to 0.8 ns at ss. The hold margin is the hold uncertainty of both levels. A
+hold margin of 0.1 ns was tried first and left the quadrant's hold at
+-0.025 ns on ``cal_data[17]``, whose port's delay cell drives a trim
+register directly.
+
+The figures below are from ``make check-budgets`` on copies of the top's
+fifth layout as signed off (flow at commit 42992d9), with its sign-off
+parasitics and the quadrant views and clock reports that its sign-off read.
+They will be measured again on the next top layout. The groups other than
+scan read the same in both modes, because their paths are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - mode
+     - budget, max / min (ns)
+     - measured, max at ss / min at ff (ns)
+     - margin, max / min (ns)
+     - run
+   * - ``code_*``
+     - input
+     - both
+     - 4.70 / 0.00
+     - 4.156 / 0.069
+     - 0.544 / 0.069
+     - ``make check-budgets``, fifth layout
+   * - ``cal_*``
+     - input
+     - both
+     - 3.20 / -0.05
+     - 2.652 / 0.025
+     - 0.548 / 0.075
+     - ``make check-budgets``, fifth layout
+   * - ``cfg_*``
+     - input
+     - both
+     - 6.75 / 0.10
+     - 6.220 / 0.199
+     - 0.530 / 0.099
+     - ``make check-budgets``, fifth layout
+   * - ``rst_n``
+     - input
+     - both
+     - 5.90 / 0.40
+     - 5.394 / 0.485
+     - 0.506 / 0.085
+     - ``make check-budgets``, fifth layout
+   * - ``stamp_*``
+     - output
+     - both
+     - 4.10 / -0.10
+     - 3.595 / -0.026
+     - 0.505 / 0.074
+     - ``make check-budgets``, fifth layout
+   * - ``scan_in[*]``
+     - input
+     - func
+     - 10.20 / 0.00
+     - 9.667 / 0.089
+     - 0.533 / 0.089
+     - ``make check-budgets``, fifth layout
+   * - ``scan_in[*]``
+     - input
+     - shift
+     - 16.20 / 0.00
+     - 15.667 / 0.089
+     - 0.533 / 0.089
+     - ``make check-budgets``, fifth layout
+   * - ``scan_out[*]``
+     - output
+     - func
+     - 10.10 / 0.25
+     - 9.562 / 0.307
+     - 0.538 / 0.057
+     - ``make check-budgets``, fifth layout
+   * - ``scan_out[*]``
+     - output
+     - shift
+     - 15.40 / 0.25
+     - 14.862 / 0.307
+     - 0.538 / 0.057
+     - ``make check-budgets``, fifth layout
+
+The scan ports carry the top's own port budgets at its west edge, which are
+larger in shift mode. ``scan_en`` is held by case analysis in both modes and
+keeps the budget of the mode's SDC. ``stamp_valid`` of quadrants 1 to 3 has
+no load at the top, because the merger takes the valid of quadrant 0, so it
+is not measured. The minimum on ``stamp_*`` is below 0 because the merger's
+registers are clocked after the quadrants' mean at ff, and the quadrant must
+hold its stamps that much longer than the uniform budget asked.
+
+The sign-off configuration repeats each budget as a port limit of its
+group. Its entry for all ports takes the loosest of them (inputs 0.40 /
+3.20 ns, outputs 0.25 / 4.10 ns), because an entry after it may only tighten
+it, and it also holds ``scan_en``. On the signed-off quadrant the measured
+budgets leave setup at +0.092 ns (``scan_in[5]`` at ss) and hold at
++0.025 ns (``cal_data[17]`` at ff), against +0.566 and +0.054 ns with the
+uniform budget (Quadrant sign-off, measured port budgets).
+
+``make check-budgets``, one of the checks of ``make signoff``, measures the
+top again and compares each group with its budget. It fails where a measured
+figure lies beyond its budget, and where a session, group or port cannot be
+read. When it fails on a new top layout, the budgets are chosen again by the
+rule above and the quadrant is signed off again.
 
 The flow's port buffering takes the kit's smallest buffer, which is the
 delay cell ``clkdlybuf4s15_1`` (0.626 ns at the slow corner on the third

@@ -1,0 +1,54 @@
+BUDGET := build/budgets
+BUDGET_SESSIONS := func-ss_100C_1v60 func-ff_n40C_1v95 shift-ss_100C_1v60 shift-ff_n40C_1v95
+BUDGET_SDC := constraints/tdc_quadrant.budget.sdc
+
+# the signed-off top with its sign-off parasitics, and the partition's views
+# and clock reports that it was timed with; CORNER is replaced
+BUDGET_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
+BUDGET_TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
+BUDGET_QUADRANT ?= $(QUADRANT)
+BUDGET_RAM_LIB ?= $(RAM_LIB)
+
+budget_mode = $(firstword $(subst -, ,$(1)))
+budget_corner = $(lastword $(subst -, ,$(1)))
+budget_env = MODE=$(call budget_mode,$(1)) CORNER=$(call budget_corner,$(1)) SOURCE=$(BUDGET_TOP_ODB) \
+  SPEF=$(subst CORNER,$(call budget_corner,$(1)),$(BUDGET_TOP_SPEF)) SDC=constraints/kaval_tdc.$(call budget_mode,$(1)).sdc \
+  QUADRANT_CLOCK=$(BUDGET_QUADRANT)/reports/clock_$(call budget_corner,$(1)).txt REPORT=$(BUDGET)/$(1).txt \
+  MACRO_LIBS_$(call budget_corner,$(1))="$(BUDGET_RAM_LIB) views/readout_frontend_$(call budget_corner,$(1)).lib \
+  $(BUDGET_QUADRANT)/views/tdc_quadrant_$(call budget_corner,$(1)).lib"
+budget_tables = $(foreach session,$(BUDGET_SESSIONS),$(BUDGET)/$(session).txt)
+
+.PHONY: port-budgets check-budgets check-budgets-bad
+
+# One session at a time, at four threads each. A session that stops leaves
+# no table, which the check counts as a failure. The inputs are not
+# prerequisites, so that these targets never start the flow.
+port-budgets:
+	@mkdir -p $(BUDGET)
+	@rm -f $(budget_tables)
+	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 1 $(addprefix $(BUDGET)/session-,$(BUDGET_SESSIONS))
+
+$(BUDGET)/session-%: FORCE
+	$(call run,$(call budget_env,$*) $(OPENROAD) scripts/port_budgets.tcl,$(BUDGET)/$*.log)
+
+check-budgets: port-budgets
+	$(PYTHON) scripts/check_budgets.py $(BUDGET_SDC) $(budget_tables) | tee $(BUDGET)/check.txt
+
+# The check must refuse a code budget below the measured code delay, and a
+# table cut short, on the tables of the last check-budgets.
+check-budgets-bad:
+	@mkdir -p $(BUDGET)/bad
+	@for table in $(budget_tables); do test -s $$table || { echo "FAIL: no table $$table, run make check-budgets"; exit 1; }; done
+	@sed -E 's/-max [0-9.]+ (\[get_ports \{code_\*\}\])/-max 0.0 \1/' $(BUDGET_SDC) > $(BUDGET)/bad/tight.sdc
+	@! cmp -s $(BUDGET_SDC) $(BUDGET)/bad/tight.sdc || { echo "FAIL: no code budget to tighten in $(BUDGET_SDC)"; exit 1; }
+	@if $(PYTHON) scripts/check_budgets.py $(BUDGET)/bad/tight.sdc $(budget_tables) > $(BUDGET)/bad/tight.txt; then \
+	  cat $(BUDGET)/bad/tight.txt; echo "FAIL: the check passed a code budget of 0.0 ns"; exit 1; fi
+	@grep -q "^FAIL func max: code_ input measured .* beyond its budget of 0.000 ns" $(BUDGET)/bad/tight.txt || \
+	  { cat $(BUDGET)/bad/tight.txt; exit 1; }
+	@grep "^FAIL" $(BUDGET)/bad/tight.txt
+	@head -n $$(( $$(wc -l < $(firstword $(budget_tables))) / 2 )) $(firstword $(budget_tables)) > $(BUDGET)/bad/cut.txt
+	@if $(PYTHON) scripts/check_budgets.py $(BUDGET_SDC) $(BUDGET)/bad/cut.txt $(wordlist 2,4,$(budget_tables)) \
+	  > $(BUDGET)/bad/cut.log; then cat $(BUDGET)/bad/cut.log; echo "FAIL: the check passed a table cut in half"; exit 1; fi
+	@grep -q "^FAIL .*cut.txt is cut short" $(BUDGET)/bad/cut.log || { cat $(BUDGET)/bad/cut.log; exit 1; }
+	@grep "^FAIL" $(BUDGET)/bad/cut.log
+	@echo "check-budgets-bad: the tight code budget and the cut table were refused"

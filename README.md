@@ -62,7 +62,12 @@ simulation, flat timing (FLAT PASS on the top's fifth layout), and both
 levels from RTL to a signed-off GDS (SIGNOFF PASS at each;
 `runs/quadrant_signoff.rst`, `runs/top_signoff.rst`, fifth run).
 
-Open: nothing in `signoff/pending`.
+Open: nothing in `signoff/pending`. The quadrant's sign-off now reads port
+budgets measured on the top's fifth layout (Kaval-TDC specification,
+Partition port budgets). With them its timing check passed on the
+signed-off quadrant, with setup +0.092 ns at ss and hold +0.025 ns at ff on
+`cal_data[17]`. The whole sign-off of the quadrant has not been run with
+them yet.
 
 Weaknesses:
 - The top's margins are thin at the fast corner: hold +0.050 ns (flat
@@ -125,5 +130,6 @@ its two refused cases.
 | `make gds-quadrant`, `make gds-top` | GDS of each level from its final database |
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
+| `make check-budgets` | the quadrant's port budgets against the outside delays measured on the signed-off top |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
 | `make ci` | the CI checks |
