@@ -152,3 +152,76 @@ build/signoff/tdc_quadrant_release``)::
     SIGNOFF PASS tdc_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
 
 ``make -f tb/sim.mk scan-sim-quadrant``: SCAN PASS, 8 chains.
+
+Measured port budgets
+---------------------
+
+The quadrant's sign-off reads the port budgets measured on the top (Kaval-TDC
+specification, Partition port budgets) from commit a0b2658. They were
+measured with ``make check-budgets`` on copies of the top's fifth layout as
+signed off, with its sign-off parasitics and the quadrant views that its
+sign-off read, and the quadrant's timing was then signed off on its own
+signed-off database (the same ``6_final.odb``, by its hash, as the run
+above) with ``signoff run signoff/tdc_quadrant.toml --only timing -j 4`` into
+a folder of its own.
+
+The first budgets had a hold margin of 0.1 ns and were rounded outward to
+0.1 ns. Two hold endpoints missed, in both modes:
+
+::
+
+    FAIL  slack        28 of 30 items passed, 53 s
+            fail hold/func/ff_n40C_1v95: -0.024638 ns (at least 0), cal_data[17] to g_lane[1].u_lane.trim[1]_reg/D; 2 of 9387 endpoints miss, by 0.0298 ns in all
+
+The port's delay cell (``clkdlybuf4s15_1``, 0.124 ns at ff) drives the trim
+register directly, so this input had +0.075 ns of hold at a budget of 0 ns,
+and the group's -0.1 ns took it below. The second miss was ``cal_data[29]``
+(-0.005 ns). The hold margin is now 0.05 ns, with rounding to 0.05 ns, which
+gives ``cal_*`` a budget of -0.05 ns:
+
+::
+
+    PASS  slack        30 of 30 items passed, 78 s
+    PASS  sdc          20 of 20 items passed, 126 s
+    figures: period_ns=13.333 setup_slack_ns=0.091671 hold_slack_ns=0.025362 timed_endpoints=18920 exceptions=2 excepted_endpoints=0
+    SIGNOFF PARTIAL tdc_quadrant (not signed off): 8 passed; not run: lock, design, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - uniform budgets (run above)
+     - measured budgets
+   * - setup, func, ss
+     - +0.566 ns, inside the RLS divider
+     - +0.092 ns, ``scan_in[5]`` to a divider register's scan input
+   * - output setup, func, ss
+     - +4.654 ns, ``scan_out[6]``
+     - +0.554 ns, ``scan_out[6]``
+   * - hold, ff
+     - +0.054 ns, RLS engine to the period table
+     - +0.025 ns, ``cal_data[17]`` to ``g_lane[1].u_lane.trim[1]_reg``
+   * - output hold, ff
+     - +0.286 ns, ``stamp_data[32]``
+     - +0.186 ns, ``stamp_data[32]``
+   * - setup, shift, ss
+     - +22.250 ns, ``code_valid`` to the lanes' clock gate
+     - +20.759 ns, ``scan_in[5]``
+
+``scan_in[5]`` is the worst setup path because its port's delay cell drives
+12 loads with a 1.32 ns slew (1.310 ns of delay at ss), within a budget of
+10.20 ns. ``make check-budgets`` on the same copies passed with every margin
+at or above 0.057 ns (``scan_out[*]``, minimum at ff), and ``make
+check-budgets-bad`` refused its two cases:
+
+::
+
+    FAIL func max: code_ input measured 4.156 ns on u_quadrant_3/code_row[1], beyond its budget of 0.000 ns
+    FAIL shift max: code_ input measured 4.156 ns on u_quadrant_3/code_row[1], beyond its budget of 0.000 ns
+    FAIL build/budgets/bad/cut.txt is cut short
+    FAIL func max: no measurement
+    check-budgets-bad: the tight code budget and the cut table were refused
+
+Not run: the quadrant's other sign-off checks with the new configuration, and
+the top's sign-off, whose quadrant views the flow writes from the functional
+SDC alone and which are therefore unchanged.

@@ -280,6 +280,16 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,069.92
      - Top sign-off
+   * - quadrant, sign-off timing against the port budgets measured on the top's fifth layout
+     - a0b2658
+     - sign-off timing
+     - +0.092
+     - 0
+     - +0.025
+     - 
+     - 
+     - 
+     - Quadrant sign-off
    * - testbench and mutants
      - b375da4
      - RTL simulation
