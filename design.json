@@ -24,7 +24,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "seconds": 3,
     "timescale": "1ns/1ps",

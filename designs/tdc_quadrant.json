@@ -30,7 +30,7 @@
       "tb/kaval_tdc_tb.sv"
     ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases/vectors"],
     "seconds": 15,
     "timescale": "1ns/1ps",
     "instance": "dut.u_quadrant_0",
