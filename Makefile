@@ -230,11 +230,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# every landing: model tests, bench, mutants and coverage, the partition's
-# flow through placement, early sign-off of both levels, floorplan check
-.PHONY: ci ci-model ci-function ci-engines ci-floorplan ci-fourstate
+# every landing: model tests, bench, mutants and coverage, clock-gate check,
+# the partition's flow through placement, early sign-off of both levels,
+# floorplan check
+.PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-flow early-top ci-fourstate
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate
 	$(MAKE) ci-floorplan
 
 ci-fourstate: fourstate fourstate-bad
@@ -248,6 +249,9 @@ ci-function:
 
 ci-engines:
 	$(MAKE) -f tb/bench.mk bench-engines ENGINES=2
+
+ci-gates:
+	$(MAKE) -f tb/bench.mk gate-check gate-check-fault
 
 # the top's floorplan in a folder of its own, with the placed partition's
 # abstract

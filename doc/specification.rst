@@ -326,6 +326,45 @@ and it sees every reset edge.
      - top
      - the entry's 257 data bits, enabled by its write
 
+When a gate is closed
+~~~~~~~~~~~~~~~~~~~~~
+
+While ``scan_en`` is low, the test enable of every gate is low, and a gate
+passes a rising edge of ``clk`` only in the windows below. At every other
+edge its gated clock stays low. Edges are counted from the code strobe of a
+read (edge 0, as in `Pipeline and latency`_) or from an edge at which
+``rst_n`` is sampled low. An activity window runs from the edge that sets the
+pipeline's first valid bit to the edge that clears its last one, so a single
+read gives the lanes gate 9 edges and a frame of 512 back-to-back reads gives
+it 520.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - edges passed for activity
+     - edges passed for reset
+   * - lanes
+     - 2 to 10 after the code strobe of any read
+     - 3 after an edge with ``rst_n`` sampled low
+   * - RLS engine
+     - 4 to 33 after the code strobe of a read whose reference event the
+       engine takes (see `Period tracking`_)
+     - 3 after an edge with ``rst_n`` sampled low
+   * - capture
+     - 1 and 2 after the code strobe of any read
+     - 2 after an edge with ``rst_n`` sampled low
+   * - FIFO entry
+     - the edge that writes a beat into the entry, 11 edges after its code
+       strobe
+     - 2 after an edge with ``rst_n`` sampled low
+
+The reset windows follow from the reset pipeline: the top's internal reset
+acts two edges after ``rst_n`` is sampled low, and the quadrants' one edge
+later. A read that a reset clears closes its windows early. An edge passed
+outside these windows changes no output and costs only power, so these
+rules can be checked only on the gated clocks, not at the ports.
+
 Scan
 ----
 

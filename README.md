@@ -112,10 +112,11 @@ OpenROAD-flow-scripts platform files under `FLOW_HOME` for the GDS stream.
 
 It runs `make ci`: the reference model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` on the top level, the two-engine bench
-build, the flow of `tdc_quadrant` through placement with its constraint,
-macro and supply checks, `signoff run --early` on both levels, the four-state
-simulation and its short-reset case, and the floorplan and scan check with
-its two refused cases.
+build, the clock-gate check with its two refused faults, the flow of
+`tdc_quadrant` through placement with its constraint, macro and supply
+checks, `signoff run --early` on both levels, the four-state simulation and
+its short-reset case, and the floorplan and scan check with its two refused
+cases.
 
 ## Build
 
@@ -126,4 +127,5 @@ its two refused cases.
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
+| `make -f tb/bench.mk gate-check` | the testbench's runs with every clock gate held to its closing rule (`gate-check-fault` shows two faults refused) |
 | `make ci` | the CI checks |
