@@ -220,7 +220,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml -j 4
 
-own-checks: scan-sim fourstate flat-timing frontend-ir check-floorplan clock-report
+own-checks: scan-sim fourstate flat-timing frontend-ir check-floorplan clock-report gate-check gate-check-fault
 
 signoff:
 	@failed=""; \
