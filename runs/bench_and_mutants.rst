@@ -47,6 +47,11 @@ Mutants
      - 19
      - 98.3%
      - 97.2%
+   * - twelve runs, near reference in ``nohit_wrap``, commit 8f04f3b
+     - 29
+     - 19
+     - 98.4%
+     - 97.4%
 
 The survivors of the first draw were bits of the RLS engine's multipliers and
 covariance read, ``LAMBDA`` taking effect in mid-frame, the engine's valid
@@ -65,3 +70,110 @@ bit worth 2^17 of r^2 P, of which only bits 47:24 are used, and shows in
 about one update in 128.
 
 Not run: gate-level simulation, and the bench on any netlist.
+
+The last three survivors
+------------------------
+
+The run at commit 8f04f3b was ``signoff run signoff/kaval_tdc.toml --only
+bench,mutants`` (bench PASS, 15 of 15 items, 14 s; mutants PASS, 29 of 30
+and 19 of 20 caught), with lines and branches from ``--only
+lock,design,coverage`` on the same commit. The same command at commit
+20d75b1, before the change, gave 28 of 30 and 19 of 20 on the same draw::
+
+    PASS  bench        15 of 15 items passed, 14 s
+    PASS  mutants      2 of 2 items passed, 208 s
+    mutants all | 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+    mutants control | 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    SIGNOFF PARTIAL kaval_tdc (not signed off): 2 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - before
+     - after
+   * - 31 (all)
+     - ``u_quadrant_0`` engine, bit 17 of Booth row 3 of r^2 P stuck at 0
+     - survived
+     - caught by ``nohit_wrap``
+   * - 15 (all)
+     - test enable inverted at the SCE pin of ``u_quadrant_1.u_lanes_gate``
+     - survived
+     - survived, equivalent at the ports
+   * - 104 (control)
+     - valid terms of ``lanes_enable`` in ``u_quadrant_3`` stuck at 1
+     - survived
+     - survived, equivalent at the ports
+
+Mutant 31 is observable. The stuck bit lowers the product by 2^17 whenever
+the row holds a one there, and den takes bits 47:24, so den moves only when
+bits 23:17 of the true product are all zero, about one product in 128. den
+then falls by one, which moves P' by about P / den and seldom moves the
+period. When the whole product is below 2^17, the borrow runs through bits
+47:24, den becomes lambda + 2^24 - 1 and P' falls to 0. ``nohit_wrap`` now
+ends with four frames for this case: ``REF_DELAY`` 1,600 (raw codes near
+13), ``LAMBDA`` 0 and ``INIT_COVARIANCE`` 240 with an RLS initialise for
+two frames, then ``REF_DELAY`` 400,000 for two. A covariance of 240 has
+bits 7:5 set, so Booth digit 3 of P selects a negated zero and the row
+holds a one in bit 17 for every r. Each near event then leaves P' at 0
+instead of 480, and at the first far update the mutant leaves the period
+unchanged where the design moves it::
+
+    error: frame 6 beat 0 (row 0 pair 0) quadrant 0 lane 1 column 1: expected 8005f719, got 8005f72b
+    BENCH FAIL frame 6 beat 0 mismatch (test nohit_wrap, edge 7808, script line 2091)
+
+The frames were derived from the RTL for this mutant, and a scratch copy
+of the reference model with the mutated product was run to confirm that
+they show it before sign-off was run. The run is therefore not held out.
+
+Mutants 15 and 104 both keep the lanes gate of one quadrant open at every
+edge, and no input sequence makes that visible at a port. The valid bits
+behind that gate (``input_valid``, ``decode_valid``, ``lane_valid``) are
+terms of its enable, so the design already passes the edge that clears each
+of them, and extra edges load zeros again. The data registers (input
+register, decode stage, lane pipelines, the engine's lane select) take new
+values at the extra edges, but each reader takes them only with a valid
+bit. The merger loads ``stamp_data`` at every edge but forwards it only
+with ``merger_valid``, the period table acts only on ``input_valid`` with
+the frame start, and the engine samples the raw code, the scaled product,
+the lane select, ``REF_DELAY`` and ``LAMBDA`` between edges 4 and 9 after
+its read's code strobe, inside the gate's own window of edges 2 to 10. The
+configuration inputs change only at a frame start, which comes at least 48
+cycles after the previous frame's last read. With each fault put into all
+four quadrants of a copy of the RTL (below), every one of the twelve runs
+still passed at the ports. Sign-off replaces a proved power-saving enable,
+but it lists both of these as survivors.
+
+Sign-off's bench cannot catch them either. It may not reach inside the
+design, and its mutant build is one flattened module in which names such as
+``dut.u_quadrant_3.lanes_enable`` do not exist (a two-module Verilator case
+failed to elaborate on such a reference). The closing windows are therefore
+given in the specification (Kaval-TDC specification, Clock gating) and
+checked by ``make -f tb/bench.mk gate-check``, which wraps the testbench
+and reads every gate cell's gated clock and test enable. All twelve runs
+passed it at commit 8f04f3b (the workload run checked 10,400 lanes edges,
+740 engine edges and 2,565 capture edges outside reset, and
+``backpressure`` 2,045 FIFO entry edges). ``make -f tb/bench.mk
+gate-check-fault`` builds the two faulted copies, and both pass the
+workload at the ports and fail the gate check::
+
+    fault test_enable: passes at the ports; gate check: BENCH FAIL lanes gate of quadrant 0 has its test enable at 1 in functional mode (test workload, edge 5)
+    fault lanes_enable: passes at the ports; gate check: BENCH FAIL lanes gate of quadrant 0 passed an edge outside its window (test workload, edge 13)
+
+Enables held at 1 on the engine and capture gates, and one FIFO entry's
+gate opened while the FIFO was empty, were each refused once in a scratch
+build. These cases are not part of the make target.
+
+The partition's own draw (``signoff run signoff/tdc_quadrant.toml --only
+lock,design,bench,mutants`` at commit 8f04f3b) still catches 28 of 30 and
+18 of 20, as at its sign-off. Its survivors 96 and 103 hold further valid
+terms of ``lanes_enable`` at 1, of the same kind as 104. Its survivors 8 (a
+divisor copy bit of divider step 17) and 13 (a bit of the gain
+multiplier's doubled operand) were not looked into.
+
+The bench's vectors now lie in ``tests/cases/vectors``. Only those of
+``nohit_wrap`` changed when they were generated again.
+
+Not run: gate-level simulation, the bench on any netlist, and the gate
+check with two or three RLS engines (it reads engine 0 of each quadrant).

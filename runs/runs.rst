@@ -290,3 +290,13 @@ is global routing's, in tracks. Area is the die.
      - 
      - 
      - Testbench, coverage and mutants
+   * - testbench and mutants, near reference in ``nohit_wrap``
+     - 8f04f3b
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Testbench, coverage and mutants
