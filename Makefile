@@ -220,7 +220,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml -j 4
 
-own-checks: scan-sim fourstate flat-timing frontend-ir ir-levels check-floorplan clock-report check-budgets
+own-checks: scan-sim fourstate flat-timing frontend-ir ir-levels check-floorplan clock-report check-budgets gate-check gate-check-fault
 
 signoff:
 	@failed=""; \
@@ -230,11 +230,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# every landing: model tests, bench, mutants and coverage, the partition's
-# flow through placement, early sign-off of both levels, floorplan check
-.PHONY: ci ci-model ci-function ci-engines ci-floorplan ci-fourstate ci-ir
+# every landing: model tests, bench, mutants and coverage, clock-gate check,
+# the partition's flow through placement, early sign-off of both levels,
+# floorplan check, and the IR checks' refusal cases
+.PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-flow early-top ci-fourstate ci-ir
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir
 	$(MAKE) ci-floorplan
 
 # the IR checks' refusal cases
@@ -251,6 +252,9 @@ ci-function:
 
 ci-engines:
 	$(MAKE) -f tb/bench.mk bench-engines ENGINES=2
+
+ci-gates:
+	$(MAKE) -f tb/bench.mk gate-check gate-check-fault
 
 # the top's floorplan in a folder of its own, with the placed partition's
 # abstract
