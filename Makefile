@@ -258,6 +258,7 @@ ci-floorplan:
 -include flow/top.mk
 -include tb/bench.mk
 -include flow/gds.mk
+-include flow/handoff.mk
 -include tb/sim.mk
 -include scripts/flat.mk
 -include flow/eco.mk

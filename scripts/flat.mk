@@ -5,37 +5,58 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 FLAT_STA := sta -no_init -exit scripts/flat_timing.tcl
 FLAT_RAM_LIB := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-# each level's final netlist and parasitics, from its sign-off run or, with
-# FLAT_SOURCE=flow, from the flow's own final stage; CORNER is replaced
+# The netlist, parasitics and constraints are those of the hand-off folder.
+# FLAT_SOURCE=signoff takes each level's netlist and parasitics from its
+# sign-off run and FLAT_SOURCE=flow from the flow's own final stage, both
+# with the committed constraints. CORNER and MODE are replaced.
 SIGNOFF_TOP ?= build/signoff/kaval_tdc
 SIGNOFF_QUADRANT ?= build/signoff/tdc_quadrant
-FLAT_SOURCE ?= signoff
-ifeq ($(FLAT_SOURCE),flow)
-FLAT_TOP_NETLIST ?= build/kaval_tdc/6_final.v
-FLAT_QUADRANT_NETLIST ?= build/tdc_quadrant/6_final.v
+FLAT_SOURCE ?= handoff
+ifeq ($(FLAT_SOURCE),handoff)
+FLAT_NETLISTS ?= $(HANDOFF)/kaval_tdc.v
+FLAT_TOP_SPEF ?= $(HANDOFF)/kaval_tdc_CORNER.spef
+FLAT_QUADRANT_SPEF ?= $(HANDOFF)/tdc_quadrant_CORNER.spef
+FLAT_SDC ?= $(HANDOFF)/kaval_tdc.MODE.CORNER.sdc
+FLAT_FRONTEND_LIB ?= $(HANDOFF)/readout_frontend_CORNER.lib
+FLAT_STANDALONE_SDC := 1
+else ifeq ($(FLAT_SOURCE),flow)
+FLAT_NETLISTS ?= build/tdc_quadrant/6_final.v build/kaval_tdc/6_final.v
 FLAT_TOP_SPEF ?= build/kaval_tdc/spef/6_final_CORNER.spef
 FLAT_QUADRANT_SPEF ?= build/tdc_quadrant/spef/6_final_CORNER.spef
-else
-FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
-FLAT_QUADRANT_NETLIST ?= $(SIGNOFF_QUADRANT)/layout/final.v
+else ifeq ($(FLAT_SOURCE),signoff)
+FLAT_NETLISTS ?= $(SIGNOFF_QUADRANT)/layout/final.v $(SIGNOFF_TOP)/layout/final.v
 FLAT_TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
 FLAT_QUADRANT_SPEF ?= $(SIGNOFF_QUADRANT)/parasitics/CORNER.spef
+else
+$(error FLAT_SOURCE is handoff, signoff or flow, not $(FLAT_SOURCE))
 endif
+FLAT_SDC ?= constraints/kaval_tdc.MODE.sdc
+FLAT_FRONTEND_LIB ?= views/readout_frontend_CORNER.lib
+
+flat_fill = $(subst MODE,$(2),$(subst CORNER,$(3),$(1)))
+FLAT_INPUTS := $(FLAT_NETLISTS) $(FLAT_RAM_LIB) $(sort $(foreach corner,$(FLAT_CORNERS),\
+	$(call flat_fill,$(if $(FLAT_DRY),,$(FLAT_TOP_SPEF) $(FLAT_QUADRANT_SPEF)) $(FLAT_FRONTEND_LIB),,$(corner)) \
+	$(foreach mode,$(FLAT_MODES),$(call flat_fill,$(FLAT_SDC),$(mode),$(corner)))))
 
 flat_mode = $(firstword $(subst -, ,$(1)))
 flat_corner = $(lastword $(subst -, ,$(1)))
 flat_env = MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) OUT=$(FLAT)/$(1) DRY=$(FLAT_DRY) \
-  RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=views/readout_frontend_$(call flat_corner,$(1)).lib \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) QUADRANT_NETLIST=$(FLAT_QUADRANT_NETLIST) \
-  TOP_SPEF=$(subst CORNER,$(call flat_corner,$(1)),$(FLAT_TOP_SPEF)) \
-  QUADRANT_SPEF=$(subst CORNER,$(call flat_corner,$(1)),$(FLAT_QUADRANT_SPEF))
+  RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=$(call flat_fill,$(FLAT_FRONTEND_LIB),,$(call flat_corner,$(1))) \
+  NETLISTS="$(FLAT_NETLISTS)" SDC=$(call flat_fill,$(FLAT_SDC),$(call flat_mode,$(1)),$(call flat_corner,$(1))) \
+  STANDALONE_SDC=$(FLAT_STANDALONE_SDC) \
+  TOP_SPEF=$(call flat_fill,$(FLAT_TOP_SPEF),,$(call flat_corner,$(1))) \
+  QUADRANT_SPEF=$(call flat_fill,$(FLAT_QUADRANT_SPEF),,$(call flat_corner,$(1)))
 
 .PHONY: flat-timing flat-timing-dry flat-timing-bad frontend-ir frontend-ir-bad
 
 # The four sessions run side by side. A session that stops leaves no summary,
-# which the gathering step counts as a failure.
-flat-timing:
-	@rm -f $(FLAT)/summary.txt $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/summary.txt)
+# which the gathering step counts as a failure. The hand-off files are
+# brought up to date first, and the checksums of every input are kept with
+# the results.
+flat-timing: $(if $(filter handoff,$(FLAT_SOURCE)),$(FLAT_INPUTS))
+	@rm -f $(FLAT)/summary.txt $(FLAT)/inputs.sha256 $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/summary.txt)
+	@mkdir -p $(FLAT)
+	sha256sum $(FLAT_INPUTS) > $(FLAT)/inputs.sha256
 	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 4 $(addprefix $(FLAT)/session-,$(FLAT_SESSIONS))
 	@SESSIONS="$(addprefix $(FLAT)/,$(FLAT_SESSIONS))" SUMMARY=$(FLAT)/summary.txt $(FLAT_STA)
 
@@ -55,16 +76,17 @@ flat-timing-dry:
 	  mv $(FLAT)/place/$$level.v.new $(FLAT)/place/$$level.v; \
 	done
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing FLAT_DRY=1 FLAT=$(FLAT)/dry \
-	  FLAT_TOP_NETLIST=$(FLAT)/place/kaval_tdc.v FLAT_QUADRANT_NETLIST=$(FLAT)/place/tdc_quadrant.v
+	  FLAT_SOURCE=flow FLAT_NETLISTS="$(FLAT)/place/tdc_quadrant.v $(FLAT)/place/kaval_tdc.v"
 
 # The run must refuse a partition SPEF cut short, as an extraction stopped
-# halfway leaves it: the nets it lacks have no parasitics.
+# halfway leaves it: the nets it lacks have no parasitics. On the hand-off
+# folder it must also refuse constraints that read the sign-off helper.
 FLAT_BAD := $(FLAT)/bad
 FLAT_BAD_SESSION := func-ss_100C_1v60
 
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
-	@source=$(subst CORNER,$(call flat_corner,$(FLAT_BAD_SESSION)),$(FLAT_QUADRANT_SPEF)); \
+	@source=$(call flat_fill,$(FLAT_QUADRANT_SPEF),,$(call flat_corner,$(FLAT_BAD_SESSION))); \
 	  test -s $$source || { echo "FAIL: no partition SPEF $$source to cut"; exit 1; }; \
 	  half=$$(( $$(grep -c '^\*D_NET' $$source) / 2 )); \
 	  awk -v half=$$half '/^\*D_NET/ { nets++ } nets > half { exit } { print }' $$source > $(FLAT_BAD)/tdc_quadrant_cut.spef
@@ -74,6 +96,14 @@ flat-timing-bad:
 	@grep -q "^FAIL: .* loaded drivers lack parasitics" $(FLAT_BAD)/flat.log || { tail -20 $(FLAT_BAD)/flat.log; exit 1; }
 	@grep "^FAIL" $(FLAT_BAD)/flat.log
 	@echo "flat-timing-bad: the cut SPEF was refused"
+ifeq ($(FLAT_STANDALONE_SDC),1)
+	@if $(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/helper SDC=constraints/kaval_tdc.$(call flat_mode,$(FLAT_BAD_SESSION)).sdc \
+	  $(FLAT_STA) > $(FLAT_BAD)/helper.log 2>&1; then \
+	  tail -20 $(FLAT_BAD)/helper.log; echo "FAIL: flat timing passed constraints that read the sign-off helper"; exit 1; fi
+	@grep -q "^FAIL: SDC .* reads the sign-off helper" $(FLAT_BAD)/helper.log || { tail -20 $(FLAT_BAD)/helper.log; exit 1; }
+	@grep "^FAIL" $(FLAT_BAD)/helper.log
+	@echo "flat-timing-bad: the constraints that read the sign-off helper were refused"
+endif
 
 # static drop at the front end's supply pins, from the top's sign-off IR check
 FRONTEND_IR := $(SIGNOFF_TOP)/ir

@@ -107,8 +107,9 @@ foreach lib [list $cell_lib [require_env RAM_LIB] [require_env FRONTEND_LIB]] {
 
 # netlists
 set quadrants {u_quadrant_0 u_quadrant_1 u_quadrant_2 u_quadrant_3}
-read_verilog [require_file [require_env QUADRANT_NETLIST]]
-read_verilog [require_file [require_env TOP_NETLIST]]
+foreach netlist [require_env NETLISTS] {
+  read_verilog [require_file $netlist]
+}
 # Physical cells without Liberty become black boxes, judged below. Any other
 # warning means a connection that the link dropped.
 set warnings [lsearch -all -inline -not -regexp [noted {link_design kaval_tdc}] {Creating black box}]
@@ -180,11 +181,16 @@ if {$dry} {
 }
 
 # constraints
-source /opt/signoff/sdc.tcl
+# The committed files source the sign-off helper for the mean clock arrival,
+# and the hand-off's hold that arrival as numbers and must do without it.
+set sdc [require_file [require_env SDC]]
 set ::clock_tree_built 1
-set warnings [noted [list source [require_file constraints/kaval_tdc.$mode.sdc]]]
+set warnings [noted [list source $sdc]]
 if {[llength $warnings]} {
   fail "SDC: [join $warnings {; }]"
+}
+if {[info exists ::env(STANDALONE_SDC)] && $::env(STANDALONE_SDC) eq "1" && [info commands ::at_mean_arrival] ne ""} {
+  fail "SDC $sdc reads the sign-off helper"
 }
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
