@@ -280,6 +280,16 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,069.92
      - Top sign-off
+   * - top, fifth layout, flat timing on the hand-off folder (constraints resolved against the top's own registers)
+     - 20bcb43
+     - flat timing
+     - +0.201
+     - 0
+     - +0.050
+     - 
+     - 
+     - 2,184.08 x 2,069.92
+     - Hand-off views
    * - testbench and mutants
      - b375da4
      - RTL simulation

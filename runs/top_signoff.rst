@@ -361,7 +361,8 @@ then stale pending rows ("nothing fails under the pending row").
 Flat timing (``make flat-timing``): FLAT PASS. Setup +0.344 ns at ss in func
 mode (sign-off +0.201 ns; flat timing reads the partitions' netlists and
 parasitics where sign-off reads their views, and the difference was not
-looked into further), hold +0.050 ns at ff, code window hold +0.361 ns at ss
+looked into further; the run record Hand-off views traces it to the
+register that the port budgets count from), hold +0.050 ns at ff, code window hold +0.361 ns at ss
 and +0.702 ns at ff, select hold +0.217 ns at ff. At ss the RAM clock pins
 arrive at 4.678 to 5.185 ns, the front end's at 4.779 ns, the top's
 registers at 4.306 to 5.598 ns and the quadrants' at 4.561 to 5.230 ns.

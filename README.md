@@ -23,7 +23,8 @@ with `--release`), with setup
 +0.201 ns at ss and hold +0.050 ns at ff; `signoff/pending` is empty.
 With the flow at commit b6a51ee, both levels' ECO rounds, views and GDS
 were run again and came out byte-identical to the signed-off ones. Flat
-timing passed (FLAT PASS). The RTL is frozen at commit 12be263, with the
+timing passed (FLAT PASS), and on the hand-off folder it reads the same
+setup as sign-off, +0.201 ns at ss (run record Hand-off views). The RTL is frozen at commit 12be263, with the
 outline of 2,184.08 x 2,069.92 um.
 
 ## Targets and results
@@ -58,18 +59,20 @@ views are estimates.
 
 Closed: specification, RTL (frozen), bench with coverage and mutants in CI,
 constraints, scan and its shift simulations at both levels, the four-state
-simulation, flat timing (FLAT PASS on the top's fifth layout), and both
+simulation, flat timing (FLAT PASS on the top's fifth layout, and on its
+hand-off folder), and both
 levels from RTL to a signed-off GDS (SIGNOFF PASS at each;
 `runs/quadrant_signoff.rst`, `runs/top_signoff.rst`, fifth run).
 
-Open: nothing in `signoff/pending`.
+Open: nothing in `signoff/pending`. The hand-off folder lacks the
+partition's functional constraints until its port budgets are written.
 
 Weaknesses:
 - The top's margins are thin at the fast corner: hold +0.050 ns (flat
   timing agrees, +0.050 ns), on a FIFO entry's data pin.
-- Flat timing reads +0.344 ns of setup at ss where sign-off, with the
-  partitions' views, reads +0.201 ns on the same endpoint; the cause was not
-  looked into.
+- The partition's hand-off constraints wait for its port budget file
+  (`constraints/tdc_quadrant.budget.sdc`), so `make handoff` fails until it
+  is written; the rest of the hand-off folder and flat timing do not need it.
 - The ECO judges its repairs on placement parasitics for the nets that it
   routes again: round 1 read +0.215 ns in its own session and the next
   round, from the same extraction in a fresh session, +0.156 ns.
@@ -123,6 +126,9 @@ its two refused cases.
 | --- | --- |
 | `make quadrant` | `tdc_quadrant` to its routed database, timing report and views |
 | `make gds-quadrant`, `make gds-top` | GDS of each level from its final database |
+| `make handoff` | the hand-off folder `build/handoff/` from both levels' final databases and sign-off runs |
+| `make flat-timing` | flat timing of the hand-off folder's netlist, parasitics and constraints |
+| `make handoff-bad`, `make flat-timing-bad` | the refused cases of the hand-off and flat-timing checks |
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
