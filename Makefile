@@ -265,6 +265,7 @@ ci-floorplan:
 -include flow/top.mk
 -include tb/bench.mk
 -include flow/gds.mk
+-include flow/handoff.mk
 -include tb/sim.mk
 -include scripts/flat.mk
 -include scripts/budget.mk
