@@ -257,7 +257,10 @@ proc split_mixed_clock_nets {block mixed} {
 # input, at each further group, so that the tree keeps its depth; a data
 # net gets a buffer halfway between its driver and each group that is more
 # than 100 um away.
-proc routed_slew_nets {block threshold} {
+# A clock net is cut only over its limit, since its new drivers move the
+# latency of every sink behind them: on the sixth top layout the trunk at
+# 0.706 ns got three, and setup fell to -0.914 ns on the clock gates.
+proc routed_slew_nets {block threshold clock_threshold} {
   set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -276,8 +279,9 @@ proc routed_slew_nets {block threshold} {
     if {$sta_net eq ""} {
       fail "routed slew: the timer has no net [$net getName]"
     }
+    set limit [expr {[string match *clkbuf* [[[$driver getInst] getMaster] getName]] ? $clock_threshold : $threshold}]
     foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-      if {[get_property $pin slew_max] > $threshold} {
+      if {[get_property $pin slew_max] > $limit} {
         lappend found [list [$net getName] $net $driver]
         break
       }
@@ -507,7 +511,7 @@ set eco_dbu [$block getDbUnitsPerMicron]
 set slew_nets {}
 set capacitance_nets {}
 if {[info exists ::env(ROUTED_SLEW_NS)]} {
-  set slew_nets [routed_slew_nets $block $::env(ROUTED_SLEW_NS)]
+  set slew_nets [routed_slew_nets $block $::env(ROUTED_SLEW_NS) [require_env ROUTED_SLEW_CLOCK_NS]]
   set capacitance_nets [routed_capacitance_nets $block]
 }
 puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold, [llength $capacitance_nets] drivers over their capacitance limit"
