@@ -293,7 +293,8 @@ proc routed_slew_nets {block threshold clock_threshold} {
 # Routed capacitance. A driver over its capacitance limit on the extracted
 # wires (the third layout's RAM output at 28.31 fF against 27.56 fF) gets a
 # buffer beside its pin that takes all its loads, so that it drives only
-# that buffer's input. The drivers come from the timer's own report, and a
+# that buffer's input, and so does the driver of a routed-slew net whose
+# loads all lie near it. The drivers come from the timer's own report, and a
 # line of it that is not read stops the round.
 proc routed_capacitance_nets {block} {
   set text ""
@@ -414,6 +415,7 @@ proc close_diode_name_gaps {block} {
 
 proc repair_routed_slew {block nets} {
   set count 0
+  set near_nets {}
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   foreach entry $nets {
     lassign $entry name net driver
@@ -443,6 +445,7 @@ proc repair_routed_slew {block nets} {
       lappend groups [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $group]
     }
     set groups [lsort -integer -index 0 $groups]
+    set near 0
     if {$clock} {
       # the nearest group stays with the driver
       set groups [lrange $groups 1 end]
@@ -455,6 +458,13 @@ proc repair_routed_slew {block nets} {
         }
       }
       set groups $kept
+      # with every load near the driver, the driver itself is too weak for
+      # its wire: the sixth top layout kept an o31ai_4 at 0.78 ns through
+      # three rounds, since repair_design times such a net on estimates
+      if {[llength $groups] == 0} {
+        lappend near_nets $entry
+        set near 1
+      }
     }
     foreach group $groups {
       lassign $group distance x y members
@@ -481,9 +491,10 @@ proc repair_routed_slew {block nets} {
       }
       [$inst findITerm X] connect $new_net
     }
-    puts "eco: routed slew on $name ([expr {$clock ? "clock" : "data"}]), [llength $points] loads, [llength $groups] new drivers"
+    puts "eco: routed slew on $name ([expr {$clock ? "clock" : "data"}]), [llength $points] loads, [llength $groups] new drivers[expr {$near ? ", a buffer beside its driver" : ""}]"
   }
   puts "eco: $count cells for routed slew on [llength $nets] nets"
+  return $near_nets
 }
 
 # session
@@ -565,11 +576,13 @@ foreach entry $slew_nets {
 # net keeps its wires, so congestion is allowed in them.
 global_route -start_incremental -allow_congestion
 split_mixed_clock_nets $block $mixed
+set near_nets {}
 if {[llength $slew_nets]} {
-  repair_routed_slew $block $slew_nets
+  set near_nets [repair_routed_slew $block $slew_nets]
 }
-if {[llength $capacitance_nets]} {
-  repair_routed_capacitance $block $capacitance_nets
+set buffered_nets [lsort -unique -index 0 [concat $capacitance_nets $near_nets]]
+if {[llength $buffered_nets]} {
+  repair_routed_capacitance $block $buffered_nets
 }
 # Untouched nets keep their extracted parasitics. Without a source, nets that
 # repair_design changes would be timed with no wire at all, so they are
