@@ -225,3 +225,27 @@ check-budgets-bad`` refused its two cases:
 Not run: the quadrant's other sign-off checks with the new configuration, and
 the top's sign-off, whose quadrant views the flow writes from the functional
 SDC alone and which are therefore unchanged.
+
+Outline goal and measured budgets
+---------------------------------
+
+The partition's layout did not change for the sixth top layout. Its ECO
+rounds, views and GDS were run again with each change of ``flow/eco.tcl``
+(commits 20d75b1, 90fb618 and 41b61e6, whose new steps the partition's
+options do not set) and came out byte-identical to the signed-off ones.
+
+With the lock's outline goal (``die_area_um2`` at most 483,700 um2) and the
+uniform budgets, at commit 20d75b1 (``signoff run signoff/tdc_quadrant.toml
+-j 6 --record``)::
+
+    SIGNOFF PASS tdc_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup +0.566 ns, hold +0.054 ns, die 483,665 um2.
+
+With the port budgets of ``constraints/tdc_quadrant.budget.sdc`` as well, at
+commit 41b61e6 (the same command)::
+
+    SIGNOFF PASS tdc_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup +0.092 ns (``scan_in[5]``), hold +0.025 ns (``cal_data[17]``), the
+figures that the budget run above read with ``--only timing``.

@@ -320,3 +320,53 @@ is global routing's, in tracks. Area is the die.
      - 
      - 
      - Testbench, coverage and mutants
+   * - quadrant, sign-off with the outline goal (die_area_um2) of the lock, layout unchanged
+     - 20d75b1
+     - sign-off
+     - +0.566
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 518.42 x 932.96
+     - Quadrant sign-off
+   * - top, sixth layout, front-end clearance taken from the trunk channel and the capture band
+     - 20d75b1
+     - global route, stopped
+     - -0.562 (before repair)
+     - 
+     - -0.463 (before repair)
+     - 1,538 in 1,515 cells
+     - 
+     - 2,184.08 x 2,069.92
+     - Top sign-off
+   * - top, sixth layout, die grown by 24.48 um, ECO taking the clock trunk at 0.706 ns
+     - 53267e6
+     - ECO round 1, stopped (GRT-0703)
+     - -0.914
+     - 
+     - 
+     - 4 cells allowed
+     - 
+     - 2,184.08 x 2,094.40
+     - Top sign-off
+   * - top, sixth layout, ECO cutting clock nets only over 0.75 ns
+     - 90fb618
+     - ECO round 3
+     - +0.064
+     - 0
+     - +0.053
+     - 4 cells allowed
+     - 3 slew pins at 0.78 ns
+     - 2,184.08 x 2,094.40
+     - Top sign-off
+   * - quadrant, sign-off with the port budgets measured on the fifth layout
+     - 41b61e6
+     - sign-off
+     - +0.092
+     - 0
+     - +0.025
+     - 
+     - 0
+     - 518.42 x 932.96
+     - Quadrant sign-off

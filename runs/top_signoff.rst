@@ -385,3 +385,122 @@ With it, the ECO rounds, views and GDS of both levels were run again: the
 final databases, DEFs, netlists, GDS files and the partition's abstract came
 out byte-identical (``cmp``) to those signed off above, and a second
 ``make route-top gds-top gds-quadrant`` ran nothing.
+
+Sixth run
+---------
+
+The requirements ask for 25 um clear of cells on every side of the front
+end. On the fifth layout the strip sat against the core's north edge, 2.72 um
+from the die's, so the clearance north of it lay outside the block. The
+sixth layout puts the clearance inside the outline, as one hard placement
+blockage around the strip, with the ECO's snapshot fix (diodes removed and
+renamed before the snapshots) and the make lock (``build/.make.lock``) in
+the flow. The partition's layout did not change: its ECO rounds, views and
+GDS, rerun with each change of ``flow/eco.tcl``, came out byte-identical
+(``cmp``) to the signed-off ones.
+
+Clearance from the bands (commit 20d75b1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 25 um was first taken inside the frozen outline, 20.70 um from the
+trunk channel (81.62 to 60.92 um) and 4.30 um from the capture band (52.20
+to 47.90 um). On the fifth layout's routed DEF the horizontal wires took
+30.8% of the trunk channel's met3 tracks and 36.6% of the capture band's.
+Placement (1,010 s) was clean: setup +1.574 ns, hold +0.051 ns, 78.70% of
+the core, cells in 32.8% of the capture band's rows and 6.6% of the trunk
+channel's. Global routing then reported::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    global route: 1515 congested cells allowed, see build/kaval_tdc/reports/congestion.rpt
+
+1,538 tracks of overflow in 1,515 cells, against 2 on the fifth layout: 718
+horizontal over the first RAM (x 130 to 550 um), where only met5 is free and
+its straps leave no capacity, 453 vertical across the front end, where about
+20 nets crossed the strip to use the free band north of it as a horizontal
+channel, and 65 in the trunk channel. Worst slack at that global routing
+before repair: -0.562 ns setup, -0.463 ns hold. The run was stopped in its
+hold repair. Neither band can give the height, so the die grows instead
+(commit 53267e6): 2,184.08 x 2,094.40 um, 24.48 um taller, within the outline
+goal of 4,575,500 um2. Every band keeps its fifth-layout height except the
+capture band, 51.68 um, since the core's top edge stays on the row grid.
+
+Grown die (commit 53267e6, ECO at 41b61e6)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - setup (ns)
+     - hold (ns)
+     - notes
+   * - placement
+     - 1,230
+     - +1.541
+     - +0.051
+     - 77.83% of the core; the CI rehearsal ran beside it
+   * - tree
+     - 90
+     - 
+     - 
+     - 
+   * - global route
+     - 189
+     - +0.025
+     - +0.080
+     - -0.773 and -0.274 before repair; 4 congested cells allowed (fifth
+       layout: +0.095 and +0.081, 2 cells)
+   * - detailed route
+     - 730
+     - 
+     - 
+     - no violation
+   * - antenna stage
+     - 717
+     - -0.202
+     - +0.022
+     - on the flow's extraction; 38 slew pins
+   * - ECO round 1
+     - 930
+     - -0.070
+     - -0.043
+     - 22 routed-slew nets, 45 diodes removed and renamed; 67 cells and 135
+       nets counted as changed (the fifth run's round 1 counted 80 and 96
+       with renamed diodes among them)
+   * - ECO round 2
+     - 297
+     - +0.059
+     - +0.051
+     - no slew or capacitance pin
+   * - ECO round 3
+     - 26
+     - +0.059
+     - +0.051
+     - nothing to mend
+
+Setup is worse before the ECO than on the fifth layout (+0.049 ns there), on
+the same paths from ``ts_ready`` to the FIFO entries' clock-gate copies, and
+the ECO's setup repair, which inserts no buffers, reached +0.059 ns rather
+than its 0.2 ns margin.
+
+The ECO failed twice before that:
+
+- With the flow of 53267e6, round 1 took the clock trunk ``clknet_trunk``
+  (0.706 ns at ``clk_station_3/A``, under the 0.75 ns limit) among 23 nets
+  over the 0.70 ns threshold and gave it three new drivers. Setup repair
+  then started at -0.914 ns on the gate copies' enables and stopped::
+
+      [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+  Cause: new drivers on a clock net move the latency of every sink behind
+  them. Fix (commit 90fb618): clock nets are cut only over the 0.75 ns
+  limit (``ROUTED_SLEW_CLOCK_NS``). Round 1 then took 22 nets (two clock
+  nets at 0.758 and 0.837 ns among them).
+- The three rounds then ended at +0.064 ns setup and +0.053 ns hold, with 3
+  slew pins at 0.78 ns on ``u_stamp_merger.gen_entry[5].entry_enable``,
+  driven by an ``o31ai_4`` whose two loads lie within 100 um of it, so the
+  routed-slew step cut nothing, and ``repair_design`` times such a net on
+  estimates and saw no violation. Fix (commit 41b61e6): such a net gets a
+  buffer beside its driver, as a driver over its capacitance limit does.
+  Rounds 1 and 2 placed one each (``_04870_``, then ``entry_enable[5]``).
