@@ -26,6 +26,7 @@ PYTHON ?= python3
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 QUADRANT := build/tdc_quadrant
+TOP_BUILD := build/kaval_tdc
 QUADRANT_RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tdc_quadrant.json)
 QUADRANT_SDC := constraints/tdc_quadrant.func.sdc constraints/tdc_quadrant.shift.sdc
 QUADRANT_VIEWS := $(QUADRANT)/views/tdc_quadrant.lef $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib)
@@ -214,11 +215,13 @@ clean-quadrant:
 # each (the partition first, since the top reads its run), then the
 # project's own checks. Every step runs, and the target fails if any did.
 .PHONY: signoff signoff-quadrant signoff-top own-checks
+SIGNOFF_ARGS ?= -j 4
+
 signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
-	signoff run signoff/tdc_quadrant.toml -j 4
+	signoff run signoff/tdc_quadrant.toml $(SIGNOFF_ARGS)
 
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-	signoff run signoff/kaval_tdc.toml -j 4
+	signoff run signoff/kaval_tdc.toml $(SIGNOFF_ARGS)
 
 own-checks: scan-sim fourstate flat-timing frontend-ir ir-levels check-floorplan clock-report check-budgets gate-check gate-check-fault
 

@@ -1,4 +1,3 @@
-TOP_BUILD := build/kaval_tdc
 KIT := build/kit
 TOP_RTL := $(sort $(wildcard $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)))
 TOP_SDC := constraints/kaval_tdc.func.sdc constraints/kaval_tdc.shift.sdc
