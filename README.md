@@ -9,91 +9,123 @@ histogram engine. The top level `kaval_tdc` holds the readout sequencer, four
 calibration RAMs, the command parser and the stamp merger, four hardened
 `tdc_quadrant` partitions, and the front end `readout_frontend` as a black box.
 
-![top level](runs/kaval_tdc_layout.png)
+![top level, final layout](runs/kaval_tdc_layout.png)
 
-Both levels are signed off. The partition `tdc_quadrant`: `signoff run
-signoff/tdc_quadrant.toml` ended SIGNOFF PASS with 27 checks passed, on a
-layout rebuilt from a clean build folder (flow at commit 388e5ad; its ECO,
-views and GDS run again at 9e2344d came out byte-identical; its recorded
-figures equal those first recorded in commit e2b86ad). The
-top `kaval_tdc`: its fifth layout (flow at commit 42992d9, rebuilt from a
-clean build folder) ended SIGNOFF PASS with 30 checks passed in `signoff
-run signoff/kaval_tdc.toml` (recorded in `runs/signoff.csv`; 31 passed
-with `--release`), with setup
-+0.201 ns at ss and hold +0.050 ns at ff; `signoff/pending` is empty.
-With the flow at commit b6a51ee, both levels' ECO rounds, views and GDS
-were run again and came out byte-identical to the signed-off ones. Flat
-timing passed (FLAT PASS), and on the hand-off folder it reads the same
-setup as sign-off, +0.201 ns at ss (run record Hand-off views). The RTL is frozen at commit 12be263, with the
-outline of 2,184.08 x 2,069.92 um.
+Both levels are signed off on the top's sixth layout, which keeps 25 um
+clear of cells on every side of the front end inside a die grown to
+2,184.08 x 2,094.40 um. The partition `tdc_quadrant`: `signoff run
+signoff/tdc_quadrant.toml` ended SIGNOFF PASS (28 passed) with the port
+budgets measured on the top. The top `kaval_tdc`: SIGNOFF PASS (30
+passed). Flat timing across both levels passed on the hand-off views. One
+own check fails: two of the partition's port groups exceed their budgets on
+this layout (`signoff/pending`, below).
+
+## Release 1.0
+
+Release 1.0 is built at commit dcf1e80 from a fresh clone with an empty build
+folder, by `make signoff` and then `make handoff`. That run had not ended
+when this section was written, so the figures below are those of the main
+build, whose stage inputs are the same.
 
 ## Targets and results
 
-Each figure names its run; the run records are in `runs/`. Partition figures
-are from its sign-off run on the flow at 388e5ad (the same figures as
-recorded in commit e2b86ad); top figures from the top's fifth sign-off run
-(flow at 42992d9, recorded in `runs/signoff.csv`).
-Figures resting on the typical-only RAM model or on the front end's own
-views are estimates.
+Figures are from the sign-off runs of the sixth layout in the main build
+(flow at commit 41b61e6, the partition's layout unchanged since commit
+388e5ad, both runs recorded in `runs/signoff.csv` with commit dcf1e80) and
+from the own checks on it. Figures resting on the typical-only RAM model or
+on the front end's own views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns; top +0.201 ns, scan outputs +0.958 ns | sign-off, both levels | met |
-| hold at ff | partition +0.054 ns; top +0.050 ns | sign-off, both levels | met |
-| front-end interface at both corners | code window hold +0.361 ns (ss), +0.702 ns (ff); select hold +0.217 ns (ff); setups met | `make flat-timing` on the fifth layout (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.092 ns (with measured budgets); top +0.061 ns | sign-off, both levels | met |
+| hold at ff | partition +0.025 ns; top +0.052 ns | sign-off, both levels | met |
+| flat timing across both levels | setup +0.061 ns (ss), hold +0.052 ns (ff) | `make flat-timing` on `build/handoff/` | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | ss: setup +2.818 ns, hold +0.476 ns; ff: setup +6.509 ns, hold +0.749 ns | `make flat-timing` (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold | ss: setup +7.770 ns, hold +1.349 ns; ff: setup +9.856 ns, hold +0.217 ns | `make flat-timing` (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
-| partition utilization 54% | 54% at the floorplan, 57.5% routed | floorplan check, partition sign-off | met at placement |
-| outline near 1.1:1, wider than tall | 2,184.08 x 2,069.92 um (1.055:1) | top floorplan | met |
-| static IR (1% partition, 2% top, front end 2%) | partition 0.015%; top 1.194% at the front end's pin | sign-off ir, both levels; `make frontend-ir` | met |
-| clock slew 150 ps at tt | partition 94.9 ps; top 101.8 ps | sign-off clocks | met |
-| electrical limits | both levels clean; top worst slew 0.571 ns at ss (limit 0.75), capacitance 23.2 of 27.56 fF | sign-off electrical | met |
-| scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim-quadrant`, `make -f tb/sim.mk scan-sim-top` (final netlists) | met |
-| four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` (CI) | met |
-| coverage 90%, mutants | lines 97.5%, branches 95.7%; 28 of 30 and 18 of 20 | partition sign-off | met |
+| outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
+| front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
+| partition utilization 54% | 55.1% at the floorplan with port buffers, 57.6% routed | floorplan check, partition sign-off | met at placement |
+| static IR, 3% per rail summed over the levels | VPWR 1.159%, VGND 1.138% (top 1.144% and 1.123%, partition 0.015%) | `make ir-levels` on both sign-off runs (estimate) | met |
+| static IR at the front end's supply pins, 2% | VPWR 1.144%, VGND 1.123% | `make frontend-ir` (estimate) | met |
+| clock slew 150 ps at tt | partition 94.9 ps; top 102.7 ps | sign-off clocks | met |
+| electrical limits | both levels clean; top worst capacitance 25.4 of 27.56 fF | sign-off electrical | met |
+| partition port budgets | 12 of 14 groups within budget; scan_in max over by 0.069 ns, cfg_ min by 0.030 ns | `make check-budgets` | missed, in `signoff/pending` |
+| scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
+| four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
+| clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
+| coverage 90%, mutants | top: lines 98.4%, branches 97.4%, 29 of 30 and 19 of 20 mutants | top sign-off | met |
 | gate-level simulation from random starts | 22 of 22 (partition), 24 of 24 (top) | sign-off gatesim | met |
-| DRC and LVS | no marker at either level; LVS clean (60,497 and 109,558 instances) | sign-off | met |
-| size: about 16,000 cells a quadrant, 13,000 at the top | 23,666 and 11,291 synthesized | synthesis | missed: one RLS engine is about 13,000 cells |
+| DRC and LVS | no marker at either level; LVS clean (the top compared 110,736 instances) | sign-off | met |
+| about 77,000 cells placed | 121,139 placed (top 20,779 and 4 x 25,090), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
+| partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,090 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
+
+The requirements' estimate of 16,000 cells a partition was made for two RLS
+engines. Trial synthesis gave 23,666 cells with one engine, so the plan
+takes one engine (each column then updates every second frame) and the
+partition's size is the synthesized one (Kaval-TDC specification, Sizes).
+The whole design's cell count follows from it and is not a miss of the
+layout.
+
+## Hand-off views
+
+`make handoff` writes `build/handoff/` from both levels' final databases and
+their sign-off runs (Kaval-TDC integration notes, Hand-off views):
+
+| view | files |
+| --- | --- |
+| top GDS, with the partitions' and the RAMs' layouts merged and the front end as an empty cell | `kaval_tdc.gds` |
+| top abstract and timing models at ss, tt and ff | `kaval_tdc.lef`, `kaval_tdc_<corner>.lib` |
+| one gate-level netlist of both levels | `kaval_tdc.v` |
+| parasitics of each level at each corner | `kaval_tdc_<corner>.spef`, `tdc_quadrant_<corner>.spef` |
+| constraints of each mode for each level, port delays as numbers | `kaval_tdc.<mode>.<corner>.sdc`, `tdc_quadrant.<mode>.<corner>.sdc` |
+| partition abstract, timing models and budgets | `tdc_quadrant.lef`, `tdc_quadrant_<corner>.lib`, its `func` SDC with the budgets |
+| front-end views | `readout_frontend.lef`, `readout_frontend_<corner>.lib` |
+
+`make flat-timing` times that folder's netlist, parasitics and constraints.
 
 ## Status
 
-Closed: specification, RTL (frozen), bench with coverage and mutants in CI,
-constraints, scan and its shift simulations at both levels, the four-state
-simulation, flat timing (FLAT PASS on the top's fifth layout, and on its
-hand-off folder), and both
-levels from RTL to a signed-off GDS (SIGNOFF PASS at each;
-`runs/quadrant_signoff.rst`, `runs/top_signoff.rst`, fifth run).
+Closed: specification, RTL (frozen at commit 12be263), bench with coverage,
+mutants and the clock-gate check in CI, constraints, scan and its shift
+simulations, the four-state simulation, both levels from RTL to a signed-off
+GDS on the sixth top layout (`runs/top_signoff.rst`, sixth run;
+`runs/quadrant_signoff.rst`), flat timing on the hand-off views, the
+hand-off folder and the integration notes.
 
-Open: nothing in `signoff/pending`. The quadrant's sign-off now reads port
-budgets measured on the top's fifth layout (Kaval-TDC specification,
-Partition port budgets). With them its timing check passed on the
-signed-off quadrant, with setup +0.092 ns at ss and hold +0.025 ns at ff on
-`cal_data[17]`. The whole sign-off of the quadrant has not been run with
-them yet.
+Open: `check-budgets` in `signoff/pending`. On the sixth layout the top's
+`scan_in` paths to `u_quadrant_3` arrive 10.269 ns after the partition's mean
+register clock (budget 10.20 ns) and `cfg_lambda[9]` reaches `u_quadrant_1`
+0.070 ns after it at ff (budget 0.10 ns). Flat timing, which times these
+ports across both levels, passes. The budgets were measured on the fifth
+layout with a margin of 0.5 ns (setup) and 0.05 ns (hold); chosen again by
+that rule the functional `scan_in` budget becomes 10.80 ns, which the
+partition's own `scan_in` paths, timed in functional mode with `scan_en` at
+0, would miss by about 0.5 ns. The next step is a false path from `scan_in`
+in functional mode with its proof, or a faster `scan_in` route at the top.
 
 Weaknesses:
-- The top's margins are thin at the fast corner: hold +0.050 ns (flat
-  timing agrees, +0.050 ns), on a FIFO entry's data pin.
-- The partition's hand-off constraints wait for its port budget file
-  (`constraints/tdc_quadrant.budget.sdc`), so `make handoff` fails until it
-  is written; the rest of the hand-off folder and flat timing do not need it.
+- Setup at the top is thin: +0.061 ns at ss, on `ts_ready` to the FIFO
+  entries' clock-gate copies, and the ECO did not reach its 0.2 ns margin
+  since its setup repair inserts no buffers. Hold at ff is +0.052 ns at the
+  top and +0.025 ns in the partition against its budgets.
 - The ECO judges its repairs on placement parasitics for the nets that it
-  routes again: round 1 read +0.215 ns in its own session and the next
-  round, from the same extraction in a fresh session, +0.156 ns.
-- The ECO's placement and connection snapshots are keyed by instance name
-  and are taken before the routed-slew step removes diodes and renames the
-  highest-numbered ones into the gaps, so each renamed diode counts as a
-  moved cell: it is left unlocked in legalization and its net is routed
-  again (in round 1, 80 cells and 96 nets counted, against 38 and 80 with no
-  diode removal in a scratch run). Mending it changes the layout, so it
-  waits for the next layout run.
-- The quadrant's ports keep buffer_ports' delay cell (clkdlybuf4s15_1); only
-  the top's outputs were changed.
-- Building a pin's centre point is written three times in the flow (the
-  leaf split, the ECO's routed-slew step, the clock-gate copies), and the
-  ECO's capacitance step builds by hand what `insert_buffer` does.
-- `make` runs that overlap race on the stages' signature files; run one at
-  a time.
+  routes again; round 1 read +0.054 ns after its setup repair and its own
+  extraction -0.070 ns.
+- The two clock-gate mutants survive sign-off's mutant check; the bench
+  cannot reach inside the flattened mutant build, so `gate-check` in CI
+  refuses them instead (`runs/bench_and_mutants.rst`).
+- The quadrant keeps the delay-cell port buffers (clkdlybuf4s15_1). Building
+  a pin's centre point is written three times in the flow, and the ECO's
+  capacitance step builds by hand what `insert_buffer` does.
+- The partition's Liberty views are characterized on the flow's extraction,
+  the top's hand-off views on sign-off's (0.6% more resistance, 7 ps of flat
+  slack at most).
+
+Limit that misstates the requirements: the lock's `cells` limits (26,000 at
+the top, 32,000 in the partition) are twice the requirements' estimates of
+13,000 and 16,000.
 
 ## Documents
 
@@ -112,6 +144,8 @@ sign-off of this project, with Yosys, OpenROAD, Verilator, Icarus Verilog,
 KLayout (with its Python module), Python 3 and the sky130A PDK
 (sky130_fd_sc_hd and sky130_sram_macros) under `PDK_ROOT`, and the
 OpenROAD-flow-scripts platform files under `FLOW_HOME` for the GDS stream.
+The port-budget check reads the budget SDC through Python's tkinter (Debian
+package python3-tk).
 
 ## Test command
 
