@@ -795,6 +795,43 @@ scan read the same in both modes, because their paths are the same.
      - 0.538 / 0.057
      - ``make check-budgets``, fifth layout
 
+On the sixth layout (``make check-budgets`` on the main build, flow at
+commit 41b61e6, with the top's sign-off parasitics) two groups exceed these
+budgets. The others keep margins of 0.335 to 0.581 ns (max) and 0.030 to
+0.142 ns (min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - side
+     - budget (ns)
+     - measured on the sixth layout (ns)
+     - margin (ns)
+     - port
+   * - ``scan_in[*]``
+     - input
+     - max, func (shift)
+     - 10.20 (16.20)
+     - 10.269 (16.269)
+     - -0.069
+     - ``u_quadrant_3/scan_in[0]``
+   * - ``cfg_*``
+     - input
+     - min, both modes
+     - 0.10
+     - 0.070
+     - -0.030
+     - ``u_quadrant_1/cfg_lambda[9]``
+
+By the rule above the functional ``scan_in`` budget would become 10.80 ns.
+The quadrant's own ``scan_in`` paths end on the scan flip-flops' ``SCD``
+pins and are timed in functional mode, where ``scan_en`` is held at 0, and
+they had +0.092 ns at 10.20 ns, so they would miss by about 0.5 ns (not
+run). The budgets therefore stand as measured on the fifth layout, and the
+two groups are open.
+
 The scan ports carry the top's own port budgets at its west edge, which are
 larger in shift mode. ``scan_en`` is held by case analysis in both modes and
 keeps the budget of the mode's SDC. ``stamp_valid`` of quadrants 1 to 3 has
