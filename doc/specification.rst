@@ -467,8 +467,11 @@ boundary (1,850.00 = 268 x 6.9 + 0.8 um, with cells of 15 met2 pitches),
 which sets the trunk channel at 81.62 um. The core's top edge stays on the
 row grid, and the die-area goal allows at most 25 um of growth, so the
 capture band takes what is left below the clearance. It is 51.68 um, 0.52 um
-less than on the fifth layout. No placement or routing figures of this
-floorplan are given yet.
+less than on the fifth layout. On this floorplan (sixth layout, flow at
+commit 53267e6) placement filled 77.83% of the core with +1.541 ns of setup,
+and global routing left 4 congested cells of one track each, 3 at the RAMs'
+north pins and 1 in the capture band, against 2 on the fifth layout; detailed
+routing ended with no violation.
 
 The RAM row and the partition row share the pitch of 544.92 um (the quadrant
 width plus a 26.5 um channel), so each RAM channel lies above the west part
