@@ -370,3 +370,23 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 518.42 x 932.96
      - Quadrant sign-off
+   * - release build from a fresh clone: partition sign-off
+     - dcf1e80
+     - sign-off
+     - +0.092
+     - 0
+     - +0.025
+     - 
+     - 0
+     - 518.42 x 932.96
+     - Release 1.0 build
+   * - release build from a fresh clone: top, placed differently from the main build
+     - dcf1e80
+     - ECO round 2, stopped (GRT-0703)
+     - +0.079 (round 2 estimate)
+     - 0
+     - +0.022 (after round 1)
+     - 4 cells allowed
+     - 
+     - 2,184.08 x 2,094.40
+     - Release 1.0 build

@@ -1,0 +1,52 @@
+Release 1.0 build
+=================
+
+The release build ran ``make signoff SIGNOFF_ARGS="-j 8"`` and then ``make
+handoff`` in a fresh clone at commit dcf1e80 with an empty build folder,
+from 07:29 to 08:55 UTC. It did not make a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - result
+   * - partition, synthesis to GDS
+     - 1,912 s of stages (detailed route 1,192 s beside other runs)
+     - its final database, DEF, netlist and GDS byte-identical to the main build's
+   * - partition sign-off
+     - 
+     - SIGNOFF PASS, 29 passed (the record check among them, within 2% of ``runs/signoff.csv``)
+   * - top, synthesis to ECO round 1
+     - 2,833 s of stages (placement 823 s, detailed route 570 s, antenna stage 544 s, ECO round 1 678 s)
+     - global route as in the main build (-0.773 and -0.275 ns before repair, +0.025 and +0.080 ns after, 4 congested cells); after ECO round 1 +0.092 ns setup, +0.022 ns hold
+   * - top, ECO round 2
+     - 
+     - stopped, see below; no GDS, so no top sign-off
+   * - own checks
+     - 
+     - the partition's scan shift simulation, the four-state simulation and the gate check passed; the checks that read the top failed for want of it
+   * - ``make handoff``
+     - 1 s
+     - failed, no top database
+
+The top's placement was not the main build's: with the same synthesized
+netlist and the same grid database (``cmp``), its ``4_place.odb`` differed,
+and global routing read the same slacks to 1 ps. From there the ECO took
+another course. Round 2 found 5 endpoints under the 0.2 ns setup margin, the
+worst at +0.079 ns, and its setup repair stopped::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 603 GRT-0703
+
+Cause: setup repair reads global routes that the incremental routing holds
+only for the nets that it routes again, the same kind of stop as RSZ-0074 on
+the fifth layout. Fix (commit ad050b7): a setup repair stopped with setup
+met no longer stops the round; with a miss it still does. The top's
+placement is not reproducible from run to run at four threads, which earlier
+rebuilds had not shown.
+
+After the fix the release clone was moved to ad050b7 and the top's ECO, GDS
+and sign-off were run again in its build folder (``make gds-top``), as a
+check of the fix and not as the release.
+That run had not ended when this record was written.

@@ -16,16 +16,22 @@ clear of cells on every side of the front end inside a die grown to
 2,184.08 x 2,094.40 um. The partition `tdc_quadrant`: `signoff run
 signoff/tdc_quadrant.toml` ended SIGNOFF PASS (28 passed) with the port
 budgets measured on the top. The top `kaval_tdc`: SIGNOFF PASS (30
-passed). Flat timing across both levels passed on the hand-off views. One
-own check fails: two of the partition's port groups exceed their budgets on
+passed), in the main build. Flat timing across both levels passed on the
+hand-off views. The release build did not reach the top's sign-off (below).
+One own check fails: two of the partition's port groups exceed their budgets on
 this layout (`signoff/pending`, below).
 
 ## Release 1.0
 
-Release 1.0 is built at commit dcf1e80 from a fresh clone with an empty build
-folder, by `make signoff` and then `make handoff`. That run had not ended
-when this section was written, so the figures below are those of the main
-build, whose stage inputs are the same.
+Release 1.0 is not made. Its build (`make signoff SIGNOFF_ARGS="-j 8"`, then
+`make handoff`, in a fresh clone at commit dcf1e80 with an empty build
+folder; `runs/release_1_0.rst`) signed off the partition (SIGNOFF PASS, 29
+passed, its layout byte-identical to the main build's), but the top's
+placement came out different from the main build's on the same inputs, and
+its ECO round 2 stopped with GRT-0703 at +0.079 ns of setup. The ECO now
+goes on when setup repair stops with setup met (commit ad050b7); a release
+build at that commit has not been run. The signed-off top exists only in the
+main build folder, and `make` does not reproduce it exactly.
 
 ## Targets and results
 
@@ -94,7 +100,7 @@ GDS on the sixth top layout (`runs/top_signoff.rst`, sixth run;
 `runs/quadrant_signoff.rst`), flat timing on the hand-off views, the
 hand-off folder and the integration notes.
 
-Open: `check-budgets` in `signoff/pending`. On the sixth layout the top's
+Open: release 1.0 (above), and `check-budgets` in `signoff/pending`. On the sixth layout the top's
 `scan_in` paths to `u_quadrant_3` arrive 10.269 ns after the partition's mean
 register clock (budget 10.20 ns) and `cfg_lambda[9]` reaches `u_quadrant_1`
 0.070 ns after it at ff (budget 0.10 ns). Flat timing, which times these
@@ -106,6 +112,9 @@ partition's own `scan_in` paths, timed in functional mode with `scan_en` at
 in functional mode with its proof, or a faster `scan_in` route at the top.
 
 Weaknesses:
+- The top's placement is not reproducible: a clean build at the same
+  commit placed it differently, and the layout signed off here cannot be
+  rebuilt exactly from the repository.
 - Setup at the top is thin: +0.061 ns at ss, on `ts_ready` to the FIFO
   entries' clock-gate copies, and the ECO did not reach its 0.2 ns margin
   since its setup repair inserts no buffers. Hold at ff is +0.052 ns at the
