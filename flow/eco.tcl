@@ -600,16 +600,7 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # routes again, and on the fifth top layout's second round it stopped with
 # RSZ-0074 on a clock-gate enable that kept its wires. Sizing, pin swaps,
 # buffer removal and cloning stay.
-# GRT-0703 (no route segment at a pin) stopped setup repair in round 2 of
-# the release build of the sixth top layout, at +0.079 ns. With setup met
-# the round goes on without the repair; with a miss it stops.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffering} message]} {
-  set worst [sta::worst_slack -max]
-  if {$worst < 0} {
-    fail "setup repair stopped at $worst ns: $message"
-  }
-  puts "eco: setup repair stopped with setup met at $worst ns, the round goes on: $message"
-}
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin 0.05
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
