@@ -41,12 +41,20 @@ worst at +0.079 ns, and its setup repair stopped::
 
 Cause: setup repair reads global routes that the incremental routing holds
 only for the nets that it routes again, the same kind of stop as RSZ-0074 on
-the fifth layout. Fix (commit ad050b7): a setup repair stopped with setup
-met no longer stops the round; with a miss it still does. The top's
-placement is not reproducible from run to run at four threads, which earlier
-rebuilds had not shown.
+the fifth layout.
 
-After the fix the release clone was moved to ad050b7 and the top's ECO, GDS
-and sign-off were run again in its build folder (``make gds-top``), as a
-check of the fix and not as the release.
-That run had not ended when this record was written.
+A first fix (commit ad050b7) let the round go on when setup repair stopped
+with setup met. The release clone was moved to that commit and its top's ECO
+and GDS were run again in its build folder (``make gds-top``), as a check of
+the fix and not as the release: round 2's repair stopped again with
+GRT-0703, at +0.158 ns, the round went on, and the three rounds ended at
++0.107 ns setup and +0.056 ns hold on the flow's extraction, with no slew or
+capacitance pin. Sign-off on that database (``signoff run
+signoff/kaval_tdc.toml -j 8``, stopped after it) then refused it::
+
+    FAIL  structure    5 of 6 items passed, 24 s
+            fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": wire9623.A
+
+The stopped repair had left a buffer's input unconnected. The fix was
+reverted (commit f639036), so that the round stops again, and the cause of
+GRT-0703 in setup repair is open.
