@@ -56,5 +56,5 @@ signoff/kaval_tdc.toml -j 8``, stopped after it) then refused it::
             fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": wire9623.A
 
 The stopped repair had left a buffer's input unconnected. The fix was
-reverted (commit f639036), so that the round stops again, and the cause of
+reverted (commit 8eb48f0), so that the round stops again, and the cause of
 GRT-0703 in setup repair is open.

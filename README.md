@@ -29,7 +29,7 @@ folder; `runs/release_1_0.rst`) signed off the partition (SIGNOFF PASS, 29
 passed, its layout byte-identical to the main build's), but the top's
 placement came out different from the main build's on the same inputs, and
 its ECO round 2 stopped with GRT-0703 at +0.079 ns of setup. Letting the
-round go on after that stop (commit ad050b7, reverted in f639036) left an
+round go on after that stop (commit ad050b7, reverted in 8eb48f0) left an
 undriven buffer input, which sign-off refused. The cause of GRT-0703 in the
 ECO's setup repair is open, and no release build has passed. The signed-off
 top exists only in the main build folder, and `make` does not reproduce it
