@@ -321,7 +321,7 @@ proc routed_capacitance_nets {block} {
   return [lsort -unique -index 0 $found]
 }
 
-proc repair_routed_capacitance {block nets} {
+proc repair_routed_capacitance {block nets near_names} {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
   set count 0
   foreach entry $nets {
@@ -351,9 +351,10 @@ proc repair_routed_capacitance {block nets} {
     lassign [$driver getAvgXY] ok x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    puts "eco: routed capacitance on $name, $loads loads behind eco_cap_${::tag}_[expr {$count - 1}]"
+    set reason [expr {[dict exists $near_names $name] ? "routed slew near its driver" : "routed capacitance"}]
+    puts "eco: $reason on $name, $loads loads behind eco_cap_${::tag}_[expr {$count - 1}]"
   }
-  puts "eco: $count buffers for routed capacitance"
+  puts "eco: $count buffers beside drivers, for routed capacitance or for routed slew near the driver"
 }
 
 # The antenna diodes of a net that the routed-slew step cuts were placed for
@@ -581,8 +582,12 @@ if {[llength $slew_nets]} {
   set near_nets [repair_routed_slew $block $slew_nets]
 }
 set buffered_nets [lsort -unique -index 0 [concat $capacitance_nets $near_nets]]
+set near_names [dict create]
+foreach entry $near_nets {
+  dict set near_names [lindex $entry 0] 1
+}
 if {[llength $buffered_nets]} {
-  repair_routed_capacitance $block $buffered_nets
+  repair_routed_capacitance $block $buffered_nets $near_names
 }
 # Untouched nets keep their extracted parasitics. Without a source, nets that
 # repair_design changes would be timed with no wire at all, so they are
@@ -598,9 +603,14 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # Setup repair inserts no buffers: rebuffering builds its trees from global
 # routes, which the incremental routing holds only for the nets that it
 # routes again, and on the fifth top layout's second round it stopped with
-# RSZ-0074 on a clock-gate enable that kept its wires. Sizing, pin swaps,
-# buffer removal and cloning stay.
-repair_timing -setup -setup_margin $setup_margin -skip_buffering
+# RSZ-0074 on a clock-gate enable that kept its wires. Nor does it remove
+# buffers: removing one joins two routed nets, and in the release build's
+# second round of the sixth top layout that stopped the repair with GRT-0703
+# (no routing segment at the pin's position) and left the buffer wire9623
+# with an undriven input. Replayed on that round's input with the removal
+# skipped, the repair ended at +0.190 ns without an error. Sizing, pin swaps
+# and cloning stay.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
