@@ -228,7 +228,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml $(SIGNOFF_ARGS)
 
-own-checks: scan-sim fourstate flat-timing frontend-ir ir-levels check-floorplan clock-report check-budgets gate-check gate-check-fault
+own-checks: scan-sim fourstate flat-timing frontend-ir ir-levels check-floorplan clock-report check-budgets check-scan-inputs gate-check gate-check-fault
 
 signoff:
 	@failed=""; \
@@ -240,14 +240,15 @@ signoff:
 
 # every landing: model tests, bench, mutants and coverage, clock-gate check,
 # the partition's flow through placement, early sign-off of both levels,
-# floorplan check, and the IR checks' refusal cases
+# floorplan check, and the refusal cases of the IR checks and of the scan_in
+# proof
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir
 ci:
 	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir
 	$(MAKE) ci-floorplan
 
-# the IR checks' refusal cases
-ci-ir: frontend-ir-bad ir-levels-bad
+# the refusal cases of the IR checks and of the scan_in proof
+ci-ir: frontend-ir-bad ir-levels-bad check-scan-inputs-bad
 
 ci-fourstate: fourstate fourstate-bad
 

@@ -718,11 +718,17 @@ hold margin of 0.1 ns was tried first and left the quadrant's hold at
 -0.025 ns on ``cal_data[17]``, whose port's delay cell drives a trim
 register directly.
 
-The figures below are from ``make check-budgets`` on copies of the top's
-fifth layout as signed off (flow at commit 42992d9), with its sign-off
-parasitics and the quadrant views and clock reports that its sign-off read.
-They will be measured again on the next top layout. The groups other than
-scan read the same in both modes, because their paths are the same.
+The budgets were chosen by this rule on the sixth top layout
+(``make check-budgets`` on the main build, flow at commit 41b61e6, with the
+top's sign-off parasitics and the quadrant views and clock reports that its
+sign-off read). The first budgets, chosen on the fifth layout, were exceeded
+there by two groups: ``scan_in`` at 10.269 ns against 10.20 ns in func
+(16.269 against 16.20 in shift) and ``cfg_*`` at a minimum of 0.070 ns
+against 0.10 ns. Every group was then chosen again from the sixth layout's
+figures, which also widened the hold margins of ``rst_n``, ``stamp_*`` and
+``scan_out`` from 0.030 to 0.034 ns to the rule's 0.05 ns and more. The
+groups other than scan read the same in both modes, because their paths are
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -737,103 +743,83 @@ scan read the same in both modes, because their paths are the same.
    * - ``code_*``
      - input
      - both
-     - 4.70 / 0.00
-     - 4.156 / 0.069
-     - 0.544 / 0.069
-     - ``make check-budgets``, fifth layout
+     - 4.90 / 0.05
+     - 4.365 / 0.120
+     - 0.535 / 0.070
+     - ``make check-budgets``, sixth layout
    * - ``cal_*``
      - input
      - both
-     - 3.20 / -0.05
-     - 2.652 / 0.025
-     - 0.548 / 0.075
-     - ``make check-budgets``, fifth layout
+     - 3.30 / 0.00
+     - 2.800 / 0.092
+     - 0.500 / 0.092
+     - ``make check-budgets``, sixth layout
    * - ``cfg_*``
      - input
      - both
-     - 6.75 / 0.10
-     - 6.220 / 0.199
-     - 0.530 / 0.099
-     - ``make check-budgets``, fifth layout
+     - 6.75 / 0.00
+     - 6.239 / 0.070
+     - 0.511 / 0.070
+     - ``make check-budgets``, sixth layout
    * - ``rst_n``
      - input
      - both
-     - 5.90 / 0.40
-     - 5.394 / 0.485
-     - 0.506 / 0.085
-     - ``make check-budgets``, fifth layout
+     - 5.85 / 0.35
+     - 5.328 / 0.434
+     - 0.522 / 0.084
+     - ``make check-budgets``, sixth layout
    * - ``stamp_*``
      - output
      - both
-     - 4.10 / -0.10
-     - 3.595 / -0.026
-     - 0.505 / 0.074
-     - ``make check-budgets``, fifth layout
+     - 4.25 / -0.15
+     - 3.742 / -0.070
+     - 0.508 / 0.080
+     - ``make check-budgets``, sixth layout
    * - ``scan_in[*]``
      - input
      - func
-     - 10.20 / 0.00
-     - 9.667 / 0.089
-     - 0.533 / 0.089
-     - ``make check-budgets``, fifth layout
+     - 10.80 / 0.00
+     - 10.269 / 0.076
+     - 0.531 / 0.076
+     - ``make check-budgets``, sixth layout
    * - ``scan_in[*]``
      - input
      - shift
-     - 16.20 / 0.00
-     - 15.667 / 0.089
-     - 0.533 / 0.089
-     - ``make check-budgets``, fifth layout
+     - 16.80 / 0.00
+     - 16.269 / 0.076
+     - 0.531 / 0.076
+     - ``make check-budgets``, sixth layout
    * - ``scan_out[*]``
      - output
      - func
-     - 10.10 / 0.25
-     - 9.562 / 0.307
-     - 0.538 / 0.057
-     - ``make check-budgets``, fifth layout
+     - 10.05 / 0.20
+     - 9.519 / 0.282
+     - 0.531 / 0.082
+     - ``make check-budgets``, sixth layout
    * - ``scan_out[*]``
      - output
      - shift
-     - 15.40 / 0.25
-     - 14.862 / 0.307
-     - 0.538 / 0.057
-     - ``make check-budgets``, fifth layout
+     - 15.35 / 0.20
+     - 14.819 / 0.282
+     - 0.531 / 0.082
+     - ``make check-budgets``, sixth layout
 
-On the sixth layout (``make check-budgets`` on the main build, flow at
-commit 41b61e6, with the top's sign-off parasitics) two groups exceed these
-budgets. The others keep margins of 0.335 to 0.581 ns (max) and 0.030 to
-0.142 ns (min).
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - direction
-     - side
-     - budget (ns)
-     - measured on the sixth layout (ns)
-     - margin (ns)
-     - port
-   * - ``scan_in[*]``
-     - input
-     - max, func (shift)
-     - 10.20 (16.20)
-     - 10.269 (16.269)
-     - -0.069
-     - ``u_quadrant_3/scan_in[0]``
-   * - ``cfg_*``
-     - input
-     - min, both modes
-     - 0.10
-     - 0.070
-     - -0.030
-     - ``u_quadrant_1/cfg_lambda[9]``
-
-By the rule above the functional ``scan_in`` budget would become 10.80 ns.
-The quadrant's own ``scan_in`` paths end on the scan flip-flops' ``SCD``
-pins and are timed in functional mode, where ``scan_en`` is held at 0, and
-they had +0.092 ns at 10.20 ns, so they would miss by about 0.5 ns (not
-run). The budgets therefore stand as measured on the fifth layout, and the
-two groups are open.
+The functional ``scan_in`` paths end on the scan flip-flops' ``SCD`` pins.
+At 10.80 ns they would miss by about 0.5 ns in the quadrant (they had
++0.092 ns at 10.20 ns), yet they carry nothing in func mode: ``scan_en`` is
+held at 0 there, so each of those flip-flops takes its ``D`` input. The
+budget file therefore gives the paths from ``scan_in`` two cycles for setup
+in func mode, with hold kept on the launch edge. ``make check-scan-inputs``
+is the proof (``scripts/check_scan_inputs.py``). It traces every
+``scan_in`` port of the quadrant's final netlist through buffers and
+inverters to the pins that it reaches. Each of them must be a flip-flop
+data pin whose next state, from the kit's Liberty and with the constants
+that ``scan_en`` at 0 gives its other pins, does not depend on it. On the
+sixth layout's quadrant the 8 ports reach 8 ``SCD`` pins, through 8 input
+buffers, with 40 antenna diodes as the only other loads: SCAN-INPUTS PASS.
+``make check-scan-inputs-bad``, in CI, shows it refusing a ``scan_in`` that
+also reaches a ``D`` pin, and a flip-flop whose ``SCE`` is not ``scan_en``.
+In shift mode the paths stay single-cycle, at their 16.80 ns budget.
 
 The scan ports carry the top's own port budgets at its west edge, which are
 larger in shift mode. ``scan_en`` is held by case analysis in both modes and
@@ -844,12 +830,44 @@ registers are clocked after the quadrants' mean at ff, and the quadrant must
 hold its stamps that much longer than the uniform budget asked.
 
 The sign-off configuration repeats each budget as a port limit of its
-group. Its entry for all ports takes the loosest of them (inputs 0.40 /
-3.20 ns, outputs 0.25 / 4.10 ns), because an entry after it may only tighten
-it, and it also holds ``scan_en``. On the signed-off quadrant the measured
-budgets leave setup at +0.092 ns (``scan_in[5]`` at ss) and hold at
-+0.025 ns (``cal_data[17]`` at ff), against +0.566 and +0.054 ns with the
-uniform budget (Quadrant sign-off, measured port budgets).
+group. Its entry for all ports takes the loosest of them (inputs 0.35 /
+3.30 ns, outputs 0.20 / 4.25 ns), because an entry after it may only tighten
+it, and it also holds ``scan_en``.
+
+On the quadrant (``signoff run signoff/tdc_quadrant.toml -j 3 --record`` on
+the main build, SIGNOFF PASS, 28 passed) the sixth layout's budgets leave
+setup at +0.566 ns and hold at +0.054 ns, both inside the quadrant, as with
+the uniform budget. The worst port paths of each group, read on the same
+database and sign-off parasitics in one session a corner (func mode; the
+shift figures for scan are in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at ss (ns)
+     - hold at ff (ns)
+   * - ``code_*``
+     - +2.683
+     - +0.168
+   * - ``cal_*``
+     - +6.861
+     - +0.075
+   * - ``cfg_*``
+     - +3.114
+     - +0.114
+   * - ``rst_n``
+     - +5.332
+     - +0.543
+   * - ``stamp_*``
+     - +6.484
+     - +0.136
+   * - ``scan_in[*]``
+     - +12.825, two cycles (+20.159)
+     - +0.145
+   * - ``scan_out[*]``
+     - +0.604 (+21.971)
+     - +0.523
 
 ``make check-budgets``, one of the checks of ``make signoff``, measures the
 top again and compares each group with its budget. It fails where a measured

@@ -50,6 +50,7 @@ def read_budgets(path, period):
     if not path.is_file():
         raise Unreadable(f"no budget file {path}")
     budgets = []
+    multicycles = []
     tcl = tkinter.Tcl()
 
     def source(name):
@@ -79,8 +80,20 @@ def read_budgets(path, period):
                     raise ValueError(f"unexpected word {word}")
         return record
 
+    def multicycle(*words):
+        # a setup multicycle from ports, with hold kept on the launch edge,
+        # is the only form read; the budget itself is still compared
+        words = list(words)
+        if len(words) != 4 or words[0] not in ("-setup", "-hold") or words[2] != "-from":
+            raise ValueError(f"set_multicycle_path {' '.join(words)} is not read")
+        cycles = {"-setup": "2", "-hold": "1"}[words[0]]
+        if words[1] != cycles:
+            raise ValueError(f"set_multicycle_path {words[0]} {words[1]} is not read")
+        multicycles.append((words[0][1:], tcl.splitlist(words[3])))
+
     commands = {
         "source": source,
+        "set_multicycle_path": multicycle,
         "at_mean_arrival": lambda clock: f"-clock {clock} -reference_pin mean",
         "get_clocks": lambda name: name,
         "get_property": get_property,
@@ -94,7 +107,7 @@ def read_budgets(path, period):
         tcl.eval(path.read_text())
     except (tkinter.TclError, ValueError, IndexError) as error:
         raise Unreadable(f"{path}: {error}")
-    return budgets
+    return budgets, multicycles
 
 
 def port_pattern(pattern):
@@ -156,7 +169,7 @@ def main():
     parser.add_argument("sessions", type=Path, nargs="+", help="tables of scripts/port_budgets.tcl, one a mode and corner")
     options = parser.parse_args()
 
-    failures, seen = [], set()
+    failures, seen, notes = [], set(), set()
     print(f"{'mode':6} {'group':7} {'direction':9} {'side':4} {'budget':>7} {'measured':>8} {'margin':>7}  port")
     for path in options.sessions:
         try:
@@ -165,7 +178,11 @@ def main():
             if key in seen:
                 raise Unreadable(f"{path} repeats {' '.join(key)}")
             seen.add(key)
-            rows, missed = compare(session, read_budgets(options.budgets, session["period"]))
+            budgets, multicycles = read_budgets(options.budgets, session["period"])
+            rows, missed = compare(session, budgets)
+            for side, patterns in multicycles:
+                notes.add(f"note: {session['mode']}: {side} multicycle ({'2 cycles' if side == 'setup' else 'launch edge'}) "
+                          f"from {' '.join(patterns)}; its budget is compared all the same")
         except Unreadable as error:
             failures.append(str(error))
             continue
@@ -177,6 +194,8 @@ def main():
         for side in ("max", "min"):
             if (mode, side) not in seen:
                 failures.append(f"{mode} {side}: no measurement")
+    for note in sorted(notes):
+        print(note)
     for failure in failures:
         print(f"FAIL {failure}")
     print("BUDGETS FAIL" if failures else "BUDGETS PASS")
