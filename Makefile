@@ -20,13 +20,8 @@ $(filter-out $(firstword $(lock_goals)),$(lock_goals)):
 	@:
 else
 
-# OpenROAD runs with address-space randomization off. With it on, two
-# placements of the top from the same inputs and thread count differed in
-# the mirroring of two tied repeaters (wire8910 and wire8911), and every
-# later stage diverged from there.
-NO_ASLR := setarch $(shell uname -m) -R
-OPENROAD := $(NO_ASLR) openroad -no_init -threads 4 -exit
-OPENROAD_PYTHON := $(NO_ASLR) openroad -python -threads 4 -exit
+OPENROAD := openroad -no_init -threads 4 -exit
+OPENROAD_PYTHON := openroad -python -threads 4 -exit
 PYTHON ?= python3
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
