@@ -249,3 +249,44 @@ commit 41b61e6 (the same command)::
 
 Setup +0.092 ns (``scan_in[5]``), hold +0.025 ns (``cal_data[17]``), the
 figures that the budget run above read with ``--only timing``.
+
+Budgets of the sixth layout
+---------------------------
+
+On the sixth top layout two groups exceeded the fifth layout's budgets
+(``scan_in`` max 10.269 ns against 10.20 ns, ``cfg_*`` min 0.070 ns against
+0.10 ns). Every group was chosen again by the specification's rule from the
+sixth layout's ``make check-budgets`` tables, and the functional ``scan_in``
+paths got two setup cycles, proved by ``make check-scan-inputs`` (commit
+f0f2e54). The partition's ECO, run again for the ECO change of commit
+f28ea7b, gave a ``6_final.odb`` byte-identical to the signed-off one.
+``signoff run signoff/tdc_quadrant.toml -j 3 --record`` on the main build::
+
+    PASS  exceptions   3 of 3 items passed, 422 s
+            note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/tdc_quadrant.budget.sdc:46, constraints/tdc_quadrant.budget.sdc:47
+    SIGNOFF PASS tdc_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup +0.566 ns and hold +0.054 ns, both inside the quadrant. The worst port
+paths of each group, read in one session a corner on the same database and
+sign-off parasitics, are in the specification (Partition port budgets,
+Budgets); the tightest are ``scan_out`` setup +0.604 ns and ``cal_*`` hold
++0.075 ns. ``check_budgets.py`` on the sixth layout's tables with these
+budgets: BUDGETS PASS, the smallest margins 0.500 ns (max, ``cal_*``) and
+0.070 ns (min, ``code_*`` and ``cfg_*``).
+
+``make check-scan-inputs`` on ``build/tdc_quadrant/6_final.v``::
+
+    8 ports scan_in[*], 8 buffer or inverter stages, 40 loads without output, 8 flip-flop data pins whose next state does not depend on them
+    SCAN-INPUTS PASS
+
+``make check-scan-inputs-bad`` on the hand-written cases in
+``tests/cases/scan_inputs``::
+
+    FAIL scan_in[0] reaches r2/D (sky130_fd_sc_hd__sdfxtp_1), and its next state '(D&!SCE) | (SCD&SCE)' depends on it with SCE=0
+    FAIL scan_in[0] reaches r1/SCD (sky130_fd_sc_hd__sdfxtp_1), and its next state '(D&!SCE) | (SCD&SCE)' depends on it with nothing held
+    FAIL scan_in[0] reaches no flip-flop
+    check-scan-inputs-bad: the D-pin load and the free enable were refused
+
+Its first run on the real netlist failed all eight ports: the Liberty reader
+took the next state of the scan cell's ``test_cell`` group (plain ``D``),
+which does not name ``SCD``. It now reads only the groups directly in a cell.
