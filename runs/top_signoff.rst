@@ -504,3 +504,48 @@ The ECO failed twice before that:
   estimates and saw no violation. Fix (commit 41b61e6): such a net gets a
   buffer beside its driver, as a driver over its capacitance limit does.
   Rounds 1 and 2 placed one each (``_04870_``, then ``entry_enable[5]``).
+
+ECO without buffer removal (flow at commit f28ea7b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GRT-0703 stop of the release build's ECO round 2 (``runs/release_1_0.rst``)
+was replayed on that round's input in a scratch copy of ``flow/eco.tcl``
+that ended after the setup repair, with ``-verbose``. As committed, the
+repair stopped with GRT-0703 after its fourth pass (+0.158 ns). With
+``-skip_buffer_removal`` it ended at +0.190 ns without an error. The repair
+stops where it removes a buffer: that joins two routed nets, and the
+incremental global routing finds no segment at the merged net's pin. The
+ECO's setup repair no longer removes buffers (commit f28ea7b).
+
+The main build's sixth layout was taken through the ECO again with it
+(``make eco-top``; the partition's ECO came out byte-identical):
+
+- round 1, 809 s: 22 routed-slew nets (two clock nets among them), 45
+  diodes removed; setup repair resized 7 cells and swapped 2 pins (+0.054 ns
+  on its estimate), hold repair placed 33 buffers; on its own extraction
+  -0.069 ns setup and -0.044 ns hold;
+- round 2, 296 s: 3 routed-slew nets, one buffer beside the driver of
+  ``u_stamp_merger.gen_entry[5].entry_enable``; setup repair resized 11
+  cells (+0.222 ns on its estimate); on its own extraction +0.058 ns setup
+  and +0.050 ns hold, no slew or capacitance pin;
+- round 3, 19 s: nothing to mend.
+
+``signoff run signoff/kaval_tdc.toml -j 4`` on it (``make signoff-top``, no
+``--record``)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kaval_tdc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.057 ns (ss), hold +0.051 ns (ff), clock slew 102.7 ps, latency
+4.867 ns, port skew 0.258 ns, IR 1.144%, power 153.8 mW, 20,779 placed
+cells, DRC clean. ``make check-budgets`` on it, with the budgets of commit
+f0f2e54: BUDGETS PASS, the smallest margins 0.501 ns (max, ``cal_*``) and
+0.069 ns (min, ``code_*``).
+
+Two top placements were also run side by side in scratch folders from the
+main build's grid database and views, at 4 threads each and with address
+randomization off (``setarch -R``): one came out as the main build's
+``4_place.odb`` and the other as the release build's, which differ only in
+the mirroring of the two repeaters ``wire8910`` and ``wire8911``. The
+placement's spread is therefore not from address randomization; its cause
+is open.
