@@ -13,43 +13,45 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 Both levels are signed off on the top's sixth layout, which keeps 25 um
 clear of cells on every side of the front end inside a die grown to
-2,184.08 x 2,094.40 um. The partition `tdc_quadrant`: `signoff run
-signoff/tdc_quadrant.toml` ended SIGNOFF PASS (28 passed) with the port
-budgets measured on the top. The top `kaval_tdc`: SIGNOFF PASS (30
-passed), in the main build. Flat timing across both levels passed on the
-hand-off views. The release build did not reach the top's sign-off (below).
-One own check fails: two of the partition's port groups exceed their budgets on
-this layout (`signoff/pending`, below).
+2,184.08 x 2,094.40 um, in the main build. The partition `tdc_quadrant`:
+`signoff run signoff/tdc_quadrant.toml` ended SIGNOFF PASS (28 passed) with
+the port budgets measured on the top's sixth layout. The top `kaval_tdc`:
+SIGNOFF PASS (31 passed), after the ECO without buffer removal (flow at
+commit f28ea7b). Flat timing across both levels passed on the hand-off
+views, and every own check passed, the port-budget check among them. No
+release build has passed yet (below).
 
 ## Release 1.0
 
-Release 1.0 is not made. Its build (`make signoff SIGNOFF_ARGS="-j 8"`, then
-`make handoff`, in a fresh clone at commit dcf1e80 with an empty build
-folder; `runs/release_1_0.rst`) signed off the partition (SIGNOFF PASS, 29
-passed, its layout byte-identical to the main build's), but the top's
-placement came out different from the main build's on the same inputs, and
-its ECO round 2 stopped with GRT-0703 at +0.079 ns of setup. Letting the
-round go on after that stop (commit ad050b7, reverted in 8eb48f0) left an
-undriven buffer input, which sign-off refused. The cause of GRT-0703 in the
-ECO's setup repair is open, and no release build has passed. The signed-off
-top exists only in the main build folder, and `make` does not reproduce it
-exactly.
+Release 1.0 is not made. The first release build (commit dcf1e80,
+`runs/release_1_0.rst`) signed off the partition, but the top's ECO round 2
+stopped with GRT-0703. The stop was replayed and its cause found: the ECO's
+setup repair stopped where it removed a buffer, which joins two routed
+nets. It no longer removes buffers (commit f28ea7b), and the main build's
+top went through the ECO and sign-off with that change. A second release
+build (a fresh clone at commit b041f82 with an empty build folder, `make
+signoff SIGNOFF_ARGS="-j 8"` then `make handoff`) was started at 14:27 UTC
+and had not finished when this pass ended; it is not a release. The signed-off
+top exists only in the main build folder, and two placements of the top from
+the same inputs can differ (below).
 
 ## Targets and results
 
 Figures are from the sign-off runs of the sixth layout in the main build
-(flow at commit 41b61e6, the partition's layout unchanged since commit
-388e5ad, both runs recorded in `runs/signoff.csv` with commit dcf1e80) and
-from the own checks on it. Figures resting on the typical-only RAM model or
+(flow at commit f28ea7b, budgets at f0f2e54, the partition's layout
+unchanged since commit 388e5ad; the partition's run recorded in
+`runs/signoff.csv` at commit f0f2e54, the top's run at b041f82 without
+`--record`, `runs/top_signoff.rst`) and from the own checks on it
+(`make handoff` and `make own-checks` at commit e76ed86). Figures resting on the typical-only RAM model or
 on the front end's own views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.092 ns (with measured budgets); top +0.061 ns | sign-off, both levels | met |
-| hold at ff | partition +0.025 ns; top +0.052 ns | sign-off, both levels | met |
-| flat timing across both levels | setup +0.061 ns (ss), hold +0.052 ns (ff) | `make flat-timing` on `build/handoff/` | met |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | ss: setup +2.818 ns, hold +0.476 ns; ff: setup +6.509 ns, hold +0.749 ns | `make flat-timing` (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold | ss: setup +7.770 ns, hold +1.349 ns; ff: setup +9.856 ns, hold +0.217 ns | `make flat-timing` (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns (with measured budgets); top +0.057 ns | sign-off, both levels | met |
+| hold at ff | partition +0.054 ns; top +0.051 ns | sign-off, both levels | met |
+| flat timing across both levels | setup +0.057 ns (ss), hold +0.051 ns (ff) | `make flat-timing` on `build/handoff/` | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | ss: setup +2.831 ns, hold +0.476 ns; ff: setup +6.515 ns, hold +0.749 ns | `make flat-timing` (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold | ss: setup +7.770 ns, hold +1.350 ns; ff: setup +9.856 ns, hold +0.217 ns | `make flat-timing` (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
@@ -59,7 +61,7 @@ on the front end's own views are estimates.
 | static IR at the front end's supply pins, 2% | VPWR 1.144%, VGND 1.123% | `make frontend-ir` (estimate) | met |
 | clock slew 150 ps at tt | partition 94.9 ps; top 102.7 ps | sign-off clocks | met |
 | electrical limits | both levels clean; top worst capacitance 25.4 of 27.56 fF | sign-off electrical | met |
-| partition port budgets | 12 of 14 groups within budget; scan_in max over by 0.069 ns, cfg_ min by 0.030 ns | `make check-budgets` | missed, in `signoff/pending` |
+| partition port budgets | 14 of 14 groups within budget, margins at least 0.501 ns (max) and 0.069 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
@@ -100,30 +102,28 @@ mutants and the clock-gate check in CI, constraints, scan and its shift
 simulations, the four-state simulation, both levels from RTL to a signed-off
 GDS on the sixth top layout (`runs/top_signoff.rst`, sixth run;
 `runs/quadrant_signoff.rst`), flat timing on the hand-off views, the
-hand-off folder and the integration notes.
+hand-off folder, the integration notes, and the partition's port budgets
+chosen on the sixth layout, with the proof of the func-mode `scan_in`
+multicycle.
 
-Open: release 1.0 (above), and `check-budgets` in `signoff/pending`. On the sixth layout the top's
-`scan_in` paths to `u_quadrant_3` arrive 10.269 ns after the partition's mean
-register clock (budget 10.20 ns) and `cfg_lambda[9]` reaches `u_quadrant_1`
-0.070 ns after it at ff (budget 0.10 ns). Flat timing, which times these
-ports across both levels, passes. The budgets were measured on the fifth
-layout with a margin of 0.5 ns (setup) and 0.05 ns (hold); chosen again by
-that rule the functional `scan_in` budget becomes 10.80 ns, which the
-partition's own `scan_in` paths, timed in functional mode with `scan_en` at
-0, would miss by about 0.5 ns. The next step is a false path from `scan_in`
-in functional mode with its proof, or a faster `scan_in` route at the top.
+Open: release 1.0 (above).
 
 Weaknesses:
-- The top's placement is not reproducible: a clean build at the same
-  commit placed it differently, and the layout signed off here cannot be
-  rebuilt exactly from the repository.
-- Setup at the top is thin: +0.061 ns at ss, on `ts_ready` to the FIFO
+- The top's placement is not reproducible: two placements from the same
+  inputs at 4 threads differ in the mirroring of two tied repeaters
+  (`wire8910`, `wire8911`), also with address randomization off, and the
+  later stages diverge from there. The layout signed off here cannot be
+  rebuilt exactly from the repository; the cause is open.
+- Setup at the top is thin: +0.057 ns at ss, on `ts_ready` to the FIFO
   entries' clock-gate copies, and the ECO did not reach its 0.2 ns margin
-  since its setup repair inserts no buffers. Hold at ff is +0.052 ns at the
-  top and +0.025 ns in the partition against its budgets.
+  since its setup repair neither inserts nor removes buffers. Hold at ff is
+  +0.051 ns at the top and +0.054 ns in the partition.
+- The ECO's setup repair skips buffer removal, which stopped with GRT-0703
+  on a routed database; the cause inside the incremental global router is
+  not known beyond that.
 - The ECO judges its repairs on placement parasitics for the nets that it
   routes again; round 1 read +0.054 ns after its setup repair and its own
-  extraction -0.070 ns.
+  extraction -0.069 ns.
 - The two clock-gate mutants survive sign-off's mutant check; the bench
   cannot reach inside the flattened mutant build, so `gate-check` in CI
   refuses them instead (`runs/bench_and_mutants.rst`).
@@ -167,8 +167,8 @@ lock,design,bench,mutants,coverage` on the top level, the two-engine bench
 build, the clock-gate check with its two refused faults, the flow of
 `tdc_quadrant` through placement with its constraint, macro and supply
 checks, `signoff run --early` on both levels, the four-state simulation and
-its short-reset case, and the floorplan and scan check with its two refused
-cases.
+its short-reset case, the floorplan and scan check with its two refused
+cases, and the refused cases of the IR checks and of the `scan_in` proof.
 
 ## Build
 
@@ -182,6 +182,7 @@ cases.
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make check-budgets` | the quadrant's port budgets against the outside delays measured on the signed-off top |
+| `make check-scan-inputs` | the proof of the func-mode `scan_in` multicycle on the quadrant's final netlist (`check-scan-inputs-bad` shows two cases refused) |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
 | `make -f tb/bench.mk gate-check` | the testbench's runs with every clock gate held to its closing rule (`gate-check-fault` shows two faults refused) |
 | `make ci` | the CI checks |
