@@ -547,5 +547,8 @@ main build's grid database and views, at 4 threads each and with address
 randomization off (``setarch -R``): one came out as the main build's
 ``4_place.odb`` and the other as the release build's, which differ only in
 the mirroring of the two repeaters ``wire8910`` and ``wire8911``. The
-placement's spread is therefore not from address randomization; its cause
-is open.
+placement's spread is therefore not from address randomization. The second
+release build's placement (commit b041f82) kept that pair as the main build
+has it and differed instead in another stacked pair, ``wire8825`` and
+``wire8826`` (R180 and MX swapped). The tie between two repeaters in one
+column is broken at random; where in the placement step is open.

@@ -111,8 +111,8 @@ Open: release 1.0 (above).
 Weaknesses:
 - The top's placement is not reproducible: two placements from the same
   inputs at 4 threads differ in the mirroring of two tied repeaters
-  (`wire8910`, `wire8911`), also with address randomization off, and the
-  later stages diverge from there. The layout signed off here cannot be
+  (`wire8910`, `wire8911`; in another build `wire8825`, `wire8826`), also
+  with address randomization off, and the later stages diverge from there. The layout signed off here cannot be
   rebuilt exactly from the repository; the cause is open.
 - Setup at the top is thin: +0.057 ns at ss, on `ts_ready` to the FIFO
   entries' clock-gate copies, and the ECO did not reach its 0.2 ns margin
