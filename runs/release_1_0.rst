@@ -58,3 +58,39 @@ signoff/kaval_tdc.toml -j 8``, stopped after it) then refused it::
 The stopped repair had left a buffer's input unconnected. The fix was
 reverted (commit 8eb48f0), so that the round stops again, and the cause of
 GRT-0703 in setup repair is open.
+
+Second release build (commit b041f82)
+-------------------------------------
+
+After the ECO's fix (commit f28ea7b) and the new budgets (commit f0f2e54),
+the release build was run again in a fresh clone at commit b041f82 with an
+empty build folder (``make signoff SIGNOFF_ARGS="-j 8"``, then ``make
+handoff``), started at 14:27 UTC beside the main build's runs. It had not
+finished when this pass ended at about 16:30 UTC, and the pass's end stops
+it, so it is not a release. What it reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - stage times
+     - result
+   * - partition, synthesis to GDS
+     - placement 212 s, detailed route 1,150 s, antenna stage 179 s, ECO 261 + 20 s
+     - final database and GDS byte-identical to the main build's (``cmp``)
+   * - partition sign-off
+     - 
+     - SIGNOFF PASS, 29 passed (the record check among them)
+   * - top, placement to detailed route
+     - placement 1,079 s, tree 75 s, global route 164 s, detailed route 999 s
+     - placement differs from the main build's in the mirroring of ``wire8825`` and ``wire8826``; global route read the main build's slacks (-0.773 / -0.274 ns before repair, +0.025 / +0.080 ns after, 4 congested cells)
+   * - top, antenna stage and ECO round 1
+     - 877 s and 749 s
+     - before the ECO -0.232 ns setup, +0.033 ns hold; setup repair resized 9 cells and swapped 3 pins without a stop (+0.204 ns on its estimate); after round 1, on its own extraction, -0.025 ns setup and +0.001 ns hold
+   * - top, ECO round 2 onwards, GDS, sign-off, own checks, hand-off
+     - 
+     - not reached when the pass ended
+
+Round 1 ran its setup repair to the end, where the first release build had
+stopped with GRT-0703 in round 2. Whether rounds 2 and 3 close this
+placement was not seen.

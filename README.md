@@ -31,7 +31,11 @@ nets. It no longer removes buffers (commit f28ea7b), and the main build's
 top went through the ECO and sign-off with that change. A second release
 build (a fresh clone at commit b041f82 with an empty build folder, `make
 signoff SIGNOFF_ARGS="-j 8"` then `make handoff`) was started at 14:27 UTC
-and had not finished when this pass ended; it is not a release. The signed-off
+and had not finished when this pass ended: the partition was signed off
+again (SIGNOFF PASS, 29 passed, layout byte-identical), and the top had
+passed ECO round 1 (-0.025 ns setup, +0.001 ns hold, setup repair without a
+stop) when the pass's end stopped it. It is not a release
+(`runs/release_1_0.rst`). The signed-off
 top exists only in the main build folder, and two placements of the top from
 the same inputs can differ (below).
 
