@@ -60,22 +60,22 @@ check-budgets-bad:
 # a prerequisite, so that the target never starts the flow.
 SCAN_INPUTS_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SCAN_INPUTS_CASES := tests/cases/scan_inputs
+# the check on a netlist: $(call scan_inputs_check,NETLIST)
+scan_inputs_check = $(PYTHON) scripts/check_scan_inputs.py $(1) $(SCAN_INPUTS_LIB) constraints/tdc_quadrant.func.sdc
 .PHONY: check-scan-inputs check-scan-inputs-bad
 
 check-scan-inputs:
 	@mkdir -p $(BUDGET)
 	@test -s $(QUADRANT)/6_final.v || { echo "FAIL: no netlist $(QUADRANT)/6_final.v"; exit 1; }
-	$(PYTHON) scripts/check_scan_inputs.py $(QUADRANT)/6_final.v $(SCAN_INPUTS_LIB) constraints/tdc_quadrant.func.sdc \
-	  | tee $(BUDGET)/scan_inputs.txt; test $${PIPESTATUS[0]} -eq 0
+	$(call scan_inputs_check,$(QUADRANT)/6_final.v) | tee $(BUDGET)/scan_inputs.txt; test $${PIPESTATUS[0]} -eq 0
 
 # the hand-written cases: one accepted, and a scan_in that reaches a D pin
 # and a flip-flop whose SCE is not scan_en, both refused
 check-scan-inputs-bad:
 	@mkdir -p $(BUDGET)/bad
-	$(PYTHON) scripts/check_scan_inputs.py $(SCAN_INPUTS_CASES)/good.v $(SCAN_INPUTS_LIB) constraints/tdc_quadrant.func.sdc
+	$(call scan_inputs_check,$(SCAN_INPUTS_CASES)/good.v)
 	@for case in bad_d_pin bad_enable; do \
-	  if $(PYTHON) scripts/check_scan_inputs.py $(SCAN_INPUTS_CASES)/$$case.v $(SCAN_INPUTS_LIB) constraints/tdc_quadrant.func.sdc \
-	    > $(BUDGET)/bad/scan_inputs_$$case.txt; then cat $(BUDGET)/bad/scan_inputs_$$case.txt; echo "FAIL: $$case passed"; exit 1; fi; \
+	  if $(call scan_inputs_check,$(SCAN_INPUTS_CASES)/$$case.v) > $(BUDGET)/bad/scan_inputs_$$case.txt; then cat $(BUDGET)/bad/scan_inputs_$$case.txt; echo "FAIL: $$case passed"; exit 1; fi; \
 	  grep "^FAIL" $(BUDGET)/bad/scan_inputs_$$case.txt; done
 	@grep -q "^FAIL scan_in\[0\] reaches r2/D " $(BUDGET)/bad/scan_inputs_bad_d_pin.txt || { echo "FAIL: bad_d_pin refused for another reason"; exit 1; }
 	@grep -q "^FAIL scan_in\[0\] reaches r1/SCD .*nothing held" $(BUDGET)/bad/scan_inputs_bad_enable.txt || { echo "FAIL: bad_enable refused for another reason"; exit 1; }

@@ -39,7 +39,7 @@ def read_liberty(path):
             kind, name = group[1], group[2].split('"')[0]
             stack.append((kind, name))
             if kind == "cell":
-                cell = cells.setdefault(name, {"pins": {}, "next_state": None})
+                cell = cells.setdefault(name, {"pins": {}, "next_state": None, "sequential": None})
             elif kind == "pin" and cell is not None and len(stack) == 3:
                 cell["pins"].setdefault(name, {"direction": None, "function": None})
         else:
@@ -52,10 +52,8 @@ def read_liberty(path):
                 elif kind in ("ff", "latch") and len(stack) == 3 and key in ("next_state", "data_in"):
                     cell["next_state"] = value
                     cell["sequential"] = kind
-        opened = stripped.count("{") - (1 if group else 0)
+        opened = max(0, stripped.count("{") - (1 if group else 0))
         closed = stripped.count("}")
-        if opened < 0:
-            opened = 0
         for _ in range(opened):
             stack.append(("", ""))
         for _ in range(closed):
@@ -100,7 +98,7 @@ def evaluate(expression, values):
                 raise Unreadable(f"unbalanced {expression!r}")
         elif token in ("0", "1"):
             value = token == "1"
-        elif token and token[0].isalpha() or token and token[0] == "_":
+        elif re.fullmatch(r"[A-Za-z_]\w*", token):
             if token not in values:
                 raise Unreadable(f"{token} in {expression!r} has no value")
             value = values[token]
@@ -111,26 +109,19 @@ def evaluate(expression, values):
             value = not value
         return value
 
-    def conjunction():
-        value = factor()
-        while peek() in ("&", "*"):
-            take()
-            value = factor() and value
-        return value
+    def level(operand, operators, combine):
+        """One precedence level: operands joined by its operators, left to right."""
+        def parse():
+            value = operand()
+            while peek() in operators:
+                take()
+                value = combine(value, operand())
+            return value
+        return parse
 
-    def exclusive():
-        value = conjunction()
-        while peek() == "^":
-            take()
-            value = conjunction() != value
-        return value
-
-    def expr():
-        value = exclusive()
-        while peek() in ("|", "+"):
-            take()
-            value = exclusive() or value
-        return value
+    conjunction = level(factor, ("&", "*"), lambda a, b: a and b)
+    exclusive = level(conjunction, ("^",), lambda a, b: a != b)
+    expr = level(exclusive, ("|", "+"), lambda a, b: a or b)
 
     result = expr()
     if position != len(items):
@@ -244,17 +235,11 @@ def main():
         print("SCAN-INPUTS FAIL")
         return 1
 
-    loads, drivers = {}, {}
+    loads = {}
     for master, name, pins in instances:
         cell = cells.get(master)
         for pin, net in pins.items():
-            if cell is None or pin not in cell["pins"]:
-                direction = None
-            else:
-                direction = cell["pins"][pin]["direction"]
-            if direction == "output":
-                drivers[net] = (master, name, pin)
-            else:
+            if cell is None or pin not in cell["pins"] or cell["pins"][pin]["direction"] != "output":
                 loads.setdefault(net, []).append((master, name, pin))
 
     def follower(master, pin):
@@ -330,7 +315,7 @@ def main():
                     failures.append(f"{root} reaches {name}/{pin}, a {master} without a Liberty cell")
                     continue
                 state = cell["next_state"]
-                if state is None or cell.get("sequential") != "ff":
+                if state is None or cell["sequential"] != "ff":
                     failures.append(f"{root} reaches {name}/{pin} ({master}), which is not a flip-flop's data pin")
                     continue
                 variables = names_in(state)
@@ -348,13 +333,9 @@ def main():
                         fixed[variable] = net_of == "1'b1"
                     else:
                         free.append(variable)
-                depends = False
-                for values in itertools.product((False, True), repeat=len(free)):
-                    assignment = dict(fixed, **dict(zip(free, values)))
-                    if evaluate(state, dict(assignment, **{pin: False})) != evaluate(state, dict(assignment, **{pin: True})):
-                        depends = True
-                        break
-                if depends:
+                assignments = ({**fixed, **dict(zip(free, values))}
+                               for values in itertools.product((False, True), repeat=len(free)))
+                if any(evaluate(state, {**a, pin: False}) != evaluate(state, {**a, pin: True}) for a in assignments):
                     held = ", ".join(f"{k}={int(v)}" for k, v in sorted(fixed.items())) or "nothing held"
                     failures.append(f"{root} reaches {name}/{pin} ({master}), and its next state '{state}' "
                                     f"depends on it with {held}")
