@@ -390,3 +390,43 @@ is global routing's, in tracks. Area is the die.
      - 
      - 2,184.08 x 2,094.40
      - Release 1.0 build
+   * - top, sixth layout, ECO replayed without buffer removal
+     - f28ea7b
+     - sign-off
+     - +0.057
+     - 0
+     - +0.051
+     - 4 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Top sign-off, ECO without buffer removal
+   * - quadrant, sign-off with the port budgets of the sixth layout and the scan_in multicycle
+     - f0f2e54
+     - sign-off
+     - +0.566
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 518.42 x 932.96
+     - Quadrant sign-off, budgets of the sixth layout
+   * - second release build: partition sign-off
+     - b041f82
+     - sign-off
+     - +0.566
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 518.42 x 932.96
+     - Release 1.0 build, second
+   * - second release build: top, placed differently from the main build
+     - b041f82
+     - ECO round 1 (stopped by the pass's end in round 2)
+     - -0.025 (after round 1)
+     - -0.025
+     - +0.001 (after round 1)
+     - 4 cells allowed
+     - 
+     - 2,184.08 x 2,094.40
+     - Release 1.0 build, second
