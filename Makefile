@@ -96,7 +96,7 @@ $(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tc
 	$(call signature)
 
 $(QUADRANT)/4_place.odb: $(QUADRANT)/3_pdn.odb $(QUADRANT)/stamps/place.sig
-	$(call run,SOURCE=$< RESULT=$@ GLOBAL_RESULT=$(QUADRANT)/4_1_global.odb SDC=constraints/tdc_quadrant.func.sdc \
+	$(call run,PLACE_PHASE=all SOURCE=$< RESULT=$@ GLOBAL_RESULT=$(QUADRANT)/4_1_global.odb SDC=constraints/tdc_quadrant.func.sdc \
 	  REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" \
 	  $(OPENROAD) flow/place.tcl,$(QUADRANT)/logs/4_place.log)
 

@@ -1,6 +1,22 @@
 source [file dirname [info script]]/common.tcl
 set_thread_count 4
 
+# PLACE_PHASE: "all" places, repairs, legalizes and mirrors in one session.
+# "legalize" stops before mirroring and writes its database, and "finish"
+# reads that database in a fresh session and mirrors, checks and reports.
+# optimize_mirroring collects the nets in a table hashed on their addresses
+# and sorts them by bounding box alone, so nets of equal size are visited in
+# an order that follows where the session allocated them. In the session
+# that placed and repaired the top, that differed from run to run (a tied
+# pair of stacked repeaters came out mirrored either way); read back in a
+# session of its own, the nets lie where the reader puts them, and repeated
+# runs agree (runs/top_place.rst). The partition keeps one session: its
+# placement came out the same in every build, and the fresh session would
+# mirror one of its cells the other way.
+set phase [require_env PLACE_PHASE]
+if {$phase ni {all legalize finish}} {
+  error "PLACE_PHASE must be all, legalize or finish, not $phase"
+}
 set reports [require_env REPORTS]
 file mkdir $reports
 set slow [lindex $::corners 0]
@@ -19,63 +35,73 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 # where slew repair alone strings buffers in series
 set_max_fanout 24 [current_design]
 
-# checks before placement
-check_macros $block
-check_supply_pins $block
-check_constrained $reports/check_setup_netlist.txt
+if {$phase ne "finish"} {
+  # checks before placement
+  check_macros $block
+  check_supply_pins $block
+  check_constrained $reports/check_setup_netlist.txt
 
-# global placement
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
-global_placement -density $density -timing_driven
+  # global placement
+  set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+  global_placement -density $density -timing_driven
 
-# partial blockages guide global placement only; the legalizer would take
-# them as hard and refuse the taps under them
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    odb::dbBlockage_destroy $blockage
+  # partial blockages guide global placement only; the legalizer would take
+  # them as hard and refuse the taps under them
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+    }
   }
-}
 
-# scan chains and port buffers
-if {[info exists ::env(SCAN_EDGE)]} {
-  source [file dirname [info script]]/scan_stitch.tcl
-  stitch_scan_chains $block $::env(SCAN_EDGE) $::env(SCAN_CHAINS) $reports/scan_chains.txt
-}
-# Port buffers. buffer_ports takes the kit's smallest buffer, which is the
-# delay cell clkdlybuf4s15_1 (0.6 ns at the slow corner); the top's outputs,
-# which cross the die to reach their edge, get OUTPUT_BUFFER instead.
-if {[info exists ::env(OUTPUT_BUFFER)]} {
-  buffer_ports -inputs
-  buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
-} else {
-  buffer_ports
-}
-# A tie cell whose pins lie far apart drives a long net that breaks the slew
-# limit at its far pins and collects antenna diodes. With TIE_SEPARATION_UM,
-# each pin gets a tie cell of its own beside it.
-if {[info exists ::env(TIE_SEPARATION_UM)]} {
-  foreach output {HI LO} {
-    repair_tie_fanout -separation $::env(TIE_SEPARATION_UM) $::tie_cell/$output
+  # scan chains and port buffers
+  if {[info exists ::env(SCAN_EDGE)]} {
+    source [file dirname [info script]]/scan_stitch.tcl
+    stitch_scan_chains $block $::env(SCAN_EDGE) $::env(SCAN_CHAINS) $reports/scan_chains.txt
   }
+  # Port buffers. buffer_ports takes the kit's smallest buffer, which is the
+  # delay cell clkdlybuf4s15_1 (0.6 ns at the slow corner); the top's outputs,
+  # which cross the die to reach their edge, get OUTPUT_BUFFER instead.
+  if {[info exists ::env(OUTPUT_BUFFER)]} {
+    buffer_ports -inputs
+    buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
+  } else {
+    buffer_ports
+  }
+  # A tie cell whose pins lie far apart drives a long net that breaks the slew
+  # limit at its far pins and collects antenna diodes. With TIE_SEPARATION_UM,
+  # each pin gets a tie cell of its own beside it.
+  if {[info exists ::env(TIE_SEPARATION_UM)]} {
+    foreach output {HI LO} {
+      repair_tie_fanout -separation $::env(TIE_SEPARATION_UM) $::tie_cell/$output
+    }
+  }
+  if {[info exists ::env(GLOBAL_RESULT)]} {
+    write_db $::env(GLOBAL_RESULT)
+  }
+  estimate_parasitics -placement
+
+  # electrical repair
+  repair_design -slew_margin 10 -cap_margin 10
+  report_worst_slack -max
+
+  # legalization
+  # conb_1 abutting some cells breaks npc.2, so it keeps a site free on each side
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  detailed_placement
+  estimate_parasitics -placement
+
+  # timing repair
+  repair_timing -setup
+  detailed_placement
 }
-if {[info exists ::env(GLOBAL_RESULT)]} {
-  write_db $::env(GLOBAL_RESULT)
+if {$phase eq "legalize"} {
+  write_db [require_env RESULT]
+  exit
 }
-estimate_parasitics -placement
+if {$phase eq "finish"} {
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+}
 
-# electrical repair
-repair_design -slew_margin 10 -cap_margin 10
-report_worst_slack -max
-
-# legalization
-# conb_1 abutting some cells breaks npc.2, so it keeps a site free on each side
-set_placement_padding -masters $::tie_cell -left 1 -right 1
-detailed_placement
-estimate_parasitics -placement
-
-# timing repair
-repair_timing -setup
-detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 

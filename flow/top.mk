@@ -71,11 +71,16 @@ $(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.t
 	  $(QUADRANT_PLACE_VIEWS) FORCE
 	$(call signature,$(TOP_PLACE_ARGS))
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/place.sig
-	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
+# Two sessions: the mirroring reads the legalized database in a session of
+# its own, which makes its choice between tied cells repeat (flow/place.tcl).
+TOP_PLACE_RUN = SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
 	  ROUTING_LAYERS=met1-met5 SCAN_EDGE=west SCAN_CHAINS="$(SCAN_CHAINS)" $(TOP_PLACE_ARGS) \
 	  $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views_place)") \
-	  $(OPENROAD) flow/place.tcl,$(TOP_BUILD)/logs/4_place.log)
+	  $(OPENROAD) flow/place.tcl
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/place.sig
+	$(call run,PLACE_PHASE=legalize SOURCE=$< RESULT=$(TOP_BUILD)/4_2_legal.odb $(TOP_PLACE_RUN),$(TOP_BUILD)/logs/4_2_legalize.log)
+	$(call run,PLACE_PHASE=finish SOURCE=$(TOP_BUILD)/4_2_legal.odb RESULT=$@ $(TOP_PLACE_RUN),$(TOP_BUILD)/logs/4_place.log)
 
 # clock trunk, tree and timing repair, with the views of the routed partition
 TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views)")
