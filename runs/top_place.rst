@@ -64,3 +64,49 @@ delay, routing, IR drop, and timing across the partition boundary, which the
 top sees only through the quadrant's placement-stage views with ideal clocks.
 The placement takes 26 minutes on one effective core, so CI judges the top at
 its grid stage only.
+
+Mirroring in a session of its own (commit e25515f)
+--------------------------------------------------
+
+The top's placement had differed between builds from the same grid
+database, in the mirroring of one pair of stacked repeaters (``wire8910``
+and ``wire8911`` in one build, ``wire8825`` and ``wire8826`` in another;
+``runs/top_signoff.rst``). To find the step, a scratch copy of
+``flow/place.tcl`` wrote a database after each step, and two runs from the
+main build's ``3_pdn.odb`` at 4 threads were compared with ``cmp``:
+
+- after global placement, after the port buffers, after ``repair_design``
+  and after the first ``detailed_placement``: byte-identical in both runs;
+- three further runs read the database after that first legalization and
+  ran timing repair, the second legalization and ``optimize_mirroring``:
+  their databases after each step were byte-identical to each other, and
+  their ``4_place.odb`` differed from the main build's only in
+  ``wire8825`` (MX against R180) and ``wire8826`` (R180 against MX).
+
+Cause, from OpenROAD's source of ``optimize_mirroring`` (read, not run in a
+debugger): it collects the nets in a table hashed on their addresses and
+sorts them by bounding box with an unstable sort, so nets of equal size are
+visited in an order that follows where the session allocated them. Of two
+stacked repeaters on one net, the first visited is mirrored and the second
+then gains nothing. In the session that placed, stitched and repaired the
+top, the nets created on the way lie wherever the allocator had room, and
+that differed from run to run; in a session that reads a database, the nets
+are laid out by the reader in one order.
+
+Fix: the top's placement runs in two sessions (``PLACE_PHASE``):
+``legalize`` writes ``4_2_legal.odb`` after the second legalization, and
+``finish`` reads it, mirrors, checks and reports. Two full runs of both
+sessions from the main build's grid database gave byte-identical
+``4_2_legal.odb`` and ``4_place.odb``, and that ``4_place.odb`` was
+byte-identical to the three runs above: five placements agreed, with address
+randomization on. It is the placement of the second release build (commit
+b041f82), not the main build's.
+
+The partition keeps one session (``PLACE_PHASE=all``). Its placement came
+out byte-identical in the main build and in every release build, and a trial
+of the two sessions on it mirrored one cell (``_32692_``, MY against R0),
+which would have changed the signed-off partition. The same exposure stays
+there and is listed as a weakness. Other steps that create cells in a
+session and then work on them (the tree, the ECO rounds) were not examined
+for the same effect; the partition's stages after placement have come out
+byte-identical in every build.
