@@ -94,3 +94,51 @@ it, so it is not a release. What it reached:
 Round 1 ran its setup repair to the end, where the first release build had
 stopped with GRT-0703 in round 2. Whether rounds 2 and 3 close this
 placement was not seen.
+
+Third and fourth release builds (commits 5797290 and e25515f)
+-------------------------------------------------------------
+
+Both ran ``make signoff SIGNOFF_ARGS="-j 8"``, then ``make handoff`` and
+``make own-checks`` (already part of ``make signoff``, so run twice), each
+in a fresh clone with an empty build folder, side by side from 16:36 and
+17:20 UTC. Every step of both passed (``make signoff: every step passed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - third build, commit 5797290
+     - fourth build, commit e25515f
+   * - ``make signoff``
+     - 7,234 s, rc 0
+     - 6,494 s, rc 0
+   * - ``make handoff``, ``make own-checks``
+     - 158 s, 206 s, rc 0
+     - 223 s, 279 s, rc 0
+   * - partition stages (sum of the logs' times)
+     - 2,083 s (detailed route 1,205 s)
+     - 2,011 s (detailed route 1,046 s)
+   * - partition
+     - SIGNOFF PASS, 29 passed; layout byte-identical to the main build's
+     - the same
+   * - top stages (sum of the logs' times)
+     - 3,771 s (placement 912, detailed route 768, antenna stage 798, ECO
+       727 + 243 s)
+     - 3,160 s (placement 878 + 5, detailed route 653, antenna stage 529,
+       ECO 520 + 248 s)
+   * - top layout
+     - the main build's sixth layout, byte for byte from ``4_place.odb`` to
+       ``6_final.gds``
+     - the seventh layout (``runs/top_signoff.rst``, Seventh run), byte for
+       byte
+   * - top sign-off
+     - SIGNOFF PASS, 31 passed; setup +0.057 ns, hold +0.051 ns
+     - SIGNOFF PASS, 31 passed; setup +0.113 ns, hold +0.060 ns
+   * - flat timing, budgets
+     - FLAT PASS, BUDGETS PASS
+     - FLAT PASS, BUDGETS PASS (``stamp_*`` margin 0.006 ns)
+
+The third build's placement happened to tie as the main build's did. Neither
+build is the release: the placement fix (commit e25515f) came after the
+third build's commit, and the budgets were chosen again on the seventh
+layout (commit 08d1c43) after the fourth's.

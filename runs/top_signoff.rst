@@ -552,3 +552,88 @@ release build's placement (commit b041f82) kept that pair as the main build
 has it and differed instead in another stacked pair, ``wire8825`` and
 ``wire8826`` (R180 and MX swapped). The tie between two repeaters in one
 column is broken at random; where in the placement step is open.
+
+Seventh run
+-----------
+
+The top laid out again from its grid database with the placement in two
+sessions (flow at commit e25515f, ``runs/top_place.rst``), in a copy of the
+main build whose partition stages were kept (``make -t``, since their
+commands did not change), by ``make signoff-top SIGNOFF_ARGS="-j 4"``. The
+placement is the one that five scratch runs and the second release build
+(commit b041f82) gave, which differs from the sixth run's in the mirroring of ``wire8825``
+and ``wire8826``; the floorplan, grid, flow and constraints are the sixth
+run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - setup (ns)
+     - hold (ns)
+     - notes
+   * - placement
+     - 893 + 5
+     - +1.541
+     - +0.051
+     - 77.83% of the core; legalizing session, then mirroring
+   * - tree
+     - 69
+     - 
+     - 
+     - 
+   * - global route
+     - 164
+     - +0.025
+     - +0.080
+     - -0.773 and -0.275 before repair
+   * - detailed route
+     - 755
+     - 
+     - 
+     - 
+   * - antenna stage
+     - 618
+     - 
+     - 
+     - 
+   * - ECO round 1
+     - 515
+     - -0.177 to -0.072
+     - +0.031 to +0.021
+     - the ECO's tables before and after; 22 routed-slew nets, 27 cells
+   * - ECO round 2
+     - 243
+     - -0.086 to +0.113
+     - +0.021 to +0.056
+     - one routed-slew net, setup and hold repair
+   * - ECO round 3
+     - 18
+     - +0.113
+     - +0.056
+     - nothing to mend, database written unchanged
+
+``signoff run signoff/kaval_tdc.toml -j 4`` (``make signoff-top``, no
+``--record``)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kaval_tdc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.113 ns at ss (``ts_ready`` to a FIFO entry's clock-gate copy, as on
+the sixth run, which had +0.057 ns), hold +0.060 ns at ff
+(``code_data[4]_reg`` to ``cfg_ref_delay[12]_reg``), clock slew 102.5 ps,
+latency 4.814 ns, port skew 0.464 ns, IR 1.144%, power 153.8 mW, 20,763
+placed cells, DRC clean. ``make own-checks`` on it passed: FLAT PASS (setup
++0.113 ns, hold +0.054 ns), the front end's code window at ss +2.767 /
++0.311 ns and at ff +6.478 / +0.677 ns, its row select at ss +7.579 /
++1.525 ns and at ff +9.811 / +0.262 ns, IR at the front end 1.144% /
+1.123%, summed over the levels 1.159% / 1.138%, and BUDGETS PASS with the
+sixth layout's budgets, though ``stamp_*`` kept only 0.006 ns of them; the
+budgets were then chosen again on this layout (commit 08d1c43, Kaval-TDC
+specification, Partition port budgets).
+
+The fourth release build (commit e25515f) gave this run's databases byte
+for byte (``6_2_route.odb``, ``6_3_antenna.odb``, ``6_final.odb`` and
+``6_final.gds``, ``cmp``), and the third release build (commit 5797290) the sixth
+run's, from its placement to its GDS: the stages after placement repeat.
