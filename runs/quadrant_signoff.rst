@@ -290,3 +290,28 @@ budgets: BUDGETS PASS, the smallest margins 0.500 ns (max, ``cal_*``) and
 Its first run on the real netlist failed all eight ports: the Liberty reader
 took the next state of the scan cell's ``test_cell`` group (plain ``D``),
 which does not name ``SCD``. It now reads only the groups directly in a cell.
+
+Budgets of the seventh layout
+-----------------------------
+
+On the seventh top layout (two-session placement, ``runs/top_signoff.rst``,
+Seventh run) the sixth layout's budgets held (BUDGETS PASS), but
+``stamp_*`` kept only 0.006 ns of its margin (4.244 ns against 4.25 ns) and
+five other maximum margins lay between 0.333 and 0.454 ns, under the
+specification's 0.5 ns. Every group was chosen again by the rule from that
+layout's ``make check-budgets`` tables (commit 08d1c43): ``code_`` 5.05 /
+0.10, ``cal_`` 3.45 / 0.05, ``cfg_`` 6.95 / 0.15, ``rst_n`` 5.95 / 0.40,
+``stamp_`` 4.75 / -0.15, ``scan_in`` 10.75 (func) and 16.75 (shift) / 0.00,
+``scan_out`` 10.10 (func) and 15.40 (shift) / 0.25 ns. The partition's layout
+does not read them and did not change. ``signoff run
+signoff/tdc_quadrant.toml -j 4 --out`` a scratch folder, on the signed-off
+partition with these budgets::
+
+    SIGNOFF PASS tdc_quadrant: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Setup +0.554 ns (on ``scan_out``, +0.604 ns with the sixth layout's 10.05 ns
+budget), hold +0.054 ns inside the quadrant. The worst port path of each
+group is in the specification (Partition port budgets, Budgets); the
+tightest hold on a port is ``cal_*`` at +0.125 ns. ``make check-budgets`` on
+the seventh layout with these budgets: BUDGETS PASS, the smallest margins
+0.504 ns (max, ``scan_out``) and 0.061 ns (min, ``stamp_*``).

@@ -430,3 +430,43 @@ is global routing's, in tracks. Area is the die.
      - 
      - 2,184.08 x 2,094.40
      - Release 1.0 build, second
+   * - third release build: both levels, sign-off and own checks
+     - 5797290
+     - sign-off
+     - +0.057 (top)
+     - 0
+     - +0.051 (top)
+     - 4 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Release 1.0 build, third and fourth
+   * - top, seventh layout: placement in two sessions
+     - e25515f
+     - sign-off
+     - +0.113
+     - 0
+     - +0.060
+     - 4 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Top sign-off, seventh run
+   * - fourth release build: both levels, sign-off and own checks
+     - e25515f
+     - sign-off
+     - +0.113 (top)
+     - 0
+     - +0.060 (top)
+     - 4 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Release 1.0 build, third and fourth
+   * - quadrant, sign-off with the port budgets of the seventh layout
+     - 08d1c43
+     - sign-off
+     - +0.554
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 518.42 x 932.96
+     - Quadrant sign-off, budgets of the seventh layout
