@@ -718,19 +718,17 @@ hold margin of 0.1 ns was tried first and left the quadrant's hold at
 -0.025 ns on ``cal_data[17]``, whose port's delay cell drives a trim
 register directly.
 
-The budgets were chosen by this rule on the seventh top layout, the one
-released (``make check-budgets`` on a copy of the main build with the top
-laid out again by the flow at commit e25515f, with the top's sign-off
-parasitics and the quadrant views and clock reports that its sign-off read).
-Earlier choices: the first budgets, chosen on the fifth layout, were
-exceeded there by ``scan_in`` (10.269 ns against 10.20 ns in func) and by
-the minimum of ``cfg_*`` (0.070 ns against 0.10 ns); the second, chosen on
-the sixth layout, held on the seventh (BUDGETS PASS), but ``stamp_*`` kept
-only 0.006 ns of its margin there (4.244 ns against 4.25 ns, 3.742 ns on the
-sixth), and five other maximum margins fell between 0.333 and 0.454 ns. So
-every group was chosen again from the seventh layout's figures. The groups
-other than scan read the same in both modes, because their paths are the
-same.
+The budgets were chosen by this rule on the sixth top layout
+(``make check-budgets`` on the main build, flow at commit 41b61e6, with the
+top's sign-off parasitics and the quadrant views and clock reports that its
+sign-off read). The first budgets, chosen on the fifth layout, were exceeded
+there by two groups: ``scan_in`` at 10.269 ns against 10.20 ns in func
+(16.269 against 16.20 in shift) and ``cfg_*`` at a minimum of 0.070 ns
+against 0.10 ns. Every group was then chosen again from the sixth layout's
+figures, which also widened the hold margins of ``rst_n``, ``stamp_*`` and
+``scan_out`` from 0.030 to 0.034 ns to the rule's 0.05 ns and more. The
+groups other than scan read the same in both modes, because their paths are
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -745,69 +743,69 @@ same.
    * - ``code_*``
      - input
      - both
-     - 5.05 / 0.10
-     - 4.507 / 0.165
-     - 0.543 / 0.065
-     - ``make check-budgets``, seventh layout
+     - 4.90 / 0.05
+     - 4.365 / 0.120
+     - 0.535 / 0.070
+     - ``make check-budgets``, sixth layout
    * - ``cal_*``
      - input
      - both
-     - 3.45 / 0.05
-     - 2.926 / 0.137
-     - 0.524 / 0.087
-     - ``make check-budgets``, seventh layout
+     - 3.30 / 0.00
+     - 2.800 / 0.092
+     - 0.500 / 0.092
+     - ``make check-budgets``, sixth layout
    * - ``cfg_*``
      - input
      - both
-     - 6.95 / 0.15
-     - 6.417 / 0.240
-     - 0.533 / 0.090
-     - ``make check-budgets``, seventh layout
+     - 6.75 / 0.00
+     - 6.239 / 0.070
+     - 0.511 / 0.070
+     - ``make check-budgets``, sixth layout
    * - ``rst_n``
      - input
      - both
-     - 5.95 / 0.40
-     - 5.409 / 0.480
-     - 0.541 / 0.080
-     - ``make check-budgets``, seventh layout
+     - 5.85 / 0.35
+     - 5.328 / 0.434
+     - 0.522 / 0.084
+     - ``make check-budgets``, sixth layout
    * - ``stamp_*``
      - output
      - both
-     - 4.75 / -0.15
-     - 4.244 / -0.089
-     - 0.506 / 0.061
-     - ``make check-budgets``, seventh layout
+     - 4.25 / -0.15
+     - 3.742 / -0.070
+     - 0.508 / 0.080
+     - ``make check-budgets``, sixth layout
    * - ``scan_in[*]``
      - input
      - func
-     - 10.75 / 0.00
-     - 10.221 / 0.064
-     - 0.529 / 0.064
-     - ``make check-budgets``, seventh layout
+     - 10.80 / 0.00
+     - 10.269 / 0.076
+     - 0.531 / 0.076
+     - ``make check-budgets``, sixth layout
    * - ``scan_in[*]``
      - input
      - shift
-     - 16.75 / 0.00
-     - 16.221 / 0.064
-     - 0.529 / 0.064
-     - ``make check-budgets``, seventh layout
+     - 16.80 / 0.00
+     - 16.269 / 0.076
+     - 0.531 / 0.076
+     - ``make check-budgets``, sixth layout
    * - ``scan_out[*]``
      - output
      - func
-     - 10.10 / 0.25
-     - 9.596 / 0.340
-     - 0.504 / 0.090
-     - ``make check-budgets``, seventh layout
+     - 10.05 / 0.20
+     - 9.519 / 0.282
+     - 0.531 / 0.082
+     - ``make check-budgets``, sixth layout
    * - ``scan_out[*]``
      - output
      - shift
-     - 15.40 / 0.25
-     - 14.896 / 0.340
-     - 0.504 / 0.090
-     - ``make check-budgets``, seventh layout
+     - 15.35 / 0.20
+     - 14.819 / 0.282
+     - 0.531 / 0.082
+     - ``make check-budgets``, sixth layout
 
 The functional ``scan_in`` paths end on the scan flip-flops' ``SCD`` pins.
-At 10.75 ns they would miss by about 0.5 ns in the quadrant (they had
+At 10.80 ns they would miss by about 0.5 ns in the quadrant (they had
 +0.092 ns at 10.20 ns), yet they carry nothing in func mode: ``scan_en`` is
 held at 0 there, so each of those flip-flops takes its ``D`` input. The
 budget file therefore gives the paths from ``scan_in`` two cycles for setup
@@ -817,11 +815,11 @@ is the proof (``scripts/check_scan_inputs.py``). It traces every
 inverters to the pins that it reaches. Each of them must be a flip-flop
 data pin whose next state, from the kit's Liberty and with the constants
 that ``scan_en`` at 0 gives its other pins, does not depend on it. On the
-signed-off quadrant the 8 ports reach 8 ``SCD`` pins, through 8 input
+sixth layout's quadrant the 8 ports reach 8 ``SCD`` pins, through 8 input
 buffers, with 40 antenna diodes as the only other loads: SCAN-INPUTS PASS.
 ``make check-scan-inputs-bad``, in CI, shows it refusing a ``scan_in`` that
 also reaches a ``D`` pin, and a flip-flop whose ``SCE`` is not ``scan_en``.
-In shift mode the paths stay single-cycle, at their 16.75 ns budget.
+In shift mode the paths stay single-cycle, at their 16.80 ns budget.
 
 The scan ports carry the top's own port budgets at its west edge, which are
 larger in shift mode. ``scan_en`` is held by case analysis in both modes and
@@ -832,17 +830,16 @@ registers are clocked after the quadrants' mean at ff, and the quadrant must
 hold its stamps that much longer than the uniform budget asked.
 
 The sign-off configuration repeats each budget as a port limit of its
-group. Its entry for all ports takes the loosest of them (inputs 0.40 /
-3.45 ns, outputs 0.25 / 4.75 ns), because an entry after it may only tighten
+group. Its entry for all ports takes the loosest of them (inputs 0.35 /
+3.30 ns, outputs 0.20 / 4.25 ns), because an entry after it may only tighten
 it, and it also holds ``scan_en``.
 
-The budgets do not change the quadrant's layout, which the flow builds
-against the uniform budget. On it, with the seventh layout's budgets
-(``signoff run signoff/tdc_quadrant.toml -j 4``, SIGNOFF PASS, 29 passed),
-setup is +0.554 ns, on ``scan_out``, and hold +0.054 ns, inside the
-quadrant. The worst port paths of each group, read on the same database and
-sign-off parasitics in one session a corner (func mode; the shift figure
-of ``scan_in``, from that sign-off run's report, is in brackets):
+On the quadrant (``signoff run signoff/tdc_quadrant.toml -j 3 --record`` on
+the main build, SIGNOFF PASS, 28 passed) the sixth layout's budgets leave
+setup at +0.566 ns and hold at +0.054 ns, both inside the quadrant, as with
+the uniform budget. The worst port paths of each group, read on the same
+database and sign-off parasitics in one session a corner (func mode; the
+shift figures for scan are in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -851,26 +848,26 @@ of ``scan_in``, from that sign-off run's report, is in brackets):
      - setup at ss (ns)
      - hold at ff (ns)
    * - ``code_*``
-     - +2.533
-     - +0.218
+     - +2.683
+     - +0.168
    * - ``cal_*``
-     - +6.711
-     - +0.125
+     - +6.861
+     - +0.075
    * - ``cfg_*``
-     - +2.914
-     - +0.264
+     - +3.114
+     - +0.114
    * - ``rst_n``
-     - +5.232
-     - +0.593
+     - +5.332
+     - +0.543
    * - ``stamp_*``
-     - +5.984
+     - +6.484
      - +0.136
    * - ``scan_in[*]``
-     - +12.875, two cycles (+20.209)
+     - +12.825, two cycles (+20.159)
      - +0.145
    * - ``scan_out[*]``
-     - +0.554
-     - +0.573
+     - +0.604 (+21.971)
+     - +0.523
 
 ``make check-budgets``, one of the checks of ``make signoff``, measures the
 top again and compares each group with its budget. It fails where a measured
