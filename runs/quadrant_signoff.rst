@@ -315,3 +315,9 @@ group is in the specification (Partition port budgets, Budgets); the
 tightest hold on a port is ``cal_*`` at +0.125 ns. ``make check-budgets`` on
 the seventh layout with these budgets: BUDGETS PASS, the smallest margins
 0.504 ns (max, ``scan_out``) and 0.061 ns (min, ``stamp_*``).
+
+These budgets were taken back (commit 0ce9f9c): on the fifth release
+build's top, whose tree mirrored one buffer the other way, ``cfg_*``
+measured a minimum of 0.136 ns against 0.15 ns (``runs/release_1_0.rst``).
+The sixth layout's budgets stand, with the margins on the released layout
+given above.

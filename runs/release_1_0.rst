@@ -138,7 +138,39 @@ in a fresh clone with an empty build folder, side by side from 16:36 and
      - FLAT PASS, BUDGETS PASS
      - FLAT PASS, BUDGETS PASS (``stamp_*`` margin 0.006 ns)
 
-The third build's placement happened to tie as the main build's did. Neither
-build is the release: the placement fix (commit e25515f) came after the
-third build's commit, and the budgets were chosen again on the seventh
-layout (commit 08d1c43) after the fourth's.
+The third build's placement happened to tie as the main build's did. The
+fourth build is release 1.0 (commit e25515f): its flow is the one that makes
+the top's placement repeat, and every step of ``make signoff`` and ``make
+handoff`` passed. Its figures: partition setup +0.566 ns, hold +0.054 ns;
+top setup +0.113 ns, hold +0.060 ns, clock slew 102.5 ps, IR 1.144%, power
+153.8 mW, 20,763 placed cells; FLAT PASS +0.113 / +0.054 ns; BUDGETS PASS
+with the sixth layout's budgets (smallest margins 0.006 ns max on
+``stamp_*``, 0.061 ns min); every other own check passed.
+
+Fifth release build (commit 08d1c43)
+------------------------------------
+
+With the budgets chosen again on the seventh layout, a fresh clone with an
+empty build folder ran ``make signoff SIGNOFF_ARGS="-j 8"`` (8,727 s, rc 2)
+and ``make handoff`` (230 s, rc 0) from 19:10 UTC. The partition was
+byte-identical to the main build's and signed off (SIGNOFF PASS, 29
+passed); the top's ``4_place.odb`` was byte-identical to the seventh run's,
+but its tree step mirrored the balance buffer ``clk_balance_1209520`` the
+other way (``runs/top_place.rst``), and from there the layout differs. Its
+ECO ended at +0.069 ns setup and +0.051 ns hold on the flow's extraction.
+Sign-off::
+
+    FAIL  electrical   17 of 19 items passed, 52 s
+    SIGNOFF FAIL kaval_tdc (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+one pin over the slew limit at ss, ``u_calibration_ram_0.u_sram/din0[5]``
+at 0.875 ns against 0.75 ns, which the ECO's last round, on its own
+extraction, did not see. Its setup was +0.115 ns and hold +0.057 ns. Among
+the own checks ``make check-budgets`` failed on the re-chosen budgets::
+
+    FAIL func min: cfg_ input measured 0.136 ns on u_quadrant_1/cfg_lambda[9], beyond its budget of 0.150 ns
+
+So this build is not a release, and the re-chosen budgets were taken back
+(commit 0ce9f9c): with their 0.05 ns hold margin, one mirrored tree buffer
+moved a minimum by more than that.
+

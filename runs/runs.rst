@@ -470,3 +470,13 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 518.42 x 932.96
      - Quadrant sign-off, budgets of the seventh layout
+   * - fifth release build: top, tree mirrored differently
+     - 08d1c43
+     - sign-off (failed: one RAM input slew; budgets: cfg_ min)
+     - +0.115
+     - 0
+     - +0.057
+     - 4 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Release 1.0 build, fifth

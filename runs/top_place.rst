@@ -106,7 +106,13 @@ The partition keeps one session (``PLACE_PHASE=all``). Its placement came
 out byte-identical in the main build and in every release build, and a trial
 of the two sessions on it mirrored one cell (``_32692_``, MY against R0),
 which would have changed the signed-off partition. The same exposure stays
-there and is listed as a weakness. Other steps that create cells in a
-session and then work on them (the tree, the ECO rounds) were not examined
-for the same effect; the partition's stages after placement have come out
-byte-identical in every build.
+there and is listed as a weakness.
+
+The tree step (``flow/cts.tcl``) also ends on ``optimize_mirroring``, in the
+session that built the tree and repaired it, and it has the same exposure.
+It was seen once: the fifth release build's (commit 08d1c43) ``5_cts.odb`` differs from the
+seventh run's, from the same ``4_place.odb`` (``cmp``), only in the
+mirroring of the balance buffer ``clk_balance_1209520`` (MX against R180);
+the fourth release build's was byte-identical to the seventh run's. The
+same two-session split would serve there, but it changes the tree's output
+and so the released layout; two scratch runs of the split on the seventh run's placement gave the seventh run's ``5_cts.odb`` byte for byte, but the split is not in the flow.

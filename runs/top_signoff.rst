@@ -636,4 +636,7 @@ specification, Partition port budgets).
 The fourth release build (commit e25515f) gave this run's databases byte
 for byte (``6_2_route.odb``, ``6_3_antenna.odb``, ``6_final.odb`` and
 ``6_final.gds``, ``cmp``), and the third release build (commit 5797290) the sixth
-run's, from its placement to its GDS: the stages after placement repeat.
+run's, from its placement to its GDS. The fifth release build (commit 08d1c43)
+placed as this run did, but its tree step mirrored one balance buffer the
+other way (``runs/top_place.rst``), so its layout differs from this run's
+from the tree on (``runs/release_1_0.rst``).

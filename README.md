@@ -11,51 +11,48 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level, final layout](runs/kaval_tdc_layout.png)
 
-Both levels are signed off on the top's sixth layout, which keeps 25 um
-clear of cells on every side of the front end inside a die grown to
-2,184.08 x 2,094.40 um, in the main build. The partition `tdc_quadrant`:
-`signoff run signoff/tdc_quadrant.toml` ended SIGNOFF PASS (28 passed) with
-the port budgets measured on the top's sixth layout. The top `kaval_tdc`:
-SIGNOFF PASS (31 passed), after the ECO without buffer removal (flow at
-commit f28ea7b). Flat timing across both levels passed on the hand-off
-views, and every own check passed, the port-budget check among them. No
-release build has passed yet (below).
+Release 1.0 is commit e25515f: from a fresh clone with an empty build
+folder, `make signoff SIGNOFF_ARGS="-j 8"` built both levels from RTL to GDS,
+signed each off with `signoff` (SIGNOFF PASS, 29 passed on the partition
+`tdc_quadrant`, 31 passed on the top `kaval_tdc`) and ran every own check,
+and `make handoff` wrote the hand-off folder (`runs/release_1_0.rst`, third
+and fourth release builds). The top is its seventh layout, which keeps 25 um
+clear of cells on every side of the front end inside a die of
+2,184.08 x 2,094.40 um.
 
 ## Release 1.0
 
-Release 1.0 is not made. The first release build (commit dcf1e80,
-`runs/release_1_0.rst`) signed off the partition, but the top's ECO round 2
-stopped with GRT-0703. The stop was replayed and its cause found: the ECO's
-setup repair stopped where it removed a buffer, which joins two routed
-nets. It no longer removes buffers (commit f28ea7b), and the main build's
-top went through the ECO and sign-off with that change. A second release
-build (a fresh clone at commit b041f82 with an empty build folder, `make
-signoff SIGNOFF_ARGS="-j 8"` then `make handoff`) was started at 14:27 UTC
-and had not finished when this pass ended: the partition was signed off
-again (SIGNOFF PASS, 29 passed, layout byte-identical), and the top had
-passed ECO round 1 (-0.025 ns setup, +0.001 ns hold, setup repair without a
-stop) when the pass's end stopped it. It is not a release
-(`runs/release_1_0.rst`). The signed-off
-top exists only in the main build folder, and two placements of the top from
-the same inputs can differ (below).
+| item | value |
+| --- | --- |
+| commit | e25515f |
+| run | fresh clone, empty build folder, `make signoff SIGNOFF_ARGS="-j 8"` (6,494 s) then `make handoff` (223 s), from 17:20 UTC |
+| verdicts | partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), `make signoff: every step passed`, `make handoff` passed |
+| record | `runs/release_1_0.rst` (wall time of each level, verdicts, figures) |
+
+The top's placement now repeats (commit e25515f, `runs/top_place.rst`), but
+its tree step mirrors in the session that built the tree and ties at random
+the same way: a later build (commit 08d1c43, with budgets chosen again on
+the seventh layout) mirrored one balance buffer the other way, and its top
+then failed sign-off on one RAM input's slew (0.875 ns against 0.75 ns) and
+the re-chosen `cfg_` minimum budget (0.136 ns against 0.15 ns). Those budgets
+were taken back (commit 0ce9f9c); the tree step's two-session fix was shown
+in scratch runs and is not in the flow. A rebuild of the release from its
+commit gives the released layout only where the tree's tie falls as it did.
 
 ## Targets and results
 
-Figures are from the sign-off runs of the sixth layout in the main build
-(flow at commit f28ea7b, budgets at f0f2e54, the partition's layout
-unchanged since commit 388e5ad; the partition's run recorded in
-`runs/signoff.csv` at commit f0f2e54, the top's run at b041f82 without
-`--record`, `runs/top_signoff.rst`) and from the own checks on it
-(`make handoff` and `make own-checks` at commit e76ed86). Figures resting on the typical-only RAM model or
-on the front end's own views are estimates.
+Figures are from the release 1.0 build (commit e25515f, the fourth release
+build in `runs/release_1_0.rst`; the top's figures equal the seventh run's in
+`runs/top_signoff.rst`, whose databases it gave byte for byte). Figures resting on the typical-only RAM model or on
+the front end's own views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns (with measured budgets); top +0.057 ns | sign-off, both levels | met |
-| hold at ff | partition +0.054 ns; top +0.051 ns | sign-off, both levels | met |
-| flat timing across both levels | setup +0.057 ns (ss), hold +0.051 ns (ff) | `make flat-timing` on `build/handoff/` | met |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | ss: setup +2.831 ns, hold +0.476 ns; ff: setup +6.515 ns, hold +0.749 ns | `make flat-timing` (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold | ss: setup +7.770 ns, hold +1.350 ns; ff: setup +9.856 ns, hold +0.217 ns | `make flat-timing` (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns (with measured budgets); top +0.113 ns | sign-off, both levels | met |
+| hold at ff | partition +0.054 ns; top +0.060 ns | sign-off, both levels | met |
+| flat timing across both levels | setup +0.113 ns (ss), hold +0.054 ns (ff) | `make flat-timing` on `build/handoff/` | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | ss: setup +2.767 ns, hold +0.311 ns; ff: setup +6.478 ns, hold +0.677 ns | `make flat-timing` (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold | ss: setup +7.579 ns, hold +1.525 ns; ff: setup +9.811 ns, hold +0.262 ns | `make flat-timing` (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
@@ -63,16 +60,16 @@ on the front end's own views are estimates.
 | partition utilization 54% | 55.1% at the floorplan with port buffers, 57.6% routed | floorplan check, partition sign-off | met at placement |
 | static IR, 3% per rail summed over the levels | VPWR 1.159%, VGND 1.138% (top 1.144% and 1.123%, partition 0.015%) | `make ir-levels` on both sign-off runs (estimate) | met |
 | static IR at the front end's supply pins, 2% | VPWR 1.144%, VGND 1.123% | `make frontend-ir` (estimate) | met |
-| clock slew 150 ps at tt | partition 94.9 ps; top 102.7 ps | sign-off clocks | met |
-| electrical limits | both levels clean; top worst capacitance 25.4 of 27.56 fF | sign-off electrical | met |
-| partition port budgets | 14 of 14 groups within budget, margins at least 0.501 ns (max) and 0.069 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
+| clock slew 150 ps at tt | partition 94.9 ps; top 102.5 ps | sign-off clocks | met |
+| electrical limits | both levels clean; top worst capacitance 24.3 of 27.56 fF | sign-off electrical | met |
+| partition port budgets | 14 of 14 groups within the budgets chosen on the sixth layout; margins on the released layout at least 0.006 ns (max, `stamp_`, under the rule's 0.5 ns) and 0.061 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
 | coverage 90%, mutants | top: lines 98.4%, branches 97.4%, 29 of 30 and 19 of 20 mutants | top sign-off | met |
 | gate-level simulation from random starts | 22 of 22 (partition), 24 of 24 (top) | sign-off gatesim | met |
-| DRC and LVS | no marker at either level; LVS clean (the top compared 110,736 instances) | sign-off | met |
-| about 77,000 cells placed | 121,139 placed (top 20,779 and 4 x 25,090), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
+| DRC and LVS | no marker at either level; LVS clean (the top compared 110,723 instances) | sign-off | met |
+| about 77,000 cells placed | 121,123 placed (top 20,763 and 4 x 25,090), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
 | partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,090 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
 
 The requirements' estimate of 16,000 cells a partition was made for two RLS
@@ -104,30 +101,33 @@ their sign-off runs (Kaval-TDC integration notes, Hand-off views):
 Closed: specification, RTL (frozen at commit 12be263), bench with coverage,
 mutants and the clock-gate check in CI, constraints, scan and its shift
 simulations, the four-state simulation, both levels from RTL to a signed-off
-GDS on the sixth top layout (`runs/top_signoff.rst`, sixth run;
-`runs/quadrant_signoff.rst`), flat timing on the hand-off views, the
-hand-off folder, the integration notes, and the partition's port budgets
-chosen on the sixth layout, with the proof of the func-mode `scan_in`
-multicycle.
+GDS (`runs/quadrant_signoff.rst`; `runs/top_signoff.rst`, seventh run), flat
+timing on the hand-off views, the hand-off folder, the integration notes,
+the partition's port budgets with the proof of the func-mode `scan_in`
+multicycle, a top placement that repeats, and release 1.0.
 
-Open: release 1.0 (above).
+Open: the tree step's mirroring tie (above), and budgets with the rule's
+margins on the released layout: `stamp_` keeps 0.006 ns of its 0.5 ns, and
+five more maximum margins lie between 0.333 and 0.454 ns.
 
 Weaknesses:
-- The top's placement is not reproducible: two placements from the same
-  inputs at 4 threads differ in the mirroring of two tied repeaters
-  (`wire8910`, `wire8911`; in another build `wire8825`, `wire8826`), also
-  with address randomization off, and the later stages diverge from there. The layout signed off here cannot be
-  rebuilt exactly from the repository; the cause is open.
-- Setup at the top is thin: +0.057 ns at ss, on `ts_ready` to the FIFO
-  entries' clock-gate copies, and the ECO did not reach its 0.2 ns margin
-  since its setup repair neither inserts nor removes buffers. Hold at ff is
-  +0.051 ns at the top and +0.054 ns in the partition.
+- Setup at the top is +0.113 ns at ss, on `ts_ready` to the FIFO entries'
+  clock-gate copies, under the ECO's 0.2 ns margin; the ECO's setup repair
+  neither inserts nor removes buffers. Hold at ff is +0.060 ns at the top
+  and +0.054 ns in the partition.
 - The ECO's setup repair skips buffer removal, which stopped with GRT-0703
   on a routed database; the cause inside the incremental global router is
   not known beyond that.
 - The ECO judges its repairs on placement parasitics for the nets that it
-  routes again; round 1 read +0.054 ns after its setup repair and its own
-  extraction -0.069 ns.
+  routes again, so a round's own estimate and its extraction differ (round 1
+  of the seventh layout: -0.177 to -0.072 ns).
+- The top's tree step mirrors in the session that built the tree; one tie
+  went either way between builds (`runs/top_place.rst`).
+- The partition's placement still mirrors in the session that placed it,
+  which is exposed to the same address-ordered tie as the top was. It came
+  out byte-identical in the main build and in every release build; mirroring
+  in a session of its own would change one cell and with it the signed-off
+  partition.
 - The two clock-gate mutants survive sign-off's mutant check; the bench
   cannot reach inside the flattened mutant build, so `gate-check` in CI
   refuses them instead (`runs/bench_and_mutants.rst`).
