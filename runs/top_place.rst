@@ -114,5 +114,7 @@ It was seen once: the fifth release build's (commit 08d1c43) ``5_cts.odb`` diffe
 seventh run's, from the same ``4_place.odb`` (``cmp``), only in the
 mirroring of the balance buffer ``clk_balance_1209520`` (MX against R180);
 the fourth release build's was byte-identical to the seventh run's. The
-same two-session split would serve there, but it changes the tree's output
-and so the released layout; two scratch runs of the split on the seventh run's placement gave the seventh run's ``5_cts.odb`` byte for byte, but the split is not in the flow.
+same two-session split would serve there: two scratch runs of it on the
+seventh run's placement gave the seventh run's ``5_cts.odb`` byte for byte.
+It is not in the flow, since it was not run through ``make`` before this
+pass ended.

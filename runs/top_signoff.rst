@@ -630,8 +630,8 @@ placed cells, DRC clean. ``make own-checks`` on it passed: FLAT PASS (setup
 +1.525 ns and at ff +9.811 / +0.262 ns, IR at the front end 1.144% /
 1.123%, summed over the levels 1.159% / 1.138%, and BUDGETS PASS with the
 sixth layout's budgets, though ``stamp_*`` kept only 0.006 ns of them; the
-budgets were then chosen again on this layout (commit 08d1c43, Kaval-TDC
-specification, Partition port budgets).
+budgets were then chosen again on this layout (commit 08d1c43) and taken
+back (commit 0ce9f9c, ``runs/quadrant_signoff.rst``).
 
 The fourth release build (commit e25515f) gave this run's databases byte
 for byte (``6_2_route.odb``, ``6_3_antenna.odb``, ``6_final.odb`` and
