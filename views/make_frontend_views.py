@@ -33,10 +33,14 @@ SLOT_BITS = 26
 CODE_BITS = 2 * QUADRANTS * SLOT_BITS
 
 CORNERS = {
-    "ss_100C_1v60": {"voltage": 1.60, "temperature": 100.0, "code_delay": 4.5, "code_slew": 0.40},
-    "tt_025C_1v80": {"voltage": 1.80, "temperature": 25.0, "code_delay": 2.5, "code_slew": 0.25},
-    "ff_n40C_1v95": {"voltage": 1.95, "temperature": -40.0, "code_delay": 1.0, "code_slew": 0.15},
+    "ss_100C_1v60": {"voltage": 1.60, "temperature": 100.0, "code_slew": 0.40},
+    "tt_025C_1v80": {"voltage": 1.80, "temperature": 25.0, "code_slew": 0.25},
+    "ff_n40C_1v95": {"voltage": 1.95, "temperature": -40.0, "code_slew": 0.15},
 }
+# Every corner carries the late edge of the code window. The top's SDC
+# derates the front end's early cell delays down to the early edge, since a
+# view holds one delay an arc and the window applies at every corner.
+CODE_LATE = 4.5
 INPUT_CAP = 0.005
 OUTPUT_MAX_CAP = 0.2
 SETUP = 2.0
@@ -258,7 +262,7 @@ def write_liberty(path, corner, values):
             "        timing_sense : non_unate ;",
         ]
         for group in ("cell_rise", "cell_fall"):
-            text += [line[2:] for line in scalar(group, values["code_delay"])]
+            text += [line[2:] for line in scalar(group, CODE_LATE)]
         for group in ("rise_transition", "fall_transition"):
             text += [line[2:] for line in scalar(group, values["code_slew"])]
         return body + text + ["      }"]
