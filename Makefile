@@ -95,18 +95,26 @@ SCAN_CHAINS := 0 1 2 3 4 5 6 7
 $(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature)
 
+# two sessions, so that the mirroring repeats (flow/place.tcl)
+QUADRANT_PLACE_RUN = SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
+	  SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" $(OPENROAD) flow/place.tcl
+
 $(QUADRANT)/4_place.odb: $(QUADRANT)/3_pdn.odb $(QUADRANT)/stamps/place.sig
-	$(call run,PLACE_PHASE=all SOURCE=$< RESULT=$@ GLOBAL_RESULT=$(QUADRANT)/4_1_global.odb SDC=constraints/tdc_quadrant.func.sdc \
-	  REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" \
-	  $(OPENROAD) flow/place.tcl,$(QUADRANT)/logs/4_place.log)
+	$(call run,PLACE_PHASE=legalize SOURCE=$< RESULT=$(QUADRANT)/4_2_legal.odb GLOBAL_RESULT=$(QUADRANT)/4_1_global.odb \
+	  $(QUADRANT_PLACE_RUN),$(QUADRANT)/logs/4_2_legalize.log)
+	$(call run,PLACE_PHASE=finish SOURCE=$(QUADRANT)/4_2_legal.odb RESULT=$@ $(QUADRANT_PLACE_RUN),$(QUADRANT)/logs/4_place.log)
 
 # clock tree and timing repair at both corners
 $(QUADRANT)/stamps/cts.sig: flow/cts.tcl flow/clock_root.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature)
 
+# two sessions, so that the mirroring repeats (flow/cts.tcl)
+QUADRANT_CTS_RUN = SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
+	  CTS_HOOK=flow/clock_root.tcl $(OPENROAD) flow/cts.tcl
+
 $(QUADRANT)/5_cts.odb: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/cts.sig
-	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports \
-	  ROUTING_LAYERS=met1-met4 CTS_HOOK=flow/clock_root.tcl $(OPENROAD) flow/cts.tcl,$(QUADRANT)/logs/5_cts.log)
+	$(call run,CTS_PHASE=tree SOURCE=$< RESULT=$(QUADRANT)/5_1_tree.odb $(QUADRANT_CTS_RUN),$(QUADRANT)/logs/5_1_tree.log)
+	$(call run,CTS_PHASE=finish SOURCE=$(QUADRANT)/5_1_tree.odb RESULT=$@ $(QUADRANT_CTS_RUN),$(QUADRANT)/logs/5_cts.log)
 
 # global routing, repair on its parasitics and antennas
 $(QUADRANT)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(QUADRANT_SDC) FORCE

@@ -4,6 +4,21 @@ set ::corners {ss_100C_1v60 ff_n40C_1v95}
 # cells of the kit that the flow places by name
 set ::diode_cell sky130_fd_sc_hd__diode_2
 set ::tie_cell sky130_fd_sc_hd__conb_1
+# Delay cells serve hold repair alone. Kept out of every other step, since
+# buffer_ports and the repairers otherwise take clkdlybuf4s15_1 as the kit's
+# smallest buffer (0.63 ns at the slow corner on every port).
+set ::delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*}
+
+proc set_flow_dont_use {} {
+  set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+  set_dont_use $::delay_cells
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::delay_cells
+}
 set ::fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 proc fail {message} {

@@ -16,7 +16,7 @@ set_wire_parasitics
 set layers [require_env ROUTING_LAYERS]
 set top_layer [lindex [split $layers -] 1]
 set_routing_layers -signal $layers -clock met3-$top_layer
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_flow_dont_use
 set_max_fanout 24 [current_design]
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
@@ -56,7 +56,7 @@ report_worst_slack -min -digits 3
 # repair on global-route parasitics
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.08
+repair_hold 0.08
 detailed_placement
 global_route -start_incremental {*}$congestion
 global_route -end_incremental -guide_file [require_env GUIDES] {*}$congestion

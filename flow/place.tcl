@@ -1,21 +1,19 @@
 source [file dirname [info script]]/common.tcl
 set_thread_count 4
 
-# PLACE_PHASE: "all" places, repairs, legalizes and mirrors in one session.
-# "legalize" stops before mirroring and writes its database, and "finish"
-# reads that database in a fresh session and mirrors, checks and reports.
+# PLACE_PHASE: "legalize" places, repairs and legalizes, and writes its
+# database before mirroring. "finish" reads that database in a fresh session
+# and mirrors, checks and reports.
 # optimize_mirroring collects the nets in a table hashed on their addresses
 # and sorts them by bounding box alone, so nets of equal size are visited in
 # an order that follows where the session allocated them. In the session
-# that placed and repaired the top, that differed from run to run (a tied
-# pair of stacked repeaters came out mirrored either way); read back in a
-# session of its own, the nets lie where the reader puts them, and repeated
-# runs agree (runs/top_place.rst). The partition keeps one session: its
-# placement came out the same in every build, and the fresh session would
-# mirror one of its cells the other way.
+# that placed and repaired them, that differed from run to run (a tied pair
+# of stacked repeaters came out mirrored either way); read back in a session
+# of its own, the nets lie where the reader puts them, and repeated runs
+# agree (runs/top_place.rst). Both levels place in two sessions.
 set phase [require_env PLACE_PHASE]
-if {$phase ni {all legalize finish}} {
-  error "PLACE_PHASE must be all, legalize or finish, not $phase"
+if {$phase ni {legalize finish}} {
+  error "PLACE_PHASE must be legalize or finish, not $phase"
 }
 set reports [require_env REPORTS]
 file mkdir $reports
@@ -30,12 +28,12 @@ free_scan_enable
 set_wire_parasitics
 set layers [expr {[info exists ::env(ROUTING_LAYERS)] ? $::env(ROUTING_LAYERS) : "met1-met4"}]
 set_routing_layers -signal $layers -clock met3-[lindex [split $layers -] 1]
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_flow_dont_use
 # a fanout bound makes repair build trees for the scan enable and the resets,
 # where slew repair alone strings buffers in series
 set_max_fanout 24 [current_design]
 
-if {$phase ne "finish"} {
+if {$phase eq "legalize"} {
   # checks before placement
   check_macros $block
   check_supply_pins $block
@@ -58,15 +56,12 @@ if {$phase ne "finish"} {
     source [file dirname [info script]]/scan_stitch.tcl
     stitch_scan_chains $block $::env(SCAN_EDGE) $::env(SCAN_CHAINS) $reports/scan_chains.txt
   }
-  # Port buffers. buffer_ports takes the kit's smallest buffer, which is the
-  # delay cell clkdlybuf4s15_1 (0.6 ns at the slow corner); the top's outputs,
-  # which cross the die to reach their edge, get OUTPUT_BUFFER instead.
-  if {[info exists ::env(OUTPUT_BUFFER)]} {
-    buffer_ports -inputs
-    buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
-  } else {
-    buffer_ports
-  }
+  # Port buffers start at buf_1 and repair_design below sizes each to its
+  # load. The top's outputs, which cross the die to reach their edge, start
+  # at OUTPUT_BUFFER instead.
+  set port_buffer sky130_fd_sc_hd__buf_1
+  buffer_ports -inputs -buffer_cell $port_buffer
+  buffer_ports -outputs -buffer_cell [expr {[info exists ::env(OUTPUT_BUFFER)] ? $::env(OUTPUT_BUFFER) : $port_buffer}]
   # A tie cell whose pins lie far apart drives a long net that breaks the slew
   # limit at its far pins and collects antenna diodes. With TIE_SEPARATION_UM,
   # each pin gets a tie cell of its own beside it.
@@ -93,14 +88,10 @@ if {$phase ne "finish"} {
   # timing repair
   repair_timing -setup
   detailed_placement
-}
-if {$phase eq "legalize"} {
   write_db [require_env RESULT]
   exit
 }
-if {$phase eq "finish"} {
-  set_placement_padding -masters $::tie_cell -left 1 -right 1
-}
+set_placement_padding -masters $::tie_cell -left 1 -right 1
 
 optimize_mirroring
 estimate_parasitics -placement

@@ -103,11 +103,16 @@ $(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_cloc
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_CTS_ARGS))
 
+# two sessions, so that the mirroring repeats (flow/cts.tcl)
+TOP_CTS_RUN = SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 \
+	  $(TOP_ROUTED_LIBS) $(OPENROAD) flow/cts.tcl
+
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
-	$(call run,SOURCE=$< RESULT=$@ SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
-	  ROUTING_LAYERS=met1-met5 CTS_HOOK=flow/top_clock_trunk.tcl CTS_POST_HOOK=flow/top_clock_balance.tcl $(TOP_CTS_ARGS) \
+	$(call run,CTS_PHASE=tree SOURCE=$< RESULT=$(TOP_BUILD)/5_1_tree.odb \
+	  CTS_HOOK=flow/top_clock_trunk.tcl CTS_POST_HOOK=flow/top_clock_balance.tcl $(TOP_CTS_ARGS) \
 	  QUADRANT_INSERTION_NS=$$(awk '$$1 == "registers" {print $$8}' $(QUADRANT)/reports/clock_ss_100C_1v60.txt) \
-	  $(TOP_ROUTED_LIBS) $(OPENROAD) flow/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
+	  $(TOP_CTS_RUN),$(TOP_BUILD)/logs/5_1_tree.log)
+	$(call run,CTS_PHASE=finish SOURCE=$(TOP_BUILD)/5_1_tree.odb RESULT=$@ $(TOP_CTS_RUN),$(TOP_BUILD)/logs/5_cts.log)
 
 # routing
 # The top allows congested cells at global route, of one track each at the
