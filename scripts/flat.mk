@@ -1,5 +1,5 @@
 FLAT := build/flat
-FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FLAT_MODES := func shift
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 FLAT_STA := sta -no_init -exit scripts/flat_timing.tcl
@@ -49,7 +49,7 @@ flat_env = MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) OUT=$(FLA
 
 .PHONY: flat-timing flat-timing-dry flat-timing-bad frontend-ir frontend-ir-bad
 
-# The four sessions run side by side. A session that stops leaves no summary,
+# The sessions run four at a time. A session that stops leaves no summary,
 # which the gathering step counts as a failure. The hand-off files are
 # brought up to date first, and the checksums of every input are kept with
 # the results.
@@ -79,8 +79,9 @@ flat-timing-dry:
 	  FLAT_SOURCE=flow FLAT_NETLISTS="$(FLAT)/place/tdc_quadrant.v $(FLAT)/place/kaval_tdc.v"
 
 # The run must refuse a partition SPEF cut short, as an extraction stopped
-# halfway leaves it: the nets it lacks have no parasitics. On the hand-off
-# folder it must also refuse constraints that read the sign-off helper.
+# halfway leaves it: the nets it lacks have no parasitics. It must refuse
+# constraints without the derate that gives the code window its early edge,
+# and on the hand-off folder constraints that read the sign-off helper.
 FLAT_BAD := $(FLAT)/bad
 FLAT_BAD_SESSION := func-ss_100C_1v60
 
@@ -96,6 +97,14 @@ flat-timing-bad:
 	@grep -q "^FAIL: .* loaded drivers lack parasitics" $(FLAT_BAD)/flat.log || { tail -20 $(FLAT_BAD)/flat.log; exit 1; }
 	@grep "^FAIL" $(FLAT_BAD)/flat.log
 	@echo "flat-timing-bad: the cut SPEF was refused"
+	@sdc=$(call flat_fill,$(FLAT_SDC),$(call flat_mode,$(FLAT_BAD_SESSION)),$(call flat_corner,$(FLAT_BAD_SESSION))); \
+	  grep -q 'get_cells u_frontend\]' $$sdc || { echo "FAIL: $$sdc has no derate on u_frontend to leave out"; exit 1; }; \
+	  grep -v 'get_cells u_frontend\]' $$sdc > $(FLAT_BAD)/no_window.sdc
+	@$(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/no_window SDC=$(FLAT_BAD)/no_window.sdc \
+	  $(FLAT_STA) > $(FLAT_BAD)/no_window.log 2>&1 || { tail -20 $(FLAT_BAD)/no_window.log; exit 1; }
+	@grep "frontend_code_window_hold .* fail$$" $(FLAT_BAD)/no_window/summary.txt || \
+	  { cat $(FLAT_BAD)/no_window/summary.txt; echo "FAIL: flat timing passed the code window without its early edge"; exit 1; }
+	@echo "flat-timing-bad: the constraints without the code window's early edge were refused"
 ifeq ($(FLAT_STANDALONE_SDC),1)
 	@if $(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/helper SDC=constraints/kaval_tdc.$(call flat_mode,$(FLAT_BAD_SESSION)).sdc \
 	  $(FLAT_STA) > $(FLAT_BAD)/helper.log 2>&1; then \

@@ -318,13 +318,14 @@ if {![regexp -line {^\S+.*\s(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} $text -> worst]
 result [expr {$worst >= 0 ? "pass" : "fail"}] pulse_width worst_slack_ns [format %.3f $worst]
 
 # front-end interface
-# Codes are checked with the corner's view and also with the interface's own
-# window of 1.0 to 4.5 ns after the clock pin, whatever the corner.
+# The views carry the late edge of the code window and the SDC's derate on
+# the front end the early one, so the code paths time the window directly. A
+# code arc inside the window means a view or SDC without that model, and fails.
 set codes [get_pins {u_frontend/code[*] u_frontend/code_valid}]
 set selects [get_pins {u_frontend/row[*] u_frontend/pair[*] u_frontend/read u_frontend/shot u_frontend/freeze}]
 set clock_pin [get_pins u_frontend/clk]
 set interface $folder/frontend.txt
-foreach {side kind bound} {max setup 4.5 min hold 1.0} {
+foreach {side kind edge} {max setup 4.5 min hold 1.0} {
   # path ends do not outlive a later arrival query, so the clock goes first
   set clock [get_property $clock_pin arrival_${side}_rise]
   set ends [find_timing_paths -path_delay $side -through $codes -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
@@ -332,20 +333,17 @@ foreach {side kind bound} {max setup 4.5 min hold 1.0} {
     fail "no $kind path from the front end's codes"
   }
   set worst [get_property [lindex $ends 0] slack]
-  set window {}
   set launches {}
   foreach end $ends {
-    set launch [expr {[sta::time_sta_ui [[[$end path] start_path] arrival]] - $clock}]
-    set shift [expr {$side eq "max" ? $launch - $bound : $bound - $launch}]
-    lappend window [expr {[get_property $end slack] + $shift}]
-    lappend launches $launch
+    lappend launches [expr {[sta::time_sta_ui [[[$end path] start_path] arrival]] - $clock}]
   }
-  set window [tcl::mathfunc::min {*}$window]
-  set launch [lindex $launches 0]
-  result [expr {$worst >= 0 ? "pass" : "fail"}] frontend_code_$kind worst_slack_ns [format %.3f $worst] \
-    launch_ns [format %.3f $launch]
-  result [expr {$window >= 0 ? "pass" : "fail"}] frontend_code_window_$kind worst_slack_ns [format %.3f $window] \
-    launch_ns [format %.3f $bound]
+  if {$side eq "max"} {
+    set inside [expr {[tcl::mathfunc::min {*}$launches] < $edge}]
+  } else {
+    set inside [expr {[tcl::mathfunc::max {*}$launches] > $edge}]
+  }
+  result [expr {$worst >= 0 && !$inside ? "pass" : "fail"}] frontend_code_window_$kind \
+    worst_slack_ns [format %.3f $worst] launch_ns [format %.3f [lindex $launches 0]] edge_ns [format %.3f $edge]
   report_checks -path_delay $side -through $codes -group_path_count 5 -format full_clock_expanded \
     -fields $fields -digits 3 >> $interface
 
