@@ -2,35 +2,73 @@ HANDOFF := build/handoff
 HANDOFF_RUN := build/handoff_run
 SIGNOFF_RUNS := build/signoff
 HANDOFF_LEVELS := kaval_tdc tdc_quadrant
-HANDOFF_MODES := func shift
 HANDOFF_STA := sta -no_init -exit
 
-# the partition's port budgets, read after its functional constraints
-QUADRANT_BUDGET_SDC := constraints/tdc_quadrant.budget.sdc
-
-# each level's build folder, the constraints that its sign-off reads in each
-# mode, in order, and the macro views that it is timed with
+# each level's build folder, its sign-off configuration and the macro views
+# that it is timed with
 handoff_build.kaval_tdc := $(TOP_BUILD)
 handoff_build.tdc_quadrant := $(QUADRANT)
-handoff_sdc.kaval_tdc.func := constraints/kaval_tdc.func.sdc
-handoff_sdc.kaval_tdc.shift := constraints/kaval_tdc.shift.sdc
-handoff_sdc.tdc_quadrant.func := constraints/tdc_quadrant.func.sdc $(QUADRANT_BUDGET_SDC)
-handoff_sdc.tdc_quadrant.shift := constraints/tdc_quadrant.shift.sdc
+handoff_config.kaval_tdc := signoff/kaval_tdc.toml
+handoff_config.tdc_quadrant := signoff/tdc_quadrant.toml
 handoff_libs.kaval_tdc = $(call top_macro_libs,$(1),views)
 handoff_libs.tdc_quadrant =
 
-HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+# The modes and their constraint lists are read from the configuration and
+# its includes, which add up, as one word a mode (name:first.sdc:second.sdc).
+# A mode with per-mode corners or variables, or a path with a pattern, is
+# refused, since the hand-off would write it otherwise than sign-off reads it.
+define handoff_modes_py
+import sys, tomllib
+pending = [sys.argv[1]]
+modes = []
+while pending:
+    with open(pending.pop(), "rb") as file:
+        config = tomllib.load(file)
+    include = config.get("include", [])
+    pending += [include] if isinstance(include, str) else include
+    modes += config.get("mode", [])
+if not modes:
+    sys.exit(sys.argv[1] + ": no [[mode]]")
+for mode in modes:
+    files = mode.get("sdc", [])
+    if set(mode) != {"name", "sdc"} or not files or any(set(name) & set("*$$: ") for name in files):
+        sys.exit(sys.argv[1] + ": cannot hand off mode " + repr(mode))
+print(" ".join(":".join([mode["name"]] + mode["sdc"]) for mode in modes))
+endef
+
+define handoff_read
+handoff_modes_read.$(1) := $$(shell $$(PYTHON) -c '$$(handoff_modes_py)' $$(handoff_config.$(1)))
+ifneq ($$(.SHELLSTATUS),0)
+handoff_modes_read.$(1) :=
+endif
+endef
+
+# Under bash, make joins the lines of a $(shell) command, so the
+# configuration is read under /bin/sh and the flow's shell is put back.
+handoff_shell := $(SHELL)
+handoff_shell_flags := $(.SHELLFLAGS)
+SHELL := /bin/sh
+.SHELLFLAGS := -c
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_read,$(level))))
+SHELL := $(handoff_shell)
+.SHELLFLAGS := $(handoff_shell_flags)
+
+handoff_modes = $(foreach entry,$(handoff_modes_read.$(1)),$(firstword $(subst :, ,$(entry))))
+handoff_sdc = $(wordlist 2,99,$(subst :, ,$(filter $(2):%,$(handoff_modes_read.$(1)))))
+handoff_sdc_files := $(sort $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(call handoff_modes,$(level)),$(call handoff_sdc,$(level),$(mode)))))
+
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(call handoff_modes,$(level)),$(foreach corner,$(CORNERS),\
 	$(HANDOFF)/$(level).$(mode).$(corner).sdc)))
 HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
 HANDOFF_VIEWS := $(foreach cell,kaval_tdc tdc_quadrant readout_frontend,\
 	$(HANDOFF)/$(cell).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(cell)_$(corner).lib))
 HANDOFF_FILES := $(HANDOFF)/kaval_tdc.gds $(HANDOFF)/kaval_tdc.v $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-bad handoff-lists handoff-lists-bad
 
 handoff: $(HANDOFF)/SHA256SUMS
 
-$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) $(HANDOFF_RUN)/sdc_lists.txt
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
@@ -38,9 +76,6 @@ $(HANDOFF_RUN)/stamps/gds.sig: flow/handoff_gds.py FORCE
 	$(call signature)
 
 $(HANDOFF_RUN)/stamps/netlist.sig: flow/handoff_netlist.tcl flow/common.tcl FORCE
-	$(call signature)
-
-$(HANDOFF_RUN)/stamps/sdc.sig: flow/handoff_sdc.tcl flow/common.tcl FORCE
 	$(call signature)
 
 $(HANDOFF_RUN)/stamps/views.sig: flow/abstract.tcl flow/common.tcl FORCE
@@ -72,13 +107,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef,$(level))))
 
 # Every file is secondary in this flow, and make would skip a missing
 # secondary file whose target is otherwise up to date.
-.NOTINTERMEDIATE: $(SIGNOFF_RUNS)/%.spef $(QUADRANT_BUDGET_SDC)
+.NOTINTERMEDIATE: $(SIGNOFF_RUNS)/%.spef $(handoff_sdc_files)
 
 $(SIGNOFF_RUNS)/%.spef:
 	@echo "FAIL: no $@; the hand-off takes sign-off's extraction, so sign-off must run on the final database first"; exit 1
 
-$(QUADRANT_BUDGET_SDC):
-	@echo "FAIL: no $@; the partition's hand-off constraints resolve its port budgets, which are not written yet"; exit 1
+$(foreach file,$(handoff_sdc_files),$(eval $(file): ; \
+	@echo "FAIL: no $$@, which sign-off's configuration lists among a mode's constraints"; exit 1))
 
 # Constraints with the port delays as numbers, one file a level, mode and
 # corner, since the mean clock arrival differs by corner. The second session
@@ -86,17 +121,52 @@ $(QUADRANT_BUDGET_SDC):
 # sign-off's constraints. The constraint files come first, so that a missing
 # one stops make before anything else is brought up to date.
 handoff_sdc_env = CORNER=$(3) SOURCE=$(handoff_build.$(1))/6_final.odb SPEF=$(HANDOFF)/$(1)_$(3).spef \
-	SDC="$(handoff_sdc.$(1).$(2))" RESULT=$(HANDOFF)/$(1).$(2).$(3).sdc SLACKS=$(HANDOFF_RUN)/slacks/$(1).$(2).$(3).txt \
+	SDC="$(call handoff_sdc,$(1),$(2))" RESULT=$(HANDOFF)/$(1).$(2).$(3).sdc SLACKS=$(HANDOFF_RUN)/slacks/$(1).$(2).$(3).txt \
 	MACRO_LIBS_$(3)="$(call handoff_libs.$(1),$(3))"
 
+# A mode's signature holds its list, so a file added to or dropped from the
+# configuration writes that mode again even when the file's date is older.
+define handoff_sdc_stamp
+$(HANDOFF_RUN)/stamps/sdc.$(1).$(2).sig: flow/handoff_sdc.tcl flow/common.tcl $(call handoff_sdc,$(1),$(2)) FORCE
+	$$(call signature,$(call handoff_sdc,$(1),$(2)))
+endef
+
 define handoff_sdc_rule
-$(HANDOFF)/$(1).$(2).$(3).sdc: $(handoff_sdc.$(1).$(2)) $(handoff_build.$(1))/6_final.odb $(HANDOFF)/$(1)_$(3).spef \
-	  $(call handoff_libs.$(1),$(3)) $(HANDOFF_RUN)/stamps/sdc.sig
+$(HANDOFF)/$(1).$(2).$(3).sdc: $(call handoff_sdc,$(1),$(2)) $(handoff_build.$(1))/6_final.odb $(HANDOFF)/$(1)_$(3).spef \
+	  $(call handoff_libs.$(1),$(3)) $(HANDOFF_RUN)/stamps/sdc.$(1).$(2).sig
 	$$(call run,$(call handoff_sdc_env,$(1),$(2),$(3)) $$(OPENROAD) flow/handoff_sdc.tcl,$(HANDOFF_RUN)/logs/sdc_$(1).$(2).$(3).log)
 	$$(call run,CHECK=1 $(call handoff_sdc_env,$(1),$(2),$(3)) $$(OPENROAD) flow/handoff_sdc.tcl,$(HANDOFF_RUN)/logs/sdc_check_$(1).$(2).$(3).log)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
-	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(call handoff_modes,$(level)),\
+	$(eval $(call handoff_sdc_stamp,$(level),$(mode))) \
+	$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# Each written file names on its first line the constraints that it was
+# resolved from. They must be sign-off's list for that level and mode, in
+# order, so a file left from an older list or made by hand is refused. The
+# comparison runs on every hand-off, also when no file was written again.
+define handoff_lists_check
+	@mkdir -p $(dir $(1))
+	@failed=0; : > $(1).new; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(if $(call handoff_modes,$(level)),,echo "FAIL: no modes read from $(handoff_config.$(level))"; failed=1;) \
+	  $(foreach mode,$(call handoff_modes,$(level)),$(foreach corner,$(CORNERS),\
+	    file=$(HANDOFF)/$(level).$(mode).$(corner).sdc; \
+	    written=$$(sed -n 's|^# generated by flow/handoff_sdc.tcl from \(.*\) at $(corner)$$|\1|p;q' $$file | sed 's/, / /g'); \
+	    echo "$(level) $(mode) $(corner): $$written" >> $(1).new; \
+	    if [ "$$written" != "$(call handoff_sdc,$(level),$(mode))" ]; then \
+	      echo "FAIL: $$file was resolved from [$$written], but sign-off reads [$(call handoff_sdc,$(level),$(mode))] in $(level)'s $(mode) mode ($(handoff_config.$(level)))"; \
+	      failed=1; fi;))) \
+	if [ $$failed != 0 ]; then rm $(1).new; exit 1; fi
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@echo "handoff: $$(wc -l < $(1)) constraint files, each resolved from its mode's list in $(foreach level,$(HANDOFF_LEVELS),$(handoff_config.$(level)))"
+endef
+
+$(HANDOFF_RUN)/sdc_lists.txt: $(HANDOFF_SDCS) FORCE
+	$(call handoff_lists_check,$@)
+
+handoff-lists:
+	$(call handoff_lists_check,$(HANDOFF_RUN)/sdc_lists.txt)
 
 # the top's abstract and timing views, one corner a session, from the
 # hand-off constraints with no driver on clk
@@ -126,11 +196,10 @@ $(HANDOFF)/readout_frontend_%.lib: views/readout_frontend_%.lib
 	cp $< $@
 
 # The checks must refuse the top's slow-corner constraints timed at the fast
-# corner, a GDS whose RAM has lost its layout, and a partition without its
-# budget file.
+# corner, a GDS whose RAM has lost its layout, and the cases below.
 HANDOFF_CASES := $(HANDOFF_RUN)/cases
 
-handoff-bad: $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HANDOFF)/kaval_tdc.func.ff_n40C_1v95.sdc $(TOP_BUILD)/6_final.gds
+handoff-bad: handoff-lists-bad $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HANDOFF)/kaval_tdc.func.ff_n40C_1v95.sdc $(TOP_BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF_CASES)
 	@if CHECK=1 $(call handoff_sdc_env,kaval_tdc,func,ff_n40C_1v95) RESULT=$(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc \
 	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_CASES)/slow_at_fast.log 2>&1; then \
@@ -145,10 +214,59 @@ handoff-bad: $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HANDOFF)/kaval_tdc.fun
 	@grep -q "^FAIL: 1 cells have no layout: $(RAM)" $(HANDOFF_CASES)/ram_empty.log || { cat $(HANDOFF_CASES)/ram_empty.log; exit 1; }
 	@grep "^FAIL" $(HANDOFF_CASES)/ram_empty.log
 	@echo "handoff-bad: the GDS without the RAM's layout was refused"
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -S HANDOFF=$(HANDOFF_CASES)/handoff \
-	    QUADRANT_BUDGET_SDC=$(HANDOFF_CASES)/absent.budget.sdc \
-	    $(HANDOFF_CASES)/handoff/tdc_quadrant.func.ss_100C_1v60.sdc > $(HANDOFF_CASES)/no_budget.log 2>&1; then \
-	  cat $(HANDOFF_CASES)/no_budget.log; echo "FAIL: the hand-off was made without the partition's budgets"; exit 1; fi
-	@grep -q "^FAIL: no $(HANDOFF_CASES)/absent.budget.sdc" $(HANDOFF_CASES)/no_budget.log || { cat $(HANDOFF_CASES)/no_budget.log; exit 1; }
-	@grep "^FAIL" $(HANDOFF_CASES)/no_budget.log
-	@echo "handoff-bad: the partition without its budget file was refused"
+
+# These need no layout. Files whose first lines name sign-off's lists pass,
+# and must be refused once the partition's shift list lacks its last file
+# (the budgets). A configuration that names an absent constraint file must
+# stop the hand-off before anything is built. That make runs one job at a
+# time, since in parallel it would start the layout's stages beside the
+# missing file. A mode that the hand-off cannot write as sign-off reads it
+# (here one limited to some corners) must stop the comparison.
+HANDOFF_LIST_CASE := $(HANDOFF_CASES)/lists
+handoff_comma := ,
+handoff_space := $(subst ,, )
+handoff_joined = $(subst $(handoff_space),$(handoff_comma)$(handoff_space),$(strip $(1)))
+handoff_short := $(call handoff_sdc,tdc_quadrant,shift)
+handoff_short := $(filter-out $(lastword $(handoff_short)),$(handoff_short))
+
+handoff-lists-bad:
+	@rm -rf $(HANDOFF_LIST_CASE) && mkdir -p $(HANDOFF_LIST_CASE)/handoff
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(call handoff_modes,$(level)),$(foreach corner,$(CORNERS),\
+	  echo "# generated by flow/handoff_sdc.tcl from $(call handoff_joined,$(call handoff_sdc,$(level),$(mode))) at $(corner)" \
+	    > $(HANDOFF_LIST_CASE)/handoff/$(level).$(mode).$(corner).sdc;))) true
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory HANDOFF=$(HANDOFF_LIST_CASE)/handoff \
+	  HANDOFF_RUN=$(HANDOFF_LIST_CASE)/run handoff-lists > $(HANDOFF_LIST_CASE)/same.log 2>&1 || \
+	  { cat $(HANDOFF_LIST_CASE)/same.log; echo "FAIL: the check refused files made from sign-off's own lists"; exit 1; }
+	@$(foreach corner,$(CORNERS),\
+	  echo "# generated by flow/handoff_sdc.tcl from $(call handoff_joined,$(handoff_short)) at $(corner)" \
+	    > $(HANDOFF_LIST_CASE)/handoff/tdc_quadrant.shift.$(corner).sdc;) true
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory HANDOFF=$(HANDOFF_LIST_CASE)/handoff \
+	    HANDOFF_RUN=$(HANDOFF_LIST_CASE)/run handoff-lists > $(HANDOFF_LIST_CASE)/short.log 2>&1; then \
+	  cat $(HANDOFF_LIST_CASE)/short.log; echo "FAIL: the check passed the partition's shift constraints without its budgets"; exit 1; fi
+	@[ $$(grep -c "^FAIL: .*/tdc_quadrant\.shift\.[A-Za-z0-9_]*\.sdc was resolved from \[$(handoff_short)\], but sign-off reads" \
+	    $(HANDOFF_LIST_CASE)/short.log) = $(words $(CORNERS)) ] || { cat $(HANDOFF_LIST_CASE)/short.log; exit 1; }
+	@grep "^FAIL" $(HANDOFF_LIST_CASE)/short.log
+	@echo "handoff-lists-bad: the partition's shift constraints without its budgets were refused"
+	@sed 's|"constraints/tdc_quadrant.budget.sdc"|"$(HANDOFF_LIST_CASE)/absent.budget.sdc"|g' signoff/tdc_quadrant.toml \
+	  > $(HANDOFF_LIST_CASE)/absent_budget.toml
+	@grep -q absent.budget.sdc $(HANDOFF_LIST_CASE)/absent_budget.toml || \
+	  { echo "FAIL: signoff/tdc_quadrant.toml names no constraints/tdc_quadrant.budget.sdc to replace"; exit 1; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -S -j 1 HANDOFF=$(HANDOFF_LIST_CASE)/handoff_absent \
+	    handoff_config.tdc_quadrant=$(HANDOFF_LIST_CASE)/absent_budget.toml \
+	    $(HANDOFF_LIST_CASE)/handoff_absent/tdc_quadrant.func.ss_100C_1v60.sdc > $(HANDOFF_LIST_CASE)/absent.log 2>&1; then \
+	  cat $(HANDOFF_LIST_CASE)/absent.log; echo "FAIL: the hand-off was made without the partition's budgets"; exit 1; fi
+	@grep -q "^FAIL: no $(HANDOFF_LIST_CASE)/absent.budget.sdc" $(HANDOFF_LIST_CASE)/absent.log || \
+	  { cat $(HANDOFF_LIST_CASE)/absent.log; exit 1; }
+	@grep "^FAIL" $(HANDOFF_LIST_CASE)/absent.log
+	@echo "handoff-lists-bad: a configuration naming an absent budget file was refused"
+	@sed 's|^name = "shift"$$|&\ncorners = ["ss_100C_1v60"]|' signoff/tdc_quadrant.toml > $(HANDOFF_LIST_CASE)/shift_corners.toml
+	@grep -q "^corners = " $(HANDOFF_LIST_CASE)/shift_corners.toml || \
+	  { echo "FAIL: signoff/tdc_quadrant.toml has no shift mode to limit"; exit 1; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory HANDOFF=$(HANDOFF_LIST_CASE)/handoff \
+	    HANDOFF_RUN=$(HANDOFF_LIST_CASE)/run handoff_config.tdc_quadrant=$(HANDOFF_LIST_CASE)/shift_corners.toml \
+	    handoff-lists > $(HANDOFF_LIST_CASE)/shift_corners.log 2>&1; then \
+	  cat $(HANDOFF_LIST_CASE)/shift_corners.log; echo "FAIL: the hand-off read a mode limited to some corners"; exit 1; fi
+	@grep -q "^FAIL: no modes read from $(HANDOFF_LIST_CASE)/shift_corners.toml" $(HANDOFF_LIST_CASE)/shift_corners.log || \
+	  { cat $(HANDOFF_LIST_CASE)/shift_corners.log; exit 1; }
+	@grep "cannot hand off\|^FAIL" $(HANDOFF_LIST_CASE)/shift_corners.log
+	@echo "handoff-lists-bad: a mode limited to some corners was refused"
