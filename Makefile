@@ -241,13 +241,28 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# SHA-256 of every stage's result of both levels and of the hand-off folder,
+# so that two builds can be compared stage by stage; a missing stage fails
+STAGES := 1_synth.v 2_1_floorplan.odb 2_floorplan.odb 3_pdn.odb 4_2_legal.odb 4_place.odb 5_1_tree.odb 5_cts.odb \
+	6_1_global_route.odb 6_2_route.odb 6_3_antenna.odb 6_4_eco.odb 6_final.odb 6_final.gds
+STAGE_FILES := $(addprefix $(QUADRANT)/,4_1_global.odb $(STAGES)) $(addprefix $(TOP_BUILD)/,$(STAGES) 6_5_eco.odb)
+.PHONY: stage-hashes
+stage-hashes:
+	@for file in $(STAGE_FILES); do \
+	  [ -f $$file ] || { echo "FAIL: no $$file"; exit 1; }; \
+	  sha256sum $$file; \
+	done > build/stage_hashes.txt
+	@[ -d $(HANDOFF) ] || { echo "FAIL: no $(HANDOFF)"; exit 1; }
+	@find $(HANDOFF) -type f | LC_ALL=C sort | xargs sha256sum >> build/stage_hashes.txt
+	@cat build/stage_hashes.txt
+
 # every landing: model tests, bench, mutants and coverage, clock-gate check,
 # the partition's flow through placement, early sign-off of both levels,
-# floorplan check, and the refusal cases of the IR checks and of the scan_in
-# proof
+# floorplan check, and the refusal cases of the IR checks, of the scan_in
+# proof and of the hand-off's constraint lists
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir handoff-lists-bad
 	$(MAKE) ci-floorplan
 
 # the refusal cases of the IR checks and of the scan_in proof

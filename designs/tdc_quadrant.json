@@ -30,7 +30,7 @@
       "tb/kaval_tdc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/vectors"],
+    "data": ["tests/cases/vectors", "tests/cases/rls_corners"],
     "seconds": 15,
     "timescale": "1ns/1ps",
     "instance": "dut.u_quadrant_0",
@@ -45,7 +45,8 @@
       "+test=reset_mid",
       "+test=reset_random",
       "+test=shot_rules",
-      "+test=nohit_wrap"
+      "+test=nohit_wrap",
+      "+test=rls_corners +vectors=tests/cases/rls_corners"
     ]
   },
   "spec": "doc/specification.rst",

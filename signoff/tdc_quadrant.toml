@@ -81,22 +81,3 @@ model = ["tb/readout_frontend_model.sv"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
-# the top's testbench on vectors for corners of the RLS datapath
-[[extra_bench]]
-top = "kaval_tdc_tb"
-files = [
-  "rtl/calibration_port.sv",
-  "rtl/calibration_ram.sv",
-  "rtl/code_capture.sv",
-  "rtl/command_parser.sv",
-  "rtl/config_registers.sv",
-  "rtl/readout_frontend.sv",
-  "rtl/readout_sequencer.sv",
-  "rtl/reset_pipeline.sv",
-  "rtl/stamp_merger.sv",
-  "rtl/kaval_tdc.sv",
-  "tb/kaval_tb_pkg.sv",
-  "tb/kaval_tdc_tb.sv",
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=rls_corners +vectors=tests/cases/rls_corners"]
