@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
 reading of the plan added the cases R9 to R11, and R12 was added after the
-fifth top layout. Each row gives the failing case, its severity, the fix
+fifth top layout. R13 to R18 come from a reading of release 1.0 as a
+hand-off (its constraints, flow, views and run records). Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. A run
 named here that has not yet been made is marked as open in the README's
 status table.
@@ -129,3 +130,77 @@ status table.
        the core or has no hard blockage, which ``make check-floorplan-bad``
        shows on a front end moved back to the edge.
      - make check-floorplan and check-floorplan-bad on the sixth top layout
+   * - R13
+     - The release did not rebuild reliably. The top's tree step mirrored in
+       the session that built the tree, where ties follow net addresses, and
+       a later build from a byte-identical placement mirrored one balance
+       buffer the other way, then failed top sign-off on a RAM input's slew
+       (0.875 ns against 0.75 ns) that the ECO's own extraction did not see.
+       A clean-checkout build of the release's flow gave a top of +0.038 ns
+       setup against the released +0.113 ns.
+     - high
+     - Every step that ends on ``optimize_mirroring`` mirrors in a session of
+       its own from the saved database, at both levels (the partition's
+       placement and tree, the top's placement and tree). ``make
+       stage-hashes`` lists the SHA-256 of every stage's result, and the
+       release record keeps them. The ECO's last round judges routed slew
+       and capacitance with a stated margin under the limits.
+     - two builds of the release 1.1 commit from fresh clones, compared
+       stage by stage, both signed off
+   * - R14
+     - The partition's hand-off constraints for shift mode left out the
+       budget file that its sign-off reads, so they were 4.8 ns kinder on
+       ``scan_in``, 3.35 ns kinder on ``scan_out`` and dropped the
+       ``stamp_*`` hold requirement.
+     - high
+     - The hand-off reads each level's and mode's constraint list from the
+       sign-off configuration, and ``make handoff`` refuses a written file
+       whose list differs from it.
+     - ``make handoff`` in the release builds, and ``make
+       handoff-lists-bad`` in CI (a short list, an absent listed file and a
+       mode limited to some corners are refused)
+   * - R15
+     - The front end's views carried one code arc a corner (4.5 ns at ss,
+       2.5 ns at tt, 1.0 ns at ff), so sign-off, hold repair and the views
+       handed over timed hold at ss and tt against the late edge. Only flat
+       timing judged the window, by shifting its 20 worst paths, at ss and
+       ff only.
+     - medium
+     - Every view carries the late edge (4.5 ns) and both top constraint
+       files derate ``u_frontend``'s early delays to the early edge, so
+       every timing run and every hand-off file times both edges at every
+       corner. Sign-off asks 10% each way of a view that is alike at every
+       corner, so the window is timed from 0.90 to 4.95 ns.
+     - sign-off timing of the release 1.1 top at ss, tt and ff, ``make
+       flat-timing`` at three corners, and ``make flat-timing-bad`` (the
+       constraints without the early edge are refused)
+   * - R16
+     - Every top input and every partition port was buffered with the delay
+       cell ``clkdlybuf4s15_1`` (0.626 ns at ss), which ``buffer_ports``
+       takes as the kit's smallest buffer although synthesis excludes it.
+       The top's worst setup path started at ``ts_ready``.
+     - medium
+     - Delay cells are kept out of every step but hold repair. Port buffers
+       start at ``buf_1`` (the top's outputs at ``buf_4``) and repair
+       resizes those whose load or path asks for more.
+     - sign-off of both levels in the release 1.1 builds, with each port
+       group's delay before and after (``runs/release_1_1.rst``)
+   * - R17
+     - The top's clock is balanced by delay chains to its deepest gated
+       tree (4.8 ns of insertion at ss, 129 balance buffers, a trunk from
+       the west edge), which costs clock-gate enables from ports and setup
+       between pitches. The partition's insertion is 3.1 ns.
+     - medium
+     - Not taken in release 1.1, whose clock structure stays as it was. Its
+       insertion, balance buffers and clock power are recorded by group as
+       the starting figures for the change.
+     - the clock and power figures of the release 1.1 builds
+   * - R18
+     - The partition's cells filled 55.1% of its core at placement with the
+       port buffers and 57.6% routed, against the 54% of the requirements,
+       while the README called it met.
+     - low
+     - Utilization is stated against 54% with the port buffers in. Ordinary
+       port buffers bring it to 54.68% at placement, and the floorplan
+       check's window is the specification's 54 to 55%.
+     - ``make check-floorplan``; the miss of 0.68 points stays open

@@ -935,3 +935,12 @@ One RLS engine costs about 13,000 cells, mostly its 19-step divider and five
 multipliers, so the quadrant is 40% above its estimate even with one engine.
 The synthesized design holds about 106,000 cells against the plan's 77,000, and
 the partition row is 933 um tall instead of 750 um.
+
+The quadrant's core (469,542 um2) is sized so that its synthesized cells with
+their scan twins and its taps fill 54% of it, which the floorplan step
+expects at 54.1%. Port buffers and the repair at placement then add under one
+point, so the floorplan check holds the placed quadrant to 54 to 55%. With
+ordinary port buffers it fills 54.68% at placement, where the delay cells of
+release 1.0 gave 55.09%, so the quadrant stays 0.68 points over the 54% of
+the requirements. The outline is fixed and its area is at the die-area goal,
+so the rest of the excess, repair buffers, is not recovered by the ports.
