@@ -213,7 +213,7 @@ are:
 
 In both modes every input is driven by a ``sky130_fd_sc_hd__buf_2``, every
 output drives 20 fF, the transition limit is 0.75 ns, and delays are derated
-by 5% (10% on the RAMs' cells). The delays are counted from the clock's
+by 5% (10% on the RAMs' cells and on the front end, see below). The delays are counted from the clock's
 arrival at the block's registers, taken at the register clock pin nearest
 the mean arrival. The hand-off SDC gives them as numbers.
 
@@ -254,8 +254,8 @@ from a layout of the front end.
    * - internal clock latency
      - 0.9 ns
    * - ``code`` and ``code_valid`` after its ``clk`` pin
-     - change from 1.0 ns and are settled by 4.5 ns (1.0 ns in the fast
-       view, 2.5 ns typical, 4.5 ns slow)
+     - change from 1.0 ns and are settled by 4.5 ns at every corner; every
+       view carries the 4.5 ns edge
    * - ``read``, ``row``, ``pair`` at its ``clk`` pin
      - 2.0 ns setup, 0.3 ns hold (the views give ``shot`` and ``freeze``
        the same)
@@ -265,6 +265,14 @@ from a layout of the front end.
      - 1.8 V, 15 mA
    * - static IR at its supply pins
      - 2%
+
+A Liberty arc has one delay, so the views give the late edge and both top
+constraint files derate ``u_frontend``'s cell delays to 0.20 early and 1.10
+late. Every timing run then sees the code window at every corner, from 0.90
+to 4.95 ns, which is 10% wider than the window on each side because sign-off
+asks that margin of a view that is alike at every corner. A tool that reads
+the front end's Liberty must apply the same two derates, which the hand-off
+constraints carry.
 
 The front end's clock pin is balanced as an ordinary sink at the mean
 register arrival of the top. The top GDS holds ``readout_frontend`` as an

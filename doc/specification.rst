@@ -875,12 +875,14 @@ figure lies beyond its budget, and where a session, group or port cannot be
 read. When it fails on a new top layout, the budgets are chosen again by the
 rule above and the quadrant is signed off again.
 
-The flow's port buffering takes the kit's smallest buffer, which is the
-delay cell ``clkdlybuf4s15_1`` (0.626 ns at the slow corner on the third
-layout's ``scan_out[19]``). The top's output ports, whose paths cross the die
-to the west and south edges, get ``buf_4`` port buffers instead; its inputs
-keep the delay cell, which serves their hold at the fast corner. The
-quadrant's ports keep the delay cell at both sides, as signed off.
+Every port of both levels gets a port buffer at placement. They start at
+``buf_1``, and repair resizes those whose load or path asks for more. The
+top's output ports, whose paths cross the die to the west and south edges,
+start at ``buf_4``. Delay cells (``clkdlybuf4s*``, ``dlygate4sd*``,
+``dlymetal6s*``) are kept out of every step but hold repair. Release 1.0
+buffered every partition port and every top input with the delay cell
+``clkdlybuf4s15_1`` (0.626 ns at the slow corner), which ``buffer_ports``
+takes as the kit's smallest buffer.
 
 The quadrants' scan outputs cross the die from each quadrant's top edge to
 the west edge, up to 1,900 um, within the 3.8 ns that the top's output
