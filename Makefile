@@ -297,5 +297,6 @@ ci-floorplan:
 -include scripts/flat.mk
 -include scripts/budget.mk
 -include flow/eco.mk
+-include scripts/figures.mk
 
 endif
