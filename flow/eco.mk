@@ -44,7 +44,7 @@ define eco_next_round
 $(1)/$(6).odb: $(1)/$(5).odb $(1)/stamps/eco.sig
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(6).def VERILOG=$(1)/$(6).v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_$(5)_$(corner).spef) \
-	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
+	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) $(if $(filter 6_final,$(6)),ECO_LAST_ROUND=1) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/$(7).log)
 endef
 

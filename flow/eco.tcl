@@ -260,6 +260,11 @@ proc split_mixed_clock_nets {block mixed} {
 # A clock net is cut only over its limit, since its new drivers move the
 # latency of every sink behind them: on the sixth top layout the trunk at
 # 0.706 ns got three, and setup fell to -0.914 ns on the clock gates.
+# Clock nets are told by their signal type, not by the driver's cell. Hold
+# repair and placement put clkbuf cells on data nets, and in the build at
+# commit 08d1c43 hold10746 (clkbuf_4) drove RAM input din0[5] at 0.875 ns
+# through all three rounds, cut as a clock net whose only group stayed with
+# its driver.
 proc routed_slew_nets {block threshold clock_threshold} {
   set found {}
   foreach net [$block getNets] {
@@ -279,7 +284,7 @@ proc routed_slew_nets {block threshold clock_threshold} {
     if {$sta_net eq ""} {
       fail "routed slew: the timer has no net [$net getName]"
     }
-    set limit [expr {[string match *clkbuf* [[[$driver getInst] getMaster] getName]] ? $clock_threshold : $threshold}]
+    set limit [expr {[$net getSigType] eq "CLOCK" ? $clock_threshold : $threshold}]
     foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
       if {[get_property $pin slew_max] > $limit} {
         lappend found [list [$net getName] $net $driver]
@@ -422,7 +427,7 @@ proc repair_routed_slew {block nets} {
     lassign $entry name net driver
     set driver_inst [$driver getInst]
     set master [$driver_inst getMaster]
-    set clock [string match *clkbuf* [$master getName]]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     set points {}
     set named {}
     foreach iterm [$net getITerms] {
@@ -450,7 +455,12 @@ proc repair_routed_slew {block nets} {
     if {$clock} {
       # the nearest group stays with the driver
       set groups [lrange $groups 1 end]
-      set input [[$driver_inst findITerm A] getNet]
+      set inputs {}
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+      }
     } else {
       set kept {}
       foreach group $groups {
@@ -479,7 +489,10 @@ proc repair_routed_slew {block nets} {
       if {$clock} {
         $new_net setSigType CLOCK
         $inst setLocation $x $y
-        [$inst findITerm A] connect $input
+        # a copy of a clock gate takes its enable as well as its clock
+        foreach {pin input} $inputs {
+          [$inst findITerm $pin] connect $input
+        }
       } else {
         $inst setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
         [$inst findITerm A] connect $net
@@ -496,6 +509,21 @@ proc repair_routed_slew {block nets} {
   }
   puts "eco: $count cells for routed slew on [llength $nets] nets"
   return $near_nets
+}
+
+# The extraction uses the rules that sign-off extracts with, so a pin over
+# its slew or capacitance limit after the last round fails the step rather
+# than sign-off's electrical check.
+proc last_round_check {figures} {
+  if {![info exists ::env(ECO_LAST_ROUND)] || !$::env(ECO_LAST_ROUND)} {
+    return
+  }
+  set counts [dict get $figures count]
+  set slew [dict get $counts slew]
+  set capacitance [dict get $counts capacitance]
+  if {$slew > 0 || $capacitance > 0} {
+    fail "last ECO round: $slew slew and $capacitance capacitance violations on its own extraction, see $::reports/eco_${::tag}_after.txt"
+  }
 }
 
 # session
@@ -537,6 +565,7 @@ if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0} {
   write_def [require_env DEF]
   write_verilog [require_env VERILOG]
   file copy -force $reports/eco_${tag}_before.txt $reports/eco_${tag}_after.txt
+  last_round_check $before
   foreach corner $::corners {
     file mkdir [file dirname $result]/spef
     set spef [file dirname $result]/spef/eco_${tag}_$corner.spef
@@ -573,9 +602,6 @@ set slew_names [dict create]
 foreach entry $slew_nets {
   dict set slew_names [lindex $entry 0] 1
 }
-# Global routes only guide the nets that are routed again, since every other
-# net keeps its wires, so congestion is allowed in them.
-global_route -start_incremental -allow_congestion
 split_mixed_clock_nets $block $mixed
 set near_nets {}
 if {[llength $slew_nets]} {
@@ -600,21 +626,22 @@ repair_design
 # ECO_SETUP_MARGIN sets a wider setup margin: on the fourth top layout a
 # fix judged at +0.073 ns came out at -0.019 ns once routed.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
-# Setup repair inserts no buffers: rebuffering builds its trees from global
-# routes, which the incremental routing holds only for the nets that it
-# routes again, and on the fifth top layout's second round it stopped with
-# RSZ-0074 on a clock-gate enable that kept its wires. Nor does it remove
-# buffers: removing one joins two routed nets, and in the release build's
-# second round of the sixth top layout that stopped the repair with GRT-0703
-# (no routing segment at the pin's position) and left the buffer wire9623
-# with an undriven input. Replayed on that round's input with the removal
-# skipped, the repair ended at +0.190 ns without an error. Sizing, pin swaps
-# and cloning stay.
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.05
 legalize $block $placement
+
+# Global routes only guide the nets that are routed again, since every other
+# net keeps its wires, so congestion is allowed in them.
+# The nets are routed once the edits are done, not in an incremental session
+# around them. In such a session, removing a buffer joins the global routes
+# of its two nets at its pins, but the router holds no route for a net that
+# keeps its wires, and where A and X lie in different gcells setup repair
+# stopped with GRT-0703 (no routing segment at the pin's position) and left
+# the buffer's input undriven. Routes loaded from the guides in the database
+# are refused once joined (GRT-0265). A plain global route takes exactly the
+# nets without wires and keeps the others as blockages.
 destroy_touched_wires $block $placement $connections $slew_names
-global_route -end_incremental -allow_congestion
+global_route -allow_congestion
 
 # antennas, fill and detailed route
 # Decap and fill go in before each route, so that the router sees them, and
@@ -662,4 +689,6 @@ foreach corner $::corners {
   write_spef $spef
   read_spef -corner $corner $spef
 }
-write_figures [timing_figures] $reports/eco_${tag}_after.txt
+set after [timing_figures]
+write_figures $after $reports/eco_${tag}_after.txt
+last_round_check $after
