@@ -602,6 +602,9 @@ set slew_names [dict create]
 foreach entry $slew_nets {
   dict set slew_names [lindex $entry 0] 1
 }
+# Global routes only guide the nets that are routed again, since every other
+# net keeps its wires, so congestion is allowed in them.
+global_route -start_incremental -allow_congestion
 split_mixed_clock_nets $block $mixed
 set near_nets {}
 if {[llength $slew_nets]} {
@@ -626,22 +629,20 @@ repair_design
 # ECO_SETUP_MARGIN sets a wider setup margin: on the fourth top layout a
 # fix judged at +0.073 ns came out at -0.019 ns once routed.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair inserts no buffers: rebuffering builds its trees from global
+# routes, which the incremental routing holds only for the nets that it
+# routes again, and on the fifth top layout's second round it stopped with
+# RSZ-0074 on a clock-gate enable that kept its wires. Nor does it remove
+# buffers: removing one joins the global routes of its two nets at its pins,
+# the router holds no route for a net that keeps its wires, and where A and X
+# lie in different gcells it stops with GRT-0703 (no routing segment at the
+# pin's position) and leaves the buffer's input undriven (wire9623 in the
+# release build of the sixth top layout). Sizing, pin swaps and cloning stay.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 legalize $block $placement
-
-# Global routes only guide the nets that are routed again, since every other
-# net keeps its wires, so congestion is allowed in them.
-# The nets are routed once the edits are done, not in an incremental session
-# around them. In such a session, removing a buffer joins the global routes
-# of its two nets at its pins, but the router holds no route for a net that
-# keeps its wires, and where A and X lie in different gcells setup repair
-# stopped with GRT-0703 (no routing segment at the pin's position) and left
-# the buffer's input undriven. Routes loaded from the guides in the database
-# are refused once joined (GRT-0265). A plain global route takes exactly the
-# nets without wires and keeps the others as blockages.
 destroy_touched_wires $block $placement $connections $slew_names
-global_route -allow_congestion
+global_route -end_incremental -allow_congestion
 
 # antennas, fill and detailed route
 # Decap and fill go in before each route, so that the router sees them, and
