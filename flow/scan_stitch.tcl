@@ -112,6 +112,16 @@ proc stitch_scan_chains {block edge chains report} {
       set chain [concat [by_key $out -increasing] [by_key $back -decreasing]]
     }
 
+    # scan_out takes the last flop's output net, which must not drive a port
+    # already, so a flop that drives one moves from the tail to the head
+    for {set moved 0} {$moved < [llength $chain]} {incr moved} {
+      set net [[[lindex $chain end] findITerm Q] getNet]
+      if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+        break
+      }
+      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
+
     # scan_in feeds the first flop, each flop's Q the next one's SCD
     set in_bterm [$block findBTerm "scan_in\[$index\]"]
     set previous [$in_bterm getNet]
