@@ -78,7 +78,7 @@ if {$phase eq "tree"} {
   repair_design {*}$repair_args
   detailed_placement
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05
+  repair_timing -setup -setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.05}]
   repair_hold 0.08
   detailed_placement
   write_db [require_env RESULT]

@@ -538,7 +538,7 @@ set ::clock_tree_built 1
 read_constraints [require_env SDC]
 free_scan_enable
 set_propagated_clock [all_clocks]
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_flow_dont_use
 
 set before [timing_figures]
 write_figures $before $reports/eco_${tag}_before.txt
@@ -639,7 +639,7 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # pin's position) and leaves the buffer's input undriven (wire9623 in the
 # release build of the sixth top layout). Sizing, pin swaps and cloning stay.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
 global_route -end_incremental -allow_congestion

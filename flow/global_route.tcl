@@ -55,7 +55,7 @@ report_worst_slack -min -digits 3
 
 # repair on global-route parasitics
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.05}]
 repair_hold 0.08
 detailed_placement
 global_route -start_incremental {*}$congestion

@@ -95,6 +95,12 @@ TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_
 # buf_8 every 400 um in place of the buffers that repair strung on them
 # (flow/top_port_chains.tcl): scan_out[38] went from -0.014 to +0.900 ns
 # after repair on the placed tree (placement estimate, runs/runs.rst).
+# Setup is repaired to 0.3 ns before routing, because the ECO on the routed
+# database can only size cells (flow/eco.tcl) and must still end 0.2 ns
+# clear; ts_ready's path to the FIFO entries' clock-gate copies across the
+# merger band was +0.056 ns at global route with a 0.05 ns margin.
+TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.3
+TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
 	PORT_CHAIN_CELL=sky130_fd_sc_hd__buf_8
 
@@ -119,12 +125,12 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 # RAMs' edges (one RAM's pins face the die edge 2.3 um away): 14 with the
 # withdrawn tree of commit b8df235, 1 with the routed tree (runs/runs.rst)
 $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(TOP_SDC) FORCE
-	$(call signature,ALLOW_CONGESTION=1)
+	$(call signature,ALLOW_CONGESTION=1 $(TOP_SETUP_MARGIN))
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/global_route.sig
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(TOP_BUILD)/route.guide \
 	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) THREADS=8 \
-	  SKIP_GLOBAL_ANTENNA=1 ALLOW_CONGESTION=1 $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
+	  SKIP_GLOBAL_ANTENNA=1 ALLOW_CONGESTION=1 $(TOP_SETUP_MARGIN) $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
