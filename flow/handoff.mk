@@ -95,13 +95,17 @@ $(HANDOFF)/kaval_tdc.v: $(TOP_BUILD)/6_final.odb $(QUADRANT)/6_final.odb $(RAM_L
 	  $(HANDOFF_STA) flow/handoff_netlist.tcl,$(HANDOFF_RUN)/logs/netlist.log)
 
 # Parasitics are sign-off's own extraction, which its timing read, with the
-# kit's via resistances. Its run folder must hold the final database.
+# kit's via resistances. Its run folder must hold the final database. The
+# extraction's date gives way to the commit's, so that two builds of one
+# commit hand over the same files.
+HANDOFF_DATE := $(shell git log -1 --format=%cd --date=format:'%H:%M:%S %A %B %d, %Y' 2>/dev/null)
 define handoff_spef
 $(HANDOFF)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)/parasitics/%.spef $(handoff_build.$(1))/6_final.odb
 	@cmp -s $(SIGNOFF_RUNS)/$(1)/layout/final.odb $(handoff_build.$(1))/6_final.odb || \
 	  { echo "FAIL: $(SIGNOFF_RUNS)/$(1) was not run on $(handoff_build.$(1))/6_final.odb; run its sign-off again"; exit 1; }
 	@mkdir -p $$(@D)
-	cp $$< $$@.new && mv $$@.new $$@
+	@test -n "$(HANDOFF_DATE)" || { echo "FAIL: no commit date for the hand-off's parasitics"; exit 1; }
+	sed '1,10s/^\*DATE ".*"$$$$/*DATE "$(HANDOFF_DATE)"/' $$< > $$@.new && mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef,$(level))))
 
