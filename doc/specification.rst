@@ -718,17 +718,15 @@ hold margin of 0.1 ns was tried first and left the quadrant's hold at
 -0.025 ns on ``cal_data[17]``, whose port's delay cell drives a trim
 register directly.
 
-The budgets were chosen by this rule on the sixth top layout
-(``make check-budgets`` on the main build, flow at commit 41b61e6, with the
+The budgets were chosen by this rule on the top layout of release 1.1
+(``make check-budgets`` on a trial build of the release's flow, with the
 top's sign-off parasitics and the quadrant views and clock reports that its
-sign-off read). The first budgets, chosen on the fifth layout, were exceeded
-there by two groups: ``scan_in`` at 10.269 ns against 10.20 ns in func
-(16.269 against 16.20 in shift) and ``cfg_*`` at a minimum of 0.070 ns
-against 0.10 ns. Every group was then chosen again from the sixth layout's
-figures, which also widened the hold margins of ``rst_n``, ``stamp_*`` and
-``scan_out`` from 0.030 to 0.034 ns to the rule's 0.05 ns and more. The
-groups other than scan read the same in both modes, because their paths are
-the same.
+sign-off read), and every group keeps the rule's margins there. The ordinary
+port buffers of that layout moved the top's ``cfg_*`` and ``rst_n`` paths
+well inside the budgets of release 1.0, so those budgets came down, while
+``stamp_*`` went up from 4.25 ns, at which release 1.0 kept 0.006 ns of
+margin. The groups other than scan read the same in both modes, because
+their paths are the same.
 
 .. list-table::
    :header-rows: 1
@@ -739,74 +737,65 @@ the same.
      - budget, max / min (ns)
      - measured, max at ss / min at ff (ns)
      - margin, max / min (ns)
-     - run
    * - ``code_*``
      - input
      - both
      - 4.90 / 0.05
-     - 4.365 / 0.120
-     - 0.535 / 0.070
-     - ``make check-budgets``, sixth layout
+     - 4.392 / 0.104
+     - 0.508 / 0.054
    * - ``cal_*``
      - input
      - both
-     - 3.30 / 0.00
-     - 2.800 / 0.092
-     - 0.500 / 0.092
-     - ``make check-budgets``, sixth layout
+     - 3.25 / -0.05
+     - 2.724 / 0.040
+     - 0.526 / 0.090
    * - ``cfg_*``
      - input
      - both
-     - 6.75 / 0.00
-     - 6.239 / 0.070
-     - 0.511 / 0.070
-     - ``make check-budgets``, sixth layout
+     - 5.50 / 0.20
+     - 4.971 / 0.267
+     - 0.529 / 0.067
    * - ``rst_n``
      - input
      - both
-     - 5.85 / 0.35
-     - 5.328 / 0.434
-     - 0.522 / 0.084
-     - ``make check-budgets``, sixth layout
+     - 4.35 / 0.45
+     - 3.806 / 0.547
+     - 0.544 / 0.097
    * - ``stamp_*``
      - output
      - both
-     - 4.25 / -0.15
-     - 3.742 / -0.070
-     - 0.508 / 0.080
-     - ``make check-budgets``, sixth layout
+     - 4.75 / -0.15
+     - 4.223 / -0.064
+     - 0.527 / 0.086
    * - ``scan_in[*]``
      - input
      - func
-     - 10.80 / 0.00
-     - 10.269 / 0.076
-     - 0.531 / 0.076
-     - ``make check-budgets``, sixth layout
+     - 11.05 / 0.00
+     - 10.526 / 0.088
+     - 0.524 / 0.088
    * - ``scan_in[*]``
      - input
      - shift
-     - 16.80 / 0.00
-     - 16.269 / 0.076
-     - 0.531 / 0.076
-     - ``make check-budgets``, sixth layout
+     - 17.05 / 0.00
+     - 16.526 / 0.088
+     - 0.524 / 0.088
    * - ``scan_out[*]``
      - output
      - func
-     - 10.05 / 0.20
-     - 9.519 / 0.282
-     - 0.531 / 0.082
-     - ``make check-budgets``, sixth layout
+     - 10.05 / 0.40
+     - 9.545 / 0.477
+     - 0.505 / 0.077
    * - ``scan_out[*]``
      - output
      - shift
-     - 15.35 / 0.20
-     - 14.819 / 0.282
-     - 0.531 / 0.082
-     - ``make check-budgets``, sixth layout
+     - 15.35 / 0.40
+     - 14.845 / 0.477
+     - 0.505 / 0.077
 
 The functional ``scan_in`` paths end on the scan flip-flops' ``SCD`` pins.
-At 10.80 ns they would miss by about 0.5 ns in the quadrant (they had
-+0.092 ns at 10.20 ns), yet they carry nothing in func mode: ``scan_en`` is
+At their full budget they would miss by about 0.5 ns in the quadrant (they
+had +0.092 ns at 10.20 ns on the sixth layout), yet they carry nothing in
+func mode: ``scan_en`` is
 held at 0 there, so each of those flip-flops takes its ``D`` input. The
 budget file therefore gives the paths from ``scan_in`` two cycles for setup
 in func mode, with hold kept on the launch edge. ``make check-scan-inputs``
@@ -819,7 +808,7 @@ sixth layout's quadrant the 8 ports reach 8 ``SCD`` pins, through 8 input
 buffers, with 40 antenna diodes as the only other loads: SCAN-INPUTS PASS.
 ``make check-scan-inputs-bad``, in CI, shows it refusing a ``scan_in`` that
 also reaches a ``D`` pin, and a flip-flop whose ``SCE`` is not ``scan_en``.
-In shift mode the paths stay single-cycle, at their 16.80 ns budget.
+In shift mode the paths stay single-cycle, at their 17.05 ns budget.
 
 The scan ports carry the top's own port budgets at its west edge, which are
 larger in shift mode. ``scan_en`` is held by case analysis in both modes and
@@ -830,44 +819,13 @@ registers are clocked after the quadrants' mean at ff, and the quadrant must
 hold its stamps that much longer than the uniform budget asked.
 
 The sign-off configuration repeats each budget as a port limit of its
-group. Its entry for all ports takes the loosest of them (inputs 0.35 /
-3.30 ns, outputs 0.20 / 4.25 ns), because an entry after it may only tighten
+group. Its entry for all ports takes the loosest of them (inputs 0.45 /
+3.25 ns, outputs 0.40 / 4.75 ns), because an entry after it may only tighten
 it, and it also holds ``scan_en``.
 
-On the quadrant (``signoff run signoff/tdc_quadrant.toml -j 3 --record`` on
-the main build, SIGNOFF PASS, 28 passed) the sixth layout's budgets leave
-setup at +0.566 ns and hold at +0.054 ns, both inside the quadrant, as with
-the uniform budget. The worst port paths of each group, read on the same
-database and sign-off parasitics in one session a corner (func mode; the
-shift figures for scan are in brackets):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - setup at ss (ns)
-     - hold at ff (ns)
-   * - ``code_*``
-     - +2.683
-     - +0.168
-   * - ``cal_*``
-     - +6.861
-     - +0.075
-   * - ``cfg_*``
-     - +3.114
-     - +0.114
-   * - ``rst_n``
-     - +5.332
-     - +0.543
-   * - ``stamp_*``
-     - +6.484
-     - +0.136
-   * - ``scan_in[*]``
-     - +12.825, two cycles (+20.159)
-     - +0.145
-   * - ``scan_out[*]``
-     - +0.604 (+21.971)
-     - +0.523
+The quadrant signs off with these budgets at +0.477 ns of setup and
++0.058 ns of hold, both inside the quadrant (figures of the release builds
+in ``runs/release_1_1.rst``).
 
 ``make check-budgets``, one of the checks of ``make signoff``, measures the
 top again and compares each group with its budget. It fails where a measured

@@ -16,14 +16,15 @@ name = "shift"
 sdc = ["constraints/tdc_quadrant.shift.sdc", "constraints/tdc_quadrant.budget.sdc"]
 
 # Port budgets against the top's registers, measured on the top's routed
-# timing of the sixth top layout (Kaval-TDC specification, Partition port budgets). Each group's
-# entry binds its ports; "*" is the loosest of them, since an entry after it
-# may only tighten it, and holds scan_en, which is constant in both modes.
+# timing of the release 1.1 top layout (Kaval-TDC specification, Partition
+# port budgets). Each group's entry binds its ports; "*" is the loosest of
+# them, since an entry after it may only tighten it, and holds scan_en,
+# which is constant in both modes.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.35, 3.30]
-output_ns = [0.20, 4.25]
+input_ns = [0.45, 3.25]
+output_ns = [0.40, 4.75]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
@@ -33,39 +34,39 @@ input_ns = [0.05, 4.90]
 
 [[timing.port]]
 name = "cal_*"
-input_ns = [0.00, 3.30]
+input_ns = [-0.05, 3.25]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.00, 6.75]
+input_ns = [0.20, 5.50]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.35, 5.85]
+input_ns = [0.45, 4.35]
 
 [[timing.port]]
 name = "stamp_*"
-output_ns = [-0.15, 4.25]
+output_ns = [-0.15, 4.75]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.00, 10.80]
+input_ns = [0.00, 11.05]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.20, 10.05]
+output_ns = [0.40, 10.05]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.00, 16.80]
+input_ns = [0.00, 17.05]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.20, 15.35]
+output_ns = [0.40, 15.35]
 
 [[inserted]]
 hold = { scan_en = 0 }
