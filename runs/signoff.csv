@@ -1,7 +1,7 @@
 name,figure,value
 kaval_tdc,bench_frame_cycles,512
 kaval_tdc,bench_latency_cycles,11
-kaval_tdc,cell_area_um2,291930
+kaval_tdc,cell_area_um2,285991
 kaval_tdc,core_area_um2,4.55285e+06
 kaval_tdc,die_area_um2,4.57434e+06
 kaval_tdc,excepted_endpoints,0
@@ -12,7 +12,7 @@ kaval_tdc,power_mw,153.786
 kaval_tdc,setup_slack_ns,0.060625
 kaval_tdc,synth_cells,11291
 kaval_tdc,timed_endpoints,24194
-kaval_tdc,wire_length_um,1.86805e+06
+kaval_tdc,wire_length_um,1.8274e+06
 tdc_quadrant,bench_frame_cycles,512
 tdc_quadrant,bench_latency_cycles,11
 tdc_quadrant,cell_area_um2,262608
