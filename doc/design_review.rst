@@ -135,7 +135,8 @@ status table.
        the session that built the tree, where ties follow net addresses, and
        a later build from a byte-identical placement mirrored one balance
        buffer the other way, then failed top sign-off on a RAM input's slew
-       (0.875 ns against 0.75 ns) that the ECO's own extraction did not see.
+       (0.875 ns against 0.75 ns) that the ECO's extraction listed but left,
+       since it took the clkbuf-driven data net for a clock net.
        A clean-checkout build of the release's flow gave a top of +0.038 ns
        setup against the released +0.113 ns.
      - high
@@ -143,8 +144,9 @@ status table.
        its own from the saved database, at both levels (the partition's
        placement and tree, the top's placement and tree). ``make
        stage-hashes`` lists the SHA-256 of every stage's result, and the
-       release record keeps them. The ECO's last round judges routed slew
-       and capacitance with a stated margin under the limits.
+       release record keeps them. The ECO tells clock nets by signal type,
+       and its last round, on an extraction with sign-off's rules, fails on
+       any slew or capacitance violation.
      - two builds of the release 1.1 commit from fresh clones, compared
        stage by stage, both signed off
    * - R14

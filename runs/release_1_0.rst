@@ -164,8 +164,11 @@ Sign-off::
     SIGNOFF FAIL kaval_tdc (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
 
 one pin over the slew limit at ss, ``u_calibration_ram_0.u_sram/din0[5]``
-at 0.875 ns against 0.75 ns, which the ECO's last round, on its own
-extraction, did not see. Its setup was +0.115 ns and hold +0.057 ns. Among
+at 0.875 ns against 0.75 ns. The ECO's own extraction listed it in every
+round (0.87 to 0.89 ns, within 0.1 ps of sign-off's), but the ECO took its
+net for a clock net, because hold repair had driven it with a ``clkbuf_4``,
+and left it with its driver; release 1.1 tells clock nets by signal type and
+fails a last round that keeps any violation. Its setup was +0.115 ns and hold +0.057 ns. Among
 the own checks ``make check-budgets`` failed on the re-chosen budgets::
 
     FAIL func min: cfg_ input measured 0.136 ns on u_quadrant_1/cfg_lambda[9], beyond its budget of 0.150 ns
