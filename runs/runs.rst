@@ -480,3 +480,33 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,094.40
      - Release 1.0 build, fifth
+   * - release 1.1 trial builds: partition, ordinary port buffers, two-session placement and tree
+     - bb9bcdc
+     - sign-off (two builds, every stage byte-identical)
+     - +0.477
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 518.42 x 932.96
+     - Release 1.1 builds
+   * - release 1.1 trial builds: top, chain 7 ending on a port's flop
+     - 793b979
+     - placement (stopped in scan stitching)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,184.08 x 2,094.40
+     - Release 1.1 builds
+   * - release 1.1 trial builds: top, 0.3 ns setup repair before routing
+     - e9b76d6
+     - sign-off (record check only failed, on the new cell area and wire length)
+     - +0.248
+     - 0
+     - +0.059
+     - 60 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Release 1.1 builds

@@ -11,66 +11,86 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level, final layout](runs/kaval_tdc_layout.png)
 
-Release 1.0 is commit e25515f: from a fresh clone with an empty build
-folder, `make signoff SIGNOFF_ARGS="-j 8"` built both levels from RTL to GDS,
-signed each off with `signoff` (SIGNOFF PASS, 29 passed on the partition
-`tdc_quadrant`, 31 passed on the top `kaval_tdc`) and ran every own check,
-and `make handoff` wrote the hand-off folder (`runs/release_1_0.rst`, third
-and fourth release builds). The top is its seventh layout, which keeps 25 um
-clear of cells on every side of the front end inside a die of
-2,184.08 x 2,094.40 um.
+Release 1.1 is commit e05f6cb. Two fresh clones of it with empty build
+folders, side by side, each ran `make signoff SIGNOFF_ARGS="-j 4"`, `make
+handoff`, `make stage-hashes` and `make figures`
+(`runs/release_1_1.rst`). Both signed each level off with `signoff`
+(SIGNOFF PASS, 29 passed on the partition `tdc_quadrant`, 31 passed on the
+top `kaval_tdc`), ran every own check, and gave the same SHA-256 for every
+stage's database of both levels, both GDS and the whole hand-off folder.
+Release 1.0 (commit e25515f) keeps its record in `runs/release_1_0.rst`.
 
-## Release 1.0
+## Release 1.1
 
 | item | value |
 | --- | --- |
-| commit | e25515f |
-| run | fresh clone, empty build folder, `make signoff SIGNOFF_ARGS="-j 8"` (6,494 s) then `make handoff` (223 s), from 17:20 UTC |
-| verdicts | partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), `make signoff: every step passed`, `make handoff` passed |
-| record | `runs/release_1_0.rst` (wall time of each level, verdicts, figures) |
+| commit | e05f6cb |
+| run | two fresh clones side by side, `make signoff SIGNOFF_ARGS="-j 4"`, `make handoff`, `make stage-hashes`, `make figures` |
+| verdicts | partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), `make signoff: every step passed`, `make handoff` passed, in both builds |
+| record | `runs/release_1_1.rst` (wall times, verdicts, figures, stage hashes of both builds) |
 
-The top's placement now repeats (commit e25515f, `runs/top_place.rst`), but
-its tree step mirrors in the session that built the tree and ties at random
-the same way: a later build (commit 08d1c43, with budgets chosen again on
-the seventh layout) mirrored one balance buffer the other way, and its top
-then failed sign-off on one RAM input's slew (0.875 ns against 0.75 ns) and
-the re-chosen `cfg_` minimum budget (0.136 ns against 0.15 ns). Those budgets
-were taken back (commit 0ce9f9c); the tree step's two-session fix was shown
-in scratch runs and is not in the flow. A rebuild of the release from its
-commit gives the released layout only where the tree's tie falls as it did.
+Changes since release 1.0, each for a finding of the review of release 1.0
+(Kaval-TDC design review, R13 to R18):
+
+- Rebuilds repeat. Every step that ends on `optimize_mirroring` (the
+  partition's placement and tree, the top's placement and tree) mirrors in
+  a session of its own from the saved database, because its ties follow net
+  addresses in the session that built the nets. Two trial builds and the two
+  release builds agreed at every stage. `make stage-hashes` lists the hashes.
+- The ECO tells clock nets by signal type, so a data net driven by a
+  `clkbuf` (the `din0[5]` slew of a release 1.0 rebuild) is repaired as
+  data, and its last round fails on any slew or capacitance violation of its
+  own extraction, which uses sign-off's rules.
+- The hand-off takes each level's and mode's constraint list from the
+  sign-off configuration and refuses a file whose list differs. The
+  partition's shift constraints now carry its budgets.
+- The front end's code window is carried at every corner: every view gives
+  the late edge (4.5 ns) and both top constraint files derate `u_frontend`'s
+  early delays to the early edge, with the 10% margin that sign-off asks of
+  a view alike at every corner (window timed from 0.90 to 4.95 ns).
+- Port buffers are ordinary buffers: they start at `buf_1` (the top's
+  outputs at `buf_4`) and repair resizes them, while delay cells serve hold
+  repair alone. The partition fills 54.68% of its core at placement
+  (55.09% with release 1.0's delay cells).
+- The top repairs setup to 0.3 ns before routing, because the ECO can only
+  size cells. Top setup at ss is +0.248 ns.
+- The partition's budgets were chosen again by the rule on the new top
+  layout, and the RLS corner run catches the partition's two surviving
+  mutants (30 of 30).
 
 ## Targets and results
 
-Figures are from the release 1.0 build (commit e25515f, the fourth release
-build in `runs/release_1_0.rst`; the top's figures equal the seventh run's in
-`runs/top_signoff.rst`, whose databases it gave byte for byte). Figures resting on the typical-only RAM model or on
-the front end's own views are estimates.
+Figures are from the release 1.1 builds (commit e05f6cb,
+`runs/release_1_1.rst`), which gave the same figures, and from the trial
+build of the same flow whose layout they repeat byte for byte. Figures
+resting on the typical-only RAM model or on the front end's own views are
+estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.566 ns (with measured budgets); top +0.113 ns | sign-off, both levels | met |
-| hold at ff | partition +0.054 ns; top +0.060 ns | sign-off, both levels | met |
-| flat timing across both levels | setup +0.113 ns (ss), hold +0.054 ns (ff) | `make flat-timing` on `build/handoff/` | met |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | ss: setup +2.767 ns, hold +0.311 ns; ff: setup +6.478 ns, hold +0.677 ns | `make flat-timing` (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold | ss: setup +7.579 ns, hold +1.525 ns; ff: setup +9.811 ns, hold +0.262 ns | `make flat-timing` (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.477 ns (with its budgets); top +0.248 ns | sign-off, both levels | met |
+| hold at ff | partition +0.058 ns; top +0.059 ns | sign-off, both levels | met |
+| flat timing across both levels | setup +0.151 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, three corners | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | setup / hold at ss +2.695 / +0.470 ns, tt +5.158 / +0.619 ns, ff +6.143 / +0.690 ns | `make flat-timing`, func (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold | setup / hold at ss +7.544 / +1.307 ns, tt +9.177 / +0.482 ns, ff +9.801 / +0.190 ns | `make flat-timing`, func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
-| partition utilization 54% | 55.1% at the floorplan with port buffers, 57.6% routed | floorplan check, partition sign-off | met at placement |
-| static IR, 3% per rail summed over the levels | VPWR 1.159%, VGND 1.138% (top 1.144% and 1.123%, partition 0.015%) | `make ir-levels` on both sign-off runs (estimate) | met |
-| static IR at the front end's supply pins, 2% | VPWR 1.144%, VGND 1.123% | `make frontend-ir` (estimate) | met |
-| clock slew 150 ps at tt | partition 94.9 ps; top 102.5 ps | sign-off clocks | met |
-| electrical limits | both levels clean; top worst capacitance 24.3 of 27.56 fF | sign-off electrical | met |
-| partition port budgets | 14 of 14 groups within the budgets chosen on the sixth layout; margins on the released layout at least 0.006 ns (max, `stamp_`, under the rule's 0.5 ns) and 0.061 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
+| partition utilization 54% | 54.68% at placement with its port buffers (floorplan check window 54 to 55%), 57.3% routed | `make check-floorplan`, partition sign-off | not met, 0.68 points over |
+| static IR, 3% per rail summed over the levels | VPWR 1.159%, VGND 1.138% (top 1.144% and 1.124%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
+| static IR at the front end's supply pins, 2% | VPWR 1.144%, VGND 1.124% | `make frontend-ir` (estimate) | met |
+| clock slew 150 ps at tt | partition 97.5 ps; top 106.2 ps | sign-off clocks | met |
+| electrical limits | both levels clean, and the ECO's last round found no violation on its own extraction | sign-off electrical, ECO | met |
+| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on this layout, margins at least 0.505 ns (max) and 0.054 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
-| coverage 90%, mutants | top: lines 98.4%, branches 97.4%, 29 of 30 and 19 of 20 mutants | top sign-off | met |
-| gate-level simulation from random starts | 22 of 22 (partition), 24 of 24 (top) | sign-off gatesim | met |
-| DRC and LVS | no marker at either level; LVS clean (the top compared 110,723 instances) | sign-off | met |
-| about 77,000 cells placed | 121,123 placed (top 20,763 and 4 x 25,090), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
-| partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,090 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
+| coverage 90%, mutants | top: lines 98.4%, branches 97.4%, 29 of 30 and 19 of 20 mutants; partition: 30 of 30 and 18 of 20 | sign-off, both levels | met |
+| gate-level simulation from random starts | 24 of 24 at each level | sign-off gatesim | met |
+| DRC and LVS | no marker at either level, LVS clean | sign-off | met |
+| about 77,000 cells placed | 119,750 placed (top 19,110 and 4 x 25,160), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
+| partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,160 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
 
 The requirements' estimate of 16,000 cells a partition was made for two RLS
 engines. Trial synthesis gave 23,666 cells with one engine, so the plan
@@ -92,51 +112,64 @@ their sign-off runs (Kaval-TDC integration notes, Hand-off views):
 | parasitics of each level at each corner | `kaval_tdc_<corner>.spef`, `tdc_quadrant_<corner>.spef` |
 | constraints of each mode for each level, port delays as numbers | `kaval_tdc.<mode>.<corner>.sdc`, `tdc_quadrant.<mode>.<corner>.sdc` |
 | partition abstract, timing models and budgets | `tdc_quadrant.lef`, `tdc_quadrant_<corner>.lib`, its `func` SDC with the budgets |
-| front-end views | `readout_frontend.lef`, `readout_frontend_<corner>.lib` |
+| front-end views, each with the late edge of the code window, the early edge being the top constraints' derate on `u_frontend` | `readout_frontend.lef`, `readout_frontend_<corner>.lib` |
 
-`make flat-timing` times that folder's netlist, parasitics and constraints.
+`make flat-timing` times that folder's netlist, parasitics and constraints
+at ss, tt and ff. Every SDC names the sign-off constraint list that it was
+resolved from, and `make handoff` fails where that list differs from the
+sign-off configuration's (`make handoff-lists-bad`, in CI, shows it refused).
+The parasitics carry the commit's date, so that two builds of one commit
+hand over the same files.
 
 ## Status
 
 Closed: specification, RTL (frozen at commit 12be263), bench with coverage,
 mutants and the clock-gate check in CI, constraints, scan and its shift
 simulations, the four-state simulation, both levels from RTL to a signed-off
-GDS (`runs/quadrant_signoff.rst`; `runs/top_signoff.rst`, seventh run), flat
-timing on the hand-off views, the hand-off folder, the integration notes,
+GDS, flat timing on the hand-off views at three corners, the hand-off folder
+with its constraint lists checked against sign-off, the integration notes,
 the partition's port budgets with the proof of the func-mode `scan_in`
-multicycle, a top placement that repeats, and release 1.0.
+multicycle, a layout that rebuilds byte for byte, and releases 1.0 and 1.1.
 
-Open: the tree step's mirroring tie (above), and budgets with the rule's
-margins on the released layout: `stamp_` keeps 0.006 ns of its 0.5 ns, and
-five more maximum margins lie between 0.333 and 0.454 ns.
+Open:
+- Partition utilization is 54.68% at placement against the requirements'
+  54%. Ordinary port buffers took 0.41 points off; the rest is repair, and
+  the outline is fixed at the die-area goal.
+- The ECO's setup repair still neither inserts nor removes buffers. The
+  cause of GRT-0703 is known: on a routed database the session holds no
+  global route for a net that keeps its wires, and removing a buffer whose
+  pins lie in different gcells joins two such routes, which OpenROAD 26Q2
+  refuses and leaves the buffer's input undriven. Routing the changed nets
+  after the edits cured it on release 1.0's top but crashed the repair on
+  another database (`addDirtyNet`), so it was taken back. The top meets its
+  0.2 ns margin instead by repairing setup to 0.3 ns before routing.
+- Top hold at ff is +0.059 ns, 1 ps under release 1.0's +0.060 ns, on a
+  path between two FIFO entries; the partition's is +0.058 ns (release 1.0
+  +0.054 ns).
+- The clock tree keeps release 1.0's structure (review finding R17); its
+  starting figures are in `runs/release_1_1.rst`.
 
 Weaknesses:
-- Setup at the top is +0.113 ns at ss, on `ts_ready` to the FIFO entries'
-  clock-gate copies, under the ECO's 0.2 ns margin; the ECO's setup repair
-  neither inserts nor removes buffers. Hold at ff is +0.060 ns at the top
-  and +0.054 ns in the partition.
-- The ECO's setup repair skips buffer removal, which stopped with GRT-0703
-  on a routed database; the cause inside the incremental global router is
-  not known beyond that.
-- The ECO judges its repairs on placement parasitics for the nets that it
-  routes again, so a round's own estimate and its extraction differ (round 1
-  of the seventh layout: -0.177 to -0.072 ns).
-- The top's tree step mirrors in the session that built the tree; one tie
-  went either way between builds (`runs/top_place.rst`).
-- The partition's placement still mirrors in the session that placed it,
-  which is exposed to the same address-ordered tie as the top was. It came
-  out byte-identical in the main build and in every release build; mirroring
-  in a session of its own would change one cell and with it the signed-off
-  partition.
-- The two clock-gate mutants survive sign-off's mutant check; the bench
+- Flat setup is +0.151 ns at ss, under the ECO's 0.2 ns margin, on a path
+  that crosses into a partition; the top's own sign-off reads +0.248 ns.
+- The front end's window is timed 10% wider on each side than the
+  specification's (0.90 to 4.95 ns), since sign-off takes views that are
+  alike at every corner as typical-only. The derate is tied to the 4.5 ns
+  of the view generator; a missing derate is refused by `make
+  flat-timing-bad`, a wrong factor is not.
+- Port buffers are sized by repair on placement estimates: one partition
+  input (`buf_1` on a `cfg_` net with 12 antenna diodes) broke the slew
+  limit at routing and was mended by the ECO.
+- With delay cells out of the port buffers, hold repair in the partition
+  placed 151 `dlygate4sd3_1` on the `code_`, `cal_` and `cfg_` inputs,
+  where release 1.0's port delay cells had needed 91 of them.
+- The two clock-gate mutants survive each level's mutant check; the bench
   cannot reach inside the flattened mutant build, so `gate-check` in CI
   refuses them instead (`runs/bench_and_mutants.rst`).
-- The quadrant keeps the delay-cell port buffers (clkdlybuf4s15_1). Building
-  a pin's centre point is written three times in the flow, and the ECO's
-  capacitance step builds by hand what `insert_buffer` does.
+- Building a pin's centre point is written three times in the flow, and the
+  ECO's capacitance step builds by hand what `insert_buffer` does.
 - The partition's Liberty views are characterized on the flow's extraction,
-  the top's hand-off views on sign-off's (0.6% more resistance, 7 ps of flat
-  slack at most).
+  the top's hand-off views on sign-off's.
 
 Limit that misstates the requirements: the lock's `cells` limits (26,000 at
 the top, 32,000 in the partition) are twice the requirements' estimates of
@@ -171,8 +204,9 @@ lock,design,bench,mutants,coverage` on the top level, the two-engine bench
 build, the clock-gate check with its two refused faults, the flow of
 `tdc_quadrant` through placement with its constraint, macro and supply
 checks, `signoff run --early` on both levels, the four-state simulation and
-its short-reset case, the floorplan and scan check with its two refused
-cases, and the refused cases of the IR checks and of the `scan_in` proof.
+its short-reset case, the floorplan and scan check with its refused cases,
+and the refused cases of the IR checks, of the `scan_in` proof and of the
+hand-off's constraint lists.
 
 ## Build
 
@@ -189,4 +223,6 @@ cases, and the refused cases of the IR checks and of the `scan_in` proof.
 | `make check-scan-inputs` | the proof of the func-mode `scan_in` multicycle on the quadrant's final netlist (`check-scan-inputs-bad` shows two cases refused) |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
 | `make -f tb/bench.mk gate-check` | the testbench's runs with every clock gate held to its closing rule (`gate-check-fault` shows two faults refused) |
+| `make stage-hashes` | SHA-256 of every stage's result of both levels and of the hand-off folder |
+| `make figures` | port groups' delays, clock insertion and power by group, for both levels |
 | `make ci` | the CI checks |
