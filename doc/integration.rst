@@ -290,8 +290,37 @@ views are estimates:
   internal clock latency)
 - IR drop and power, which rest on the front end's 15 mA and the RAMs' 4 mA
 
-Measured figures (IR drop, timing slack) are not given in this note. They
-are those of the delivered layout's sign-off.
+Measured figures of the delivered layout are those of its sign-off, apart
+from the front end's interface, which flat timing gives at each corner on
+the hand-off views of release 1.1 (func mode, ns, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - code window setup
+     - code window hold
+     - row select setup
+     - row select hold
+   * - ss_100C_1v60
+     - +2.695
+     - +0.470
+     - +7.544
+     - +1.307
+   * - tt_025C_1v80
+     - +5.158
+     - +0.619
+     - +9.177
+     - +0.482
+   * - ff_n40C_1v95
+     - +6.143
+     - +0.690
+     - +9.801
+     - +0.190
+
+The window is timed from 0.90 to 4.95 ns, 10% wider than the front end's own
+figures on each side, and the row select against its 2.0 ns setup and
+0.3 ns hold.
 
 Hand-off views
 --------------
