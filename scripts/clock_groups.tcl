@@ -1,17 +1,8 @@
-source [file join [file dirname [info script]] .. flow common.tcl]
-set_thread_count 4
+source [file join [file dirname [info script]] timed_session.tcl]
 
 # Clock insertion by group at one corner. The tree is walked from the clock
 # port through its buffers, inverters and clock gates, so that every sink is
 # known as gated or free by the path it hangs on rather than by its name.
-set corner [require_env CORNER]
-read_db [require_env SOURCE]
-read_libraries [list $corner]
-set ::clock_tree_built 1
-read_spef [require_env SPEF]
-read_constraints [require_env SDC]
-set_propagated_clock [all_clocks]
-
 set top [[ord::get_db_block] getName]
 
 proc is_repeater {master} {

@@ -1,18 +1,7 @@
-source [file join [file dirname [info script]] .. flow common.tcl]
-set_thread_count 4
+source [file join [file dirname [info script]] timed_session.tcl]
 
 # Port-to-register and register-to-port delays of each port group, the
-# cells on the input paths and their hold slack, at one corner a session:
-# a pin's clock arrival is read as a property, which mixes the corners of
-# a session that has several.
-set corner [require_env CORNER]
-read_db [require_env SOURCE]
-read_libraries [list $corner]
-set ::clock_tree_built 1
-read_spef [require_env SPEF]
-read_constraints [require_env SDC]
-set_propagated_clock [all_clocks]
-
+# cells on the input paths and their hold slack.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
