@@ -111,7 +111,7 @@ their sign-off runs (Kaval-TDC integration notes, Hand-off views):
 | one gate-level netlist of both levels | `kaval_tdc.v` |
 | parasitics of each level at each corner | `kaval_tdc_<corner>.spef`, `tdc_quadrant_<corner>.spef` |
 | constraints of each mode for each level, port delays as numbers | `kaval_tdc.<mode>.<corner>.sdc`, `tdc_quadrant.<mode>.<corner>.sdc` |
-| partition abstract, timing models and budgets | `tdc_quadrant.lef`, `tdc_quadrant_<corner>.lib`, its `func` SDC with the budgets |
+| partition abstract, timing models and budgets | `tdc_quadrant.lef`, `tdc_quadrant_<corner>.lib`, its SDC of each mode with the budgets |
 | front-end views, each with the late edge of the code window, the early edge being the top constraints' derate on `u_frontend` | `readout_frontend.lef`, `readout_frontend_<corner>.lib` |
 
 `make flat-timing` times that folder's netlist, parasitics and constraints
