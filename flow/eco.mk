@@ -22,8 +22,10 @@ QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
 # over the limit is left to the next round. At 0.65 ns the step took 54
 # nets on the fifth layout, the clock trunk among them, whose copies cost
 # 0.64 ns of setup. The top's tie cells get one for each pin at placement
-# (flow/place.tcl). Clock nets are cut only over the limit.
-TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 ECO_SETUP_MARGIN=0.2
+# (flow/place.tcl). Clock nets are cut only over the limit. Hold is repaired
+# to 0.07 ns, so that the top keeps release 1.0's +0.060 ns at sign-off with
+# 10 ps for the spread between a changed net's estimate and its extraction.
+TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
 define eco_first_round

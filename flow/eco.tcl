@@ -639,7 +639,10 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # pin's position) and leaves the buffer's input undriven (wire9623 in the
 # release build of the sixth top layout). Sizing, pin swaps and cloning stay.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
-repair_hold 0.05
+# ECO_HOLD_MARGIN sets a wider hold margin: the top's worst hold at ff, on a
+# path between two FIFO entries, came out at +0.059 ns with 0.05, 1 ps under
+# release 1.0's +0.060 ns.
+repair_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
 global_route -end_incremental -allow_congestion

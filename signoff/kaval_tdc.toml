@@ -27,10 +27,6 @@ lib = { slow = "build/tdc_quadrant/views/tdc_quadrant_ss_100C_1v60.lib", typical
 name = ["u_calibration_ram_*.u_sram/addr0[*]", "u_calibration_ram_*.u_sram/wmask0[*]", "u_calibration_ram_*.u_sram/addr1[*]"]
 reason = "the RAM's 0.04 ns input slew limit is met by no driver of the kit; the SDC's max_transition binds instead"
 
-[power]
-macro_mw.readout_frontend = 27.0
-macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 7.2
-
 [files]
 synth = "build/kaval_tdc/1_synth.v"
 odb = "build/kaval_tdc/6_final.odb"

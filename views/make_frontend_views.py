@@ -46,7 +46,10 @@ OUTPUT_MAX_CAP = 0.2
 SETUP = 2.0
 HOLD = 0.3
 CLOCK_LATENCY = 0.9
-POWER_MW = 27.0
+# The view states no power. Sign-off adds the specification's 27 mW (15 mA
+# at 1.8 V) to the front end from the limits' macro_mw, on top of what the
+# view states, so a figure here would count the front end twice in the
+# power and in the IR drop.
 
 
 def snap_to_track(x):
@@ -212,7 +215,6 @@ def write_liberty(path, corner, values):
         "    is_macro_cell : true ;",
         "    dont_touch : true ;",
         "    dont_use : true ;",
-        f"    cell_leakage_power : {POWER_MW} ;",
         "    pg_pin (VPWR) {",
         "      voltage_name : VPWR ;",
         "      pg_type : primary_power ;",
