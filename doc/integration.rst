@@ -118,7 +118,9 @@ between them:
 
 The chip's own drop from its supply pads to the block's pins is outside
 these figures. The IR analysis draws 15 mA (27 mW) for the front end and
-4 mA (7.2 mW) for each RAM.
+4 mA (7.2 mW) for each RAM, added to the power that each view states on the
+workload: the front end's views state none, and the kit's RAM view states
+its own, so each RAM draws more than 4 mA there.
 
 Clock and reset
 ---------------

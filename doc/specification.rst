@@ -576,7 +576,10 @@ wide, since the front end's current runs along its bars for up to 800 um
 The specification's 3% static IR limit per rail is shared as 2% at the top
 and 1% inside a quadrant. The front end's supply pins are held to 2%. The
 front end draws 15 mA (27 mW) and each RAM 4 mA (7.2 mW); figures resting on
-these are estimates.
+these are estimates. Sign-off adds these figures (the limits' ``macro_mw``)
+to the power that each view states on the workload. The front end's views
+state none, so it counts 27 mW; the kit's RAM view states its own, so each
+RAM counts 7.2 mW on top of it.
 
 RTL freeze
 ----------
