@@ -294,7 +294,8 @@ views are estimates:
 
 Measured figures of the delivered layout are those of its sign-off, apart
 from the front end's interface, which flat timing gives at each corner on
-the hand-off views of release 1.1 (func mode, ns, estimates):
+the hand-off views of release 1.1 (its release builds, func mode, ns,
+estimates):
 
 .. list-table::
    :header-rows: 1
@@ -307,18 +308,18 @@ the hand-off views of release 1.1 (func mode, ns, estimates):
    * - ss_100C_1v60
      - +2.695
      - +0.470
-     - +7.544
-     - +1.307
+     - +7.530
+     - +1.320
    * - tt_025C_1v80
      - +5.158
      - +0.619
-     - +9.177
-     - +0.482
+     - +9.172
+     - +0.487
    * - ff_n40C_1v95
      - +6.143
-     - +0.690
-     - +9.801
-     - +0.190
+     - +0.689
+     - +9.798
+     - +0.193
 
 The window is timed from 0.90 to 4.95 ns, 10% wider than the front end's own
 figures on each side, and the row select against its 2.0 ns setup and

@@ -795,6 +795,10 @@ their paths are the same.
      - 14.845 / 0.477
      - 0.505 / 0.077
 
+On the released layout, whose top differs from that trial build's by six
+hold buffers of the ECO, every group keeps at least 0.503 ns (``cal_*``,
+max) and 0.054 ns (``code_*``, min) (Release 1.1 builds, Budgets).
+
 The functional ``scan_in`` paths end on the scan flip-flops' ``SCD`` pins.
 At their full budget they would miss by about 0.5 ns in the quadrant (they
 had +0.092 ns at 10.20 ns on the sixth layout), yet they carry nothing in

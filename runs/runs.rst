@@ -472,7 +472,7 @@ is global routing's, in tracks. Area is the die.
      - Quadrant sign-off, budgets of the seventh layout
    * - fifth release build: top, tree mirrored differently
      - 08d1c43
-     - sign-off (failed: one RAM input slew; budgets: cfg_ min)
+     - sign-off (failed: one RAM input slew; budgets: ``cfg_`` min)
      - +0.115
      - 0
      - +0.057
@@ -506,6 +506,36 @@ is global routing's, in tracks. Area is the die.
      - +0.248
      - 0
      - +0.059
+     - 60 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Release 1.1 builds
+   * - release 1.1 first release builds (two fresh clones): top, front end counted once, hold repaired to 0.07 ns
+     - 0351caa
+     - sign-off (partition passed; top failed the record check alone, on the power that the change moved)
+     - +0.247
+     - 0
+     - +0.071
+     - 60 cells allowed
+     - 0
+     - 2,184.08 x 2,094.40
+     - Release 1.1 builds
+   * - release 1.1 release builds (two fresh clones): partition
+     - a30bf75
+     - sign-off (both builds, every stage byte-identical)
+     - +0.477
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 518.42 x 932.96
+     - Release 1.1 builds
+   * - release 1.1 release builds (two fresh clones): top
+     - a30bf75
+     - sign-off and hand-off in both builds, every stage and the hand-off folder byte-identical
+     - +0.247
+     - 0
+     - +0.071
      - 60 cells allowed
      - 0
      - 2,184.08 x 2,094.40

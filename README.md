@@ -11,7 +11,7 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level, final layout](runs/kaval_tdc_layout.png)
 
-Release 1.1 is commit e05f6cb. Two fresh clones of it with empty build
+Release 1.1 is commit a30bf75. Two fresh clones of it with empty build
 folders, side by side, each ran `make signoff SIGNOFF_ARGS="-j 4"`, `make
 handoff`, `make stage-hashes` and `make figures`
 (`runs/release_1_1.rst`). Both signed each level off with `signoff`
@@ -24,7 +24,7 @@ Release 1.0 (commit e25515f) keeps its record in `runs/release_1_0.rst`.
 
 | item | value |
 | --- | --- |
-| commit | e05f6cb |
+| commit | a30bf75 |
 | run | two fresh clones side by side, `make signoff SIGNOFF_ARGS="-j 4"`, `make handoff`, `make stage-hashes`, `make figures` |
 | verdicts | partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), `make signoff: every step passed`, `make handoff` passed, in both builds |
 | record | `runs/release_1_1.rst` (wall times, verdicts, figures, stage hashes of both builds) |
@@ -53,43 +53,48 @@ Changes since release 1.0, each for a finding of the review of release 1.0
   repair alone. The partition fills 54.68% of its core at placement
   (55.09% with release 1.0's delay cells).
 - The top repairs setup to 0.3 ns before routing, because the ECO can only
-  size cells. Top setup at ss is +0.248 ns.
+  size cells. Top setup at ss is +0.247 ns.
+- The top's ECO repairs hold to 0.07 ns (the partition's keeps 0.05 ns),
+  since 0.05 ns left +0.059 ns, 1 ps under release 1.0's hold. Top hold at
+  ff is +0.071 ns.
+- The front end counts once in power and IR: its views stated 27 mW that
+  sign-off adds from the limits as well, so release 1.0 and the trial build
+  counted it twice (153.8 mW at the top; now 126.7 mW, and 0.595% of drop at
+  the front end's supply pins in place of 1.144%).
 - The partition's budgets were chosen again by the rule on the new top
   layout, and the RLS corner run catches the partition's two surviving
   mutants (30 of 30).
 
 ## Targets and results
 
-Figures are from the release 1.1 builds (commit e05f6cb,
-`runs/release_1_1.rst`), which gave the same figures, and from the trial
-build of the same flow whose layout they repeat byte for byte. Figures
-resting on the typical-only RAM model or on the front end's own views are
-estimates.
+Figures are from the release 1.1 builds (commit a30bf75,
+`runs/release_1_1.rst`), which gave the same figures. Figures resting on the
+typical-only RAM model or on the front end's own views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.477 ns (with its budgets); top +0.248 ns | sign-off, both levels | met |
-| hold at ff | partition +0.058 ns; top +0.059 ns | sign-off, both levels | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.477 ns (with its budgets); top +0.247 ns | sign-off, both levels | met |
+| hold at ff | partition +0.058 ns; top +0.071 ns | sign-off, both levels | met |
 | flat timing across both levels | setup +0.151 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, three corners | met |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | setup / hold at ss +2.695 / +0.470 ns, tt +5.158 / +0.619 ns, ff +6.143 / +0.690 ns | `make flat-timing`, func (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold | setup / hold at ss +7.544 / +1.307 ns, tt +9.177 / +0.482 ns, ff +9.801 / +0.190 ns | `make flat-timing`, func (estimate) | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | setup / hold at ss +2.695 / +0.470 ns, tt +5.158 / +0.619 ns, ff +6.143 / +0.689 ns | `make flat-timing`, func (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold | setup / hold at ss +7.530 / +1.320 ns, tt +9.172 / +0.487 ns, ff +9.798 / +0.193 ns | `make flat-timing`, func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
 | partition utilization 54% | 54.68% at placement with its port buffers (floorplan check window 54 to 55%), 57.3% routed | `make check-floorplan`, partition sign-off | not met, 0.68 points over |
-| static IR, 3% per rail summed over the levels | VPWR 1.159%, VGND 1.138% (top 1.144% and 1.124%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
-| static IR at the front end's supply pins, 2% | VPWR 1.144%, VGND 1.124% | `make frontend-ir` (estimate) | met |
+| static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.584%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
+| static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.584% | `make frontend-ir` (estimate) | met |
 | clock slew 150 ps at tt | partition 97.5 ps; top 106.2 ps | sign-off clocks | met |
 | electrical limits | both levels clean, and the ECO's last round found no violation on its own extraction | sign-off electrical, ECO | met |
-| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on this layout, margins at least 0.505 ns (max) and 0.054 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
+| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on this layout, margins at least 0.503 ns (max) and 0.054 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
 | coverage 90%, mutants | top: lines 98.4%, branches 97.4%, 29 of 30 and 19 of 20 mutants; partition: 30 of 30 and 18 of 20 | sign-off, both levels | met |
 | gate-level simulation from random starts | 24 of 24 at each level | sign-off gatesim | met |
 | DRC and LVS | no marker at either level, LVS clean | sign-off | met |
-| about 77,000 cells placed | 119,750 placed (top 19,110 and 4 x 25,160), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
+| about 77,000 cells placed | 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
 | partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,160 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
 
 The requirements' estimate of 16,000 cells a partition was made for two RLS
@@ -143,15 +148,12 @@ Open:
   after the edits cured it on release 1.0's top but crashed the repair on
   another database (`addDirtyNet`), so it was taken back. The top meets its
   0.2 ns margin instead by repairing setup to 0.3 ns before routing.
-- Top hold at ff is +0.059 ns, 1 ps under release 1.0's +0.060 ns, on a
-  path between two FIFO entries; the partition's is +0.058 ns (release 1.0
-  +0.054 ns).
 - The clock tree keeps release 1.0's structure (review finding R17); its
   starting figures are in `runs/release_1_1.rst`.
 
 Weaknesses:
 - Flat setup is +0.151 ns at ss, under the ECO's 0.2 ns margin, on a path
-  that crosses into a partition; the top's own sign-off reads +0.248 ns.
+  that crosses into a partition; the top's own sign-off reads +0.247 ns.
 - The front end's window is timed 10% wider on each side than the
   specification's (0.90 to 4.95 ns), since sign-off takes views that are
   alike at every corner as typical-only. The derate is tied to the 4.5 ns
@@ -170,10 +172,14 @@ Weaknesses:
   ECO's capacitance step builds by hand what `insert_buffer` does.
 - The partition's Liberty views are characterized on the flow's extraction,
   the top's hand-off views on sign-off's.
+- Each RAM counts 11.4 mW (6.3 mA) in power and IR: sign-off adds the
+  limits' 7.2 mW to the 4.17 mW of its Liberty view on the workload.
 
-Limit that misstates the requirements: the lock's `cells` limits (26,000 at
+Limits that misstate the requirements: the lock's `cells` limits (26,000 at
 the top, 32,000 in the partition) are twice the requirements' estimates of
-13,000 and 16,000.
+13,000 and 16,000; and its RAM power of 7.2 mW, which sign-off adds to the
+RAM view's own, gives each RAM 6.3 mA where the requirements say to use
+4 mA.
 
 ## Documents
 
