@@ -62,7 +62,7 @@ define run
 endef
 
 # synthesis
-$(QUADRANT)/stamps/synth.sig: $(QUADRANT_RTL) flow/synth.tcl FORCE
+$(QUADRANT)/stamps/synth.sig: $(QUADRANT_RTL) flow/synth.tcl flow/common.tcl FORCE
 	$(call signature)
 
 $(QUADRANT)/1_synth.v: $(QUADRANT)/stamps/synth.sig

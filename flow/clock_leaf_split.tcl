@@ -14,8 +14,8 @@
 
 set leaf_block [ord::get_db_block]
 set leaf_dbu [$leaf_block getDbUnitsPerMicron]
-set leaf_max_sinks [expr {[info exists ::env(LEAF_SINKS)] ? $::env(LEAF_SINKS) : 10}]
-set leaf_max_span [expr {([info exists ::env(LEAF_SPAN_UM)] ? $::env(LEAF_SPAN_UM) : 120) * $leaf_dbu}]
+set leaf_max_sinks [env_value LEAF_SINKS 10]
+set leaf_max_span [expr {[env_value LEAF_SPAN_UM 120] * $leaf_dbu}]
 
 # clock sinks: the timer's register clock pins, the RAMs' and the front
 # end's among them, but not the partitions', which the balancing times with

@@ -33,6 +33,13 @@ proc require_env {name} {
   return $::env($name)
 }
 
+proc env_value {name fallback} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $fallback
+}
+
 # Macro views come from MACRO_LIBS_<corner>, one list a corner.
 proc read_libraries {corners} {
   define_corners {*}$corners
@@ -52,7 +59,7 @@ proc read_libraries {corners} {
 # paths get three functional cycles, the 40 ns of the shift clock, so that
 # repair does not spend itself on them.
 proc free_scan_enable {} {
-  set ports [expr {[info exists ::env(FREE_PORTS)] ? $::env(FREE_PORTS) : "scan_en"}]
+  set ports [env_value FREE_PORTS scan_en]
   foreach port $ports {
     unset_case_analysis [get_ports $port]
     set_multicycle_path 3 -setup -from [get_ports $port]
@@ -107,7 +114,7 @@ proc check_constrained {report} {
   set channel [open $report]
   set lines [split [string trim [read $channel]] \n]
   close $channel
-  set allowed [expr {[info exists ::env(UNCONSTRAINED_UNTIL_SCAN)] ? $::env(UNCONSTRAINED_UNTIL_SCAN) : ""}]
+  set allowed [env_value UNCONSTRAINED_UNTIL_SCAN {}]
   set kept {}
   set excused 0
   foreach line $lines {

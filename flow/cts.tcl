@@ -23,7 +23,7 @@ if {$phase eq "finish"} {
 read_constraints $sdc
 free_scan_enable
 set_wire_parasitics
-set layers [expr {[info exists ::env(ROUTING_LAYERS)] ? $::env(ROUTING_LAYERS) : "met1-met4"}]
+set layers [env_value ROUTING_LAYERS met1-met4]
 set_routing_layers -signal $layers -clock met3-[lindex [split $layers -] 1]
 set_flow_dont_use
 set_max_fanout 24 [current_design]
@@ -70,7 +70,7 @@ if {$phase eq "tree"} {
   }
   set repair_args {}
   foreach {flag name fallback} {-slew_margin REPAIR_SLEW_MARGIN 10 -cap_margin REPAIR_CAP_MARGIN 10} {
-    lappend repair_args $flag [expr {[info exists ::env($name)] ? $::env($name) : $fallback}]
+    lappend repair_args $flag [env_value $name $fallback]
   }
   if {[info exists ::env(MAX_WIRE_UM)]} {
     lappend repair_args -max_wire_length $::env(MAX_WIRE_UM)
@@ -78,7 +78,7 @@ if {$phase eq "tree"} {
   repair_design {*}$repair_args
   detailed_placement
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.05}]
+  repair_timing -setup -setup_margin [env_value REPAIR_SETUP_MARGIN 0.05]
   repair_hold 0.08
   detailed_placement
   write_db [require_env RESULT]

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count [env_value THREADS 4]
 
 set reports [require_env REPORTS]
 read_db [require_env SOURCE]

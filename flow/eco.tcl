@@ -628,7 +628,7 @@ repair_design
 # both margins allow 50 ps for the spread against extraction by default.
 # ECO_SETUP_MARGIN sets a wider setup margin: on the fourth top layout a
 # fix judged at +0.073 ns came out at -0.019 ns once routed.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set setup_margin [env_value ECO_SETUP_MARGIN 0.05]
 # Setup repair inserts no buffers: rebuffering builds its trees from global
 # routes, which the incremental routing holds only for the nets that it
 # routes again, and on the fifth top layout's second round it stopped with
@@ -642,7 +642,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 # ECO_HOLD_MARGIN sets a wider hold margin: the top's worst hold at ff, on a
 # path between two FIFO entries, came out at +0.059 ns with 0.05, 1 ps under
 # release 1.0's +0.060 ns.
-repair_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+repair_hold [env_value ECO_HOLD_MARGIN 0.05]
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
 global_route -end_incremental -allow_congestion

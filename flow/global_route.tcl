@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count [env_value THREADS 4]
 
 set reports [require_env REPORTS]
 set slow [lindex $::corners 0]
@@ -55,7 +55,7 @@ report_worst_slack -min -digits 3
 
 # repair on global-route parasitics
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin [env_value REPAIR_SETUP_MARGIN 0.05]
 repair_hold 0.08
 detailed_placement
 global_route -start_incremental {*}$congestion

@@ -26,7 +26,7 @@ read_libraries $::corners
 read_constraints [require_env SDC]
 free_scan_enable
 set_wire_parasitics
-set layers [expr {[info exists ::env(ROUTING_LAYERS)] ? $::env(ROUTING_LAYERS) : "met1-met4"}]
+set layers [env_value ROUTING_LAYERS met1-met4]
 set_routing_layers -signal $layers -clock met3-[lindex [split $layers -] 1]
 set_flow_dont_use
 # a fanout bound makes repair build trees for the scan enable and the resets,
@@ -40,7 +40,7 @@ if {$phase eq "legalize"} {
   check_constrained $reports/check_setup_netlist.txt
 
   # global placement
-  set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+  set density [env_value PLACE_DENSITY 0.60]
   global_placement -density $density -timing_driven
 
   # partial blockages guide global placement only; the legalizer would take
@@ -61,7 +61,7 @@ if {$phase eq "legalize"} {
   # at OUTPUT_BUFFER instead.
   set port_buffer sky130_fd_sc_hd__buf_1
   buffer_ports -inputs -buffer_cell $port_buffer
-  buffer_ports -outputs -buffer_cell [expr {[info exists ::env(OUTPUT_BUFFER)] ? $::env(OUTPUT_BUFFER) : $port_buffer}]
+  buffer_ports -outputs -buffer_cell [env_value OUTPUT_BUFFER $port_buffer]
   # A tie cell whose pins lie far apart drives a long net that breaks the slew
   # limit at its far pins and collects antenna diodes. With TIE_SEPARATION_UM,
   # each pin gets a tie cell of its own beside it.

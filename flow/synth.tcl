@@ -1,4 +1,5 @@
 yosys -import
+source [file dirname [info script]]/common.tcl
 
 foreach name {TOP RTL_FILES NETLIST REPORTS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -11,7 +12,7 @@ set reports $::env(REPORTS)
 file mkdir $reports [file dirname $::env(NETLIST)]
 
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-set period_ps [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 13333}]
+set period_ps [env_value PERIOD_PS 13333]
 
 # cells kept out of mapping
 # Scan flops come in after the floorplan. Enable flops are left out because
@@ -25,16 +26,16 @@ foreach cell {
 
 # kit and macro cells
 read_liberty -lib $slow_lib
-foreach lib [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}] {
+foreach lib [env_value MACRO_LIBS {}] {
   read_liberty -lib $lib
 }
 
 # rtl
 set slang_args [list --top $top]
-foreach parameter [expr {[info exists ::env(PARAMS)] ? $::env(PARAMS) : ""}] {
+foreach parameter [env_value PARAMS {}] {
   lappend slang_args -G $parameter
 }
-foreach module [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}] {
+foreach module [env_value BLACKBOXES {}] {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
@@ -43,7 +44,7 @@ hierarchy -check -top $top
 # assertions stay in simulation, and a blackbox instance keeps no parameters,
 # which the netlist readers of OpenROAD and OpenSTA refuse
 chformal -remove
-foreach module [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}] {
+foreach module [env_value BLACKBOXES {}] {
   setparam -unset LANE_STAGES -unset RLS_ENGINES -unset engine -unset lane t:$module
 }
 
@@ -94,7 +95,7 @@ set ties [count t:sky130_fd_sc_hd__conb_1]
 set flops [count t:sky130_fd_sc_hd__dfxtp_*]
 set channel [open $reports/synth_cells.txt w]
 puts $channel "design $top"
-puts $channel "parameters [expr {[info exists ::env(PARAMS)] ? $::env(PARAMS) : "default"}]"
+puts $channel "parameters [env_value PARAMS default]"
 puts $channel "cells $cells"
 puts $channel "buffers $buffers"
 puts $channel "ties $ties"

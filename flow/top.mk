@@ -36,7 +36,7 @@ frontend-views:
 	$(PYTHON) views/make_frontend_views.py views
 
 # synthesis
-$(TOP_BUILD)/stamps/synth.sig: $(TOP_RTL) flow/synth.tcl FORCE
+$(TOP_BUILD)/stamps/synth.sig: $(TOP_RTL) flow/synth.tcl flow/common.tcl FORCE
 	$(call signature)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.sig $(RAM_LIB)
