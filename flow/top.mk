@@ -95,16 +95,20 @@ TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_
 # buf_8 every 400 um in place of the buffers that repair strung on them
 # (flow/top_port_chains.tcl): scan_out[38] went from -0.014 to +0.900 ns
 # after repair on the placed tree (placement estimate, runs/runs.rst).
-# Setup is repaired to 0.3 ns before routing, because the ECO on the routed
-# database can only size cells (flow/eco.tcl) and must still end 0.2 ns
-# clear; ts_ready's path to the FIFO entries' clock-gate copies across the
-# merger band was +0.056 ns at global route with a 0.05 ns margin.
-TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.3
+# Setup is repaired to the ECO's own 0.2 ns before routing, because the ECO
+# on the routed database can only size cells (flow/eco.tcl) and must still
+# end 0.2 ns clear.
+TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.2
 TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
+# Clock gates are copied for every cluster of at most 16 registers within
+# 200 um, so that each copy drives its registers directly
+# (flow/clock_gate_split.tcl).
+TOP_CTS_ARGS += GATE_SPLIT_SINKS=16 GATE_SPLIT_SPAN_UM=200
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
 	PORT_CHAIN_CELL=sky130_fd_sc_hd__buf_8
 
 $(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/clock_leaf_split.tcl flow/top_port_chains.tcl \
+	  flow/clock_gate_split.tcl \
 	  flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) $(QUADRANT)/reports/clock_ss_100C_1v60.txt \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_CTS_ARGS))
