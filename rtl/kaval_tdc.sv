@@ -109,7 +109,18 @@ module kaval_tdc (
   );
 
   // frame readout
-  assign beat_accepted = ts_valid & ts_ready;
+  // Credits come back a cycle after their beat leaves, so that ts_ready,
+  // which enters at the south edge, ends at a register there rather than
+  // crossing the die to the sequencer. A credit held for one more cycle can
+  // only hold a read back, never overfill the FIFO.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_accepted <= 1'b0;
+    end
+    else begin
+      beat_accepted <= ts_valid & ts_ready;
+    end
+  end
 
   readout_sequencer u_readout_sequencer (
     .clk                  (clk),

@@ -67,7 +67,12 @@ module stamp_merger (
     logic         entry_clk;
     logic [256:0] entry_beat;
 
-    assign entry_enable = (fifo_write & (write_pointer == 4'(entry))) | reset;
+    logic entry_selected;
+
+    // fifo_write for this entry, written so that ts_ready comes in at the
+    // last gate ahead of the clock gate
+    assign entry_selected = merger_valid & (write_pointer == 4'(entry));
+    assign entry_enable = (entry_selected & ~fifo_empty) | (entry_selected & fifo_empty & ts_valid & ~ts_ready) | reset;
 
     clock_gate u_clock_gate (
       .clk         (clk),
