@@ -213,6 +213,26 @@ sizes-quadrant: $(QUADRANT)/reports/rls_engines_cells.txt
 early-quadrant: $(QUADRANT)/4_place.odb
 	signoff run signoff/tdc_quadrant.toml -j 4 --early $< --out $(QUADRANT)/signoff_early
 
+# cell area by origin, at placement and in the final layout against placement
+.PHONY: area-quadrant area-final-quadrant area-breakdown-bad
+area-quadrant: $(QUADRANT)/4_place.odb
+	$(call run,SOURCE=$< NETLIST=$(QUADRANT)/1_synth.v REPORT=$(QUADRANT)/reports/place_area_breakdown.txt \
+	  $(OPENROAD_PYTHON) scripts/area_breakdown.py,$(QUADRANT)/logs/area_place.log)
+
+area-final-quadrant: $(QUADRANT)/6_final.odb
+	$(call run,SOURCE=$< NETLIST=$(QUADRANT)/1_synth.v REFERENCE=$(QUADRANT)/4_place.odb \
+	  REPORT=$(QUADRANT)/reports/final_area_breakdown.txt $(OPENROAD_PYTHON) scripts/area_breakdown.py,$(QUADRANT)/logs/area_final.log)
+
+# the top's netlist read against the partition's cells must be refused
+area-breakdown-bad: $(QUADRANT)/4_place.odb $(TOP_BUILD)/1_synth.v
+	@mkdir -p $(QUADRANT)/logs
+	@if SOURCE=$< NETLIST=$(TOP_BUILD)/1_synth.v $(OPENROAD_PYTHON) scripts/area_breakdown.py \
+	  > $(QUADRANT)/logs/area_bad.log 2>&1; then \
+	  echo "FAIL: area-breakdown-bad: the top's netlist was accepted"; exit 1; fi
+	@grep -q "belong to another design" $(QUADRANT)/logs/area_bad.log || \
+	  { tail -5 $(QUADRANT)/logs/area_bad.log; echo "FAIL: area-breakdown-bad: refused for another reason"; exit 1; }
+	@echo "area-breakdown-bad: the top's netlist was refused"
+
 # what CI runs on every change to the partition
 ci-flow: place-quadrant early-quadrant
 
