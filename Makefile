@@ -62,11 +62,17 @@ define run
 endef
 
 # synthesis
-$(QUADRANT)/stamps/synth.sig: $(QUADRANT_RTL) flow/synth.tcl flow/common.tcl FORCE
-	$(call signature)
+# The partition alone maps its carries with a Han-Carlson lookahead and its
+# logic with an ABC script of more area recovery, at a 9 ns target in ABC's
+# own delay model, which reads the divider's step about 1.5 ns short of the
+# placed path (runs/quadrant_area.rst). The top keeps the default mapping.
+QUADRANT_SYNTH_SETTINGS ?= CARRY_LOOKAHEAD=han-carlson ABC_SCRIPT=flow/quadrant.abc ABC_DELAY_PS=9000
+
+$(QUADRANT)/stamps/synth.sig: $(QUADRANT_RTL) flow/synth.tcl flow/common.tcl flow/quadrant.abc FORCE
+	$(call signature,$(QUADRANT_SYNTH_SETTINGS))
 
 $(QUADRANT)/1_synth.v: $(QUADRANT)/stamps/synth.sig
-	$(call run,TOP=tdc_quadrant RTL_FILES="$(QUADRANT_RTL)" \
+	$(call run,TOP=tdc_quadrant RTL_FILES="$(QUADRANT_RTL)" $(QUADRANT_SYNTH_SETTINGS) \
 	  NETLIST=$@ REPORTS=$(QUADRANT)/reports yosys -c flow/synth.tcl,$(QUADRANT)/logs/1_synth.log)
 
 # floorplan and scan flops
@@ -92,12 +98,16 @@ $(QUADRANT)/3_pdn.odb: $(QUADRANT)/2_floorplan.odb $(QUADRANT)/stamps/pdn.sig
 # eight own chains at each level, on scan_in and scan_out 0 to 7
 SCAN_CHAINS := 0 1 2 3 4 5 6 7
 
+# setup repair at placement keeps 0.3 ns, so that routing still leaves the
+# 0.2 ns that sign-off asks of the partition
+QUADRANT_PLACE_SETTINGS ?= SETUP_MARGIN=0.3
+
 $(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
-	$(call signature)
+	$(call signature,$(QUADRANT_PLACE_SETTINGS))
 
 # two sessions, so that the mirroring repeats (flow/place.tcl)
 QUADRANT_PLACE_RUN = SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
-	  SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" $(OPENROAD) flow/place.tcl
+	  SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" $(QUADRANT_PLACE_SETTINGS) $(OPENROAD) flow/place.tcl
 
 $(QUADRANT)/4_place.odb: $(QUADRANT)/3_pdn.odb $(QUADRANT)/stamps/place.sig
 	$(call run,PLACE_PHASE=legalize SOURCE=$< RESULT=$(QUADRANT)/4_2_legal.odb GLOBAL_RESULT=$(QUADRANT)/4_1_global.odb \

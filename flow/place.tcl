@@ -86,7 +86,12 @@ if {$phase eq "legalize"} {
   estimate_parasitics -placement
 
   # timing repair
-  repair_timing -setup
+  # SETUP_MARGIN makes repair go on to that slack rather than stop at zero
+  set repair_args {}
+  if {[info exists ::env(SETUP_MARGIN)]} {
+    lappend repair_args -setup_margin $::env(SETUP_MARGIN)
+  }
+  repair_timing -setup {*}$repair_args
   detailed_placement
   write_db [require_env RESULT]
   exit

@@ -11,13 +11,15 @@ ROW_HEIGHT = 2.72
 
 # outline
 # The width sets the partition pitch of the top (width plus a 26.5 um
-# channel), chosen so that the die comes out near 1.1:1 with the height that
-# the quadrant's area needs. The height is the one at which cells with their
-# scan twins and taps fill 54% of the core, and repair then adds under 1%.
+# channel), chosen so that the die comes out near 1.1:1. The height of 339
+# rows was sized from the area of release 1.1, at which cells with their scan
+# twins and taps filled 54% of the core. It is held since then, because the
+# top's floorplan and budgets are built on this outline, so a smaller netlist
+# lowers the utilization instead of the die.
 DIE_WIDTH = 518.42
 MARGIN_SITES = 10
 MARGIN_ROWS = 2
-UTILIZATION = 0.54
+CORE_ROWS = 339
 TAP_MASTER = "sky130_fd_sc_hd__tapvpwrvgnd_1"
 # taps at a distance of 14 um stand 28 um apart in each row
 TAP_PITCH = 28.0
@@ -160,7 +162,7 @@ def main():
     core_width = core_sites * SITE_WIDTH
     expected = placed_area(design, block)
     tap_area = core_width / TAP_PITCH * master_area(block.getDb().findMaster(TAP_MASTER))
-    core_rows = math.floor(expected / (UTILIZATION * core_width * ROW_HEIGHT - tap_area))
+    core_rows = CORE_ROWS
     core_height = core_rows * ROW_HEIGHT
     die_height = round(core_height + 2 * margin_y, 3)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)

@@ -49,9 +49,13 @@ foreach module [env_value BLACKBOXES {}] {
 }
 
 # generic synthesis
-# multipliers are Booth coded and carries use a Kogge-Stone lookahead, because
-# ripple carries do not fit a 13.3 ns stage at the slow corner
-synth -top $top -flatten -booth -extra-map +/choices/kogge-stone.v -noabc
+# Multipliers are Booth coded and carries use a parallel prefix lookahead,
+# because ripple carries do not fit a 13.3 ns stage at the slow corner. The
+# lookahead is Kogge-Stone unless CARRY_LOOKAHEAD names another of yosys's
+# choices; the partition takes Han-Carlson, which has about half the cells for
+# one more level.
+set lookahead [env_value CARRY_LOOKAHEAD kogge-stone]
+synth -top $top -flatten -booth -extra-map +/choices/$lookahead.v -noabc
 opt_clean -purge
 
 # register names for equivalence
@@ -68,7 +72,18 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $channel "set_load 0.005"
 close $channel
-abc -D $period_ps -liberty $slow_lib -constr $constraints {*}$dont_use
+# ABC_SCRIPT replaces the default script; yosys fills in {D} only in its own
+set abc_script {}
+if {[env_value ABC_SCRIPT {}] ne ""} {
+  set channel [open $::env(ABC_SCRIPT)]
+  set text [string map [list "{D}" "-D [env_value ABC_DELAY_PS $period_ps]"] [read $channel]]
+  close $channel
+  set channel [open $reports/abc.script w]
+  puts -nonewline $channel $text
+  close $channel
+  set abc_script [list -script $reports/abc.script]
+}
+abc -D $period_ps -liberty $slow_lib -constr $constraints {*}$abc_script {*}$dont_use
 opt_clean -purge
 
 # constants

@@ -8,9 +8,10 @@ RAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 QUADRANT_MASTER = "tdc_quadrant"
 FRONTEND_MASTER = "readout_frontend"
 
-# partition: cells with scan twins and taps fill 54% of the core, and port
-# buffers and repair add under one point (Kaval-TDC specification, Sizes)
-UTILIZATION_PCT = (54.0, 55.0)
+# partition: the requirements accept at most 54%. The placed partition fills
+# 53.60%, and the lower edge catches a netlist that lost a block of logic
+# (Kaval-TDC specification, Sizes).
+UTILIZATION_PCT = (53.0, 54.0)
 # the RAM channel above the partition is 128.38 um wide
 INPUT_WINDOW_UM = (0.0, 128.0)
 QUADRANT_TOP_LAYER = "met4"
