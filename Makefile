@@ -63,9 +63,9 @@ endef
 
 # synthesis
 # The partition alone maps its carries with a Han-Carlson lookahead and its
-# logic with an ABC script of more area recovery, at a 9 ns target in ABC's
-# own delay model, which reads the divider's step about 1.5 ns short of the
-# placed path (runs/quadrant_area.rst). The top keeps the default mapping.
+# logic with an ABC script of more area recovery, at a 9 ns target because
+# ABC's own delay model reads paths well short of the placed ones
+# (runs/quadrant_area.rst). The top keeps the default mapping.
 QUADRANT_SYNTH_SETTINGS ?= CARRY_LOOKAHEAD=han-carlson ABC_SCRIPT=flow/quadrant.abc ABC_DELAY_PS=9000
 
 $(QUADRANT)/stamps/synth.sig: $(QUADRANT_RTL) flow/synth.tcl flow/common.tcl flow/quadrant.abc FORCE

@@ -485,11 +485,12 @@ is sensitive to supply noise, apart from the quadrants' multipliers. Turned
 to E, 70 of a RAM's port-0 pins face its channel and the other 10 (upper
 address bits, clock and selects) face the capture band.
 
-The quadrant's core is sized so that its cells with their scan twins and its
-taps fill 54% of it; the margin of 10 sites and 2 rows lies outside that
-share. Its width sets the pitch and was chosen so that the die comes out near
-1.1:1, and its height (932.96 um, 339 rows) follows from its area. The merger
-band's height comes from the FIFO's area.
+The quadrant's core was sized so that its cells with their scan twins and its
+taps filled 54% of it in release 1.1; the margin of 10 sites and 2 rows lies
+outside that share. Its width sets the pitch and was chosen so that the die
+comes out near 1.1:1. Its height (932.96 um, 339 rows) followed from the area
+of release 1.1 and is held since then. The merger band's height comes from
+the FIFO's area.
 
 Clocking and power
 ------------------
@@ -903,11 +904,12 @@ multipliers, so the quadrant is 40% above its estimate even with one engine.
 The synthesized design holds about 106,000 cells against the plan's 77,000, and
 the partition row is 933 um tall instead of 750 um.
 
-The quadrant's core (469,542 um2) is sized so that its synthesized cells with
-their scan twins and its taps fill 54% of it, which the floorplan step
-expects at 54.1%. Port buffers and the repair at placement then add under one
-point, so the floorplan check holds the placed quadrant to 54 to 55%. With
-ordinary port buffers it fills 54.68% at placement, where the delay cells of
-release 1.0 gave 55.09%, so the quadrant stays 0.68 points over the 54% of
-the requirements. The outline is fixed and its area is at the die-area goal,
-so the rest of the excess, repair buffers, is not recovered by the ports.
+The quadrant's core (469,542 um2) was sized so that the synthesized cells of
+release 1.1 with their scan twins and its taps filled 54% of it, and it filled
+54.68% at placement. The partition is since synthesized with a Han-Carlson
+carry lookahead in place of Kogge-Stone and an ABC script of more area
+recovery, and its setup repair at placement keeps 0.3 ns. Its placement then
+fills 53.60% (251,658 um2) with +0.354 ns setup at the slow corner. The
+requirements accept at most 54%, so the floorplan check holds the placed
+quadrant to 53 to 54%, where the lower edge catches a netlist that lost a
+block of logic. The outline, die and pins are unchanged.

@@ -540,3 +540,13 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,094.40
      - Release 1.1 builds
+   * - partition area: Han-Carlson carries, ABC script at 9 ns, 0.3 ns setup margin at placement
+     - f428470
+     - placement (53.60%, against 54.68%)
+     - 0 (+0.354)
+     - 0
+     - +0.049
+     - not run
+     - not run
+     - 518.42 x 932.96
+     - Quadrant area at placement

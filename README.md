@@ -50,8 +50,12 @@ Changes since release 1.0, each for a finding of the review of release 1.0
   a view alike at every corner (window timed from 0.90 to 4.95 ns).
 - Port buffers are ordinary buffers: they start at `buf_1` (the top's
   outputs at `buf_4`) and repair resizes them, while delay cells serve hold
-  repair alone. The partition fills 54.68% of its core at placement
-  (55.09% with release 1.0's delay cells).
+  repair alone. The partition filled 54.68% of its core at placement in
+  release 1.1 (55.09% with release 1.0's delay cells).
+- The partition is synthesized with Han-Carlson carries and an ABC script
+  of more area recovery, and repairs setup to 0.3 ns at placement. It fills
+  53.60% of the same core at placement, with +0.354 ns setup at ss
+  (runs/quadrant_area.rst).
 - The top repairs setup to 0.3 ns before routing, because the ECO can only
   size cells. Top setup at ss is +0.247 ns.
 - The top's ECO repairs hold to 0.07 ns (the partition's keeps 0.05 ns),
@@ -82,7 +86,7 @@ typical-only RAM model or on the front end's own views are estimates.
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
-| partition utilization 54% | 54.68% at placement with its port buffers (floorplan check window 54 to 55%), 57.3% routed | `make check-floorplan`, partition sign-off | not met, 0.68 points over |
+| partition utilization 54% | 53.60% at placement with its port buffers (floorplan check window 53 to 54%); the routed layout is still release 1.1's | `make check-floorplan`, `make area-quadrant` | met at placement; routing not run |
 | static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.584%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
 | static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.584% | `make frontend-ir` (estimate) | met |
 | clock slew 150 ps at tt | partition 97.5 ps; top 106.2 ps | sign-off clocks | met |
@@ -137,9 +141,9 @@ the partition's port budgets with the proof of the func-mode `scan_in`
 multicycle, a layout that rebuilds byte for byte, and releases 1.0 and 1.1.
 
 Open:
-- Partition utilization is 54.68% at placement against the requirements'
-  54%. Ordinary port buffers took 0.41 points off; the rest is repair, and
-  the outline is fixed at the die-area goal.
+- The partition's new placement (53.60%) has not been taken through its
+  clock tree, routing and sign-off, so its +0.2 ns setup after routing is
+  not yet shown, and the top still uses release 1.1's views of it.
 - The ECO's setup repair still neither inserts nor removes buffers. The
   cause of GRT-0703 is known: on a routed database the session holds no
   global route for a net that keeps its wires, and removing a buffer whose
