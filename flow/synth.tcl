@@ -72,7 +72,8 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $channel "set_load 0.005"
 close $channel
-# ABC_SCRIPT replaces the default script; yosys fills in {D} only in its own
+# ABC_SCRIPT replaces yosys's script, and {D} is filled in here because yosys
+# does so only in its own
 set abc_script {}
 if {[env_value ABC_SCRIPT {}] ne ""} {
   set channel [open $::env(ABC_SCRIPT)]
