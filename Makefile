@@ -62,11 +62,17 @@ define run
 endef
 
 # synthesis
-$(QUADRANT)/stamps/synth.sig: $(QUADRANT_RTL) flow/synth.tcl flow/common.tcl FORCE
-	$(call signature)
+# The partition alone maps its carries with a Han-Carlson lookahead and its
+# logic with an ABC script of more area recovery, at a 9 ns target because
+# ABC's own delay model reads paths well short of the placed ones
+# (runs/quadrant_area.rst). The top keeps the default mapping.
+QUADRANT_SYNTH_SETTINGS ?= CARRY_LOOKAHEAD=han-carlson ABC_SCRIPT=flow/quadrant.abc ABC_DELAY_PS=9000
+
+$(QUADRANT)/stamps/synth.sig: $(QUADRANT_RTL) flow/synth.tcl flow/common.tcl flow/quadrant.abc FORCE
+	$(call signature,$(QUADRANT_SYNTH_SETTINGS))
 
 $(QUADRANT)/1_synth.v: $(QUADRANT)/stamps/synth.sig
-	$(call run,TOP=tdc_quadrant RTL_FILES="$(QUADRANT_RTL)" \
+	$(call run,TOP=tdc_quadrant RTL_FILES="$(QUADRANT_RTL)" $(QUADRANT_SYNTH_SETTINGS) \
 	  NETLIST=$@ REPORTS=$(QUADRANT)/reports yosys -c flow/synth.tcl,$(QUADRANT)/logs/1_synth.log)
 
 # floorplan and scan flops
@@ -92,12 +98,16 @@ $(QUADRANT)/3_pdn.odb: $(QUADRANT)/2_floorplan.odb $(QUADRANT)/stamps/pdn.sig
 # eight own chains at each level, on scan_in and scan_out 0 to 7
 SCAN_CHAINS := 0 1 2 3 4 5 6 7
 
+# setup repair at placement keeps 0.3 ns, so that routing still leaves the
+# 0.2 ns that sign-off asks of the partition
+QUADRANT_PLACE_SETTINGS ?= SETUP_MARGIN=0.3
+
 $(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
-	$(call signature)
+	$(call signature,$(QUADRANT_PLACE_SETTINGS))
 
 # two sessions, so that the mirroring repeats (flow/place.tcl)
 QUADRANT_PLACE_RUN = SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
-	  SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" $(OPENROAD) flow/place.tcl
+	  SCAN_EDGE=top SCAN_CHAINS="$(SCAN_CHAINS)" $(QUADRANT_PLACE_SETTINGS) $(OPENROAD) flow/place.tcl
 
 $(QUADRANT)/4_place.odb: $(QUADRANT)/3_pdn.odb $(QUADRANT)/stamps/place.sig
 	$(call run,PLACE_PHASE=legalize SOURCE=$< RESULT=$(QUADRANT)/4_2_legal.odb GLOBAL_RESULT=$(QUADRANT)/4_1_global.odb \
@@ -216,6 +226,26 @@ sizes-quadrant: $(QUADRANT)/reports/rls_engines_cells.txt
 # signoff on the placed partition: constraints and taps
 early-quadrant: $(QUADRANT)/4_place.odb
 	signoff run signoff/tdc_quadrant.toml -j 4 --early $< --out $(QUADRANT)/signoff_early
+
+# cell area by origin, at placement and in the final layout against placement
+.PHONY: area-quadrant area-final-quadrant area-breakdown-bad
+area-quadrant: $(QUADRANT)/4_place.odb
+	$(call run,SOURCE=$< NETLIST=$(QUADRANT)/1_synth.v REPORT=$(QUADRANT)/reports/place_area_breakdown.txt \
+	  $(OPENROAD_PYTHON) scripts/area_breakdown.py,$(QUADRANT)/logs/area_place.log)
+
+area-final-quadrant: $(QUADRANT)/6_final.odb
+	$(call run,SOURCE=$< NETLIST=$(QUADRANT)/1_synth.v REFERENCE=$(QUADRANT)/4_place.odb \
+	  REPORT=$(QUADRANT)/reports/final_area_breakdown.txt $(OPENROAD_PYTHON) scripts/area_breakdown.py,$(QUADRANT)/logs/area_final.log)
+
+# the top's netlist read against the partition's cells must be refused
+area-breakdown-bad: $(QUADRANT)/4_place.odb $(TOP_BUILD)/1_synth.v
+	@mkdir -p $(QUADRANT)/logs
+	@if SOURCE=$< NETLIST=$(TOP_BUILD)/1_synth.v $(OPENROAD_PYTHON) scripts/area_breakdown.py \
+	  > $(QUADRANT)/logs/area_bad.log 2>&1; then \
+	  echo "FAIL: area-breakdown-bad: the top's netlist was accepted"; exit 1; fi
+	@grep -q "belong to another design" $(QUADRANT)/logs/area_bad.log || \
+	  { tail -5 $(QUADRANT)/logs/area_bad.log; echo "FAIL: area-breakdown-bad: refused for another reason"; exit 1; }
+	@echo "area-breakdown-bad: the top's netlist was refused"
 
 # what CI runs on every change to the partition
 ci-flow: place-quadrant early-quadrant
