@@ -62,7 +62,8 @@ HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(call handoff_
 HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
 HANDOFF_VIEWS := $(foreach cell,kaval_tdc tdc_quadrant readout_frontend,\
 	$(HANDOFF)/$(cell).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(cell)_$(corner).lib))
-HANDOFF_FILES := $(HANDOFF)/kaval_tdc.gds $(HANDOFF)/kaval_tdc.v $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_FRONTEND := $(foreach corner,$(CORNERS),$(HANDOFF)/readout_frontend_$(corner)_early.lib) $(HANDOFF)/readout_frontend_power.csv
+HANDOFF_FILES := $(HANDOFF)/kaval_tdc.gds $(HANDOFF)/kaval_tdc.v $(HANDOFF_VIEWS) $(HANDOFF_FRONTEND) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff-bad handoff-lists handoff-lists-bad
 
@@ -182,7 +183,8 @@ $(HANDOFF)/kaval_tdc_%.lib: $(TOP_BUILD)/6_final.odb $(HANDOFF)/kaval_tdc_%.spef
 	$(call run,TOP=kaval_tdc CORNER=$* SOURCE=$< SPEF=$(HANDOFF)/kaval_tdc_$*.spef SDC=$(HANDOFF)/kaval_tdc.func.$*.sdc \
 	  LIBERTY=$@ MACRO_LIBS_$*="$(call top_macro_libs,$*,views)" $(OPENROAD) flow/abstract.tcl,$(HANDOFF_RUN)/logs/views_$*.log)
 
-# the partition's views, with which the top was signed off, and the front end's
+# the partition's views, with which the top was signed off, and the front
+# end's early and late views
 $(HANDOFF)/tdc_quadrant.lef: $(QUADRANT)/views/tdc_quadrant.lef
 	@mkdir -p $(@D)
 	cp $< $@
@@ -196,6 +198,11 @@ $(HANDOFF)/readout_frontend.lef: views/readout_frontend.lef
 	cp $< $@
 
 $(HANDOFF)/readout_frontend_%.lib: views/readout_frontend_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the front end's supply current, which its views leave to sign-off's limits
+$(HANDOFF)/readout_frontend_power.csv: views/readout_frontend_power.csv
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -91,8 +91,25 @@ proc resolved {file number line arrivals} {
   return "$indent$command -clock $clock $before-$side [format %.4f $delay]$after"
 }
 
-# the sources in order, with the helper's lines replaced
+# Sign-off reads the front end's late views alone and derates them down to
+# the early edge. The hand-off gives early and late views, so a consumer that
+# kept that derate would time the early edge at 0.20 ns. Its lines are
+# replaced by a unity derate, which also keeps the variation derate off the
+# views' own edges.
+set frontend_lines {
+  ""
+  "# front end"
+  "# Read each corner's early view (readout_frontend_CORNER_early.lib) with"
+  "# read_liberty -min and its late view with -max. The codes then launch at"
+  "# 1.0 and 4.5 ns and the select pins are checked at 2.0 and 0.3 ns, exactly"
+  "# as the views state."
+  "set_timing_derate -early -cell_delay 1.0 [get_cells u_frontend]"
+  "set_timing_derate -late -cell_delay 1.0 [get_cells u_frontend]"
+}
+
+# the sources in order, with the helper's and the front end's lines replaced
 proc written_text {sources corner arrivals notes header} {
+  set frontend 0
   set lines [list {*}$header \
     "#" \
     "# Port delays are the budgets of the sources counted from the mean register" \
@@ -113,6 +130,16 @@ proc written_text {sources corner arrivals notes header} {
       }
       if {[regexp {^(\s*)set\s+\w+\s+\[at_mean_arrival\s+\S+\]\s*$} $line -> indent]} {
         lappend lines "${indent}# delays on the mean arrival resolved at $corner (see the head of this file)"
+        continue
+      }
+      if {[regexp {^\s*set_timing_derate\s.*\[get_cells u_frontend\]\s*$} $line]} {
+        if {!$frontend} {
+          while {[llength $lines] && [string match "#*" [string trimleft [lindex $lines end]]]} {
+            set lines [lrange $lines 0 end-1]
+          }
+          lappend lines {*}$::frontend_lines
+          set frontend 1
+        }
         continue
       }
       set port_delay [resolved $file $number $line $arrivals]
@@ -139,6 +166,9 @@ proc written_text {sources corner arrivals notes header} {
       }
       lappend lines $line
     }
+  }
+  if {!$frontend && [sta::find_instance u_frontend] ne "NULL"} {
+    fail "no derate on u_frontend in [join $sources {, }] to replace"
   }
   return [join $lines \n]
 }

@@ -18,6 +18,7 @@ FLAT_TOP_SPEF ?= $(HANDOFF)/kaval_tdc_CORNER.spef
 FLAT_QUADRANT_SPEF ?= $(HANDOFF)/tdc_quadrant_CORNER.spef
 FLAT_SDC ?= $(HANDOFF)/kaval_tdc.MODE.CORNER.sdc
 FLAT_FRONTEND_LIB ?= $(HANDOFF)/readout_frontend_CORNER.lib
+FLAT_FRONTEND_EARLY_LIB ?= $(HANDOFF)/readout_frontend_CORNER_early.lib
 FLAT_STANDALONE_SDC := 1
 else ifeq ($(FLAT_SOURCE),flow)
 FLAT_NETLISTS ?= build/tdc_quadrant/6_final.v build/kaval_tdc/6_final.v
@@ -35,19 +36,20 @@ FLAT_FRONTEND_LIB ?= views/readout_frontend_CORNER.lib
 
 flat_fill = $(subst MODE,$(2),$(subst CORNER,$(3),$(1)))
 FLAT_INPUTS := $(FLAT_NETLISTS) $(FLAT_RAM_LIB) $(sort $(foreach corner,$(FLAT_CORNERS),\
-	$(call flat_fill,$(if $(FLAT_DRY),,$(FLAT_TOP_SPEF) $(FLAT_QUADRANT_SPEF)) $(FLAT_FRONTEND_LIB),,$(corner)) \
+	$(call flat_fill,$(if $(FLAT_DRY),,$(FLAT_TOP_SPEF) $(FLAT_QUADRANT_SPEF)) $(FLAT_FRONTEND_LIB) $(FLAT_FRONTEND_EARLY_LIB),,$(corner)) \
 	$(foreach mode,$(FLAT_MODES),$(call flat_fill,$(FLAT_SDC),$(mode),$(corner)))))
 
 flat_mode = $(firstword $(subst -, ,$(1)))
 flat_corner = $(lastword $(subst -, ,$(1)))
 flat_env = MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) OUT=$(FLAT)/$(1) DRY=$(FLAT_DRY) \
   RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=$(call flat_fill,$(FLAT_FRONTEND_LIB),,$(call flat_corner,$(1))) \
+  FRONTEND_EARLY_LIB=$(call flat_fill,$(FLAT_FRONTEND_EARLY_LIB),,$(call flat_corner,$(1))) \
   NETLISTS="$(FLAT_NETLISTS)" SDC=$(call flat_fill,$(FLAT_SDC),$(call flat_mode,$(1)),$(call flat_corner,$(1))) \
   STANDALONE_SDC=$(FLAT_STANDALONE_SDC) \
   TOP_SPEF=$(call flat_fill,$(FLAT_TOP_SPEF),,$(call flat_corner,$(1))) \
   QUADRANT_SPEF=$(call flat_fill,$(FLAT_QUADRANT_SPEF),,$(call flat_corner,$(1)))
 
-.PHONY: flat-timing flat-timing-dry flat-timing-bad frontend-ir frontend-ir-bad
+.PHONY: flat-timing flat-timing-dry flat-timing-bad flat-timing-early-bad frontend-ir frontend-ir-bad
 
 # The sessions run four at a time. A session that stops leaves no summary,
 # which the gathering step counts as a failure. The hand-off files are
@@ -79,11 +81,14 @@ flat-timing-dry:
 	  FLAT_SOURCE=flow FLAT_NETLISTS="$(FLAT)/place/tdc_quadrant.v $(FLAT)/place/kaval_tdc.v"
 
 # The run must refuse a partition SPEF cut short, as an extraction stopped
-# halfway leaves it: the nets it lacks have no parasitics. It must refuse
-# constraints without the derate that gives the code window its early edge,
-# and on the hand-off folder constraints that read the sign-off helper.
+# halfway leaves it: the nets it lacks have no parasitics. It must fail a
+# code window timed otherwise than the views and constraints intend: on the
+# hand-off, sign-off's derate added on top of the early view; elsewhere,
+# constraints without the derate that gives the window its early edge. On
+# the hand-off it must also refuse constraints that read the sign-off helper.
 FLAT_BAD := $(FLAT)/bad
 FLAT_BAD_SESSION := func-ss_100C_1v60
+flat_bad_sdc = $(call flat_fill,$(FLAT_SDC),$(call flat_mode,$(FLAT_BAD_SESSION)),$(call flat_corner,$(FLAT_BAD_SESSION)))
 
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
@@ -97,7 +102,23 @@ flat-timing-bad:
 	@grep -q "^FAIL: .* loaded drivers lack parasitics" $(FLAT_BAD)/flat.log || { tail -20 $(FLAT_BAD)/flat.log; exit 1; }
 	@grep "^FAIL" $(FLAT_BAD)/flat.log
 	@echo "flat-timing-bad: the cut SPEF was refused"
-	@sdc=$(call flat_fill,$(FLAT_SDC),$(call flat_mode,$(FLAT_BAD_SESSION)),$(call flat_corner,$(FLAT_BAD_SESSION))); \
+ifeq ($(FLAT_STANDALONE_SDC),1)
+	@signoff_sdc=constraints/kaval_tdc.$(call flat_mode,$(FLAT_BAD_SESSION)).sdc; \
+	  grep -q 'cell_delay .*get_cells u_frontend\]' $$signoff_sdc || { echo "FAIL: $$signoff_sdc has no derate on u_frontend to add"; exit 1; }; \
+	  { cat $(flat_bad_sdc); grep 'cell_delay .*get_cells u_frontend\]' $$signoff_sdc; } > $(FLAT_BAD)/no_window.sdc
+	@$(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/no_window SDC=$(FLAT_BAD)/no_window.sdc \
+	  $(FLAT_STA) > $(FLAT_BAD)/no_window.log 2>&1 || { tail -20 $(FLAT_BAD)/no_window.log; exit 1; }
+	@grep "frontend_code_window_hold .* fail$$" $(FLAT_BAD)/no_window/summary.txt || \
+	  { cat $(FLAT_BAD)/no_window/summary.txt; echo "FAIL: flat timing passed sign-off's derate on top of the early view"; exit 1; }
+	@echo "flat-timing-bad: sign-off's derate on top of the early view was refused"
+	@if $(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/helper SDC=constraints/kaval_tdc.$(call flat_mode,$(FLAT_BAD_SESSION)).sdc \
+	  $(FLAT_STA) > $(FLAT_BAD)/helper.log 2>&1; then \
+	  tail -20 $(FLAT_BAD)/helper.log; echo "FAIL: flat timing passed constraints that read the sign-off helper"; exit 1; fi
+	@grep -q "^FAIL: SDC .* reads the sign-off helper" $(FLAT_BAD)/helper.log || { tail -20 $(FLAT_BAD)/helper.log; exit 1; }
+	@grep "^FAIL" $(FLAT_BAD)/helper.log
+	@echo "flat-timing-bad: the constraints that read the sign-off helper were refused"
+else
+	@sdc=$(flat_bad_sdc); \
 	  grep -q 'get_cells u_frontend\]' $$sdc || { echo "FAIL: $$sdc has no derate on u_frontend to leave out"; exit 1; }; \
 	  grep -v 'get_cells u_frontend\]' $$sdc > $(FLAT_BAD)/no_window.sdc
 	@$(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/no_window SDC=$(FLAT_BAD)/no_window.sdc \
@@ -105,14 +126,22 @@ flat-timing-bad:
 	@grep "frontend_code_window_hold .* fail$$" $(FLAT_BAD)/no_window/summary.txt || \
 	  { cat $(FLAT_BAD)/no_window/summary.txt; echo "FAIL: flat timing passed the code window without its early edge"; exit 1; }
 	@echo "flat-timing-bad: the constraints without the code window's early edge were refused"
-ifeq ($(FLAT_STANDALONE_SDC),1)
-	@if $(call flat_env,$(FLAT_BAD_SESSION)) OUT=$(FLAT_BAD)/helper SDC=constraints/kaval_tdc.$(call flat_mode,$(FLAT_BAD_SESSION)).sdc \
-	  $(FLAT_STA) > $(FLAT_BAD)/helper.log 2>&1; then \
-	  tail -20 $(FLAT_BAD)/helper.log; echo "FAIL: flat timing passed constraints that read the sign-off helper"; exit 1; fi
-	@grep -q "^FAIL: SDC .* reads the sign-off helper" $(FLAT_BAD)/helper.log || { tail -20 $(FLAT_BAD)/helper.log; exit 1; }
-	@grep "^FAIL" $(FLAT_BAD)/helper.log
-	@echo "flat-timing-bad: the constraints that read the sign-off helper were refused"
 endif
+
+# The hand-off's session must refuse to run when the front end's early view
+# is left out, here by reading its late view in that place. It needs the
+# hand-off's netlist, so it is not part of ci.
+flat-timing-early-bad:
+	@mkdir -p $(FLAT_BAD)
+	@late=$(call flat_fill,$(FLAT_FRONTEND_LIB),,$(call flat_corner,$(FLAT_BAD_SESSION))); \
+	  test -s $$late || { echo "FAIL: no front-end view $$late"; exit 1; }; \
+	  if $(call flat_env,$(FLAT_BAD_SESSION)) STANDALONE_SDC=1 OUT=$(FLAT_BAD)/no_early FRONTEND_EARLY_LIB=$$late \
+	    $(FLAT_STA) > $(FLAT_BAD)/no_early.log 2>&1; then \
+	    tail -20 $(FLAT_BAD)/no_early.log; echo "FAIL: flat timing ran without the front end's early view"; exit 1; fi
+	@grep -q "^FAIL: the front end's codes launch at 4.5.* so its early view was not read" $(FLAT_BAD)/no_early.log || \
+	  { tail -20 $(FLAT_BAD)/no_early.log; exit 1; }
+	@grep "^FAIL" $(FLAT_BAD)/no_early.log
+	@echo "flat-timing-early-bad: the session without the front end's early view was refused"
 
 # static drop at the front end's supply pins, from the top's sign-off IR check
 FRONTEND_IR := $(SIGNOFF_TOP)/ir

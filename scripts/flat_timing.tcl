@@ -100,9 +100,19 @@ proc result {status item args} {
 }
 
 # libraries
+# The hand-off's constraints time the front end as its views state, so its
+# early view must stand in for the late one on the hold side. The committed
+# constraints derate the late view instead.
+set standalone [expr {[info exists ::env(STANDALONE_SDC)] && $::env(STANDALONE_SDC) eq "1"}]
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach lib [list $cell_lib [require_env RAM_LIB] [require_env FRONTEND_LIB]] {
+foreach lib [list $cell_lib [require_env RAM_LIB]] {
   read_liberty [require_file $lib]
+}
+if {$standalone} {
+  read_liberty -max [require_file [require_env FRONTEND_LIB]]
+  read_liberty -min [require_file [require_env FRONTEND_EARLY_LIB]]
+} else {
+  read_liberty [require_file [require_env FRONTEND_LIB]]
 }
 
 # netlists
@@ -147,6 +157,21 @@ if {[llength $unlinked]} {
   fail "[llength $unlinked] instances have no timing view: [lrange $unlinked 0 9]"
 }
 puts "link: [llength [get_cells -hierarchical * -filter is_hierarchical==0]] leaf instances, $physical physical cells without a view"
+
+# Without its early view the timer takes the late view for hold as well, and
+# the codes would be held against 4.5 ns.
+if {$standalone} {
+  set code_arc [get_timing_edges -from [get_pins u_frontend/clk] -to [get_pins u_frontend/code_valid]]
+  if {[llength $code_arc] != 1} {
+    fail "no arc from u_frontend/clk to u_frontend/code_valid"
+  }
+  set early_edge [get_property $code_arc delay_min_rise]
+  set late_edge [get_property $code_arc delay_max_rise]
+  if {!($early_edge < $late_edge)} {
+    fail "the front end's codes launch at [format %.3f $early_edge] ns early and [format %.3f $late_edge] ns late, so its early view was not read with read_liberty -min"
+  }
+  puts "front end: codes at [format %.3f $early_edge] ns early and [format %.3f $late_edge] ns late from its views"
+}
 
 # parasitics
 # A flat layout names nets with slashes, so its SPEF may use another divider
@@ -318,9 +343,9 @@ if {![regexp -line {^\S+.*\s(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} $text -> worst]
 result [expr {$worst >= 0 ? "pass" : "fail"}] pulse_width worst_slack_ns [format %.3f $worst]
 
 # front-end interface
-# The views carry the late edge of the code window and the SDC's derate on
-# the front end the early one, so the code paths time the window directly. A
-# code arc inside the window means a view or SDC without that model, and fails.
+# On the hand-off the codes must launch exactly at the views' edges, so a
+# derate on top of the early view fails. With the committed constraints the
+# derate widens the window, and a launch inside it fails.
 set codes [get_pins {u_frontend/code[*] u_frontend/code_valid}]
 set selects [get_pins {u_frontend/row[*] u_frontend/pair[*] u_frontend/read u_frontend/shot u_frontend/freeze}]
 set clock_pin [get_pins u_frontend/clk]
@@ -338,9 +363,14 @@ foreach {side kind edge} {max setup 4.5 min hold 1.0} {
     lappend launches [expr {[sta::time_sta_ui [[[$end path] start_path] arrival]] - $clock}]
   }
   if {$side eq "max"} {
-    set inside [expr {[tcl::mathfunc::min {*}$launches] < $edge}]
+    set launch [tcl::mathfunc::min {*}$launches]
+    set inside [expr {$launch < $edge}]
   } else {
-    set inside [expr {[tcl::mathfunc::max {*}$launches] > $edge}]
+    set launch [tcl::mathfunc::max {*}$launches]
+    set inside [expr {$launch > $edge}]
+  }
+  if {$standalone} {
+    set inside [expr {abs($launch - $edge) > 0.0005}]
   }
   result [expr {$worst >= 0 && !$inside ? "pass" : "fail"}] frontend_code_window_$kind \
     worst_slack_ns [format %.3f $worst] launch_ns [format %.3f [lindex $launches 0]] edge_ns [format %.3f $edge]
