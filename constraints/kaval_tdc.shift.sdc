@@ -14,11 +14,15 @@ set_timing_derate -late -net_delay 1.05
 # the calibration RAM has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-# The front end's views carry the late edge of its code window (4.5 ns) at
-# every corner, so its early delays are scaled to the early edge (1.0 ns).
-# Its timing is alike at every corner, so it takes the RAM's 10% both ways.
+# The front end's views here carry only the late code edge (4.5 ns). Its
+# code arcs are scaled to 0.90 ns early and 4.95 ns late, the window's edges
+# with 10% each way, since its timing is alike at every corner. The cell delay
+# derate leaves its setup and hold checks (2.0 and 0.3 ns) alone, so they take
+# 10% of their own. The hand-off replaces these four lines.
 set_timing_derate -early -cell_delay 0.20 [get_cells u_frontend]
 set_timing_derate -late -cell_delay 1.10 [get_cells u_frontend]
+set_timing_derate -early -cell_check 1.10 [get_cells u_frontend]
+set_timing_derate -late -cell_check 1.10 [get_cells u_frontend]
 
 # slew limit
 # the RAM's own 0.04 ns input limit is met by no driver at the slow corner,
