@@ -117,10 +117,34 @@ between them:
      - the block's met5 supply pins
 
 The chip's own drop from its supply pads to the block's pins is outside
-these figures. The IR analysis draws 15 mA (27 mW) for the front end and
-4 mA (7.2 mW) for each RAM, added to the power that each view states on the
-workload: the front end's views state none, and the kit's RAM view states
-its own, so each RAM draws more than 4 mA there.
+these figures. Sign-off's power and IR analysis add the limits' figures to
+the power that each view states on the workload. The front end's views state
+none, so it draws the specification's 15 mA (27 mW) there. Each RAM draws its
+7.2 mW on top of the 4.17 mW that the kit's RAM view states, 6.3 mA in all,
+which errs on the safe side for the drop and overstates the RAMs' power.
+
+A chip-level power or IR run reads the front end's current from
+``readout_frontend_power.csv`` in the hand-off, because its Liberty views
+state no power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - voltage (V)
+     - current (mA)
+     - power (mW)
+   * - ``VPWR``
+     - 1.80
+     - 15.0
+     - 27.0
+   * - ``VGND``
+     - 0.00
+     - 15.0
+     - 0.0
+
+The same 15 mA returns through ``VGND``. The table is not read by sign-off,
+so the front end is counted once there.
 
 Clock and reset
 ---------------
@@ -215,8 +239,8 @@ are:
 
 In both modes every input is driven by a ``sky130_fd_sc_hd__buf_2``, every
 output drives 20 fF, the transition limit is 0.75 ns, and delays are derated
-by 5% (10% on the RAMs' cells and on the front end, see below). The delays are counted from the clock's
-arrival at the block's registers, taken at the register clock pin nearest
+by 5% (10% on the RAMs' cells, and the front end's own derates, see below).
+The delays are counted from the clock's arrival at the block's registers, taken at the register clock pin nearest
 the mean arrival. The hand-off SDC gives them as numbers.
 
 The budgets assume that the chip's registers on these paths are clocked at
@@ -243,10 +267,13 @@ from a layout of the front end.
        and ``VGND`` bars on met5 across its width (1.6 um, alternating every
        13.6 um), met1 to met4 obstructed over the whole strip except a notch
        around each met2 pin
-   * - ``readout_frontend_ss_100C_1v60.lib``,
-       ``readout_frontend_tt_025C_1v80.lib``,
-       ``readout_frontend_ff_n40C_1v95.lib``
-     - timing at each corner, and 27 mW as the cell's power
+   * - ``readout_frontend_<corner>.lib``
+     - late view at each corner: codes at 4.5 ns after ``clk``, no power
+   * - ``readout_frontend_<corner>_early.lib``
+     - early view at each corner: codes at 1.0 ns after ``clk``, otherwise
+       the same as the late view
+   * - ``readout_frontend_power.csv``
+     - supply current of the front end (see Power)
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +283,8 @@ from a layout of the front end.
    * - internal clock latency
      - 0.9 ns
    * - ``code`` and ``code_valid`` after its ``clk`` pin
-     - change from 1.0 ns and are settled by 4.5 ns at every corner; every
-       view carries the 4.5 ns edge
+     - change from 1.0 ns and are settled by 4.5 ns at every corner; the
+       early views carry the 1.0 ns edge and the late views the 4.5 ns edge
    * - ``read``, ``row``, ``pair`` at its ``clk`` pin
      - 2.0 ns setup, 0.3 ns hold (the views give ``shot`` and ``freeze``
        the same)
@@ -268,13 +295,45 @@ from a layout of the front end.
    * - static IR at its supply pins
      - 2%
 
-A Liberty arc has one delay, so the views give the late edge and both top
-constraint files derate ``u_frontend``'s cell delays to 0.20 early and 1.10
-late. Every timing run then sees the code window at every corner, from 0.90
-to 4.95 ns, which is 10% wider than the window on each side because sign-off
-asks that margin of a view that is alike at every corner. A tool that reads
-the front end's Liberty must apply the same two derates, which the hand-off
-constraints carry.
+A consumer reads each corner's early view with ``read_liberty -min`` and its
+late view with ``read_liberty -max``, together with the hand-off constraints.
+Those constraints set a derate of 1.0 both ways on ``u_frontend``, so the
+codes launch exactly at 1.0 and 4.5 ns and the select pins are checked
+against 2.0 ns setup and 0.3 ns hold, as the views state. A tool that reads
+the late view alone times hold against 4.5 ns as well, and one that keeps
+sign-off's derate below on top of the early view times hold against 0.20 ns.
+
+Sign-off and the layout flow read the late views alone. Both top constraint
+files derate ``u_frontend`` as follows, because sign-off asks 10% each way of
+a view that is alike at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - derate on ``u_frontend``
+     - value
+     - effect
+   * - ``-early -cell_delay``
+     - 0.20
+     - codes launch at 0.90 ns on hold paths (4.5 ns x 0.20)
+   * - ``-late -cell_delay``
+     - 1.10
+     - codes launch at 4.95 ns on setup paths
+   * - ``-late -cell_check``
+     - 1.10
+     - select setup check of 2.2 ns
+   * - ``-early -cell_check``
+     - 1.10
+     - select hold check of 0.33 ns
+
+A cell delay derate leaves the check arcs alone, so without the check
+derates the select pins would be held to the views' 2.0 and 0.3 ns with no
+margin. The check derates cost little (0.03 ns of hold at the fast corner).
+The view's 0.9 ns internal latency (``min_clock_tree_path`` and
+``max_clock_tree_path``) enters no path with propagated clocks in OpenSTA
+3.1.0, so the derates do not reach it in sign-off or flat timing. With ideal
+clocks OpenSTA subtracts it unscaled at the front end's clock pin as a macro
+clock tree delay.
 
 The front end's clock pin is balanced as an ordinary sink at the mean
 register arrival of the top. The top GDS holds ``readout_frontend`` as an
@@ -294,8 +353,9 @@ views are estimates:
 
 Measured figures of the delivered layout are those of its sign-off, apart
 from the front end's interface, which flat timing gives at each corner on
-the hand-off views of release 1.1 (its release builds, func mode, ns,
-estimates):
+the hand-off of the release 1.1 layout made with the views and hand-off
+flow of 0158e54 (func mode, ns, estimates, see the run record Front-end
+timing):
 
 .. list-table::
    :header-rows: 1
@@ -306,24 +366,26 @@ estimates):
      - row select setup
      - row select hold
    * - ss_100C_1v60
-     - +2.695
-     - +0.470
+     - +3.145
+     - +0.570
      - +7.530
      - +1.320
    * - tt_025C_1v80
-     - +5.158
-     - +0.619
+     - +5.608
+     - +0.719
      - +9.172
      - +0.487
    * - ff_n40C_1v95
-     - +6.143
-     - +0.689
+     - +6.593
+     - +0.789
      - +9.798
      - +0.193
 
-The window is timed from 0.90 to 4.95 ns, 10% wider than the front end's own
-figures on each side, and the row select against its 2.0 ns setup and
-0.3 ns hold.
+These are timed as a consumer of the hand-off times them, with the window
+from 1.0 to 4.5 ns and the select pins against 2.0 ns setup and 0.3 ns hold.
+Under sign-off's own constraints, with the window widened to 0.90 to 4.95 ns
+and the check derates, the same layout keeps +7.330 ns select setup at
+ss_100C_1v60 and +0.163 ns select hold at ff_n40C_1v95.
 
 Hand-off views
 --------------
@@ -359,8 +421,13 @@ tt_025C_1v80 and ff_n40C_1v95.
    * - ``tdc_quadrant.lef``, ``tdc_quadrant_<corner>.lib``
      - the partition's abstract and timing views, with which the top was
        signed off
-   * - ``readout_frontend.lef``, ``readout_frontend_<corner>.lib``
-     - the front end's views, generated by ``views/make_frontend_views.py``
+   * - ``readout_frontend.lef``, ``readout_frontend_<corner>.lib``,
+       ``readout_frontend_<corner>_early.lib``
+     - the front end's abstract and its late and early views, generated by
+       ``views/make_frontend_views.py``, to be read with ``read_liberty
+       -max`` and ``-min``
+   * - ``readout_frontend_power.csv``
+     - the front end's supply current (see Power)
    * - ``SHA256SUMS``
      - checksums of the files above
 
@@ -413,7 +480,10 @@ clock port's driver can be left out when ``::timing_view`` is set, as in the
 partition's own constraints.
 
 ``make flat-timing`` times the hand-off's netlist, parasitics and top-level
-constraints, which must not read the sign-off helper. ``FLAT_SOURCE=signoff``
+constraints, which must not read the sign-off helper. It reads the front
+end's early and late views as a consumer would, refuses a session whose code
+arcs are alike early and late (the early view left out), and fails a code
+launch off 1.0 or 4.5 ns. ``FLAT_SOURCE=signoff``
 and ``FLAT_SOURCE=flow`` time the sign-off runs' or the flow's netlists and
 parasitics with the committed constraints instead. In a session without the
 layout database the helper also counts the partitions' registers, the RAMs
