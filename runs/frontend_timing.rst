@@ -82,6 +82,11 @@ session with the late view in place of the early one::
 That target takes 6 s but needs the hand-off's netlist, so it stays out of
 ``ci``.
 
+``make handoff-bad``, run with the final databases held as current by
+``make -o``, refused top constraints with the front end's derate lines taken
+out (``FAIL: no derate on u_frontend in ... to replace``) besides its
+earlier cases.
+
 Check derate at sign-off
 ------------------------
 
