@@ -64,13 +64,7 @@ HANDOFF_VIEWS := $(foreach cell,kaval_tdc tdc_quadrant readout_frontend,\
 	$(HANDOFF)/$(cell).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(cell)_$(corner).lib))
 HANDOFF_FILES := $(HANDOFF)/kaval_tdc.gds $(HANDOFF)/kaval_tdc.v $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-bad handoff-lists handoff-lists-bad
-
-handoff: $(HANDOFF)/SHA256SUMS
-
-$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) $(HANDOFF_RUN)/sdc_lists.txt
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+.PHONY: handoff handoff-bad handoff-lists handoff-lists-bad handoff-sums-bad
 
 $(HANDOFF_RUN)/stamps/gds.sig: flow/handoff_gds.py FORCE
 	$(call signature)
@@ -94,18 +88,93 @@ $(HANDOFF)/kaval_tdc.v: $(TOP_BUILD)/6_final.odb $(QUADRANT)/6_final.odb $(RAM_L
 	  RAM_LIB=$(RAM_LIB) FRONTEND_LIB=views/readout_frontend_ss_100C_1v60.lib NETLIST=$@ \
 	  $(HANDOFF_STA) flow/handoff_netlist.tcl,$(HANDOFF_RUN)/logs/netlist.log)
 
+# The parasitics' date is that of the newest commit that changes a file the
+# build reads. Records are left out, so that a commit of runs, documents or
+# the README hands over the same folder.
+HANDOFF_RECORDS := runs doc README.md
+handoff_pathspec := . $(foreach path,$(HANDOFF_RECORDS),':(exclude)$(path)')
+HANDOFF_DATE := $(shell git log -1 --format=%cd --date=format:'%H:%M:%S %A %B %d, %Y' -- $(handoff_pathspec) 2>/dev/null)
+handoff_shallow := $(shell git rev-parse --is-shallow-repository 2>/dev/null)
+handoff_changes := $(shell git status --porcelain -- $(handoff_pathspec) 2>/dev/null)
+
+# A tree with uncommitted changes to what the build reads is refused, because
+# its folder would carry a commit's date for files that no commit holds. A
+# development hand-off is made with HANDOFF_DIRTY=1. It then holds
+# uncommitted.txt, which SHA256SUMS lists, and its parasitics' date says
+# "uncommitted".
+HANDOFF_DIRTY ?= 0
+handoff_dirty := $(and $(handoff_changes),$(filter 1,$(HANDOFF_DIRTY)))
+HANDOFF_STAMP := $(HANDOFF_DATE)$(if $(handoff_dirty), uncommitted)
+HANDOFF_MARKER := $(if $(handoff_dirty),$(HANDOFF)/uncommitted.txt)
+HANDOFF_LIST = $(HANDOFF_FILES) $(HANDOFF_MARKER)
+
+$(HANDOFF_RUN)/tree.txt: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(HANDOFF_DATE)" || { echo "FAIL: no commit date for the build's files; the hand-off needs a git checkout"; exit 1; }
+	@[ "$(handoff_shallow)" = false ] || \
+	  { echo "FAIL: a shallow clone cannot date the hand-off's parasitics; fetch the whole history"; exit 1; }
+	@{ git rev-parse HEAD; git status --porcelain -- $(handoff_pathspec); } > $@.new
+	@if [ $$(wc -l < $@.new) -gt 1 ]; then \
+	  if [ "$(HANDOFF_DIRTY)" != 1 ]; then tail -n +2 $@.new; rm $@.new; \
+	    echo "FAIL: uncommitted changes to files that the build reads (above); commit them, or make a marked development hand-off with HANDOFF_DIRTY=1"; exit 1; fi; \
+	  git diff HEAD -- $(handoff_pathspec) | sha256sum | sed 's/ .*/  changes to tracked files/' >> $@.new; \
+	  echo "handoff: development hand-off from uncommitted changes, marked in $(HANDOFF)/uncommitted.txt"; \
+	else rm -f $(HANDOFF)/uncommitted.txt; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/uncommitted.txt: $(HANDOFF_RUN)/tree.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_RUN)/stamps/spef_date.sig: FORCE
+	$(call signature,$(HANDOFF_STAMP))
+
+# The tree is checked as the makefile is read when the hand-off is a goal,
+# since under -j make starts the stages' signatures beside the check's rule
+# even past a .WAIT.
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(HANDOFF_DATE),)
+$(error FAIL: no commit date for the build's files; the hand-off needs a git checkout)
+endif
+ifneq ($(handoff_shallow),false)
+$(error FAIL: a shallow clone cannot date the hand-off's parasitics; fetch the whole history)
+endif
+ifneq ($(handoff_changes),)
+ifneq ($(HANDOFF_DIRTY),1)
+handoff_listed := $(shell git status --porcelain -- $(handoff_pathspec) >&2)
+$(error FAIL: uncommitted changes to files that the build reads (above); commit them, or make a marked development hand-off with HANDOFF_DIRTY=1)
+endif
+endif
+endif
+
+# The folder is checked against the list and its SHA256SUMS after every
+# hand-off, also when make wrote nothing, since a file removed or changed by
+# hand can leave every target up to date.
+handoff: $(HANDOFF_RUN)/tree.txt $(HANDOFF)/SHA256SUMS
+	@$(PYTHON) flow/handoff_verify.py $(HANDOFF) $(notdir $(HANDOFF_LIST))
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) $(HANDOFF_MARKER) $(HANDOFF_RUN)/sdc_lists.txt $(HANDOFF_RUN)/stamps/spef_date.sig
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_LIST)) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_LIST)) files in $(HANDOFF)"
+
+# A file made on its own is not written before the tree is checked. A file
+# removed by hand is written again, since make would otherwise skip it as an
+# up-to-date secondary.
+$(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS: | $(HANDOFF_RUN)/tree.txt
+.NOTINTERMEDIATE: $(HANDOFF_FILES)
+
 # Parasitics are sign-off's own extraction, which its timing read, with the
 # kit's via resistances. Its run folder must hold the final database. The
-# extraction's date gives way to the commit's, so that two builds of one
+# extraction's date gives way to the stamp above, so that two builds of one
 # commit hand over the same files.
-HANDOFF_DATE := $(shell git log -1 --format=%cd --date=format:'%H:%M:%S %A %B %d, %Y' 2>/dev/null)
 define handoff_spef
-$(HANDOFF)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)/parasitics/%.spef $(handoff_build.$(1))/6_final.odb
+$(HANDOFF)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)/parasitics/%.spef $(handoff_build.$(1))/6_final.odb $(HANDOFF_RUN)/stamps/spef_date.sig
 	@cmp -s $(SIGNOFF_RUNS)/$(1)/layout/final.odb $(handoff_build.$(1))/6_final.odb || \
 	  { echo "FAIL: $(SIGNOFF_RUNS)/$(1) was not run on $(handoff_build.$(1))/6_final.odb; run its sign-off again"; exit 1; }
 	@mkdir -p $$(@D)
-	@test -n "$(HANDOFF_DATE)" || { echo "FAIL: no commit date for the hand-off's parasitics"; exit 1; }
-	sed '1,10s/^\*DATE ".*"$$$$/*DATE "$(HANDOFF_DATE)"/' $$< > $$@.new && mv $$@.new $$@
+	sed '1,10s/^\*DATE ".*"$$$$/*DATE "$(HANDOFF_STAMP)"/' $$< > $$@.new
+	@head -10 $$@.new | grep -qxF '*DATE "$(HANDOFF_STAMP)"' || { rm $$@.new; echo "FAIL: no *DATE line in the first lines of $$<"; exit 1; }
+	@mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef,$(level))))
 
@@ -274,3 +343,37 @@ handoff-lists-bad:
 	  { cat $(HANDOFF_LIST_CASE)/shift_corners.log; exit 1; }
 	@grep "cannot hand off\|^FAIL" $(HANDOFF_LIST_CASE)/shift_corners.log
 	@echo "handoff-lists-bad: a mode limited to some corners was refused"
+
+# The folder check needs no layout: a scratch folder holds one small file
+# for each name on the hand-off list and must pass, and then be refused with
+# a file removed, a file changed and a file added.
+HANDOFF_SUMS_CASE := $(HANDOFF_CASES)/sums
+handoff_sums_names = $(notdir $(HANDOFF_FILES))
+handoff_sums_verify = $(PYTHON) flow/handoff_verify.py $(HANDOFF_SUMS_CASE)/folder $(handoff_sums_names) > $(HANDOFF_SUMS_CASE)/$(1).log 2>&1
+
+define handoff_sums_reset
+	@rm -rf $(HANDOFF_SUMS_CASE)/folder && mkdir -p $(HANDOFF_SUMS_CASE)/folder
+	@cd $(HANDOFF_SUMS_CASE)/folder && for name in $(handoff_sums_names); do echo $$name > $$name; done && \
+	  sha256sum $(handoff_sums_names) > SHA256SUMS
+endef
+
+define handoff_sums_refused
+	@if $(call handoff_sums_verify,$(1)); then cat $(HANDOFF_SUMS_CASE)/$(1).log; echo "FAIL: the folder check passed $(2)"; exit 1; fi
+	@grep -q "^FAIL: .*$(3)" $(HANDOFF_SUMS_CASE)/$(1).log || { cat $(HANDOFF_SUMS_CASE)/$(1).log; exit 1; }
+	@grep "^FAIL" $(HANDOFF_SUMS_CASE)/$(1).log
+	@echo "handoff-sums-bad: $(2) was refused"
+endef
+
+handoff-sums-bad:
+	@[ $(words $(handoff_sums_names)) -gt 0 ] || { echo "FAIL: the hand-off list is empty"; exit 1; }
+	$(call handoff_sums_reset)
+	@$(call handoff_sums_verify,same) || { cat $(HANDOFF_SUMS_CASE)/same.log; echo "FAIL: the folder check refused a whole folder"; exit 1; }
+	@cat $(HANDOFF_SUMS_CASE)/same.log
+	@rm $(HANDOFF_SUMS_CASE)/folder/$(firstword $(handoff_sums_names))
+	$(call handoff_sums_refused,removed,a folder without $(firstword $(handoff_sums_names)),$(firstword $(handoff_sums_names)) is missing)
+	$(call handoff_sums_reset)
+	@echo changed >> $(HANDOFF_SUMS_CASE)/folder/$(lastword $(handoff_sums_names))
+	$(call handoff_sums_refused,changed,a changed $(lastword $(handoff_sums_names)),$(lastword $(handoff_sums_names)) differs from its SHA256SUMS entry)
+	$(call handoff_sums_reset)
+	@echo extra > $(HANDOFF_SUMS_CASE)/folder/extra.lib
+	$(call handoff_sums_refused,added,a file off the list,extra.lib is in the folder but not in the hand-off list)
