@@ -246,8 +246,8 @@ signoff:
 STAGES := 1_synth.v 2_1_floorplan.odb 2_floorplan.odb 3_pdn.odb 4_2_legal.odb 4_place.odb 5_1_tree.odb 5_cts.odb \
 	6_1_global_route.odb 6_2_route.odb 6_3_antenna.odb 6_4_eco.odb 6_final.odb 6_final.gds
 STAGE_FILES := $(addprefix $(QUADRANT)/,4_1_global.odb $(STAGES)) $(addprefix $(TOP_BUILD)/,$(STAGES) 6_5_eco.odb)
-.PHONY: stage-hashes
-stage-hashes:
+.PHONY: stage-hashes tool-versions tool-versions-bad
+stage-hashes: tool-versions
 	@for file in $(STAGE_FILES); do \
 	  [ -f $$file ] || { echo "FAIL: no $$file"; exit 1; }; \
 	  sha256sum $$file; \
@@ -256,13 +256,49 @@ stage-hashes:
 	@find $(HANDOFF) -type f | LC_ALL=C sort | xargs sha256sum >> build/stage_hashes.txt
 	@cat build/stage_hashes.txt
 
+# Tool versions and the hashes of every file that the flow, the benches and
+# the hand-off read from the kit and the tools' installations, for the
+# release record beside the stage hashes. A tool without a version or a
+# missing file fails.
+KIT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_RAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+EXTERNAL_INPUTS = $(foreach corner,$(CORNERS),$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(corner).lib) \
+	$(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds \
+	$(KIT_CELLS)/verilog/primitives.v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
+	$(KIT_RAM)/lef/$(RAM).lef $(KIT_RAM)/lib/$(RAM)_TT_1p8V_25C.lib $(KIT_RAM)/gds/$(RAM).gds $(KIT_RAM)/verilog/$(RAM).v \
+	$(foreach rule,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rule).calibre) \
+	$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt /opt/signoff/sdc.tcl
+
+tool-versions:
+	@$(PYTHON) scripts/tool_versions.py build/tool_versions.txt $(EXTERNAL_INPUTS)
+
+# refused: a signoff that exits without its version, and a kit file that is
+# not there
+TOOL_CASES := build/tool_versions_cases
+tool-versions-bad:
+	@rm -rf $(TOOL_CASES) && mkdir -p $(TOOL_CASES)/bin
+	@printf '#!/bin/sh\nexit 1\n' > $(TOOL_CASES)/bin/signoff && chmod +x $(TOOL_CASES)/bin/signoff
+	@if PATH=$(CURDIR)/$(TOOL_CASES)/bin:$$PATH $(PYTHON) scripts/tool_versions.py $(TOOL_CASES)/versions.txt \
+	    $(EXTERNAL_INPUTS) > $(TOOL_CASES)/no_version.log 2>&1; then \
+	  cat $(TOOL_CASES)/no_version.log; echo "FAIL: tool-versions passed a signoff without a version"; exit 1; fi
+	@grep -q "^FAIL: signoff reports no version" $(TOOL_CASES)/no_version.log || { cat $(TOOL_CASES)/no_version.log; exit 1; }
+	@grep "^FAIL" $(TOOL_CASES)/no_version.log
+	@if $(PYTHON) scripts/tool_versions.py $(TOOL_CASES)/versions.txt $(EXTERNAL_INPUTS) $(KIT_CELLS)/lib/absent.lib \
+	    > $(TOOL_CASES)/absent.log 2>&1; then \
+	  cat $(TOOL_CASES)/absent.log; echo "FAIL: tool-versions passed an absent kit file"; exit 1; fi
+	@grep -q "^FAIL: $(KIT_CELLS)/lib/absent.lib not found" $(TOOL_CASES)/absent.log || { cat $(TOOL_CASES)/absent.log; exit 1; }
+	@grep "^FAIL" $(TOOL_CASES)/absent.log
+	@[ ! -e $(TOOL_CASES)/versions.txt ] || { echo "FAIL: a refused run left $(TOOL_CASES)/versions.txt"; exit 1; }
+	@echo "tool-versions-bad: a tool without a version and an absent kit file were refused"
+
 # every landing: model tests, bench, mutants and coverage, clock-gate check,
 # the partition's flow through placement, early sign-off of both levels,
 # floorplan check, and the refusal cases of the IR checks, of the scan_in
-# proof and of the hand-off's constraint lists
+# proof, of the hand-off's constraint lists and folder check, and of the
+# tool-version record
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir handoff-lists-bad
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir handoff-lists-bad handoff-sums-bad tool-versions-bad
 	$(MAKE) ci-floorplan
 
 # the refusal cases of the IR checks and of the scan_in proof
