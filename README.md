@@ -123,8 +123,12 @@ their sign-off runs (Kaval-TDC integration notes, Hand-off views):
 at ss, tt and ff. Every SDC names the sign-off constraint list that it was
 resolved from, and `make handoff` fails where that list differs from the
 sign-off configuration's (`make handoff-lists-bad`, in CI, shows it refused).
-The parasitics carry the commit's date, so that two builds of one commit
-hand over the same files.
+The parasitics carry the date of the newest commit that changes a file the
+build reads, so that two builds of one commit, or of commits that differ only
+in records, hand over the same files. A tree with uncommitted changes to
+those files is refused unless `HANDOFF_DIRTY=1` marks the folder, and
+`make handoff` ends by checking the folder against its list and `SHA256SUMS`
+(`make handoff-sums-bad`, in CI, shows it refused).
 
 ## Status
 
@@ -229,6 +233,7 @@ hand-off's constraint lists.
 | `make check-scan-inputs` | the proof of the func-mode `scan_in` multicycle on the quadrant's final netlist (`check-scan-inputs-bad` shows two cases refused) |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
 | `make -f tb/bench.mk gate-check` | the testbench's runs with every clock gate held to its closing rule (`gate-check-fault` shows two faults refused) |
-| `make stage-hashes` | SHA-256 of every stage's result of both levels and of the hand-off folder |
+| `make stage-hashes` | SHA-256 of every stage's result of both levels and of the hand-off folder, after `make tool-versions` |
+| `make tool-versions` | tool versions and the SHA-256 of the kit and tool files that the flow reads, in `build/tool_versions.txt` (`tool-versions-bad` shows two cases refused) |
 | `make figures` | port groups' delays, clock insertion and power by group, for both levels |
 | `make ci` | the CI checks |
