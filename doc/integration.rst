@@ -430,6 +430,9 @@ tt_025C_1v80 and ff_n40C_1v95.
      - the front end's supply current (see Power)
    * - ``SHA256SUMS``
      - checksums of the files above
+   * - ``uncommitted.txt``
+     - only in a development hand-off (``HANDOFF_DIRTY=1``): the commit and
+       the uncommitted changes that it was built from
 
 The netlist leaves out the fill, tap and decap cells, which have no
 connections, as sign-off's own netlist export does. It is linked against the
@@ -441,6 +444,13 @@ have the same nets and capacitances, and sign-off's carry the kit's via
 resistances, which add a little resistance (compared in the run record
 Hand-off views). They are taken only from a
 sign-off run whose layout is byte-identical to the level's final database.
+Their ``*DATE`` is that of the newest commit that changes a file the build
+reads (run records, documents and the README do not count), so that builds
+of one release give byte-identical folders. A development hand-off adds
+"uncommitted" to that date.
+
+Every hand-off ends with a check that the folder holds exactly the files of
+the list, each with the checksum that ``SHA256SUMS`` gives for it.
 
 Port delays in the hand-off constraints
 ---------------------------------------
