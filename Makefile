@@ -183,9 +183,23 @@ $(QUADRANT)/views/tdc_quadrant.lef: $(QUADRANT)/6_final.odb $(QUADRANT)/stamps/v
 $(QUADRANT)/views_place/tdc_quadrant.lef: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/views.sig
 	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/9_abstract_place.log)
 
+# Sign-off's extraction of the routed partition, from its parasitics check
+# alone. The views are characterised on it, since sign-off's timing and the
+# hand-off's SPEF read it too. The flow's own extraction lacks the kit's via
+# resistances. The run empties its folder, so it has one of its own.
+QUADRANT_SIGNOFF_EXTRACT := $(QUADRANT)/signoff_extract
+QUADRANT_SIGNOFF_SPEFS := $(foreach corner,$(CORNERS),$(QUADRANT_SIGNOFF_EXTRACT)/parasitics/$(corner).spef)
+
+$(QUADRANT_SIGNOFF_SPEFS) &: $(QUADRANT)/6_final.odb signoff/tdc_quadrant.toml signoff/tdc_quadrant.limits.toml
+	$(call run,signoff run signoff/tdc_quadrant.toml -j 4 --only parasitics --out $(QUADRANT_SIGNOFF_EXTRACT),$(QUADRANT)/logs/9_signoff_extract.log)
+	@grep -q "^PASS  *parasitics" $(QUADRANT)/logs/9_signoff_extract.log || \
+	  { tail -5 $(QUADRANT)/logs/9_signoff_extract.log; echo "FAIL: sign-off's parasitics check did not pass"; exit 1; }
+	@cmp -s $(QUADRANT_SIGNOFF_EXTRACT)/layout/final.odb $< || \
+	  { echo "FAIL: $(QUADRANT_SIGNOFF_EXTRACT) was not extracted from $<"; exit 1; }
+
 # views of the routed partition, one corner a session
-$(QUADRANT)/views/tdc_quadrant_%.lib: $(QUADRANT)/6_final.odb $(QUADRANT)/spef/6_final_%.spef $(QUADRANT)/stamps/views.sig
-	$(call run,TOP=tdc_quadrant CORNER=$* SOURCE=$< SPEF=$(QUADRANT)/spef/6_final_$*.spef \
+$(QUADRANT)/views/tdc_quadrant_%.lib: $(QUADRANT)/6_final.odb $(QUADRANT_SIGNOFF_EXTRACT)/parasitics/%.spef $(QUADRANT)/stamps/views.sig
+	$(call run,TOP=tdc_quadrant CORNER=$* SOURCE=$< SPEF=$(QUADRANT_SIGNOFF_EXTRACT)/parasitics/$*.spef \
 	  SDC=constraints/tdc_quadrant.func.sdc LIBERTY=$@ $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/9_views_$*.log)
 
 # views of the placed partition, with which the top is placed
