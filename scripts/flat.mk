@@ -38,16 +38,23 @@ FLAT_INPUTS := $(FLAT_NETLISTS) $(FLAT_RAM_LIB) $(sort $(foreach corner,$(FLAT_C
 	$(call flat_fill,$(if $(FLAT_DRY),,$(FLAT_TOP_SPEF) $(FLAT_QUADRANT_SPEF)) $(FLAT_FRONTEND_LIB),,$(corner)) \
 	$(foreach mode,$(FLAT_MODES),$(call flat_fill,$(FLAT_SDC),$(mode),$(corner)))))
 
+# The top's own margins hold on the flat figure too: the ECO's 0.2 ns of
+# setup at the slow corner and the hold uncertainty of both levels at the
+# fast one. Other sessions keep zero.
+FLAT_SETUP_MARGIN.ss_100C_1v60 ?= 0.2
+FLAT_HOLD_MARGIN.ff_n40C_1v95 ?= 0.05
+
 flat_mode = $(firstword $(subst -, ,$(1)))
 flat_corner = $(lastword $(subst -, ,$(1)))
 flat_env = MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) OUT=$(FLAT)/$(1) DRY=$(FLAT_DRY) \
   RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=$(call flat_fill,$(FLAT_FRONTEND_LIB),,$(call flat_corner,$(1))) \
   NETLISTS="$(FLAT_NETLISTS)" SDC=$(call flat_fill,$(FLAT_SDC),$(call flat_mode,$(1)),$(call flat_corner,$(1))) \
   STANDALONE_SDC=$(FLAT_STANDALONE_SDC) \
+  SETUP_MARGIN=$(or $(FLAT_SETUP_MARGIN.$(call flat_corner,$(1))),0) HOLD_MARGIN=$(or $(FLAT_HOLD_MARGIN.$(call flat_corner,$(1))),0) \
   TOP_SPEF=$(call flat_fill,$(FLAT_TOP_SPEF),,$(call flat_corner,$(1))) \
   QUADRANT_SPEF=$(call flat_fill,$(FLAT_QUADRANT_SPEF),,$(call flat_corner,$(1)))
 
-.PHONY: flat-timing flat-timing-dry flat-timing-bad frontend-ir frontend-ir-bad
+.PHONY: flat-timing flat-timing-dry flat-timing-bad flat-margin-bad frontend-ir frontend-ir-bad
 
 # The sessions run four at a time. A session that stops leaves no summary,
 # which the gathering step counts as a failure. The hand-off files are
@@ -113,6 +120,23 @@ ifeq ($(FLAT_STANDALONE_SDC),1)
 	@grep "^FAIL" $(FLAT_BAD)/helper.log
 	@echo "flat-timing-bad: the constraints that read the sign-off helper were refused"
 endif
+
+# The margins must fail a session whose figure misses them. A margin of
+# 1 ns is missed by any layout that meets its period with little to spare.
+flat_margin_case = $(call flat_env,$(1)) OUT=$(FLAT_BAD)/margin-$(1) $(2)_MARGIN=1.0 \
+	  $(FLAT_STA) > $(FLAT_BAD)/margin-$(1).log 2>&1 || { tail -20 $(FLAT_BAD)/margin-$(1).log; exit 1; }; \
+	  grep "^$(call flat_mode,$(1)) $(call flat_corner,$(1)) $(3) .* margin_ns 1.000 .* fail$$" $(FLAT_BAD)/margin-$(1)/summary.txt || \
+	  { cat $(FLAT_BAD)/margin-$(1)/summary.txt; echo "FAIL: flat timing kept $(3) in $(1) under a 1 ns margin"; exit 1; }
+
+flat-margin-bad:
+	@mkdir -p $(FLAT_BAD)
+	@$(call flat_margin_case,func-ss_100C_1v60,SETUP,setup)
+	@$(call flat_margin_case,func-ff_n40C_1v95,HOLD,hold)
+	@if SESSIONS="$(FLAT_BAD)/margin-func-ss_100C_1v60 $(FLAT_BAD)/margin-func-ff_n40C_1v95" \
+	  SUMMARY=$(FLAT_BAD)/margin_summary.txt $(FLAT_STA) > /dev/null; then \
+	  cat $(FLAT_BAD)/margin_summary.txt; echo "FAIL: the gathered verdict passed a missed margin"; exit 1; fi
+	@grep "^FLAT FAIL" $(FLAT_BAD)/margin_summary.txt
+	@echo "flat-margin-bad: a setup and a hold figure under their margins were refused"
 
 # static drop at the front end's supply pins, from the top's sign-off IR check
 FRONTEND_IR := $(SIGNOFF_TOP)/ir

@@ -295,14 +295,19 @@ if {$text ne ""} {
 }
 
 # setup and hold
+# Each must keep the session's margin, which is zero where the top sets none.
 set report $folder/paths.txt
 set fields {slew cap input_pins fanout}
 foreach {side kind} {max setup min hold} {
+  set margin [require_env [string toupper $kind]_MARGIN]
+  if {![string is double -strict $margin] || $margin < 0} {
+    fail "$kind margin '$margin' is not a number of ns"
+  }
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set count [sta::endpoint_violation_count $side]
-  result [expr {$worst >= 0 ? "pass" : "fail"}] $kind \
-    worst_slack_ns [format %.3f $worst] tns_ns [format %.3f $total] violating_endpoints $count
+  result [expr {$worst >= $margin ? "pass" : "fail"}] $kind \
+    worst_slack_ns [format %.3f $worst] margin_ns [format %.3f $margin] tns_ns [format %.3f $total] violating_endpoints $count
   report_checks -path_delay $side -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields $fields -digits 3 >> $report
 }
