@@ -279,8 +279,9 @@ ci:
 	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir handoff-lists-bad
 	$(MAKE) ci-floorplan
 
-# the refusal cases of the IR checks and of the scan_in proof
-ci-ir: frontend-ir-bad ir-levels-bad check-scan-inputs-bad
+# the refusal cases of the IR checks, of the scan_in proof and of the
+# global route's congestion cap
+ci-ir: frontend-ir-bad ir-levels-bad check-scan-inputs-bad congestion-cap-bad
 
 ci-fourstate: fourstate fourstate-bad
 

@@ -121,16 +121,39 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 	$(call run,CTS_PHASE=finish SOURCE=$(TOP_BUILD)/5_1_tree.odb RESULT=$@ $(TOP_CTS_RUN),$(TOP_BUILD)/logs/5_cts.log)
 
 # routing
-# The top allows congested cells at global route, of one track each at the
-# RAMs' edges (one RAM's pins face the die edge 2.3 um away): 14 with the
-# withdrawn tree of commit b8df235, 1 with the routed tree (runs/runs.rst)
-$(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(TOP_SDC) FORCE
-	$(call signature,ALLOW_CONGESTION=1 $(TOP_SETUP_MARGIN))
+# The top allows congested cells at global route for the detailed router to
+# settle, up to a cap. Release 1.1 left 60 cells of one or two tracks at the
+# RAMs' north edges, at the front end's west end and over the last RAM's
+# east pins, and routed them clean (Top congestion record). The cap is that
+# count, so the step fails on any growth until it is explained and the cap
+# moved with its reason.
+TOP_CONGESTION_CAP := 60
+
+$(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_SDC) FORCE
+	$(call signature,ALLOW_CONGESTION=1 TOP_CONGESTION_CAP=$(TOP_CONGESTION_CAP) $(TOP_SETUP_MARGIN))
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/global_route.sig
+	@rm -f $(TOP_BUILD)/reports/congestion.rpt
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(TOP_BUILD)/route.guide \
 	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) THREADS=8 \
 	  SKIP_GLOBAL_ANTENNA=1 ALLOW_CONGESTION=1 $(TOP_SETUP_MARGIN) $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
+	$(PYTHON) flow/congestion_cap.py --report $(TOP_BUILD)/reports/congestion.rpt \
+	  --log $(TOP_BUILD)/logs/6_1_global_route.log --cap $(TOP_CONGESTION_CAP) | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
+
+# The cap must refuse release 1.1's 60 cells under a cap of 59, and a log
+# that reports congestion without its report.
+CONGESTION_CASES := tests/cases/congestion
+
+.PHONY: congestion-cap-bad
+congestion-cap-bad:
+	@$(PYTHON) flow/congestion_cap.py --report $(CONGESTION_CASES)/release_1_1/congestion.rpt \
+	  --log $(CONGESTION_CASES)/release_1_1/global_route.log --cap 60
+	@for case in release_1_1:59 no_report:60; do \
+	  folder=$(CONGESTION_CASES)/$${case%:*}; \
+	  if $(PYTHON) flow/congestion_cap.py --report $$folder/congestion.rpt --log $$folder/global_route.log --cap $${case#*:}; then \
+	    echo "FAIL: the congestion cap passed $$case"; exit 1; fi; \
+	done
+	@echo "congestion-cap-bad: 60 cells under a cap of 59 and a missing report were refused"
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
