@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
 reading of the plan added the cases R9 to R11, and R12 was added after the
 fifth top layout. R13 to R18 come from a reading of release 1.0 as a
-hand-off (its constraints, flow, views and run records). Each row gives the failing case, its severity, the fix
+hand-off (its constraints, flow, views and run records), and R21 and R22 from
+a reading of release 1.1. Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. A run
 named here that has not yet been made is marked as open in the README's
 status table.
@@ -206,3 +207,24 @@ status table.
        port buffers bring it to 54.68% at placement, and the floorplan
        check's window is the specification's 54 to 55%.
      - ``make check-floorplan``; the miss of 0.68 points stays open
+   * - R21
+     - The partition's views were characterised on the flow's extraction,
+       while sign-off's timing and the hand-off's SPEF read sign-off's own,
+       which carries the kit's via resistances. Flat timing read +0.151 ns
+       of setup at ss where the top's sign-off read +0.247 ns.
+     - medium
+     - The views are characterised on a run of sign-off's parasitics check
+       alone. They move by at most 3 ps, and the top reads +0.247 ns with
+       either set, so the gap lies on a path whose view arc is 0.16 ns
+       optimistic. Flat timing now holds the top's margins (0.2 ns setup at
+       ss, 0.05 ns hold at ff) and fails on this layout.
+     - run record Partition views on sign-off's extraction; ``make flat-timing``, whose miss stays
+       open; ``make flat-margin-bad``
+   * - R22
+     - The top's global route allowed congested cells without a limit, and
+       their count grew from 4 at release 1.0 to 60 at release 1.1 without
+       a record.
+     - low
+     - The step fails above a cap of 60 cells, stated in the top's flow with
+       its reason, and the hot spots are recorded with their causes.
+     - run record Top congestion at global route; ``make congestion-cap-bad``

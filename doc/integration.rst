@@ -374,6 +374,10 @@ have the same nets and capacitances, and sign-off's carry the kit's via
 resistances, which add a little resistance (compared in the run record
 Hand-off views). They are taken only from a
 sign-off run whose layout is byte-identical to the level's final database.
+The partition's timing views are characterised on the same extraction, from
+a run of sign-off's parasitics check alone. On the release 1.1 partition
+they differ by at most 3 ps from views characterised on the flow's own
+extraction (run record Partition views on sign-off's extraction).
 
 Port delays in the hand-off constraints
 ---------------------------------------

@@ -124,9 +124,9 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 # The top allows congested cells at global route for the detailed router to
 # settle, up to a cap. Release 1.1 left 60 cells of one or two tracks at the
 # RAMs' north edges, at the front end's west end and over the last RAM's
-# east pins, and routed them clean (Top congestion record). The cap is that
-# count, so the step fails on any growth until it is explained and the cap
-# moved with its reason.
+# east pins, and routed them clean (run record Top congestion at global
+# route). The cap is that count, so the step fails on any growth until it is
+# explained and the cap moved with its reason.
 TOP_CONGESTION_CAP := 60
 
 $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_SDC) FORCE

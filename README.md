@@ -75,7 +75,7 @@ typical-only RAM model or on the front end's own views are estimates.
 | --- | --- | --- | --- |
 | clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.477 ns (with its budgets); top +0.247 ns | sign-off, both levels | met |
 | hold at ff | partition +0.058 ns; top +0.071 ns | sign-off, both levels | met |
-| flat timing across both levels | setup +0.151 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, three corners | met |
+| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.151 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, three corners (run at commit f714d24) | not met, setup 0.049 ns under its margin |
 | front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | setup / hold at ss +2.695 / +0.470 ns, tt +5.158 / +0.619 ns, ff +6.143 / +0.689 ns | `make flat-timing`, func (estimate) | met |
 | front-end row select, 2.0 ns setup and 0.3 ns hold | setup / hold at ss +7.530 / +1.320 ns, tt +9.172 / +0.487 ns, ff +9.798 / +0.193 ns | `make flat-timing`, func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
@@ -152,8 +152,14 @@ Open:
   starting figures are in `runs/release_1_1.rst`.
 
 Weaknesses:
-- Flat setup is +0.151 ns at ss, under the ECO's 0.2 ns margin, on a path
-  that crosses into a partition; the top's own sign-off reads +0.247 ns.
+- Flat setup is +0.151 ns at ss, under the top's 0.2 ns margin, so `make
+  flat-timing` fails. The path runs from `scan_in[32]` into `u_quadrant_3`,
+  where the partition's view gives 0.16 ns more setup credit than the flat
+  path through the same pin; the top's own sign-off reads +0.247 ns
+  (run record Partition views on sign-off's extraction).
+- The top's global route allows 60 congested cells, release 1.1's count, and
+  fails above it. More than half lie over `u_calibration_ram_3`, whose
+  port-1 pins face the die edge (run record Top congestion at global route).
 - The front end's window is timed 10% wider on each side than the
   specification's (0.90 to 4.95 ns), since sign-off takes views that are
   alike at every corner as typical-only. The derate is tied to the 4.5 ns
@@ -170,8 +176,6 @@ Weaknesses:
   refuses them instead (`runs/bench_and_mutants.rst`).
 - Building a pin's centre point is written three times in the flow, and the
   ECO's capacitance step builds by hand what `insert_buffer` does.
-- The partition's Liberty views are characterized on the flow's extraction,
-  the top's hand-off views on sign-off's.
 - Each RAM counts 11.4 mW (6.3 mA) in power and IR: sign-off adds the
   limits' 7.2 mW to the 4.17 mW of its Liberty view on the workload.
 
@@ -222,7 +226,8 @@ hand-off's constraint lists.
 | `make gds-quadrant`, `make gds-top` | GDS of each level from its final database |
 | `make handoff` | the hand-off folder `build/handoff/` from both levels' final databases and sign-off runs |
 | `make flat-timing` | flat timing of the hand-off folder's netlist, parasitics and constraints |
-| `make handoff-bad`, `make flat-timing-bad` | the refused cases of the hand-off and flat-timing checks |
+| `make handoff-bad`, `make flat-timing-bad`, `make flat-margin-bad` | the refused cases of the hand-off and flat-timing checks |
+| `make congestion-cap-bad` | the top's congestion cap refusing release 1.1's report under a lower cap |
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make check-budgets` | the quadrant's port budgets against the outside delays measured on the signed-off top |
