@@ -113,9 +113,18 @@ hand-off constraints, flat setup at ss reads +0.647 ns, so the derates
 matter here, but how the view's arc is formed from the derated paths inside
 the partition was not traced.
 
+Build
+-----
+
+``make views-quadrant`` at commit 983e97a ran the partition's stages again,
+since the flow's scripts had changed since the release build. Every stage's
+database up to the final one came out with the release's SHA-256, and the
+rule then ran the parasitics check (66 s) and wrote views identical to those
+compared above.
+
 Not run
 -------
 
-The partition's stages are not rerun for this change, and neither are the
-top's tree, routing or sign-off, so the new views have not yet been through
-the top's flow.
+The top's tree, routing and sign-off were not run again, so the new views
+have not yet been through the top's flow. Because the views' content
+changed, the top's flow will run again from its tree on the next build.
