@@ -115,16 +115,12 @@ $(QUADRANT)/4_place.odb: $(QUADRANT)/3_pdn.odb $(QUADRANT)/stamps/place.sig
 	$(call run,PLACE_PHASE=finish SOURCE=$(QUADRANT)/4_2_legal.odb RESULT=$@ $(QUADRANT_PLACE_RUN),$(QUADRANT)/logs/4_place.log)
 
 # clock tree and timing repair at both corners
-# Each clock gate is copied for every cluster of at most 20 registers
-# within 120 um, so that a gate is its registers' leaf driver
-# (flow/clock_gate_split.tcl, flow/clock_root.tcl).
-QUADRANT_CTS_ARGS := GATE_SPLIT_SINKS=20 GATE_SPLIT_SPAN_UM=120
-$(QUADRANT)/stamps/cts.sig: flow/cts.tcl flow/clock_root.tcl flow/clock_gate_split.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
-	$(call signature,$(QUADRANT_CTS_ARGS))
+$(QUADRANT)/stamps/cts.sig: flow/cts.tcl flow/clock_root.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+	$(call signature)
 
 # two sessions, so that the mirroring repeats (flow/cts.tcl)
 QUADRANT_CTS_RUN = SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
-	  CTS_HOOK=flow/clock_root.tcl $(QUADRANT_CTS_ARGS) $(OPENROAD) flow/cts.tcl
+	  CTS_HOOK=flow/clock_root.tcl $(OPENROAD) flow/cts.tcl
 
 $(QUADRANT)/5_cts.odb: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/cts.sig
 	$(call run,CTS_PHASE=tree SOURCE=$< RESULT=$(QUADRANT)/5_1_tree.odb $(QUADRANT_CTS_RUN),$(QUADRANT)/logs/5_1_tree.log)

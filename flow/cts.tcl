@@ -34,16 +34,13 @@ if {$phase eq "tree"} {
   # A hook can build part of the tree by hand (the top's trunk) and name the
   # nets below it that the tree builder is to buffer.
   set cts_args {}
-  set tree_builder 1
   if {[info exists ::env(CTS_HOOK)]} {
     source $::env(CTS_HOOK)
   }
-  if {$tree_builder} {
-    clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-      -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-      -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-      -apply_ndr none -dont_use_dummy_load {*}$cts_args
-  }
+  clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+    -apply_ndr none -dont_use_dummy_load {*}$cts_args
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   if {[info exists ::env(CTS_POST_HOOK)]} {

@@ -100,10 +100,10 @@ TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_
 # end 0.2 ns clear.
 TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.2
 TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
-# Clock gates are copied for every cluster of at most 16 registers within
-# 200 um, so that each copy drives its registers directly
-# (flow/clock_gate_split.tcl).
-TOP_CTS_ARGS += GATE_SPLIT_SINKS=16 GATE_SPLIT_SPAN_UM=200
+# Clock gates are copied for every cluster of at most 64 registers within
+# 400 um, which shortens the gated subtrees while each gate still stops a
+# subtree of its own (flow/clock_gate_split.tcl).
+TOP_CTS_ARGS += GATE_SPLIT_SINKS=64 GATE_SPLIT_SPAN_UM=400
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
 	PORT_CHAIN_CELL=sky130_fd_sc_hd__buf_8
 

@@ -2,9 +2,9 @@
 # the channel between the RAM row and the partitions. A buffer on the trunk
 # drives each partition's clock pin, and at each pitch a station buffer feeds
 # two branches: up the RAM channel to the RAM, the capture band and the front
-# end, and down the partition channel to the merger band. Clock gates are
-# split into copies that each drive a cluster of registers, and the tree
-# builder then buffers only the branch nets, so the trunk stays as drawn.
+# end, and down the partition channel to the merger band. The tree builder
+# then buffers only the branch nets and the nets behind clock gates, so the
+# trunk stays as drawn.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -137,7 +137,9 @@ proc clone_gates_by_pitch {} {
   puts "clock gates: $copies copies"
 }
 clone_gates_by_pitch
-source [file join [file dirname [info script]] clock_gate_split.tcl]
+if {[info exists ::env(GATE_SPLIT_SINKS)]} {
+  source [file join [file dirname [info script]] clock_gate_split.tcl]
+}
 
 set clock_net [[$block findBTerm clk] getNet]
 foreach index {0 1 2 3} {
@@ -236,11 +238,19 @@ foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Every gate drives its own cluster of registers after the split, so the
-# tree builder buffers the branch nets alone.
+# nets behind clock gates get trees of their own
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets $net
+    }
+  }
+}
 set names {}
-foreach net $branch_nets {
+foreach net [concat $branch_nets $gated_nets] {
   lappend names [$net getName]
 }
-puts "clock trunk: [llength $branch_nets] branch nets for the tree builder"
+puts "clock trunk: [llength $branch_nets] branch nets and [llength $gated_nets] gated nets for the tree builder"
 set cts_args [list -clk_nets [join $names " "]]
