@@ -127,13 +127,18 @@ $(QUADRANT)/5_cts.odb: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/cts.sig
 	$(call run,CTS_PHASE=finish SOURCE=$(QUADRANT)/5_1_tree.odb RESULT=$@ $(QUADRANT_CTS_RUN),$(QUADRANT)/logs/5_cts.log)
 
 # global routing, repair on its parasitics and antennas
+# Antennas are left to the antenna stage after detailed routing, as at the
+# top: on the 53.6% placement the 751 diodes and 79 jumpers of the global
+# repair (206 violations) overflowed the incremental route (GRT-0232).
+QUADRANT_GLOBAL_ROUTE_ARGS := SKIP_GLOBAL_ANTENNA=1
+
 $(QUADRANT)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
-	$(call signature)
+	$(call signature,$(QUADRANT_GLOBAL_ROUTE_ARGS))
 
 $(QUADRANT)/6_1_global_route.odb: $(QUADRANT)/5_cts.odb $(QUADRANT)/stamps/global_route.sig
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(QUADRANT)/route.guide \
 	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/reports ROUTING_LAYERS=met1-met4 \
-	  $(OPENROAD) flow/global_route.tcl,$(QUADRANT)/logs/6_1_global_route.log)
+	  $(QUADRANT_GLOBAL_ROUTE_ARGS) $(OPENROAD) flow/global_route.tcl,$(QUADRANT)/logs/6_1_global_route.log)
 
 # decap, fill and detailed routing
 $(QUADRANT)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
 reading of the plan added the cases R9 to R11, and R12 was added after the
 fifth top layout. R13 to R18 come from a reading of release 1.0 as a
-hand-off (its constraints, flow, views and run records), and R21 and R22 from
+hand-off (its constraints, flow, views and run records), and R19 to R24 from
 a reading of release 1.1. Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. A run
 named here that has not yet been made is marked as open in the README's
@@ -207,6 +207,30 @@ status table.
        port buffers bring it to 54.68% at placement, and the floorplan
        check's window is the specification's 54 to 55%.
      - ``make check-floorplan``; the miss of 0.68 points stays open
+   * - R19
+     - The front end's early code edge lived only in the top SDC, as a
+       derate on ``u_frontend``, and the views handed over carried the
+       4.5 ns edge alone. A chip-level run with its own constraints would
+       time code hold against 4.5 ns, 3.5 ns kinder than the 1.0 ns edge.
+     - high
+     - Every corner has an early view (codes at 1.0 ns) and a late view
+       (4.5 ns), read with ``read_liberty -min`` and ``-max``. The hand-off
+       constraints replace the derate on ``u_frontend`` with 1.0, and flat
+       timing on the hand-off reads the views as a consumer would and
+       refuses a session without the early view.
+     - ``make flat-timing`` on the release 1.2 hand-off;
+       ``make flat-timing-early-bad``; run record Front-end timing
+   * - R20
+     - A ``-cell_delay`` derate leaves check arcs alone, so the row select's
+       2.0 ns setup and 0.3 ns hold carried no margin, although the SDC
+       comment said so.
+     - low
+     - Both top SDCs add a ``-cell_check`` derate of 1.10 each way on
+       ``u_frontend`` (2.2 ns setup, 0.33 ns hold), and every derate's
+       comment says what it changes. With propagated clocks the view's
+       0.9 ns internal latency enters no path, so no derate scales it.
+     - run record Front-end timing (select setup at ss, hold at ff);
+       sign-off of the top in the release 1.2 builds
    * - R21
      - The partition's views were characterised on the flow's extraction,
        while sign-off's timing and the hand-off's SPEF read sign-off's own,
@@ -228,3 +252,26 @@ status table.
      - The step fails above a cap of 60 cells, stated in the top's flow with
        its reason, and the hot spots are recorded with their causes.
      - run record Top congestion at global route; ``make congestion-cap-bad``
+   * - R23
+     - The hand-off's SPEF carried the checked-out commit's date, so a
+       records-only commit changed six files of the hand-off, and a folder
+       with files removed by hand passed ``make handoff``.
+     - medium
+     - The SPEF takes the date of the newest commit that changes a file the
+       build reads (run records, documents and the README do not count). An
+       uncommitted tree is refused unless ``HANDOFF_DIRTY=1`` marks the
+       folder. The hand-off ends with a check of its file list and
+       checksums, and ``make tool-versions`` lists the tools and the hashes
+       of the files read from outside the repository.
+     - run record Repeatable hand-off; ``make handoff-sums-bad``;
+       ``make tool-versions-bad``; the release 1.2 builds' hand-off folders
+   * - R24
+     - The front-end views state no power, since sign-off adds the 27 mW
+       from its configuration, so a chip power or IR run on the hand-off
+       would count 0 mW for a 15 mA macro.
+     - low
+     - The hand-off carries the front end's supply current in
+       ``readout_frontend_power.csv``, which sign-off does not read, and the
+       integration notes give it. The README states that sign-off's 6.3 mA
+       a RAM errs on the safe side for drop and overstates the RAMs' power.
+     - the hand-off's file list; integration notes, Power
