@@ -526,6 +526,36 @@ proc last_round_check {figures} {
   }
 }
 
+# Cells that break the kit's npc.2 spacing (0.27 um) where they abut: an
+# and2_0 with an a32oi_1 on its left, both unflipped, on the 53.6% partition
+# placement. An and2_1 has the same outline and passed beside an a32oi_1 in
+# release 1.1, so each such and2_0 becomes an and2_1 and its nets are routed
+# again.
+proc npc_pairs {block} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name in {sky130_fd_sc_hd__a32oi_1 sky130_fd_sc_hd__and2_0}} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set found {}
+  dict for {row insts} $rows {
+    foreach right $insts {
+      if {[[$right getMaster] getName] ne "sky130_fd_sc_hd__and2_0" || [$right getOrient] ne "R0"} {
+        continue
+      }
+      foreach left $insts {
+        if {[[$left getMaster] getName] eq "sky130_fd_sc_hd__a32oi_1" && [$left getOrient] eq "R0" &&
+            [[$left getBBox] xMax] == [[$right getBBox] xMin]} {
+          lappend found $right
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # session
 read_db [require_env SOURCE]
 set block [ord::get_db_block]
@@ -555,8 +585,10 @@ if {[info exists ::env(ROUTED_SLEW_NS)]} {
   set capacitance_nets [routed_capacitance_nets $block]
 }
 puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold, [llength $capacitance_nets] drivers over their capacitance limit"
+set npc_cells [npc_pairs $block]
+puts "eco: [llength $npc_cells] and2_0 cells abut an a32oi_1 (npc.2)"
 
-if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0} {
+if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0 && [llength $npc_cells] == 0} {
   puts "eco: no setup, hold, slew or capacitance violation, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
   # file copy keeps the source's date, cut to the second, which make would
   # take as older than the source; the copies are dated now
@@ -606,6 +638,9 @@ foreach entry $slew_nets {
 # net keeps its wires, so congestion is allowed in them.
 global_route -start_incremental -allow_congestion
 split_mixed_clock_nets $block $mixed
+foreach inst $npc_cells {
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+}
 set near_nets {}
 if {[llength $slew_nets]} {
   set near_nets [repair_routed_slew $block $slew_nets]
