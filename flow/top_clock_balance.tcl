@@ -217,9 +217,13 @@ proc balance_branches {keys} {
     set box [$driver getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # The first buffer drives the whole branch net and the others only the
+    # buffer after them, so the first is a clkbuf_16: a clkbuf_4 there left
+    # 1.67 ns of routed slew on the down branch's tree roots.
     for {set index 0} {$index < $number} {incr index} {
       incr count
-      insert_buffer -net [get_nets $name] -buffer_cell $delay_cell -location [list $x $y] \
+      set cell [expr {$index == 0 ? "sky130_fd_sc_hd__clkbuf_16" : $delay_cell}]
+      insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
         -buffer_name clk_balance_$count -net_name clknet_balance_$count
     }
     puts [format "clock balance: branch %s, %d buffers for %.3f ns" $name $number $deficit]
