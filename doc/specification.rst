@@ -561,9 +561,10 @@ the branch nets are balanced afterwards (``flow/top_clock_balance.tcl``).
 Each load of a branch net (a subtree or a clock gate) is a group, and the
 latest group's mean arrival at the slow corner is the target of every group.
 The delay that all groups of one branch lack goes in first, as a chain
-beside the branch's driver (a ``clkbuf_16`` next to the driver, then
-``clkbuf_4`` cells), and then ``clkbuf_4`` cells go in front of each
-group's load pin until its mean arrival is within 0.1 ns of the target. A quadrant's pin counts
+beside the branch's driver (``clkbuf_4`` cells, the last of which, driving
+the branch net, is a ``clkbuf_16``), and then ``clkbuf_4`` cells go in front
+of each group's load pin until its mean arrival is within 0.1 ns of the
+target. A quadrant's pin counts
 with its registers' own mean insertion (2.951 ns at the slow corner, from
 the quadrant's clock report), so that its registers and the top's meet.
 Each RAM clock pin and the front end's pin are then groups of their own,

@@ -218,14 +218,12 @@ proc balance_branches {keys} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     # Each buffer goes in between the branch net's loads and the buffer
-    # before it, so the last one drives the branch net. The first is a
-    # clkbuf_16 and the rest clkbuf_4 cells, so a branch with two or more
-    # buffers is driven by a clkbuf_4: in the release 1.2 layout up branch 0
-    # read 1.14 ns of routed slew at its tree roots, which the ECO mended
-    # with a buffer beside them.
+    # before it, so the last one drives the whole branch net and is a
+    # clkbuf_16. A clkbuf_4 there left 1.14 ns of routed slew at up branch
+    # 0's tree roots.
     for {set index 0} {$index < $number} {incr index} {
       incr count
-      set cell [expr {$index == 0 ? "sky130_fd_sc_hd__clkbuf_16" : $delay_cell}]
+      set cell [expr {$index == $number - 1 ? "sky130_fd_sc_hd__clkbuf_16" : $delay_cell}]
       insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
         -buffer_name clk_balance_$count -net_name clknet_balance_$count
     }
