@@ -511,16 +511,13 @@ is driven from inside it. The tree builder then balances the free registers
 against the two clock-gate branches (lanes and RLS engine). The top's trunk
 is drawn by ``flow/top_clock_trunk.tcl``. A root buffer beside the west pin
 drives the trunk net along the trunk channel to four station buffers, one at
-the centre of each RAM channel, and to one ``clkbuf_8`` above each
-quadrant's clock pin, which drives that pin alone. The partitions' registers
-lie about 3 ns below their pin, deeper than any of the top's below a
-station, so their pins take the clock from the trunk itself, one station
-earlier than in release 1.1. Each station drives two branch buffers. The up
-branch feeds the RAM, the capture band and, in the channel under it, the
-front end's clock pin. The down branch stands above the partition channel
-west of its quadrant and feeds the merger band's slice of that pitch. The
-tree builder buffers only the branch nets and the nets behind clock gates,
-so the trunk stays as drawn.
+the centre of each RAM channel. Each station drives three branch buffers.
+The up branch feeds the RAM, the capture band and, in the channel under it,
+the front end's clock pin. The partition branch drives the quadrant's clock
+pin alone. The down branch stands above the partition channel west of its
+quadrant and feeds the merger band's slice of that pitch. The tree builder
+buffers only the branch nets and the nets behind clock gates, so the trunk
+stays as drawn.
 
 A clock gate whose registers lie in more than one pitch gets a copy for each
 further pitch, on the same enable and test enable, which takes that pitch's
@@ -531,16 +528,8 @@ edge to edge over the capture band and the RAM channels, whose upper nets
 were drawn around the front end and broke the slew limit at the slow corner
 (1.6 to 1.7 ns), and each of the 16 FIFO entries' gates drove the whole
 merger band. With the copies, 51 in all (three for each of these 17 gates),
-no gated tree leaves its pitch. Each gate, or copy, is then split once more
-(``flow/clock_gate_split.tcl``): its clock pins are halved at the median of
-the longer side until a cluster holds at most 64 pins within 400 um, and
-each further cluster gets a copy at its middle. The gated trees are then
-shorter, while each gate still stops a subtree of its own. Gates
-at the leaves would shorten the trees further, but in the quadrant, where
-the RLS engines' gate is seldom open, the trunk to 368 gate copies switched
-every cycle and the clock network took 4.96 mW against 2.80 mW at tt
-(trial on the release 1.1 placement, run record Release 1.2 builds). The
-equivalence check of sign-off takes cloned gates as the same enable.
+no gated tree leaves its pitch. The equivalence check of sign-off takes
+cloned gates as the same enable.
 
 The tree builder's leaf nets behind the merger's FIFO entries held up to 30
 registers over 840 um, since each entry's registers run along the whole
@@ -558,13 +547,9 @@ of that estimate. On the third layout the clock pins' worst slew at tt was
 
 Because each of those nets is built as a tree of its own, the groups below
 the branch nets are balanced afterwards (``flow/top_clock_balance.tcl``).
-Each load of a branch net (a subtree or a clock gate) is a group, and the
-latest group's mean arrival at the slow corner is the target of every group.
-The delay that all groups of one branch lack goes in first, as a chain
-beside the branch's driver (``clkbuf_4`` cells, the last of which, driving
-the branch net, is a ``clkbuf_16``), and then ``clkbuf_4`` cells go in front
-of each group's load pin until its mean arrival is within 0.1 ns of the
-target. A quadrant's pin counts
+Each load of a branch net (a subtree or a clock gate) is a group, and
+``clkbuf_4`` cells go in front of its load pin until its mean arrival at the
+slow corner is within 0.1 ns of the latest group. A quadrant's pin counts
 with its registers' own mean insertion (2.951 ns at the slow corner, from
 the quadrant's clock report), so that its registers and the top's meet.
 Each RAM clock pin and the front end's pin are then groups of their own,

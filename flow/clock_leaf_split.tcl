@@ -8,8 +8,9 @@
 # gets one more level: its clock sinks are cut into clusters of at most
 # LEAF_SINKS pins within LEAF_SPAN_UM (width plus height), by halving the
 # larger side at the median, and each cluster gets a clock buffer at its
-# centre. Nets of the split clock gates are left as they are, since a gate
-# copy stands one level below the tree builder's leaves like a leaf buffer.
+# centre. Every register and macro clock pin of the top gets the same extra
+# level, so the depth of the tree stays even and the balancing that follows
+# sees the same groups.
 
 set leaf_block [ord::get_db_block]
 set leaf_dbu [$leaf_block getDbUnitsPerMicron]
@@ -72,18 +73,14 @@ foreach pair [lsort -unique -index 0 $leaf_named] {
 set leaf_nets {}
 foreach name [lsort [dict keys $leaf_points]] {
   set net [$leaf_block findNet $name]
-  set driver ""
+  set driven 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [[[$iterm getInst] getMaster] getName]
+      set driven 1
     }
   }
-  if {$driver eq ""} {
+  if {!$driven} {
     fail "clock leaf split: clock net $name has no driving cell"
-  }
-  # a split clock gate is its registers' leaf driver already
-  if {[string match sky130_fd_sc_hd__sdlclkp_* $driver]} {
-    continue
   }
   lappend leaf_nets [list $net [dict get $leaf_points $name]]
 }

@@ -102,15 +102,10 @@ TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_
 # +0.247 ns, flat +0.151 ns), so 0.3 ns on the views holds 0.2 ns flat.
 TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.3
 TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
-# Clock gates are copied for every cluster of at most 64 registers within
-# 400 um, which shortens the gated subtrees while each gate still stops a
-# subtree of its own (flow/clock_gate_split.tcl).
-TOP_CTS_ARGS += GATE_SPLIT_SINKS=64 GATE_SPLIT_SPAN_UM=400
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
 	PORT_CHAIN_CELL=sky130_fd_sc_hd__buf_8
 
 $(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/clock_leaf_split.tcl flow/top_port_chains.tcl \
-	  flow/clock_gate_split.tcl \
 	  flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) $(QUADRANT)/reports/clock_ss_100C_1v60.txt \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_CTS_ARGS))

@@ -186,53 +186,6 @@ foreach key [lsort [array names members]] {
     lappend group_keys $key
   }
 }
-# Delay that every group of a branch lacks goes in once, on the branch net
-# beside its driver, so that the groups need little of their own.
-proc balance_branches {keys} {
-  global block dbu count delay_cell target tolerance load_pin
-  set lacking [dict create]
-  foreach key $keys {
-    set net [get_nets -of_objects $load_pin($key)]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set deficit [expr {$target - [group_mean $key]}]
-    set name [get_full_name $net]
-    if {![dict exists $lacking $name] || $deficit < [dict get $lacking $name]} {
-      dict set lacking $name $deficit
-    }
-  }
-  set unit 0.25
-  foreach name [lsort [dict keys $lacking]] {
-    set deficit [dict get $lacking $name]
-    set number [expr {int(0.8 * $deficit / $unit)}]
-    if {$deficit < $tolerance || $number < 1} {
-      continue
-    }
-    set net [$block findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    # Each buffer goes in between the branch net's loads and the buffer
-    # before it, so the last one drives the whole branch net and is a
-    # clkbuf_16. A clkbuf_4 there left 1.14 ns of routed slew at up branch
-    # 0's tree roots.
-    for {set index 0} {$index < $number} {incr index} {
-      incr count
-      set cell [expr {$index == $number - 1 ? "sky130_fd_sc_hd__clkbuf_16" : $delay_cell}]
-      insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
-        -buffer_name clk_balance_$count -net_name clknet_balance_$count
-    }
-    puts [format "clock balance: branch %s, %d buffers for %.3f ns" $name $number $deficit]
-  }
-  estimate_parasitics -placement
-}
-
-balance_branches $group_keys
 balance_rounds $group_keys
 balance_rounds $macro_keys
 puts "clock balance: $count buffers"

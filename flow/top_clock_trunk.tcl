@@ -1,10 +1,9 @@
 # Clock trunk of the top. The clock enters on the west edge and runs along
-# the channel between the RAM row and the partitions. A buffer on the trunk
-# drives each partition's clock pin, and at each pitch a station buffer feeds
-# two branches: up the RAM channel to the RAM, the capture band and the front
-# end, and down the partition channel to the merger band. The tree builder
-# then buffers only the branch nets and the nets behind clock gates, so the
-# trunk stays as drawn.
+# the channel between the RAM row and the partitions. At each pitch a station
+# buffer feeds three branches: up the RAM channel to the RAM, the capture band
+# and the front end, straight down into the partition's clock pin, and down
+# the partition channel to the merger band. The tree builder then buffers only
+# the branch nets and the nets behind clock gates, so the trunk stays as drawn.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -137,9 +136,6 @@ proc clone_gates_by_pitch {} {
   puts "clock gates: $copies copies"
 }
 clone_gates_by_pitch
-if {[info exists ::env(GATE_SPLIT_SINKS)]} {
-  source [file join [file dirname [info script]] clock_gate_split.tcl]
-}
 
 set clock_net [[$block findBTerm clk] getNet]
 foreach index {0 1 2 3} {
@@ -209,12 +205,11 @@ foreach index {0 1 2 3} {
     lappend branch_nets $net
   }
 
-  # the partition's own pin, fed from the trunk itself, since the
-  # partition's registers lie deeper below their pin than any of the top's
+  # the partition's own pin
   set pin [lindex $branch_sinks(quadrant_$index) 0]
   set net [trunk_net clknet_quadrant_$index]
   set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
-  trunk_buffer clk_quadrant_$index clkbuf_8 $pin_x [expr {$trunk_y - 2 * $row_height}] $trunk $net
+  trunk_buffer clk_quadrant_$index clkbuf_8 $pin_x [expr {$trunk_y - 2 * $row_height}] $station $net
   $pin connect $net
 
   # down the partition channel west of the partition
