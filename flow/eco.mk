@@ -18,15 +18,14 @@ QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
 # and at the top, nets over 0.70 ns of extracted slew at the slow corner are
 # cut by their loads' places (0.75 ns is the limit) and lose their antenna
 # diodes, drivers over their capacitance limit get a buffer beside them, and
-# setup is repaired to a 0.3 ns margin, which holds 0.2 ns in flat timing
-# (flow/top.mk); a net that a round's routes push
+# setup is repaired to a 0.2 ns margin; a net that a round's routes push
 # over the limit is left to the next round. At 0.65 ns the step took 54
 # nets on the fifth layout, the clock trunk among them, whose copies cost
 # 0.64 ns of setup. The top's tie cells get one for each pin at placement
 # (flow/place.tcl). Clock nets are cut only over the limit. Hold is repaired
 # to 0.07 ns, so that the top keeps release 1.0's +0.060 ns at sign-off with
 # 10 ps for the spread between a changed net's estimate and its extraction.
-TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.07
+TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
 define eco_first_round
