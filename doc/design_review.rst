@@ -190,23 +190,32 @@ status table.
        group's delay before and after (``runs/release_1_1.rst``)
    * - R17
      - The top's clock is balanced by delay chains to its deepest gated
-       tree (4.8 ns of insertion at ss, 129 balance buffers, a trunk from
+       tree (4.9 ns of insertion at ss, 128 balance buffers, a trunk from
        the west edge), which costs clock-gate enables from ports and setup
        between pitches. The partition's insertion is 3.1 ns.
      - medium
-     - Not taken in release 1.1, whose clock structure stays as it was. Its
-       insertion, balance buffers and clock power are recorded by group as
-       the starting figures for the change.
-     - the clock and power figures of the release 1.1 builds
+     - Not taken in release 1.2 either. At the partition, only trees with a
+       clock gate at every leaf met 2.2 ns (2.160 ns routed), and then the
+       trunk to every gate copy switched each cycle (clock power 4.96 mW
+       against 2.80 mW, clock slew 191 ps at tt). At the top, split gates
+       and branch-level balancing gave 71 to 83 balance buffers and 4.32 ns
+       of mean arrival, but more clock power (9.11 against 8.28 mW) and a
+       port skew over sign-off's 0.5 ns. Both trees stay as in release 1.1;
+       the top's worst path is cut in the RTL instead.
+     - clock trials in run record Release 1.2 candidate
    * - R18
      - The partition's cells filled 55.1% of its core at placement with the
        port buffers and 57.6% routed, against the 54% of the requirements,
        while the README called it met.
      - low
-     - Utilization is stated against 54% with the port buffers in. Ordinary
-       port buffers bring it to 54.68% at placement, and the floorplan
-       check's window is the specification's 54 to 55%.
-     - ``make check-floorplan``; the miss of 0.68 points stays open
+     - Utilization is stated against 54% with the port buffers in. The
+       partition is synthesized with Han-Carlson carries and an ABC script
+       of more area recovery at a 9 ns target, and fills 53.60% at
+       placement and 56.35% routed. The floorplan check's window is 53 to
+       54%.
+     - ``make check-floorplan``, ``make area-quadrant``; run record Quadrant
+       area at placement; partition sign-off in the release 1.2 integration
+       build
    * - R19
      - The front end's early code edge lived only in the top SDC, as a
        derate on ``u_frontend``, and the views handed over carried the

@@ -550,3 +550,33 @@ is global routing's, in tracks. Area is the die.
      - not run
      - 518.42 x 932.96
      - Quadrant area at placement
+   * - partition clock trial: region trunk, gates at the leaves (release 1.1 placement)
+     - a71c4f8
+     - sign-off ``--only slack,clocks,power,electrical``
+     - +0.482
+     - 0
+     - +0.021
+     - 
+     - not run
+     - 518.42 x 932.96
+     - Release 1.2 candidate (clock power 4.964 mW, clock slew 191 ps at tt: rejected)
+   * - partition integration build of the release 1.2 candidate
+     - e0f02f3
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +0.358
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 518.42 x 932.96
+     - Release 1.2 candidate
+   * - top integration build: split gates, branch-level balancing
+     - c8f7e19
+     - sign-off, FAIL on clocks (port skew 0.635 ns)
+     - +0.237
+     - 0
+     - +0.072
+     - 64 cells (cap 70)
+     - 0
+     - 2,184.08 x 2,094.40
+     - Release 1.2 candidate

@@ -15,16 +15,16 @@ kaval_tdc,timed_endpoints,24194
 kaval_tdc,wire_length_um,1.82746e+06
 tdc_quadrant,bench_frame_cycles,512
 tdc_quadrant,bench_latency_cycles,11
-tdc_quadrant,cell_area_um2,261516
+tdc_quadrant,cell_area_um2,256904
 tdc_quadrant,core_area_um2,469542
 tdc_quadrant,die_area_um2,483665
 tdc_quadrant,excepted_endpoints,16
 tdc_quadrant,exceptions,4
-tdc_quadrant,hold_slack_ns,0.057835
+tdc_quadrant,hold_slack_ns,0.057743
 tdc_quadrant,multicycles,3
 tdc_quadrant,period_ns,13.333
-tdc_quadrant,power_mw,9.3909
-tdc_quadrant,setup_slack_ns,0.477108
-tdc_quadrant,synth_cells,23666
+tdc_quadrant,power_mw,9.33583
+tdc_quadrant,setup_slack_ns,0.357627
+tdc_quadrant,synth_cells,22290
 tdc_quadrant,timed_endpoints,18920
-tdc_quadrant,wire_length_um,821187
+tdc_quadrant,wire_length_um,866279

@@ -11,14 +11,76 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level, final layout](runs/kaval_tdc_layout.png)
 
-Release 1.1 is commit a30bf75. Two fresh clones of it with empty build
-folders, side by side, each ran `make signoff SIGNOFF_ARGS="-j 4"`, `make
-handoff`, `make stage-hashes` and `make figures`
-(`runs/release_1_1.rst`). Both signed each level off with `signoff`
-(SIGNOFF PASS, 29 passed on the partition `tdc_quadrant`, 31 passed on the
-top `kaval_tdc`), ran every own check, and gave the same SHA-256 for every
-stage's database of both levels, both GDS and the whole hand-off folder.
-Release 1.0 (commit e25515f) keeps its record in `runs/release_1_0.rst`.
+The latest release is 1.1, commit a30bf75 (`runs/release_1_1.rst`); release
+1.0 is commit e25515f (`runs/release_1_0.rst`). The main branch holds the
+release 1.2 candidate, whose layout was built and signed off in integration
+builds (`runs/release_1_2.rst`). The two fresh-clone builds that make a
+release have not been run for it, so it is not released.
+
+## Release 1.2 candidate
+
+| item | value |
+| --- | --- |
+| commit | @CAND@ (flow and constraints as built; records after it) |
+| run | integration builds in one build folder, each stage from the last one that changed (`runs/release_1_2.rst`) |
+| verdicts | partition SIGNOFF PASS (28 passed); top @TOP_VERDICT@ |
+| not run | the two fresh-clone release builds with `make stage-hashes` compared |
+
+Changes since release 1.1, each for an item of the review of release 1.1
+(Kaval-TDC design review, R17 to R24):
+
+- Clock trees (R17). Both trees stay as in release 1.1, and the R17 targets
+  are missed. At the partition, only trees with a clock gate at every leaf
+  met 2.2 ns of insertion (2.160 ns routed), but the trunk to 368 gate copies
+  then switched every cycle: 4.96 mW of clock power against 2.80 mW, and
+  191 ps of clock slew at tt. At the top, partition pins fed from the trunk,
+  gates split into clusters of 64 registers and branch-level balancing gave
+  71 to 83 balance buffers against 128 and a mean arrival of 4.32 ns against
+  4.9 ns, but 9.11 mW of clock power against 8.28 mW, a port skew of
+  0.635 ns against sign-off's 0.5 ns, and -0.250 ns of setup before the ECO
+  where release 1.1's tree read +0.616 ns. The trials are in the run record.
+- The top's worst path (`ts_ready` into the FIFO entries' gate enables and
+  the sequencer's credits). Credits come back a cycle after their beat
+  leaves, so `ts_ready` ends at a register beside its port, and the entries'
+  gate enables take `ts_ready` at their last gate. The bench passes with the
+  strobe-to-timestamp latency at 11 cycles.
+- Partition area (R18). Han-Carlson carries, an ABC script with more area
+  recovery at a 9 ns target, and setup repair to 0.3 ns at placement bring
+  the partition to 53.60% of its core at placement and 56.35% routed
+  (run record Quadrant area at placement). Its antennas wait for the antenna
+  stage after detailed routing, since the global repair's 751 diodes
+  overflowed the incremental route on the new placement, and its ECO turns
+  an `and2_0` that abuts an `a32oi_1` into an `and2_1`, since the pair broke
+  npc.2.
+- Front-end views (R19, R20, R24). The hand-off carries an early (1.0 ns)
+  and a late (4.5 ns) view at every corner, read with `-min` and `-max`, and
+  the front end's 15 mA in a table; the top constraints add a 10% check-arc
+  derate on the row select.
+- Partition views (R21) are characterised on sign-off's own extraction, and
+  flat timing fails below 0.2 ns of setup at ss or 0.05 ns of hold at ff.
+  The top repairs setup to 0.3 ns on its views, before routing and in its
+  ECO, so that flat timing keeps 0.2 ns.
+- Global route (R22) fails above 70 congested cells at the top.
+- Hand-off (R23). The parasitics carry the date of the newest commit that
+  changes a build input, an uncommitted tree is refused, the folder is
+  checked against its list and checksums, and `make tool-versions` lists the
+  tools and the outside files with their hashes.
+- The flow reads a setting with its default through one helper,
+  `env_value` in `flow/common.tcl`.
+
+Before and after (release 1.1 from its release builds; the candidate from
+its integration build, `make figures` and sign-off; insertion as mean late
+arrival / spread in ns):
+
+| figure | release 1.1 | release 1.2 candidate |
+| --- | --- | --- |
+| partition gated registers, ss / ff | 3.076 / 0.548, 1.151 / 0.221 | 3.260 / 0.584, 1.024 / 0.247 |
+| partition free registers, ss / ff | 3.135 / 0.435, 1.208 / 0.173 | 3.286 / 0.534, 1.149 / 0.157 |
+| partition clock cells | 328 `clkbuf_16`, 2 gates | 329 `clkbuf_16`, 2 gates |
+| partition power at tt, clock / total | 2.803 / 9.391 mW | 2.826 / 9.336 mW |
+| partition utilization, placement / routed | 54.68% / 57.33% | 53.60% / 56.35% |
+| partition setup at ss / hold at ff (sign-off) | +0.477 / +0.058 ns | +0.358 / +0.058 ns |
+@TOP_ROWS@
 
 ## Release 1.1
 
@@ -52,10 +114,6 @@ Changes since release 1.0, each for a finding of the review of release 1.0
   outputs at `buf_4`) and repair resizes them, while delay cells serve hold
   repair alone. The partition filled 54.68% of its core at placement in
   release 1.1 (55.09% with release 1.0's delay cells).
-- The partition is synthesized with Han-Carlson carries and an ABC script
-  of more area recovery, and repairs setup to 0.3 ns at placement. It fills
-  53.60% of the same core at placement, with +0.354 ns setup at ss
-  (runs/quadrant_area.rst).
 - The top repairs setup to 0.3 ns before routing, because the ECO can only
   size cells. Top setup at ss is +0.247 ns.
 - The top's ECO repairs hold to 0.07 ns (the partition's keeps 0.05 ns),
@@ -72,8 +130,10 @@ Changes since release 1.0, each for a finding of the review of release 1.0
 ## Targets and results
 
 Figures are from the release 1.1 builds (commit a30bf75,
-`runs/release_1_1.rst`), which gave the same figures. Figures resting on the
-typical-only RAM model or on the front end's own views are estimates.
+`runs/release_1_1.rst`), which gave the same figures, unless a row names
+another run. The release 1.2 candidate's figures are in its section above.
+Figures resting on the typical-only RAM model or on the front end's own
+views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
@@ -86,7 +146,7 @@ typical-only RAM model or on the front end's own views are estimates.
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
-| partition utilization 54% | 53.60% at placement with its port buffers (floorplan check window 53 to 54%); the routed layout is still release 1.1's | `make check-floorplan`, `make area-quadrant` | met at placement; routing not run |
+| partition utilization 54% | release 1.1: 54.68% at placement with its port buffers, 57.33% routed; candidate: 53.60% at placement, 56.35% routed (floorplan check window 53 to 54%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | release 1.1 not met; candidate met at placement |
 | static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.584%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
 | static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.584% | `make frontend-ir` (estimate) | met |
 | clock slew 150 ps at tt | partition 97.5 ps; top 106.2 ps | sign-off clocks | met |
@@ -121,7 +181,8 @@ their sign-off runs (Kaval-TDC integration notes, Hand-off views):
 | parasitics of each level at each corner | `kaval_tdc_<corner>.spef`, `tdc_quadrant_<corner>.spef` |
 | constraints of each mode for each level, port delays as numbers | `kaval_tdc.<mode>.<corner>.sdc`, `tdc_quadrant.<mode>.<corner>.sdc` |
 | partition abstract, timing models and budgets | `tdc_quadrant.lef`, `tdc_quadrant_<corner>.lib`, its SDC of each mode with the budgets |
-| front-end views, each with the late edge of the code window, the early edge being the top constraints' derate on `u_frontend` | `readout_frontend.lef`, `readout_frontend_<corner>.lib` |
+| front-end views, a late view (codes at 4.5 ns) and an early view (1.0 ns) at each corner, to be read with `read_liberty -max` and `-min` | `readout_frontend.lef`, `readout_frontend_<corner>.lib`, `readout_frontend_<corner>_early.lib` |
+| the front end's supply current, which its views do not state | `readout_frontend_power.csv` |
 
 `make flat-timing` times that folder's netlist, parasitics and constraints
 at ss, tt and ff. Every SDC names the sign-off constraint list that it was
@@ -136,56 +197,74 @@ those files is refused unless `HANDOFF_DIRTY=1` marks the folder, and
 
 ## Status
 
-Closed: specification, RTL (frozen at commit 12be263), bench with coverage,
-mutants and the clock-gate check in CI, constraints, scan and its shift
-simulations, the four-state simulation, both levels from RTL to a signed-off
-GDS, flat timing on the hand-off views at three corners, the hand-off folder
-with its constraint lists checked against sign-off, the integration notes,
-the partition's port budgets with the proof of the func-mode `scan_in`
-multicycle, a layout that rebuilds byte for byte, and releases 1.0 and 1.1.
+Closed: specification, RTL (frozen at commit 12be263, then changed at commit
+8c5c457 for the top's worst path, with the bench and the clock-gate check
+passing), bench with coverage, mutants and the clock-gate check in CI,
+constraints, scan and its shift simulations, the four-state simulation, both
+levels from RTL to a signed-off GDS in releases 1.0 and 1.1, flat timing on
+the hand-off views at three corners, the hand-off folder with its constraint
+lists, file list and checksums checked, early and late front-end views and
+the front end's current in the hand-off, the partition's views on sign-off's
+extraction, a congestion cap at the top's global route, the tool versions
+and outside files listed (`make tool-versions`), the integration notes, the
+partition's port budgets with the proof of the func-mode `scan_in`
+multicycle, a layout that rebuilds byte for byte, releases 1.0 and 1.1, and
+the partition at 53.60% of its core, signed off in the release 1.2
+integration build.
 
 Open:
-- The partition's new placement (53.60%) has not been taken through its
-  clock tree, routing and sign-off, so its +0.2 ns setup after routing is
-  not yet shown, and the top still uses release 1.1's views of it.
+- Release 1.2. @TOP_STATUS@ The two fresh-clone release builds were not
+  run.
+- The clock targets of review finding R17 (partition insertion at most
+  2.2 ns, top at most 3.5 ns, at most 32 balance buffers, 20% less clock
+  power at each level). Trees that met the insertion targets moved the clock
+  gates to the leaves and raised the clock power; both trees stay as in
+  release 1.1 (run record Release 1.2 candidate, Clock trials).
+- The partition's port budgets were not chosen again on a new top layout,
+  since no top of the candidate was signed off with time left; they are
+  release 1.1's.
 - The ECO's setup repair still neither inserts nor removes buffers. The
   cause of GRT-0703 is known: on a routed database the session holds no
   global route for a net that keeps its wires, and removing a buffer whose
   pins lie in different gcells joins two such routes, which OpenROAD 26Q2
   refuses and leaves the buffer's input undriven. Routing the changed nets
   after the edits cured it on release 1.0's top but crashed the repair on
-  another database (`addDirtyNet`), so it was taken back. The top meets its
-  0.2 ns margin instead by repairing setup to 0.3 ns before routing.
-- The clock tree keeps release 1.0's structure (review finding R17); its
-  starting figures are in `runs/release_1_1.rst`.
+  another database (`addDirtyNet`), so it was taken back.
 
 Weaknesses:
-- Flat setup is +0.151 ns at ss, under the top's 0.2 ns margin, so `make
-  flat-timing` fails. The path runs from `scan_in[32]` into `u_quadrant_3`,
-  where the partition's view gives 0.16 ns more setup credit than the flat
-  path through the same pin; the top's own sign-off reads +0.247 ns
-  (run record Partition views on sign-off's extraction).
-- The top's global route allows 60 congested cells, release 1.1's count, and
-  fails above it. More than half lie over `u_calibration_ram_3`, whose
-  port-1 pins face the die edge (run record Top congestion at global route).
+- Flat setup of release 1.1 is +0.151 ns at ss, under the top's 0.2 ns
+  margin, so `make flat-timing` fails on that hand-off. The path runs from
+  `scan_in[32]` into `u_quadrant_3`, where the partition's view gives
+  0.16 ns more setup credit than the flat path through the same pin (run
+  record Partition views on sign-off's extraction). The candidate repairs
+  the top's setup to 0.3 ns before routing for it; its ECO keeps 0.2 ns.
+- The top's global route allows 70 congested cells and fails above. The
+  cells lie over and beside `u_calibration_ram_3`'s port-1 pins, at the
+  RAMs' north edges and at the front end's west end (run record Top
+  congestion at global route).
+- The top's ECO with a 0.3 ns setup margin left one met3 antenna violation
+  through three antenna rounds, and a fourth round's layout came out with
+  -0.122 ns of hold at ss and 0.78 pF on front-end code nets; the cause was
+  not found. The ECO allows five rounds and repairs setup to 0.2 ns.
+- The top's mutant check catches 28 of 30 on the candidate's RTL: survivor
+  13 inverts the reset term of the capture gate's enable and survivor 15 a
+  partition gate's test enable, both of which change only when a gate opens
+  (`gate-check` refuses faults of that kind).
 - The front end's window is timed 10% wider on each side than the
-  specification's (0.90 to 4.95 ns), since sign-off takes views that are
-  alike at every corner as typical-only. The derate is tied to the 4.5 ns
-  of the view generator; a missing derate is refused by `make
-  flat-timing-bad`, a wrong factor is not.
+  specification's (0.90 to 4.95 ns) in sign-off, since sign-off takes views
+  that are alike at every corner as typical-only. The hand-off's views and
+  constraints carry the specification's 1.0 and 4.5 ns.
 - Port buffers are sized by repair on placement estimates: one partition
   input (`buf_1` on a `cfg_` net with 12 antenna diodes) broke the slew
   limit at routing and was mended by the ECO.
-- With delay cells out of the port buffers, hold repair in the partition
-  placed 151 `dlygate4sd3_1` on the `code_`, `cal_` and `cfg_` inputs,
-  where release 1.0's port delay cells had needed 91 of them.
-- The two clock-gate mutants survive each level's mutant check; the bench
-  cannot reach inside the flattened mutant build, so `gate-check` in CI
-  refuses them instead (`runs/bench_and_mutants.rst`).
+- The ECO turns an `and2_0` that abuts an `a32oi_1` into an `and2_1`
+  (npc.2); other abutting pairs that break npc.2 are found only by
+  sign-off's DRC.
 - Building a pin's centre point is written three times in the flow, and the
   ECO's capacitance step builds by hand what `insert_buffer` does.
-- Each RAM counts 11.4 mW (6.3 mA) in power and IR: sign-off adds the
-  limits' 7.2 mW to the 4.17 mW of its Liberty view on the workload.
+- Sign-off's IR gives each RAM 6.3 mA, the limits' macro_mw of 7.2 mW on top
+  of the 4.17 mW that the RAM's view states, which errs on the safe side for
+  the drop and overstates the RAMs' power.
 
 Limits that misstate the requirements: the lock's `cells` limits (26,000 at
 the top, 32,000 in the partition) are twice the requirements' estimates of
@@ -223,8 +302,9 @@ build, the clock-gate check with its two refused faults, the flow of
 `tdc_quadrant` through placement with its constraint, macro and supply
 checks, `signoff run --early` on both levels, the four-state simulation and
 its short-reset case, the floorplan and scan check with its refused cases,
-and the refused cases of the IR checks, of the `scan_in` proof and of the
-hand-off's constraint lists.
+and the refused cases of the IR checks, of the `scan_in` proof, of the
+congestion cap, of the hand-off's constraint lists and checksums and of the
+tool-version list.
 
 ## Build
 
@@ -234,7 +314,8 @@ hand-off's constraint lists.
 | `make gds-quadrant`, `make gds-top` | GDS of each level from its final database |
 | `make handoff` | the hand-off folder `build/handoff/` from both levels' final databases and sign-off runs |
 | `make flat-timing` | flat timing of the hand-off folder's netlist, parasitics and constraints |
-| `make handoff-bad`, `make flat-timing-bad`, `make flat-margin-bad` | the refused cases of the hand-off and flat-timing checks |
+| `make handoff-bad`, `make handoff-sums-bad`, `make flat-timing-bad`, `make flat-timing-early-bad`, `make flat-margin-bad` | the refused cases of the hand-off and flat-timing checks |
+| `make area-quadrant`, `make area-final-quadrant` | the partition's cell area by origin at placement and in the final layout (`area-breakdown-bad` shows a wrong netlist refused) |
 | `make congestion-cap-bad` | the top's congestion cap refusing release 1.1's report under a lower cap |
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
