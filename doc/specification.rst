@@ -201,7 +201,11 @@ launched and that have not yet been accepted at the output, and launches a
 read only while that count is below 17, the 16 entries of the output FIFO
 plus the output register. With ``ts_ready`` low for any length of time, the
 beats in flight therefore land in the FIFO and the readout pauses. No beat is
-lost, and the order of beats is kept.
+lost, and the order of beats is kept. An accepted beat returns its credit
+one cycle later, from a register beside the ``ts_ready`` port, so that
+``ts_ready`` does not cross the die to the sequencer. The count then stands
+one high for that cycle, which can hold a read back and never overfills the
+FIFO.
 
 ``shot_start`` is taken only while the sequencer is idle, that is before a
 frame's shot is taken or after its last read. A pulse at any other time,
