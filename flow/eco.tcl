@@ -704,9 +704,7 @@ for {set round 1} {1} {incr round} {
   if {$antennas <= $antennas_before} {
     break
   }
-  # On the release 1.2 top, net10136 kept one met3 violation (side area
-  # ratio 595 against 400) through three rounds, one diode a round.
-  if {$round == 5} {
+  if {$round == 3} {
     fail "$antennas antenna violations against $antennas_before before the edits, see $reports/eco_${tag}_antenna.rpt"
   }
   remove_fillers
