@@ -250,7 +250,7 @@ status table.
        alone. They move by at most 3 ps, and the top reads +0.247 ns with
        either set, so the gap lies on a path whose view arc is 0.16 ns
        optimistic. Flat timing now holds the top's margins (0.2 ns setup at
-       ss, 0.05 ns hold at ff) and fails on this layout.
+       ss, 0.05 ns hold at ff) and fails on release 1.1's layout.
      - run record Partition views on sign-off's extraction; ``make flat-timing``, whose miss stays
        open; ``make flat-margin-bad``
    * - R22
@@ -258,8 +258,10 @@ status table.
        their count grew from 4 at release 1.0 to 60 at release 1.1 without
        a record.
      - low
-     - The step fails above a cap of 60 cells, stated in the top's flow with
-       its reason, and the hot spots are recorded with their causes.
+     - The step fails above a cap of 70 cells, stated in the top's flow with
+       its reason (the integration build of release 1.2 left 64, all at the
+       three spots of release 1.1), and the hot spots are recorded with their
+       causes.
      - run record Top congestion at global route; ``make congestion-cap-bad``
    * - R23
      - The hand-off's SPEF carried the checked-out commit's date, so a

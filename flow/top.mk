@@ -95,11 +95,11 @@ TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_
 # buf_8 every 400 um in place of the buffers that repair strung on them
 # (flow/top_port_chains.tcl): scan_out[38] went from -0.014 to +0.900 ns
 # after repair on the placed tree (placement estimate, runs/runs.rst).
-# Setup is repaired to the ECO's own 0.3 ns before routing, because the ECO
-# on the routed database can only size cells (flow/eco.tcl). The top times
-# its partitions through their views, which read up to 0.16 ns more setup
-# credit than the flat netlist on a path into a partition (release 1.1: top
-# +0.247 ns, flat +0.151 ns), so 0.3 ns on the views holds 0.2 ns flat.
+# Setup is repaired to 0.3 ns before routing, because the ECO on the routed
+# database can only size cells (flow/eco.tcl) and must still end 0.2 ns
+# clear. The top times its partitions through their views, which read up to
+# 0.16 ns more setup credit than the flat netlist on a path into a partition
+# (release 1.1: top +0.247 ns, flat +0.151 ns).
 TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.3
 TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \

@@ -1,21 +1,19 @@
 Release 1.2 candidate
 =====================
 
-The release 1.2 candidate is commit @CAND@ for everything that the flow
-reads. Its layout was built in integration builds (one build folder, each
-stage run again from the last one whose inputs changed, commits a97894b to
-@CAND@) and signed off at both levels:
-
-- partition: ``signoff run signoff/tdc_quadrant.toml -j 4 --record`` on the
-  final database, SIGNOFF PASS, 28 passed (record written, not compared);
-- top: ``signoff run signoff/kaval_tdc.toml -j 8 --record``, @TOP_VERDICT@.
+The release 1.2 candidate is the main branch. Its layout was built in
+integration builds (one build folder, each stage run again from the last one
+whose inputs changed, commits a97894b to fa0492a). The partition signed off:
+``signoff run signoff/tdc_quadrant.toml -j 4 --record`` on its final
+database, SIGNOFF PASS, 28 passed (record written, not compared), with
+release 1.1's port budgets. The top did not: three integration builds ran
+to the ECO or to sign-off, and none passed (below).
 
 The two fresh-clone builds that make a release (``make signoff``, ``make
-handoff``, ``make stage-hashes`` and ``make figures`` in each, compared
-byte for byte) were not run, because the integration builds took the
-session: the top was routed four times, once for each of the faults below,
-and a release pair takes about two hours. The candidate is therefore not
-released, and no stage hash of it is recorded.
+handoff``, ``make stage-hashes`` and ``make figures`` in each, compared byte
+for byte) were not run, nor were ``make handoff``, flat timing or the choice
+of the partition's budgets on a candidate top. The candidate is therefore
+not released, and no stage hash of it is recorded.
 
 Faults found and fixed on the way, each in the commit named:
 
@@ -46,10 +44,13 @@ Faults found and fixed on the way, each in the commit named:
    * - the top's global route left 64 congested cells, over the cap of 60
      - cap 70, all cells at release 1.1's three spots
      - c8f7e19
-   * - the top's ECO left one met3 antenna violation (``net10136``) after
-       three rounds
-     - up to five rounds; the fourth was clean
-     - bf1f3dc
+   * - the top's ECO left one met3 antenna violation (``net10136``, side
+       area ratio 595 against 400) after three rounds
+     - not fixed: with five rounds the fourth was clean of antennas, but its
+       layout read -0.122 ns of hold at ss, 0.78 pF on
+       ``u_frontend/code[19]`` and 0.40 pF on ``clk``, so three rounds were
+       restored
+     - bf1f3dc, fa0492a
 
 Partition
 ---------
@@ -223,7 +224,9 @@ to every copy, as in the partition. Routed, it did not hold:
      - setup -0.250 ns at ss before the ECO (stopped there)
    * - release 1.1's top tree
      - 133
-     - setup +0.616 ns at ss before the ECO
+     - setup +0.616 ns at ss before the ECO; ECO round 1 left one met3
+       antenna violation after three antenna rounds (ECO setup margin 0.3
+       and 0.2 ns alike)
 
 The top's worst path
 --------------------
@@ -312,7 +315,10 @@ Verilog, the RAM's views, the extraction rules, the KLayout technology and
 Open
 ----
 
-@TOP_OPEN@
+- The top: its ECO with release 1.1's tree cannot clear one met3 antenna
+  violation on the candidate's layout. The ECO's routed-slew step also cut
+  the clock trunk there (``clknet_trunk``, 4 loads, 3 new drivers), which it
+  did not do at release 1.1. Neither cause was traced.
 - The two fresh-clone release builds of the candidate, with their stage
   hashes compared.
 - The partition's port budgets, to be chosen again on the candidate's top

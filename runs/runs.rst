@@ -580,3 +580,13 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 2,184.08 x 2,094.40
      - Release 1.2 candidate
+   * - top integration builds: release 1.1's tree, ECO setup margin 0.3 and 0.2 ns
+     - 13b1d92, 3dcf48d
+     - ECO round 1, stopped (one met3 antenna violation after three rounds; broken layout after a fourth)
+     - +0.616 before the ECO
+     - 0
+     - +0.054 before the ECO
+     - 53 cells (cap 70)
+     - not run
+     - 2,184.08 x 2,094.40
+     - Release 1.2 candidate

@@ -13,18 +13,19 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 The latest release is 1.1, commit a30bf75 (`runs/release_1_1.rst`); release
 1.0 is commit e25515f (`runs/release_1_0.rst`). The main branch holds the
-release 1.2 candidate, whose layout was built and signed off in integration
-builds (`runs/release_1_2.rst`). The two fresh-clone builds that make a
-release have not been run for it, so it is not released.
+release 1.2 candidate. Its partition was built and signed off in an
+integration build, but its top was not signed off, and the two fresh-clone
+builds that make a release were not run, so it is not released
+(`runs/release_1_2.rst`).
 
 ## Release 1.2 candidate
 
 | item | value |
 | --- | --- |
-| commit | @CAND@ (flow and constraints as built; records after it) |
-| run | integration builds in one build folder, each stage from the last one that changed (`runs/release_1_2.rst`) |
-| verdicts | partition SIGNOFF PASS (28 passed); top @TOP_VERDICT@ |
-| not run | the two fresh-clone release builds with `make stage-hashes` compared |
+| partition | integration build at commit e0f02f3 (views from c427c25), SIGNOFF PASS (28 passed) with release 1.1's port budgets |
+| top | three integration builds, none signed off: the first (split gates, branch-level balancing) failed sign-off's clocks check on port skew (0.635 ns against 0.5 ns), and the two with release 1.1's tree stopped in the ECO (one met3 antenna violation after three rounds; with five rounds the layout read -0.122 ns of hold at ss) |
+| not run | the two fresh-clone release builds, `make handoff`, flat timing and the budget choice on a candidate top |
+| record | `runs/release_1_2.rst` |
 
 Changes since release 1.1, each for an item of the review of release 1.1
 (Kaval-TDC design review, R17 to R24):
@@ -58,8 +59,8 @@ Changes since release 1.1, each for an item of the review of release 1.1
   derate on the row select.
 - Partition views (R21) are characterised on sign-off's own extraction, and
   flat timing fails below 0.2 ns of setup at ss or 0.05 ns of hold at ff.
-  The top repairs setup to 0.3 ns on its views, before routing and in its
-  ECO, so that flat timing keeps 0.2 ns.
+  The top still repairs setup to 0.3 ns before routing and to 0.2 ns in its
+  ECO.
 - Global route (R22) fails above 70 congested cells at the top.
 - Hand-off (R23). The parasitics carry the date of the newest commit that
   changes a build input, an uncommitted tree is refused, the folder is
@@ -80,7 +81,7 @@ arrival / spread in ns):
 | partition power at tt, clock / total | 2.803 / 9.391 mW | 2.826 / 9.336 mW |
 | partition utilization, placement / routed | 54.68% / 57.33% | 53.60% / 56.35% |
 | partition setup at ss / hold at ff (sign-off) | +0.477 / +0.058 ns | +0.358 / +0.058 ns |
-@TOP_ROWS@
+| top | release 1.1: setup +0.247 ns, hold +0.071 ns, 128 balance buffers, clock power 8.282 mW | not signed off (see above) |
 
 ## Release 1.1
 
@@ -213,8 +214,10 @@ the partition at 53.60% of its core, signed off in the release 1.2
 integration build.
 
 Open:
-- Release 1.2. @TOP_STATUS@ The two fresh-clone release builds were not
-  run.
+- Release 1.2. The top of the candidate was not signed off: with release
+  1.1's tree its ECO leaves one met3 antenna violation after three rounds
+  (`net10136`, side area ratio 595 against 400), and a fourth round's
+  layout was broken. The two fresh-clone release builds were not run.
 - The clock targets of review finding R17 (partition insertion at most
   2.2 ns, top at most 3.5 ns, at most 32 balance buffers, 20% less clock
   power at each level). Trees that met the insertion targets moved the clock
@@ -236,16 +239,16 @@ Weaknesses:
   margin, so `make flat-timing` fails on that hand-off. The path runs from
   `scan_in[32]` into `u_quadrant_3`, where the partition's view gives
   0.16 ns more setup credit than the flat path through the same pin (run
-  record Partition views on sign-off's extraction). The candidate repairs
-  the top's setup to 0.3 ns before routing for it; its ECO keeps 0.2 ns.
+  record Partition views on sign-off's extraction). No top of the candidate
+  was signed off to show whether the gap remains.
 - The top's global route allows 70 congested cells and fails above. The
   cells lie over and beside `u_calibration_ram_3`'s port-1 pins, at the
   RAMs' north edges and at the front end's west end (run record Top
   congestion at global route).
-- The top's ECO with a 0.3 ns setup margin left one met3 antenna violation
-  through three antenna rounds, and a fourth round's layout came out with
-  -0.122 ns of hold at ss and 0.78 pF on front-end code nets; the cause was
-  not found. The ECO allows five rounds and repairs setup to 0.2 ns.
+- The top's ECO left one met3 antenna violation through three antenna
+  rounds with either setup margin (0.3 and 0.2 ns), and a fourth round's
+  layout came out with -0.122 ns of hold at ss and 0.78 pF on front-end code
+  nets; the cause was not found.
 - The top's mutant check catches 28 of 30 on the candidate's RTL: survivor
   13 inverts the reset term of the capture gate's enable and survivor 15 a
   partition gate's test enable, both of which change only when a gate opens
