@@ -532,28 +532,20 @@ proc last_round_check {figures} {
 # release 1.1, so each such and2_0 becomes an and2_1 and its nets are routed
 # again.
 proc npc_pairs {block} {
-  set rows [dict create]
+  set edges [dict create]
   foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {$name in {sky130_fd_sc_hd__a32oi_1 sky130_fd_sc_hd__and2_0}} {
-      dict lappend rows [[$inst getBBox] yMin] $inst
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__a32oi_1" && [$inst getOrient] eq "R0"} {
+      dict set edges "[[$inst getBBox] yMin] [[$inst getBBox] xMax]" 1
     }
   }
   set found {}
-  dict for {row insts} $rows {
-    foreach right $insts {
-      if {[[$right getMaster] getName] ne "sky130_fd_sc_hd__and2_0" || [$right getOrient] ne "R0"} {
-        continue
-      }
-      foreach left $insts {
-        if {[[$left getMaster] getName] eq "sky130_fd_sc_hd__a32oi_1" && [$left getOrient] eq "R0" &&
-            [[$left getBBox] xMax] == [[$right getBBox] xMin]} {
-          lappend found $right
-        }
-      }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" && [$inst getOrient] eq "R0" &&
+        [dict exists $edges "[[$inst getBBox] yMin] [[$inst getBBox] xMin]"]} {
+      lappend found $inst
     }
   }
-  return [lsort -unique $found]
+  return $found
 }
 
 # session
