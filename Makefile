@@ -202,19 +202,14 @@ $(QUADRANT)/views_place/tdc_quadrant.lef: $(QUADRANT)/4_place.odb $(QUADRANT)/st
 # alone. The views are characterised on it, since sign-off's timing and the
 # hand-off's SPEF read it too. The flow's own extraction lacks the kit's via
 # resistances. The run empties its folder and refuses one that holds files
-# it did not write, so the folder is its own and is not made beforehand.
+# it did not write, such as the empty folder that the run macro makes, so the
+# folder is removed first.
 QUADRANT_SIGNOFF_EXTRACT := $(QUADRANT)/signoff_extract
 QUADRANT_SIGNOFF_SPEFS := $(foreach corner,$(CORNERS),$(QUADRANT_SIGNOFF_EXTRACT)/parasitics/$(corner).spef)
 
 $(QUADRANT_SIGNOFF_SPEFS) &: $(QUADRANT)/6_final.odb signoff/tdc_quadrant.toml signoff/tdc_quadrant.limits.toml
-	@rm -rf $(QUADRANT_SIGNOFF_EXTRACT)
-	@mkdir -p $(QUADRANT)/logs
-	@echo "$(QUADRANT)/logs/9_signoff_extract"
-	@start=$$(date +%s); \
-	  signoff run signoff/tdc_quadrant.toml -j 4 --only parasitics --out $(QUADRANT_SIGNOFF_EXTRACT) \
-	    > $(QUADRANT)/logs/9_signoff_extract.log 2>&1 || \
-	    { tail -40 $(QUADRANT)/logs/9_signoff_extract.log; echo "FAIL: $(QUADRANT)/logs/9_signoff_extract.log"; exit 1; }; \
-	  echo "$(QUADRANT)/logs/9_signoff_extract took $$(( $$(date +%s) - start )) s" | tee -a $(QUADRANT)/logs/9_signoff_extract.log
+	$(call run,rm -rf $(QUADRANT_SIGNOFF_EXTRACT) && \
+	  signoff run signoff/tdc_quadrant.toml -j 4 --only parasitics --out $(QUADRANT_SIGNOFF_EXTRACT),$(QUADRANT)/logs/9_signoff_extract.log)
 	@grep -q "^PASS  *parasitics" $(QUADRANT)/logs/9_signoff_extract.log || \
 	  { tail -5 $(QUADRANT)/logs/9_signoff_extract.log; echo "FAIL: sign-off's parasitics check did not pass"; exit 1; }
 	@cmp -s $(QUADRANT_SIGNOFF_EXTRACT)/layout/final.odb $< || \
