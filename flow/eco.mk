@@ -1,9 +1,6 @@
-# Timing ECO on the last routed database of each level, timed on its own
-# extraction at the slow and the fast corner. Round 1 starts from the
-# antenna stage; round 2 starts from round 1's database and the extraction
-# that round 1 made of it, for what the routes of round 1's edits changed.
-# The top has a third round on the same terms, for what round 2's routes
-# changed. A round with nothing to mend copies its database.
+# Timing ECO rounds on the routed database, each timed on the previous
+# round's extraction at ss and ff. A round with nothing to mend copies its
+# database.
 .PHONY: eco-quadrant eco-top
 
 ECO_FROM := 6_3_antenna
@@ -12,19 +9,10 @@ ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco-quadrant: $(QUADRANT)/6_final.odb
 eco-top: $(TOP_BUILD)/6_final.odb
 
-# flip-flops on branch nets of either level's tree go behind a buffer of
-# their own (flow/eco.tcl)
 QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
-# and at the top, nets over 0.70 ns of extracted slew at the slow corner are
-# cut by their loads' places (0.75 ns is the limit) and lose their antenna
-# diodes, drivers over their capacitance limit get a buffer beside them, and
-# setup is repaired to a 0.2 ns margin; a net that a round's routes push
-# over the limit is left to the next round. At 0.65 ns the step took 54
-# nets on the fifth layout, the clock trunk among them, whose copies cost
-# 0.64 ns of setup. The top's tie cells get one for each pin at placement
-# (flow/place.tcl). Clock nets are cut only over the limit. Hold is repaired
-# to 0.07 ns, so that the top keeps release 1.0's +0.060 ns at sign-off with
-# 10 ps for the spread between a changed net's estimate and its extraction.
+# At the top, data nets over 0.70 ns of extracted slew at ss are cut (the
+# limit is 0.75 ns). Hold is repaired to 0.07 ns, which leaves 10 ps for the
+# spread between a changed net's estimate and its extraction.
 TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views

@@ -41,8 +41,7 @@ proc write_figures {figures path} {
   report_check_types -max_slew -max_capacitance -violators >> $path
 }
 
-# Every instance with its master, origin and orientation, and every signal
-# net with its pins, to tell afterwards what the edits changed.
+# snapshots, to tell what the edits changed
 proc placement_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
@@ -84,8 +83,7 @@ proc changed_insts {block placement} {
   return $changed
 }
 
-# Cells that the edits left alone are locked, so that legalization moves
-# only new and resized ones.
+# legalization moves only new and resized cells
 proc lock_unchanged {block placement} {
   set changed [changed_insts $block $placement]
   set locked {}
@@ -114,9 +112,7 @@ proc unrouted_nets {block} {
   return $names
 }
 
-# The wires of a net whose pins changed or moved are removed, and the net
-# is routed again from its updated guides. Nets given as unrouted lose any
-# wires as well.
+# nets whose pins changed or moved are routed again from new guides
 proc destroy_touched_wires {block placement connections {unrouted {}}} {
   set changed [changed_insts $block $placement]
   set touched {}
@@ -152,8 +148,7 @@ proc legalize {block placement} {
 }
 
 # DRT-1231 (a pin without access point) can stop the router on a net that
-# the edits did not touch. That net's wires are removed and the route is
-# run again.
+# the edits did not touch, so its wires are removed and the route repeated.
 proc route_detailed {block round} {
   for {set attempt 1} {1} {incr attempt} {
     set command [list detailed_route -output_drc $::reports/eco_${::tag}_route_drc_$round.rpt -verbose 1]
@@ -186,11 +181,8 @@ proc route_detailed {block round} {
   }
 }
 
-# A flip-flop on a branch net of the clock tree, beside the buffers of the
-# next level, sees that long net's slew and is clocked a buffer earlier than
-# its neighbours. Such flip-flops are moved behind a buffer of the leaf
-# size at their centroid. Clock gates and macro clock pins stay where the
-# tree put them.
+# Flip-flops on a clock net that also drives tree buffers are clocked a
+# buffer early, so they move behind a clkbuf_16 of their own.
 proc mixed_clock_nets {block} {
   set mixed [dict create]
   foreach net [$block getNets] {
@@ -248,23 +240,10 @@ proc split_mixed_clock_nets {block mixed} {
   }
 }
 
-# Routed slew. A net that the router drew around the front end or through
-# crowded channels can extract at twice the capacitance of its placement
-# estimate, which repair_design judges by, so it leaves it. Each net with a
-# load over the threshold (the slow corner's extracted slew) is cut by
-# where its loads lie, in groups of at most 16 within 200 um
-# (median_clusters): a clock net gets a copy of its driver, on the same
-# input, at each further group, so that the tree keeps its depth; a data
-# net gets a buffer halfway between its driver and each group that is more
-# than 100 um away.
-# A clock net is cut only over its limit, since its new drivers move the
-# latency of every sink behind them: on the sixth top layout the trunk at
-# 0.706 ns got three, and setup fell to -0.914 ns on the clock gates.
-# Clock nets are told by their signal type, not by the driver's cell. Hold
-# repair and placement put clkbuf cells on data nets, and in the build at
-# commit 08d1c43 hold10746 (clkbuf_4) drove RAM input din0[5] at 0.875 ns
-# through all three rounds, cut as a clock net whose only group stayed with
-# its driver.
+# routed slew
+# Long nets can extract at twice their placement estimate, which
+# repair_design judges by. Clock nets are told by signal type, since hold
+# repair puts clkbuf cells on data nets.
 proc routed_slew_nets {block threshold clock_threshold} {
   set found {}
   foreach net [$block getNets] {
@@ -295,12 +274,9 @@ proc routed_slew_nets {block threshold clock_threshold} {
   return [lsort -index 0 $found]
 }
 
-# Routed capacitance. A driver over its capacitance limit on the extracted
-# wires (the third layout's RAM output at 28.31 fF against 27.56 fF) gets a
-# buffer beside its pin that takes all its loads, so that it drives only
-# that buffer's input, and so does the driver of a routed-slew net whose
-# loads all lie near it. The drivers come from the timer's own report, and a
-# line of it that is not read stops the round.
+# routed capacitance
+# A driver over its limit, or too weak for a net whose loads all lie near
+# it, gets a buffer beside its pin that takes every load.
 proc routed_capacitance_nets {block} {
   set text ""
   tee -variable text {report_check_types -max_capacitance -violators}
@@ -331,7 +307,6 @@ proc repair_routed_capacitance {block nets near_names} {
   set count 0
   foreach entry $nets {
     lassign $entry name net driver
-    # names carry the round, since a second round starts from the first's
     set inst [odb::dbInst_create $block $master eco_cap_${::tag}_$count]
     set new_net [odb::dbNet_create $block eco_cap_net_${::tag}_$count]
     if {$inst eq "NULL" || $new_net eq "NULL"} {
@@ -362,11 +337,8 @@ proc repair_routed_capacitance {block nets near_names} {
   puts "eco: $count buffers beside drivers, for routed capacitance or for routed slew near the driver"
 }
 
-# The antenna diodes of a net that the routed-slew step cuts were placed for
-# its old route and stay on the driver's side of the new buffers, where the
-# fourth layout's net9066 kept 1.322 ns of slew from two of them. They are
-# removed before the cut, and the antenna repair after the route places what
-# the new wires need.
+# Diodes of a net that is cut were placed for its old route and would stay
+# on the driver's side, so they go before the cut.
 proc remove_slew_diodes {block nets} {
   set count 0
   foreach entry $nets {
@@ -387,11 +359,8 @@ proc remove_slew_diodes {block nets} {
   close_diode_name_gaps $block
 }
 
-# repair_antennas names its diodes ANTENNA_<n> from the first free n
-# upwards and fails on the next taken name (a segmentation fault in
-# setDiodeLoc on the fifth top layout, after 42 diodes were removed). The
-# highest-numbered diodes therefore take the names of the removed ones, so
-# that the numbers run without a gap.
+# repair_antennas names diodes ANTENNA_<n> from the first free n and
+# crashes on the next taken name, so the numbers are closed up.
 proc close_diode_name_gaps {block} {
   set numbers {}
   foreach inst [$block getInsts] {
@@ -453,7 +422,7 @@ proc repair_routed_slew {block nets} {
     set groups [lsort -integer -index 0 $groups]
     set near 0
     if {$clock} {
-      # the nearest group stays with the driver
+      # nearest group stays with the driver
       set groups [lrange $groups 1 end]
       set inputs {}
       foreach iterm [$driver_inst getITerms] {
@@ -469,9 +438,7 @@ proc repair_routed_slew {block nets} {
         }
       }
       set groups $kept
-      # with every load near the driver, the driver itself is too weak for
-      # its wire: the sixth top layout kept an o31ai_4 at 0.78 ns through
-      # three rounds, since repair_design times such a net on estimates
+      # every load near the driver: the driver is too weak
       if {[llength $groups] == 0} {
         lappend near_nets $entry
         set near 1
@@ -479,7 +446,6 @@ proc repair_routed_slew {block nets} {
     }
     foreach group $groups {
       lassign $group distance x y members
-      # names carry the round, since a second round starts from the first's
       set inst [odb::dbInst_create $block [expr {$clock ? $master : $buffer}] eco_slew_${::tag}_$count]
       set new_net [odb::dbNet_create $block eco_slew_net_${::tag}_$count]
       if {$inst eq "NULL" || $new_net eq "NULL"} {
@@ -489,7 +455,7 @@ proc repair_routed_slew {block nets} {
       if {$clock} {
         $new_net setSigType CLOCK
         $inst setLocation $x $y
-        # a copy of a clock gate takes its enable as well as its clock
+        # a gate's copy takes its enable too
         foreach {pin input} $inputs {
           [$inst findITerm $pin] connect $input
         }
@@ -511,9 +477,7 @@ proc repair_routed_slew {block nets} {
   return $near_nets
 }
 
-# The extraction uses the rules that sign-off extracts with, so a pin over
-# its slew or capacitance limit after the last round fails the step rather
-# than sign-off's electrical check.
+# the last round fails on its own extraction, with sign-off's rules
 proc last_round_check {figures} {
   if {![info exists ::env(ECO_LAST_ROUND)] || !$::env(ECO_LAST_ROUND)} {
     return
@@ -526,11 +490,8 @@ proc last_round_check {figures} {
   }
 }
 
-# Cells that break the kit's npc.2 spacing (0.27 um) where they abut: an
-# and2_0 with an a32oi_1 on its left, both unflipped, on the 53.6% partition
-# placement. An and2_1 has the same outline and passed beside an a32oi_1 in
-# release 1.1, so each such and2_0 becomes an and2_1 and its nets are routed
-# again.
+# An unflipped and2_0 abutting an unflipped a32oi_1 on its left breaks
+# npc.2, and an and2_1 of the same outline does not.
 proc npc_pairs {block} {
   set edges [dict create]
   foreach inst [$block getInsts] {
@@ -582,8 +543,7 @@ puts "eco: [llength $npc_cells] and2_0 cells abut an a32oi_1 (npc.2)"
 
 if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0 && [llength $npc_cells] == 0} {
   puts "eco: no setup, hold, slew or capacitance violation, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
-  # file copy keeps the source's date, cut to the second, which make would
-  # take as older than the source; the copies are dated now
+  # copies are dated now, since make would take the source's date as older
   file copy -force [require_env SOURCE] $result
   file mtime $result [clock seconds]
   write_def [require_env DEF]
@@ -615,8 +575,7 @@ set antennas_before [check_antennas]
 
 # edits
 remove_fillers
-# The diodes go before the snapshots, since a renamed diode would count as
-# a moved cell, and the routed-slew nets are routed again in any case.
+# diodes go before the snapshots, since a renamed diode counts as moved
 if {[llength $slew_nets]} {
   remove_slew_diodes $block $slew_nets
 }
@@ -626,8 +585,7 @@ set slew_names [dict create]
 foreach entry $slew_nets {
   dict set slew_names [lindex $entry 0] 1
 }
-# Global routes only guide the nets that are routed again, since every other
-# net keeps its wires, so congestion is allowed in them.
+# congestion allowed, since only the nets routed again follow the guides
 global_route -start_incremental -allow_congestion
 split_mixed_clock_nets $block $mixed
 foreach inst $npc_cells {
@@ -645,43 +603,24 @@ foreach entry $near_nets {
 if {[llength $buffered_nets]} {
   repair_routed_capacitance $block $buffered_nets $near_names
 }
-# Untouched nets keep their extracted parasitics. Without a source, nets that
-# repair_design changes would be timed with no wire at all, so they are
-# estimated from placement. No fanout limit is set, since sign-off judges
-# none and every split net has to be routed again.
+# Untouched nets keep their extracted parasitics, and nets that repair
+# changes are estimated from placement rather than timed with no wire.
 est::set_parasitics_src placement
 repair_design
-# Changed nets are timed on global-route estimates until they are routed, so
-# both margins allow 50 ps for the spread against extraction by default.
-# ECO_SETUP_MARGIN sets a wider setup margin: on the fourth top layout a
-# fix judged at +0.073 ns came out at -0.019 ns once routed.
 set setup_margin [env_value ECO_SETUP_MARGIN 0.05]
-# Setup repair inserts no buffers: rebuffering builds its trees from global
-# routes, which the incremental routing holds only for the nets that it
-# routes again, and on the fifth top layout's second round it stopped with
-# RSZ-0074 on a clock-gate enable that kept its wires. Nor does it remove
-# buffers: removing one joins the global routes of its two nets at its pins,
-# the router holds no route for a net that keeps its wires, and where A and X
-# lie in different gcells it stops with GRT-0703 (no routing segment at the
-# pin's position) and leaves the buffer's input undriven (wire9623 in the
-# release build of the sixth top layout). Sizing, pin swaps and cloning stay.
+# No buffering or buffer removal, since both need global routes of nets
+# that keep their wires (RSZ-0074, and GRT-0703 with an undriven input).
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
-# ECO_HOLD_MARGIN sets a wider hold margin: the top's worst hold at ff, on a
-# path between two FIFO entries, came out at +0.059 ns with 0.05, 1 ps under
-# release 1.0's +0.060 ns.
 repair_hold [env_value ECO_HOLD_MARGIN 0.05]
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
 global_route -end_incremental -allow_congestion
 
 # antennas, fill and detailed route
-# Decap and fill go in before each route, so that the router sees them, and
-# come out again when diodes need sites.
 for {set round 1} {1} {incr round} {
   set placement [placement_state $block]
   set connections [connection_state $block]
-  # the antenna repair draws wires from global routes on nets that have none
-  # and leaves them behind, unconnected, so those nets are cleared again
+  # repair_antennas leaves wires drawn from global routes on unrouted nets
   set unrouted [unrouted_nets $block]
   set locked [lock_unchanged $block $placement]
   repair_antennas $::diode_cell -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
@@ -711,8 +650,8 @@ write_def [require_env DEF]
 write_verilog [require_env VERILOG]
 
 # timing on the routed edits
-# Extraction rewrites every wire in its own order, which the router cannot
-# read back (DRT-1010), so it runs only once the database is written.
+# Extraction reorders the wires, which the router cannot read back
+# (DRT-1010), so it runs after the database is written.
 foreach corner $::corners {
   set spef [file dirname $result]/spef/eco_${tag}_$corner.spef
   file mkdir [file dirname $spef]

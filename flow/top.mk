@@ -61,18 +61,15 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/pdn.sig
 	$(call run,SOURCE=$< RESULT=$@ $(OPENROAD) flow/top_pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
 # placement
-# Output ports get buf_4 buffers in place of buffer_ports' delay cell, which
-# cost the third layout's scan output 0.626 ns of its 0.153 ns miss; the RAMs'
-# constant pins, on two tie cells at the east edge, get a tie cell each
-# (runs/runs.rst).
+# Output ports get buf_4 in place of buffer_ports' delay cell, which is too
+# slow for the long output nets, and each RAM constant pin its own tie cell.
 TOP_PLACE_ARGS := OUTPUT_BUFFER=sky130_fd_sc_hd__buf_4 TIE_SEPARATION_UM=2
 
 $(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
 	  $(QUADRANT_PLACE_VIEWS) FORCE
 	$(call signature,$(TOP_PLACE_ARGS))
 
-# Two sessions: the mirroring reads the legalized database in a session of
-# its own, which makes its choice between tied cells repeat (flow/place.tcl).
+# mirroring in a session of its own, so that it repeats (flow/place.tcl)
 TOP_PLACE_RUN = SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports \
 	  ROUTING_LAYERS=met1-met5 SCAN_EDGE=west SCAN_CHAINS="$(SCAN_CHAINS)" $(TOP_PLACE_ARGS) \
 	  $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views_place)") \
@@ -85,21 +82,12 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/place.sig
 # clock trunk, tree and timing repair, with the views of the routed partition
 TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_macro_libs,$(corner),views)")
 
-# Leaf split: at most 10 clock pins within 120 um behind each leaf buffer
-# (flow/clock_leaf_split.tcl). Repair: the top's long nets extract at about
-# twice the estimated capacitance, hence wider margins and a longest wire of
-# 600 um (runs/runs.rst); margins of 50 and 40 stopped repair_design with a
-# segmentation fault.
+# The top's long nets extract at about twice their estimate, hence the wider
+# repair margins and a longest wire; margins of 50 and 40 crash repair_design.
 TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_MARGIN=25 MAX_WIRE_UM=600
-# Output paths whose driver lies over 500 um from the port get a chain of
-# buf_8 every 400 um in place of the buffers that repair strung on them
-# (flow/top_port_chains.tcl): scan_out[38] went from -0.014 to +0.900 ns
-# after repair on the placed tree (placement estimate, runs/runs.rst).
-# Setup is repaired to 0.3 ns before routing, because the ECO on the routed
-# database can only size cells (flow/eco.tcl) and must still end 0.2 ns
-# clear. The top times its partitions through their views, which read up to
-# 0.16 ns more setup credit than the flat netlist on a path into a partition
-# (release 1.1: top +0.247 ns, flat +0.151 ns).
+# Output paths with a driver over 500 um from the port get a chain of buf_8
+# in place of repair's buffers. Setup is repaired to 0.3 ns before routing,
+# because the ECO can only size cells and must end 0.2 ns clear.
 TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.3
 TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
@@ -122,14 +110,8 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 	$(call run,CTS_PHASE=finish SOURCE=$(TOP_BUILD)/5_1_tree.odb RESULT=$@ $(TOP_CTS_RUN),$(TOP_BUILD)/logs/5_cts.log)
 
 # routing
-# The top allows congested cells at global route for the detailed router to
-# settle, up to a cap. Release 1.1 left 60 cells of one or two tracks at the
-# RAMs' north edges, at the front end's west end and over the last RAM's
-# east pins, and routed them clean (run record Top congestion at global
-# route). The integration build of release 1.2 left 64: 35 over and beside
-# the last RAM's east pins, 23 at the RAMs' north edges and 6 at the front
-# end's west end, the same three spots, with at most 3 tracks in a cell. The
-# cap is 70, so that growth at new spots fails the step.
+# Congested cells are left to the detailed router, up to a cap (run record
+# Top congestion at global route).
 TOP_CONGESTION_CAP := 70
 
 $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_SDC) FORCE
@@ -143,8 +125,7 @@ $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/gl
 	$(PYTHON) flow/congestion_cap.py --report $(TOP_BUILD)/reports/congestion.rpt \
 	  --log $(TOP_BUILD)/logs/6_1_global_route.log --cap $(TOP_CONGESTION_CAP) | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
 
-# The cap must refuse release 1.1's 60 cells under a cap of 59, and a log
-# that reports congestion without its report.
+# the cap must refuse 60 cells under a cap of 59, and a missing report
 CONGESTION_CASES := tests/cases/congestion
 
 .PHONY: congestion-cap-bad
@@ -214,7 +195,7 @@ early-top: $(TOP_BUILD)/1_synth.v
 check-floorplan: $(QUADRANT)/4_place.odb $(TOP_BUILD)/4_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $^
 
-# in CI the top is judged at its grid stage, since its placement takes half an hour
+# in CI the top is judged at its grid stage, since placement takes long
 check-floorplan-ci: $(QUADRANT)/4_place.odb $(TOP_BUILD)/3_pdn.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $< --floorplan $(TOP_BUILD)/3_pdn.odb
 
