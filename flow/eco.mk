@@ -10,10 +10,12 @@ eco-quadrant: $(QUADRANT)/6_final.odb
 eco-top: $(TOP_BUILD)/6_final.odb
 
 QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
-# At the top, data nets over 0.70 ns of extracted slew at ss are cut (the
-# limit is 0.75 ns). Hold is repaired to 0.07 ns, which leaves 10 ps for the
+# At the top, data nets over 0.70 ns of extracted slew at ss are cut, and a
+# clock net over the 0.75 ns limit fails the round. The trunk must stay
+# under 0.45 ns. Hold is repaired to 0.07 ns, which leaves 10 ps for the
 # spread between a changed net's estimate and its extraction.
-TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
+TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 TRUNK_SLEW_NS=0.45 \
+	ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
 define eco_first_round
@@ -54,3 +56,18 @@ $(eval $(call eco_first_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-m
 $(eval $(call eco_next_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_4_eco,6_5_eco,6_5_eco))
 # round 3, for what round 2's routes changed
 $(eval $(call eco_next_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_5_eco,6_final,6_6_eco))
+
+# The ECO must refuse a clock net over its slew limit rather than cut it:
+# the partition's antenna-stage database, with a clock limit of 0.05 ns.
+.PHONY: eco-clock-slew-bad
+eco-clock-slew-bad: $(QUADRANT)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(QUADRANT)/spef/$(ECO_FROM)_$(corner).spef)
+	@mkdir -p $(QUADRANT)/cases
+	@if SOURCE=$< RESULT=$(QUADRANT)/cases/clock_slew.odb DEF=$(QUADRANT)/cases/clock_slew.def VERILOG=$(QUADRANT)/cases/clock_slew.v \
+	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(QUADRANT)/spef/$(ECO_FROM)_$(corner).spef) \
+	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/cases ROUTING_LAYERS=met1-met4 \
+	  ROUTED_SLEW_NS=5 ROUTED_SLEW_CLOCK_NS=0.05 $(OPENROAD) flow/eco.tcl > $(QUADRANT)/cases/clock_slew.log 2>&1; then \
+	  tail -5 $(QUADRANT)/cases/clock_slew.log; echo "FAIL: the ECO passed clock nets over a 0.05 ns limit"; exit 1; fi
+	@grep -q "clock nets over 0.05 ns of routed slew, which the ECO does not cut" $(QUADRANT)/cases/clock_slew.log || \
+	  { tail -5 $(QUADRANT)/cases/clock_slew.log; echo "FAIL: the ECO stopped for another reason"; exit 1; }
+	@grep -o "[0-9]* clock nets over 0.05 ns of routed slew" $(QUADRANT)/cases/clock_slew.log
+	@echo "eco-clock-slew-bad: the ECO refused the clock nets over their limit"

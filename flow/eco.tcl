@@ -29,6 +29,10 @@ proc write_figures {figures path} {
     lappend lines [format "%-14s %10.3f %10.3f %10.3f %10.3f" $corner \
       [dict get $row setup_wns] [dict get $row setup_tns] [dict get $row hold_wns] [dict get $row hold_tns]]
   }
+  if {[llength [get_cells -quiet clk_trunk_root]]} {
+    lassign [trunk_slew] found worst
+    lappend lines [format "%-14s %10.3f ns at %d pins" trunk_slew $worst $found]
+  }
   lappend lines "" [format "%-14s %10s" violations count]
   dict for {check count} [dict get $figures count] {
     lappend lines [format "%-14s %10d" $check $count]
@@ -350,11 +354,15 @@ proc remove_slew_diodes {block nets} {
         lappend diodes $inst
       }
     }
+    if {[llength $diodes]} {
+      dict set ::slew_diodes [lindex $entry 0] [llength $diodes]
+    }
     foreach inst $diodes {
       odb::dbInst_destroy $inst
       incr count
     }
   }
+  set ::diodes_removed $count
   puts "eco: $count antenna diodes removed from [llength $nets] routed-slew nets"
   close_diode_name_gaps $block
 }
@@ -388,15 +396,27 @@ proc close_diode_name_gaps {block} {
   puts "eco: $renamed antenna diodes renamed to close the gaps in their numbers"
 }
 
+# A clock net is never cut, since new drivers move the latency of every
+# sink behind them; the tree must leave the margin.
+proc check_clock_slew {nets limit} {
+  set clock {}
+  foreach entry $nets {
+    if {[[lindex $entry 1] getSigType] eq "CLOCK"} {
+      lappend clock [lindex $entry 0]
+    }
+  }
+  if {[llength $clock]} {
+    fail "[llength $clock] clock nets over $limit ns of routed slew, which the ECO does not cut: [join $clock {, }]"
+  }
+}
+
 proc repair_routed_slew {block nets} {
   set count 0
   set near_nets {}
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set diode [[ord::get_db] findMaster $::diode_cell]
   foreach entry $nets {
     lassign $entry name net driver
-    set driver_inst [$driver getInst]
-    set master [$driver_inst getMaster]
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
     set points {}
     set named {}
     foreach iterm [$net getITerms] {
@@ -419,62 +439,171 @@ proc repair_routed_slew {block nets} {
       lassign [point_centroid $group] x y
       lappend groups [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $group]
     }
-    set groups [lsort -integer -index 0 $groups]
-    set near 0
-    if {$clock} {
-      # nearest group stays with the driver
-      set groups [lrange $groups 1 end]
-      set inputs {}
-      foreach iterm [$driver_inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-        }
-      }
-    } else {
-      set kept {}
-      foreach group $groups {
-        if {[lindex $group 0] > 100 * $::eco_dbu} {
-          lappend kept $group
-        }
-      }
-      set groups $kept
-      # every load near the driver: the driver is too weak
-      if {[llength $groups] == 0} {
-        lappend near_nets $entry
-        set near 1
+    set kept {}
+    foreach group [lsort -integer -index 0 $groups] {
+      if {[lindex $group 0] > 100 * $::eco_dbu} {
+        lappend kept $group
       }
     }
-    foreach group $groups {
+    # every load near the driver: the driver is too weak
+    set near 0
+    if {[llength $kept] == 0} {
+      lappend near_nets $entry
+      set near 1
+    }
+    set diodes [dict exists $::slew_diodes $name]
+    foreach group $kept {
       lassign $group distance x y members
-      set inst [odb::dbInst_create $block [expr {$clock ? $master : $buffer}] eco_slew_${::tag}_$count]
+      set inst [odb::dbInst_create $block $buffer eco_slew_${::tag}_$count]
       set new_net [odb::dbNet_create $block eco_slew_net_${::tag}_$count]
       if {$inst eq "NULL" || $new_net eq "NULL"} {
         fail "eco: cell eco_slew_${::tag}_$count exists already"
       }
-      incr count
-      if {$clock} {
-        $new_net setSigType CLOCK
-        $inst setLocation $x $y
-        # a gate's copy takes its enable too
-        foreach {pin input} $inputs {
-          [$inst findITerm $pin] connect $input
-        }
-      } else {
-        $inst setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
-        [$inst findITerm A] connect $net
-      }
+      $inst setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
       $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
       foreach point $members {
         set iterm [lindex $point 2]
         $iterm disconnect
         $iterm connect $new_net
       }
       [$inst findITerm X] connect $new_net
+      # a net that needed diodes gets one again at each new buffer's input
+      if {$diodes} {
+        set cell [odb::dbInst_create $block $diode eco_slew_diode_${::tag}_$count]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm DIODE] connect $net
+      }
+      incr count
     }
-    puts "eco: routed slew on $name ([expr {$clock ? "clock" : "data"}]), [llength $points] loads, [llength $groups] new drivers[expr {$near ? ", a buffer beside its driver" : ""}]"
+    puts "eco: routed slew on $name, [llength $points] loads, [llength $kept] new buffers[expr {$diodes ? " with diodes" : ""}][expr {$near ? ", a buffer beside its driver" : ""}]"
   }
-  puts "eco: $count cells for routed slew on [llength $nets] nets"
+  puts "eco: $count buffers for routed slew on [llength $nets] nets"
   return $near_nets
+}
+
+# antenna pins from check_antennas' report
+proc violating_pins {report} {
+  set pins [dict create]
+  set net ""
+  set pin ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        fail "antenna report $report: a violation outside a net's pin: $line"
+      }
+      dict set pins $pin $net
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# A diode beside each pin that still breaks the rule, since repair_antennas
+# skips a net that holds diodes (GRT-0243). The net keeps its wires and the
+# router joins the diode to them.
+proc add_pin_diodes {block pins round} {
+  set master [[ord::get_db] findMaster $::diode_cell]
+  set diodes {}
+  set index 0
+  dict for {pin name} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $name} {
+      fail "antenna: no pin $pin on net $name"
+    }
+    set inst [$iterm getInst]
+    set diode [odb::dbInst_create $block $master "ANTENNA_ECO_${::tag}_${round}_$index"]
+    $diode setOrient [$inst getOrient]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    lappend diodes $diode
+    puts "eco: antenna round $round, a diode beside $pin on $name"
+    incr index
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  unlock $locked
+}
+
+proc clear_wires {block names} {
+  foreach name [dict keys $names] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Edits against the database as read, fill left out. Diodes are counted,
+# since the renaming reuses the names of removed ones.
+proc write_edits {block initial path extra} {
+  set counts [dict create buffers 0 other 0 resized 0 other_removed 0 diodes_removed $::diodes_removed diodes 0]
+  set now [dict create]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::fill_cells} {
+      continue
+    }
+    if {$master eq $::diode_cell} {
+      incr diodes
+      continue
+    }
+    set name [$inst getName]
+    dict set now $name 1
+    if {![dict exists $initial $name]} {
+      if {[regexp {__(clk)?(buf|dly)} $master]} {
+        dict incr counts buffers
+      } else {
+        dict incr counts other
+      }
+    } elseif {[lindex [dict get $initial $name] 0] ne $master} {
+      dict incr counts resized
+    }
+  }
+  dict for {name state} $initial {
+    if {[lindex $state 0] eq $::diode_cell} {
+      incr diodes -1
+    } elseif {![dict exists $now $name]} {
+      dict incr counts other_removed
+    }
+  }
+  dict set counts diodes [expr {$diodes + $::diodes_removed}]
+  set lines {}
+  dict for {key value} [dict merge $extra $counts] {
+    lappend lines [format "%-22s %6d" $key $value]
+  }
+  set channel [open $path w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "eco: edits\n[join $lines \n]"
+}
+
+# worst slew at the loads of the clock trunk's buffers
+proc trunk_slew {} {
+  set worst 0.0
+  set found 0
+  foreach cell [get_cells -quiet {clk_trunk_* clk_station_*}] {
+    foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        incr found
+      }
+    }
+  }
+  return [list $found $worst]
 }
 
 # the last round fails on its own extraction, with sign-off's rules
@@ -487,6 +616,15 @@ proc last_round_check {figures} {
   set capacitance [dict get $counts capacitance]
   if {$slew > 0 || $capacitance > 0} {
     fail "last ECO round: $slew slew and $capacitance capacitance violations on its own extraction, see $::reports/eco_${::tag}_after.txt"
+  }
+  if {[info exists ::env(TRUNK_SLEW_NS)]} {
+    lassign [trunk_slew] found worst
+    if {$found == 0} {
+      fail "last ECO round: no clock trunk found"
+    }
+    if {$worst > $::env(TRUNK_SLEW_NS)} {
+      fail [format "last ECO round: clock trunk slew %.3f ns over its target of %s ns" $worst $::env(TRUNK_SLEW_NS)]
+    }
   }
 }
 
@@ -537,6 +675,7 @@ if {[info exists ::env(ROUTED_SLEW_NS)]} {
   set slew_nets [routed_slew_nets $block $::env(ROUTED_SLEW_NS) [require_env ROUTED_SLEW_CLOCK_NS]]
   set capacitance_nets [routed_capacitance_nets $block]
 }
+check_clock_slew $slew_nets [env_value ROUTED_SLEW_CLOCK_NS 0]
 puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold, [llength $capacitance_nets] drivers over their capacitance limit"
 set npc_cells [npc_pairs $block]
 puts "eco: [llength $npc_cells] and2_0 cells abut an a32oi_1 (npc.2)"
@@ -575,6 +714,9 @@ set antennas_before [check_antennas]
 
 # edits
 remove_fillers
+set initial [placement_state $block]
+set slew_diodes [dict create]
+set diodes_removed 0
 # diodes go before the snapshots, since a renamed diode counts as moved
 if {[llength $slew_nets]} {
   remove_slew_diodes $block $slew_nets
@@ -616,16 +758,19 @@ legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
 global_route -end_incremental -allow_congestion
 
-# antennas, fill and detailed route
+# antennas on the touched nets' global routes, jumpers allowed
+# repair_antennas draws wires from global routes on unrouted nets and
+# leaves them, so those are cleared again. Routed nets that gain a diode
+# keep their wires.
+set placement [placement_state $block]
+set unrouted [unrouted_nets $block]
+set locked [lock_unchanged $block $placement]
+repair_antennas $::diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
+unlock $locked
+clear_wires $block $unrouted
+
+# detailed route, then pin diodes for what remains
 for {set round 1} {1} {incr round} {
-  set placement [placement_state $block]
-  set connections [connection_state $block]
-  # repair_antennas leaves wires drawn from global routes on unrouted nets
-  set unrouted [unrouted_nets $block]
-  set locked [lock_unchanged $block $placement]
-  repair_antennas $::diode_cell -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
-  unlock $locked
-  destroy_touched_wires $block $placement $connections $unrouted
   filler_placement $::fill_cells
   global_connect
   check_placement -verbose
@@ -639,7 +784,13 @@ for {set round 1} {1} {incr round} {
     fail "$antennas antenna violations against $antennas_before before the edits, see $reports/eco_${tag}_antenna.rpt"
   }
   remove_fillers
+  global_route -start_incremental -allow_congestion
+  add_pin_diodes $block [violating_pins $reports/eco_${tag}_antenna.rpt] $round
+  global_route -end_incremental -allow_congestion
 }
+
+write_edits $block $initial $reports/eco_${tag}_edits.txt [dict create slew_nets_cut [llength $slew_nets] \
+  capacitance_nets [llength $capacitance_nets] antenna_rounds $round]
 
 # checks
 global_connect
