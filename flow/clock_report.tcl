@@ -98,5 +98,19 @@ set mean [expr {([tcl::mathop::+ {*}$all_early] + [tcl::mathop::+ {*}$all_late])
 puts $channel [format "registers %d late_min %.3f late_max %.3f mean %.3f late_spread %.3f" [llength $all_late] \
   [tcl::mathfunc::min {*}$all_late] [tcl::mathfunc::max {*}$all_late] $mean \
   [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}]]
+
+# the top's trunk: arrival at each buffer's output and worst slew at its loads
+set trunk [lsort [lmap cell [get_cells -quiet {clk_trunk_* clk_station_*}] {get_full_name $cell}]]
+if {[llength $trunk]} {
+  puts $channel [format "%-24s %8s %8s %9s" trunk early late load_slew]
+  foreach name $trunk {
+    set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set slew 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    puts $channel [format "%-24s %8.3f %8.3f %9.3f" $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $slew]
+  }
+}
 close $channel
 puts [exec cat [require_env REPORT]]

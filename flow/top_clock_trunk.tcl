@@ -186,14 +186,36 @@ foreach name [array names branch_sinks] {
   }
 }
 
+# repeated trunk
+# One clkbuf_16 on the whole 1.7 mm trunk read 0.60 ns of slew at ss, too
+# close to the 0.75 ns limit for a net that the router may lengthen. The
+# root drives two buffers at the middle, each of which drives a buffer
+# between the two stations of its half, so no trunk net is longer than
+# about 0.9 mm and the four stations sit at equal distances.
+set station_xs {}
+foreach index {0 1 2 3} {
+  lappend station_xs [expr {$first_pitch + $index * $pitch + $ram_channel / 2}]
+}
+set middle_x [expr {([lindex $station_xs 1] + [lindex $station_xs 2]) / 2}]
 set trunk [trunk_net clknet_trunk]
 trunk_buffer clk_trunk_root clkbuf_16 [expr {[$core xMin] + 4 * $dbu}] $trunk_y $clock_net $trunk
+set half_width [[trunk_master clkbuf_16] getWidth]
+foreach {side first offset} [list west 0 -$half_width east 2 0] {
+  set half [trunk_net clknet_trunk_half_$side]
+  trunk_buffer clk_trunk_half_$side clkbuf_16 [expr {$middle_x + $offset}] $trunk_y $trunk $half
+  set quarter_x [expr {([lindex $station_xs $first] + [lindex $station_xs [expr {$first + 1}]]) / 2}]
+  set quarter [trunk_net clknet_trunk_$side]
+  trunk_buffer clk_trunk_$side clkbuf_16 $quarter_x $trunk_y $half $quarter
+  set station_input($first) $quarter
+  set station_input([expr {$first + 1}]) $quarter
+}
+
 set branch_nets {}
 foreach index {0 1 2 3} {
   set quadrant [lindex $quadrants $index]
-  set station_x [expr {$first_pitch + $index * $pitch + $ram_channel / 2}]
+  set station_x [lindex $station_xs $index]
   set station [trunk_net clknet_station_$index]
-  trunk_buffer clk_station_$index clkbuf_16 $station_x $trunk_y $trunk $station
+  trunk_buffer clk_station_$index clkbuf_16 $station_x $trunk_y $station_input($index) $station
 
   # up the RAM channel
   if {[llength $branch_sinks(up_$index)]} {
