@@ -92,24 +92,39 @@ proc resolved {file number line arrivals} {
 }
 
 # Sign-off reads the front end's late views alone and derates them down to
-# the early edge. The hand-off gives early and late views, so a consumer that
-# kept that derate would time the early edge at 0.20 ns. Its lines are
-# replaced by a unity derate, which also keeps the variation derate off the
-# views' own edges.
-set frontend_lines {
+# the early edge. The hand-off gives early and late views, so its early
+# derate is scaled by the ratio of the views' code edges to keep the codes
+# launching at sign-off's 0.90 ns. The late and check derates apply to the
+# late view as in sign-off and are copied as they stand. Without them a
+# consumer would time the front end's paths kinder than sign-off did.
+set code_edges {early 1.0 late 4.5}
+
+set frontend_head {
   ""
   "# front end"
   "# Read each corner's early view (readout_frontend_CORNER_early.lib) with"
-  "# read_liberty -min and its late view with -max. The codes then launch at"
-  "# 1.0 and 4.5 ns and the select pins are checked at 2.0 and 0.3 ns, exactly"
-  "# as the views state."
-  "set_timing_derate -early -cell_delay 1.0 [get_cells u_frontend]"
-  "set_timing_derate -late -cell_delay 1.0 [get_cells u_frontend]"
+  "# read_liberty -min and its late view with -max. These derates keep"
+  "# sign-off's margins on the views, so the codes launch at 0.90 and 4.95 ns"
+  "# and the select pins are checked at 2.2 ns setup and 0.33 ns hold."
+}
+
+# a sign-off derate line on u_frontend as written for the hand-off
+proc frontend_derate {file number line} {
+  if {![regexp {^(\s*set_timing_derate\s+-(early|late)\s+-(cell_delay|cell_check)\s+)([0-9.]+)(\s+\[get_cells u_frontend\]\s*)$} \
+          $line -> before side kind value after]} {
+    fail "$file:$number: cannot carry this front-end derate into the hand-off: $line"
+  }
+  if {$side ne "early" || $kind ne "cell_delay"} {
+    return $line
+  }
+  set value [expr {$value * [dict get $::code_edges late] / [dict get $::code_edges early]}]
+  return "$before[format %.2f $value]$after"
 }
 
 # the sources in order, with the helper's and the front end's lines replaced
 proc written_text {sources corner arrivals notes header} {
   set frontend 0
+  set early 0
   set lines [list {*}$header \
     "#" \
     "# Port delays are the budgets of the sources counted from the mean register" \
@@ -137,8 +152,12 @@ proc written_text {sources corner arrivals notes header} {
           while {[llength $lines] && [string match "#*" [string trimleft [lindex $lines end]]]} {
             set lines [lrange $lines 0 end-1]
           }
-          lappend lines {*}$::frontend_lines
+          lappend lines {*}$::frontend_head
           set frontend 1
+        }
+        lappend lines [frontend_derate $file $number $line]
+        if {[regexp {\s-early\s+-cell_delay\s} $line]} {
+          set early 1
         }
         continue
       }
@@ -169,6 +188,9 @@ proc written_text {sources corner arrivals notes header} {
   }
   if {!$frontend && [sta::find_instance u_frontend] ne "NULL"} {
     fail "no derate on u_frontend in [join $sources {, }] to replace"
+  }
+  if {$frontend && !$early} {
+    fail "no early cell delay derate on u_frontend in [join $sources {, }], so the early view's edge has nothing to match"
   }
   return [join $lines \n]
 }

@@ -90,7 +90,7 @@ set mode [require_env MODE]
 set folder [require_env OUT]
 set dry [expr {[info exists ::env(DRY)] && $::env(DRY) eq "1"}]
 file mkdir $folder
-foreach name {summary annotation unannotated check_setup paths pulse_width frontend} {
+foreach name {summary annotation unannotated check_setup paths pulse_width frontend frontend_ends} {
   file delete $folder/$name.txt
 }
 set results {}
@@ -348,14 +348,15 @@ if {![regexp -line {^\S+.*\s(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} $text -> worst]
 result [expr {$worst >= 0 ? "pass" : "fail"}] pulse_width worst_slack_ns [format %.3f $worst]
 
 # front-end interface
-# On the hand-off the codes must launch exactly at the views' edges, so a
-# derate on top of the early view fails. With the committed constraints the
-# derate widens the window, and a launch inside it fails.
+# The codes must launch exactly at sign-off's window edges, from the late view
+# and the committed constraints' derates or from both views and the
+# hand-off's. A launch elsewhere means a margin was lost or counted twice.
 set codes [get_pins {u_frontend/code[*] u_frontend/code_valid}]
 set selects [get_pins {u_frontend/row[*] u_frontend/pair[*] u_frontend/read u_frontend/shot u_frontend/freeze}]
 set clock_pin [get_pins u_frontend/clk]
 set interface $folder/frontend.txt
-foreach {side kind edge} {max setup 4.5 min hold 1.0} {
+set endpoints {}
+foreach {side kind edge} {max setup 4.95 min hold 0.90} {
   # path ends do not outlive a later arrival query, so the clock goes first
   set clock [get_property $clock_pin arrival_${side}_rise]
   set ends [find_timing_paths -path_delay $side -through $codes -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
@@ -367,15 +368,11 @@ foreach {side kind edge} {max setup 4.5 min hold 1.0} {
   foreach end $ends {
     lappend launches [expr {[sta::time_sta_ui [[[$end path] start_path] arrival]] - $clock}]
   }
-  if {$side eq "max"} {
-    set launch [tcl::mathfunc::min {*}$launches]
-    set inside [expr {$launch < $edge}]
-  } else {
-    set launch [tcl::mathfunc::max {*}$launches]
-    set inside [expr {$launch > $edge}]
-  }
-  if {$standalone} {
-    set inside [expr {abs($launch - $edge) > 0.0005}]
+  set inside 0
+  foreach launch $launches {
+    if {abs($launch - $edge) > 0.0005} {
+      set inside 1
+    }
   }
   result [expr {$worst >= 0 && !$inside ? "pass" : "fail"}] frontend_code_window_$kind \
     worst_slack_ns [format %.3f $worst] launch_ns [format %.3f [lindex $launches 0]] edge_ns [format %.3f $edge]
@@ -391,7 +388,19 @@ foreach {side kind edge} {max setup 4.5 min hold 1.0} {
     endpoint [get_full_name [get_property [lindex $ends 0] endpoint]]
   report_checks -path_delay $side -to $selects -group_path_count 5 -format full_clock_expanded \
     -fields $fields -digits 3 >> $interface
+
+  # every endpoint's worst front-end path, for the comparison with sign-off
+  foreach {group through} [list code [list -through $codes] select [list -to $selects]] {
+    foreach end [find_timing_paths -path_delay $side {*}$through -group_path_count 100000 -endpoint_path_count 1] {
+      lappend endpoints [list $kind $group [get_full_name [get_property $end endpoint]] [format %.6f [get_property $end slack]]]
+    }
+  }
 }
+set channel [open $folder/frontend_ends.txt w]
+foreach line $endpoints {
+  puts $channel [join $line]
+}
+close $channel
 
 # clock arrival at each group of sinks
 set groups {top_registers {} quadrant_registers {} ram_clock_pins {} frontend_clock_pin {}}
