@@ -167,6 +167,50 @@ flat-margin-bad:
 	@grep "^FLAT FAIL" $(FLAT_BAD)/margin_summary.txt
 	@echo "flat-margin-bad: a setup and a hold figure under their margins were refused"
 
+# The hand-off must time the front end's paths no kinder than the top's
+# sign-off on the same layout. Every endpoint that sign-off's slack report
+# lists with a front-end code start or a select pin end is compared with flat
+# timing's worst front-end path to it. 5 ps covers the partitions' clock pins,
+# which sign-off loads from their abstracts and flat timing from their
+# netlists, and is well under the 30 ps of the select hold check margin.
+FRONTEND_MARGIN_SIGNOFF ?= $(SIGNOFF_TOP)
+FRONTEND_MARGIN_TOLERANCE := 0.005
+frontend_margin = $(PYTHON) scripts/frontend_margin.py --flat $(1) --signoff $(FRONTEND_MARGIN_SIGNOFF) \
+	--layout $(TOP_BUILD)/6_final.odb --tolerance $(FRONTEND_MARGIN_TOLERANCE) $(2)
+
+.PHONY: frontend-margin frontend-margin-bad
+
+frontend-margin:
+	@mkdir -p $(FLAT)
+	$(call frontend_margin,$(FLAT),$(FLAT_SESSIONS)) | tee $(FLAT)/frontend_margin.txt
+
+# The comparison must refuse the hand-off's constraints with the unity derates
+# on u_frontend that replaced sign-off's four before, which drop the window's
+# 10%, and the select pins' check margin.
+FRONTEND_MARGIN_BAD := $(FLAT_BAD)/unity_derate
+FRONTEND_MARGIN_BAD_SESSIONS := func-ss_100C_1v60 func-ff_n40C_1v95
+
+frontend-margin-bad:
+	@mkdir -p $(FRONTEND_MARGIN_BAD)
+	@for session in $(FRONTEND_MARGIN_BAD_SESSIONS); do \
+	  mode=$${session%%-*}; corner=$${session#*-}; sdc=$(HANDOFF)/kaval_tdc.$$mode.$$corner.sdc; \
+	  test -s $$sdc || { echo "FAIL: no hand-off constraints $$sdc"; exit 1; }; \
+	  grep -q 'cell_delay .*get_cells u_frontend\]' $$sdc || { echo "FAIL: $$sdc has no derate on u_frontend to replace"; exit 1; }; \
+	  { grep -v 'get_cells u_frontend\]' $$sdc; \
+	    echo "set_timing_derate -early -cell_delay 1.0 [get_cells u_frontend]"; \
+	    echo "set_timing_derate -late -cell_delay 1.0 [get_cells u_frontend]"; } > $(FRONTEND_MARGIN_BAD)/$$session.sdc; \
+	done
+	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 2 FLAT=$(FRONTEND_MARGIN_BAD) \
+	  FLAT_SDC=$(FRONTEND_MARGIN_BAD)/MODE-CORNER.sdc $(addprefix $(FRONTEND_MARGIN_BAD)/session-,$(FRONTEND_MARGIN_BAD_SESSIONS))
+	@if $(call frontend_margin,$(FRONTEND_MARGIN_BAD),$(FRONTEND_MARGIN_BAD_SESSIONS)) > $(FRONTEND_MARGIN_BAD)/margin.txt 2>&1; then \
+	  cat $(FRONTEND_MARGIN_BAD)/margin.txt; echo "FAIL: the comparison passed the hand-off with unity derates on the front end"; exit 1; fi
+	@grep -q "^FAIL: func-ss_100C_1v60 code window hold: .* kinder than sign-off" $(FRONTEND_MARGIN_BAD)/margin.txt || \
+	  { cat $(FRONTEND_MARGIN_BAD)/margin.txt; exit 1; }
+	@grep -q "^FAIL: func-ff_n40C_1v95 select hold: .* kinder than sign-off" $(FRONTEND_MARGIN_BAD)/margin.txt || \
+	  { cat $(FRONTEND_MARGIN_BAD)/margin.txt; exit 1; }
+	@cat $(FRONTEND_MARGIN_BAD)/margin.txt
+	@echo "frontend-margin-bad: the hand-off with unity derates on the front end was refused"
+
 # static drop at the front end's supply pins, from the top's sign-off IR check
 FRONTEND_IR := $(SIGNOFF_TOP)/ir
 FRONTEND_IR_CASES := tests/cases/frontend_ir
