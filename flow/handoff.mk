@@ -277,7 +277,7 @@ $(HANDOFF)/readout_frontend_power.csv: views/readout_frontend_power.csv
 
 # The checks must refuse the top's slow-corner constraints timed at the fast
 # corner, a GDS whose RAM has lost its layout, top constraints without the
-# front end's derate to replace, and the cases below.
+# front end's derates or without its early one, and the cases below.
 HANDOFF_CASES := $(HANDOFF_RUN)/cases
 
 handoff-bad: handoff-lists-bad $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HANDOFF)/kaval_tdc.func.ff_n40C_1v95.sdc $(TOP_BUILD)/6_final.gds
@@ -303,6 +303,14 @@ handoff-bad: handoff-lists-bad $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HAND
 	@grep -q "^FAIL: no derate on u_frontend" $(HANDOFF_CASES)/no_frontend_derate.log || { tail -20 $(HANDOFF_CASES)/no_frontend_derate.log; exit 1; }
 	@grep "^FAIL" $(HANDOFF_CASES)/no_frontend_derate.log
 	@echo "handoff-bad: constraints without the front end's derate to replace were refused"
+	@grep -v 'early -cell_delay .*get_cells u_frontend\]' constraints/kaval_tdc.func.sdc > $(HANDOFF_CASES)/no_early_derate.sdc
+	@if $(call handoff_sdc_env,kaval_tdc,func,ss_100C_1v60) SDC=$(HANDOFF_CASES)/no_early_derate.sdc \
+	    RESULT=$(HANDOFF_CASES)/no_early_derate.out.sdc SLACKS=$(HANDOFF_CASES)/no_early_derate.slacks \
+	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_CASES)/no_early_derate.log 2>&1; then \
+	  tail -5 $(HANDOFF_CASES)/no_early_derate.log; echo "FAIL: the hand-off wrote constraints with no early edge for the front end"; exit 1; fi
+	@grep -q "^FAIL: no early cell delay derate on u_frontend" $(HANDOFF_CASES)/no_early_derate.log || { tail -20 $(HANDOFF_CASES)/no_early_derate.log; exit 1; }
+	@grep "^FAIL" $(HANDOFF_CASES)/no_early_derate.log
+	@echo "handoff-bad: constraints without the front end's early derate were refused"
 
 # These need no layout. Files whose first lines name sign-off's lists pass,
 # and must be refused once the partition's shift list lacks its last file

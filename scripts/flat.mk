@@ -170,11 +170,11 @@ flat-margin-bad:
 # The hand-off must time the front end's paths no kinder than the top's
 # sign-off on the same layout. Every endpoint that sign-off's slack report
 # lists with a front-end code start or a select pin end is compared with flat
-# timing's worst front-end path to it. 5 ps covers the partitions' clock pins,
-# which sign-off loads from their abstracts and flat timing from their
-# netlists, and is well under the 30 ps of the select hold check margin.
+# timing's worst front-end path to it. Both time these top-level paths on the
+# same netlist and extraction, so 1 ps is left for rounding only, well under
+# the 30 ps of the select hold check margin.
 FRONTEND_MARGIN_SIGNOFF ?= $(SIGNOFF_TOP)
-FRONTEND_MARGIN_TOLERANCE := 0.005
+FRONTEND_MARGIN_TOLERANCE := 0.001
 frontend_margin = $(PYTHON) scripts/frontend_margin.py --flat $(1) --signoff $(FRONTEND_MARGIN_SIGNOFF) \
 	--layout $(TOP_BUILD)/6_final.odb --tolerance $(FRONTEND_MARGIN_TOLERANCE) $(2)
 

@@ -65,7 +65,8 @@ def compare(session, flat, signoff, tolerance):
         worst_flat = min(value for key, value in flat.items() if key[:2] == (group, kind))
         status = "fail" if kinder else "pass"
         rows.append(f"{session} {LABELS[group]} {kind}: sign-off {worst_signoff:+.3f} hand-off {worst_flat:+.3f} "
-                    f"over {len(keys)} endpoints, largest difference {largest:+.3f} at {where} {status}")
+                    f"over {len(keys)} endpoints, hand-off less sign-off {differences[0][0]:+.4f} to {largest:+.4f} "
+                    f"(at {where}) {status}")
         if kinder:
             misses.append(f"{session} {LABELS[group]} {kind}: {len(kinder)} endpoints kinder than sign-off by more "
                           f"than {tolerance:.3f} ns, most {largest:+.3f} ns at {where}")
