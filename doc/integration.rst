@@ -295,36 +295,44 @@ from a layout of the front end.
    * - static IR at its supply pins
      - 2%
 
-A consumer reads each corner's early view with ``read_liberty -min`` and its
-late view with ``read_liberty -max``, together with the hand-off constraints.
-Those constraints set a derate of 1.0 both ways on ``u_frontend``, so the
-codes launch exactly at 1.0 and 4.5 ns and the select pins are checked
-against 2.0 ns setup and 0.3 ns hold, as the views state. A tool that reads
-the late view alone times hold against 4.5 ns as well, and one that keeps
-sign-off's derate below on top of the early view times hold against 0.20 ns.
-
 Sign-off and the layout flow read the late views alone. Both top constraint
-files derate ``u_frontend`` as follows, because sign-off asks 10% each way of
-a view that is alike at every corner:
+files derate ``u_frontend`` so that sign-off keeps 10% each way on a view
+that is alike at every corner. A consumer reads each corner's early view
+with ``read_liberty -min`` and its late view with ``read_liberty -max``,
+together with the hand-off constraints. Those carry the same margins, with
+the early cell delay derate scaled from the late view's 4.5 ns edge to the
+early view's 1.0 ns edge:
 
 .. list-table::
    :header-rows: 1
 
    * - derate on ``u_frontend``
-     - value
+     - sign-off, late view
+     - hand-off, early and late views
      - effect
    * - ``-early -cell_delay``
      - 0.20
-     - codes launch at 0.90 ns on hold paths (4.5 ns x 0.20)
+     - 0.90
+     - codes launch at 0.90 ns on hold paths
    * - ``-late -cell_delay``
+     - 1.10
      - 1.10
      - codes launch at 4.95 ns on setup paths
    * - ``-late -cell_check``
      - 1.10
+     - 1.10
      - select setup check of 2.2 ns
    * - ``-early -cell_check``
      - 1.10
+     - 1.10
      - select hold check of 0.33 ns
+
+The hand-off therefore times the front end's paths exactly as sign-off does.
+A tool that reads the late view alone with the hand-off constraints times
+hold against 4.05 ns, and one that keeps sign-off's 0.20 on top of the early
+view times hold against 0.20 ns. Up to commit cad61c8 the hand-off set 1.0
+in place of all four derates, which left out the window's 10% and the select
+checks' margin.
 
 A cell delay derate leaves the check arcs alone, so without the check
 derates the select pins would be held to the views' 2.0 and 0.3 ns with no
@@ -351,41 +359,53 @@ views are estimates:
   internal clock latency)
 - IR drop and power, which rest on the front end's 15 mA and the RAMs' 4 mA
 
-Measured figures of the delivered layout are those of its sign-off, apart
-from the front end's interface, which flat timing gives at each corner on
-the hand-off of the release 1.1 layout made with the views and hand-off
-flow of 0158e54 (func mode, ns, estimates, see the run record Front-end
-timing):
+Measured figures of the delivered layout are those of its sign-off. The
+front end's interface is given by the top's sign-off slack report and by
+flat timing on the hand-off, which must agree (``make frontend-margin``).
+The figures below come from the development build of the release 1.2
+candidate at commit 2c76bc0, whose top layout is not signed off (its last
+ECO round failed), so they show the method and are not the release's
+(func mode, worst slack in ns, estimates, see the run record Front-end
+margins in the hand-off):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - code window setup
-     - code window hold
-     - row select setup
-     - row select hold
+     - check
+     - sign-off
+     - hand-off
    * - ss_100C_1v60
-     - +3.145
-     - +0.570
-     - +7.530
-     - +1.320
+     - code window setup / hold
+     - +2.626 / +0.519
+     - +2.626 / +0.519
+   * - ss_100C_1v60
+     - select setup / hold
+     - +7.244 / +1.322
+     - +7.244 / +1.322
    * - tt_025C_1v80
-     - +5.608
-     - +0.719
-     - +9.172
-     - +0.487
+     - code window setup / hold
+     - +5.187 / +0.622
+     - +5.187 / +0.622
+   * - tt_025C_1v80
+     - select setup / hold
+     - +8.917 / +0.472
+     - +8.917 / +0.472
    * - ff_n40C_1v95
-     - +6.593
-     - +0.789
-     - +9.798
-     - +0.193
+     - code window setup / hold
+     - +6.181 / +0.675
+     - +6.181 / +0.675
+   * - ff_n40C_1v95
+     - select setup / hold
+     - +9.565 / +0.178
+     - +9.565 / +0.178
 
-These are timed as a consumer of the hand-off times them, with the window
-from 1.0 to 4.5 ns and the select pins against 2.0 ns setup and 0.3 ns hold.
-Under sign-off's own constraints, with the window widened to 0.90 to 4.95 ns
-and the check derates, the same layout keeps +7.330 ns select setup at
-ss_100C_1v60 and +0.163 ns select hold at ff_n40C_1v95.
+Both are timed with the window from 0.90 to 4.95 ns and the select pins
+against 2.2 ns setup and 0.33 ns hold. The hand-off up to commit cad61c8,
+with unity derates on the front end, read 0.450 ns more code window setup, 0.100 ns
+more code window hold, 0.200 ns more select setup and 0.030 ns more select
+hold than sign-off. On release 1.1's layout it gave the code window hold at
+ss_100C_1v60 as +0.570 ns, where sign-off's margins give +0.470 ns.
 
 Hand-off views
 --------------
@@ -497,7 +517,11 @@ partition's own constraints.
 constraints, which must not read the sign-off helper. It reads the front
 end's early and late views as a consumer would, refuses a session whose code
 arcs are alike early and late (the early view left out), and fails a code
-launch off 1.0 or 4.5 ns. ``FLAT_SOURCE=signoff``
+launch off 0.90 or 4.95 ns. ``make frontend-margin`` then compares every
+endpoint that the top's sign-off slack report lists on a front-end path
+with flat timing's worst front-end path to it, and fails one that the
+hand-off times more than 1 ps kinder. The sign-off run must be on the same
+final database (``FRONTEND_MARGIN_SIGNOFF`` names its folder). ``FLAT_SOURCE=signoff``
 and ``FLAT_SOURCE=flow`` time the sign-off runs' or the flow's netlists and
 parasitics with the committed constraints instead. In a session without the
 layout database the helper also counts the partitions' registers, the RAMs

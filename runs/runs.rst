@@ -590,3 +590,13 @@ is global routing's, in tracks. Area is the die.
      - not run
      - 2,184.08 x 2,094.40
      - Release 1.2 candidate
+   * - hand-off and flat timing with sign-off's front-end margins (development build, top not signed off)
+     - 2c76bc0
+     - ``make handoff``, ``make flat-timing`` (FLAT FAIL on hold at ff), ``make frontend-margin`` (24 passed)
+     - +0.237
+     - 0
+     - +0.027
+     - 
+     - not run
+     - 2,184.08 x 2,094.40
+     - Front-end margins in the hand-off

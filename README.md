@@ -141,8 +141,8 @@ views are estimates.
 | clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.477 ns (with its budgets); top +0.247 ns | sign-off, both levels | met |
 | hold at ff | partition +0.058 ns; top +0.071 ns | sign-off, both levels | met |
 | flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.151 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, three corners (run at commit f714d24) | not met, setup 0.049 ns under its margin |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin | setup / hold at ss +2.695 / +0.470 ns, tt +5.158 / +0.619 ns, ff +6.143 / +0.689 ns | `make flat-timing`, func (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold | setup / hold at ss +7.530 / +1.320 ns, tt +9.172 / +0.487 ns, ff +9.798 / +0.193 ns | `make flat-timing`, func (estimate) | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | release 1.1, sign-off's margins: setup / hold at ss +2.695 / +0.470 ns, tt +5.158 / +0.619 ns, ff +6.143 / +0.689 ns; the hand-off now times the same (release 1.2 development build: sign-off and hand-off both +2.626 / +0.519 ns at ss), where up to commit cad61c8 it read 0.450 / 0.100 ns kinder | `make flat-timing` (release 1.1), `make frontend-margin` (development build), func (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | release 1.1 with the check derate: setup at ss +7.330 ns, hold at ff +0.163 ns; release 1.2 development build, sign-off and hand-off alike: setup / hold at ss +7.244 / +1.322 ns, ff +9.565 / +0.178 ns | `make flat-timing` (release 1.1), `make frontend-margin` (development build), func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
@@ -317,7 +317,8 @@ tool-version list.
 | `make gds-quadrant`, `make gds-top` | GDS of each level from its final database |
 | `make handoff` | the hand-off folder `build/handoff/` from both levels' final databases and sign-off runs |
 | `make flat-timing` | flat timing of the hand-off folder's netlist, parasitics and constraints |
-| `make handoff-bad`, `make handoff-sums-bad`, `make flat-timing-bad`, `make flat-timing-early-bad`, `make flat-margin-bad` | the refused cases of the hand-off and flat-timing checks |
+| `make frontend-margin` | the hand-off's front-end paths in flat timing against the top's sign-off slack report, endpoint by endpoint |
+| `make handoff-bad`, `make handoff-sums-bad`, `make flat-timing-bad`, `make flat-timing-early-bad`, `make flat-margin-bad`, `make frontend-margin-bad` | the refused cases of the hand-off and flat-timing checks |
 | `make area-quadrant`, `make area-final-quadrant` | the partition's cell area by origin at placement and in the final layout (`area-breakdown-bad` shows a wrong netlist refused) |
 | `make congestion-cap-bad` | the top's congestion cap refusing release 1.1's report under a lower cap |
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
