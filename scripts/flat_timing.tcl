@@ -100,9 +100,9 @@ proc result {status item args} {
 }
 
 # libraries
-# The hand-off's constraints time the front end as its views state, so its
-# early view must stand in for the late one on the hold side. The committed
-# constraints derate the late view instead.
+# The hand-off's constraints derate the front end's early view for the hold
+# side and its late view for setup, so both must be read. The committed
+# constraints derate the late view alone.
 set standalone [expr {[info exists ::env(STANDALONE_SDC)] && $::env(STANDALONE_SDC) eq "1"}]
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach lib [list $cell_lib [require_env RAM_LIB]] {
