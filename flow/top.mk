@@ -84,7 +84,7 @@ TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_m
 
 # The top's long nets extract at about twice their estimate, hence the wider
 # repair margins and a longest wire; margins of 50 and 40 crash repair_design.
-TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_MARGIN=25 MAX_WIRE_UM=600
+TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_MARGIN=25 MAX_WIRE_UM=600 BRANCH_REPEAT_UM=400
 # Output paths with a driver over 500 um from the port get a chain of buf_8
 # in place of repair's buffers. Setup is repaired to 0.3 ns before routing,
 # because the ECO can only size cells and must end 0.2 ns clear.

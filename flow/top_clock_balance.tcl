@@ -46,6 +46,37 @@ proc group_of {pin} {
   return ""
 }
 
+# long branch wires
+# A load of a branch net far from its driver (the tree builder's root
+# buffer, a macro pin) gets a clkbuf_16 halfway, ahead of the balance:
+# such a net of 1.6 mm routed at 0.83 ns of slew at ss, where its
+# estimate read well inside the 0.75 ns limit.
+set repeat_um [require_env BRANCH_REPEAT_UM]
+set repeaters 0
+foreach driver [lsort [lmap cell [get_cells -quiet {clk_up_* clk_down_*}] {get_full_name $cell}]] {
+  set output [sta::sta_to_db_pin [get_pins $driver/X]]
+  lassign [$output getAvgXY] found dx dy
+  set far {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) > $repeat_um * $dbu} {
+      lappend far [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+  }
+  foreach load [lsort -index 0 $far] {
+    lassign $load pin x y
+    incr repeaters
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
+      -buffer_name clk_repeat_$repeaters -net_name clknet_repeat_$repeaters
+    puts "clock balance: $pin, [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}] um from $driver, behind clk_repeat_$repeaters"
+  }
+}
+estimate_parasitics -placement
+
 # groups: load pin -> clock pins below it, registers and macro clock pins
 set sinks [all_registers -clock_pins]
 foreach inst [$block getInsts] {
