@@ -7,6 +7,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # variation
+# The partitions' views carry their own derates in the setup and hold arcs,
+# which no cell check derate touches here. Their clock-to-output arcs are
+# plain delays and take the cell derate below, once, as the cells inside
+# would in flat timing.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
