@@ -206,3 +206,63 @@ frontend-ir-bad:
 	@grep -q "no row for u_frontend/VPWR" $(FLAT)/frontend_ir_no_frontend.txt || { cat $(FLAT)/frontend_ir_no_frontend.txt; exit 1; }
 	@cat $(FLAT)/frontend_ir_over_limit.txt $(FLAT)/frontend_ir_no_frontend.txt
 	@echo "frontend-ir-bad: the drop above 2% and the file without the front end were refused"
+
+# Partition views against flat timing. The worst path into a partition and
+# the worst out of one are found on the top's layout with the views, then
+# timed again flat through the partition netlists, at the slow corner for
+# setup and at the fast one for hold. Both levels read the same top and
+# partition extractions. The top's SPEF is that of the ECO's last round,
+# the one extraction of its final database in every build.
+AGREEMENT := $(FLAT)/views
+AGREEMENT_CASES := ss_100C_1v60-max ff_n40C_1v95-min
+AGREEMENT_LIMIT_PS := 20
+AGREEMENT_VIEWS ?= $(QUADRANT)/views
+AGREEMENT_TOP_SPEF ?= $(TOP_BUILD)/spef/eco_6_final_CORNER.spef
+AGREEMENT_QUADRANT_SPEF ?= $(QUADRANT_SIGNOFF_EXTRACT)/parasitics/CORNER.spef
+AGREEMENT_STA := scripts/view_agreement.tcl
+
+# $(1) folder, $(2) views folder; each case leaves its exit status
+agreement_run = for case in $(AGREEMENT_CASES); do \
+	  corner=$${case%-*}; side=$${case\#*-}; folder=$(1)/$$case; mkdir -p $$folder; rm -f $$folder/status; \
+	  top_spef=$(subst CORNER,$$corner,$(AGREEMENT_TOP_SPEF)); quadrant_spef=$(subst CORNER,$$corner,$(AGREEMENT_QUADRANT_SPEF)); \
+	  for file in $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(QUADRANT)/6_final.v $(2)/tdc_quadrant_$$corner.lib $$top_spef $$quadrant_spef; do \
+	    test -s $$file || { echo "FAIL: no $$file"; exit 1; }; done; \
+	  echo "$$folder"; \
+	  env ROLE=views CORNER=$$corner SIDE=$$side OUT=$$folder/paths.txt SOURCE=$(TOP_BUILD)/6_final.odb \
+	    SDC=constraints/kaval_tdc.func.sdc SPEF=$$top_spef \
+	    "MACRO_LIBS_$$corner=$(FLAT_RAM_LIB) views/readout_frontend_$$corner.lib $(2)/tdc_quadrant_$$corner.lib" \
+	    $(OPENROAD) $(AGREEMENT_STA) > $$folder/views.log 2>&1 || { tail -20 $$folder/views.log; echo "FAIL: $$folder/views.log"; exit 1; }; \
+	  if ROLE=flat CORNER=$$corner SIDE=$$side PATHS=$$folder/paths.txt LIMIT_PS=$(AGREEMENT_LIMIT_PS) \
+	    RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=views/readout_frontend_$$corner.lib SDC=constraints/kaval_tdc.func.sdc \
+	    NETLISTS="$(QUADRANT)/6_final.v $(TOP_BUILD)/6_final.v" TOP_SPEF=$$top_spef QUADRANT_SPEF=$$quadrant_spef \
+	    sta -no_init -exit $(AGREEMENT_STA) > $$folder/flat.log 2>&1; \
+	  then echo 0 > $$folder/status; else echo $$? > $$folder/status; fi; \
+	  grep -q "gap_ps" $$folder/flat.log || { tail -20 $$folder/flat.log; echo "FAIL: $$folder/flat.log has no result"; exit 1; }; \
+	  grep "gap_ps\|^FAIL" $$folder/flat.log; \
+	done
+
+.PHONY: views-agreement views-agreement-bad
+
+# Top and partition are read as they stand in the build, and neither is a
+# prerequisite, so that this target never starts the flow.
+views-agreement:
+	@$(call agreement_run,$(AGREEMENT),$(AGREEMENT_VIEWS))
+	@if grep -qv '^0$$' $(foreach case,$(AGREEMENT_CASES),$(AGREEMENT)/$(case)/status); then \
+	  echo "FAIL: views and flat timing differ by more than $(AGREEMENT_LIMIT_PS) ps"; exit 1; fi
+	@echo "views-agreement: within $(AGREEMENT_LIMIT_PS) ps in $(AGREEMENT_CASES)"
+
+# The check must refuse views whose check arcs are not derated, as the
+# model writer leaves them.
+views-agreement-bad:
+	@mkdir -p $(AGREEMENT)/bad/plain
+	@for corner in $(sort $(foreach case,$(AGREEMENT_CASES),$(firstword $(subst -, ,$(case))))); do \
+	  PLAIN_CHECKS=1 TOP=tdc_quadrant CORNER=$$corner SOURCE=$(QUADRANT)/6_final.odb SDC=constraints/tdc_quadrant.func.sdc \
+	    SPEF=$(subst CORNER,$$corner,$(AGREEMENT_QUADRANT_SPEF)) LIBERTY=$(AGREEMENT)/bad/plain/tdc_quadrant_$$corner.lib \
+	    $(OPENROAD) flow/abstract.tcl > $(AGREEMENT)/bad/plain/$$corner.log 2>&1 || \
+	    { tail -20 $(AGREEMENT)/bad/plain/$$corner.log; exit 1; }; \
+	done
+	@$(call agreement_run,$(AGREEMENT)/bad,$(AGREEMENT)/bad/plain)
+	@if ! grep -qv '^0$$' $(foreach case,$(AGREEMENT_CASES),$(AGREEMENT)/bad/$(case)/status); then \
+	  echo "FAIL: the agreement check passed views without derated check arcs"; exit 1; fi
+	@grep -h " fail$$" $(foreach case,$(AGREEMENT_CASES),$(AGREEMENT)/bad/$(case)/flat.log)
+	@echo "views-agreement-bad: the views without derated check arcs were refused"
