@@ -448,6 +448,14 @@ The partition's timing views are characterised on the same extraction, from
 a run of sign-off's parasitics check alone. On the release 1.1 partition
 they differ by at most 3 ps from views characterised on the flow's own
 extraction (run record Partition views on sign-off's extraction).
+Their setup and hold arcs carry the partition's derates, measured on its
+derated paths, since ``write_timing_model`` times the block without them.
+The clock-to-output arcs are plain delays and take the top's cell derate.
+The views are written without the partition constraints' drivers and loads,
+which the top times itself. On the worst path into and out of a partition
+they must agree with flat timing within 20 ps at ss setup and ff hold
+(``make views-agreement``, run record Partition views on sign-off's
+extraction, section Agreement with flat timing).
 Their ``*DATE`` is that of the newest commit that changes a file the build
 reads (run records, documents and the README do not count), so that builds
 of one release give byte-identical folders. A development hand-off adds
