@@ -123,40 +123,44 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 
 # routing
 # The top allows congested cells at global route for the detailed router to
-# settle, up to a cap. Release 1.1 left 60 cells of one or two tracks at the
-# RAMs' north edges, at the front end's west end and over the last RAM's
-# east pins, and routed them clean (run record Top congestion at global
-# route). The integration build of release 1.2 left 64: 35 over and beside
-# the last RAM's east pins, 23 at the RAMs' north edges and 6 at the front
-# end's west end, the same three spots, with at most 3 tracks in a cell. The
-# cap is 70, so that growth at new spots fails the step.
-TOP_CONGESTION_CAP := 70
+# settle, by hot spot. Each spot in flow/congestion_spots.csv has a box and a
+# cap of cells, and a congested cell outside every spot fails the step, as
+# does a cell over TOP_CONGESTION_WORST tracks. The spots are those of
+# release 1.1 and of the release 1.2 candidate's integration builds (run
+# record Top congestion at global route). The first route and the
+# incremental route after repair are capped alike.
+TOP_CONGESTION_SPOTS := flow/congestion_spots.csv
+TOP_CONGESTION_WORST := 3
+TOP_CONGESTION_CAP = $(PYTHON) flow/congestion_cap.py --spots $(TOP_CONGESTION_SPOTS) --worst $(TOP_CONGESTION_WORST)
 
-$(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_SDC) FORCE
-	$(call signature,ALLOW_CONGESTION=1 TOP_CONGESTION_CAP=$(TOP_CONGESTION_CAP) $(TOP_SETUP_MARGIN))
+$(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_CONGESTION_SPOTS) $(TOP_SDC) FORCE
+	$(call signature,ALLOW_CONGESTION=1 TOP_CONGESTION_WORST=$(TOP_CONGESTION_WORST) $(TOP_SETUP_MARGIN))
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/global_route.sig
-	@rm -f $(TOP_BUILD)/reports/congestion.rpt
+	@rm -f $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/congestion_repair.rpt
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(TOP_BUILD)/route.guide \
 	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) THREADS=8 \
 	  SKIP_GLOBAL_ANTENNA=1 ALLOW_CONGESTION=1 $(TOP_SETUP_MARGIN) $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
-	$(PYTHON) flow/congestion_cap.py --report $(TOP_BUILD)/reports/congestion.rpt \
-	  --log $(TOP_BUILD)/logs/6_1_global_route.log --cap $(TOP_CONGESTION_CAP) | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
+	$(TOP_CONGESTION_CAP) --report $(TOP_BUILD)/reports/congestion.rpt --report $(TOP_BUILD)/reports/congestion_repair.rpt \
+	  --log $(TOP_BUILD)/logs/6_1_global_route.log | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
 
-# The cap must refuse release 1.1's 60 cells under a cap of 59, and a log
-# that reports congestion without its report.
+# The cap must pass release 1.1's report under its own spots, and refuse it
+# with one cell fewer at one spot or a lower worst cell, the integration
+# build's report without the last RAM's spot, and a log that reports
+# congestion without its report.
 CONGESTION_CASES := tests/cases/congestion
 
 .PHONY: congestion-cap-bad
 congestion-cap-bad:
 	@$(PYTHON) flow/congestion_cap.py --report $(CONGESTION_CASES)/release_1_1/congestion.rpt \
-	  --log $(CONGESTION_CASES)/release_1_1/global_route.log --cap 60
-	@for case in release_1_1:59 no_report:60; do \
-	  folder=$(CONGESTION_CASES)/$${case%:*}; \
-	  if $(PYTHON) flow/congestion_cap.py --report $$folder/congestion.rpt --log $$folder/global_route.log --cap $${case#*:}; then \
+	  --log $(CONGESTION_CASES)/release_1_1/global_route.log --spots $(CONGESTION_CASES)/release_1_1/spots.csv --worst 2
+	@for case in release_1_1:spots_tight.csv:2 release_1_1:spots.csv:1 new_spot:spots.csv:3 no_report:../release_1_1/spots.csv:2; do \
+	  set -- $$(echo $$case | tr : ' '); folder=$(CONGESTION_CASES)/$$1; \
+	  if $(PYTHON) flow/congestion_cap.py --report $$folder/congestion.rpt --log $$folder/global_route.log \
+	    --spots $$folder/$$2 --worst $$3; then \
 	    echo "FAIL: the congestion cap passed $$case"; exit 1; fi; \
 	done
-	@echo "congestion-cap-bad: 60 cells under a cap of 59 and a missing report were refused"
+	@echo "congestion-cap-bad: an excess at a spot, a worse cell, a new spot and a missing report were refused"
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
