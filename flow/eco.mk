@@ -27,16 +27,25 @@ QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
 # 10 ps for the spread between a changed net's estimate and its extraction.
 TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
 
+# The top's incremental routes in the ECO are capped by the global route's
+# spots: $(1) level folder, $(2) round's result name, $(3) its log.
+define eco_congestion_cap
+$(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log \
+	  | tee -a $(1)/logs/$(3).log)
+endef
+
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
 define eco_first_round
 $(1)/spef/$(ECO_FROM)_%.spef: $(1)/$(ECO_FROM).odb $(1)/stamps/extract.sig
 	$$(call run,SOURCE=$$< CORNER=$$* SPEF=$$@ $(4) $$(OPENROAD) flow/extract.tcl,$(1)/logs/6_4_extract_$$*.log)
 
 $(1)/6_4_eco.odb: $(1)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(1)/spef/$(ECO_FROM)_$(corner).spef) $(1)/stamps/eco.sig
+	@rm -f $(1)/reports/eco_6_4_eco_congestion.rpt
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/6_4_eco.def VERILOG=$(1)/6_4_eco.v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/$(ECO_FROM)_$(corner).spef) \
 	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_4_eco.log)
+	$(call eco_congestion_cap,$(1),6_4_eco,6_4_eco)
 endef
 
 # a later round, from the previous round's database and the extraction that
@@ -44,10 +53,12 @@ endef
 # result, $(7) its log
 define eco_next_round
 $(1)/$(6).odb: $(1)/$(5).odb $(1)/stamps/eco.sig
+	@rm -f $(1)/reports/eco_$(6)_congestion.rpt
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(6).def VERILOG=$(1)/$(6).v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_$(5)_$(corner).spef) \
 	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) $(if $(filter 6_final,$(6)),ECO_LAST_ROUND=1) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/$(7).log)
+	$(call eco_congestion_cap,$(1),$(6),$(7))
 endef
 
 # quadrant
@@ -58,7 +69,7 @@ $(eval $(call eco_first_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1
 $(eval $(call eco_next_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS),6_4_eco,6_final,6_5_eco))
 
 # top, with the views of the routed partition
-$(TOP_BUILD)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
+$(TOP_BUILD)/stamps/eco.sig: flow/eco.tcl flow/common.tcl flow/congestion_cap.py $(TOP_CONGESTION_SPOTS) $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_ECO_OPTIONS))
 

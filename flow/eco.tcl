@@ -672,7 +672,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 repair_hold [env_value ECO_HOLD_MARGIN 0.05]
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
-global_route -end_incremental -allow_congestion
+# the top's rule caps the congestion of this route (flow/eco.mk)
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/eco_${tag}_congestion.rpt
 
 # antennas, fill and detailed route
 # Decap and fill go in before each route, so that the router sees them, and
