@@ -628,7 +628,9 @@ foreach entry $slew_nets {
 }
 # Global routes only guide the nets that are routed again, since every other
 # net keeps its wires, so congestion is allowed in them.
-global_route -start_incremental -allow_congestion
+# The router sets up again here, on routed nets, and takes the report name
+# only then; the top's rule caps the congestion of this route (flow/eco.mk).
+global_route -start_incremental -allow_congestion -congestion_report_file $reports/eco_${tag}_congestion.rpt
 split_mixed_clock_nets $block $mixed
 foreach inst $npc_cells {
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
@@ -672,9 +674,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 repair_hold [env_value ECO_HOLD_MARGIN 0.05]
 legalize $block $placement
 destroy_touched_wires $block $placement $connections $slew_names
-# the top's rule caps the congestion of this route (flow/eco.mk)
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/eco_${tag}_congestion.rpt
+global_route -end_incremental -allow_congestion
 
 # antennas, fill and detailed route
 # Decap and fill go in before each route, so that the router sees them, and

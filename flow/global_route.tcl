@@ -58,11 +58,13 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [env_value REPAIR_SETUP_MARGIN 0.05]
 repair_hold 0.08
 detailed_placement
-# Every route names its own report. The router keeps the last name given, so
-# the incremental route would otherwise overwrite the first route's report.
+# The router takes a report name only when it sets up, so the incremental
+# route writes congestion.rpt again. The first route's report is kept aside.
+if {[file exists $reports/congestion.rpt]} {
+  file rename -force $reports/congestion.rpt $reports/congestion_first.rpt
+}
 global_route -start_incremental {*}$congestion
-global_route -end_incremental -guide_file [require_env GUIDES] {*}$congestion \
-  -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -guide_file [require_env GUIDES] {*}$congestion
 estimate_parasitics -global_routing
 
 # Antennas. At the top, 703 long nets broke the rule here, and the 1,176
@@ -74,8 +76,7 @@ if {![info exists ::env(SKIP_GLOBAL_ANTENNA)]} {
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
-  global_route -end_incremental -guide_file [require_env GUIDES] \
-    -congestion_report_file $reports/congestion_antenna.rpt
+  global_route -end_incremental -guide_file [require_env GUIDES]
   estimate_parasitics -global_routing
 }
 report_checks -path_delay max -corner $slow -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/grt_setup.txt

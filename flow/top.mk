@@ -137,11 +137,11 @@ $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow
 	$(call signature,ALLOW_CONGESTION=1 TOP_CONGESTION_WORST=$(TOP_CONGESTION_WORST) $(TOP_SETUP_MARGIN))
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/global_route.sig
-	@rm -f $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/congestion_repair.rpt
+	@rm -f $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/congestion_first.rpt
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(TOP_BUILD)/route.guide \
 	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) THREADS=8 \
 	  SKIP_GLOBAL_ANTENNA=1 ALLOW_CONGESTION=1 $(TOP_SETUP_MARGIN) $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
-	$(TOP_CONGESTION_CAP) --report $(TOP_BUILD)/reports/congestion.rpt --report $(TOP_BUILD)/reports/congestion_repair.rpt \
+	$(TOP_CONGESTION_CAP) --report $(TOP_BUILD)/reports/congestion_first.rpt --report $(TOP_BUILD)/reports/congestion.rpt \
 	  --log $(TOP_BUILD)/logs/6_1_global_route.log | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
 
 # The cap must pass release 1.1's report under its own spots, and refuse it
