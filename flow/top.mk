@@ -126,11 +126,12 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 # settle, by hot spot. Each spot in flow/congestion_spots.csv has a box and a
 # cap of cells, and a congested cell outside every spot fails the step, as
 # does a cell over TOP_CONGESTION_WORST tracks. The spots are those of
-# release 1.1 and of the release 1.2 candidate's integration builds (run
-# record Top congestion at global route). The first route and the
-# incremental route after repair are capped alike.
+# release 1.1 and of the release 1.2 candidate's integration builds, and the
+# caps are what the layout with the last RAM off the east edge left, with a
+# small allowance (run record Top congestion at global route). The first
+# route and the incremental route after repair are capped alike.
 TOP_CONGESTION_SPOTS := flow/congestion_spots.csv
-TOP_CONGESTION_WORST := 3
+TOP_CONGESTION_WORST := 2
 TOP_CONGESTION_CAP = $(PYTHON) flow/congestion_cap.py --spots $(TOP_CONGESTION_SPOTS) --worst $(TOP_CONGESTION_WORST)
 
 $(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_CONGESTION_SPOTS) $(TOP_SDC) FORCE

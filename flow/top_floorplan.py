@@ -40,6 +40,12 @@ RAM_TOP_OFFSET = 0.8
 # x of a quadrant and of the front end on the met4 track pitch, so their pins stay on the top's tracks
 MACRO_X_GRID = 0.92
 
+# The last RAM's port-1 pins face the east edge. The RAM stands 5 met4
+# pitches in from the core's edge, so that its tie and clock nets reach those
+# pins beside it. Flush with the edge, they were drawn over the RAM and
+# overflowed 32 gcells at global route.
+PORT1_ACCESS = 4.6
+
 for name in ("NETLIST", "MACRO_LEFS", "RESULT"):
     if not os.environ.get(name):
         sys.exit(f"top_floorplan: {name} is not set")
@@ -151,8 +157,9 @@ for index in range(4):
     channel_centre = core_x1 - (4 - index) * pitch + ram_channel / 2
     x = snap_near(channel_centre - window_centre, MACRO_X_GRID)
     quadrant_x.append(max(x, snap_up(core_x0, MACRO_X_GRID)))
-# RAM 3 flush with the east core edge, since rows under 14 um get no taps
+# RAM 3 by the east core edge; the strip beside it is narrower than a tapped row, so it gets no row
 ram_x = [core_x1 - (4 - index) * pitch + ram_channel for index in range(4)]
+ram_x[3] -= PORT1_ACCESS
 
 # y: merger band, partitions, trunk channel, RAM row, capture band, front end
 core_y0 = snap_up(CORE_MARGIN, row_height)
@@ -196,9 +203,9 @@ for inst in rams + quadrants + [frontend]:
 for index, inst in enumerate(quadrants):
     west = quadrant_x[index] + window_west
     east = quadrant_x[index] + window_east
-    channel_west = ram_x[index] - ram_channel
-    inside = channel_west <= west and east <= channel_west + ram_channel
-    print(f"top_floorplan: {inst.getName()} inputs {west:.2f} to {east:.2f}, channel {channel_west:.2f} to {channel_west + ram_channel:.2f}, {'inside' if inside else 'OUTSIDE'}")
+    channel_west = ram_x[index - 1] + ram_width if index else core_x0
+    inside = channel_west <= west and east <= ram_x[index]
+    print(f"top_floorplan: {inst.getName()} inputs {west:.2f} to {east:.2f}, channel {channel_west:.2f} to {ram_x[index]:.2f}, {'inside' if inside else 'OUTSIDE'}")
 
 # side of each RAM port-0 pin once turned
 sides = {}
