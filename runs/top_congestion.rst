@@ -3,13 +3,14 @@ Top congestion at global route
 
 The top's global route allows congested cells for the detailed router to
 settle. Release 1.0 ended its global route with 4 congested cells and
-release 1.1 with 60, which was allowed without a record. The step now fails
-above a cap of 60 cells (``TOP_CONGESTION_CAP`` in ``flow/top.mk``), counted
-by ``flow/congestion_cap.py`` from the step's congestion report and log.
+release 1.1 with 60, which was allowed without a record. The step now caps
+the congested cells by hot spot (Cap, below), counted by
+``flow/congestion_cap.py`` from the step's congestion reports and log.
 
 The figures are from the release 1.1 top layout (build of commit a30bf75),
 read from ``build/kaval_tdc/reports/congestion.rpt`` and the global route
-log. The route was not run again.
+log. The route was not run again. That report is the incremental route's
+after repair, which overwrote the first route's (Cap, below).
 
 ::
 
@@ -79,29 +80,127 @@ The clock trunk channel and the merger band hold no congested cell.
 Detailed routing finished every hot spot without a violation, and both
 levels signed off on this layout.
 
-Cap
----
+Last RAM off the east edge
+--------------------------
 
-The cap is release 1.1's count, so the step passes on this layout and fails
-on any growth until the growth is explained and the cap is moved with its
-reason. ``make congestion-cap-bad``, part of the CI's refusal cases, reads a
-copy of this report and log: it passes them under a cap of 60, refuses them
-under 59, and refuses a log that reports congestion without a report.
+``u_calibration_ram_3`` stood flush with the east core edge, its port-1 pins
+(x 2,180.72 to 2,181.78 um) 2.3 um from the die edge. Three of them are
+driven from the trunk channel below the RAM: ``addr1[0]`` and ``addr1[1]``
+from their tie cells (``net8036``, ``net8037``) at y 1,150 to 1,153 um, and
+``clk1`` from its balance buffer. The pins lie 30 to 90 um up the RAM's east
+edge, and the strip east of the RAM is narrower than a gcell, so the router
+drew the nets up over the RAM, where met2 and met4 have no track and met5
+has no vertical one. Every gcell on the way overflowed by one track. The met4
+straps near that edge end at the RAM's south edge and took no part.
+
+The floorplan now places the RAM 4.6 um (5 met4 pitches) in from the core
+edge (``PORT1_ACCESS`` in ``flow/top_floorplan.py``), which gives a 6.9 um
+routing strip from the RAM to the die edge. The strip is too narrow for a
+tapped row and gets none. The RAM channel of the fourth partition shrinks to
+123.78 um and still holds every partition input (0.38 um to spare), and
+``check_floorplan.py`` passed on the placed top.
+
+The fix was judged at global route. The before figures come from the
+integration build's placement and tree (commit cad61c8), the after figures
+from floorplan, grid, placement and tree run again on commit addbfb3, and
+both routes ran with the global route script of commit addbfb3. The top's
+detailed route, ECO and sign-off were not run on the new layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spot
+     - before, first route
+     - before, after repair
+     - after, first route
+     - after, after repair
+     - cap
+   * - RAM north edges
+     - 17
+     - 19
+     - 15
+     - 16
+     - 19
+   * - front end's west end
+     - 3
+     - 1
+     - 0
+     - 0
+     - 2
+   * - last RAM's port-1 pins
+     - 33
+     - 33
+     - 0
+     - 0
+     - 2
+   * - cells in all
+     - 53
+     - 53
+     - 15
+     - 16
+     -
+   * - worst cell (tracks)
+     - 3
+     - 3
+     - 1
+     - 1
+     - 2
 
 ::
 
-    global route: 60 congested cells (11 horizontal, 49 vertical), 65 tracks of overflow, at most 2 in a cell; cap 59 cells
-    FAIL: 60 congested cells exceed the cap of 59
-    FAIL: tests/cases/congestion/no_report/global_route.log reports congestion but tests/cases/congestion/no_report/congestion.rpt is missing
+    global route: build/kaval_tdc/reports/congestion_first.rpt: 15 congested cells, at most 1 tracks in a cell (cap 2)
+      ram_north_edges: 15 cells, cap 19
+      frontend_west_end: 0 cells, cap 2
+      ram3_port1_pins: 0 cells, cap 2
+      outside the recorded spots: 0 cells
+
+The north-edge cells lie between x 310.5 and 545.1 um over
+``u_calibration_ram_0``, as before. The worst setup slack after repair was
++0.182 ns against +0.258 ns before, on a placement that was run again, and
+the worst hold slack +0.081 ns against +0.080 ns.
+
+Cap
+---
+
+The step caps each hot spot of ``flow/congestion_spots.csv`` (a box in um and
+a number of cells) and the worst cell (``TOP_CONGESTION_WORST``), and any
+congested cell outside every box fails as a new spot. The boxes cover the
+cells of release 1.1 and of the candidate's integration builds with a gcell
+to spare. The front end's box reaches down to the RAM row, since the
+candidate's first route had a capture-band cell at (310.5, 1856.1) um. The
+caps are the new layout's worst route plus 3 cells at the north edges, 2 at
+each cleared spot and 1 track, for the spread seen between the two routes
+and between builds of one layout.
+
+The first route's report is kept as ``congestion_first.rpt``, and the
+incremental route after repair writes ``congestion.rpt``. Both are capped.
+The router takes a report name only when it sets up, so a name given on
+``-end_incremental`` is ignored, and until now the step's
+``congestion.rpt`` was the incremental route's report. The ECO names its
+report on ``-start_incremental``, where the router sets up again on the
+routed nets, and each top round caps ``eco_<round>_congestion.rpt`` the
+same way.
+
+``make congestion-cap-bad``, part of the CI's refusal cases, passes release
+1.1's report under its own counts and refuses it with one cell fewer at the
+port-1 spot or a worst cell of 1 track. It refuses the integration build's
+report under a table without the port-1 spot, and a log that reports
+congestion without a report.
+
+::
+
+    FAIL: tests/cases/congestion/release_1_1/congestion.rpt: 32 congested cells at ram3_port1_pins exceed its cap of 31
+    FAIL: tests/cases/congestion/release_1_1/congestion.rpt: 2 tracks of overflow in a cell exceed the cap of 1
+    FAIL: tests/cases/congestion/new_spot/congestion.rpt: 33 congested cells outside the recorded spots, a new spot: (2145.9, 1255.8) (2159.7, 1248.9) (2152.8, 1255.8) (2166.6, 1255.8) (2139.0, 1255.8)
+    FAIL: tests/cases/congestion/no_report/global_route.log reports congestion but no report holds it: tests/cases/congestion/no_report/congestion.rpt
 
 Open
 ----
 
 Release 1.0's report was not kept, so the growth from 4 to 60 cells is not
-attributed cell by cell. The report is written by the first global route
-only; the incremental route after repair also ends with congestion and its
-cells are not counted. The cap has not yet run inside the top's flow, since
-the top was not routed again. The tie cells on ``u_calibration_ram_3``'s
-port-1 address pins could be placed in the trunk channel right under the
-pins, and a tie cell on every port-1 pin would shorten those nets, but this
-was not tried.
+attributed cell by cell. The integration build with split gates (64 cells)
+kept no report, and its spots are taken from its record. The ECO's report
+and its cap have not run yet, since the top's ECO was not run again. The
+ECO's antenna repair also sets up the router on routed nets and may write
+the same report again. The 6.9 um strip east of the last RAM has not been
+through detailed routing.
