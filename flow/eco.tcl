@@ -727,8 +727,9 @@ set slew_names [dict create]
 foreach entry $slew_nets {
   dict set slew_names [lindex $entry 0] 1
 }
-# congestion allowed, since only the nets routed again follow the guides
-global_route -start_incremental -allow_congestion
+# Congestion is allowed, since only the nets routed again follow the
+# guides. The router takes a report name only when it sets up.
+global_route -start_incremental -allow_congestion -congestion_report_file $reports/eco_${tag}_congestion.rpt
 split_mixed_clock_nets $block $mixed
 foreach inst $npc_cells {
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]

@@ -58,6 +58,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [env_value REPAIR_SETUP_MARGIN 0.05]
 repair_hold 0.08
 detailed_placement
+# The router takes a report name only when it sets up, so the incremental
+# route writes congestion.rpt again. The first route's report is kept aside.
+if {[file exists $reports/congestion.rpt]} {
+  file rename -force $reports/congestion.rpt $reports/congestion_first.rpt
+}
 global_route -start_incremental {*}$congestion
 global_route -end_incremental -guide_file [require_env GUIDES] {*}$congestion
 estimate_parasitics -global_routing

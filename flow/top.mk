@@ -110,34 +110,41 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 	$(call run,CTS_PHASE=finish SOURCE=$(TOP_BUILD)/5_1_tree.odb RESULT=$@ $(TOP_CTS_RUN),$(TOP_BUILD)/logs/5_cts.log)
 
 # routing
-# Congested cells are left to the detailed router, up to a cap (run record
-# Top congestion at global route).
-TOP_CONGESTION_CAP := 70
+# Congested cells are left to the detailed router, capped by hot spot
+# (flow/congestion_spots.csv) and by the worst cell. A congested cell outside
+# every spot fails the step as a new spot. The first route and the
+# incremental route after repair are capped alike (run record Top
+# congestion at global route).
+TOP_CONGESTION_SPOTS := flow/congestion_spots.csv
+TOP_CONGESTION_WORST := 2
+TOP_CONGESTION_CAP = $(PYTHON) flow/congestion_cap.py --spots $(TOP_CONGESTION_SPOTS) --worst $(TOP_CONGESTION_WORST)
 
-$(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_SDC) FORCE
-	$(call signature,ALLOW_CONGESTION=1 TOP_CONGESTION_CAP=$(TOP_CONGESTION_CAP) $(TOP_SETUP_MARGIN))
+$(TOP_BUILD)/stamps/global_route.sig: flow/global_route.tcl flow/common.tcl flow/congestion_cap.py $(TOP_CONGESTION_SPOTS) $(TOP_SDC) FORCE
+	$(call signature,ALLOW_CONGESTION=1 TOP_CONGESTION_WORST=$(TOP_CONGESTION_WORST) $(TOP_SETUP_MARGIN))
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/global_route.sig
-	@rm -f $(TOP_BUILD)/reports/congestion.rpt
+	@rm -f $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/congestion_first.rpt
 	$(call run,SOURCE=$< RESULT=$@ GUIDES=$(TOP_BUILD)/route.guide \
 	  SDC=constraints/kaval_tdc.func.sdc REPORTS=$(TOP_BUILD)/reports ROUTING_LAYERS=met1-met5 $(TOP_ROUTED_LIBS) THREADS=8 \
 	  SKIP_GLOBAL_ANTENNA=1 ALLOW_CONGESTION=1 $(TOP_SETUP_MARGIN) $(OPENROAD) flow/global_route.tcl,$(TOP_BUILD)/logs/6_1_global_route.log)
-	$(PYTHON) flow/congestion_cap.py --report $(TOP_BUILD)/reports/congestion.rpt \
-	  --log $(TOP_BUILD)/logs/6_1_global_route.log --cap $(TOP_CONGESTION_CAP) | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
+	$(TOP_CONGESTION_CAP) --report $(TOP_BUILD)/reports/congestion_first.rpt --report $(TOP_BUILD)/reports/congestion.rpt \
+	  --log $(TOP_BUILD)/logs/6_1_global_route.log | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
 
-# the cap must refuse 60 cells under a cap of 59, and a missing report
+# The cap must refuse an excess at a spot, a worse cell, a new spot and a
+# missing report.
 CONGESTION_CASES := tests/cases/congestion
 
 .PHONY: congestion-cap-bad
 congestion-cap-bad:
 	@$(PYTHON) flow/congestion_cap.py --report $(CONGESTION_CASES)/release_1_1/congestion.rpt \
-	  --log $(CONGESTION_CASES)/release_1_1/global_route.log --cap 60
-	@for case in release_1_1:59 no_report:60; do \
-	  folder=$(CONGESTION_CASES)/$${case%:*}; \
-	  if $(PYTHON) flow/congestion_cap.py --report $$folder/congestion.rpt --log $$folder/global_route.log --cap $${case#*:}; then \
+	  --log $(CONGESTION_CASES)/release_1_1/global_route.log --spots $(CONGESTION_CASES)/release_1_1/spots.csv --worst 2
+	@for case in release_1_1:spots_tight.csv:2 release_1_1:spots.csv:1 new_spot:spots.csv:3 no_report:../release_1_1/spots.csv:2; do \
+	  set -- $$(echo $$case | tr : ' '); folder=$(CONGESTION_CASES)/$$1; \
+	  if $(PYTHON) flow/congestion_cap.py --report $$folder/congestion.rpt --log $$folder/global_route.log \
+	    --spots $$folder/$$2 --worst $$3; then \
 	    echo "FAIL: the congestion cap passed $$case"; exit 1; fi; \
 	done
-	@echo "congestion-cap-bad: 60 cells under a cap of 59 and a missing report were refused"
+	@echo "congestion-cap-bad: an excess at a spot, a worse cell, a new spot and a missing report were refused"
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
