@@ -345,12 +345,12 @@ tool-versions-bad:
 
 # every landing: model tests, bench, mutants and coverage, clock-gate check,
 # the partition's flow through placement, early sign-off of both levels,
-# floorplan check, and the refusal cases of the IR checks, of the scan_in
-# proof, of the hand-off's constraint lists and folder check, and of the
-# tool-version record
+# floorplan check, the stamp merger's proofs, and the refusal cases of the
+# IR checks, of the scan_in proof, of the merger's proofs, of the hand-off's
+# constraint lists and folder check, and of the tool-version record
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir handoff-lists-bad handoff-sums-bad tool-versions-bad
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs handoff-lists-bad handoff-sums-bad tool-versions-bad
 	$(MAKE) ci-floorplan
 
 # the refusal cases of the IR checks, of the scan_in proof and of the
@@ -387,5 +387,6 @@ ci-floorplan:
 -include scripts/budget.mk
 -include flow/eco.mk
 -include scripts/figures.mk
+-include formal/proofs.mk
 
 endif
