@@ -388,5 +388,6 @@ ci-floorplan:
 -include flow/eco.mk
 -include scripts/figures.mk
 -include formal/proofs.mk
+-include tests/survivors.mk
 
 endif
