@@ -177,3 +177,62 @@ The bench's vectors now lie in ``tests/cases/vectors``. Only those of
 
 Not run: gate-level simulation, the bench on any netlist, and the gate
 check with two or three RLS engines (it reads engine 0 of each quadrant).
+
+Survivors after the late credit
+-------------------------------
+
+At commit cad61c8, after the late credit, ``signoff run
+signoff/kaval_tdc.toml --only lock,design,bench,mutants`` catches 28 of 30
+and 19 of 20 (bench PASS, 15 of 15 items, 8 s; mutants PASS, 243 s). The
+same run at commit 95fb784, which adds the survivor's target and the stamp
+merger's proofs and changes no RTL or bench, gave the same figures and
+survivors (mutants 153 s)::
+
+    note: survivor 13 (all): rtl/kaval_tdc.sv:213: u_reset_pipeline.reset inverted in 'frontend_code_valid | code_valid | reset', in the logic of capture_enable
+    note: survivor 15 (all): rtl/clock_gate.sv:8: u_quadrant_0.g_engine[0].u_engine.u_engine_gate.test_enable inverted at pin SCE of u_quadrant_1.u_lanes_gate.u_cell
+    note: survivor 106 (control): rtl/tdc_quadrant.sv:43: 'code_valid | input_valid | decode_valid | (|lane_valid)' stuck at 1 in 'code_valid | input_valid | decode_valid | (|lane_valid) | reset', in the logic of u_quadrant_3.lanes_enable
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - at the ports
+     - gate check
+   * - 13 (all)
+     - reset term of the capture gate's enable inverted
+     - all twelve runs pass
+     - fails, ``make survivor-capture-reset``
+   * - 15 (all)
+     - test enable inverted at the SCE pin of ``u_quadrant_1.u_lanes_gate``
+     - all twelve runs pass
+     - fails, ``make -f tb/bench.mk gate-check-fault`` (fault ``test_enable``, quadrant 0)
+   * - 106 (control)
+     - valid terms of ``lanes_enable`` in ``u_quadrant_3`` stuck at 1
+     - all twelve runs pass
+     - fails, same fault (``lanes_enable``, quadrant 0)
+
+No test reaches mutants 13 and 15, because neither changes a port in any
+cycle. Mutants 15 and 106 are of the same kinds as mutants 15 and 104 of the
+earlier draw, and the reasons given there hold for them. Mutant 13
+opens the capture gate at every edge outside reset, and in reset only with a
+code strobe or ``code_valid``. ``code_valid`` still takes the same value in
+every cycle. With the gate closed the design holds it at 0 and its input is 0,
+and in reset the mutant opens the gate whenever ``code_valid`` is high, so
+the reset clears it as in the design. The other capture registers
+(``code_frame_start``, ``code_data``, ``code_row``, ``code_pair`` and each
+RAM's ``read_data``) take new values at the extra edges, and in reset they
+keep theirs. Each quadrant takes them into its input register with
+``code_valid`` and uses them only under ``input_valid`` and the valid bits
+after it. The front end raises its code strobe at the edge after every read,
+so a frame start never reaches the capture register without a strobe.
+Sign-off's proof cuts the quadrants, whose input pins then count as outputs,
+and so it cannot replace the mutant.
+
+``make survivor-capture-reset`` builds mutant 13 into a copy of the top and
+runs the workload with the gate check of ``make -f tb/bench.mk gate-check``::
+
+    survivor 13: passes at the ports; gate check: BENCH FAIL capture gate passed an edge outside its window (test workload, edge 12)
+
+The target takes 8 s with a warm compiler cache and is not part of ``make
+ci``.

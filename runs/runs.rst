@@ -590,3 +590,23 @@ is global routing's, in tracks. Area is the die.
      - not run
      - 2,184.08 x 2,094.40
      - Release 1.2 candidate
+   * - testbench and mutants after the late credit
+     - cad61c8, 95fb784
+     - RTL simulation, 28 of 30 and 19 of 20 mutants caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Testbench, coverage and mutants
+   * - stamp merger proofs: entry enables and credit bound
+     - 95fb784
+     - RTL proofs, both proved and both bad cases refused
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Stamp merger proofs

@@ -44,7 +44,10 @@ Changes since release 1.1, each for an item of the review of release 1.1
   the sequencer's credits). Credits come back a cycle after their beat
   leaves, so `ts_ready` ends at a register beside its port, and the entries'
   gate enables take `ts_ready` at their last gate. The bench passes with the
-  strobe-to-timestamp latency at 11 cycles.
+  strobe-to-timestamp latency at 11 cycles. Two proofs in `make ci` show
+  that every entry's enable equals its earlier `fifo_write` term and that
+  the FIFO is never written while full with the late credit (run record
+  Stamp merger proofs).
 - Partition area (R18). Han-Carlson carries, an ABC script with more area
   recovery at a 9 ns target, and setup repair to 0.3 ns at placement bring
   the partition to 53.60% of its core at placement and 56.35% routed
@@ -251,8 +254,10 @@ Weaknesses:
   nets; the cause was not found.
 - The top's mutant check catches 28 of 30 on the candidate's RTL: survivor
   13 inverts the reset term of the capture gate's enable and survivor 15 a
-  partition gate's test enable, both of which change only when a gate opens
-  (`gate-check` refuses faults of that kind).
+  partition gate's test enable, both of which change only when a gate opens.
+  No port shows either, and the gate check refuses both
+  (`make survivor-capture-reset`, and `gate-check-fault` for a fault of
+  survivor 15's kind).
 - The front end's window is timed 10% wider on each side than the
   specification's (0.90 to 4.95 ns) in sign-off, since sign-off takes views
   that are alike at every corner as typical-only. The hand-off's views and
@@ -305,7 +310,8 @@ build, the clock-gate check with its two refused faults, the flow of
 `tdc_quadrant` through placement with its constraint, macro and supply
 checks, `signoff run --early` on both levels, the four-state simulation and
 its short-reset case, the floorplan and scan check with its refused cases,
-and the refused cases of the IR checks, of the `scan_in` proof, of the
+the stamp merger's two proofs with their refused cases, and the refused
+cases of the IR checks, of the `scan_in` proof, of the
 congestion cap, of the hand-off's constraint lists and checksums and of the
 tool-version list.
 
@@ -326,6 +332,8 @@ tool-version list.
 | `make check-scan-inputs` | the proof of the func-mode `scan_in` multicycle on the quadrant's final netlist (`check-scan-inputs-bad` shows two cases refused) |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
 | `make -f tb/bench.mk gate-check` | the testbench's runs with every clock gate held to its closing rule (`gate-check-fault` shows two faults refused) |
+| `make ci-proofs` | the stamp merger's entry enables against the merger before the late credit, and its FIFO bound with the late credit (`proof-entry-enable-bad` and `proof-credit-bound-bad` show two changes refused) |
+| `make survivor-capture-reset` | the top's mutant survivor 13 in a copy of the RTL, passing the workload at the ports and refused by the gate check |
 | `make stage-hashes` | SHA-256 of every stage's result of both levels and of the hand-off folder, after `make tool-versions` |
 | `make tool-versions` | tool versions and the SHA-256 of the kit and tool files that the flow reads, in `build/tool_versions.txt` (`tool-versions-bad` shows two cases refused) |
 | `make figures` | port groups' delays, clock insertion and power by group, for both levels |
