@@ -36,6 +36,7 @@ delete t:sky130_fd_sc_hd__sdlclkp_4
 opt_clean
 check -assert
 
+select -assert-none {t:$dff} {t:$adff} {t:$dffe} {t:$sdff} {t:$sdffe} {t:$dlatch} t:sky130_fd_sc_hd__*
 select -assert-count 16 gold/o:gen_entry*.entry_enable
 select -assert-count 16 gate/o:gen_entry*.entry_enable
 
