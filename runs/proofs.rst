@@ -5,8 +5,10 @@ Since the late credit, an accepted beat returns its credit one cycle after it
 leaves, and each FIFO entry's gate enable is written so that ``ts_ready``
 enters at its last gate. Both were shown by the bench alone. The two proofs
 below and their refused cases were run with ``make ci-proofs`` at commit
-95fb784, with an empty ``HOME`` as in CI, and all four are part of ``make
-ci``. Together they take 13 s.
+95fb784, with an empty ``HOME`` as in CI, and took 13 s together (times in
+the table). All four are part of ``make ci``, which passed at commit 956c01f
+in 208 s on a build folder whose partition flow was already built. There the
+proofs took 11 s and 5 s, since they ran beside the other checks.
 
 .. list-table::
    :header-rows: 1
