@@ -234,5 +234,8 @@ runs the workload with the gate check of ``make -f tb/bench.mk gate-check``::
 
     survivor 13: passes at the ports; gate check: BENCH FAIL capture gate passed an edge outside its window (test workload, edge 12)
 
-The target takes 8 s with a warm compiler cache and is not part of ``make
-ci``.
+``make survivor-capture-reset-bad`` gives the same target the design's own
+enable with its terms reordered. That build passes the gate check (2,565
+capture edges checked in the workload), and the target then fails as it
+must. Both targets take 10 s together with a warm compiler cache, and
+neither is part of ``make ci``.
