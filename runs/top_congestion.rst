@@ -120,7 +120,7 @@ detailed route, ECO and sign-off were not run on the new layout.
      - 19
      - 15
      - 16
-     - 19
+     - 26
    * - front end's west end
      - 3
      - 1
@@ -204,3 +204,12 @@ and its cap have not run yet, since the top's ECO was not run again. The
 ECO's antenna repair also sets up the router on routed nets and may write
 the same report again. The 6.9 um strip east of the last RAM has not been
 through detailed routing.
+
+The integration build of the release layout (commit c2dabcd's flow, with
+the derated partition views and setup repaired to 0.05 ns before routing)
+left 23 cells at the RAM north edges in its first route and 24 after repair,
+none elsewhere, with at most 1 track in a cell. That spot had 23 at release
+1.1 and on the candidate, so its cap of 19, taken from the one placement
+above, was too tight for a placement that moves; the cap is 26, the most
+recorded there with an allowance of 2. The spot's cells are one track over
+the RAMs' north pins and routed clean in every release.
