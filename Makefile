@@ -283,7 +283,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml $(SIGNOFF_ARGS)
 
-own-checks: scan-sim fourstate flat-timing frontend-ir ir-levels check-floorplan clock-report check-budgets check-scan-inputs gate-check gate-check-fault
+own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan clock-report check-budgets check-scan-inputs gate-check gate-check-fault
 
 signoff:
 	@failed=""; \

@@ -86,10 +86,11 @@ TOP_ROUTED_LIBS = $(foreach corner,$(CORNERS),MACRO_LIBS_$(corner)="$(call top_m
 # repair margins and a longest wire; margins of 50 and 40 crash repair_design.
 TOP_CTS_ARGS := LEAF_SINKS=10 LEAF_SPAN_UM=120 REPAIR_SLEW_MARGIN=30 REPAIR_CAP_MARGIN=25 MAX_WIRE_UM=600 BRANCH_REPEAT_UM=400
 # Output paths with a driver over 500 um from the port get a chain of buf_8
-# in place of repair's buffers. Setup is repaired to 0.05 ns before routing:
-# the global route's estimate reads the worst path about 0.4 ns short of its
-# extraction, which leaves the ECO's 0.2 ns margin to sizing.
-TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.05
+# in place of repair's buffers. Setup is repaired to 0.3 ns before routing,
+# since the ECO can only size cells. At 0.05 ns the path from ts_ready to
+# the far copies of the FIFO entries' gates (eight wire buffers across the
+# merger band) read +0.021 ns at global route and -0.165 ns extracted.
+TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.3
 TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
 	PORT_CHAIN_CELL=sky130_fd_sc_hd__buf_8
