@@ -126,7 +126,7 @@ detailed route, ECO and sign-off were not run on the new layout.
      - 1
      - 0
      - 0
-     - 2
+     - 8
    * - last RAM's port-1 pins
      - 33
      - 33
@@ -205,11 +205,12 @@ ECO's antenna repair also sets up the router on routed nets and may write
 the same report again. The 6.9 um strip east of the last RAM has not been
 through detailed routing.
 
-The integration build of the release layout (commit c2dabcd's flow, with
-the derated partition views and setup repaired to 0.05 ns before routing)
-left 23 cells at the RAM north edges in its first route and 24 after repair,
-none elsewhere, with at most 1 track in a cell. That spot had 23 at release
-1.1 and on the candidate, so its cap of 19, taken from the one placement
-above, was too tight for a placement that moves; the cap is 26, the most
-recorded there with an allowance of 2. The spot's cells are one track over
-the RAMs' north pins and routed clean in every release.
+Caps from one placement proved too tight for the next. The integration
+build at commit c2dabcd (derated partition views, setup repaired to 0.05 ns
+before routing) left 23 and 24 cells at the RAM north edges, and the one at
+commit aae5d7a (0.3 ns again) 3 at the front end's west end, each over the
+cap taken above; every cell was one track over, and none lay outside the
+spots. Release 1.1 had 23 cells at the north edges and 5 at the front end, and
+the candidate 23 and 6. The caps at those two spots are therefore the most
+recorded there plus 2 (26 and 8 cells), while the last RAM's port-1 pins,
+whose cause is fixed, keep 2. These spots routed clean in every release.
