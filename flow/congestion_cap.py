@@ -19,6 +19,9 @@ parser.add_argument("--report", required=True, action="append", help="one per ro
 parser.add_argument("--log", required=True)
 parser.add_argument("--spots", required=True)
 parser.add_argument("--worst", required=True, type=int, help="tracks of overflow in any one cell")
+# An incremental route writes its report but logs no GRT-0115, so its log
+# cannot be checked against the report.
+parser.add_argument("--incremental", action="store_true")
 args = parser.parse_args()
 
 # spot table
@@ -89,7 +92,7 @@ for report in args.report:
 # each congested route leaves a warning in the log and a report
 if warnings and not congested_reports:
     failures.append(f"{args.log} reports congestion but no report holds it: {' '.join(args.report)}")
-if congested_reports > warnings:
+if congested_reports > warnings and not args.incremental:
     failures.append(f"{args.log} has {warnings} congestion warnings for {congested_reports} congested reports")
 for failure in failures:
     print(f"FAIL: {failure}")

@@ -20,7 +20,7 @@ TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0
 # The top's incremental routes in the ECO are capped by the global route's
 # spots: $(1) level folder, $(2) round's result name, $(3) its log.
 define eco_congestion_cap
-$(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log \
+$(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --incremental --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log \
 	  | tee -a $(1)/logs/$(3).log)
 endef
 
