@@ -279,6 +279,21 @@ for row in rows:
 
 design.evalTclString(f"tapcell -distance 14 -tapcell_master {TAP_MASTER}")
 
+# tapcell cuts the rows again around the macros with a halo, which left a
+# 2.3 um segment east of the last RAM with no tap, where placement put a tie
+# cell; segments too narrow for a tap are removed
+for row in list(block.getRows()):
+    row_box = row.getBBox()
+    if row_box.dx() >= um(MIN_ROW_WIDTH):
+        continue
+    for inst in block.getInsts():
+        inst_box = inst.getBBox()
+        if inst.isPlaced() and inst_box.xMin() < row_box.xMax() and inst_box.xMax() > row_box.xMin() \
+                and inst_box.yMin() < row_box.yMax() and inst_box.yMax() > row_box.yMin() and not inst.getMaster().isBlock():
+            sys.exit(f"top_floorplan: {inst.getName()} stands on the narrow row {row.getName()}")
+    print(f"top_floorplan: row {row.getName()} of {micron(row_box.dx()):.2f} um removed")
+    odb.dbRow_destroy(row)
+
 # pins: west edge on met3, south edge on met2
 met2 = tech.getDB().getTech().findLayer("met2")
 met3 = tech.getDB().getTech().findLayer("met3")
