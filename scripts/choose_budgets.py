@@ -19,7 +19,7 @@ def main(path):
     pattern = re.compile(r"^(func|shift)\s+(\S+)\s+(input|output)\s+(max|min)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S+)")
     with open(path) as table:
         for line in table:
-            if not line.strip() or line.startswith(("mode", "note:", "BUDGETS ")):
+            if not line.strip() or line.startswith(("mode", "note:", "BUDGETS ", "FAIL ")):
                 continue
             match = pattern.match(line)
             if not match:

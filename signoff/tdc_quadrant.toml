@@ -16,47 +16,47 @@ name = "shift"
 sdc = ["constraints/tdc_quadrant.shift.sdc", "constraints/tdc_quadrant.budget.sdc"]
 
 # Port budgets against the top's registers, measured on the top's routed
-# timing of the release 1.1 top layout (Kaval-TDC specification, Partition
+# timing of the release 1.2 top layout (Kaval-TDC specification, Partition
 # port budgets). Each group's entry binds its ports; "*" is the loosest of
 # them, since an entry after it may only tighten it, and holds scan_en,
 # which is constant in both modes.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.45, 3.25]
-output_ns = [0.40, 4.75]
+input_ns = [0.25, 3.45]
+output_ns = [0.40, 4.90]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "code_*"
-input_ns = [0.05, 4.90]
+input_ns = [0.05, 4.65]
 
 [[timing.port]]
 name = "cal_*"
-input_ns = [-0.05, 3.25]
+input_ns = [0.00, 3.45]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.20, 5.50]
+input_ns = [0.20, 5.20]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.45, 4.35]
+input_ns = [0.25, 4.55]
 
 [[timing.port]]
 name = "stamp_*"
-output_ns = [-0.15, 4.75]
+output_ns = [-0.10, 4.90]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.00, 11.05]
+input_ns = [-0.10, 10.25]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.40, 10.05]
+output_ns = [0.40, 10.20]
 
 [[timing.port]]
 name = "scan_in*"
