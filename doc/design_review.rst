@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
 reading of the plan added the cases R9 to R11, and R12 was added after the
 fifth top layout. R13 to R18 come from a reading of release 1.0 as a
-hand-off (its constraints, flow, views and run records), and R19 to R24 from
-a reading of release 1.1. Each row gives the failing case, its severity, the fix
+hand-off (its constraints, flow, views and run records), R19 to R24 from
+a reading of release 1.1, and R25 to R30 from a reading of the release 1.2
+candidate. Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. A run
 named here that has not yet been made is marked as open in the README's
 status table.
@@ -223,10 +224,10 @@ status table.
        time code hold against 4.5 ns, 3.5 ns kinder than the 1.0 ns edge.
      - high
      - Every corner has an early view (codes at 1.0 ns) and a late view
-       (4.5 ns), read with ``read_liberty -min`` and ``-max``. The hand-off
-       constraints replace the derate on ``u_frontend`` with 1.0, and flat
-       timing on the hand-off reads the views as a consumer would and
-       refuses a session without the early view.
+       (4.5 ns), read with ``read_liberty -min`` and ``-max``. Flat timing on
+       the hand-off reads the views as a consumer would and refuses a
+       session without the early view (the hand-off's derates on
+       ``u_frontend``: R28).
      - ``make flat-timing`` on the release 1.2 hand-off;
        ``make flat-timing-early-bad``; run record Front-end timing
    * - R20
@@ -258,10 +259,8 @@ status table.
        their count grew from 4 at release 1.0 to 60 at release 1.1 without
        a record.
      - low
-     - The step fails above a cap of 70 cells, stated in the top's flow with
-       its reason (the integration build of release 1.2 left 64, all at the
-       three spots of release 1.1), and the hot spots are recorded with their
-       causes.
+     - The hot spots are recorded with their causes and capped one by one
+       (R29).
      - run record Top congestion at global route; ``make congestion-cap-bad``
    * - R23
      - The hand-off's SPEF carried the checked-out commit's date, so a
@@ -286,3 +285,89 @@ status table.
        integration notes give it. The README states that sign-off's 6.3 mA
        a RAM errs on the safe side for drop and overstates the RAMs' power.
      - the hand-off's file list; integration notes, Power
+   * - R25
+     - The ECO's antenna loop judged diodes on one route and then ripped it
+       up. A net that gained a diode lost all its wires and was drawn again
+       from guides that no global route had updated, every cell but the
+       diodes was locked, a net that already held diodes was skipped
+       (GRT-0243), and the routed-slew step deleted the diodes of the nets
+       it cut. On the candidate ``net10136``, which the ECO never edited, was
+       moved as a neighbour in round 2 (met3 from 132 to 173 um, side area
+       ratio 705 against 400), got a diode 12 um from the failing pin in
+       round 3, and was drawn again from its old guides with 355 um of met3
+       (594.7 against 400).
+     - high
+     - The touched nets' antennas are repaired on their global routes with
+       jumpers allowed, routed nets that gain a diode keep their wires and
+       the router joins the diode, a pin that still fails gets a diode beside
+       its cell with guides from an incremental global route, the diodes of
+       a cut net are placed again at its new buffers, and every round writes
+       its edits.
+     - run record Release 1.2, ECO; the candidate's antenna-stage database
+       through the old and the new loop
+   * - R26
+     - The clock trunk was one ``clkbuf_16`` on 1.7 mm of wire (0.60 ns of
+       slew at ss at sign-off of release 1.1, 0.79 ns on the candidate's own
+       extraction), and the ECO cut it into copies when routing pushed it
+       over 0.75 ns, which put 0.39 pF on ``clk`` and left the stations'
+       arrivals unequal.
+     - high
+     - The root drives two buffers at the middle, each of which drives a
+       buffer between its half's two stations; the ECO fails on a clock net
+       over its limit instead of cutting it, and the last round fails on
+       trunk slew over 0.45 ns. Loads of branch nets over 400 um from their
+       driver get a repeater before the balance.
+     - ``make eco-clock-slew-bad``; the flow's clock report; run record
+       Release 1.2, Clock trunk
+   * - R27
+     - The partition's views left out the 5% variation derates inside the
+       partition (``write_timing_model`` sets derates aside), counted the
+       partition's input driver and output load in every arc, and so read
+       0.16 ns more setup credit into ``u_quadrant_3`` than flat timing.
+     - medium
+     - The views' check arcs are the worst derated margins of the paths from
+       each pin, written without the partition's drivers and loads, and
+       the top's own derate applies once to the clock-to-output arcs. The
+       worst flat path into and out of a partition agrees with the views
+       within 20 ps at ss setup and ff hold.
+     - ``make views-agreement``, ``make views-agreement-bad``; run record
+       Partition views on sign-off's extraction
+   * - R28
+     - The hand-off replaced the four front-end derates with 1.0, so flat
+       timing on the hand-off read the code window 0.45 ns (setup) and
+       0.10 ns (hold) kinder than sign-off, and the integration notes quoted
+       those figures as the layout's.
+     - medium
+     - The hand-off constraints carry sign-off's front-end derates (the
+       early one scaled to the early view), and a check compares every
+       front-end endpoint's slack on the hand-off with sign-off's.
+     - ``make frontend-margin``, ``make frontend-margin-bad``; run record
+       Front-end margins in the hand-off
+   * - R29
+     - The congestion cap counted all cells together and only at the first
+       global route, so growth at a new spot passed under the total, and it
+       was raised from 60 to 70 to fit the candidate.
+     - medium
+     - Each recorded hot spot has a box and a cap of cells, a congested cell
+       outside every spot fails the step as a new spot, the worst cell is
+       capped at 2 tracks, and the first route, the incremental route after
+       repair and the ECO's incremental routes are capped alike. The 33
+       cells at the last RAM's port-1 pins came from tie and clock nets
+       drawn over the RAM for want of room at the die edge; the RAM stands
+       4.6 um off the east core edge, and the spot left none.
+     - ``make congestion-cap-bad``; run record Top congestion at global route
+   * - R30
+     - The FIFO entry enable and the late credit after the freeze were shown
+       by simulation alone, and the top's mutant check fell to 28 of 30.
+     - low
+     - ``make ci`` proves every entry's enable, next state and output of
+       the merger equal to those of the merger before the change (SAT miter
+       on the RTL, the earlier merger read from the repository's history),
+       and the credit bound by k-induction on the top's RTL with the
+       quadrants free, under three stated assumptions on ``stamp_valid``.
+       Survivors 13 and 15 change no port in any cycle, so no bench can
+       catch them; mutant 13 fails the gate check
+       (``make survivor-capture-reset``).
+     - ``make ci`` (``proof-entry-enable``, ``proof-credit-bound`` and their
+       bad cases); run records Stamp merger proofs and Testbench, coverage
+       and mutants

@@ -514,14 +514,25 @@ the pin's driver sees one input and the wire to the middle of the partition
 is driven from inside it. The tree builder then balances the free registers
 against the two clock-gate branches (lanes and RLS engine). The top's trunk
 is drawn by ``flow/top_clock_trunk.tcl``. A root buffer beside the west pin
-drives the trunk net along the trunk channel to four station buffers, one at
-the centre of each RAM channel. Each station drives three branch buffers.
+drives two ``clkbuf_16`` at the middle of the trunk channel, and each of
+them drives a ``clkbuf_16`` midway between the two station buffers of its
+half, one station at the centre of each RAM channel. No trunk net is then
+longer than about 0.9 mm, and the stations sit at equal distances from the
+root. The trunk's slew must stay under 0.45 ns at ss on the ECO's own
+extraction, which uses sign-off's rules; a single buffer on the whole
+1.7 mm trunk read 0.60 ns at release 1.1's sign-off and 0.79 ns on the
+release 1.2 candidate, too close to the 0.75 ns limit for a net that the
+router may lengthen. Each station drives three branch buffers.
 The up branch feeds the RAM, the capture band and, in the channel under it,
 the front end's clock pin. The partition branch drives the quadrant's clock
 pin alone. The down branch stands above the partition channel west of its
 quadrant and feeds the merger band's slice of that pitch. The tree builder
 buffers only the branch nets and the nets behind clock gates, so the trunk
-stays as drawn.
+stays as drawn. A load of a branch net more than 400 um from its branch
+buffer (a tree root up the RAM channel or down to the merger band, or a
+macro pin) gets a ``clkbuf_16`` halfway before the balance, since such a
+net of 1.6 mm routed at 0.83 ns on the candidate. The ECO never cuts a
+clock net: one over its limit fails the round.
 
 A clock gate whose registers lie in more than one pitch gets a copy for each
 further pitch, on the same enable and test enable, which takes that pitch's
@@ -726,15 +737,15 @@ hold margin of 0.1 ns was tried first and left the quadrant's hold at
 -0.025 ns on ``cal_data[17]``, whose port's delay cell drives a trim
 register directly.
 
-The budgets were chosen by this rule on the top layout of release 1.1
-(``make check-budgets`` on a trial build of the release's flow, with the
-top's sign-off parasitics and the quadrant views and clock reports that its
-sign-off read), and every group keeps the rule's margins there. The ordinary
-port buffers of that layout moved the top's ``cfg_*`` and ``rst_n`` paths
-well inside the budgets of release 1.0, so those budgets came down, while
-``stamp_*`` went up from 4.25 ns, at which release 1.0 kept 0.006 ns of
-margin. The groups other than scan read the same in both modes, because
-their paths are the same.
+The budgets were chosen by this rule on the top layout of release 1.2
+(``make check-budgets`` on the integration build at commit 665ab7c, with
+the top's sign-off parasitics and the quadrant views and clock reports that
+its sign-off read; ``scripts/choose_budgets.py`` applies the rule to the
+table). The new clock trunk and the derated partition views moved
+``rst_n`` and ``scan_in`` earlier at ff than release 1.1's minimum budgets
+(0.312 against 0.45 ns, and -0.007 against 0.00 ns), so every group was
+chosen again. The groups other than scan read the same in both modes,
+because their paths are the same.
 
 .. list-table::
    :header-rows: 1
@@ -748,61 +759,60 @@ their paths are the same.
    * - ``code_*``
      - input
      - both
-     - 4.90 / 0.05
-     - 4.392 / 0.104
-     - 0.508 / 0.054
+     - 4.65 / 0.05
+     - 4.105 / 0.104
+     - 0.545 / 0.054
    * - ``cal_*``
      - input
      - both
-     - 3.25 / -0.05
-     - 2.724 / 0.040
-     - 0.526 / 0.090
+     - 3.45 / 0.00
+     - 2.904 / 0.082
+     - 0.546 / 0.082
    * - ``cfg_*``
      - input
      - both
-     - 5.50 / 0.20
-     - 4.971 / 0.267
-     - 0.529 / 0.067
+     - 5.20 / 0.20
+     - 4.657 / 0.259
+     - 0.543 / 0.059
    * - ``rst_n``
      - input
      - both
-     - 4.35 / 0.45
-     - 3.806 / 0.547
-     - 0.544 / 0.097
+     - 4.55 / 0.25
+     - 4.025 / 0.312
+     - 0.525 / 0.062
    * - ``stamp_*``
      - output
      - both
-     - 4.75 / -0.15
-     - 4.223 / -0.064
-     - 0.527 / 0.086
+     - 4.90 / -0.10
+     - 4.394 / -0.017
+     - 0.506 / 0.083
    * - ``scan_in[*]``
      - input
      - func
-     - 11.05 / 0.00
-     - 10.526 / 0.088
-     - 0.524 / 0.088
+     - 10.25 / -0.10
+     - 9.733 / -0.007
+     - 0.517 / 0.093
    * - ``scan_in[*]``
      - input
      - shift
-     - 17.05 / 0.00
-     - 16.526 / 0.088
-     - 0.524 / 0.088
+     - 16.25 / -0.10
+     - 15.733 / -0.007
+     - 0.517 / 0.093
    * - ``scan_out[*]``
      - output
      - func
-     - 10.05 / 0.40
-     - 9.545 / 0.477
-     - 0.505 / 0.077
+     - 10.20 / 0.40
+     - 9.700 / 0.486
+     - 0.500 / 0.086
    * - ``scan_out[*]``
      - output
      - shift
-     - 15.35 / 0.40
-     - 14.845 / 0.477
-     - 0.505 / 0.077
+     - 15.50 / 0.40
+     - 15.000 / 0.486
+     - 0.500 / 0.086
 
-On the released layout, whose top differs from that trial build's by six
-hold buffers of the ECO, every group keeps at least 0.503 ns (``cal_*``,
-max) and 0.054 ns (``code_*``, min) (Release 1.1 builds, Budgets).
+The release builds measure the released layout again with ``make
+check-budgets`` (Release 1.2, Budgets).
 
 The functional ``scan_in`` paths end on the scan flip-flops' ``SCD`` pins.
 At their full budget they would miss by about 0.5 ns in the quadrant (they
@@ -820,7 +830,7 @@ sixth layout's quadrant the 8 ports reach 8 ``SCD`` pins, through 8 input
 buffers, with 40 antenna diodes as the only other loads: SCAN-INPUTS PASS.
 ``make check-scan-inputs-bad``, in CI, shows it refusing a ``scan_in`` that
 also reaches a ``D`` pin, and a flip-flop whose ``SCE`` is not ``scan_en``.
-In shift mode the paths stay single-cycle, at their 17.05 ns budget.
+In shift mode the paths stay single-cycle, at their 16.25 ns budget.
 
 The scan ports carry the top's own port budgets at its west edge, which are
 larger in shift mode. ``scan_en`` is held by case analysis in both modes and
@@ -831,13 +841,13 @@ registers are clocked after the quadrants' mean at ff, and the quadrant must
 hold its stamps that much longer than the uniform budget asked.
 
 The sign-off configuration repeats each budget as a port limit of its
-group. Its entry for all ports takes the loosest of them (inputs 0.45 /
-3.25 ns, outputs 0.40 / 4.75 ns), because an entry after it may only tighten
+group. Its entry for all ports takes the loosest of them (inputs 0.25 /
+3.45 ns, outputs 0.40 / 4.90 ns), because an entry after it may only tighten
 it, and it also holds ``scan_en``.
 
-The quadrant signs off with these budgets at +0.477 ns of setup and
-+0.058 ns of hold, both inside the quadrant (figures of the release builds
-in ``runs/release_1_1.rst``).
+The quadrant signs off with these budgets at +0.358 ns of setup and
++0.049 ns of hold, both inside the quadrant (integration build at commit
+558a29a; release figures in ``runs/release_1_2.rst``).
 
 ``make check-budgets``, one of the checks of ``make signoff``, measures the
 top again and compares each group with its budget. It fails where a measured
