@@ -203,7 +203,7 @@ status table.
        of mean arrival, but more clock power (9.11 against 8.28 mW) and a
        port skew over sign-off's 0.5 ns. Both trees stay as in release 1.1;
        the top's worst path is cut in the RTL instead.
-     - clock trials in run record Release 1.2 candidate
+     - clock trials in run record Release 1.2
    * - R18
      - The partition's cells filled 55.1% of its core at placement with the
        port buffers and 57.6% routed, against the 54% of the requirements,
@@ -303,8 +303,9 @@ status table.
        its cell with guides from an incremental global route, the diodes of
        a cut net are placed again at its new buffers, and every round writes
        its edits.
-     - run record Release 1.2, ECO; the candidate's antenna-stage database
-       through the old and the new loop
+     - run record Release 1.2, ECO antenna repair (the candidate's
+       antenna-stage database through the old and the new loop); release
+       1.2 builds
    * - R26
      - The clock trunk was one ``clkbuf_16`` on 1.7 mm of wire (0.60 ns of
        slew at ss at sign-off of release 1.1, 0.79 ns on the candidate's own
@@ -318,7 +319,7 @@ status table.
        trunk slew over 0.45 ns. Loads of branch nets over 400 um from their
        driver get a repeater before the balance.
      - ``make eco-clock-slew-bad``; the flow's clock report; run record
-       Release 1.2, Clock trunk
+       Release 1.2, Clock trunk (trunk slew 0.360 ns, stations within 9 ps)
    * - R27
      - The partition's views left out the 5% variation derates inside the
        partition (``write_timing_model`` sets derates aside), counted the

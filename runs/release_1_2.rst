@@ -1,21 +1,430 @@
-Release 1.2 candidate
-=====================
+Release 1.2
+===========
 
-The release 1.2 candidate is the main branch. Its layout was built in
-integration builds (one build folder, each stage run again from the last one
-whose inputs changed, commits a97894b to fa0492a). The partition signed off:
-``signoff run signoff/tdc_quadrant.toml -j 4 --record`` on its final
-database, SIGNOFF PASS, 28 passed (record written, not compared), with
-release 1.1's port budgets. The top did not: three integration builds ran
-to the ECO or to sign-off, and none passed (below).
+Release 1.2 is commit 61ab752. It was built from two fresh clones of that
+commit with empty build folders, side by side on one machine (``make
+signoff SIGNOFF_ARGS="-j 4"``, ``make handoff``, ``make stage-hashes`` and
+``make figures`` in each). Both builds signed off both levels (``tdc_quadrant``
+SIGNOFF PASS, 29 passed; ``kaval_tdc`` SIGNOFF PASS, 31 passed), and every
+stage's result and the hand-off folder are byte-identical between them.
+``make signoff`` ended failed in both on one own check, ``make
+views-agreement`` (below); ``make handoff``, ``make stage-hashes`` and
+``make figures`` passed in both.
 
-The two fresh-clone builds that make a release (``make signoff``, ``make
-handoff``, ``make stage-hashes`` and ``make figures`` in each, compared byte
-for byte) were not run, nor were ``make handoff``, flat timing or the choice
-of the partition's budgets on a candidate top. The candidate is therefore
-not released, and no stage hash of it is recorded.
+Release builds
+--------------
 
-Faults found and fixed on the way, each in the commit named:
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - build a
+     - build b
+   * - ``make signoff``
+     - 6,633 s; partition and top SIGNOFF PASS; own checks failed on
+       ``views-agreement`` alone
+     - 6,698 s; the same
+   * - ``make handoff``
+     - 151 s, 36 files matching ``SHA256SUMS``
+     - 148 s, the same
+   * - ``make stage-hashes``
+     - 3 s, 67 lines
+     - 2 s, identical to build a
+   * - ``make figures``
+     - 76 s
+     - 72 s
+
+``diff`` of the two builds' ``stage_hashes.txt``, ``handoff/SHA256SUMS`` and
+``tool_versions.txt`` found no difference. The top's final database has
+SHA-256 ad317f53038f4e5c... in both. The sign-off records (``runs/signoff.csv``)
+were written on the integration build at commit 665ab7c, whose top differs
+from the released one by the removed row and the ECO's second round; the
+record check passed in both builds at both levels (top setup +0.213 ns
+against the recorded +0.169 ns, within its 0.267 ns).
+
+Changes since release 1.1
+-------------------------
+
+- The top's clock trunk is repeated (R26): the root drives two buffers at
+  the middle, each of which drives a buffer between its half's two
+  stations, and a load of a branch net over 400 um from its driver gets a
+  repeater. The ECO fails on a clock net over its slew limit instead of
+  cutting it.
+- The ECO's antenna loop works as the antenna stage does (R25): the
+  touched nets are repaired on their global routes with jumpers allowed,
+  routed nets keep their wires when they gain a diode, and a pin that still
+  fails gets a diode beside its cell with its net's wires kept.
+- The partition's views carry the derates inside the partition in their
+  check arcs, and are written without the partition's drivers and loads
+  (R27).
+- The hand-off constraints carry sign-off's margins on the front end (R28).
+- The top's global route is capped by hot spot and worst cell, in the ECO's
+  routes too, and the last RAM stands 4.6 um off the east core edge, which
+  cleared its port-1 pins' spot (R29).
+- Proofs of the FIFO entry enables and of the credit bound are in ``make
+  ci`` (R30).
+- The readout sequencer's credits come back a cycle after their beat
+  leaves, and each FIFO entry's gate enable takes ``ts_ready`` at its last
+  term (the top's worst path).
+- The partition is synthesized with Han-Carlson carries and more area
+  recovery (R18), and its ECO turns an ``and2_0`` abutting an ``a32oi_1``
+  into an ``and2_1`` (npc.2).
+- The partition's port budgets were chosen again on the new top layout.
+- The ECO's and the top makefile's comments were cut to the action and
+  its reason, with the code unchanged (the partition's ECO round 1 on the
+  integration build's antenna-stage database gave a byte-identical
+  ``6_4_eco.odb`` with the old and the new ``flow/eco.tcl``, SHA-256
+  0881da7a...).
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - top setup at ss / hold at ff, sign-off (ns)
+     - +0.247 / +0.071
+     - +0.213 / +0.078
+   * - partition setup at ss / hold at ff, sign-off, with its budgets (ns)
+     - +0.477 / +0.058
+     - +0.358 / +0.049
+   * - flat setup at ss / hold at ff on the hand-off (ns), against 0.2 / 0.05
+     - +0.151 / +0.058, FLAT FAIL
+     - +0.213 / +0.058, FLAT PASS in both modes at three corners
+   * - view gap, worst flat path into a partition at ss setup / ff hold (ps)
+     - +141 / +86 (development build, views of commit cad61c8)
+     - +28 / -41, against 20 (``make views-agreement`` fails)
+   * - view gap, worst flat path out of a partition at ss setup / ff hold (ps)
+     - -243 / +68
+     - -4 / +3
+   * - budgets, least margin max / min (ns)
+     - 0.503 / 0.054
+     - 0.408 / 0.052 (``make check-budgets`` on the release builds)
+
+The top's worst setup path runs from ``ts_ready`` to
+``u_stamp_merger.gen_entry[7].u_clock_gate.u_cell_pitch3`` (+0.213 ns), and
+its worst hold path from ``cfg_init_covariance[7]_reg`` (+0.078 ns).
+
+Clock trunk
+-----------
+
+Release 1.1's trunk was one ``clkbuf_16`` (``clk_trunk_root``) on 1.7 mm of
+wire to the four stations, built with ``-apply_ndr none`` and routed among
+the signals. Its loads read 0.600 ns of slew at ss at release 1.1's
+sign-off, and 0.788 ns on the candidate's own extraction at the antenna
+stage, against the ECO's 0.75 ns cut threshold for clock nets, so the
+candidate's ECO cut it into three more drivers on ``clk``. About 0.39 pF of
+trunk wire then hung on ``clk`` and the stations' arrivals no longer
+matched: the five-round build's 0.40 pF on ``clk`` and its -0.122 ns of
+hold at ss came from that cut. The candidate's record had put both on the
+fourth antenna round.
+
+The root now drives two ``clkbuf_16`` at the middle of the trunk, each of
+which drives a ``clkbuf_16`` midway between its half's two stations. No
+trunk net is longer than about 0.9 mm and the four stations sit at equal
+distances from the root. The target is at most 0.45 ns of slew at ss on the
+ECO's own extraction, which uses sign-off's rules, and the last ECO round
+fails above it. A clock net over its 0.75 ns limit now fails the ECO
+instead of being cut; ``make eco-clock-slew-bad`` runs the ECO on the
+partition's antenna-stage database with a clock limit of 0.05 ns and
+requires that refusal. A load of a branch net over 400 um from its driver
+(the tree builder's root buffers up the RAM channels and down to the merger
+band, and macro pins) gets a ``clkbuf_16`` halfway before the balance,
+since the candidate's up branch of pitch 1 (1.6 mm to two loads, five
+diodes on it) routed at 0.83 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ss
+     - candidate, release 1.1's tree (flow extraction, antenna stage)
+     - release 1.2 (flow extraction, final database)
+   * - worst slew at the trunk's loads (ns)
+     - 0.788 (``clk_trunk_root``)
+     - 0.360 (``clk_trunk_root``; halves and quarters 0.234 to 0.242)
+   * - stations' late arrival (ns)
+     - 1.114, 1.237, 1.436, 1.449 (spread 0.335)
+     - 1.891, 1.897, 1.888, 1.888 (spread 0.009)
+   * - trunk buffers / branch repeaters
+     - 5 / 0
+     - 9 / 15
+   * - balance buffers
+     - 133
+     - 126
+   * - mean register arrival (ns)
+     - 4.714
+     - 5.280
+
+Release 1.1's trunk read 0.600 ns at its own sign-off. Clock power at tt
+(``make figures``) was 8.282 mW at release 1.1 and is 8.481 mW
+in release 1.2, for the four added trunk buffers, the 15
+repeaters and their wire. The stations' figures come from the flow's clock
+report (``make clock-report``), which lists each trunk buffer's arrival and
+the worst slew at its loads.
+
+ECO antenna repair
+------------------
+
+The candidate's top stopped in its first ECO round on one met3 antenna
+violation. The round was run again outside the flow on the integration
+build's antenna-stage database (release 1.1's tree, the ECO of commit
+0f66be1, whose code equals the candidate's), with the database written
+after each antenna round, and ``net10136`` was traced through them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - wire, met1 / met2 / met3 / met4 (um)
+     - diodes
+     - antenna check
+   * - before the ECO
+     - 460.0 / 111.9 / 131.7 / 29.8
+     - none
+     - clean
+   * - after round 1
+     - unchanged
+     - none
+     - clean
+   * - after round 2
+     - 425.3 / 115.9 / 172.8 / 33.5
+     - none
+     - ``_06936_/A``, met3 side area ratio 705 against 400
+   * - after round 3
+     - 247.5 / 74.9 / 355.1 / 10.0
+     - ``ANTENNA_1484``, 12.3 um from ``_06936_/A``
+     - ``_09128_/A`` and ``_09243_/A``, met3 side area ratio 594.7 against
+       400, and the step fails
+
+``net10136`` is a data net from ``wire10246`` (``buf_16``) at (87.3,
+1875.2) um to six gate inputs between x 140 and 667 um along the capture
+band. The ECO never edited it, and it was not a routed-slew net. Round 1's
+repair put 114 diodes on global routes, and the loop destroyed and routed
+again 421 nets; round 2 added 8 diodes and destroyed 136 nets, and the
+detailed router moved ``net10136`` as a neighbour. Round 3's repair put a
+diode beside the failing pin, which changed the net's pins, so the loop
+destroyed the whole net and the router drew it again from guides that no
+global route had updated, with 355 um of met3. Round 1 had also left a met1
+violation on ``net7727``, an input net that a hold buffer of the ECO had
+split and whose global route the repair had judged clean.
+
+The loop now works as the antenna stage does. The touched nets' antennas
+are repaired on their global routes before any is drawn, with jumpers
+allowed. A routed net that gains a diode keeps its wires, and the router
+joins the diode to them. A pin that still fails gets a diode beside its
+cell, with guides from an incremental global route and its net's wires
+kept. A net cut for routed slew that held diodes gets one again at each new
+buffer's input. On the same database, the new loop ended round 1
+antenna-clean after one detailed route (3 diodes on global routes), with
+setup +0.616 ns and hold +0.069 ns at ff; its remaining slew violations
+were all on clock nets (0.79 ns on the trunk, 0.83 ns on the up branch of
+pitch 1), which the repeated trunk and the branch repeaters now prevent.
+More rounds were not needed. On the integration build at commit c2dabcd,
+round 1 left two violations, and the pin diodes with kept wires cleared
+them in round 2.
+
+Each ECO round is extracted and timed, and the next round decides on that
+extraction. The antenna rounds inside one round are judged by the antenna
+check alone, because an extraction inside the session leaves wires that the
+router cannot read back (DRT-1010).
+
+Edits of the ECO, first round (the later rounds found nothing to mend):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and build
+     - nets cut for routed slew
+     - buffers added
+     - cells resized
+     - diodes removed / added
+     - antenna rounds
+   * - partition, candidate (old loop)
+     - 0
+     - 7 (clock splits)
+     - 2
+     - 0 / 3
+     - 1
+   * - partition, release 1.2
+     - 0
+     - 7 (clock splits)
+     - 2
+     - 0 / 4
+     - 1
+   * - top, candidate (old loop, release 1.1's tree)
+     - 15, two of them clock nets (``clknet_trunk`` 3 copies,
+       ``clknet_up_1`` 1)
+     - 18 for slew, 1 beside a driver, 127 for hold
+     - 1
+     - 29 / 124
+     - 3, failed
+   * - top, release 1.2 (integration build at 665ab7c)
+     - 22, all data nets
+     - 30 (24 for slew, 5 beside drivers, 1 for hold)
+     - 4
+     - 27 / 12
+     - 1
+
+Whether repair on global-route parasitics, with margins set from the
+measured spread between the estimate and the extraction, could take the
+routed-slew cuts out of the ECO was not settled: the 22 cut nets were not
+timed on their global routes, so the spread was not measured net by net.
+The cuts are all data nets now, and each is a buffer on one net.
+
+Setup repair before routing
+---------------------------
+
+The top repairs setup to 0.3 ns before routing, because the ECO can only
+size cells. A run at 0.05 ns (integration build at commit c2dabcd) read
++0.021 ns at global route and -0.199 ns on the antenna stage's extraction,
+on ``ts_ready`` into the pitch-3 copies of the FIFO entries' gates (eight
+wire buffers across the merger band), and its ECO sized cells up to
++0.052 ns, short of the 0.2 ns target. The margin therefore stays at 0.3 ns.
+With it, the release layout's worst path is of the same kind, ``ts_ready`` to
+``u_stamp_merger.gen_entry[7].u_clock_gate.u_cell_pitch3``, at +0.213 ns at
+sign-off: the ECO's first round ended at +0.169 ns, and its second cut four
+nets for routed slew and sized cells. The gate copy sees
+the clock 1.75 ns before the registers' mean while ``ts_ready`` is given
+6.0 ns from that mean, and synthesis put five gates, not one, between
+``ts_ready`` and the enable (``nand2b``, ``a21oi``, a buffer, ``nand3``,
+``o21ai``), so the RTL's order of terms did not survive.
+
+Budgets
+-------
+
+``make check-budgets`` on the integration build at commit 665ab7c failed
+release 1.1's minimum budgets on ``rst_n`` (0.312 against 0.45 ns) and
+``scan_in`` (-0.007 against 0.00 ns), since the new trunk and the derated
+views moved the top's arrivals. Every group was chosen again by the rule
+(``scripts/choose_budgets.py``): the table is in the specification
+(Partition port budgets). The partition signed off with them (SIGNOFF PASS,
+28 passed, on the integration build's partition with the budgets of
+commit 558a29a): setup +0.358 ns, hold +0.049 ns.
+On the release builds ``make check-budgets`` passed, every group keeping
+at least 0.408 ns on its maximum (a scan group, whose paths the ECO's second
+round moved) and 0.052 ns on its minimum (``cfg_*``).
+
+Partition views and flat timing
+-------------------------------
+
+The partition's views now carry the derates inside the partition in their
+setup and hold arcs, since ``write_timing_model`` sets the derates aside,
+and they are written without the partition's own drivers and loads, which
+had been counted in every arc besides the top's (run record Partition views
+on sign-off's extraction). ``make views-agreement`` times the worst path
+into and out of a partition at the top on the views and flat through the
+partition netlists. On the release layout the paths out of a partition
+agree within 4 ps, but the paths into one differ by +28 ps at ss setup
+(``scan_in[32]`` into ``u_quadrant_3``) and -41 ps at ff hold
+(``scan_in[9]`` into ``u_quadrant_0``), against the 20 ps limit, so the
+check fails in both builds; before the change the gaps were +141 and
++86 ps. The views' pin slews are fixed numbers taken from one top layout,
+and the input paths are the ones they bear on; this was not traced further.
+
+Flat timing on the hand-off (``make flat-timing``) passes its margins in
+both modes at ss, tt and ff: setup +0.213 ns at ss, hold +0.058 ns at ff
+(func), where release 1.1 read +0.151 ns of setup. The top's setup repair
+before routing stays at 0.3 ns (above).
+
+Front end in the hand-off
+-------------------------
+
+The hand-off's constraints carry sign-off's four derates on ``u_frontend``
+(the early one scaled to the early view, 0.90), so a consumer reading the
+early and late views with ``-min`` and ``-max`` times the code window from
+0.90 to 4.95 ns and the select checks at 2.2 and 0.33 ns, as sign-off does.
+``make frontend-margin`` compares every front-end endpoint's slack on the
+hand-off with sign-off's slack report, and on both release builds found no
+difference over 1 ps (24 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode (ns)
+     - code window setup / hold
+     - select setup / hold
+   * - ss, sign-off and hand-off
+     - +2.341 / +0.260
+     - +6.656 / +1.656
+   * - tt, sign-off and hand-off
+     - +5.005 / +0.451
+     - +8.579 / +0.649
+   * - ff, sign-off and hand-off
+     - +6.057 / +0.567
+     - +9.348 / +0.286
+
+Until commit cad61c8 the hand-off used unity derates there and read the
+code window 0.450 ns (setup) and 0.100 ns (hold) kinder than sign-off
+(``make frontend-margin-bad``, run record Front-end margins in the
+hand-off).
+
+Congestion
+----------
+
+Congested cells by spot in the release builds (each cell one track over):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spot
+     - cap
+     - release 1.1
+     - candidate
+     - first route
+     - after repair
+     - ECO rounds 1 and 2
+   * - RAM north edges
+     - 26
+     - 23
+     - 23
+     - 20
+     - 20
+     - 20
+   * - front end's west end
+     - 8
+     - 5
+     - 6
+     - 0
+     - 3
+     - 3
+   * - last RAM's port-1 pins
+     - 2
+     - 32
+     - 35
+     - 0
+     - 0
+     - 0
+   * - outside every spot
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+The port-1 spot's cause and fix, and the caps, are in run record Top
+congestion at global route.
+
+Proofs and mutants
+------------------
+
+``make ci`` proves that every FIFO entry's enable, every next state and
+every output of the stamp merger equal those of the merger before the late
+credit (a SAT miter on the RTL in 5 s, the earlier merger read from the
+repository's history at commit 433aee6), and that the FIFO is never written
+when full and never holds more than 16 entries with the late credit
+(k-induction on the top's RTL with the quadrants free, closing in 3 steps).
+The credit proof assumes three rules on the quadrants' ``stamp_valid``: the
+four quadrants are in step, every stamp follows a launch by at least a
+cycle, and no stamp outlives a reset. Each proof has a bad case that fails
+(``~ts_ready`` dropped, 18 credits). The top's mutant check catches 28 of
+30: survivors 13 and 15 change no port in any cycle, and mutant 13 fails the
+gate check (``make survivor-capture-reset``). Run record Stamp merger proofs.
+
+Faults found and fixed on the way to the release, each in the commit named:
 
 .. list-table::
    :header-rows: 1
@@ -45,15 +454,24 @@ Faults found and fixed on the way, each in the commit named:
      - cap 70, all cells at release 1.1's three spots
      - c8f7e19
    * - the top's ECO left one met3 antenna violation (``net10136``, side
-       area ratio 595 against 400) after three rounds
-     - not fixed: with five rounds the fourth was clean of antennas, but its
-       layout read -0.122 ns of hold at ss, 0.78 pF on
-       ``u_frontend/code[19]`` and 0.40 pF on ``clk``, so three rounds were
-       restored
-     - bf1f3dc, fa0492a
+       area ratio 595 against 400) after three rounds, and cut the clock
+       trunk for routed slew
+     - the antenna loop at its cause and a repeated trunk (ECO antenna
+       repair and Clock trunk, above); the five-round build's 0.40 pF on
+       ``clk`` and -0.122 ns of hold came from the trunk's cut, not from the
+       fourth antenna round
+     - 02db4d8, f554875
+   * - the ECO's congestion cap failed on the count of GRT-0115 warnings,
+       which an incremental route does not log
+     - ``--incremental`` for the ECO's routes
+     - 665ab7c
+   * - sign-off's taps check found a tie cell on a 2.3 um row east of the
+       last RAM, left by tapcell's second cut once the RAM stood off the edge
+     - rows narrower than a tapped row are removed
+     - 4d5bddd
 
-Partition
----------
+Partition in the candidate
+--------------------------
 
 The partition's integration build (commit 67f207a's flow, with the ECO of
 e0f02f3 and the views of c427c25) signed off with ``signoff run
@@ -228,8 +646,8 @@ to every copy, as in the partition. Routed, it did not hold:
        antenna violation after three antenna rounds (ECO setup margin 0.3
        and 0.2 ns alike)
 
-The top's worst path
---------------------
+The top's worst path in the candidate
+------------------------------------
 
 At release 1.1 the top's worst setup path at global route ran from
 ``ts_ready`` (6.0 ns input delay, counted from the mean register arrival of
@@ -304,6 +722,9 @@ apart from R20's check derate, which the top's timing reads.
        read by sign-off, which still adds the 27 mW once
      - Front-end timing
 
+Tool versions
+-------------
+
 Tool versions (``make tool-versions``): OpenROAD 26Q2, sta 3.1.0, Yosys
 0.69+post, signoff 1.6d, KLayout 0.30.8 (Python module 0.30.12), Python
 3.11.7, Verilator 5.046, Icarus Verilog 13.0, Magic 8.3.629, Netgen 1.5.321.
@@ -315,13 +736,13 @@ Verilog, the RAM's views, the extraction rules, the KLayout technology and
 Open
 ----
 
-- The top: its ECO with release 1.1's tree cannot clear one met3 antenna
-  violation on the candidate's layout. The ECO's routed-slew step also cut
-  the clock trunk there (``clknet_trunk``, 4 loads, 3 new drivers), which it
-  did not do at release 1.1. Neither cause was traced.
-- The two fresh-clone release builds of the candidate, with their stage
-  hashes compared.
-- The partition's port budgets, to be chosen again on the candidate's top
-  layout.
-- The clock targets of R17, which no tree reached without more clock power.
-- Flat timing of the candidate, which needs its top signed off.
+- ``make views-agreement`` fails on the release layout: the worst paths
+  into a partition differ by +28 ps (ss setup) and -41 ps (ff hold) between
+  the views and flat timing, against 20 ps.
+- The clock targets of R17, which no tree reached without more clock power;
+  the top's mean register arrival rose to 5.28 ns at ss with the repeated
+  trunk and the branch repeaters.
+- The ECO's setup repair neither inserts nor removes buffers (GRT-0703).
+- Whether repair on global-route parasitics could take the ECO's
+  routed-slew cuts away was not measured.
+- The partition's hold at ff is +0.049 ns with the new budgets.

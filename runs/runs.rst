@@ -559,7 +559,7 @@ is global routing's, in tracks. Area is the die.
      - 
      - not run
      - 518.42 x 932.96
-     - Release 1.2 candidate (clock power 4.964 mW, clock slew 191 ps at tt: rejected)
+     - Release 1.2 (clock power 4.964 mW, clock slew 191 ps at tt: rejected)
    * - partition integration build of the release 1.2 candidate
      - e0f02f3
      - sign-off, SIGNOFF PASS (28 passed)
@@ -569,7 +569,7 @@ is global routing's, in tracks. Area is the die.
      - 0
      - 0
      - 518.42 x 932.96
-     - Release 1.2 candidate
+     - Release 1.2
    * - top integration build: split gates, branch-level balancing
      - c8f7e19
      - sign-off, FAIL on clocks (port skew 0.635 ns)
@@ -579,7 +579,7 @@ is global routing's, in tracks. Area is the die.
      - 64 cells (cap 70)
      - 0
      - 2,184.08 x 2,094.40
-     - Release 1.2 candidate
+     - Release 1.2
    * - top integration builds: release 1.1's tree, ECO setup margin 0.3 and 0.2 ns
      - 13b1d92, 3dcf48d
      - ECO round 1, stopped (one met3 antenna violation after three rounds; broken layout after a fourth)
@@ -589,7 +589,7 @@ is global routing's, in tracks. Area is the die.
      - 53 cells (cap 70)
      - not run
      - 2,184.08 x 2,094.40
-     - Release 1.2 candidate
+     - Release 1.2
    * - hand-off and flat timing with sign-off's front-end margins (development build, top not signed off)
      - 2c76bc0
      - ``make handoff``, ``make flat-timing`` (FLAT FAIL on hold at ff), ``make frontend-margin`` (24 passed)
@@ -620,3 +620,63 @@ is global routing's, in tracks. Area is the die.
      - 
      - 
      - Stamp merger proofs
+   * - top ECO round 1 traced on the candidate's antenna-stage database (old loop, release 1.1's tree, database written after each antenna round)
+     - 0f66be1
+     - ECO round 1, failed after three antenna rounds (``net10136``, met3 side area ratio 594.7 against 400)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,184.08 x 2,094.40
+     - Release 1.2, ECO antenna repair
+   * - top ECO round 1, new antenna loop, on the same database (clock limit set to 1.0 ns for the trial)
+     - 02db4d8
+     - ECO round 1, antenna-clean after one detailed route
+     - +0.616
+     - 0
+     - +0.069
+     - 
+     - 
+     - 2,184.08 x 2,094.40
+     - Release 1.2, ECO antenna repair
+   * - integration build with the repeated trunk and the new ECO (release 1.1's floorplan and views)
+     - f554875
+     - sign-off of both levels: partition PASS (29 passed), top all passed but the record check (setup +0.696 against the recorded +0.247)
+     - +0.696
+     - 0
+     - +0.068
+     - 
+     - clean
+     - 2,184.08 x 2,094.40
+     - Release 1.2, Clock trunk
+   * - integration build with derated views, the last RAM off the edge and setup repaired to 0.05 ns before routing
+     - c2dabcd
+     - ECO round 1: -0.199 ns before, +0.052 ns after; stopped on the ECO's congestion count
+     - +0.052
+     - 0
+     - +0.074
+     - 
+     - not run
+     - 2,184.08 x 2,094.40
+     - Release 1.2, Setup repair before routing
+   * - integration build of the release flow with setup repaired to 0.3 ns before routing
+     - 665ab7c
+     - sign-off of both levels: partition PASS with the new budgets; top failed only the taps check (tie cell on a 2.3 um row)
+     - +0.169
+     - 0
+     - +0.079
+     - 
+     - clean
+     - 2,184.08 x 2,094.40
+     - Release 1.2, Margins
+   * - release 1.2 builds, two fresh clones side by side
+     - 61ab752
+     - both levels SIGNOFF PASS (29 and 31 passed); own checks failed on ``views-agreement`` alone (+28 / -41 ps against 20); every stage's result and the hand-off byte-identical
+     - +0.213
+     - 0
+     - +0.078
+     - 
+     - clean
+     - 2,184.08 x 2,094.40
+     - Release 1.2

@@ -11,80 +11,73 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level, final layout](runs/kaval_tdc_layout.png)
 
-The latest release is 1.1, commit a30bf75 (`runs/release_1_1.rst`); release
-1.0 is commit e25515f (`runs/release_1_0.rst`). The main branch holds the
-release 1.2 candidate. Its partition was built and signed off in an
-integration build, but its top was not signed off, and the two fresh-clone
-builds that make a release were not run, so it is not released
-(`runs/release_1_2.rst`).
+The latest release is 1.2, commit 61ab752 (`runs/release_1_2.rst`); release
+1.1 is commit a30bf75 (`runs/release_1_1.rst`) and release 1.0 commit
+e25515f (`runs/release_1_0.rst`).
 
-## Release 1.2 candidate
+## Release 1.2
 
 | item | value |
 | --- | --- |
-| partition | integration build at commit e0f02f3 (views from c427c25), SIGNOFF PASS (28 passed) with release 1.1's port budgets |
-| top | three integration builds, none signed off: the first (split gates, branch-level balancing) failed sign-off's clocks check on port skew (0.635 ns against 0.5 ns), and the two with release 1.1's tree stopped in the ECO (one met3 antenna violation after three rounds; with five rounds the layout read -0.122 ns of hold at ss) |
-| not run | the two fresh-clone release builds, `make handoff`, flat timing and the budget choice on a candidate top |
-| record | `runs/release_1_2.rst` |
+| commit | 61ab752 |
+| run | two fresh clones side by side, `make signoff SIGNOFF_ARGS="-j 4"`, `make handoff`, `make stage-hashes`, `make figures` |
+| verdicts | partition SIGNOFF PASS (29 passed) and top SIGNOFF PASS (31 passed) in both builds, every stage's result and the hand-off folder byte-identical; `make signoff` failed in both on one own check, `make views-agreement` (+28 and -41 ps against 20 ps); `make handoff`, `make stage-hashes` and `make figures` passed |
+| record | `runs/release_1_2.rst` (wall times, verdicts, figures, stage hashes, tool versions) |
 
-Changes since release 1.1, each for an item of the review of release 1.1
-(Kaval-TDC design review, R17 to R24):
+Changes since release 1.1, each for a finding of the reviews of release 1.1
+and of the release 1.2 candidate (Kaval-TDC design review, R17 to R30):
 
-- Clock trees (R17). Both trees stay as in release 1.1, and the R17 targets
-  are missed. At the partition, only trees with a clock gate at every leaf
-  met 2.2 ns of insertion (2.160 ns routed), but the trunk to 368 gate copies
-  then switched every cycle: 4.96 mW of clock power against 2.80 mW, and
-  191 ps of clock slew at tt. At the top, partition pins fed from the trunk,
-  gates split into clusters of 64 registers and branch-level balancing gave
-  71 to 83 balance buffers against 128 and a mean arrival of 4.32 ns against
-  4.9 ns, but 9.11 mW of clock power against 8.28 mW, a port skew of
-  0.635 ns against sign-off's 0.5 ns, and -0.250 ns of setup before the ECO
-  where release 1.1's tree read +0.616 ns. The trials are in the run record.
-- The top's worst path (`ts_ready` into the FIFO entries' gate enables and
-  the sequencer's credits). Credits come back a cycle after their beat
-  leaves, so `ts_ready` ends at a register beside its port, and the entries'
-  gate enables take `ts_ready` at their last gate. The bench passes with the
-  strobe-to-timestamp latency at 11 cycles. Two proofs in `make ci` show
-  that every entry's enable equals its earlier `fifo_write` term and that
-  the FIFO is never written while full with the late credit (run record
-  Stamp merger proofs).
-- Partition area (R18). Han-Carlson carries, an ABC script with more area
-  recovery at a 9 ns target, and setup repair to 0.3 ns at placement bring
-  the partition to 53.60% of its core at placement and 56.35% routed
-  (run record Quadrant area at placement). Its antennas wait for the antenna
-  stage after detailed routing, since the global repair's 751 diodes
-  overflowed the incremental route on the new placement, and its ECO turns
-  an `and2_0` that abuts an `a32oi_1` into an `and2_1`, since the pair broke
-  npc.2.
-- Front-end views (R19, R20, R24). The hand-off carries an early (1.0 ns)
-  and a late (4.5 ns) view at every corner, read with `-min` and `-max`, and
-  the front end's 15 mA in a table; the top constraints add a 10% check-arc
-  derate on the row select.
-- Partition views (R21) are characterised on sign-off's own extraction, and
-  flat timing fails below 0.2 ns of setup at ss or 0.05 ns of hold at ff.
-  The top still repairs setup to 0.3 ns before routing and to 0.2 ns in its
-  ECO.
-- Global route (R22) fails above 70 congested cells at the top.
-- Hand-off (R23). The parasitics carry the date of the newest commit that
-  changes a build input, an uncommitted tree is refused, the folder is
-  checked against its list and checksums, and `make tool-versions` lists the
-  tools and the outside files with their hashes.
-- The flow reads a setting with its default through one helper,
-  `env_value` in `flow/common.tcl`.
+- Clock trunk (R26). The root drives two buffers at the middle of the trunk
+  and each of them a buffer between its half's two stations, so no trunk
+  net exceeds about 0.9 mm; loads of branch nets over 400 um from their
+  driver get a repeater. The ECO fails on a clock net over its limit instead
+  of cutting it, which had put 0.39 pF of trunk wire on `clk` in the
+  candidate.
+- ECO (R25). Antennas are repaired on the touched nets' global routes with
+  jumpers, routed nets keep their wires when they gain a diode, and a pin
+  that still fails gets a diode beside it; the candidate's loop had
+  destroyed each net that gained a diode and drawn it from stale guides
+  (`net10136`, run record Release 1.2, ECO antenna repair).
+- Partition views (R27) carry the derates inside the partition in their
+  check arcs and leave out the partition's own drivers and loads.
+- Hand-off (R28) constraints keep sign-off's margins on the front end.
+- Congestion (R29) is capped by hot spot and worst cell at every global
+  route of the top, and the last RAM stands 4.6 um off the east core edge,
+  which cleared the 33 cells at its port-1 pins.
+- Proofs (R30) of the FIFO entry enables and of the credit bound run in
+  `make ci`.
+- The top's worst path: credits come back a cycle after their beat leaves,
+  and each FIFO entry's gate enable takes `ts_ready` at its last term.
+- Partition area (R18): Han-Carlson carries and more area recovery, 53.60%
+  of the core at placement.
+- The partition's port budgets were chosen again on the new top layout.
+- Clock trees below the trunk stay as in release 1.1, and the targets of
+  R17 are missed (run record Release 1.2, Clock trials).
 
-Before and after (release 1.1 from its release builds; the candidate from
-its integration build, `make figures` and sign-off; insertion as mean late
-arrival / spread in ns):
+Before and after (release 1.1 from its release builds; release 1.2 from
+its release builds, `make figures`, sign-off and the own checks; insertion as mean late arrival / spread in ns):
 
-| figure | release 1.1 | release 1.2 candidate |
+| figure | release 1.1 | release 1.2 |
 | --- | --- | --- |
-| partition gated registers, ss / ff | 3.076 / 0.548, 1.151 / 0.221 | 3.260 / 0.584, 1.024 / 0.247 |
-| partition free registers, ss / ff | 3.135 / 0.435, 1.208 / 0.173 | 3.286 / 0.534, 1.149 / 0.157 |
+| top gated registers, ss / ff | 4.933 / 1.348, 1.788 / 0.439 | 5.533 / 1.228, 2.036 / 0.442 |
+| top free registers, ss / ff | 4.946 / 0.825, 1.798 / 0.296 | 5.608 / 0.954, 2.072 / 0.358 |
+| top clock-gate clock pins, ss / ff | 3.514 / 1.280, 1.288 / 0.446 | 4.115 / 1.140, 1.535 / 0.414 |
+| top RAM clock pins, ss / ff | 4.925 / 0.895, 1.782 / 0.331 | 5.548 / 0.961, 2.030 / 0.345 |
+| top partition clock pins, ss / ff | 1.747 / 0.289, 0.633 / 0.122 | 2.388 / 0.251, 0.879 / 0.092 |
+| top trunk: worst slew at its loads, ss | 0.600 ns (sign-off) | 0.360 ns (flow's clock report); stations at 1.888 to 1.897 ns |
+| top clock cells | 17 trunk, 128 balance, 2,197 buffers in all | 17 trunk, 126 balance, 15 branch repeaters, 2,158 buffers in all |
+| partition gated registers, ss / ff | 3.076 / 0.548, 1.151 / 0.221 | 3.260 / 0.584, 1.206 / 0.235 |
+| partition free registers, ss / ff | 3.135 / 0.435, 1.208 / 0.173 | 3.286 / 0.534, 1.256 / 0.206 |
 | partition clock cells | 328 `clkbuf_16`, 2 gates | 329 `clkbuf_16`, 2 gates |
-| partition power at tt, clock / total | 2.803 / 9.391 mW | 2.826 / 9.336 mW |
+| power at tt, clock / total | top 8.282 / 126.699 mW, partition 2.803 / 9.391 mW | top 8.481 / 126.626 mW, partition 2.826 / 9.336 mW |
 | partition utilization, placement / routed | 54.68% / 57.33% | 53.60% / 56.35% |
-| partition setup at ss / hold at ff (sign-off) | +0.477 / +0.058 ns | +0.358 / +0.058 ns |
-| top | release 1.1: setup +0.247 ns, hold +0.071 ns, 128 balance buffers, clock power 8.282 mW | not signed off (see above) |
+| setup at ss / hold at ff, top (sign-off) | +0.247 / +0.071 ns | +0.213 / +0.078 ns |
+| setup at ss / hold at ff, partition (sign-off, own budgets) | +0.477 / +0.058 ns | +0.358 / +0.049 ns |
+| setup at ss / hold at ff, flat on the hand-off | +0.151 / +0.058 ns (FLAT FAIL) | +0.213 / +0.058 ns (FLAT PASS) |
+| view gap on the worst path into a partition, ss setup / ff hold | +141 / +86 ps (views of cad61c8) | +28 / -41 ps (limit 20) |
+| congestion by spot: RAM north edges, front end, last RAM's port-1 pins | 23, 5, 32 cells | 20, 3, 0 cells (caps 26, 8, 2) |
+| top ECO, first round: nets cut, buffers, resized, diodes removed / added, antenna rounds | candidate: 15 (2 clock), 146, 1, 29 / 124, 3 and failed | 22 (data), 30, 5, 29 / 17, 1 (second round: 4 nets, 7 buffers) |
+| top ECO, first round, partition | candidate: 7 clock splits, 2 resized, 3 diodes | 7 clock splits, 2 resized, 4 diodes |
 
 ## Release 1.1
 
@@ -133,36 +126,36 @@ Changes since release 1.0, each for a finding of the review of release 1.0
 
 ## Targets and results
 
-Figures are from the release 1.1 builds (commit a30bf75,
-`runs/release_1_1.rst`), which gave the same figures, unless a row names
-another run. The release 1.2 candidate's figures are in its section above.
+Figures are from the release 1.2 builds (commit 61ab752,
+`runs/release_1_2.rst`), which gave the same figures, unless a row names
+release 1.1 (commit a30bf75), whose figure was not read again.
 Figures resting on the typical-only RAM model or on the front end's own
 views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.477 ns (with its budgets); top +0.247 ns | sign-off, both levels | met |
-| hold at ff | partition +0.058 ns; top +0.071 ns | sign-off, both levels | met |
-| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.151 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, three corners (run at commit f714d24) | not met, setup 0.049 ns under its margin |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | release 1.1, sign-off's margins: setup / hold at ss +2.695 / +0.470 ns, tt +5.158 / +0.619 ns, ff +6.143 / +0.689 ns; the hand-off now times the same (release 1.2 development build: sign-off and hand-off both +2.626 / +0.519 ns at ss), where up to commit cad61c8 it read 0.450 / 0.100 ns kinder | `make flat-timing` (release 1.1), `make frontend-margin` (development build), func (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | release 1.1 with the check derate: setup at ss +7.330 ns, hold at ff +0.163 ns; release 1.2 development build, sign-off and hand-off alike: setup / hold at ss +7.244 / +1.322 ns, ff +9.565 / +0.178 ns | `make flat-timing` (release 1.1), `make frontend-margin` (development build), func (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.358 ns (with its budgets); top +0.213 ns | sign-off, both levels | met |
+| hold at ff | partition +0.049 ns; top +0.078 ns | sign-off, both levels | met |
+| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.213 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, both modes at three corners | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | setup / hold at ss +2.341 / +0.260 ns, tt +5.005 / +0.451 ns, ff +6.057 / +0.567 ns, alike in sign-off and on the hand-off | `make frontend-margin` (24 passed), func (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | setup / hold at ss +6.656 / +1.656 ns, ff +9.348 / +0.286 ns, alike in sign-off and on the hand-off | `make frontend-margin`, func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
-| partition utilization 54% | release 1.1: 54.68% at placement with its port buffers, 57.33% routed; candidate: 53.60% at placement, 56.35% routed (floorplan check window 53 to 54%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | release 1.1 not met; candidate met at placement |
+| partition utilization 54% | 53.60% at placement with its port buffers, 56.35% routed (floorplan check window 53 to 54%; release 1.1: 54.68% and 57.33%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | met at placement |
 | static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.584%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
 | static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.584% | `make frontend-ir` (estimate) | met |
-| clock slew 150 ps at tt | partition 97.5 ps; top 106.2 ps | sign-off clocks | met |
+| clock slew 150 ps at tt | sign-off clocks passed at both levels (release 1.1: partition 97.5 ps, top 106.2 ps) | sign-off clocks | met |
 | electrical limits | both levels clean, and the ECO's last round found no violation on its own extraction | sign-off electrical, ECO | met |
-| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on this layout, margins at least 0.503 ns (max) and 0.054 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
+| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on the release 1.2 top, margins at least 0.408 ns (max) and 0.052 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
-| coverage 90%, mutants | top: lines 98.4%, branches 97.4%, 29 of 30 and 19 of 20 mutants; partition: 30 of 30 and 18 of 20 | sign-off, both levels | met |
+| coverage 90%, mutants | top: 28 of 30 and 19 of 20 mutants (lines 98.4%, branches 97.4% at release 1.1); partition: 30 of 30 and 18 of 20 | sign-off, both levels | met |
 | gate-level simulation from random starts | 24 of 24 at each level | sign-off gatesim | met |
 | DRC and LVS | no marker at either level, LVS clean | sign-off | met |
-| about 77,000 cells placed | 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells | sign-off placed_cells and all_levels_cells | over the estimate, see below |
+| about 77,000 cells placed | release 1.1: 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells; the partition now places 23,751 | sign-off placed_cells and all_levels_cells | over the estimate, see below |
 | partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,160 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
 
 The requirements' estimate of 16,000 cells a partition was made for two RLS
@@ -201,75 +194,73 @@ those files is refused unless `HANDOFF_DIRTY=1` marks the folder, and
 
 ## Status
 
+Figures below are from the release 1.2 builds (commit 61ab752) unless a
+line names another run.
+
 Closed: specification, RTL (frozen at commit 12be263, then changed at commit
-8c5c457 for the top's worst path, with the bench and the clock-gate check
-passing), bench with coverage, mutants and the clock-gate check in CI,
-constraints, scan and its shift simulations, the four-state simulation, both
-levels from RTL to a signed-off GDS in releases 1.0 and 1.1, flat timing on
-the hand-off views at three corners, the hand-off folder with its constraint
-lists, file list and checksums checked, early and late front-end views and
-the front end's current in the hand-off, the partition's views on sign-off's
-extraction, a congestion cap at the top's global route, the tool versions
-and outside files listed (`make tool-versions`), the integration notes, the
-partition's port budgets with the proof of the func-mode `scan_in`
-multicycle, a layout that rebuilds byte for byte, releases 1.0 and 1.1, and
-the partition at 53.60% of its core, signed off in the release 1.2
-integration build.
+8c5c457 for the top's worst path, with the bench, the clock-gate check and
+two proofs in CI), bench with coverage, mutants and the clock-gate check in
+CI, constraints, scan and its shift simulations, the four-state simulation,
+both levels from RTL to a signed-off GDS in releases 1.0, 1.1 and 1.2, the
+hand-off folder with its constraint lists, file list and checksums checked,
+early and late front-end views with sign-off's margins carried in the
+hand-off, the front end's current in the hand-off, the partition's views on
+sign-off's extraction with derated check arcs, the congestion cap by hot
+spot, the repeated clock trunk and the ECO's antenna repair at their causes
+(review findings R25 and R26), the tool versions and outside files listed,
+the integration notes, the partition's port budgets chosen on the release
+1.2 top, a layout that rebuilds byte for byte (release 1.2's two builds agree at every stage), and the partition
+at 53.60% of its core at placement.
 
 Open:
-- Release 1.2. The top of the candidate was not signed off: with release
-  1.1's tree its ECO leaves one met3 antenna violation after three rounds
-  (`net10136`, side area ratio 595 against 400), and a fourth round's
-  layout was broken. The two fresh-clone release builds were not run.
+- The partition views against flat timing: `make views-agreement` fails on
+  the release layout, with the worst paths into a partition 28 ps (ss
+  setup) and -41 ps (ff hold) apart against 20 ps, so `make signoff` ends
+  failed on that own check (run record Release 1.2, Partition views and
+  flat timing).
 - The clock targets of review finding R17 (partition insertion at most
   2.2 ns, top at most 3.5 ns, at most 32 balance buffers, 20% less clock
   power at each level). Trees that met the insertion targets moved the clock
-  gates to the leaves and raised the clock power; both trees stay as in
-  release 1.1 (run record Release 1.2 candidate, Clock trials).
-- The partition's port budgets were not chosen again on a new top layout,
-  since no top of the candidate was signed off with time left; they are
-  release 1.1's.
-- The ECO's setup repair still neither inserts nor removes buffers. The
-  cause of GRT-0703 is known: on a routed database the session holds no
-  global route for a net that keeps its wires, and removing a buffer whose
-  pins lie in different gcells joins two such routes, which OpenROAD 26Q2
-  refuses and leaves the buffer's input undriven. Routing the changed nets
-  after the edits cured it on release 1.0's top but crashed the repair on
-  another database (`addDirtyNet`), so it was taken back.
+  gates to the leaves and raised the clock power; the best trial reached
+  2.160 ns routed in the partition at 4.96 against 2.80 mW of clock power.
+  The top's mean register arrival rose to 5.28 ns at ss with the
+  repeated trunk and the branch repeaters.
+- The ECO's setup repair still neither inserts nor removes buffers
+  (GRT-0703 on a routed database), so the ECO can only size cells.
+- Whether repair on global-route parasitics could take the ECO's
+  routed-slew cuts away was not settled; the cut nets were not timed on
+  their global routes.
 
 Weaknesses:
-- Flat setup of release 1.1 is +0.151 ns at ss, under the top's 0.2 ns
-  margin, so `make flat-timing` fails on that hand-off. The path runs from
-  `scan_in[32]` into `u_quadrant_3`, where the partition's view gives
-  0.16 ns more setup credit than the flat path through the same pin (run
-  record Partition views on sign-off's extraction). No top of the candidate
-  was signed off to show whether the gap remains.
-- The top's global route allows 70 congested cells and fails above. The
-  cells lie over and beside `u_calibration_ram_3`'s port-1 pins, at the
-  RAMs' north edges and at the front end's west end (run record Top
-  congestion at global route).
-- The top's ECO left one met3 antenna violation through three antenna
-  rounds with either setup margin (0.3 and 0.2 ns), and a fourth round's
-  layout came out with -0.122 ns of hold at ss and 0.78 pF on front-end code
-  nets; the cause was not found.
-- The top's mutant check catches 28 of 30 on the candidate's RTL: survivor
-  13 inverts the reset term of the capture gate's enable and survivor 15 a
-  partition gate's test enable, both of which change only when a gate opens.
-  No port shows either, and the gate check refuses both
-  (`make survivor-capture-reset`, and `gate-check-fault` for a fault of
-  survivor 15's kind).
-- The front end's window is timed 10% wider on each side than the
-  specification's (0.90 to 4.95 ns) in sign-off, since sign-off takes views
-  that are alike at every corner as typical-only. The hand-off's views and
-  constraints carry the specification's 1.0 and 4.5 ns.
-- Port buffers are sized by repair on placement estimates: one partition
-  input (`buf_1` on a `cfg_` net with 12 antenna diodes) broke the slew
-  limit at routing and was mended by the ECO.
+- The top's worst setup path, from `ts_ready` (6.0 ns after the registers'
+  mean) through five gates and eight wire buffers to the pitch-3 copies of
+  the FIFO entries' clock gates, which see the clock 1.75 ns before the
+  registers' mean, keeps 13 ps over the 0.2 ns target (+0.213 ns), and only
+  after the ECO's second round. Synthesis did not keep `ts_ready` at the
+  enable's last term. Repair to 0.05 ns before routing ended at +0.052 ns,
+  so the 0.3 ns margin stays.
+- The partition views' pin slews are fixed numbers measured on one top
+  layout (0.09, 0.06 and 0.04 ns on `clk`, 0.08 ns on data), and go stale
+  when the top's buffering changes.
+- The partition's hold at ff is +0.049 ns with the budgets chosen on the
+  release top, 1 ps under the 0.05 ns that the top keeps.
+- The credit-bound proof assumes three rules on the quadrants'
+  `stamp_valid`; the proofs run on the RTL only, and the entry-enable proof
+  needs the repository's history (commit 433aee6).
+- The top's mutant check catches 28 of 30: survivors 13 and 15 change no
+  port in any cycle; the gate check refuses mutant 13
+  (`make survivor-capture-reset`) and faults of survivor 15's kind
+  (`gate-check-fault`).
+- The ECO's antenna rounds inside one round are judged by the antenna check
+  alone, without an extraction, since the router cannot read back extracted
+  wires (DRT-1010).
 - The ECO turns an `and2_0` that abuts an `a32oi_1` into an `and2_1`
   (npc.2); other abutting pairs that break npc.2 are found only by
   sign-off's DRC.
-- Building a pin's centre point is written three times in the flow, and the
-  ECO's capacitance step builds by hand what `insert_buffer` does.
+- The front end's window is timed 10% wider on each side than the
+  specification's (0.90 to 4.95 ns) in sign-off, since sign-off takes views
+  that are alike at every corner as typical-only; the hand-off now carries
+  the same margins.
 - Sign-off's IR gives each RAM 6.3 mA, the limits' macro_mw of 7.2 mW on top
   of the 4.17 mW that the RAM's view states, which errs on the safe side for
   the drop and overstates the RAMs' power.
