@@ -722,6 +722,82 @@ apart from R20's check derate, which the top's timing reads.
        read by sign-off, which still adds the 27 mW once
      - Front-end timing
 
+Stage hashes
+------------
+
+``make stage-hashes`` of build a, identical in build b (SHA-256 of every
+stage's result of both levels and of the hand-off folder):
+
+::
+
+    9bba21ebe38cc0c51d13f40bb62915df730959c99f07b6e62e503c4f6a5c3fd1  build/tdc_quadrant/4_1_global.odb
+    ce3dd6eb8d28f122226e0db74777eb89a22557692f3557559125de1c4104cdfa  build/tdc_quadrant/1_synth.v
+    86fcd15e3e9a5d678ddd6de688c75933c0a6d3d48591c6b9fc090c45edd8275e  build/tdc_quadrant/2_1_floorplan.odb
+    dec5f9d8c9da5cd1c85bf62c493ad427a14c323474fcb43f0d937dbc689235ba  build/tdc_quadrant/2_floorplan.odb
+    a3ab3cbecca8808c9df7daea8182e574b4cc90d8da6504d6179aee5f847c8cb9  build/tdc_quadrant/3_pdn.odb
+    35d2f618fc8596315232dce8b2a49cd4cf8be79da07c2aa83d6ccbef2ee1afdb  build/tdc_quadrant/4_2_legal.odb
+    f2c6c1b0ee811bfd733b5fb8b81eca5047edad93770f3942ce7b6e31f9cb508f  build/tdc_quadrant/4_place.odb
+    5e234da3d92f5048635e0a0863b48c4398344bdc878cbcb1fd8098619111ebc6  build/tdc_quadrant/5_1_tree.odb
+    a54b751fd678fdc840c180e18f84b1545931fee131895c2b572ea6c3436dca8f  build/tdc_quadrant/5_cts.odb
+    5277af7efdb3781c0951c1694032c85b42fe021b1dffcabfb5a3475a04b7232f  build/tdc_quadrant/6_1_global_route.odb
+    03ce0d505d3c765dec6257a149a6d6ae0ab949c9510d0fe25f0fe57a0b7318a7  build/tdc_quadrant/6_2_route.odb
+    daa8dd54b974fc4f54ef1af9ec8a64934a677c359bd911747e8dab92576a55a8  build/tdc_quadrant/6_3_antenna.odb
+    c54b2e45fb5460c975b55644cea0cc9e797593621bf9f3f83248d167202af352  build/tdc_quadrant/6_4_eco.odb
+    c54b2e45fb5460c975b55644cea0cc9e797593621bf9f3f83248d167202af352  build/tdc_quadrant/6_final.odb
+    5b36b07c9dcbdc659a85a0f06e84f4be010323747b5dd0954c61eaa90db1ef0a  build/tdc_quadrant/6_final.gds
+    6d1104e3e103e7a52a825a4feb95b9611a56b2d5f218d04c0fbb51a84050871a  build/kaval_tdc/1_synth.v
+    fedc1c99271fad8ce53792dbe5716929103caeffa7d393d157533bbffd67fb85  build/kaval_tdc/2_1_floorplan.odb
+    d2e1cf5cd69b2d8944989baf24fdbaecbd8d268856a6fd64081a660cf9a4f0f7  build/kaval_tdc/2_floorplan.odb
+    2a0bcad1474a696e6c780033b89d9a6ac2f799b5d40b4ee8f7f3c9270692d098  build/kaval_tdc/3_pdn.odb
+    593b6af715dec4f799dc4f42cba1f7ec92a18c190d086981550d0f8c2cfee446  build/kaval_tdc/4_2_legal.odb
+    c5623c750e54d5504cdf9d2a91b85abdc57ce84d8f06063855c2d311a74ad5a1  build/kaval_tdc/4_place.odb
+    f7dc532821ff09c24b0d0adc9a2d6f82f777aa069ad497dd2f0be84a566254b5  build/kaval_tdc/5_1_tree.odb
+    c84a8cef25342b4c781810b5ad6ae48a3a57a9b45c2971cd1f11c14133e63fc2  build/kaval_tdc/5_cts.odb
+    4e9e0b578b74a56ddd80d6dc4c8a2b7740721ae215b268f1bfd3605fae7b6372  build/kaval_tdc/6_1_global_route.odb
+    9575cea9438c57d6a18b4a0bcc12125359325ee72b2367533333a6100fe2bce2  build/kaval_tdc/6_2_route.odb
+    ee4494a97dfc749c5b55e6482a4a816fedda64f3d968cebe75eb7acc2bbdc7af  build/kaval_tdc/6_3_antenna.odb
+    6fb02a6c78ae88976e381f344d7ebad2d32b2bc6d2a152b8a8cf0d577e245f55  build/kaval_tdc/6_4_eco.odb
+    ad317f53038f4e5c6b64095acd8e49a4b5df7129c931f0d300268805a4a47ac5  build/kaval_tdc/6_final.odb
+    71a96165580a0a3f568a4d902eb6650bced39ca619739f78bdcb287db0e45e1f  build/kaval_tdc/6_final.gds
+    ad317f53038f4e5c6b64095acd8e49a4b5df7129c931f0d300268805a4a47ac5  build/kaval_tdc/6_5_eco.odb
+    a2a18562784cb4f118d4d9e78f94d1c73f73aea87478041a702852f4976cfab5  build/handoff/SHA256SUMS
+    328362c37671637834c5d9df7f708ca281b07eb9762039530bf3df2d3bf37938  build/handoff/kaval_tdc.func.ff_n40C_1v95.sdc
+    9b90fb433381a07af070cb91985e4c8ca6c71a9d11960124367d5d3c1b07fa8d  build/handoff/kaval_tdc.func.ss_100C_1v60.sdc
+    49340dcc61f8d99b05ddb29eae7b1f3a9621a03ae518ada0f930a0fbebe3e29b  build/handoff/kaval_tdc.func.tt_025C_1v80.sdc
+    71a96165580a0a3f568a4d902eb6650bced39ca619739f78bdcb287db0e45e1f  build/handoff/kaval_tdc.gds
+    a78b3585b7deacb5adb14a4e0043786d8250810a399d4b8fa8b96e305fc9f9bb  build/handoff/kaval_tdc.lef
+    d4ab7ba91fc15a756a5baf2a1db0e28f32d51f38c339fbfb3f8e6679c3100110  build/handoff/kaval_tdc.shift.ff_n40C_1v95.sdc
+    2c9e2efc81da6c4607e75c5726ba83ee6ccb4b693a67b23008f15631207124fe  build/handoff/kaval_tdc.shift.ss_100C_1v60.sdc
+    75190441895f114caabdfeea0481d4145cf6e08796957d16cfb81b024132e8a8  build/handoff/kaval_tdc.shift.tt_025C_1v80.sdc
+    6ec2675b39c0eab023e5be855b2962da4972d8912850c11456a730484bec8799  build/handoff/kaval_tdc.v
+    0969ffe89e6071d6cbf83836daab0de7bf54ed086ea5e5106ac298fd862827ca  build/handoff/kaval_tdc_ff_n40C_1v95.lib
+    0a43f9622caf04ee0a92f498ab5a51807e43c1669c2f64cca0aec7bcab59c45b  build/handoff/kaval_tdc_ff_n40C_1v95.spef
+    5f88d7a6ed06eff0a5943fd209ba7c9c3f034d242dfaa11fc43368fd3039ffc8  build/handoff/kaval_tdc_ss_100C_1v60.lib
+    1bc63df753239339ff6442058c46b6a2058062a0d8327b96e5306ca9e34eba44  build/handoff/kaval_tdc_ss_100C_1v60.spef
+    5b04b839fcd0147339692c7511849e3edfa5db225e03bbac542fcb3660267172  build/handoff/kaval_tdc_tt_025C_1v80.lib
+    308cd540244f987baa02ce0cf5bef07a9ac5dcff3b0ac71807c5970235aaec57  build/handoff/kaval_tdc_tt_025C_1v80.spef
+    2a20f1a2f116e20b88be6867c5037ae2db464fbc547c19f91e67de9bbfb20998  build/handoff/readout_frontend.lef
+    75f0eb91ca9d14429383f2a73e2773eac3f15dd802254069d3bce5677c8877fa  build/handoff/readout_frontend_ff_n40C_1v95.lib
+    eab006f0d0922d2be6070e52a1232d3f0fb171902f52e47db5936f1869f07954  build/handoff/readout_frontend_ff_n40C_1v95_early.lib
+    b91d6464fac752c20a095010250a5bdde3d8e41d4d70748b455050efc0c7a493  build/handoff/readout_frontend_power.csv
+    5ce484e278bff9032b4af299303382a7ecf53d87279c587a81b531780ea4a93d  build/handoff/readout_frontend_ss_100C_1v60.lib
+    976b43630c5e46fdd1348192639e6f71821327754d5963ebb447a8e2b607a798  build/handoff/readout_frontend_ss_100C_1v60_early.lib
+    d4503c3da615f14cda3d27b9af9d8c529cfd6ffc3b78305bf3c2a92b77b0118f  build/handoff/readout_frontend_tt_025C_1v80.lib
+    5717bd65bf7b0df0f31f21363bf9d84a85606564e44a8c64476e04eb4218a54f  build/handoff/readout_frontend_tt_025C_1v80_early.lib
+    55393e5be599f9790478d7dcdfcb317cb657213729c8bb688f0c71023c29edcf  build/handoff/tdc_quadrant.func.ff_n40C_1v95.sdc
+    6ab753944fe486707e9f2a9edcf2181b560f9c1cf84743ecdc50cdcb12cc86a4  build/handoff/tdc_quadrant.func.ss_100C_1v60.sdc
+    61713b4a6c5947780f5fcf7db6784bf7d099ba8c44faf00fe9b762b949b989af  build/handoff/tdc_quadrant.func.tt_025C_1v80.sdc
+    ba232644e9d4fee3f5c569743697a4eca63097c412a7b0862de66d1d9061494d  build/handoff/tdc_quadrant.lef
+    397640f4f32ab786dfca3d2ad4ffdec579297f83220e8abecf04bcbd637d3f2a  build/handoff/tdc_quadrant.shift.ff_n40C_1v95.sdc
+    fd9c101cbfc88099a069ff1fba84b72d3f5ae4f0bbacc3403a4ca89352d3db58  build/handoff/tdc_quadrant.shift.ss_100C_1v60.sdc
+    cffe0aa82b86ba7420efcf7eb56191a3e2dfb2fd4eb9e52c245adacd1a6fbcd2  build/handoff/tdc_quadrant.shift.tt_025C_1v80.sdc
+    20e3471293a83a3f108b18d9aecc46385e3806adf2b66801a47cd887c9d175c3  build/handoff/tdc_quadrant_ff_n40C_1v95.lib
+    7f9527bab57d398912a3a6951d5be98e46362090f4463d08167b334f7d5dbc90  build/handoff/tdc_quadrant_ff_n40C_1v95.spef
+    f0fa787f7c079c1535097dd62a766cf4e8eaa639a483f30735e5ad49a33ea28d  build/handoff/tdc_quadrant_ss_100C_1v60.lib
+    84fc81e4075a6399a2233c7f05c3931aff0bc400eaa67bd81489dcdad846598e  build/handoff/tdc_quadrant_ss_100C_1v60.spef
+    64ab8ba43d3452f41d26c67e9209d346099acb441f566d06cee6c3c59e62cef4  build/handoff/tdc_quadrant_tt_025C_1v80.lib
+    a55c10dfff6aae6c40a5159717a73a516599cb746fec795b0f208fece10f401e  build/handoff/tdc_quadrant_tt_025C_1v80.spef
+
 Tool versions
 -------------
 
