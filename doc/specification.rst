@@ -840,10 +840,10 @@ is not measured. The minimum on ``stamp_*`` is below 0 because the merger's
 registers are clocked after the quadrants' mean at ff, and the quadrant must
 hold its stamps that much longer than the uniform budget asked.
 
-The sign-off configuration repeats each budget as a port limit of its
-group. Its entry for all ports takes the loosest of them (inputs 0.25 /
-3.45 ns, outputs 0.40 / 4.90 ns), because an entry after it may only tighten
-it, and it also holds ``scan_en``.
+Sign-off holds each group's SDC to the group's own budget in each mode. The
+first port limit that matches a port binds it, so the group limits come
+ahead of the entry for all ports, which gives only the driver and load. A
+data port in no group therefore has no budget at sign-off and fails.
 
 The quadrant signs off with these budgets at +0.358 ns of setup and
 +0.049 ns of hold, both inside the quadrant (integration build at commit

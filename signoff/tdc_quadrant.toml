@@ -17,17 +17,10 @@ sdc = ["constraints/tdc_quadrant.shift.sdc", "constraints/tdc_quadrant.budget.sd
 
 # Port budgets against the top's registers, measured on the top's routed
 # timing of the release 1.2 top layout (Kaval-TDC specification, Partition
-# port budgets). Each group's entry binds its ports; "*" is the loosest of
-# them, since an entry after it may only tighten it, and holds scan_en,
-# which is constant in both modes.
-[[timing.port]]
-name = "*"
-modes = ["func", "shift"]
-input_ns = [0.25, 3.45]
-output_ns = [0.40, 4.90]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 20
-
+# port budgets). The first entry that matches a port binds it, so each
+# group's entry comes ahead of "*", which gives only the drivers and loads: a
+# port in no group has no budget, and fails. scan_en is constant in both
+# modes and is not held to a budget.
 [[timing.port]]
 name = "code_*"
 input_ns = [0.05, 4.65]
@@ -61,12 +54,17 @@ output_ns = [0.40, 10.20]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.00, 17.05]
+input_ns = [-0.10, 16.25]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.40, 15.35]
+output_ns = [0.40, 15.50]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
 
 [[inserted]]
 hold = { scan_en = 0 }
