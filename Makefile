@@ -345,13 +345,18 @@ tool-versions-bad:
 
 # every landing: model tests, bench, mutants and coverage, clock-gate check,
 # the partition's flow through placement, early sign-off of both levels,
-# floorplan check, the stamp merger's proofs, and the refusal cases of the
-# IR checks, of the scan_in proof, of the merger's proofs, of the hand-off's
+# floorplan check, the stamp merger's proofs, the partition's budget files,
+# and the refusal cases of the IR checks, of the scan_in proof, of the
+# merger's proofs, of the budget files and port limits, of the hand-off's
 # constraint lists and folder check, and of the tool-version record
-.PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir
+.PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir ci-budgets
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs handoff-lists-bad handoff-sums-bad tool-versions-bad
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs ci-budgets handoff-lists-bad handoff-sums-bad tool-versions-bad
 	$(MAKE) ci-floorplan
+
+# the partition's budget files against their table, and the refused cases of
+# that check and of sign-off's port limits
+ci-budgets: check-budget-files check-budget-files-bad port-limits-bad
 
 # the refusal cases of the IR checks, of the scan_in proof and of the
 # global route's congestion cap

@@ -80,3 +80,58 @@ check-scan-inputs-bad:
 	@grep -q "^FAIL scan_in\[0\] reaches r2/D " $(BUDGET)/bad/scan_inputs_bad_d_pin.txt || { echo "FAIL: bad_d_pin refused for another reason"; exit 1; }
 	@grep -q "^FAIL scan_in\[0\] reaches r1/SCD .*nothing held" $(BUDGET)/bad/scan_inputs_bad_enable.txt || { echo "FAIL: bad_enable refused for another reason"; exit 1; }
 	@echo "check-scan-inputs-bad: the D-pin load and the free enable were refused"
+
+# The budget table is the one source of the partition's port budgets: the
+# budget SDC's budget lines, sign-off's port limits and the specification's
+# table are written from it.
+BUDGET_TABLE := constraints/tdc_quadrant.budgets.csv
+BUDGET_LIMITS := signoff/tdc_quadrant.budgets.toml
+.PHONY: budget-files check-budget-files check-budget-files-bad port-limits-bad
+
+budget-files:
+	$(PYTHON) scripts/budget_files.py write
+
+check-budget-files:
+	$(PYTHON) scripts/budget_files.py check
+
+# a hand-edited copy of each written file and a budget off the rule, each refused
+check-budget-files-bad:
+	@mkdir -p $(BUDGET)/bad
+	@sed '/^modes = \["shift"\]$$/{n;s/^input_ns = .*/input_ns = [-0.10, 17.05]/}' $(BUDGET_LIMITS) > $(BUDGET)/bad/limits.toml
+	@sed -E 's/-max [0-9.]+ (\[get_ports \{code_\*\}\])/-max 4.90 \1/' $(BUDGET_SDC) > $(BUDGET)/bad/budget.sdc
+	@sed -E 's/^(cfg_\*,input,both,)5\.20,/\15.25,/' $(BUDGET_TABLE) > $(BUDGET)/bad/budgets.csv
+	@! cmp -s $(BUDGET)/bad/limits.toml $(BUDGET_LIMITS) && ! cmp -s $(BUDGET)/bad/budget.sdc $(BUDGET_SDC) && \
+	  ! cmp -s $(BUDGET)/bad/budgets.csv $(BUDGET_TABLE) || { echo "FAIL: a bad case equals its committed file"; exit 1; }
+	@if $(PYTHON) scripts/budget_files.py check --limits $(BUDGET)/bad/limits.toml > $(BUDGET)/bad/limits.txt; then \
+	  cat $(BUDGET)/bad/limits.txt; echo "FAIL: the check passed a shift scan_in limit of 17.05 ns"; exit 1; fi
+	@grep -q "^FAIL $(BUDGET)/bad/limits.toml differs" $(BUDGET)/bad/limits.txt || { cat $(BUDGET)/bad/limits.txt; exit 1; }
+	@if $(PYTHON) scripts/budget_files.py check --sdc $(BUDGET)/bad/budget.sdc > $(BUDGET)/bad/sdc.txt; then \
+	  cat $(BUDGET)/bad/sdc.txt; echo "FAIL: the check passed a code budget of 4.90 ns"; exit 1; fi
+	@grep -q "^FAIL $(BUDGET)/bad/budget.sdc differs" $(BUDGET)/bad/sdc.txt || { cat $(BUDGET)/bad/sdc.txt; exit 1; }
+	@if $(PYTHON) scripts/budget_files.py check --table $(BUDGET)/bad/budgets.csv > $(BUDGET)/bad/table.txt; then \
+	  cat $(BUDGET)/bad/table.txt; echo "FAIL: the check passed a cfg budget off the rule"; exit 1; fi
+	@grep -q "^FAIL .*(cfg_\*): budget 5.25 / 0.20 ns is not the rule's 5.20 / 0.20 ns" $(BUDGET)/bad/table.txt || \
+	  { cat $(BUDGET)/bad/table.txt; exit 1; }
+	@grep -h "^FAIL\|^  " $(BUDGET)/bad/limits.txt $(BUDGET)/bad/sdc.txt $(BUDGET)/bad/table.txt
+	@echo "check-budget-files-bad: the hand-edited limit and budget line and the budget off the rule were refused"
+
+# Sign-off must refuse a group whose SDC is kinder than its port limit: a
+# copy of the configuration with the cfg_* maximum at 5.30 ns, above the
+# budget SDC's 5.20. It runs early on the synthesized netlist, which needs no
+# layout. The scan inputs drive nothing there yet and are not judged, so the
+# case is on cfg_*.
+PORT_LIMITS_CASE := $(BUDGET)/port_limits
+
+port-limits-bad: $(QUADRANT)/1_synth.v
+	@rm -rf $(PORT_LIMITS_CASE) && mkdir -p $(PORT_LIMITS_CASE)
+	@sed 's|"$(BUDGET_LIMITS)"|"$(PORT_LIMITS_CASE)/budgets.toml"|' signoff/tdc_quadrant.toml > $(PORT_LIMITS_CASE)/tdc_quadrant.toml
+	@sed 's/^input_ns = \[0\.20, 5\.20\]$$/input_ns = [0.20, 5.30]/' $(BUDGET_LIMITS) > $(PORT_LIMITS_CASE)/budgets.toml
+	@! cmp -s $(PORT_LIMITS_CASE)/tdc_quadrant.toml signoff/tdc_quadrant.toml && ! cmp -s $(PORT_LIMITS_CASE)/budgets.toml $(BUDGET_LIMITS) || \
+	  { echo "FAIL: no cfg_* limit of 5.20 ns in $(BUDGET_LIMITS), or no include of it, to replace"; exit 1; }
+	@if signoff run $(PORT_LIMITS_CASE)/tdc_quadrant.toml -j 4 --early $< --out $(PORT_LIMITS_CASE)/run \
+	    > $(PORT_LIMITS_CASE)/run.log 2>&1; then \
+	  cat $(PORT_LIMITS_CASE)/run.log; echo "FAIL: sign-off passed a cfg_* limit of 5.30 ns over an SDC budget of 5.20 ns"; exit 1; fi
+	@for mode in func shift; do grep -q "^ *fail input_delay/$$mode: cfg_.*(min at most 0.2, max at least 5.3)$$" $(PORT_LIMITS_CASE)/run.log || \
+	  { cat $(PORT_LIMITS_CASE)/run.log; echo "FAIL: sign-off did not refuse the cfg_* limit in $$mode mode"; exit 1; }; done
+	@grep "^FAIL  sdc\|^ *fail input_delay" $(PORT_LIMITS_CASE)/run.log
+	@echo "port-limits-bad: the cfg_* limit tighter than its SDC was refused"

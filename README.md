@@ -304,7 +304,9 @@ its short-reset case, the floorplan and scan check with its refused cases,
 the stamp merger's two proofs with their refused cases, and the refused
 cases of the IR checks, of the `scan_in` proof, of the
 congestion cap, of the hand-off's constraint lists and checksums and of the
-tool-version list.
+tool-version list, and the agreement of the partition's budget files with
+its budget table, with the refused cases of that check and of sign-off's
+port limits.
 
 ## Build
 
@@ -321,6 +323,8 @@ tool-version list.
 | `make route-top` | `kaval_tdc` through its trunk, tree, balance and routing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make check-budgets` | the quadrant's port budgets against the outside delays measured on the signed-off top |
+| `make budget-files`, `make check-budget-files` | the budget SDC's budget lines, sign-off's port limits and the specification's budget table written from, or compared with, `constraints/tdc_quadrant.budgets.csv` (`check-budget-files-bad` shows two hand edits and a budget off the rule refused) |
+| `make port-limits-bad` | sign-off refusing a copy of the quadrant's configuration whose `cfg_*` limit is tighter than the budget SDC |
 | `make check-scan-inputs` | the proof of the func-mode `scan_in` multicycle on the quadrant's final netlist (`check-scan-inputs-bad` shows two cases refused) |
 | `make -f tb/bench.mk bench` | the testbench on the RTL |
 | `make -f tb/bench.mk gate-check` | the testbench's runs with every clock gate held to its closing rule (`gate-check-fault` shows two faults refused) |
