@@ -4,7 +4,6 @@ set_thread_count 4
 set reports [require_env REPORTS]
 file mkdir $reports
 set result [require_env RESULT]
-# reports and parasitics of this round carry the result's name
 set tag [file rootname [file tail $result]]
 
 proc timing_figures {} {
@@ -45,7 +44,42 @@ proc write_figures {figures path} {
   report_check_types -max_slew -max_capacitance -violators >> $path
 }
 
-# snapshots, to tell what the edits changed
+# worst slew at the loads of the trunk buffers
+proc trunk_slew {} {
+  set worst 0.0
+  set found 0
+  foreach cell [get_cells -quiet {clk_trunk_* clk_station_*}] {
+    foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        incr found
+      }
+    }
+  }
+  return [list $found $worst]
+}
+
+proc last_round_check {figures} {
+  if {![info exists ::env(ECO_LAST_ROUND)] || !$::env(ECO_LAST_ROUND)} {
+    return
+  }
+  set counts [dict get $figures count]
+  set slew [dict get $counts slew]
+  set capacitance [dict get $counts capacitance]
+  if {$slew > 0 || $capacitance > 0} {
+    fail "last ECO round: $slew slew and $capacitance capacitance violations on its own extraction, see $::reports/eco_${::tag}_after.txt"
+  }
+  if {[info exists ::env(TRUNK_SLEW_NS)]} {
+    lassign [trunk_slew] found worst
+    if {$found == 0} {
+      fail "last ECO round: no clock trunk found"
+    }
+    if {$worst > $::env(TRUNK_SLEW_NS)} {
+      fail [format "last ECO round: clock trunk slew %.3f ns over its target of %s ns" $worst $::env(TRUNK_SLEW_NS)]
+    }
+  }
+}
+
 proc placement_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
@@ -65,16 +99,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc connection_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set state [$net getName] [net_pins $net]
-    }
-  }
-  return $state
-}
-
 proc changed_insts {block placement} {
   set changed [dict create]
   foreach inst [$block getInsts] {
@@ -87,7 +111,6 @@ proc changed_insts {block placement} {
   return $changed
 }
 
-# legalization moves only new and resized cells
 proc lock_unchanged {block placement} {
   set changed [changed_insts $block $placement]
   set locked {}
@@ -106,53 +129,8 @@ proc unlock {insts} {
   }
 }
 
-proc unrouted_nets {block} {
-  set names [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-      dict set names [$net getName] 1
-    }
-  }
-  return $names
-}
-
-# nets whose pins changed or moved are routed again from new guides
-proc destroy_touched_wires {block placement connections {unrouted {}}} {
-  set changed [changed_insts $block $placement]
-  set touched {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set pins [net_pins $net]
-    set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne $pins || [dict exists $unrouted $name]}]
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set dirty 1
-      }
-    }
-    if {$dirty} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend touched $name
-    }
-  }
-  puts "eco: [dict size $changed] instances new, resized or moved, [llength $touched] nets to route again"
-  return $touched
-}
-
-proc legalize {block placement} {
-  set locked [lock_unchanged $block $placement]
-  detailed_placement
-  unlock $locked
-  check_placement -verbose
-}
-
-# DRT-1231 (a pin without access point) can stop the router on a net that
-# the edits did not touch, so its wires are removed and the route repeated.
+# DRT-1231 (a pin without access point) can stop the router on a net that the
+# edits did not touch. Its wires are removed and the route is run again.
 proc route_detailed {block round} {
   for {set attempt 1} {1} {incr attempt} {
     set command [list detailed_route -output_drc $::reports/eco_${::tag}_route_drc_$round.rpt -verbose 1]
@@ -185,305 +163,6 @@ proc route_detailed {block round} {
   }
 }
 
-# Flip-flops on a clock net that also drives tree buffers are clocked a
-# buffer early, so they move behind a clkbuf_16 of their own.
-proc mixed_clock_nets {block} {
-  set mixed [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set buffers 0
-    set flops {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^sky130_fd_sc_hd__clk(buf|inv)_} $master]} {
-        incr buffers
-      } elseif {[regexp {^sky130_fd_sc_hd__s?df} $master]} {
-        lappend flops $iterm
-      }
-    }
-    if {$buffers > 0 && [llength $flops] > 0} {
-      dict set mixed [$net getName] $flops
-    }
-  }
-  return $mixed
-}
-
-proc split_mixed_clock_nets {block mixed} {
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set index 0
-  dict for {name flops} $mixed {
-    set net [$block findNet $name]
-    set x 0
-    set y 0
-    foreach iterm $flops {
-      lassign [$iterm getAvgXY] found px py
-      if {!$found} {
-        fail "clock split: no shape on [[$iterm getInst] getName]"
-      }
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    set buffer [odb::dbInst_create $block $master eco_clock_split_$index]
-    set split [odb::dbNet_create $block eco_clock_split_net_$index]
-    $split setSigType CLOCK
-    foreach iterm $flops {
-      $iterm disconnect
-      $iterm connect $split
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $split
-    $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
-    $buffer setPlacementStatus PLACED
-    puts "eco: clock net $name, [llength $flops] flip-flops moved behind eco_clock_split_$index at [$buffer getLocation]"
-    incr index
-  }
-}
-
-# routed slew
-# Long nets can extract at twice their placement estimate, which
-# repair_design judges by. Clock nets are told by signal type, since hold
-# repair puts clkbuf cells on data nets.
-proc routed_slew_nets {block threshold clock_threshold} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq $::tie_cell} {
-      continue
-    }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-      fail "routed slew: the timer has no net [$net getName]"
-    }
-    set limit [expr {[$net getSigType] eq "CLOCK" ? $clock_threshold : $threshold}]
-    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-      if {[get_property $pin slew_max] > $limit} {
-        lappend found [list [$net getName] $net $driver]
-        break
-      }
-    }
-  }
-  return [lsort -index 0 $found]
-}
-
-# routed capacitance
-# A driver over its limit, or too weak for a net whose loads all lie near
-# it, gets a buffer beside its pin that takes every load.
-proc routed_capacitance_nets {block} {
-  set text ""
-  tee -variable text {report_check_types -max_capacitance -violators}
-  set found {}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] || [regexp {^-+$} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
-      fail "routed capacitance: cannot read '$line'"
-    }
-    set sta_pin [get_pins -quiet $pin]
-    if {[llength $sta_pin] != 1} {
-      fail "routed capacitance: the timer finds [llength $sta_pin] pins named $pin"
-    }
-    set iterm [sta::sta_to_db_pin $sta_pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      fail "routed capacitance: $pin is not a driving pin on a net"
-    }
-    lappend found [list [[$iterm getNet] getName] [$iterm getNet] $iterm]
-  }
-  return [lsort -unique -index 0 $found]
-}
-
-proc repair_routed_capacitance {block nets near_names} {
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-  set count 0
-  foreach entry $nets {
-    lassign $entry name net driver
-    set inst [odb::dbInst_create $block $master eco_cap_${::tag}_$count]
-    set new_net [odb::dbNet_create $block eco_cap_net_${::tag}_$count]
-    if {$inst eq "NULL" || $new_net eq "NULL"} {
-      fail "eco: cell eco_cap_${::tag}_$count exists already"
-    }
-    incr count
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        $iterm disconnect
-        $iterm connect $new_net
-        incr loads
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $new_net
-      incr loads
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $new_net
-    lassign [$driver getAvgXY] ok x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set reason [expr {[dict exists $near_names $name] ? "routed slew near its driver" : "routed capacitance"}]
-    puts "eco: $reason on $name, $loads loads behind eco_cap_${::tag}_[expr {$count - 1}]"
-  }
-  puts "eco: $count buffers beside drivers, for routed capacitance or for routed slew near the driver"
-}
-
-# Diodes of a net that is cut were placed for its old route and would stay
-# on the driver's side, so they go before the cut.
-proc remove_slew_diodes {block nets} {
-  set count 0
-  foreach entry $nets {
-    set net [lindex $entry 1]
-    set diodes {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $::diode_cell} {
-        lappend diodes $inst
-      }
-    }
-    if {[llength $diodes]} {
-      dict set ::slew_diodes [lindex $entry 0] [llength $diodes]
-    }
-    foreach inst $diodes {
-      odb::dbInst_destroy $inst
-      incr count
-    }
-  }
-  set ::diodes_removed $count
-  puts "eco: $count antenna diodes removed from [llength $nets] routed-slew nets"
-  close_diode_name_gaps $block
-}
-
-# repair_antennas names diodes ANTENNA_<n> from the first free n and
-# crashes on the next taken name, so the numbers are closed up.
-proc close_diode_name_gaps {block} {
-  set numbers {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
-      lappend numbers $number
-    }
-  }
-  set numbers [lsort -integer $numbers]
-  set renamed 0
-  set next 1
-  while {[llength $numbers] > 0} {
-    if {[lindex $numbers 0] == $next} {
-      set numbers [lrange $numbers 1 end]
-    } else {
-      set last [lindex $numbers end]
-      set numbers [lrange $numbers 0 end-1]
-      set inst [$block findInst ANTENNA_$last]
-      if {![$inst rename ANTENNA_$next]} {
-        fail "eco: ANTENNA_$last cannot be renamed ANTENNA_$next"
-      }
-      incr renamed
-    }
-    incr next
-  }
-  puts "eco: $renamed antenna diodes renamed to close the gaps in their numbers"
-}
-
-# A clock net is never cut, since new drivers move the latency of every
-# sink behind them; the tree must leave the margin.
-proc check_clock_slew {nets limit} {
-  set clock {}
-  foreach entry $nets {
-    if {[[lindex $entry 1] getSigType] eq "CLOCK"} {
-      lappend clock [lindex $entry 0]
-    }
-  }
-  if {[llength $clock]} {
-    fail "[llength $clock] clock nets over $limit ns of routed slew, which the ECO does not cut: [join $clock {, }]"
-  }
-}
-
-proc repair_routed_slew {block nets} {
-  set count 0
-  set near_nets {}
-  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-  set diode [[ord::get_db] findMaster $::diode_cell]
-  foreach entry $nets {
-    lassign $entry name net driver
-    set points {}
-    set named {}
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
-        continue
-      }
-      lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
-    }
-    foreach pair [lsort -index 0 $named] {
-      set iterm [lindex $pair 1]
-      set box [$iterm getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-    }
-    if {[llength $points] == 0} {
-      continue
-    }
-    lassign [$driver getAvgXY] ok dx dy
-    set groups {}
-    foreach group [median_clusters $points 16 [expr {200 * $::eco_dbu}]] {
-      lassign [point_centroid $group] x y
-      lappend groups [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $group]
-    }
-    set kept {}
-    foreach group [lsort -integer -index 0 $groups] {
-      if {[lindex $group 0] > 100 * $::eco_dbu} {
-        lappend kept $group
-      }
-    }
-    # every load near the driver: the driver is too weak
-    set near 0
-    if {[llength $kept] == 0} {
-      lappend near_nets $entry
-      set near 1
-    }
-    set diodes [dict exists $::slew_diodes $name]
-    foreach group $kept {
-      lassign $group distance x y members
-      set inst [odb::dbInst_create $block $buffer eco_slew_${::tag}_$count]
-      set new_net [odb::dbNet_create $block eco_slew_net_${::tag}_$count]
-      if {$inst eq "NULL" || $new_net eq "NULL"} {
-        fail "eco: cell eco_slew_${::tag}_$count exists already"
-      }
-      $inst setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      foreach point $members {
-        set iterm [lindex $point 2]
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      [$inst findITerm X] connect $new_net
-      # a net that needed diodes gets one again at each new buffer's input
-      if {$diodes} {
-        set cell [odb::dbInst_create $block $diode eco_slew_diode_${::tag}_$count]
-        $cell setLocation {*}[$inst getLocation]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm DIODE] connect $net
-      }
-      incr count
-    }
-    puts "eco: routed slew on $name, [llength $points] loads, [llength $kept] new buffers[expr {$diodes ? " with diodes" : ""}][expr {$near ? ", a buffer beside its driver" : ""}]"
-  }
-  puts "eco: $count buffers for routed slew on [llength $nets] nets"
-  return $near_nets
-}
-
-# antenna pins from check_antennas' report
 proc violating_pins {report} {
   set pins [dict create]
   set net ""
@@ -504,9 +183,9 @@ proc violating_pins {report} {
   return $pins
 }
 
-# A diode beside each pin that still breaks the rule, since repair_antennas
-# skips a net that holds diodes (GRT-0243). The net keeps its wires and the
-# router joins the diode to them.
+# repair_antennas skips a net that already holds diodes (GRT-0243), so a pin
+# that still fails gets a diode beside its cell, and the router joins it to
+# the net's kept wires.
 proc add_pin_diodes {block pins round} {
   set master [[ord::get_db] findMaster $::diode_cell]
   set diodes {}
@@ -537,116 +216,6 @@ proc add_pin_diodes {block pins round} {
   unlock $locked
 }
 
-proc clear_wires {block names} {
-  foreach name [dict keys $names] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-# Edits against the database as read, fill left out. Diodes are counted,
-# since the renaming reuses the names of removed ones.
-proc write_edits {block initial path extra} {
-  set counts [dict create buffers 0 other 0 resized 0 other_removed 0 diodes_removed $::diodes_removed diodes 0]
-  set now [dict create]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $::fill_cells} {
-      continue
-    }
-    if {$master eq $::diode_cell} {
-      incr diodes
-      continue
-    }
-    set name [$inst getName]
-    dict set now $name 1
-    if {![dict exists $initial $name]} {
-      if {[regexp {__(clk)?(buf|dly)} $master]} {
-        dict incr counts buffers
-      } else {
-        dict incr counts other
-      }
-    } elseif {[lindex [dict get $initial $name] 0] ne $master} {
-      dict incr counts resized
-    }
-  }
-  dict for {name state} $initial {
-    if {[lindex $state 0] eq $::diode_cell} {
-      incr diodes -1
-    } elseif {![dict exists $now $name]} {
-      dict incr counts other_removed
-    }
-  }
-  dict set counts diodes [expr {$diodes + $::diodes_removed}]
-  set lines {}
-  dict for {key value} [dict merge $extra $counts] {
-    lappend lines [format "%-22s %6d" $key $value]
-  }
-  set channel [open $path w]
-  puts $channel [join $lines \n]
-  close $channel
-  puts "eco: edits\n[join $lines \n]"
-}
-
-# worst slew at the loads of the clock trunk's buffers
-proc trunk_slew {} {
-  set worst 0.0
-  set found 0
-  foreach cell [get_cells -quiet {clk_trunk_* clk_station_*}] {
-    foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-        incr found
-      }
-    }
-  }
-  return [list $found $worst]
-}
-
-# the last round fails on its own extraction, with sign-off's rules
-proc last_round_check {figures} {
-  if {![info exists ::env(ECO_LAST_ROUND)] || !$::env(ECO_LAST_ROUND)} {
-    return
-  }
-  set counts [dict get $figures count]
-  set slew [dict get $counts slew]
-  set capacitance [dict get $counts capacitance]
-  if {$slew > 0 || $capacitance > 0} {
-    fail "last ECO round: $slew slew and $capacitance capacitance violations on its own extraction, see $::reports/eco_${::tag}_after.txt"
-  }
-  if {[info exists ::env(TRUNK_SLEW_NS)]} {
-    lassign [trunk_slew] found worst
-    if {$found == 0} {
-      fail "last ECO round: no clock trunk found"
-    }
-    if {$worst > $::env(TRUNK_SLEW_NS)} {
-      fail [format "last ECO round: clock trunk slew %.3f ns over its target of %s ns" $worst $::env(TRUNK_SLEW_NS)]
-    }
-  }
-}
-
-# An unflipped and2_0 abutting an unflipped a32oi_1 on its left breaks
-# npc.2, and an and2_1 of the same outline does not.
-proc npc_pairs {block} {
-  set edges [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__a32oi_1" && [$inst getOrient] eq "R0"} {
-      dict set edges "[[$inst getBBox] yMin] [[$inst getBBox] xMax]" 1
-    }
-  }
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" && [$inst getOrient] eq "R0" &&
-        [dict exists $edges "[[$inst getBBox] yMin] [[$inst getBBox] xMin]"]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
 # session
 read_db [require_env SOURCE]
 set block [ord::get_db_block]
@@ -665,24 +234,131 @@ set before [timing_figures]
 write_figures $before $reports/eco_${tag}_before.txt
 set counts [dict get $before count]
 set violations [expr {[dict get $counts setup] + [dict get $counts hold] + [dict get $counts slew] + [dict get $counts capacitance]}]
-set split_clock [expr {[info exists ::env(SPLIT_CLOCK_NETS)] && $::env(SPLIT_CLOCK_NETS)}]
-set mixed [expr {$split_clock ? [mixed_clock_nets $block] : [dict create]}]
+
+# mixed clock nets
+# Flip-flops on a clock net that also drives tree buffers are clocked a
+# buffer early. They move behind a clkbuf_16 of their own.
+set mixed [dict create]
+if {[info exists ::env(SPLIT_CLOCK_NETS)] && $::env(SPLIT_CLOCK_NETS)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sky130_fd_sc_hd__clk(buf|inv)_} $master]} {
+        incr buffers
+      } elseif {[regexp {^sky130_fd_sc_hd__s?df} $master]} {
+        lappend flops $iterm
+      }
+    }
+    if {$buffers > 0 && [llength $flops] > 0} {
+      dict set mixed [$net getName] $flops
+    }
+  }
+}
 puts "eco: [dict size $mixed] clock nets drive both tree buffers and flip-flops"
 set eco_dbu [$block getDbUnitsPerMicron]
+
+# nets over the routed slew threshold
+# Long nets can extract at twice the placement estimate that repair_design
+# judges by. Clock nets are told by signal type, because hold repair puts
+# clkbuf cells on data nets.
 set slew_nets {}
 set capacitance_nets {}
 if {[info exists ::env(ROUTED_SLEW_NS)]} {
-  set slew_nets [routed_slew_nets $block $::env(ROUTED_SLEW_NS) [require_env ROUTED_SLEW_CLOCK_NS]]
-  set capacitance_nets [routed_capacitance_nets $block]
+  set threshold $::env(ROUTED_SLEW_NS)
+  set clock_threshold [require_env ROUTED_SLEW_CLOCK_NS]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq $tie_cell} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      fail "routed slew: the timer has no net [$net getName]"
+    }
+    set limit [expr {[$net getSigType] eq "CLOCK" ? $clock_threshold : $threshold}]
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $limit} {
+        lappend slew_nets [list [$net getName] $net $driver]
+        break
+      }
+    }
+  }
+  set slew_nets [lsort -index 0 $slew_nets]
+
+  # drivers over their capacitance limit
+  set text ""
+  tee -variable text {report_check_types -max_capacitance -violators}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      fail "routed capacitance: cannot read '$line'"
+    }
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] != 1} {
+      fail "routed capacitance: the timer finds [llength $sta_pin] pins named $pin"
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      fail "routed capacitance: $pin is not a driving pin on a net"
+    }
+    lappend capacitance_nets [list [[$iterm getNet] getName] [$iterm getNet] $iterm]
+  }
+  set capacitance_nets [lsort -unique -index 0 $capacitance_nets]
 }
-check_clock_slew $slew_nets [env_value ROUTED_SLEW_CLOCK_NS 0]
+
+# A clock net is never cut, because new drivers would move the latency of
+# every sink behind them. The tree must leave the margin.
+set clock_nets {}
+foreach entry $slew_nets {
+  if {[[lindex $entry 1] getSigType] eq "CLOCK"} {
+    lappend clock_nets [lindex $entry 0]
+  }
+}
+if {[llength $clock_nets]} {
+  fail "[llength $clock_nets] clock nets over [env_value ROUTED_SLEW_CLOCK_NS 0] ns of routed slew, which the ECO does not cut: [join $clock_nets {, }]"
+}
 puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold, [llength $capacitance_nets] drivers over their capacitance limit"
-set npc_cells [npc_pairs $block]
+
+# An unflipped and2_0 abutting an unflipped a32oi_1 on its left breaks npc.2,
+# and an and2_1 of the same outline does not.
+set edges [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__a32oi_1" && [$inst getOrient] eq "R0"} {
+    dict set edges "[[$inst getBBox] yMin] [[$inst getBBox] xMax]" 1
+  }
+}
+set npc_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" && [$inst getOrient] eq "R0" &&
+      [dict exists $edges "[[$inst getBBox] yMin] [[$inst getBBox] xMin]"]} {
+    lappend npc_cells $inst
+  }
+}
 puts "eco: [llength $npc_cells] and2_0 cells abut an a32oi_1 (npc.2)"
 
+# nothing to mend
+# The copies are dated now, since make would take the source's date as older.
 if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0 && [llength $npc_cells] == 0} {
   puts "eco: no setup, hold, slew or capacitance violation, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
-  # copies are dated now, since make would take the source's date as older
   file copy -force [require_env SOURCE] $result
   file mtime $result [clock seconds]
   write_def [require_env DEF]
@@ -709,70 +385,297 @@ set_global_routing_layer_adjustment met4 0.1
 if {$top_layer eq "met5"} {
   set_global_routing_layer_adjustment met5 0.1
 }
-set_placement_padding -masters $::tie_cell -left 1 -right 1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 set antennas_before [check_antennas]
 
-# edits
 remove_fillers
 set initial [placement_state $block]
+
+# diodes of the cut nets
+# Diodes placed for a net's old route would stay on the driver's side of the
+# cut. They are removed ahead of the snapshots, since a renamed diode counts
+# as moved.
 set slew_diodes [dict create]
 set diodes_removed 0
-# diodes go before the snapshots, since a renamed diode counts as moved
 if {[llength $slew_nets]} {
-  remove_slew_diodes $block $slew_nets
+  foreach entry $slew_nets {
+    set net [lindex $entry 1]
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $diode_cell} {
+        lappend diodes $inst
+      }
+    }
+    if {[llength $diodes]} {
+      dict set slew_diodes [lindex $entry 0] [llength $diodes]
+    }
+    foreach inst $diodes {
+      odb::dbInst_destroy $inst
+      incr diodes_removed
+    }
+  }
+  puts "eco: $diodes_removed antenna diodes removed from [llength $slew_nets] routed-slew nets"
+
+  # repair_antennas names diodes ANTENNA_<n> from the first free n and
+  # crashes on the next taken name, so the numbers are closed up.
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set numbers [lsort -integer $numbers]
+  set renamed 0
+  set next 1
+  while {[llength $numbers] > 0} {
+    if {[lindex $numbers 0] == $next} {
+      set numbers [lrange $numbers 1 end]
+    } else {
+      set last [lindex $numbers end]
+      set numbers [lrange $numbers 0 end-1]
+      set inst [$block findInst ANTENNA_$last]
+      if {![$inst rename ANTENNA_$next]} {
+        fail "eco: ANTENNA_$last cannot be renamed ANTENNA_$next"
+      }
+      incr renamed
+    }
+    incr next
+  }
+  puts "eco: $renamed antenna diodes renamed to close the gaps in their numbers"
 }
+
+# snapshots
 set placement [placement_state $block]
-set connections [connection_state $block]
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
 set slew_names [dict create]
 foreach entry $slew_nets {
   dict set slew_names [lindex $entry 0] 1
 }
-# Congestion is allowed, since only the nets routed again follow the
-# guides. The router takes a report name only when it sets up.
+
+# Congestion is allowed, since only the rerouted nets follow the guides. The
+# router takes the report name only when it sets up.
 global_route -start_incremental -allow_congestion -congestion_report_file $reports/eco_${tag}_congestion.rpt
-split_mixed_clock_nets $block $mixed
+
+# split mixed clock nets
+set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set index 0
+dict for {name flops} $mixed {
+  set net [$block findNet $name]
+  set x 0
+  set y 0
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      fail "clock split: no shape on [[$iterm getInst] getName]"
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer eco_clock_split_$index]
+  set split_net [odb::dbNet_create $block eco_clock_split_net_$index]
+  $split_net setSigType CLOCK
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $split_net
+  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: clock net $name, [llength $flops] flip-flops moved behind eco_clock_split_$index at [$buffer getLocation]"
+  incr index
+}
+
 foreach inst $npc_cells {
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
 }
+
+# cut routed slew nets
+# Loads are clustered, and each cluster over 100 um from the driver gets a
+# buf_8 halfway. A net whose loads all lie near its driver is left to the
+# buffer beside the driver below, since the driver is too weak.
 set near_nets {}
 if {[llength $slew_nets]} {
-  set near_nets [repair_routed_slew $block $slew_nets]
+  set count 0
+  set slew_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set diode [[ord::get_db] findMaster $diode_cell]
+  foreach entry $slew_nets {
+    lassign $entry name net driver
+    set points {}
+    set named {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+        continue
+      }
+      lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+    }
+    foreach pair [lsort -index 0 $named] {
+      set iterm [lindex $pair 1]
+      set box [$iterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set groups {}
+    foreach group [median_clusters $points 16 [expr {200 * $eco_dbu}]] {
+      lassign [point_centroid $group] x y
+      lappend groups [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $group]
+    }
+    set kept {}
+    foreach group [lsort -integer -index 0 $groups] {
+      if {[lindex $group 0] > 100 * $eco_dbu} {
+        lappend kept $group
+      }
+    }
+    set near 0
+    if {[llength $kept] == 0} {
+      lappend near_nets $entry
+      set near 1
+    }
+    set diodes [dict exists $slew_diodes $name]
+    foreach group $kept {
+      lassign $group distance x y members
+      set inst [odb::dbInst_create $block $slew_buffer eco_slew_${tag}_$count]
+      set new_net [odb::dbNet_create $block eco_slew_net_${tag}_$count]
+      if {$inst eq "NULL" || $new_net eq "NULL"} {
+        fail "eco: cell eco_slew_${tag}_$count exists already"
+      }
+      $inst setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      foreach point $members {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$inst findITerm X] connect $new_net
+      # a net that needed diodes gets one again at each new buffer's input
+      if {$diodes} {
+        set cell [odb::dbInst_create $block $diode eco_slew_diode_${tag}_$count]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm DIODE] connect $net
+      }
+      incr count
+    }
+    puts "eco: routed slew on $name, [llength $points] loads, [llength $kept] new buffers[expr {$diodes ? " with diodes" : ""}][expr {$near ? ", a buffer beside its driver" : ""}]"
+  }
+  puts "eco: $count buffers for routed slew on [llength $slew_nets] nets"
 }
+
+# buffers beside drivers
 set buffered_nets [lsort -unique -index 0 [concat $capacitance_nets $near_nets]]
 set near_names [dict create]
 foreach entry $near_nets {
   dict set near_names [lindex $entry 0] 1
 }
 if {[llength $buffered_nets]} {
-  repair_routed_capacitance $block $buffered_nets $near_names
+  set side_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set count 0
+  foreach entry $buffered_nets {
+    lassign $entry name net driver
+    set inst [odb::dbInst_create $block $side_buffer eco_cap_${tag}_$count]
+    set new_net [odb::dbNet_create $block eco_cap_net_${tag}_$count]
+    if {$inst eq "NULL" || $new_net eq "NULL"} {
+      fail "eco: cell eco_cap_${tag}_$count exists already"
+    }
+    incr count
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $new_net
+      incr loads
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+    lassign [$driver getAvgXY] ok x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set reason [expr {[dict exists $near_names $name] ? "routed slew near its driver" : "routed capacitance"}]
+    puts "eco: $reason on $name, $loads loads behind eco_cap_${tag}_[expr {$count - 1}]"
+  }
+  puts "eco: $count buffers beside drivers, for routed capacitance or for routed slew near the driver"
 }
+
+# repair
 # Untouched nets keep their extracted parasitics, and nets that repair
 # changes are estimated from placement rather than timed with no wire.
 est::set_parasitics_src placement
 repair_design
-set setup_margin [env_value ECO_SETUP_MARGIN 0.05]
-# No buffering or buffer removal, since both need global routes of nets
-# that keep their wires (RSZ-0074, and GRT-0703 with an undriven input).
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+# No buffering or buffer removal, since both need global routes of nets that
+# keep their wires (RSZ-0074, and GRT-0703 with an undriven input).
+repair_timing -setup -setup_margin [env_value ECO_SETUP_MARGIN 0.05] -skip_buffering -skip_buffer_removal
 repair_hold [env_value ECO_HOLD_MARGIN 0.05]
-legalize $block $placement
-destroy_touched_wires $block $placement $connections $slew_names
+
+# legalize new and resized cells only
+set locked [lock_unchanged $block $placement]
+detailed_placement
+unlock $locked
+check_placement -verbose
+
+# reroute nets whose pins changed or moved
+set changed [changed_insts $block $placement]
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net] || [dict exists $slew_names $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set dirty 1
+    }
+  }
+  if {$dirty} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+  }
+}
+puts "eco: [dict size $changed] instances new, resized or moved, [llength $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# antennas on the touched nets' global routes, jumpers allowed
-# repair_antennas draws wires from global routes on unrouted nets and
-# leaves them, so those are cleared again. Routed nets that gain a diode
-# keep their wires.
+# antennas on the touched nets' global routes
+# repair_antennas leaves wires drawn from global routes on unrouted nets, so
+# those are cleared again. Routed nets that gain a diode keep their wires.
 set placement [placement_state $block]
-set unrouted [unrouted_nets $block]
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
 set locked [lock_unchanged $block $placement]
-repair_antennas $::diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
+repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
 unlock $locked
-clear_wires $block $unrouted
+foreach name $unrouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 
 # detailed route, then pin diodes for what remains
 for {set round 1} {1} {incr round} {
-  filler_placement $::fill_cells
+  filler_placement $fill_cells
   global_connect
   check_placement -verbose
   route_detailed $block $round
@@ -790,8 +693,49 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental -allow_congestion
 }
 
-write_edits $block $initial $reports/eco_${tag}_edits.txt [dict create slew_nets_cut [llength $slew_nets] \
-  capacitance_nets [llength $capacitance_nets] antenna_rounds $round]
+# edits against the database as read
+# Diodes are counted rather than named, since closing the number gaps reuses
+# the names of removed ones.
+set edits [dict create buffers 0 other 0 resized 0 other_removed 0 diodes_removed $diodes_removed diodes 0]
+set present [dict create]
+set diodes 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $fill_cells} {
+    continue
+  }
+  if {$master eq $diode_cell} {
+    incr diodes
+    continue
+  }
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $initial $name]} {
+    if {[regexp {__(clk)?(buf|dly)} $master]} {
+      dict incr edits buffers
+    } else {
+      dict incr edits other
+    }
+  } elseif {[lindex [dict get $initial $name] 0] ne $master} {
+    dict incr edits resized
+  }
+}
+dict for {name state} $initial {
+  if {[lindex $state 0] eq $diode_cell} {
+    incr diodes -1
+  } elseif {![dict exists $present $name]} {
+    dict incr edits other_removed
+  }
+}
+dict set edits diodes [expr {$diodes + $diodes_removed}]
+set lines {}
+dict for {key value} [dict merge [dict create slew_nets_cut [llength $slew_nets] capacitance_nets [llength $capacitance_nets] antenna_rounds $round] $edits] {
+  lappend lines [format "%-22s %6d" $key $value]
+}
+set channel [open $reports/eco_${tag}_edits.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts "eco: edits\n[join $lines \n]"
 
 # checks
 global_connect
