@@ -82,3 +82,18 @@ eco-clock-slew-bad: $(QUADRANT)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),
 	  { tail -5 $(QUADRANT)/cases/clock_slew.log; echo "FAIL: the ECO stopped for another reason"; exit 1; }
 	@grep -o "[0-9]* clock nets over 0.05 ns of routed slew" $(QUADRANT)/cases/clock_slew.log
 	@echo "eco-clock-slew-bad: the ECO refused the clock nets over their limit"
+
+# The last round must refuse a database under its margins: the partition's
+# first-round result and its extraction, with a hold margin of 0.5 ns.
+.PHONY: eco-margin-bad
+eco-margin-bad: $(QUADRANT)/6_4_eco.odb
+	@mkdir -p $(QUADRANT)/cases
+	@if SOURCE=$< RESULT=$(QUADRANT)/cases/margin.odb DEF=$(QUADRANT)/cases/margin.def VERILOG=$(QUADRANT)/cases/margin.v \
+	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(QUADRANT)/spef/eco_6_4_eco_$(corner).spef) \
+	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/cases ROUTING_LAYERS=met1-met4 \
+	  $(QUADRANT_ECO_OPTIONS) ECO_HOLD_MARGIN=0.5 ECO_LAST_ROUND=1 $(OPENROAD) flow/eco.tcl > $(QUADRANT)/cases/margin.log 2>&1; then \
+	  tail -5 $(QUADRANT)/cases/margin.log; echo "FAIL: the last ECO round passed under a hold margin of 0.5 ns"; exit 1; fi
+	@grep -q "last ECO round: hold slack [-0-9.]* ns at ff_[A-Za-z0-9_]* under the round's margin of 0.5 ns" $(QUADRANT)/cases/margin.log || \
+	  { tail -5 $(QUADRANT)/cases/margin.log; echo "FAIL: the last ECO round stopped for another reason"; exit 1; }
+	@grep -o "hold slack [-0-9.]* ns at ff_[A-Za-z0-9_]* under the round's margin of 0.5 ns" $(QUADRANT)/cases/margin.log
+	@echo "eco-margin-bad: the last round refused a hold margin that it cannot meet"

@@ -5,6 +5,8 @@ set reports [require_env REPORTS]
 file mkdir $reports
 set result [require_env RESULT]
 set tag [file rootname [file tail $result]]
+set setup_margin [env_value ECO_SETUP_MARGIN 0.05]
+set hold_margin [env_value ECO_HOLD_MARGIN 0.05]
 
 proc timing_figures {} {
   set figures [dict create]
@@ -76,6 +78,18 @@ proc last_round_check {figures} {
     }
     if {$worst > $::env(TRUNK_SLEW_NS)} {
       fail [format "last ECO round: clock trunk slew %.3f ns over its target of %s ns" $worst $::env(TRUNK_SLEW_NS)]
+    }
+  }
+  # setup at ss, hold at ff
+  foreach {check pattern margin} [list setup ss_* $::setup_margin hold ff_* $::hold_margin] {
+    set corner [lsearch -inline -glob $::corners $pattern]
+    if {$corner eq ""} {
+      fail "last ECO round: no corner $pattern to check $check against its margin"
+    }
+    set slack [dict get $figures $corner ${check}_wns]
+    if {$slack < $margin} {
+      fail [format "last ECO round: %s slack %.3f ns at %s under the round's margin of %s ns on its own extraction, see %s" \
+        $check $slack $corner $margin $::reports/eco_${::tag}_after.txt]
     }
   }
 }
@@ -619,8 +633,8 @@ est::set_parasitics_src placement
 repair_design
 # No buffering or buffer removal, since both need global routes of nets that
 # keep their wires (RSZ-0074, and GRT-0703 with an undriven input).
-repair_timing -setup -setup_margin [env_value ECO_SETUP_MARGIN 0.05] -skip_buffering -skip_buffer_removal
-repair_hold [env_value ECO_HOLD_MARGIN 0.05]
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+repair_hold $hold_margin
 
 # legalize new and resized cells only
 set locked [lock_unchanged $block $placement]
