@@ -9,7 +9,20 @@ ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco-quadrant: $(QUADRANT)/6_final.odb
 eco-top: $(TOP_BUILD)/6_final.odb
 
-QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
+# The partition repairs hold to its sign-off target of 0.05 ns at ff (the
+# flat hold margin, which covers its own paths) plus the worst spread seen
+# between the ECO's last round and sign-off, 9 ps, rounded up to 0.06 ns.
+#
+#   level      build                    last round   sign-off   spread (ns)
+#   partition  release 1.2              +0.058       +0.049     0.009
+#   partition  integration, old budgets +0.058       +0.058     0.000
+#   top        release 1.2              +0.080       +0.078     0.002
+#   top        integration              +0.078       +0.079     -0.001
+#
+# The partition's 9 ps lies on scan_in, whose minimum input delay of
+# -0.10 ns comes from the budget SDC that sign-off reads and the ECO does
+# not, so this margin does not reach that path.
+QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ECO_HOLD_MARGIN=0.06
 # At the top, data nets over 0.70 ns of extracted slew at ss are cut, and a
 # clock net over the 0.75 ns limit fails the round. The trunk must stay
 # under 0.45 ns. Hold is repaired to 0.07 ns, which leaves 10 ps for the
