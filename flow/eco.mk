@@ -9,7 +9,20 @@ ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco-quadrant: $(QUADRANT)/6_final.odb
 eco-top: $(TOP_BUILD)/6_final.odb
 
-QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
+# The partition repairs hold to its sign-off target of 0.05 ns at ff (the
+# flat hold margin, which covers its own paths) plus the worst spread seen
+# between the ECO's last round and sign-off, 9 ps, rounded up to 0.06 ns.
+#
+#   level      build                    last round   sign-off   spread (ns)
+#   partition  release 1.2              +0.058       +0.049     0.009
+#   partition  integration, old budgets +0.058       +0.058     0.000
+#   top        release 1.2              +0.080       +0.078     0.002
+#   top        integration              +0.078       +0.079     -0.001
+#
+# The partition's 9 ps lies on scan_in, whose minimum input delay of
+# -0.10 ns comes from the budget SDC that sign-off reads and the ECO does
+# not, so this margin does not reach that path.
+QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ECO_HOLD_MARGIN=0.06
 # At the top, data nets over 0.70 ns of extracted slew at ss are cut, and a
 # clock net over the 0.75 ns limit fails the round. The trunk must stay
 # under 0.45 ns. Hold is repaired to 0.07 ns, which leaves 10 ps for the
@@ -82,3 +95,18 @@ eco-clock-slew-bad: $(QUADRANT)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),
 	  { tail -5 $(QUADRANT)/cases/clock_slew.log; echo "FAIL: the ECO stopped for another reason"; exit 1; }
 	@grep -o "[0-9]* clock nets over 0.05 ns of routed slew" $(QUADRANT)/cases/clock_slew.log
 	@echo "eco-clock-slew-bad: the ECO refused the clock nets over their limit"
+
+# The last round must refuse a database under its margins: the partition's
+# first-round result and its extraction, with a hold margin of 0.5 ns.
+.PHONY: eco-margin-bad
+eco-margin-bad: $(QUADRANT)/6_4_eco.odb
+	@mkdir -p $(QUADRANT)/cases
+	@if SOURCE=$< RESULT=$(QUADRANT)/cases/margin.odb DEF=$(QUADRANT)/cases/margin.def VERILOG=$(QUADRANT)/cases/margin.v \
+	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(QUADRANT)/spef/eco_6_4_eco_$(corner).spef) \
+	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/cases ROUTING_LAYERS=met1-met4 \
+	  $(QUADRANT_ECO_OPTIONS) ECO_HOLD_MARGIN=0.5 ECO_LAST_ROUND=1 $(OPENROAD) flow/eco.tcl > $(QUADRANT)/cases/margin.log 2>&1; then \
+	  tail -5 $(QUADRANT)/cases/margin.log; echo "FAIL: the last ECO round passed under a hold margin of 0.5 ns"; exit 1; fi
+	@grep -q "last ECO round: hold slack [-0-9.]* ns at ff_[A-Za-z0-9_]* under the round's margin of 0.5 ns" $(QUADRANT)/cases/margin.log || \
+	  { tail -5 $(QUADRANT)/cases/margin.log; echo "FAIL: the last ECO round stopped for another reason"; exit 1; }
+	@grep -o "hold slack [-0-9.]* ns at ff_[A-Za-z0-9_]* under the round's margin of 0.5 ns" $(QUADRANT)/cases/margin.log
+	@echo "eco-margin-bad: the last round refused a hold margin that it cannot meet"
