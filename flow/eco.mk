@@ -19,9 +19,11 @@ eco-top: $(TOP_BUILD)/6_final.odb
 #   top        release 1.2              +0.080       +0.078     0.002
 #   top        integration              +0.078       +0.079     -0.001
 #
-# The partition's 9 ps lies on scan_in, whose minimum input delay of
-# -0.10 ns comes from the budget SDC that sign-off reads and the ECO does
-# not, so this margin does not reach that path.
+# The partition's 9 ps lay on scan_in, whose minimum input delay of
+# -0.10 ns comes from the budget SDC. The partition's rounds therefore read
+# the budget SDC after the functional one, as sign-off's func mode does, so
+# that the margins are judged on sign-off's constraints.
+QUADRANT_ECO_SDC := constraints/tdc_quadrant.func.sdc constraints/tdc_quadrant.budget.sdc
 QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ECO_HOLD_MARGIN=0.06
 # At the top, data nets over 0.70 ns of extracted slew at ss are cut, and a
 # clock net over the 0.75 ns limit fails the round. The trunk must stay
@@ -46,7 +48,7 @@ $(1)/6_4_eco.odb: $(1)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(1)/spef
 	@rm -f $(1)/reports/eco_6_4_eco_congestion.rpt
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/6_4_eco.def VERILOG=$(1)/6_4_eco.v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/$(ECO_FROM)_$(corner).spef) \
-	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
+	  SDC="$(2)" REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_4_eco.log)
 	$(call eco_congestion_cap,$(1),6_4_eco,6_4_eco)
 endef
@@ -59,17 +61,17 @@ $(1)/$(6).odb: $(1)/$(5).odb $(1)/stamps/eco.sig
 	@rm -f $(1)/reports/eco_$(6)_congestion.rpt
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(6).def VERILOG=$(1)/$(6).v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_$(5)_$(corner).spef) \
-	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) $(if $(filter 6_final,$(6)),ECO_LAST_ROUND=1) \
+	  SDC="$(2)" REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) $(if $(filter 6_final,$(6)),ECO_LAST_ROUND=1) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/$(7).log)
 	$(call eco_congestion_cap,$(1),$(6),$(7))
 endef
 
 # quadrant
-$(QUADRANT)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+$(QUADRANT)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(QUADRANT_ECO_SDC) $(QUADRANT_SDC) FORCE
 	$(call signature,$(QUADRANT_ECO_OPTIONS))
 
-$(eval $(call eco_first_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS)))
-$(eval $(call eco_next_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS),6_4_eco,6_final,6_5_eco))
+$(eval $(call eco_first_round,$(QUADRANT),$(QUADRANT_ECO_SDC),met1-met4,$(QUADRANT_ECO_OPTIONS)))
+$(eval $(call eco_next_round,$(QUADRANT),$(QUADRANT_ECO_SDC),met1-met4,$(QUADRANT_ECO_OPTIONS),6_4_eco,6_final,6_5_eco))
 
 # top, with the views of the routed partition
 $(TOP_BUILD)/stamps/eco.sig: flow/eco.tcl flow/common.tcl flow/congestion_cap.py $(TOP_CONGESTION_SPOTS) $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \

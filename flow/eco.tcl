@@ -239,7 +239,9 @@ foreach corner $::corners {
   read_spef -corner $corner [require_env SPEF_$corner]
 }
 set ::clock_tree_built 1
-read_constraints [require_env SDC]
+foreach sdc [require_env SDC] {
+  read_constraints $sdc
+}
 free_scan_enable
 set_propagated_clock [all_clocks]
 set_flow_dont_use
@@ -248,6 +250,14 @@ set before [timing_figures]
 write_figures $before $reports/eco_${tag}_before.txt
 set counts [dict get $before count]
 set violations [expr {[dict get $counts setup] + [dict get $counts hold] + [dict get $counts slew] + [dict get $counts capacitance]}]
+# slack under the round's margins counts as a violation, so that a round
+# repairs what its last round would refuse
+foreach {check pattern margin} [list setup ss_* $setup_margin hold ff_* $hold_margin] {
+  set corner [lsearch -inline -glob $::corners $pattern]
+  if {$corner ne "" && [dict get $before $corner ${check}_wns] < $margin} {
+    incr violations
+  }
+}
 
 # mixed clock nets
 # Flip-flops on a clock net that also drives tree buffers are clocked a
@@ -372,7 +382,7 @@ puts "eco: [llength $npc_cells] and2_0 cells abut an a32oi_1 (npc.2)"
 # nothing to mend
 # The copies are dated now, since make would take the source's date as older.
 if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0 && [llength $npc_cells] == 0} {
-  puts "eco: no setup, hold, slew or capacitance violation, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
+  puts "eco: no setup, hold, slew or capacitance violation or slack under the margins, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
   file copy -force [require_env SOURCE] $result
   file mtime $result [clock seconds]
   write_def [require_env DEF]
