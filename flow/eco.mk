@@ -18,10 +18,13 @@ TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0
 	ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
 
 # The top's incremental routes in the ECO are capped by the global route's
-# spots: $(1) level folder, $(2) round's result name, $(3) its log.
+# spots: $(1) level folder, $(2) round's result name, $(3) its log. A round
+# with nothing to mend routes nothing and says so in its log, which is then
+# taken in place of the route's congestion table.
+ECO_UNROUTED := so the database is written unchanged
 define eco_congestion_cap
-$(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --incremental --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log \
-	  | tee -a $(1)/logs/$(3).log)
+$(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --incremental --unrouted "$(ECO_UNROUTED)" \
+	  --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log | tee -a $(1)/logs/$(3).log)
 endef
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views

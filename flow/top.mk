@@ -112,11 +112,10 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts.sig
 	$(call run,CTS_PHASE=finish SOURCE=$(TOP_BUILD)/5_1_tree.odb RESULT=$@ $(TOP_CTS_RUN),$(TOP_BUILD)/logs/5_cts.log)
 
 # routing
-# Congested cells are left to the detailed router, capped by hot spot
-# (flow/congestion_spots.csv) and by the worst cell. A congested cell outside
-# every spot fails the step as a new spot. The first route and the
-# incremental route after repair are capped alike (run record Top
-# congestion at global route).
+# Congested cells are left to the detailed router, capped by hot spot and by
+# the worst cell. A congested cell outside every spot fails the step as a new
+# spot. The first route and the incremental route after repair are capped
+# alike (run record Top congestion at global route).
 TOP_CONGESTION_SPOTS := flow/congestion_spots.csv
 TOP_CONGESTION_WORST := 2
 TOP_CONGESTION_CAP = $(PYTHON) flow/congestion_cap.py --spots $(TOP_CONGESTION_SPOTS) --worst $(TOP_CONGESTION_WORST)
@@ -132,9 +131,22 @@ $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/gl
 	$(TOP_CONGESTION_CAP) --report $(TOP_BUILD)/reports/congestion_first.rpt --report $(TOP_BUILD)/reports/congestion.rpt \
 	  --log $(TOP_BUILD)/logs/6_1_global_route.log | tee -a $(TOP_BUILD)/logs/6_1_global_route.log
 
-# The cap must refuse an excess at a spot, a worse cell, a new spot and a
-# missing report.
+# The cap must refuse an excess at a spot, a worse cell, a new spot, a
+# missing report unless its route's own table shows no overflow, and a
+# report that its route's table contradicts.
 CONGESTION_CASES := tests/cases/congestion
+CONGESTION_CASE_SPOTS := $(CONGESTION_CASES)/release_1_1/spots.csv
+
+# $(1) case folder, $(2) pass or fail, $(3) text of the expected failure, $(4) arguments
+define congestion_case
+	@folder=$(CONGESTION_CASES)/$(1); \
+	  if $(PYTHON) flow/congestion_cap.py --log $$folder/global_route.log --spots $(CONGESTION_CASE_SPOTS) --worst 2 \
+	    $(4) > $$folder.out 2>&1; then result=pass; else result=fail; fi; \
+	  cat $$folder.out; \
+	  if [ $$result != $(2) ]; then echo "FAIL: the congestion cap gave $$result on $(1), expected $(2)"; rm $$folder.out; exit 1; fi; \
+	  if [ $(2) = fail ] && ! grep -q "$(3)" $$folder.out; then echo "FAIL: $(1) failed without '$(3)'"; rm $$folder.out; exit 1; fi; \
+	  rm $$folder.out
+endef
 
 .PHONY: congestion-cap-bad
 congestion-cap-bad:
@@ -146,7 +158,16 @@ congestion-cap-bad:
 	    --spots $$folder/$$2 --worst $$3; then \
 	    echo "FAIL: the congestion cap passed $$case"; exit 1; fi; \
 	done
-	@echo "congestion-cap-bad: an excess at a spot, a worse cell, a new spot and a missing report were refused"
+	$(call congestion_case,routes_clean,pass,,--report $(CONGESTION_CASES)/routes_clean/congestion_first.rpt --report $(CONGESTION_CASES)/routes_clean/congestion.rpt)
+	$(call congestion_case,routes_silent,fail,has no congestion table,--report $(CONGESTION_CASES)/routes_silent/congestion_first.rpt --report $(CONGESTION_CASES)/routes_silent/congestion.rpt)
+	$(call congestion_case,route_overflow,fail,tracks of overflow,--report $(CONGESTION_CASES)/route_overflow/congestion_first.rpt --report $(CONGESTION_CASES)/route_overflow/congestion.rpt)
+	$(call congestion_case,table_unreadable,fail,cannot read the total overflow,--report $(CONGESTION_CASES)/table_unreadable/congestion_first.rpt --report $(CONGESTION_CASES)/table_unreadable/congestion.rpt)
+	$(call congestion_case,eco_silent,fail,has no congestion table,--incremental --unrouted "$(ECO_UNROUTED)" --report $(CONGESTION_CASES)/eco_silent/congestion.rpt)
+	$(call congestion_case,eco_unrouted,pass,,--incremental --unrouted "$(ECO_UNROUTED)" --report $(CONGESTION_CASES)/eco_unrouted/congestion.rpt)
+	$(call congestion_case,eco_unrouted,fail,has no congestion table,--incremental --report $(CONGESTION_CASES)/eco_unrouted/congestion.rpt)
+	$(call congestion_case,eco_replayed,fail,the cells are an earlier route's,--incremental --report $(CONGESTION_CASES)/eco_replayed/congestion.rpt)
+	@echo "congestion-cap-bad: an excess at a spot, a worse cell, a new spot, a missing report without its route's clean table," \
+	  "an unreadable table and a report that its route's table contradicts were refused"
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)
