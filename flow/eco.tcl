@@ -484,6 +484,12 @@ foreach entry $slew_nets {
 
 # Congestion is allowed, since only the rerouted nets follow the guides. The
 # router takes the report name only when it sets up.
+# The router writes the database's congestion markers into its report, so
+# the markers of the global route stage are removed first.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental -allow_congestion -congestion_report_file $reports/eco_${tag}_congestion.rpt
 
 # split mixed clock nets
@@ -675,7 +681,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $changed] instances new, resized or moved, [llength $touched] nets to route again"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -verbose
 
 # antennas on the touched nets' global routes
 # repair_antennas leaves wires drawn from global routes on unrouted nets, so
@@ -714,7 +720,7 @@ for {set round 1} {1} {incr round} {
   remove_fillers
   global_route -start_incremental -allow_congestion
   add_pin_diodes $block [violating_pins $reports/eco_${tag}_antenna.rpt] $round
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -verbose
 }
 
 # edits against the database as read

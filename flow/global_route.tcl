@@ -41,7 +41,7 @@ set congestion {}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
   set congestion -allow_congestion
 }
-global_route -guide_file [require_env GUIDES] -congestion_iterations 50 \
+global_route -guide_file [require_env GUIDES] -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/congestion.rpt {*}$congestion
 if {[llength $congestion]} {
   set channel [open $reports/congestion.rpt]
@@ -64,7 +64,7 @@ if {[file exists $reports/congestion.rpt]} {
   file rename -force $reports/congestion.rpt $reports/congestion_first.rpt
 }
 global_route -start_incremental {*}$congestion
-global_route -end_incremental -guide_file [require_env GUIDES] {*}$congestion
+global_route -end_incremental -guide_file [require_env GUIDES] -verbose {*}$congestion
 estimate_parasitics -global_routing
 
 # Antennas. At the top, 703 long nets broke the rule here, and the 1,176
@@ -76,7 +76,7 @@ if {![info exists ::env(SKIP_GLOBAL_ANTENNA)]} {
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
-  global_route -end_incremental -guide_file [require_env GUIDES]
+  global_route -end_incremental -guide_file [require_env GUIDES] -verbose
   estimate_parasitics -global_routing
 }
 report_checks -path_delay max -corner $slow -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/grt_setup.txt
