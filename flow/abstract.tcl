@@ -46,10 +46,25 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # pin slews
-# The partition pins take the slews that the top's buffers give them in flat
-# timing: 0.09 ns (slow) and 0.04 ns (fast) on clk, about 0.08 ns on data at
-# both. The typical clock slew is set between the two, not measured.
+# The model is written at the slews that the top's buffers give the pins in
+# flat timing, which sets its clock-to-output arcs. The check arcs are then
+# tabulated over clock and data slews that cover those the top delivers at
+# the partition pins (0.03 to 0.04 ns on clk and 0.02 to 0.3 ns on data at
+# ff, 0.07 to 0.10 ns and 0.04 to 0.69 ns at ss). The typical points lie
+# between the two and are not measured.
 array set clock_slew {ss_100C_1v60 0.09 tt_025C_1v80 0.06 ff_n40C_1v95 0.04}
+# Two clock points suffice, because the margins are linear in the clock
+# slew, which only the partition's root buffer sees.
+array set clock_points {
+  ss_100C_1v60 {0.06 0.10}
+  tt_025C_1v80 {0.04 0.08}
+  ff_n40C_1v95 {0.025 0.045}
+}
+array set data_points {
+  ss_100C_1v60 {0.04 0.10 0.20 0.40 0.70}
+  tt_025C_1v80 {0.025 0.07 0.14 0.28 0.50}
+  ff_n40C_1v95 {0.015 0.04 0.10 0.18 0.30}
+}
 set_input_transition 0.08 [all_inputs]
 set_input_transition $clock_slew($corner) [get_ports clk]
 
@@ -64,10 +79,12 @@ write_timing_model -library_name [require_env TOP]_$corner $liberty.model
 
 # derated check arcs
 # write_timing_model sets the derates aside while it times the block, so its
-# setup and hold arcs hold plain path delays. Each is measured again on the
-# derated paths and written over the model's value. The clock-to-output arcs
-# keep their plain delays, because the top's cell derate scales them early
-# and late as it scales the cells inside.
+# setup and hold arcs hold plain path delays at one pair of slews. Each arc
+# becomes a table over clock slew (index_1) and data slew (index_2) whose
+# entries are measured on the derated paths, so that the top's timer looks
+# up the slews it computes itself. The clock-to-output arcs keep their plain
+# delays, because the top's cell derate scales them early and late as it
+# scales the cells inside.
 proc derated_margin {port kind edge} {
   set side [expr {$kind eq "setup" ? "max" : "min"}]
   set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
@@ -93,15 +110,14 @@ proc derated_margin {port kind edge} {
   return $worst
 }
 
+# check tables of the model
 set input [open $liberty.model]
-set output [open $liberty w]
+set lines [split [read $input] \n]
+close $input
 set port ""
 set kind ""
-set edge ""
-set tables 0
-set count 0
-set largest 0.0
-while {[gets $input line] >= 0} {
+set arcs {}
+foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
     set port $name
     set kind ""
@@ -112,24 +128,88 @@ while {[gets $input line] >= 0} {
       rising_edge - max_clock_tree_path - min_clock_tree_path { set kind "" }
       default { fail "timing view: no derated margin for a $type arc on $port" }
     }
-  } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-    incr tables
-  } elseif {$kind ne "" && $edge ne "" && [regexp {^(\s*values\(")([-0-9.e]+)("\);\s*)$} $line -> head plain tail]} {
-    set margin [derated_margin $port $kind $edge]
-    set shift [expr {$margin - $plain}]
-    if {abs($shift) > abs($largest)} {
-      set largest $shift
+  } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    lappend arcs [list $port $kind $edge]
+  } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint} $line]} {
+    fail "timing view: the $kind arc on $port is not a scalar"
+  }
+}
+if {![llength $arcs]} {
+  fail "timing view: the model has no setup or hold arcs"
+}
+
+# margins at each pair of slews
+set start [clock milliseconds]
+set data_inputs [all_inputs -no_clocks]
+foreach clock $clock_points($corner) {
+  set_input_transition $clock [get_ports clk]
+  foreach data $data_points($corner) {
+    set_input_transition $data $data_inputs
+    foreach arc $arcs {
+      lappend table($arc) [format %.5f [derated_margin {*}$arc]]
     }
-    set line $head[format %.5f $margin]$tail
+  }
+}
+set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+
+# rewrite the model with the tables
+set clock_index [join [lmap value $clock_points($corner) {format %.4f $value}] ", "]
+set data_index [join [lmap value $data_points($corner) {format %.4f $value}] ", "]
+set columns [llength $data_points($corner)]
+set output [open $liberty w]
+set port ""
+set kind ""
+set edge ""
+set templated 0
+set count 0
+set largest 0.0
+foreach line $lines {
+  if {!$templated && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+    puts $output "${indent}lu_table_template(check_template) \{"
+    puts $output "${indent}  variable_1 : related_pin_transition;"
+    puts $output "${indent}  variable_2 : constrained_pin_transition;"
+    puts $output "${indent}  index_1(\"$clock_index\");"
+    puts $output "${indent}  index_2(\"$data_index\");"
+    puts $output "${indent}\}"
+    set templated 1
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set port $name
+    set kind ""
+  } elseif {[regexp {timing_type\s*:\s*(\w+);} $line -> type]} {
+    if {$type eq "setup_rising"} {
+      set kind setup
+    } elseif {$type eq "hold_rising"} {
+      set kind hold
+    } else {
+      set kind ""
+    }
+  } elseif {$kind ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest]} {
+    set line "${indent}${edge}_constraint(check_template)$rest"
+    puts $output $line
+    puts $output "$indent  index_1(\"$clock_index\");"
+    puts $output "$indent  index_2(\"$data_index\");"
+    continue
+  } elseif {$kind ne "" && $edge ne "" && [regexp {^(\s*values\()"([-0-9.e]+)"(\);\s*)$} $line -> head plain tail]} {
+    set values $table([list $port $kind $edge])
+    foreach value $values {
+      if {abs($value - $plain) > abs($largest)} {
+        set largest [expr {$value - $plain}]
+      }
+    }
+    set rows {}
+    for {set first 0} {$first < [llength $values]} {incr first $columns} {
+      lappend rows "\"[join [lrange $values $first [expr {$first + $columns - 1}]] ", "]\""
+    }
+    set line $head[join $rows ", "]$tail
     set edge ""
     incr count
   }
   puts $output $line
 }
-close $input
 close $output
 file delete $liberty.model
-if {!$count || $count != $tables} {
-  fail "timing view: $count of $tables setup and hold tables derated"
+if {!$templated || $count != [llength $arcs]} {
+  fail "timing view: $count of [llength $arcs] setup and hold tables written"
 }
-puts "timing view: $count check arcs derated, largest shift [format %+.3f $largest] ns"
+puts "timing view: $count check arcs tabulated at [llength $clock_points($corner)] x $columns slews in [format %.0f $seconds] s, largest shift from the plain value [format %+.3f $largest] ns"
