@@ -251,12 +251,12 @@ frontend-ir-bad:
 	@cat $(FLAT)/frontend_ir_over_limit.txt $(FLAT)/frontend_ir_no_frontend.txt
 	@echo "frontend-ir-bad: the drop above 2% and the file without the front end were refused"
 
-# Partition views against flat timing. The worst path into a partition and
-# the worst out of one are found on the top's layout with the views, then
-# timed again flat through the partition netlists, at the slow corner for
-# setup and at the fast one for hold. Both levels read the same top and
-# partition extractions. The top's SPEF is that of the ECO's last round,
-# the one extraction of its final database in every build.
+# Partition views against flat timing. The five worst paths of each port
+# group into or out of a partition are found on the top's layout with the
+# views, then timed again flat through the partition netlists, at the slow
+# corner for setup and at the fast one for hold. Both levels read the same
+# top and partition extractions. The top's SPEF is that of the ECO's last
+# round, the one extraction of its final database in every build.
 AGREEMENT := $(FLAT)/views
 AGREEMENT_CASES := ss_100C_1v60-max ff_n40C_1v95-min
 AGREEMENT_LIMIT_PS := 20
@@ -271,18 +271,18 @@ agreement_run = for case in $(AGREEMENT_CASES); do \
 	  top_spef=$(subst CORNER,$$corner,$(AGREEMENT_TOP_SPEF)); quadrant_spef=$(subst CORNER,$$corner,$(AGREEMENT_QUADRANT_SPEF)); \
 	  for file in $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(QUADRANT)/6_final.v $(2)/tdc_quadrant_$$corner.lib $$top_spef $$quadrant_spef; do \
 	    test -s $$file || { echo "FAIL: no $$file"; exit 1; }; done; \
-	  echo "$$folder"; \
+	  echo "$$folder"; rm -f $$folder/table.txt $$folder/paths.*.flat.rpt; \
 	  env ROLE=views CORNER=$$corner SIDE=$$side OUT=$$folder/paths.txt SOURCE=$(TOP_BUILD)/6_final.odb \
 	    SDC=constraints/kaval_tdc.func.sdc SPEF=$$top_spef \
 	    "MACRO_LIBS_$$corner=$(FLAT_RAM_LIB) views/readout_frontend_$$corner.lib $(2)/tdc_quadrant_$$corner.lib" \
 	    $(OPENROAD) $(AGREEMENT_STA) > $$folder/views.log 2>&1 || { tail -20 $$folder/views.log; echo "FAIL: $$folder/views.log"; exit 1; }; \
-	  if ROLE=flat CORNER=$$corner SIDE=$$side PATHS=$$folder/paths.txt LIMIT_PS=$(AGREEMENT_LIMIT_PS) \
+	  if ROLE=flat CORNER=$$corner SIDE=$$side PATHS=$$folder/paths.txt TABLE=$$folder/table.txt LIMIT_PS=$(AGREEMENT_LIMIT_PS) \
 	    RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=views/readout_frontend_$$corner.lib SDC=constraints/kaval_tdc.func.sdc \
 	    NETLISTS="$(QUADRANT)/6_final.v $(TOP_BUILD)/6_final.v" TOP_SPEF=$$top_spef QUADRANT_SPEF=$$quadrant_spef \
 	    sta -no_init -exit $(AGREEMENT_STA) > $$folder/flat.log 2>&1; \
 	  then echo 0 > $$folder/status; else echo $$? > $$folder/status; fi; \
-	  grep -q "gap_ps" $$folder/flat.log || { tail -20 $$folder/flat.log; echo "FAIL: $$folder/flat.log has no result"; exit 1; }; \
-	  grep "gap_ps\|^FAIL" $$folder/flat.log; \
+	  test -s $$folder/table.txt || { tail -20 $$folder/flat.log; echo "FAIL: $$folder/flat.log has no result"; exit 1; }; \
+	  cat $$folder/table.txt; grep "^FAIL" $$folder/flat.log || true; \
 	done
 
 .PHONY: views-agreement views-agreement-bad

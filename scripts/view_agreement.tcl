@@ -33,13 +33,59 @@ proc read_parasitics {file args} {
 
 # The port budgets count from the mean clock arrival at the registers, which
 # the views session takes over fewer registers than the flat one, so the
-# launch (into) or capture (out of) reference is taken out of the slack.
-proc referred_slack {end kind} {
+# launch (into) or capture (out of) reference is taken out of the slack. A
+# later launch leaves less setup slack and more hold slack, so the sign
+# follows the side.
+proc referred_slack {end kind side} {
   set slack [get_property $end slack]
   if {$kind eq "into"} {
-    return [expr {$slack + [sta::time_sta_ui [[[$end path] start_path] arrival]]}]
+    set reference [sta::time_sta_ui [[[$end path] start_path] arrival]]
+  } else {
+    set reference [expr {-[sta::time_sta_ui [$end target_clk_delay]]}]
   }
-  return [expr {$slack - [sta::time_sta_ui [$end target_clk_delay]]}]
+  return [expr {$side eq "max" ? $slack + $reference : $slack - $reference}]
+}
+
+# port groups of the budgets, each compared on its worst paths
+set groups {
+  code_* into
+  cal_* into
+  cfg_* into
+  rst_n into
+  scan_in into
+  stamp_* out_of
+  scan_out out_of
+}
+# scan_en is held by case analysis in the func mode
+set untimed {clk scan_en VPWR VGND}
+set path_count 5
+
+proc group_pins {quadrants groups untimed} {
+  set found {}
+  foreach name $quadrants {
+    foreach pin [get_pins $name/*] {
+      set port [regsub {\[.*} [regsub {^.*/} [get_full_name $pin] {}] {}]
+      if {$port in $untimed} {
+        continue
+      }
+      set group ""
+      foreach {pattern kind} $groups {
+        if {[string match $pattern $port]} {
+          set group $pattern
+          break
+        }
+      }
+      if {$group eq ""} {
+        fail "[get_full_name $pin] is in no port group"
+      }
+      set direction [expr {$kind eq "into" ? "input" : "output"}]
+      if {[get_property $pin direction] ne $direction} {
+        fail "[get_full_name $pin] is not an $direction"
+      }
+      dict lappend found $group $pin
+    }
+  }
+  return $found
 }
 
 proc pin_or_port {name} {
@@ -63,43 +109,51 @@ if {[require_env ROLE] eq "views"} {
   set_propagated_clock [all_clocks]
   sta::set_analysis_type_cmd on_chip_variation
 
-  set inputs {}
+  set pins [group_pins $quadrants $groups $untimed]
   set outputs {}
-  foreach name $quadrants {
-    foreach pin [get_pins $name/*] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend outputs $pin
-      } elseif {[get_full_name $pin] ne "$name/clk"} {
-        lappend inputs $pin
-      }
+  foreach {pattern kind} $groups {
+    if {$kind eq "out_of"} {
+      lappend outputs {*}[dict get $pins $pattern]
     }
   }
   set channel [open [require_env OUT] w]
-  # a path end does not outlive the next query, so each is written at once
-  foreach kind {into out_of} {
+  # a path end does not outlive the next query or report
+  foreach {pattern kind} $groups {
+    if {![dict exists $pins $pattern]} {
+      fail "no partition pin in group $pattern"
+    }
     if {$kind eq "into"} {
-      set end [lindex [find_timing_paths -to $inputs -path_delay $side -group_path_count 1] 0]
+      set ends [find_timing_paths -to [dict get $pins $pattern] -path_delay $side -group_path_count $path_count -endpoint_path_count 1]
     } else {
-      set end [lindex [find_timing_paths -through $outputs -path_delay $side -group_path_count 1] 0]
+      set ends [find_timing_paths -through [dict get $pins $pattern] -path_delay $side -group_path_count $path_count -endpoint_path_count 1]
     }
-    if {$end eq ""} {
-      fail "no $side path $kind a partition"
+    if {![llength $ends]} {
+      fail "no $side path $kind a partition in group $pattern"
     }
-    set points [get_property $end points]
-    set from [get_full_name [get_property [lindex $points 0] pin]]
-    set to [get_full_name [get_property [lindex $points end] pin]]
-    set through ""
-    foreach point $points {
-      set pin [get_property $point pin]
-      if {[lsearch -exact $outputs $pin] >= 0} {
-        set through [get_full_name $pin]
-        break
+    foreach end $ends {
+      set points [get_property $end points]
+      set from [get_full_name [get_property [lindex $points 0] pin]]
+      set to [get_full_name [get_property [lindex $points end] pin]]
+      set through ""
+      foreach point $points {
+        set pin [get_property $point pin]
+        if {[lsearch -exact $outputs $pin] >= 0} {
+          set through [get_full_name $pin]
+          break
+        }
       }
+      if {$kind eq "out_of" && $through eq ""} {
+        fail "a $side path of group $pattern leaves by no partition output"
+      }
+      puts $channel [list $pattern $kind $from $through $to [format %.4f [get_property $end slack]] [format %.4f [referred_slack $end $kind $side]]]
     }
-    if {$kind eq "out_of" && $through eq ""} {
-      fail "the worst $side path out of a partition leaves by no partition output"
-    }
-    puts $channel [list $kind $from $through $to [format %.4f [get_property $end slack]] [format %.4f [referred_slack $end $kind]]]
+  }
+  close $channel
+
+  # the same paths in full, once no path end is held
+  set channel [open [require_env OUT]]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line pattern kind from through to
     report_checks -path_delay $side -from [pin_or_port $from] -through [pin_or_port [expr {$kind eq "into" ? $to : $through}]] -to [pin_or_port $to] -format full_clock_expanded -fields {slew cap input_pins} -digits 3
   }
   close $channel
@@ -124,36 +178,39 @@ read_constraints [require_env SDC]
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 
-# the flat level's own worst paths across the partition pins, for the record
-set inputs {}
-set outputs {}
-foreach name $quadrants {
-  foreach pin [get_pins $name/*] {
-    if {[get_property $pin direction] eq "output"} {
-      lappend outputs $pin
-    } elseif {[get_full_name $pin] ne "$name/clk"} {
-      lappend inputs $pin
-    }
-  }
-}
-foreach {kind pins} [list into $inputs out_of $outputs] {
-  set end [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1] 0]
+# the flat level's own worst path of each group, for the record
+set pins [group_pins $quadrants $groups $untimed]
+foreach {pattern kind} $groups {
+  set end [lindex [find_timing_paths -through [dict get $pins $pattern] -path_delay $side -group_path_count 1] 0]
   if {$end eq ""} {
-    fail "no flat $side path $kind a partition"
+    fail "no flat $side path $kind a partition in group $pattern"
   }
-  puts "$corner $side $kind flat_worst [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]] slack_ns [format %.4f [get_property $end slack]]"
+  puts "$corner $side $kind $pattern flat_worst [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]] slack_ns [format %.4f [get_property $end slack]]"
 }
 
 set limit [require_env LIMIT_PS]
 set channel [open [require_env PATHS]]
 set lines [split [string trim [read $channel]] \n]
 close $channel
-if {[llength $lines] != 2} {
-  fail "expected a path into and a path out of a partition in [require_env PATHS]"
-}
-set failed 0
+set listed {}
 foreach line $lines {
-  lassign $line kind from through to view_slack view_referred
+  dict incr listed [lindex $line 0]
+}
+foreach {pattern kind} $groups {
+  if {![dict exists $listed $pattern]} {
+    fail "no path of group $pattern in [require_env PATHS]"
+  }
+}
+
+# each listed path timed flat
+set failed 0
+set rows {}
+set number 0
+foreach line $lines {
+  if {[llength $line] != 7} {
+    fail "unreadable line in [require_env PATHS]: $line"
+  }
+  lassign $line pattern kind from through to view_slack view_referred
   if {$kind eq "into"} {
     # the view's check sits on the partition pin, the flat path's endpoint inside
     set ends [find_timing_paths -from [pin_or_port $from] -through [get_pins $to] -path_delay $side -group_path_count 1]
@@ -165,13 +222,31 @@ foreach line $lines {
   }
   set end [lindex $ends 0]
   set flat_slack [get_property $end slack]
-  set flat_referred [referred_slack $end $kind]
+  set flat_referred [referred_slack $end $kind $side]
   set gap [expr {round(($view_referred - $flat_referred) * 1000.0)}]
   set verdict [expr {abs($gap) <= $limit ? "pass" : "fail"}]
   if {$verdict eq "fail"} {
     set failed 1
   }
-  puts "$corner $side $kind [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]] views_slack_ns $view_slack flat_slack_ns [format %.4f $flat_slack] views_referred_ns $view_referred flat_referred_ns [format %.4f $flat_referred] gap_ps $gap limit_ps $limit $verdict"
-  report_checks -path_delay $side -through [get_pins [expr {$kind eq "into" ? $to : $through}]] -to [get_property $end endpoint] -from [get_property $end startpoint] -format full_clock_expanded -fields {slew cap input_pins} -digits 3 > [file rootname [require_env PATHS]].$kind.flat.rpt
+  set start [get_full_name [get_property $end startpoint]]
+  set endpoint [get_full_name [get_property $end endpoint]]
+  set crossing [expr {$kind eq "into" ? $to : $through}]
+  puts "$corner $side $kind $pattern $start -> $crossing -> $endpoint views_slack_ns $view_slack flat_slack_ns [format %.4f $flat_slack] views_referred_ns $view_referred flat_referred_ns [format %.4f $flat_referred] gap_ps $gap limit_ps $limit $verdict"
+  lappend rows [list $pattern $kind $crossing [format %.3f $flat_slack] $gap $verdict]
+  incr number
+  report_checks -path_delay $side -through [get_pins $crossing] -to [get_property $end endpoint] -from [get_property $end startpoint] -format full_clock_expanded -fields {slew cap input_pins} -digits 3 > [file rootname [require_env PATHS]].$number.flat.rpt
 }
+
+# table of the case
+set table [open [require_env TABLE] w]
+puts $table [format "%-10s %-7s %-34s %14s %7s %s" group kind pin flat_slack_ns gap_ps verdict]
+foreach row $rows {
+  puts $table [format "%-10s %-7s %-34s %14s %+7d %s" {*}$row]
+}
+puts $table [format "%-10s %-7s %6s %12s %12s" group kind paths min_gap_ps max_gap_ps]
+foreach {pattern kind} $groups {
+  set gaps [lmap row $rows {expr {[lindex $row 0] eq $pattern ? [lindex $row 4] : [continue]}}]
+  puts $table [format "%-10s %-7s %6d %+12d %+12d" $pattern $kind [llength $gaps] [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+}
+close $table
 exit $failed
