@@ -77,14 +77,29 @@ if {[env_value PLAIN_CHECKS 0]} {
 }
 write_timing_model -library_name [require_env TOP]_$corner $liberty.model
 
+# clock-to-output at each clock point
+set start [clock milliseconds]
+set clock_models {}
+foreach clock $clock_points($corner) {
+  set_input_transition $clock [get_ports clk]
+  set file $liberty.clock_$clock
+  write_timing_model -library_name [require_env TOP]_$corner $file
+  set channel [open $file]
+  lappend clock_models [split [read $channel] \n]
+  close $channel
+  file delete $file
+}
+set_input_transition $clock_slew($corner) [get_ports clk]
+
 # derated check arcs
 # write_timing_model sets the derates aside while it times the block, so its
 # setup and hold arcs hold plain path delays at one pair of slews. Each arc
 # becomes a table over clock slew (index_1) and data slew (index_2) whose
 # entries are measured on the derated paths, so that the top's timer looks
-# up the slews it computes itself. The clock-to-output arcs keep their plain
-# delays, because the top's cell derate scales them early and late as it
-# scales the cells inside.
+# up the slews it computes itself. The clock-to-output arcs become tables
+# over clock slew and load, from a model written at each clock point. They
+# keep their plain delays, because the top's cell derate scales them early
+# and late as it scales the cells inside.
 proc derated_margin {port kind edge} {
   set side [expr {$kind eq "setup" ? "max" : "min"}]
   set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
@@ -139,7 +154,6 @@ if {![llength $arcs]} {
 }
 
 # margins at each pair of slews
-set start [clock milliseconds]
 set data_inputs [all_inputs -no_clocks]
 foreach clock $clock_points($corner) {
   set_input_transition $clock [get_ports clk]
@@ -156,20 +170,50 @@ set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 set clock_index [join [lmap value $clock_points($corner) {format %.4f $value}] ", "]
 set data_index [join [lmap value $data_points($corner) {format %.4f $value}] ", "]
 set columns [llength $data_points($corner)]
+foreach model $clock_models {
+  if {[llength $model] != [llength $lines]} {
+    fail "timing view: the models at the clock points differ in form"
+  }
+  foreach line $lines other $model {
+    if {$line ne $other && ![regexp {^\s*values\(} $line]} {
+      fail "timing view: the models at the clock points differ in form: $other"
+    }
+  }
+}
+set load_index ""
+foreach line $lines {
+  if {[regexp {variable_1\s*:\s*total_output_net_capacitance} $line]} {
+    set load_index found
+  } elseif {$load_index eq "found" && [regexp {index_1\((".*")\)} $line -> load_index]} {
+    break
+  }
+}
+if {$load_index eq "" || $load_index eq "found"} {
+  fail "timing view: the model has no load template"
+}
 set output [open $liberty w]
 set port ""
 set kind ""
 set edge ""
 set templated 0
 set count 0
+set outputs 0
 set largest 0.0
+set number -1
 foreach line $lines {
+  incr number
   if {!$templated && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
     puts $output "${indent}lu_table_template(check_template) \{"
     puts $output "${indent}  variable_1 : related_pin_transition;"
     puts $output "${indent}  variable_2 : constrained_pin_transition;"
     puts $output "${indent}  index_1(\"$clock_index\");"
     puts $output "${indent}  index_2(\"$data_index\");"
+    puts $output "${indent}\}"
+    puts $output "${indent}lu_table_template(clock_output_template) \{"
+    puts $output "${indent}  variable_1 : input_net_transition;"
+    puts $output "${indent}  variable_2 : total_output_net_capacitance;"
+    puts $output "${indent}  index_1(\"$clock_index\");"
+    puts $output "${indent}  index_2($load_index);"
     puts $output "${indent}\}"
     set templated 1
   }
@@ -181,9 +225,26 @@ foreach line $lines {
       set kind setup
     } elseif {$type eq "hold_rising"} {
       set kind hold
+    } elseif {$type eq "rising_edge"} {
+      set kind output
     } else {
       set kind ""
     }
+  } elseif {$kind eq "output" && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\)(.*)$} $line -> indent delay_table rest]} {
+    set line "${indent}${delay_table}(clock_output_template)$rest"
+  } elseif {$kind eq "output" && [regexp {^(\s*)index_1(\(.*)$} $line -> indent loads]} {
+    puts $output "${indent}index_1(\"$clock_index\");"
+    set line "${indent}index_2$loads"
+  } elseif {$kind eq "output" && [regexp {^(\s*values\()(".*")(\);\s*)$} $line -> head plain tail]} {
+    set rows {}
+    foreach model $clock_models {
+      if {![regexp {^\s*values\(("[^"]*")\);\s*$} [lindex $model $number] -> row]} {
+        fail "timing view: no clock-to-output table on $port at line [expr {$number + 1}] of a clock point's model"
+      }
+      lappend rows $row
+    }
+    set line $head[join $rows ", "]$tail
+    incr outputs
   } elseif {$kind ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest]} {
     set line "${indent}${edge}_constraint(check_template)$rest"
     puts $output $line
@@ -212,4 +273,7 @@ file delete $liberty.model
 if {!$templated || $count != [llength $arcs]} {
   fail "timing view: $count of [llength $arcs] setup and hold tables written"
 }
-puts "timing view: $count check arcs tabulated at [llength $clock_points($corner)] x $columns slews in [format %.0f $seconds] s, largest shift from the plain value [format %+.3f $largest] ns"
+if {!$outputs} {
+  fail "timing view: no clock-to-output table written"
+}
+puts "timing view: $count check arcs tabulated at [llength $clock_points($corner)] x $columns slews and $outputs clock-to-output tables at [llength $clock_points($corner)] clock slews in [format %.0f $seconds] s, largest check shift from the plain value [format %+.3f $largest] ns"

@@ -23,8 +23,12 @@ def arcs(path):
                 sys.exit(f"{path}: pin {match.group(1)} has an arc without a type")
             figures = []
             for table, values in re.findall(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\([^)]*\)\s*\{[^}]*?values\(([^)]*)\)", timing):
-                numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", values)]
-                figures.append(numbers[min(LOAD_INDEX, len(numbers) - 1)] if table.startswith("cell") else max(numbers))
+                # one row a clock slew where the table has that axis
+                rows = [[float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", row)] for row in re.findall(r'"([^"]*)"', values)]
+                if table.startswith("cell"):
+                    figures.append(max(row[min(LOAD_INDEX, len(row) - 1)] for row in rows))
+                else:
+                    figures.append(max(max(row) for row in rows))
             if figures:
                 found[(match.group(1), related.group(1) if related else "", kind.group(1))] = max(figures)
     return found
