@@ -99,7 +99,27 @@ proc pin_or_port {name} {
   return $found
 }
 
-# views: the worst path into and out of a partition
+# one line of the paths file: group, kind, start, partition output, end,
+# slack and referred slack
+proc path_line {pattern kind end outputs side} {
+  set points [get_property $end points]
+  set from [get_full_name [get_property [lindex $points 0] pin]]
+  set to [get_full_name [get_property [lindex $points end] pin]]
+  set through ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    if {[lsearch -exact $outputs $pin] >= 0} {
+      set through [get_full_name $pin]
+      break
+    }
+  }
+  if {$kind eq "out_of" && $through eq ""} {
+    fail "a $side path of group $pattern leaves by no partition output"
+  }
+  return [list $pattern $kind $from $through $to [format %.4f [get_property $end slack]] [format %.4f [referred_slack $end $kind $side]]]
+}
+
+# views: the worst paths of each group
 if {[require_env ROLE] eq "views"} {
   read_db [require_env SOURCE]
   read_libraries [list $corner]
@@ -117,35 +137,37 @@ if {[require_env ROLE] eq "views"} {
     }
   }
   set channel [open [require_env OUT] w]
-  # a path end does not outlive the next query or report
+  # a path end does not outlive the next query or report, so each is
+  # written at once
   foreach {pattern kind} $groups {
     if {![dict exists $pins $pattern]} {
       fail "no partition pin in group $pattern"
     }
     if {$kind eq "into"} {
       set ends [find_timing_paths -to [dict get $pins $pattern] -path_delay $side -group_path_count $path_count -endpoint_path_count 1]
-    } else {
-      set ends [find_timing_paths -through [dict get $pins $pattern] -path_delay $side -group_path_count $path_count -endpoint_path_count 1]
-    }
-    if {![llength $ends]} {
-      fail "no $side path $kind a partition in group $pattern"
-    }
-    foreach end $ends {
-      set points [get_property $end points]
-      set from [get_full_name [get_property [lindex $points 0] pin]]
-      set to [get_full_name [get_property [lindex $points end] pin]]
-      set through ""
-      foreach point $points {
-        set pin [get_property $point pin]
-        if {[lsearch -exact $outputs $pin] >= 0} {
-          set through [get_full_name $pin]
-          break
-        }
+      if {![llength $ends]} {
+        fail "no $side path into a partition in group $pattern"
       }
-      if {$kind eq "out_of" && $through eq ""} {
-        fail "a $side path of group $pattern leaves by no partition output"
+      foreach end $ends {
+        puts $channel [path_line $pattern $kind $end $outputs $side]
       }
-      puts $channel [list $pattern $kind $from $through $to [format %.4f [get_property $end slack]] [format %.4f [referred_slack $end $kind $side]]]
+      continue
+    }
+    # The worst paths out of a group can all leave by one pin (a valid bit
+    # to many registers), so those of the worst pins are taken, one a pin.
+    set ranked {}
+    foreach pin [dict get $pins $pattern] {
+      set end [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1] 0]
+      if {$end ne ""} {
+        lappend ranked [list [get_property $end slack] $pin]
+      }
+    }
+    if {![llength $ranked]} {
+      fail "no $side path out of a partition in group $pattern"
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]] {
+      set end [lindex [find_timing_paths -through [lindex $entry 1] -path_delay $side -group_path_count 1] 0]
+      puts $channel [path_line $pattern $kind $end $outputs $side]
     }
   }
   close $channel
