@@ -46,12 +46,12 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # pin slews
-# The model is written at the slews that the top's buffers give the pins in
-# flat timing, which sets its clock-to-output arcs. The check arcs are then
-# tabulated over clock and data slews that cover those the top delivers at
-# the partition pins (0.03 to 0.04 ns on clk and 0.02 to 0.3 ns on data at
-# ff, 0.07 to 0.10 ns and 0.04 to 0.69 ns at ss). The typical points lie
-# between the two and are not measured.
+# The check and clock-to-output arcs are tabulated over clock and data slews
+# that cover those the top gives the partition pins (make views-slews): 0.03
+# to 0.04 ns on clk and 0.02 to 0.28 ns on data at ff, 0.07 to 0.10 ns and
+# 0.04 to 0.68 ns at ss. The typical points lie between the two and are not
+# measured. The model itself is written at the former fixed slews, which
+# still give its clock tree arcs.
 array set clock_slew {ss_100C_1v60 0.09 tt_025C_1v80 0.06 ff_n40C_1v95 0.04}
 # Two clock points suffice, because the margins are linear in the clock
 # slew, which only the partition's root buffer sees.

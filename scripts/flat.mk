@@ -285,7 +285,19 @@ agreement_run = for case in $(AGREEMENT_CASES); do \
 	  cat $$folder/table.txt; grep "^FAIL" $$folder/flat.log || true; \
 	done
 
-.PHONY: views-agreement views-agreement-bad
+.PHONY: views-agreement views-agreement-bad views-slews
+
+# Slews that the top gives the partition pins, from which the views' table
+# points are chosen. A report, not a check.
+views-slews:
+	@for case in $(AGREEMENT_CASES); do \
+	  corner=$${case%-*}; folder=$(AGREEMENT)/slews; mkdir -p $$folder; \
+	  env CORNER=$$corner SOURCE=$(TOP_BUILD)/6_final.odb SDC=constraints/kaval_tdc.func.sdc \
+	    SPEF=$(subst CORNER,$$corner,$(AGREEMENT_TOP_SPEF)) \
+	    "MACRO_LIBS_$$corner=$(FLAT_RAM_LIB) views/readout_frontend_$$corner.lib $(AGREEMENT_VIEWS)/tdc_quadrant_$$corner.lib" \
+	    $(OPENROAD) scripts/partition_slews.tcl > $$folder/$$corner.log 2>&1 || { tail -20 $$folder/$$corner.log; exit 1; }; \
+	  sed -n '/^corner /,$$p' $$folder/$$corner.log; \
+	done
 
 # Top and partition are read as they stand in the build, and neither is a
 # prerequisite, so that this target never starts the flow.
