@@ -470,12 +470,16 @@ they differ by at most 3 ps from views characterised on the flow's own
 extraction (run record Partition views on sign-off's extraction).
 Their setup and hold arcs carry the partition's derates, measured on its
 derated paths, since ``write_timing_model`` times the block without them.
-The clock-to-output arcs are plain delays and take the top's cell derate.
-The views are written without the partition constraints' drivers and loads,
-which the top times itself. On the worst path into and out of a partition
-they must agree with flat timing within 20 ps at ss setup and ff hold
-(``make views-agreement``, run record Partition views on sign-off's
-extraction, section Agreement with flat timing).
+Each check arc is a table over the clock slew at ``clk`` and the data slew
+at the pin, whose points cover the slews that the top gives the pins, so
+the top's timer looks up the slews it computes itself. The clock-to-output
+arcs are tables over clock slew and load. They are plain delays and take
+the top's cell derate. The views are written without the partition
+constraints' drivers and loads, which the top times itself. On the five
+worst paths of each port group into and out of a partition they must agree
+with flat timing within 20 ps at ss setup and ff hold (``make
+views-agreement``, run record Partition views on sign-off's extraction,
+section Agreement by port group).
 Their ``*DATE`` is that of the newest commit that changes a file the build
 reads (run records, documents and the README do not count), so that builds
 of one release give byte-identical folders. A development hand-off adds

@@ -260,3 +260,157 @@ and shift mode and the typical corner were not compared. The typical
 corner's clock slew (0.06 ns) is set between the slow and fast ones, not
 measured. Only the single worst path of each kind is compared, so a path
 with a larger gap and more slack is not seen.
+
+Slew tables
+-----------
+
+The views above were characterised at fixed pin slews (0.08 ns on data, and
+0.09, 0.06 and 0.04 ns on ``clk`` at ss, tt and ff), while the release 1.2
+top gives the partition pins a wide spread of slews. Timed with the views
+on the top's final database and the extraction of its last ECO round
+(``make views-slews``), the pins see these slews:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - ss (ns)
+     - ff (ns)
+   * - ``clk``, four quadrants
+     - 0.066 to 0.097
+     - 0.028 to 0.040
+   * - data inputs, 756 pins
+     - 0.036 to 0.678 (median 0.208)
+     - 0.016 to 0.281 (median 0.088)
+
+``flow/abstract.tcl`` still writes the model at the fixed slews, one corner
+a session, and then writes each setup and hold arc as a table over the
+clock slew at ``clk`` (``related_pin_transition``) and the data slew at the
+pin (``constrained_pin_transition``). Each entry is the derated margin,
+measured as before, with ``set_input_transition`` at that pair of slews.
+The clock-to-output arcs become tables over the clock slew and the load,
+taken from a model written at each clock point, and stay plain delays for
+the top's cell derate. The margins are linear in the clock slew, which only
+the partition's root buffer sees, so two clock points are enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock slews (ns)
+     - data slews (ns)
+   * - ss
+     - 0.06, 0.10
+     - 0.04, 0.10, 0.20, 0.40, 0.70
+   * - tt
+     - 0.04, 0.08
+     - 0.025, 0.07, 0.14, 0.28, 0.50
+   * - ff
+     - 0.025, 0.045
+     - 0.015, 0.04, 0.10, 0.18, 0.30
+
+The top has no extraction at tt, so the typical points are set between the
+other two and not measured. A view of the routed partition now takes 91 to
+94 s a corner with 4 threads, against 16 s before, and one of the placed
+partition 78 to 84 s. Most of it is the 7,520 margin searches (752 check
+arcs at 10 points).
+
+The worst setup arc of each input group moves by about +0.32 ns at ss and
++0.09 ns at ff, and the worst hold arc by +0.01 to +0.02 ns
+(``scripts/compare_views.py``, largest table entry), because the largest
+entry now sits at the largest data slew of the table. The worst
+clock-to-output arc of ``stamp_data`` moves by 5 ps.
+
+Agreement by port group
+-----------------------
+
+``make views-agreement`` now compares the five worst paths of each port
+group of the budgets, at ss for setup and at ff for hold. A path into a
+partition ends at the pin's check arc, so the five paths end at five pins.
+Paths out of one are the worst path through each of the group's five worst
+pins. ``rst_n`` has four pins.
+``scan_en`` is held by case analysis in the func mode and is not compared.
+The check fails when any listed path is more than 20 ps apart, when a group
+has no path, or when a pin belongs to no group, and it prints a table for
+each case.
+
+The check had also referred the hold slack of a path into a partition the
+wrong way. The launch reference was added to the slack, as for setup, so the
+difference in reference between the two sessions (-18 ps on ``scan_in[9]``)
+was counted twice. Of the -41 ps on the release layout, -5 ps came from the
+views and -36 ps from the check. The reference is now subtracted from hold slack and added to
+setup slack.
+
+All figures are from a build of its own that holds a copy of the release
+1.2 build of both levels, at commit ff198e1. The top was not built again. "Release" is
+the release 1.2 views, timed by the same check, and "tables" the views
+written at this commit. A positive gap is a view that reads better than
+flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ss setup, release (ps)
+     - ss setup, tables (ps)
+     - ff hold, release (ps)
+     - ff hold, tables (ps)
+   * - ``code_*`` into
+     - +102 to +178
+     - 0 to +6
+     - -4 to 0
+     - 0
+   * - ``cal_*`` into
+     - +20 to +50
+     - 0
+     - -9 to +10
+     - 0
+   * - ``cfg_*`` into
+     - -2 to +119
+     - 0 to +1
+     - -39 to +12
+     - 0
+   * - ``rst_n`` into
+     - +74 to +187
+     - 0 to +5
+     - -18 to +1
+     - -1 to +1
+   * - ``scan_in`` into
+     - +28 to +73
+     - 0 to +3
+     - -17 to -5
+     - -1 to 0
+   * - ``stamp_*`` out of
+     - 0 to +3
+     - -3 to 0
+     - +2 to +5
+     - +1 to +3
+   * - ``scan_out`` out of
+     - -16 to +4
+     - -13 to +1
+     - 0 to +2
+     - 0
+
+The release views were optimistic at ss by up to 187 ps (``rst_n`` into
+``u_quadrant_1``), on paths with more slack than the single worst path that
+the check had compared. With the tables every path into a partition agrees
+within 6 ps. With check tables alone and clock-to-output arcs at the fixed
+clock slew, ``scan_out`` read -16 ps and ``stamp_*`` +5 ps (ff). The largest
+gap left is -13 ps on ``u_quadrant_3/scan_out[3]`` at ss, a view that
+reads worse than flat timing. On ``scan_out[4]`` the view's arc gives the
+pin 8 ps later than the flat path's port buffer and a transition 10 ps
+slower, which the next buffer turns into 4 ps more. This was not traced
+further.
+
+``make views-agreement`` passed (95 s). ``make views-agreement-bad`` writes
+views with the model's plain check arcs at the fixed slews. The check
+refused them (110 s), with every one of the 48 paths into a partition over
+the limit: +210 to +359 ps at ss and +33 to +91 ps at ff.
+
+Not run with the slew tables
+-----------------------------
+
+The top's flow and sign-off were not run with the new views, and ``make
+signoff`` was not run, so its other own checks were not run again. The
+placed partition's views were written but not compared. Shift mode and the
+typical corner were not compared.
