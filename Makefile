@@ -102,7 +102,13 @@ SCAN_CHAINS := 0 1 2 3 4 5 6 7
 # 0.2 ns that sign-off asks of the partition
 QUADRANT_PLACE_SETTINGS ?= SETUP_MARGIN=0.3
 
-$(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+# spare groups, one for every 1,250 placed cells of a region (specification,
+# Spare cells)
+SPARE_CELLS_PER_GROUP := 1250
+QUADRANT_SPARE_REGIONS := lane0 name g_lane[0]. lane1 name g_lane[1]. rls name g_engine[0].
+QUADRANT_PLACE_SETTINGS += SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) SPARE_REGIONS="$(QUADRANT_SPARE_REGIONS)"
+
+$(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature,$(QUADRANT_PLACE_SETTINGS))
 
 # two sessions, so that the mirroring repeats (flow/place.tcl)
@@ -265,6 +271,34 @@ area-breakdown-bad: $(QUADRANT)/4_place.odb $(TOP_BUILD)/1_synth.v
 	  { tail -5 $(QUADRANT)/logs/area_bad.log; echo "FAIL: area-breakdown-bad: refused for another reason"; exit 1; }
 	@echo "area-breakdown-bad: the top's netlist was refused"
 
+# Spare cells in every stage's database from placement on: each group
+# complete, no spare resized or moved off its tie, gates dont_touch, flops
+# clocked (scripts/check_spares.py). A missing stage fails.
+SPARE_STAGES := 4_place 5_cts 6_1_global_route 6_2_route 6_3_antenna 6_4_eco 6_final
+TOP_SPARE_STAGES ?= $(SPARE_STAGES)
+.PHONY: check-spares check-spares-quadrant check-spares-top check-spares-bad
+check-spares: check-spares-quadrant check-spares-top
+
+check-spares-quadrant:
+	@mkdir -p $(QUADRANT)/reports
+	$(OPENROAD_PYTHON) scripts/check_spares.py $(foreach stage,$(SPARE_STAGES),$(QUADRANT)/$(stage).odb) | tee $(QUADRANT)/reports/spare_stages.txt
+
+check-spares-top:
+	@mkdir -p $(TOP_BUILD)/reports
+	$(OPENROAD_PYTHON) scripts/check_spares.py $(foreach stage,$(TOP_SPARE_STAGES),$(TOP_BUILD)/$(stage).odb) | tee $(TOP_BUILD)/reports/spare_stages.txt
+
+# a placed partition with a resized spare, an untied input and a gate
+# without dont_touch must be refused
+check-spares-bad: $(QUADRANT)/4_place.odb
+	@mkdir -p $(QUADRANT)/cases
+	$(OPENROAD_PYTHON) tests/cases/spoil_spares.py $< $(QUADRANT)/cases/spoiled_spares.odb
+	@if $(OPENROAD_PYTHON) scripts/check_spares.py $(QUADRANT)/cases/spoiled_spares.odb > $(QUADRANT)/cases/spoiled_spares.log 2>&1; then \
+	  cat $(QUADRANT)/cases/spoiled_spares.log; echo "FAIL: check_spares passed the spoiled spares"; exit 1; fi
+	@for problem in "is not in the spare group" "/A is not on spare_" "dont_touch is missing"; do \
+	  grep -q -- "$$problem" $(QUADRANT)/cases/spoiled_spares.log || { cat $(QUADRANT)/cases/spoiled_spares.log; echo "FAIL: no '$$problem'"; exit 1; }; done
+	@grep "^FAIL" $(QUADRANT)/cases/spoiled_spares.log
+	@echo "check-spares-bad: the resized, untied and free spares were refused"
+
 # what CI runs on every change to the partition
 ci-flow: place-quadrant early-quadrant
 
@@ -283,7 +317,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml $(SIGNOFF_ARGS)
 
-own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan clock-report check-budgets check-scan-inputs gate-check gate-check-fault
+own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan check-spares clock-report check-budgets check-scan-inputs gate-check gate-check-fault
 
 signoff:
 	@failed=""; \
@@ -351,7 +385,7 @@ tool-versions-bad:
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir
 ci:
 	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs handoff-lists-bad handoff-sums-bad tool-versions-bad
-	$(MAKE) ci-floorplan
+	$(MAKE) ci-floorplan check-spares-bad
 
 # the refusal cases of the IR checks, of the scan_in proof and of the
 # global route's congestion cap

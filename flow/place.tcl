@@ -73,6 +73,14 @@ if {$phase eq "legalize"} {
   if {[info exists ::env(GLOBAL_RESULT)]} {
     write_db $::env(GLOBAL_RESULT)
   }
+
+  # spare cells
+  # Added after stitching, so that no chain takes a spare flop, and after the
+  # tie split, which would give every spare input a tie cell of its own.
+  if {[info exists ::env(SPARE_REGIONS)]} {
+    source [file dirname [info script]]/spare_cells.tcl
+    place_spare_cells $block $::env(SPARE_REGIONS) [require_env SPARE_CELLS_PER_GROUP] $reports/spare_cells.txt
+  }
   estimate_parasitics -placement
 
   # electrical repair

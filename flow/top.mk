@@ -65,7 +65,13 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/pdn.sig
 # slow for the long output nets, and each RAM constant pin its own tie cell.
 TOP_PLACE_ARGS := OUTPUT_BUFFER=sky130_fd_sc_hd__buf_4 TIE_SEPARATION_UM=2
 
-$(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
+# the sequencer and parser by their registers, the capture and merger bands
+# by their rows (um)
+TOP_SPARE_REGIONS := sequencer name {u_readout_sequencer. u_command_parser.} capture band {1850.00 1901.68} \
+	merger band {2.72 152.32}
+TOP_PLACE_ARGS += SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) SPARE_REGIONS="$(TOP_SPARE_REGIONS)"
+
+$(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
 	  $(QUADRANT_PLACE_VIEWS) FORCE
 	$(call signature,$(TOP_PLACE_ARGS))
 
@@ -229,6 +235,14 @@ check-floorplan-bad: $(TOP_BUILD)/3_pdn.odb $(QUADRANT)/4_place.odb
 	@grep -q "^FAIL scan chains" $(TOP_BUILD)/cases/chain_cut.log || { cat $(TOP_BUILD)/cases/chain_cut.log; exit 1; }
 	@grep "^FAIL" $(TOP_BUILD)/cases/chain_cut.log
 	@echo "check-floorplan-bad: the cut chain was refused"
+	@for mode in named tied; do \
+	  $(OPENROAD_PYTHON) tests/cases/plain_flop.py $(QUADRANT)/4_place.odb $(TOP_BUILD)/cases/plain_$$mode.odb $$mode || exit 1; \
+	  if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(TOP_BUILD)/cases/plain_$$mode.odb > $(TOP_BUILD)/cases/plain_$$mode.log 2>&1; then \
+	    cat $(TOP_BUILD)/cases/plain_$$mode.log; echo "FAIL: the check passed a plain flop ($$mode)"; exit 1; fi; \
+	  grep -q "^FAIL scan flops" $(TOP_BUILD)/cases/plain_$$mode.log || { cat $(TOP_BUILD)/cases/plain_$$mode.log; exit 1; }; \
+	  grep "^FAIL scan flops" $(TOP_BUILD)/cases/plain_$$mode.log; \
+	done
+	@echo "check-floorplan-bad: the plain flops beside the spares were refused"
 
 # pictures of the placed levels
 picture-top: $(TOP_BUILD)/4_place.odb

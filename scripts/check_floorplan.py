@@ -23,6 +23,10 @@ MAX_PLAIN_CHANNEL_UM = 30.0
 MERGER_BAND_MAX_PCT = 68.0
 GCELL_UM = 6.9
 
+# spare cells (flow/spare_cells.tcl)
+SPARE_PREFIX = "spare_"
+TIE_MASTER = "sky130_fd_sc_hd__conb_1"
+
 # scan: eight own chains at each level
 SCAN_CHAINS = 8
 MAX_CHAIN = 1000
@@ -96,17 +100,43 @@ def source_net(net):
     return net
 
 
+def tied(iterm):
+    net = iterm.getNet()
+    drivers = [other for other in net.getITerms() if other.isOutputSignal()] if net else []
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName() == TIE_MASTER
+
+
+# A spare flip-flop stays out of the chains: named spare_*, its data and reset
+# pins on a tie cell, and its outputs unconnected. Any other plain flop fails.
+def spare_flop(inst):
+    if not inst.getName().startswith(SPARE_PREFIX):
+        return False
+    for iterm in inst.getITerms():
+        name = iterm.getMTerm().getName()
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND") or name == "CLK":
+            continue
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return False
+        if iterm.isInputSignal() and not tied(iterm):
+            return False
+    return True
+
+
 def check_scan(block):
     enable = block.findBTerm("scan_en")
     enable_net = enable.getNet() if enable else None
     sources = {}
     flops = 0
+    spares = 0
     plain = []
     loose = []
     for inst in block.getInsts():
         master = inst.getMaster()
         pins = {mterm.getName() for mterm in master.getMTerms()}
         if "CLK" not in pins or not pins & {"Q", "Q_N"}:
+            continue
+        if "SCE" not in pins and spare_flop(inst):
+            spares += 1
             continue
         flops += 1
         if "SCE" not in pins:
@@ -118,7 +148,7 @@ def check_scan(block):
                 sources[key] = source_net(net)
             if enable_net is None or sources[key] != enable_net:
                 loose.append(inst.getName())
-    item("scan flops", flops > 0 and not plain, f"{flops - len(plain)} of {flops} flip-flops are scan flip-flops" + (f", plain: {' '.join(plain[:5])}" if plain else ""))
+    item("scan flops", flops > 0 and not plain, f"{flops - len(plain)} of {flops} flip-flops are scan flip-flops, {spares} tied spare flip-flops left out" + (f", plain: {' '.join(plain[:5])}" if plain else ""))
     item("scan enable", flops > 0 and not loose, f"SCE on scan_en, directly or through buffers, at {flops - len(plain) - len(loose)} scan flip-flops" + (f", not: {' '.join(loose[:5])}" if loose else ""))
 
 
