@@ -412,6 +412,41 @@ ci-floorplan:
 	$(MAKE) check-floorplan-ci check-floorplan-bad TOP_BUILD=build/ci/kaval_tdc \
 	  QUADRANT_LEF=$(QUADRANT)/views_place/tdc_quadrant.lef
 
+# The scan shift run reads each level's netlist without its tied spare
+# flops (scripts/strip_spare_flops.py), since its chain check refuses every
+# flop without scan. A spare-named flop that is not tied stays and is refused.
+SCAN_NETLISTS := build/sim/netlists
+NETLIST_QUADRANT := $(SCAN_NETLISTS)/tdc_quadrant.v
+NETLIST_TOP := $(SCAN_NETLISTS)/kaval_tdc.v
+.PHONY: scan-netlist-quadrant scan-netlist-top scan-spares-bad
+scan-sim-quadrant scan-sim-bad: scan-netlist-quadrant
+scan-sim-top: scan-netlist-quadrant scan-netlist-top
+
+scan-netlist-quadrant:
+	@mkdir -p $(SCAN_NETLISTS)
+	$(PYTHON) scripts/strip_spare_flops.py $(QUADRANT)/6_final.v $(NETLIST_QUADRANT)
+
+scan-netlist-top:
+	@mkdir -p $(SCAN_NETLISTS)
+	$(PYTHON) scripts/strip_spare_flops.py $(TOP_BUILD)/6_final.v $(NETLIST_TOP)
+
+# a spare flop with its data pin on logic, and a tied flop without the
+# prefix, must both reach the chain check and be refused
+scan-spares-bad:
+	@mkdir -p $(SCAN_NETLISTS)/bad
+	@for mode in named tied; do \
+	  $(PYTHON) tests/cases/plain_flop_netlist.py $(QUADRANT)/6_final.v $(SCAN_NETLISTS)/bad/plain_$$mode.v $$mode || exit 1; \
+	  $(PYTHON) scripts/strip_spare_flops.py $(SCAN_NETLISTS)/bad/plain_$$mode.v $(SCAN_NETLISTS)/bad/stripped_$$mode.v || exit 1; \
+	  if $(PYTHON) tb/scan_chain_lengths.py --level quadrant --quadrant-report $(SCAN_REPORT_QUADRANT) \
+	    --quadrant-netlist $(SCAN_NETLISTS)/bad/stripped_$$mode.v --out $(SCAN_NETLISTS)/bad/plain_$$mode.txt \
+	    > $(SCAN_NETLISTS)/bad/plain_$$mode.log 2>&1; then \
+	    echo "FAIL: the chain check passed a plain flop ($$mode)"; exit 1; fi; \
+	  grep -q "flip-flops or latches without scan" $(SCAN_NETLISTS)/bad/plain_$$mode.log || \
+	    { cat $(SCAN_NETLISTS)/bad/plain_$$mode.log; echo "FAIL: refused for another reason ($$mode)"; exit 1; }; \
+	  cat $(SCAN_NETLISTS)/bad/plain_$$mode.log; \
+	done
+	@echo "scan-spares-bad: the plain flops beside the spares were refused"
+
 -include flow/top.mk
 -include tb/bench.mk
 -include flow/gds.mk

@@ -14,12 +14,20 @@ if spare is None:
     sys.exit(f"plain_flop: {source} holds no spare flop")
 name = spare.getName() + "_copy" if mode == "named" else "plain_tied_flop"
 flop = odb.dbInst_create(block, spare.getMaster(), name)
+# the spares' tie nets are dont_touch, which refuses a new pin
 for iterm in spare.getITerms():
-    if iterm.getNet() is not None:
-        flop.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
+    net = iterm.getNet()
+    if net is not None:
+        held = net.isDoNotTouch()
+        net.setDoNotTouch(False)
+        flop.findITerm(iterm.getMTerm().getName()).connect(net)
+        net.setDoNotTouch(held)
 if mode == "named":
     logic = next(inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") and inst.findITerm("Q").getNet())
+    tie = flop.findITerm("D").getNet()
+    tie.setDoNotTouch(False)
     flop.findITerm("D").disconnect()
+    tie.setDoNotTouch(True)
     flop.findITerm("D").connect(logic.findITerm("Q").getNet())
 elif mode != "tied":
     sys.exit(f"plain_flop: unknown mode {mode}")
