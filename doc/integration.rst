@@ -535,3 +535,70 @@ parasitics with the committed constraints instead. In a session without the
 layout database the helper also counts the partitions' registers, the RAMs
 and the front end into the mean, so those runs count the top's port budgets
 from another register than sign-off does.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a change in metal alone (Kaval-TDC
+specification, Spare cells). They stand in groups of 15 cells around a
+``conb_1`` of their own. Every input is on the group's tie and every output
+is open, and the flip-flops are clocked from the level's clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - groups
+     - ``inv_2``, ``nand2_1``, ``nor2_1``, ``nand4_1``, ``nor4_1`` (each)
+     - ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dfrtp_1`` (each)
+   * - ``tdc_quadrant`` (each of four)
+     - ``lane0``, decode lane 0
+     - 1
+     - 2
+     - 1
+   * - ``tdc_quadrant`` (each of four)
+     - ``lane1``, decode lane 1
+     - 2
+     - 4
+     - 2
+   * - ``tdc_quadrant`` (each of four)
+     - ``rls``, RLS engine
+     - 8
+     - 16
+     - 8
+   * - ``kaval_tdc``
+     - ``sequencer``, readout sequencer and command parser
+     - TOP_SEQ_GROUPS
+     - TOP_SEQ_TWO
+     - TOP_SEQ_ONE
+   * - ``kaval_tdc``
+     - ``capture``, capture band
+     - TOP_CAP_GROUPS
+     - TOP_CAP_TWO
+     - TOP_CAP_ONE
+   * - ``kaval_tdc``
+     - ``merger``, stamp merger band
+     - TOP_MER_GROUPS
+     - TOP_MER_TWO
+     - TOP_MER_ONE
+
+A metal-only change uses them as follows.
+
+1. Find the spares nearest the change by region and prefix, for example
+   ``spare_rls_*`` in a partition, and pick cells of one group where
+   possible.
+2. Clear ``dont_touch`` on the chosen cells and on the group's tie nets
+   (``spare_<region>_<n>_hi`` and ``_lo``). The database refuses to connect
+   or disconnect a pin of either while it is set (ODB-0369, ODB-0373).
+3. Disconnect the inputs to be used from the tie, and connect them and the
+   outputs to the change's nets. A spare flip-flop's reset moves from HI to
+   the reset it needs. The base layers stay as they are: no cell is moved,
+   resized or added.
+4. Route the touched nets again by metal and vias only, and extract and
+   time the level as for a release.
+
+A used spare flip-flop is a plain flip-flop outside the scan chains, so the
+floorplan check and the scan shift run refuse it until the change records
+it. The flip-flops need no new clock wiring, since they are already on the
+clock tree.

@@ -927,3 +927,166 @@ fills 53.60% (251,658 um2) with +0.354 ns setup at the slow corner. The
 requirements accept at most 54%, so the floorplan check holds the placed
 quadrant to 53 to 54%, where the lower edge catches a netlist that lost a
 block of logic. The outline, die and pins are unchanged.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change
+can be made in metal alone. The spares come in groups of one fixed mix,
+chosen for the gates that such changes most often need. The four-input
+gates let a wide compare be built from few spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+     - area (um2)
+   * - ``inv_2``
+     - 2
+     - HI
+     - 7.51
+   * - ``nand2_1``
+     - 2
+     - HI
+     - 7.51
+   * - ``nor2_1``
+     - 2
+     - LO
+     - 7.51
+   * - ``nand4_1``
+     - 2
+     - HI
+     - 12.51
+   * - ``nor4_1``
+     - 2
+     - LO
+     - 12.51
+   * - ``a21oi_1``
+     - 1
+     - LO
+     - 5.01
+   * - ``o21ai_1``
+     - 1
+     - LO
+     - 5.01
+   * - ``mux2_1``
+     - 1
+     - LO
+     - 11.26
+   * - ``dfrtp_1``
+     - 1
+     - D to LO, RESET_B to HI, CLK on ``clk``
+     - 25.02
+   * - ``conb_1``
+     - 1
+     - the group's tie
+     - 3.75
+   * - group
+     - 15
+     -
+     - 97.59
+
+Each group has its own ``conb_1``, whose HI net takes 15 inputs and whose
+LO net 22, below the flow's fanout bound of 24. A NAND4 tied to HI and a
+NOR4 tied to LO each already hold their unused inputs at the value that a
+partial compare needs. Every output is left open. The cells are named
+``spare_<region>_<n>_<cell>_<k>``, the tie ``spare_<region>_<n>_tie`` and
+its nets ``spare_<region>_<n>_hi`` and ``_lo``.
+
+The groups are added after global placement and scan stitching, so no
+chain takes a spare flip-flop, and are legalized with the rest. The gates,
+the ties and the tie nets are ``dont_touch``, so that repair neither removes
+nor resizes them. The flip-flops are not, because the tree builder stops at
+a ``dont_touch`` sink (ODB-0370). They stay on ``clk`` and are clocked by the
+tree like every other register. A tied spare flip-flop (named ``spare_*``,
+every input but the clock on a tie cell, outputs open) is the only plain
+flip-flop that the floorplan check and the scan shift run accept.
+
+Count and regions
+~~~~~~~~~~~~~~~~~
+
+Each region gets one group for every 1,250 of its placed cells, rounded, and
+at least one. Flat synthesis leaves the gates unnamed, so the cells are
+counted by place. The core is cut into bins of 30 um, each bin belongs to
+the hierarchy whose registers are most common in it, and every cell counts
+to its bin's owner. A region that is a band of rows takes the cells in its
+rows that no named region owns. A region's groups are set at the medians
+of its cells, which are halved along the longer side until there is one
+part for each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - defined by
+     - placed cells
+     - groups
+     - spare cells
+     - area (um2)
+   * - ``tdc_quadrant``
+     - ``lane0``
+     - registers ``g_lane[0].*``
+     - 1,661
+     - 1
+     - 15
+     - 97.6
+   * - ``tdc_quadrant``
+     - ``lane1``
+     - registers ``g_lane[1].*``
+     - 2,226
+     - 2
+     - 30
+     - 195.2
+   * - ``tdc_quadrant``
+     - ``rls``
+     - registers ``g_engine[0].*``
+     - 9,951
+     - 8
+     - 120
+     - 780.7
+   * - ``kaval_tdc``
+     - ``sequencer``
+     - registers ``u_readout_sequencer.*`` and ``u_command_parser.*``
+     - TOP_SEQ_CELLS
+     - TOP_SEQ_GROUPS
+     - TOP_SEQ_SPARES
+     - TOP_SEQ_AREA
+   * - ``kaval_tdc``
+     - ``capture``
+     - capture band, y 1,850.00 to 1,901.68 um
+     - TOP_CAP_CELLS
+     - TOP_CAP_GROUPS
+     - TOP_CAP_SPARES
+     - TOP_CAP_AREA
+   * - ``kaval_tdc``
+     - ``merger``
+     - merger band, y 2.72 to 152.32 um
+     - TOP_MER_CELLS
+     - TOP_MER_GROUPS
+     - TOP_MER_SPARES
+     - TOP_MER_AREA
+
+The partition holds 11 groups (165 cells, 1,073.5 um2) and the top
+TOP_GROUPS groups (TOP_SPARES cells, TOP_AREA um2). The partition's
+placement must stay within the floorplan check's window of 53 to 54%.
+Without spares it filled 53.60% (see `Sizes`_), which leaves 0.40% of the
+469,541.6 um2 core, or 1,878 um2, room for 19 groups at most. The 11 groups
+of the rule bring it to 53.83% (252,737 um2), which leaves 0.17% for the
+spread of repair between runs.
+
+The RLS engine's 8 groups hold 16 each of ``inv_2``, ``nand2_1``,
+``nor2_1``, ``nand4_1`` and ``nor4_1``, and 8 each of ``a21oi_1``,
+``o21ai_1``, ``mux2_1`` and ``dfrtp_1``. A change there that compares a
+24-bit register to two constants, keeps two flags and gates a valid can be
+built from them. A compare puts the bits that must be 1 on NAND4s and those
+that must be 0 on NOR4s, joins the NAND4 outputs in NOR4s and the NOR4
+outputs in NAND4s, and ends in an inverter and a NOR2. With 12 ones and 12
+zeros that is 4 NAND4, 4 NOR4, an inverter and a NOR2, 10 gates. A constant
+of all ones takes 6 NAND4, 2 NOR4, a NAND2 and an inverter, also 10. The
+two compares, two ``dfrtp_1`` for the flags (their resets moved from the tie
+to the engine's reset) and one NAND2 or NOR2 on the valid come to 21 gates
+and 2 flip-flops. Constants of all ones take 12 of the 16 NAND4s, and
+constants of all zeros 12 of the 16 NOR4s.
