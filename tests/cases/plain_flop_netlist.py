@@ -10,7 +10,8 @@ if spare is None:
     sys.exit(f"plain_flop_netlist: {source} holds no spare flop")
 if mode == "named":
     logic = re.search(r"sky130_fd_sc_hd__s\w*df\w*\s+\S+\s*\(.*?\.Q\(([^()]+?)\)", text, re.DOTALL)
-    pins = re.sub(r"\.D\([^()]*\)", f".D({logic.group(1).strip()})", spare.group(2))
+    net = logic.group(1).strip()
+    pins = re.sub(r"\.D\([^()]*\)", lambda _: f".D({net})", spare.group(2))
     replacement = spare.group(0).replace(spare.group(2), pins)
 elif mode == "tied":
     replacement = spare.group(0).replace(spare.group(1), "plain_tied_flop", 1)
