@@ -30,6 +30,7 @@ INSERTED = [
     ("delaybuf_", "clock tree"),
     ("eco_clock_split_", "clock tree"),
     ("hold", "hold repair"),
+    ("spare_", "spare cells"),
 ]
 CATEGORIES = [
     "synthesized logic",
@@ -42,6 +43,7 @@ CATEGORIES = [
     "clock tree",
     "hold repair",
     "antenna diodes",
+    "spare cells",
     "fill and decap",
     "unknown origin",
 ]
@@ -148,7 +150,7 @@ def main():
             rows["unknown origin", f"macro {master_name}"][1] += area
             continue
 
-        if master_name == PREFIX + "conb_1":
+        if master_name == PREFIX + "conb_1" and not name.startswith("spare_"):
             rows["tie cells", "conb_1"][0] += 1
             rows["tie cells", "conb_1"][1] += area
             seen.add(name)
