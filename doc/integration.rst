@@ -569,19 +569,19 @@ is open, and the flip-flops are clocked from the level's clock tree.
      - 8
    * - ``kaval_tdc``
      - ``sequencer``, readout sequencer and command parser
-     - TOP_SEQ_GROUPS
-     - TOP_SEQ_TWO
-     - TOP_SEQ_ONE
+     - 1
+     - 2
+     - 1
    * - ``kaval_tdc``
      - ``capture``, capture band
-     - TOP_CAP_GROUPS
-     - TOP_CAP_TWO
-     - TOP_CAP_ONE
+     - 2
+     - 4
+     - 2
    * - ``kaval_tdc``
      - ``merger``, stamp merger band
-     - TOP_MER_GROUPS
-     - TOP_MER_TWO
-     - TOP_MER_ONE
+     - 8
+     - 16
+     - 8
 
 A metal-only change uses them as follows.
 

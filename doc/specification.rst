@@ -1050,28 +1050,30 @@ part for each group.
    * - ``kaval_tdc``
      - ``sequencer``
      - registers ``u_readout_sequencer.*`` and ``u_command_parser.*``
-     - TOP_SEQ_CELLS
-     - TOP_SEQ_GROUPS
-     - TOP_SEQ_SPARES
-     - TOP_SEQ_AREA
+     - 149
+     - 1
+     - 15
+     - 97.6
    * - ``kaval_tdc``
      - ``capture``
      - capture band, y 1,850.00 to 1,901.68 um
-     - TOP_CAP_CELLS
-     - TOP_CAP_GROUPS
-     - TOP_CAP_SPARES
-     - TOP_CAP_AREA
+     - 1,937
+     - 2
+     - 30
+     - 195.2
    * - ``kaval_tdc``
      - ``merger``
      - merger band, y 2.72 to 152.32 um
-     - TOP_MER_CELLS
-     - TOP_MER_GROUPS
-     - TOP_MER_SPARES
-     - TOP_MER_AREA
+     - 9,749
+     - 8
+     - 120
+     - 780.7
 
-The partition holds 11 groups (165 cells, 1,073.5 um2) and the top
-TOP_GROUPS groups (TOP_SPARES cells, TOP_AREA um2). The partition's
-placement must stay within the floorplan check's window of 53 to 54%.
+The counts are those of the spare-cell build (flow at commit 54c44f1).
+The partition holds 11 groups (165 cells, 1,073.5 um2), and so does the
+top, where they bring placement to 77.76% of the core and leave the merger
+band at 54.1%. The partition's placement must stay within the floorplan
+check's window of 53 to 54%.
 Without spares it filled 53.60% (see `Sizes`_), which leaves 0.40% of the
 469,541.6 um2 core, or 1,878 um2, room for 19 groups at most. The 11 groups
 of the rule bring it to 53.83% (252,737 um2), which leaves 0.17% for the

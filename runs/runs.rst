@@ -680,3 +680,13 @@ is global routing's, in tracks. Area is the die.
      - clean
      - 2,184.08 x 2,094.40
      - Release 1.2
+   * - spare groups in both levels, partition to sign-off, top to placement
+     - 54c44f1
+     - partition SIGNOFF FAIL (27 passed; electrical on one pin 0.59 fF over, record on power +3.4%); top placed
+     - +0.269
+     - 0
+     - +0.050
+     - 
+     - clean
+     - 518.42 x 932.96
+     - Spare cells
