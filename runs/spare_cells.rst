@@ -4,8 +4,9 @@ Spare cells
 The spare groups of the specification (Kaval-TDC specification, Spare
 cells) were added to both levels of the release 1.2 build, with the flow at
 commit 54c44f1. The partition was run from placement through routing and
-its ECO rounds, and then through sign-off. The top was run through
-placement, and its later stages were not run for this record.
+its ECO rounds, and then through sign-off. The top was run through its clock
+tree to global routing, which stopped on the congestion cap. Its later
+stages were not run for this record.
 
 Partition
 ---------
@@ -90,7 +91,25 @@ Top
 Placement added 11 groups at 77.76% of the core, with setup +1.912 ns and
 hold +0.001 ns. The floorplan check passed, with the merger band at 54.1%
 and 5,398 scan flip-flops in the 8 chains beside the 11 tied spare
-flip-flops. ``make check-spares-top TOP_SPARE_STAGES=4_place`` passed.
+flip-flops. ``make check-spares-top TOP_SPARE_STAGES=4_place`` passed, and
+``check_spares.py`` found the same 165 cells in ``5_cts.odb``, with the 11
+flip-flops on ``clkbuf_8`` leaves. After the tree the flow read setup
++0.391 ns and hold +0.028 ns.
+
+Global routing repaired to setup +0.223 ns and hold +0.083 ns, and its
+final route had no congested cell outside the recorded spots. Its first
+route, before repair, had one at (531.3, 600.3) um, which the congestion
+cap refuses as a new spot, so ``6_1_global_route.odb`` was not kept.
+
+::
+
+    FAIL: build/kaval_tdc/reports/congestion_first.rpt: 1 congested cells
+      outside the recorded spots, a new spot: (531.3, 600.3)
+
+The cell lies in the channel between the first two partitions, where no
+spare group stands, so the moved placement and not the spares themselves
+put it there. Whether the spot is recorded or the placement changed is
+left open.
 
 Own checks
 ----------
