@@ -590,7 +590,8 @@ A metal-only change uses them as follows.
    possible.
 2. Clear ``dont_touch`` on the chosen cells and on the group's tie nets
    (``spare_<region>_<n>_hi`` and ``_lo``). The database refuses to connect
-   or disconnect a pin of either while it is set (ODB-0369, ODB-0373).
+   or disconnect a pin of either while it is set (ODB-0369, ODB-0370,
+   ODB-0373).
 3. Disconnect the inputs to be used from the tie, and connect them and the
    outputs to the change's nets. A spare flip-flop's reset moves from HI to
    the reset it needs. The base layers stay as they are: no cell is moved,

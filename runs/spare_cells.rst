@@ -133,5 +133,8 @@ Own checks
      - both plain flops reach the chain check and are refused
    * - ``check-scan-inputs``
      - passes on the partition's final netlist
-   * - ``scan-sim``, the other own checks
-     - not run
+   * - ``scan-sim-quadrant``
+     - passes on the netlist without its 11 tied spare flops: 8 chains of 587
+       and 588, no mismatch
+   * - ``scan-sim-top``, the other own checks
+     - not run, since the top was not routed
