@@ -102,8 +102,8 @@ SCAN_CHAINS := 0 1 2 3 4 5 6 7
 # 0.2 ns that sign-off asks of the partition
 QUADRANT_PLACE_SETTINGS ?= SETUP_MARGIN=0.3
 
-# spare groups, one for every 1,250 placed cells of a region (specification,
-# Spare cells)
+# spare groups, one for every 1,250 placed cells of a region (Kaval-TDC
+# specification, Spare cells)
 SPARE_CELLS_PER_GROUP := 1250
 QUADRANT_SPARE_REGIONS := lane0 name g_lane[0]. lane1 name g_lane[1]. rls name g_engine[0].
 QUADRANT_PLACE_SETTINGS += SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) SPARE_REGIONS="$(QUADRANT_SPARE_REGIONS)"
