@@ -33,7 +33,12 @@ proc spare_region_cells {block regions bin_um} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set key [expr {$x / $bin}],[expr {$y / $bin}]
     set name [plain_name [$inst getName]]
-    lappend cells [list $x $y $key]
+    set clock ""
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      set clock [$clock_pin getNet]
+    }
+    lappend cells [list $x $y $key $clock]
     if {![regexp {\.|_reg} $name]} {
       continue
     }
@@ -52,8 +57,9 @@ proc spare_region_cells {block regions bin_um} {
   foreach {region kind value} $regions {
     dict set found $region {}
   }
+  set clocks [dict create]
   foreach cell $cells {
-    lassign $cell x y key
+    lassign $cell x y key clock
     set owner other
     if {[info exists votes($key)]} {
       set best 0
@@ -75,9 +81,28 @@ proc spare_region_cells {block regions bin_um} {
     }
     if {$owner ne ""} {
       dict lappend found $owner [list $x $y]
+      if {$clock ne ""} {
+        dict incr clocks($owner) $clock
+      }
     }
   }
-  return $found
+
+  # each region's clock is the net that clocks most of its registers
+  set result [dict create]
+  dict for {region points} $found {
+    set best 0
+    set chosen ""
+    if {[info exists clocks($region)]} {
+      dict for {net count} $clocks($region) {
+        if {$count > $best} {
+          set best $count
+          set chosen $net
+        }
+      }
+    }
+    dict set result $region [list $points $chosen]
+  }
+  return $result
 }
 
 # halves the points at the median of their longer side, count parts in all
@@ -145,20 +170,19 @@ proc create_spare_group {block name anchor clock_net} {
 }
 
 proc place_spare_cells {block regions cells_per_group report} {
-  set clock_port [$block findBTerm clk]
-  if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-    fail "spare cells: no clk port"
-  }
-  set clock_net [$clock_port getNet]
   set found [spare_region_cells $block $regions [env_value SPARE_BIN_UM 30]]
   set dbu [$block getDbUnitsPerMicron]
   set lines [list [format "%-12s %8s %7s %7s %10s" region cells groups spares area_um2]]
   set total_area 0.0
   set total_groups 0
-  dict for {region points} $found {
+  dict for {region entry} $found {
+    lassign $entry points clock_net
     set count [llength $points]
     if {$count == 0} {
       fail "spare cells: region $region holds no placed cell"
+    }
+    if {$clock_net eq ""} {
+      fail "spare cells: region $region holds no clocked register"
     }
     set groups [expr {max(1, ($count + $cells_per_group / 2) / $cells_per_group)}]
     set area 0.0
@@ -182,7 +206,7 @@ proc place_spare_cells {block regions cells_per_group report} {
       }
       incr number
     }
-    lappend lines [format "%-12s %8d %7d %7d %10.1f" $region $count $groups $spares $area]
+    lappend lines [format "%-12s %8d %7d %7d %10.1f  %s" $region $count $groups $spares $area [$clock_net getName]]
     set total_area [expr {$total_area + $area}]
     incr total_groups $groups
   }
