@@ -57,7 +57,7 @@ proc spare_region_cells {block regions bin_um} {
   foreach {region kind value} $regions {
     dict set found $region {}
   }
-  set clocks [dict create]
+  array set clocks {}
   foreach cell $cells {
     lassign $cell x y key clock
     set owner other
