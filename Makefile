@@ -102,7 +102,13 @@ SCAN_CHAINS := 0 1 2 3 4 5 6 7
 # 0.2 ns that sign-off asks of the partition
 QUADRANT_PLACE_SETTINGS ?= SETUP_MARGIN=0.3
 
-$(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+# spare groups, one for every 1,250 placed cells of a region (Kaval-TDC
+# specification, Spare cells)
+SPARE_CELLS_PER_GROUP := 1250
+QUADRANT_SPARE_REGIONS := lane0 name g_lane[0]. lane1 name g_lane[1]. rls name g_engine[0].
+QUADRANT_PLACE_SETTINGS += SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) SPARE_REGIONS="$(QUADRANT_SPARE_REGIONS)"
+
+$(QUADRANT)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature,$(QUADRANT_PLACE_SETTINGS))
 
 # two sessions, so that the mirroring repeats (flow/place.tcl)
@@ -265,6 +271,34 @@ area-breakdown-bad: $(QUADRANT)/4_place.odb $(TOP_BUILD)/1_synth.v
 	  { tail -5 $(QUADRANT)/logs/area_bad.log; echo "FAIL: area-breakdown-bad: refused for another reason"; exit 1; }
 	@echo "area-breakdown-bad: the top's netlist was refused"
 
+# Spare cells in every stage's database from placement on: each group
+# complete, no spare resized or moved off its tie, gates dont_touch, flops
+# clocked (scripts/check_spares.py). A missing stage fails.
+SPARE_STAGES := 4_place 5_cts 6_1_global_route 6_2_route 6_3_antenna 6_4_eco 6_final
+TOP_SPARE_STAGES ?= $(SPARE_STAGES)
+.PHONY: check-spares check-spares-quadrant check-spares-top check-spares-bad
+check-spares: check-spares-quadrant check-spares-top
+
+check-spares-quadrant:
+	@mkdir -p $(QUADRANT)/reports
+	$(OPENROAD_PYTHON) scripts/check_spares.py $(foreach stage,$(SPARE_STAGES),$(QUADRANT)/$(stage).odb) | tee $(QUADRANT)/reports/spare_stages.txt
+
+check-spares-top:
+	@mkdir -p $(TOP_BUILD)/reports
+	$(OPENROAD_PYTHON) scripts/check_spares.py $(foreach stage,$(TOP_SPARE_STAGES),$(TOP_BUILD)/$(stage).odb) | tee $(TOP_BUILD)/reports/spare_stages.txt
+
+# a placed partition with a resized spare, an untied input and a gate
+# without dont_touch must be refused
+check-spares-bad: $(QUADRANT)/4_place.odb
+	@mkdir -p $(QUADRANT)/cases
+	$(OPENROAD_PYTHON) tests/cases/spoil_spares.py $< $(QUADRANT)/cases/spoiled_spares.odb
+	@if $(OPENROAD_PYTHON) scripts/check_spares.py $(QUADRANT)/cases/spoiled_spares.odb > $(QUADRANT)/cases/spoiled_spares.log 2>&1; then \
+	  cat $(QUADRANT)/cases/spoiled_spares.log; echo "FAIL: check_spares passed the spoiled spares"; exit 1; fi
+	@for problem in "is not in the spare group" "/A is not on spare_" "dont_touch is missing"; do \
+	  grep -q -- "$$problem" $(QUADRANT)/cases/spoiled_spares.log || { cat $(QUADRANT)/cases/spoiled_spares.log; echo "FAIL: no '$$problem'"; exit 1; }; done
+	@grep "^FAIL" $(QUADRANT)/cases/spoiled_spares.log
+	@echo "check-spares-bad: the resized, untied and free spares were refused"
+
 # what CI runs on every change to the partition
 ci-flow: place-quadrant early-quadrant
 
@@ -283,7 +317,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml $(SIGNOFF_ARGS)
 
-own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan clock-report check-budgets check-scan-inputs gate-check gate-check-fault
+own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan check-spares clock-report check-budgets check-scan-inputs gate-check gate-check-fault
 
 signoff:
 	@failed=""; \
@@ -345,14 +379,14 @@ tool-versions-bad:
 
 # every landing: model tests, bench, mutants and coverage, clock-gate check,
 # the partition's flow through placement, early sign-off of both levels,
-# floorplan check, the stamp merger's proofs, the partition's budget files,
+# floorplan check and the spare cells' refusal cases, the stamp merger's proofs, the partition's budget files,
 # and the refusal cases of the IR checks, of the scan_in proof, of the
 # merger's proofs, of the budget files and port limits, of the hand-off's
 # constraint lists and folder check, and of the tool-version record
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir ci-budgets
 ci:
 	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs ci-budgets handoff-lists-bad handoff-sums-bad tool-versions-bad
-	$(MAKE) ci-floorplan
+	$(MAKE) ci-floorplan check-spares-bad
 
 # the partition's budget files against their table, and the refused cases of
 # that check and of sign-off's port limits
@@ -382,6 +416,41 @@ ci-gates:
 ci-floorplan:
 	$(MAKE) check-floorplan-ci check-floorplan-bad TOP_BUILD=build/ci/kaval_tdc \
 	  QUADRANT_LEF=$(QUADRANT)/views_place/tdc_quadrant.lef
+
+# The scan shift run reads each level's netlist without its tied spare
+# flops (scripts/strip_spare_flops.py), since its chain check refuses every
+# flop without scan. A spare-named flop that is not tied stays and is refused.
+SCAN_NETLISTS := build/sim/netlists
+NETLIST_QUADRANT := $(SCAN_NETLISTS)/tdc_quadrant.v
+NETLIST_TOP := $(SCAN_NETLISTS)/kaval_tdc.v
+.PHONY: scan-netlist-quadrant scan-netlist-top scan-spares-bad
+scan-sim-quadrant scan-sim-bad: scan-netlist-quadrant
+scan-sim-top: scan-netlist-quadrant scan-netlist-top
+
+scan-netlist-quadrant:
+	@mkdir -p $(SCAN_NETLISTS)
+	$(PYTHON) scripts/strip_spare_flops.py $(QUADRANT)/6_final.v $(NETLIST_QUADRANT)
+
+scan-netlist-top:
+	@mkdir -p $(SCAN_NETLISTS)
+	$(PYTHON) scripts/strip_spare_flops.py $(TOP_BUILD)/6_final.v $(NETLIST_TOP)
+
+# a spare flop with its data pin on logic, and a tied flop without the
+# prefix, must both reach the chain check and be refused
+scan-spares-bad:
+	@mkdir -p $(SCAN_NETLISTS)/bad
+	@for mode in named tied; do \
+	  $(PYTHON) tests/cases/plain_flop_netlist.py $(QUADRANT)/6_final.v $(SCAN_NETLISTS)/bad/plain_$$mode.v $$mode || exit 1; \
+	  $(PYTHON) scripts/strip_spare_flops.py $(SCAN_NETLISTS)/bad/plain_$$mode.v $(SCAN_NETLISTS)/bad/stripped_$$mode.v || exit 1; \
+	  if $(PYTHON) tb/scan_chain_lengths.py --level quadrant --quadrant-report $(SCAN_REPORT_QUADRANT) \
+	    --quadrant-netlist $(SCAN_NETLISTS)/bad/stripped_$$mode.v --out $(SCAN_NETLISTS)/bad/plain_$$mode.txt \
+	    > $(SCAN_NETLISTS)/bad/plain_$$mode.log 2>&1; then \
+	    echo "FAIL: the chain check passed a plain flop ($$mode)"; exit 1; fi; \
+	  grep -q "flip-flops or latches without scan" $(SCAN_NETLISTS)/bad/plain_$$mode.log || \
+	    { cat $(SCAN_NETLISTS)/bad/plain_$$mode.log; echo "FAIL: refused for another reason ($$mode)"; exit 1; }; \
+	  cat $(SCAN_NETLISTS)/bad/plain_$$mode.log; \
+	done
+	@echo "scan-spares-bad: the plain flops beside the spares were refused"
 
 -include flow/top.mk
 -include tb/bench.mk
