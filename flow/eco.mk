@@ -24,7 +24,10 @@ eco-top: $(TOP_BUILD)/6_final.odb
 # the budget SDC after the functional one, as sign-off's func mode does, so
 # that the margins are judged on sign-off's constraints.
 QUADRANT_ECO_SDC := constraints/tdc_quadrant.func.sdc constraints/tdc_quadrant.budget.sdc
-QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ECO_HOLD_MARGIN=0.06
+# Capacitance is judged 3% under each limit, twice the 1.5% by which
+# sign-off's extraction of the spare-cell development layout exceeded the
+# ECO's own on one pin (an xnor2_1 at 40.88 fF against 40.29 fF at ss).
+QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ECO_HOLD_MARGIN=0.06 CAPACITANCE_MARGIN=0.03
 # At the top, data nets over 0.70 ns of extracted slew at ss are cut, and a
 # clock net over the 0.75 ns limit fails the round. The trunk must stay
 # under 0.45 ns. Hold is repaired to 0.07 ns, which leaves 10 ps for the

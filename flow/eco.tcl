@@ -233,6 +233,36 @@ proc add_pin_diodes {block pins round} {
 # session
 read_db [require_env SOURCE]
 set block [ord::get_db_block]
+# capacitance margin
+# Sign-off's extraction read a partition pin 1.5% over its limit where the
+# ECO's own read it under. With CAPACITANCE_MARGIN, the round judges and
+# repairs capacitance against limits scaled down by that fraction, read
+# from run-time copies of the cell libraries.
+if {[info exists ::env(CAPACITANCE_MARGIN)]} {
+  set scale [expr {1.0 - $::env(CAPACITANCE_MARGIN)}]
+  set folder [file dirname $result]/eco_libs
+  file mkdir $folder
+  foreach corner $::corners {
+    set name sky130_fd_sc_hd__$corner.lib
+    set input [open $::kit_lib/$name]
+    set output [open $folder/$name w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^(\s*max_capacitance\s*:\s*)([-0-9.eE+]+)(\s*;.*)$} $line -> head value tail]} {
+        set line $head[format %.6g [expr {$value * $scale}]]$tail
+        incr scaled
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} {
+      fail "capacitance margin: no max_capacitance in $::kit_lib/$name"
+    }
+    puts "eco: $scaled capacitance limits of $corner scaled by $scale"
+  }
+  set ::kit_lib $folder
+}
 read_libraries $::corners
 set_wire_parasitics
 foreach corner $::corners {
