@@ -546,7 +546,8 @@ Spare cells
 Both levels carry spare cells for a change in metal alone (Kaval-TDC
 specification, Spare cells). They stand in groups of 15 cells around a
 ``conb_1`` of their own. Every input is on the group's tie and every output
-is open, and the flip-flops are clocked from the level's clock tree.
+is open, and each flip-flop is on the clock of most registers in its region
+(``engine_clk`` for the RLS engine's), so it is clocked by the tree.
 
 .. list-table::
    :header-rows: 1
@@ -605,5 +606,5 @@ A metal-only change uses them as follows.
 
 A used spare flip-flop is a plain flip-flop outside the scan chains, so the
 floorplan check and the scan shift run refuse it until the change records
-it. The flip-flops need no new clock wiring, since they are already on the
-clock tree.
+it. A flip-flop used in its own region needs no new clock wiring. One used
+on another clock is moved to that clock's nearest leaf net.

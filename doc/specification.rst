@@ -992,7 +992,7 @@ gates let a wide compare be built from few spares.
      - 11.26
    * - ``dfrtp_1``
      - 1
-     - D to LO, RESET_B to HI, CLK on ``clk``
+     - D to LO, RESET_B to HI, CLK on the region's clock
      - 25.02
    * - ``conb_1``
      - 1
@@ -1014,8 +1014,13 @@ The groups are added after global placement and scan stitching, so no
 chain takes a spare flip-flop, and are legalized with the rest. The gates,
 the ties and the tie nets are ``dont_touch``, so that repair neither removes
 nor resizes them. The flip-flops are not, because the tree builder stops at
-a ``dont_touch`` sink (ODB-0370). They stay on ``clk`` and are clocked by the
-tree like every other register. A tied spare flip-flop (named ``spare_*``,
+a ``dont_touch`` sink (ODB-0370). Each takes the clock net of most
+registers in its region, which in a gated region is the clock gate's output,
+and is clocked by the tree like every other register. A spare flip-flop on
+the free branch of ``clk`` would toggle at every edge, and the partition's
+11 added 0.28 mW of clock power there (+3.4%). In the partition every
+region's registers are mostly on a gated clock, and the RLS engine's spares
+are on ``engine_clk``, where a change in the engine needs its flags. A tied spare flip-flop (named ``spare_*``,
 every input but the clock on a tie cell, outputs open) is the only plain
 flip-flop that the floorplan check and the scan shift run accept.
 
