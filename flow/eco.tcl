@@ -354,30 +354,32 @@ if {[info exists ::env(ROUTED_SLEW_NS)]} {
     }
   }
   set slew_nets [lsort -index 0 $slew_nets]
-
-  # drivers over their capacitance limit
-  set text ""
-  tee -variable text {report_check_types -max_capacitance -violators}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] || [regexp {^-+$} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
-      fail "routed capacitance: cannot read '$line'"
-    }
-    set sta_pin [get_pins -quiet $pin]
-    if {[llength $sta_pin] != 1} {
-      fail "routed capacitance: the timer finds [llength $sta_pin] pins named $pin"
-    }
-    set iterm [sta::sta_to_db_pin $sta_pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      fail "routed capacitance: $pin is not a driving pin on a net"
-    }
-    lappend capacitance_nets [list [[$iterm getNet] getName] [$iterm getNet] $iterm]
-  }
-  set capacitance_nets [lsort -unique -index 0 $capacitance_nets]
 }
+
+# drivers over their capacitance limit
+# repair_design resizes but does not buffer a routed net, so each such
+# driver gets a buffer beside it.
+set text ""
+tee -variable text {report_check_types -max_capacitance -violators}
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] || [regexp {^-+$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
+    fail "routed capacitance: cannot read '$line'"
+  }
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] != 1} {
+    fail "routed capacitance: the timer finds [llength $sta_pin] pins named $pin"
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    fail "routed capacitance: $pin is not a driving pin on a net"
+  }
+  lappend capacitance_nets [list [[$iterm getNet] getName] [$iterm getNet] $iterm]
+}
+set capacitance_nets [lsort -unique -index 0 $capacitance_nets]
 
 # A clock net is never cut, because new drivers would move the latency of
 # every sink behind them. The tree must leave the margin.
