@@ -687,7 +687,9 @@ The quadrant is signed off against budgets measured on the top's routed
 timing instead. They are given in ``constraints/tdc_quadrant.budget.sdc``,
 which the quadrant's sign-off reads after the mode's own SDC, and as the
 port limits of its sign-off configuration. The layout flow reads only the
-functional SDC, so the layout is the one built against the uniform budget.
+functional SDC up to routing, so the layout is built against the uniform
+budget. The routed ECO rounds (Routed ECO, below) read the budget SDC after
+it, as sign-off's functional mode does.
 Both files are written from the budget table (Budgets, below).
 
 Outside delay
@@ -701,8 +703,8 @@ session (``scripts/port_budgets.tcl``). Every time counts from the same edge
 at the top's ``clk`` port. The reference M is the quadrant's mean register
 arrival as the top sees it: the midpoint of the early and late clock arrival
 at the quadrant's ``clk`` pin, plus the quadrant's own mean register
-insertion at that corner from its clock report (2.952 ns at ss and 1.111 ns
-at ff), which the top's tree step also reads (``QUADRANT_INSERTION_NS``).
+insertion at that corner from its clock report, which the top's tree step
+also reads (``QUADRANT_INSERTION_NS``).
 
 An input delay places the data at the pin that long after the reference
 clock, with ``-max`` for the latest and ``-min`` for the earliest data. The
@@ -891,6 +893,58 @@ and the west channel (``flow/top_port_chains.tcl``). The
 top's constant pins (the RAMs' unused second port and write-mask pins), on
 one tie cell for each value, get a tie cell of their own beside each pin at
 placement, so that no tie net crosses the die.
+
+Routed ECO
+----------
+
+Each level's routed database goes through timing and electrical ECO rounds
+(``flow/eco.tcl``), each timed on the previous round's extraction at ss and
+ff: two rounds in the partition and three at the top. A round edits only
+where a check fails on that extraction or a slack lies under its margin,
+and the last round fails when its own extraction still shows a slew or
+capacitance violation or a slack under a margin, so the flow never hands a
+database to sign-off that the ECO knows to be short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - ``tdc_quadrant``
+     - ``kaval_tdc``
+   * - setup margin at ss (ns)
+     - 0.05
+     - 0.20
+   * - hold margin at ff (ns)
+     - 0.06
+     - 0.07
+   * - capacitance judged under its limit by
+     - 3%
+     - 0%
+   * - data net cut above routed slew at ss (ns)
+     - none
+     - 0.70
+   * - clock net refused above routed slew at ss (ns)
+     - none
+     - 0.75
+   * - clock trunk slew at ss (ns)
+     - none
+     - 0.45
+   * - constraints
+     - functional and budget SDC
+     - functional SDC
+
+Each hold margin is the level's hold target plus the largest spread seen
+between the ECO's last round and sign-off. The partition's target is
+0.05 ns, and its ECO read 9 ps more than sign-off in release 1.2, all of it
+on a ``scan_in`` path whose -0.10 ns minimum input delay only the budget SDC
+gives. With the budget SDC read in the ECO, the two agreed within 1 ps on
+that layout. The top's ECO and sign-off agreed within 2 ps, and its
+0.07 ns keeps 20 ps above the 0.05 ns target for the nets that a round
+changes, which are timed on estimates until the next round extracts them.
+The capacitance margin is twice the 1.5% by which sign-off's extraction
+exceeded the ECO's own on one partition pin of the spare-cell development
+layout. A driver over its limit, with the margin, gets a buffer beside it,
+because repair on a routed net resizes but does not buffer.
 
 Sizes
 -----
