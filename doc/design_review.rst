@@ -6,8 +6,8 @@ working concrete cases through it and recomputing its budgets. A second
 reading of the plan added the cases R9 to R11, and R12 was added after the
 fifth top layout. R13 to R18 come from a reading of release 1.0 as a
 hand-off (its constraints, flow, views and run records), R19 to R24 from
-a reading of release 1.1, and R25 to R30 from a reading of the release 1.2
-candidate. Each row gives the failing case, its severity, the fix
+a reading of release 1.1, R25 to R30 from a reading of the release 1.2
+candidate, and R31 to R35 from a reading of release 1.2 as a hand-off. Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. A run
 named here that has not yet been made is marked as open in the README's
 status table.
@@ -372,3 +372,71 @@ status table.
      - ``make ci`` (``proof-entry-enable``, ``proof-credit-bound`` and their
        bad cases); run records Stamp merger proofs and Testbench, coverage
        and mutants
+   * - R31
+     - The partition's views were kinder than flat timing at ss: +28 ps on
+       ``scan_in[32]`` into ``u_quadrant_3`` at setup, and the check arcs
+       were single values at fixed pin slews (0.08 ns on data, 0.09, 0.06
+       and 0.04 ns on ``clk``), so they could not follow the slews that the
+       top gives (0.036 to 0.678 ns on data at ss). The agreement check also
+       counted the launch reference twice in hold slack, which made an
+       18 ps session difference read as -41 ps.
+     - high
+     - Setup and hold arcs are tables over the clock pin's and the data
+       pin's slew, each entry the derated margin at that pair, and the
+       clock-to-output arcs are tables over clock slew and load. The check
+       takes the five worst paths of every port group into and out of a
+       partition at ss setup and ff hold, each within 20 ps.
+     - ``make views-agreement``, ``make views-agreement-bad``; run records
+       Partition views and Release 1.3
+   * - R32
+     - The port budgets stood in three hand-written places that disagreed
+       (shift-mode scan budgets 0.00 / 17.05 ns in the sign-off
+       configuration against -0.10 / 16.25 ns in the SDC), and the
+       configuration's ``"*"`` entry came first, so sign-off held every
+       group's SDC to the loosest envelope.
+     - medium
+     - One table (``constraints/tdc_quadrant.budgets.csv``) from which
+       ``scripts/budget_files.py`` writes the SDC's budget lines, the
+       sign-off port entries (ahead of ``"*"``, which now gives only the
+       driver and load) and the specification's table. The sign-off records
+       are written from the release build.
+     - ``make check-budget-files``, ``make check-budget-files-bad``,
+       ``make port-limits-bad`` (in ``make ci``); the release builds'
+       sign-off
+   * - R33
+     - The ECO's last round passed at any setup or hold slack, and the
+       partition repaired hold to 0.05 ns with no allowance for its spread
+       to sign-off (+0.058 against +0.049 ns in release 1.2).
+     - medium
+     - A round repairs slack under its margins, and the last round fails
+       below them on its own extraction. The partition's rounds read the
+       budget SDC as sign-off does, where the 9 ps spread lay, and repair
+       hold to 0.06 ns and capacitance to 3% under each limit (Routed ECO
+       in the specification).
+     - ``make eco-margin-bad``; both levels' ECO logs and sign-off in the
+       release builds
+   * - R34
+     - The congestion caps had been raised after builds exceeded them, by a
+       rule written over layouts no longer built, and with
+       ``--incremental`` a missing report read as no congestion.
+     - medium
+     - Each cap is the reference layout's count plus the range over five
+       placements of the same top (release 1.2, its integration build and
+       three placement densities), at least 2 cells, with a spot for cells
+       outside the named ones. Routes log their congestion table, a missing
+       report passes only on its own route's zero overflow, and the ECO
+       clears the global route's markers so that its report is its own.
+     - ``make congestion-cap-bad``, ``make congestion-caps``; run record
+       Top congestion at global route
+   * - R35
+     - Neither level held spare cells, so a die sold in volume had nothing
+       for a metal-only fix to connect.
+     - medium
+     - Groups of 15 tied spare cells (inverters, NAND2 and NAND4, NOR2 and
+       NOR4, AND-OR, OR-AND, a multiplexer, a flip-flop and a tie), one for
+       every 1,250 placed cells of each region, placed after global
+       placement, gates ``dont_touch``, flip-flops on their region's clock
+       and outside the scan chains (Spare cells in the specification and
+       the integration notes).
+     - ``make check-spares``, ``make check-spares-bad``,
+       ``make check-floorplan``; the release builds' sign-off
