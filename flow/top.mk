@@ -143,13 +143,13 @@ $(TOP_BUILD)/6_1_global_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/gl
 # Each spot's cap is the reference placement's count plus the range of the
 # counts over placements of the same top that differ by a small change,
 # route by route, and at least 2 cells. The worst cell's cap is found the
-# same way, and is at least 2 tracks. Placements other than the release's
-# are made by flow/congestion_spread.sh (placement density 0.59, 0.605 and
-# 0.61 against 0.60), and the integration build's reports are copied to
-# build/kaval_tdc_integration.
-CONGESTION_REFERENCE := release_1_2
-CONGESTION_PLACEMENTS := release_1_2:$(TOP_BUILD) integration:build/kaval_tdc_integration \
-	density_0.59:$(TOP_BUILD)_density59 density_0.605:$(TOP_BUILD)_density605 density_0.61:$(TOP_BUILD)_density61
+# same way, and is at least 2 tracks. The reference is release 1.3's top,
+# and the other placements are made from its floorplan by
+# flow/congestion_spread.sh (placement density 0.59, 0.605 and 0.61 against
+# 0.60).
+CONGESTION_REFERENCE := release_1_3
+CONGESTION_PLACEMENTS := release_1_3:$(TOP_BUILD) density_0.59:$(TOP_BUILD)_density59 \
+	density_0.605:$(TOP_BUILD)_density605 density_0.61:$(TOP_BUILD)_density61
 
 .PHONY: congestion-caps
 congestion-caps:
