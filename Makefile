@@ -389,5 +389,6 @@ ci-floorplan:
 -include scripts/figures.mk
 -include formal/proofs.mk
 -include tests/survivors.mk
+-include eco/eco1.mk
 
 endif

@@ -1,0 +1,169 @@
+# ECO 1, the dropped update of an error at its limit, from the repository root
+#
+# The frozen design's sources stay as they are. The change lives in
+# eco/eco1.patch, which is applied to a copy of rtl, model, tb, tests and doc
+# in build/eco1/src, and every target here reads that copy.
+
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/eco1.patch
+ECO1_TREES := rtl model tb tests doc
+ECO1_TREE_FILES := $(shell find $(ECO1_TREES) -type f -not -path '*/__pycache__/*')
+ECO1_VERILATOR := verilator
+
+.PHONY: eco1 eco1-bad eco1-src eco1-model eco1-engine eco1-engine-bad eco1-patch-bad eco1-bench \
+	eco1-mutants eco1-synth eco1-function
+
+eco1: eco1-model eco1-engine eco1-bench eco1-mutants eco1-synth
+eco1-bad: eco1-patch-bad eco1-engine-bad
+
+# copy and patch
+# The patch must apply exactly, with no fuzz. The vectors are generated again
+# in the copy by its patched generators, because the release's vectors hold
+# reference events at the error limit, which the patched model drops.
+ECO1_APPLY = rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO1_TREES) $(1)/ && \
+	find $(1) -name __pycache__ -prune -exec rm -rf {} + && $(if $(2),$(2) &&) \
+	cd $(1) && git apply --check $(CURDIR)/$(ECO1_PATCH) && git apply $(CURDIR)/$(ECO1_PATCH)
+
+eco1-src: $(ECO1_SRC)/applied
+
+$(ECO1_SRC)/applied: $(ECO1_PATCH) $(ECO1_TREE_FILES)
+	@mkdir -p $(ECO1)/logs
+	$(call ECO1_APPLY,$(ECO1_SRC),)
+	cd $(ECO1_SRC) && $(PYTHON) tb/make_vectors.py > $(CURDIR)/$(ECO1)/logs/vectors.log 2>&1 \
+	  || { tail -5 $(CURDIR)/$(ECO1)/logs/vectors.log; echo "FAIL: the patched vectors"; exit 1; }
+	cd $(ECO1_SRC) && $(PYTHON) tests/make_rls_corner_vectors.py >> $(CURDIR)/$(ECO1)/logs/vectors.log 2>&1 \
+	  || { tail -5 $(CURDIR)/$(ECO1)/logs/vectors.log; echo "FAIL: the patched corner vectors"; exit 1; }
+	grep -E "within|differ|updates" $(ECO1)/logs/vectors.log
+	touch $@
+
+# a copy whose engine lost one line of the patch's context must be refused
+ECO1_PATCH_BAD := $(ECO1)/patch_bad
+
+eco1-patch-bad:
+	@mkdir -p $(ECO1)/logs
+	@if ( $(call ECO1_APPLY,$(ECO1_PATCH_BAD),sed -i '/correction_column <= read_column;/d' $(ECO1_PATCH_BAD)/rtl/rls_engine.sv) ) \
+	    > $(ECO1)/logs/patch_bad.log 2>&1; then \
+	  echo "FAIL: eco1-patch-bad: the patch applied to an engine that lacks its context"; exit 1; fi
+	@grep -q "patch does not apply" $(ECO1)/logs/patch_bad.log || \
+	  { tail -5 $(ECO1)/logs/patch_bad.log; echo "FAIL: eco1-patch-bad: refused for another reason"; exit 1; }
+	@echo "eco1-patch-bad: $$(grep -m1 'patch does not apply' $(ECO1)/logs/patch_bad.log)"
+
+# model
+eco1-model: $(ECO1_SRC)/applied
+	@cd $(ECO1_SRC) && $(PYTHON) tests/test_model.py > $(CURDIR)/$(ECO1)/logs/model.log 2>&1 \
+	  || { grep -A5 "^FAIL" $(CURDIR)/$(ECO1)/logs/model.log; echo "FAIL: eco1-model"; exit 1; }
+	@echo "eco1-model: $$(tail -1 $(ECO1)/logs/model.log)"
+
+# The engine alone, with events at every edge, every second and third edge and
+# one at a time behind a closed gate. At each edge with an event in the last
+# stage, update_valid must be set exactly when that event's e lies inside its
+# limits, with its own column and theta'.
+ECO1_ENGINE := $(ECO1)/engine
+ECO1_ENGINE_RTL := rtl/clock_gate.sv rtl/pipeline_delay.sv rtl/pipelined_multiplier.sv rtl/rls_divider.sv
+ECO1_ENGINE_FLAGS = $(subst --top-module kaval_tdc_tb,--top-module rls_engine_limits_tb,$(VERILATOR_FLAGS))
+
+# builds and runs the engine bench: folder, engine RTL
+define eco1_engine_run
+	@mkdir -p $(1)
+	$(ECO1_VERILATOR) $(ECO1_ENGINE_FLAGS) --Mdir $(1)/obj $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v \
+	  $(ECO1_SRC)/tests/rls_engine_limits_tb.sv $(addprefix $(ECO1_SRC)/,$(ECO1_ENGINE_RTL)) $(2) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	$(1)/obj/bench > $(1)/run.log 2>&1 || true
+endef
+
+# the verdict of a bench log: the last line that is neither a tool report nor a figure
+ECO1_VERDICT = grep -v '^- \|^FIGURE \|^ *$$' $(1) | tail -1
+
+eco1-engine: $(ECO1_SRC)/applied
+	$(call eco1_engine_run,$(ECO1_ENGINE),$(ECO1_SRC)/rtl/rls_engine.sv)
+	@if grep -q 'BENCH FAIL' $(ECO1_ENGINE)/run.log || [ "$$($(call ECO1_VERDICT,$(ECO1_ENGINE)/run.log))" != "BENCH PASS" ]; then \
+	  grep -m3 'BENCH FAIL' $(ECO1_ENGINE)/run.log; echo "FAIL: eco1-engine"; exit 1; fi
+	@echo "eco1-engine: $$(grep 'events:' $(ECO1_ENGINE)/run.log)"
+
+# Mutants of the changed logic, each in a copy of the patched engine. Every
+# one must fail the engine bench and the chip bench's rls_corners run.
+ECO1_MUTANT_lower := s/gain_error == 24'h800000/gain_error == 24'h800001/
+ECO1_MUTANT_upper := s/gain_error == 24'h7fffff/gain_error == 24'h7ffffe/
+ECO1_MUTANT_either := s/(gain_error == 24'h800000) | (gain_error == 24'h7fffff)/(gain_error == 24'h800000) \& (gain_error == 24'h7fffff)/
+ECO1_MUTANT_lower_only := s/ | (gain_error == 24'h7fffff);/;/
+ECO1_MUTANT_upper_only := s/(gain_error == 24'h800000) | //
+ECO1_MUTANT_read_stuck := s/read_limited <= gain_limited;/read_limited <= 1'b0;/
+ECO1_MUTANT_early := s/tail_valid\[TAIL_STAGES-1\] & ~correction_limited/tail_valid[TAIL_STAGES-1] \& ~read_limited/
+ECO1_MUTANT_inverted := s/& ~correction_limited/\& correction_limited/
+ECO1_MUTANT_or := s/tail_valid\[TAIL_STAGES-1\] & ~correction_limited/tail_valid[TAIL_STAGES-1] | ~correction_limited/
+ECO1_MUTANT_release := s/ & ~correction_limited;/;/
+ECO1_MUTANTS := lower upper either lower_only upper_only read_stuck early inverted or release
+
+eco1-mutants: $(addprefix eco1-mutant-,$(ECO1_MUTANTS))
+	@echo "eco1-mutants: all $(words $(ECO1_MUTANTS)) mutants of the changed logic were caught"
+
+eco1-mutant-%: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1)/mutants/$*
+	sed "$(ECO1_MUTANT_$*)" $(ECO1_SRC)/rtl/rls_engine.sv > $(ECO1)/mutants/$*/rls_engine.sv
+	@! cmp -s $(ECO1_SRC)/rtl/rls_engine.sv $(ECO1)/mutants/$*/rls_engine.sv || \
+	  { echo "FAIL: mutant $* changed nothing"; exit 1; }
+	$(call eco1_engine_run,$(ECO1)/mutants/$*/engine,$(ECO1)/mutants/$*/rls_engine.sv)
+	$(ECO1_VERILATOR) $(VERILATOR_FLAGS) --Mdir $(ECO1)/mutants/$*/obj $(MODELS) $(addprefix $(ECO1_SRC)/,$(BENCH_FILES)) \
+	  $(filter-out %/rls_engine.sv,$(ECO1_BENCH_RTL)) $(ECO1)/mutants/$*/rls_engine.sv > $(ECO1)/mutants/$*/build.log 2>&1 \
+	  || { tail -20 $(ECO1)/mutants/$*/build.log; exit 1; }
+	cd $(ECO1_SRC) && $(CURDIR)/$(ECO1)/mutants/$*/obj/bench +test=rls_corners +vectors=tests/cases/rls_corners \
+	  +period_ns=$(PERIOD_NS) > $(CURDIR)/$(ECO1)/mutants/$*/rls_corners.log 2>&1 || true
+	@engine=$$(grep -m1 'BENCH FAIL' $(ECO1)/mutants/$*/engine/run.log) || \
+	  { echo "FAIL: mutant $* passed the engine bench"; exit 1; }; \
+	chip=$$(grep -m1 'BENCH FAIL' $(ECO1)/mutants/$*/rls_corners.log) || \
+	  { echo "FAIL: mutant $* passed rls_corners"; exit 1; }; \
+	echo "mutant $*: engine: $$engine; rls_corners: $$chip"
+
+# the engine bench must refuse the release's engine and a flag taken one stage early
+eco1-engine-bad: $(ECO1_SRC)/applied
+	$(call eco1_engine_run,$(ECO1)/engine_bad/release,rtl/rls_engine.sv)
+	@mkdir -p $(ECO1)/engine_bad/early
+	sed "$(ECO1_MUTANT_early)" $(ECO1_SRC)/rtl/rls_engine.sv > $(ECO1)/engine_bad/early/rls_engine.sv
+	$(call eco1_engine_run,$(ECO1)/engine_bad/early,$(ECO1)/engine_bad/early/rls_engine.sv)
+	@for case in release early; do \
+	  message=$$(grep -m1 'BENCH FAIL' $(ECO1)/engine_bad/$$case/run.log) || \
+	    { echo "FAIL: eco1-engine-bad: the $$case engine passed"; exit 1; }; \
+	  echo "eco1-engine-bad: $$case engine refused: $$message"; \
+	done
+
+# The chip bench on the copy: every run of the top's and the partition's
+# benches, which rls_corners, with the limit frames, joins.
+ECO1_BENCH := $(ECO1)/bench
+ECO1_BENCH_RTL = $(filter-out %/readout_frontend.sv,$(wildcard $(ECO1_SRC)/rtl/*.sv))
+ECO1_RUNS = $(shell $(PYTHON) -c 'import json, sys; print("\n".join(dict.fromkeys(a for f in sys.argv[1:] for a in json.load(open(f))["bench"]["plusargs"])).replace(" ", ","))' design.json designs/tdc_quadrant.json)
+
+$(ECO1_BENCH)/obj/bench: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_BENCH)
+	$(ECO1_VERILATOR) $(VERILATOR_FLAGS) --Mdir $(ECO1_BENCH)/obj $(MODELS) $(addprefix $(ECO1_SRC)/,$(BENCH_FILES)) \
+	  $(ECO1_BENCH_RTL) > $(ECO1_BENCH)/build.log 2>&1 || { tail -20 $(ECO1_BENCH)/build.log; exit 1; }
+
+eco1-bench: $(ECO1_BENCH)/obj/bench
+	@failed=0; \
+	for arguments in $(ECO1_RUNS); do \
+	  name=$$(echo $$arguments | sed 's/^+test=//; s/,.*//'); \
+	  (cd $(ECO1_SRC) && $(CURDIR)/$(ECO1_BENCH)/obj/bench $$(echo $$arguments | tr ',' ' ') +period_ns=$(PERIOD_NS)) \
+	    > $(ECO1_BENCH)/$$name.log 2>&1; \
+	  verdict=$$($(call ECO1_VERDICT,$(ECO1_BENCH)/$$name.log)); \
+	  if grep -q 'BENCH FAIL' $(ECO1_BENCH)/$$name.log || [ "$$verdict" != "BENCH PASS" ]; then \
+	    failed=1; echo "FAIL $$name: $$(grep -m1 'BENCH FAIL' $(ECO1_BENCH)/$$name.log || echo "$$verdict")"; \
+	  else \
+	    echo "pass $$name $$(grep '^FIGURE' $(ECO1_BENCH)/$$name.log | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The patched partition's netlist, by the project's own synthesis, is the
+# ECO's equivalence reference.
+ECO1_QUADRANT := $(ECO1)/tdc_quadrant
+
+eco1-synth: $(ECO1_QUADRANT)/1_synth.v
+
+$(ECO1_QUADRANT)/1_synth.v: $(ECO1_SRC)/applied flow/synth.tcl flow/common.tcl flow/quadrant.abc
+	$(call run,TOP=tdc_quadrant RTL_FILES="$(addprefix $(ECO1_SRC)/,$(QUADRANT_RTL))" $(QUADRANT_SYNTH_SETTINGS) \
+	  NETLIST=$@ REPORTS=$(ECO1_QUADRANT)/reports yosys -c flow/synth.tcl,$(ECO1_QUADRANT)/logs/1_synth.log)
+
+# sign-off's design and bench checks of both levels on the copy
+eco1-function: $(ECO1_SRC)/applied
+	signoff run signoff/eco1/tdc_quadrant.toml --only design,bench --out $(ECO1)/signoff_function/tdc_quadrant
+	signoff run signoff/eco1/kaval_tdc.toml --only design,bench --out $(ECO1)/signoff_function/kaval_tdc
