@@ -11,11 +11,11 @@ ECO1_TREES := rtl model tb tests doc
 ECO1_TREE_FILES := $(shell find $(ECO1_TREES) -type f -not -path '*/__pycache__/*')
 ECO1_VERILATOR := verilator
 
-.PHONY: eco1 eco1-bad eco1-src eco1-model eco1-engine eco1-engine-bad eco1-patch-bad eco1-bench \
+.PHONY: eco1 eco1-bad eco1-src eco1-vectors-release eco1-vectors-release-bad eco1-model eco1-engine eco1-engine-bad eco1-patch-bad eco1-bench \
 	eco1-mutants eco1-synth eco1-function
 
-eco1: eco1-model eco1-engine eco1-bench eco1-mutants eco1-synth
-eco1-bad: eco1-patch-bad eco1-engine-bad
+eco1: eco1-vectors-release eco1-model eco1-engine eco1-bench eco1-mutants eco1-synth
+eco1-bad: eco1-patch-bad eco1-engine-bad eco1-vectors-release-bad
 
 # copy and patch
 # The patch must apply exactly, with no fuzz. The vectors are generated again
@@ -36,6 +36,32 @@ $(ECO1_SRC)/applied: $(ECO1_PATCH) $(ECO1_TREE_FILES)
 	  || { tail -5 $(CURDIR)/$(ECO1)/logs/vectors.log; echo "FAIL: the patched corner vectors"; exit 1; }
 	grep -E "within|differ|updates" $(ECO1)/logs/vectors.log
 	touch $@
+
+# The copy's vectors come from the same generators as the repository's: run
+# unpatched, they give the locked vectors byte for byte. The copy's own
+# vectors, from the patched model, must differ.
+ECO1_RELEASE_VECTORS := $(ECO1)/release_vectors
+
+# compares the locked vectors with those in the folders vectors and rls_corners of a root
+ECO1_COMPARE = count=0; for file in tests/cases/vectors/*.hex tests/cases/rls_corners/*.hex; do \
+	  other=$(1)/$$(basename $$(dirname $$file))/$$(basename $$file); \
+	  cmp -s $$file $$other || { echo "FAIL: $$other differs from $$file"; exit 1; }; \
+	  count=$$((count + 1)); \
+	done; \
+	[ $$count -gt 0 ] || { echo "FAIL: no vector files"; exit 1; }; \
+	echo "$$count vector files equal"
+
+eco1-vectors-release:
+	@rm -rf $(ECO1_RELEASE_VECTORS) && mkdir -p $(ECO1_RELEASE_VECTORS)/vectors $(ECO1_RELEASE_VECTORS)/rls_corners $(ECO1)/logs
+	@$(PYTHON) tb/make_vectors.py --out $(ECO1_RELEASE_VECTORS)/vectors > $(ECO1)/logs/release_vectors.log 2>&1 && \
+	  $(PYTHON) tests/make_rls_corner_vectors.py --out $(ECO1_RELEASE_VECTORS)/rls_corners >> $(ECO1)/logs/release_vectors.log 2>&1 \
+	  || { tail -5 $(ECO1)/logs/release_vectors.log; echo "FAIL: eco1-vectors-release: a generator failed"; exit 1; }
+	@( $(call ECO1_COMPARE,$(ECO1_RELEASE_VECTORS)) ) | sed 's/^/eco1-vectors-release: /'
+
+eco1-vectors-release-bad: $(ECO1_SRC)/applied
+	@if ( $(call ECO1_COMPARE,$(ECO1_SRC)/tests/cases) ) > $(ECO1)/logs/vectors_bad.log 2>&1; then \
+	  echo "FAIL: eco1-vectors-release-bad: the patched vectors were taken for the locked ones"; exit 1; fi
+	@echo "eco1-vectors-release-bad: refused, $$(grep -m1 '^FAIL' $(ECO1)/logs/vectors_bad.log)"
 
 # a copy whose engine lost one line of the patch's context must be refused
 ECO1_PATCH_BAD := $(ECO1)/patch_bad
