@@ -470,12 +470,16 @@ they differ by at most 3 ps from views characterised on the flow's own
 extraction (run record Partition views on sign-off's extraction).
 Their setup and hold arcs carry the partition's derates, measured on its
 derated paths, since ``write_timing_model`` times the block without them.
-The clock-to-output arcs are plain delays and take the top's cell derate.
-The views are written without the partition constraints' drivers and loads,
-which the top times itself. On the worst path into and out of a partition
-they must agree with flat timing within 20 ps at ss setup and ff hold
-(``make views-agreement``, run record Partition views on sign-off's
-extraction, section Agreement with flat timing).
+Each check arc is a table over the clock slew at ``clk`` and the data slew
+at the pin, whose points cover the slews that the top gives the pins, so
+the top's timer looks up the slews it computes itself. The clock-to-output
+arcs are tables over clock slew and load. They are plain delays and take
+the top's cell derate. The views are written without the partition
+constraints' drivers and loads, which the top times itself. On the five
+worst paths of each port group into and out of a partition they must agree
+with flat timing within 20 ps at ss setup and ff hold (``make
+views-agreement``, run record Partition views on sign-off's extraction,
+section Agreement by port group).
 Their ``*DATE`` is that of the newest commit that changes a file the build
 reads (run records, documents and the README do not count), so that builds
 of one release give byte-identical folders. A development hand-off adds
@@ -535,3 +539,72 @@ parasitics with the committed constraints instead. In a session without the
 layout database the helper also counts the partitions' registers, the RAMs
 and the front end into the mean, so those runs count the top's port budgets
 from another register than sign-off does.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a change in metal alone (Kaval-TDC
+specification, Spare cells). They stand in groups of 15 cells around a
+``conb_1`` of their own. Every input is on the group's tie and every output
+is open, and each flip-flop is on the clock of most registers in its region
+(``engine_clk`` for the RLS engine's), so it is clocked by the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - groups
+     - ``inv_2``, ``nand2_1``, ``nor2_1``, ``nand4_1``, ``nor4_1`` (each)
+     - ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dfrtp_1`` (each)
+   * - ``tdc_quadrant`` (each of four)
+     - ``lane0``, decode lane 0
+     - 1
+     - 2
+     - 1
+   * - ``tdc_quadrant`` (each of four)
+     - ``lane1``, decode lane 1
+     - 2
+     - 4
+     - 2
+   * - ``tdc_quadrant`` (each of four)
+     - ``rls``, RLS engine
+     - 8
+     - 16
+     - 8
+   * - ``kaval_tdc``
+     - ``sequencer``, readout sequencer and command parser
+     - 1
+     - 2
+     - 1
+   * - ``kaval_tdc``
+     - ``capture``, capture band
+     - 2
+     - 4
+     - 2
+   * - ``kaval_tdc``
+     - ``merger``, stamp merger band
+     - 8
+     - 16
+     - 8
+
+A metal-only change uses them as follows.
+
+1. Find the spares nearest the change by region and prefix, for example
+   ``spare_rls_*`` in a partition, and pick cells of one group where
+   possible.
+2. Clear ``dont_touch`` on the chosen cells and on the group's tie nets
+   (``spare_<region>_<n>_hi`` and ``_lo``). The database refuses to connect
+   or disconnect a pin of either while it is set (ODB-0369, ODB-0370,
+   ODB-0373).
+3. Disconnect the inputs to be used from the tie, and connect them and the
+   outputs to the change's nets. A spare flip-flop's reset moves from HI to
+   the reset it needs. The base layers stay as they are: no cell is moved,
+   resized or added.
+4. Route the touched nets again by metal and vias only, and extract and
+   time the level as for a release.
+
+A used spare flip-flop is a plain flip-flop outside the scan chains, so the
+floorplan check and the scan shift run refuse it until the change records
+it. A flip-flop used in its own region needs no new clock wiring. One used
+on another clock is moved to that clock's nearest leaf net.

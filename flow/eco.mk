@@ -9,7 +9,25 @@ ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco-quadrant: $(QUADRANT)/6_final.odb
 eco-top: $(TOP_BUILD)/6_final.odb
 
-QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1
+# The partition repairs hold to its sign-off target of 0.05 ns at ff (the
+# flat hold margin, which covers its own paths) plus the worst spread seen
+# between the ECO's last round and sign-off, 9 ps, rounded up to 0.06 ns.
+#
+#   level      build                    last round   sign-off   spread (ns)
+#   partition  release 1.2              +0.058       +0.049     0.009
+#   partition  integration, old budgets +0.058       +0.058     0.000
+#   top        release 1.2              +0.080       +0.078     0.002
+#   top        integration              +0.078       +0.079     -0.001
+#
+# The partition's 9 ps lay on scan_in, whose minimum input delay of
+# -0.10 ns comes from the budget SDC. The partition's rounds therefore read
+# the budget SDC after the functional one, as sign-off's func mode does, so
+# that the margins are judged on sign-off's constraints.
+QUADRANT_ECO_SDC := constraints/tdc_quadrant.func.sdc constraints/tdc_quadrant.budget.sdc
+# Capacitance is judged 3% under each limit, twice the 1.5% by which
+# sign-off's extraction of the spare-cell development layout exceeded the
+# ECO's own on one pin (an xnor2_1 at 40.88 fF against 40.29 fF at ss).
+QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ECO_HOLD_MARGIN=0.06 CAPACITANCE_MARGIN=0.03
 # At the top, data nets over 0.70 ns of extracted slew at ss are cut, and a
 # clock net over the 0.75 ns limit fails the round. The trunk must stay
 # under 0.45 ns. Hold is repaired to 0.07 ns, which leaves 10 ps for the
@@ -18,10 +36,13 @@ TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0
 	ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
 
 # The top's incremental routes in the ECO are capped by the global route's
-# spots: $(1) level folder, $(2) round's result name, $(3) its log.
+# spots: $(1) level folder, $(2) round's result name, $(3) its log. A round
+# with nothing to mend routes nothing and says so in its log, which is then
+# taken in place of the route's congestion table.
+ECO_UNROUTED := so the database is written unchanged
 define eco_congestion_cap
-$(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --incremental --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log \
-	  | tee -a $(1)/logs/$(3).log)
+$(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --incremental --unrouted "$(ECO_UNROUTED)" \
+	  --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log | tee -a $(1)/logs/$(3).log)
 endef
 
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
@@ -33,7 +54,7 @@ $(1)/6_4_eco.odb: $(1)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(1)/spef
 	@rm -f $(1)/reports/eco_6_4_eco_congestion.rpt
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/6_4_eco.def VERILOG=$(1)/6_4_eco.v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/$(ECO_FROM)_$(corner).spef) \
-	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
+	  SDC="$(2)" REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_4_eco.log)
 	$(call eco_congestion_cap,$(1),6_4_eco,6_4_eco)
 endef
@@ -46,17 +67,17 @@ $(1)/$(6).odb: $(1)/$(5).odb $(1)/stamps/eco.sig
 	@rm -f $(1)/reports/eco_$(6)_congestion.rpt
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(6).def VERILOG=$(1)/$(6).v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_$(5)_$(corner).spef) \
-	  SDC=$(2) REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) $(if $(filter 6_final,$(6)),ECO_LAST_ROUND=1) \
+	  SDC="$(2)" REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) $(if $(filter 6_final,$(6)),ECO_LAST_ROUND=1) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/$(7).log)
 	$(call eco_congestion_cap,$(1),$(6),$(7))
 endef
 
 # quadrant
-$(QUADRANT)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+$(QUADRANT)/stamps/eco.sig: flow/eco.tcl flow/common.tcl $(QUADRANT_ECO_SDC) $(QUADRANT_SDC) FORCE
 	$(call signature,$(QUADRANT_ECO_OPTIONS))
 
-$(eval $(call eco_first_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS)))
-$(eval $(call eco_next_round,$(QUADRANT),constraints/tdc_quadrant.func.sdc,met1-met4,$(QUADRANT_ECO_OPTIONS),6_4_eco,6_final,6_5_eco))
+$(eval $(call eco_first_round,$(QUADRANT),$(QUADRANT_ECO_SDC),met1-met4,$(QUADRANT_ECO_OPTIONS)))
+$(eval $(call eco_next_round,$(QUADRANT),$(QUADRANT_ECO_SDC),met1-met4,$(QUADRANT_ECO_OPTIONS),6_4_eco,6_final,6_5_eco))
 
 # top, with the views of the routed partition
 $(TOP_BUILD)/stamps/eco.sig: flow/eco.tcl flow/common.tcl flow/congestion_cap.py $(TOP_CONGESTION_SPOTS) $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
@@ -82,3 +103,18 @@ eco-clock-slew-bad: $(QUADRANT)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),
 	  { tail -5 $(QUADRANT)/cases/clock_slew.log; echo "FAIL: the ECO stopped for another reason"; exit 1; }
 	@grep -o "[0-9]* clock nets over 0.05 ns of routed slew" $(QUADRANT)/cases/clock_slew.log
 	@echo "eco-clock-slew-bad: the ECO refused the clock nets over their limit"
+
+# The last round must refuse a database under its margins: the partition's
+# first-round result and its extraction, with a hold margin of 0.5 ns.
+.PHONY: eco-margin-bad
+eco-margin-bad: $(QUADRANT)/6_4_eco.odb
+	@mkdir -p $(QUADRANT)/cases
+	@if SOURCE=$< RESULT=$(QUADRANT)/cases/margin.odb DEF=$(QUADRANT)/cases/margin.def VERILOG=$(QUADRANT)/cases/margin.v \
+	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(QUADRANT)/spef/eco_6_4_eco_$(corner).spef) \
+	  SDC=constraints/tdc_quadrant.func.sdc REPORTS=$(QUADRANT)/cases ROUTING_LAYERS=met1-met4 \
+	  $(QUADRANT_ECO_OPTIONS) ECO_HOLD_MARGIN=0.5 ECO_LAST_ROUND=1 $(OPENROAD) flow/eco.tcl > $(QUADRANT)/cases/margin.log 2>&1; then \
+	  tail -5 $(QUADRANT)/cases/margin.log; echo "FAIL: the last ECO round passed under a hold margin of 0.5 ns"; exit 1; fi
+	@grep -q "last ECO round: hold slack [-0-9.]* ns at ff_[A-Za-z0-9_]* under the round's margin of 0.5 ns" $(QUADRANT)/cases/margin.log || \
+	  { tail -5 $(QUADRANT)/cases/margin.log; echo "FAIL: the last ECO round stopped for another reason"; exit 1; }
+	@grep -o "hold slack [-0-9.]* ns at ff_[A-Za-z0-9_]* under the round's margin of 0.5 ns" $(QUADRANT)/cases/margin.log
+	@echo "eco-margin-bad: the last round refused a hold margin that it cannot meet"
