@@ -1,11 +1,11 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 498f9fa..6d3e7b9 100644
+index 18373e0..a96c067 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -535,3 +535,20 @@ parasitics with the committed constraints instead. In a session without the
- layout database the helper also counts the partitions' registers, the RAMs
- and the front end into the mean, so those runs count the top's port budgets
- from another register than sign-off does.
+@@ -608,3 +608,20 @@ A used spare flip-flop is a plain flip-flop outside the scan chains, so the
+ floorplan check and the scan shift run refuse it until the change records
+ it. A flip-flop used in its own region needs no new clock wiring. One used
+ on another clock is moved to that clock's nearest leaf net.
 +
 +ECO 1
 +-----
@@ -24,7 +24,7 @@ index 498f9fa..6d3e7b9 100644
 +Firmware must set ``INIT_PERIOD`` within that range of every column's ring
 +period, or a column keeps ``INIT_PERIOD`` until the next initialise.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ae1a8de..419d599 100644
+index ac0b3b4..b1c42ce 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -146,9 +146,18 @@ raw code r, ``theta = theta[c]``, ``P = cov[c]``, ``d = REF_DELAY`` and
