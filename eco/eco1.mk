@@ -34,7 +34,7 @@ $(ECO1_SRC)/applied: $(ECO1_PATCH) $(ECO1_TREE_FILES)
 	  || { tail -5 $(CURDIR)/$(ECO1)/logs/vectors.log; echo "FAIL: the patched vectors"; exit 1; }
 	cd $(ECO1_SRC) && $(PYTHON) tests/make_rls_corner_vectors.py >> $(CURDIR)/$(ECO1)/logs/vectors.log 2>&1 \
 	  || { tail -5 $(CURDIR)/$(ECO1)/logs/vectors.log; echo "FAIL: the patched corner vectors"; exit 1; }
-	grep -E "within|differ|updates" $(ECO1)/logs/vectors.log
+	grep -E "within|differ|updates|miss" $(ECO1)/logs/vectors.log
 	touch $@
 
 # The copy's vectors come from the same generators as the repository's: run
@@ -193,3 +193,48 @@ $(ECO1_QUADRANT)/1_synth.v: $(ECO1_SRC)/applied flow/synth.tcl flow/common.tcl f
 eco1-function: $(ECO1_SRC)/applied
 	signoff run signoff/eco1/tdc_quadrant.toml --only design,bench --out $(ECO1)/signoff_function/tdc_quadrant
 	signoff run signoff/eco1/kaval_tdc.toml --only design,bench --out $(ECO1)/signoff_function/kaval_tdc
+
+# The release's 3% rings beside the patched 1.5% runs, on the patched
+# model's vectors. Tracked, a wide run may stop only on the reference
+# pixels' tolerance, which is a listed miss (eco/README.md). Untracked, it
+# must match the model beat for beat, and gives the pixels' distance.
+ECO1_WIDE_RUNS := rls_row0_wide rls_row63_wide
+
+# runs the wide runs on a bench binary: $(1) binary, $(2) log folder
+define eco1_wide_run
+	@mkdir -p $(2)
+	@for run in $(ECO1_WIDE_RUNS); do \
+	  (cd $(ECO1_SRC) && $(CURDIR)/$(1) +test=$$run +period_ns=$(PERIOD_NS)) > $(2)/$$run.log 2>&1 || true; \
+	  (cd $(ECO1_SRC) && $(CURDIR)/$(1) +test=$$run +untracked +period_ns=$(PERIOD_NS)) > $(2)/$${run}_untracked.log 2>&1 || true; \
+	done
+endef
+
+.PHONY: eco1-bench-wide eco1-bench-wide-bad
+eco1-bench-wide: $(ECO1_BENCH)/obj/bench
+	$(call eco1_wide_run,$(ECO1_BENCH)/obj/bench,$(ECO1_BENCH)/wide)
+	@for run in $(ECO1_WIDE_RUNS); do \
+	  log=$(ECO1_BENCH)/wide/$$run.log; untracked=$(ECO1_BENCH)/wide/$${run}_untracked.log; \
+	  if grep -q 'BENCH FAIL' $$untracked || [ "$$($(call ECO1_VERDICT,$$untracked))" != "BENCH PASS" ]; then \
+	    echo "FAIL $$run untracked: $$(grep -m1 'BENCH FAIL' $$untracked || tail -1 $$untracked)"; exit 1; fi; \
+	  distance=$$(grep '^FIGURE reference_distance' $$untracked | awk '{print $$3}'); \
+	  [ -n "$$distance" ] || { echo "FAIL $$run untracked: no reference_distance figure"; exit 1; }; \
+	  if [ "$$($(call ECO1_VERDICT,$$log))" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass $$run: every beat as the model, reference pixels within $$distance of the delay"; \
+	  elif grep -q 'BENCH FAIL frame [0-9]* reference pixel of column' $$log; then \
+	    echo "miss $$run: every beat as the model, reference pixels up to $$distance from the delay; $$(grep -m1 -o 'frame [0-9]* reference pixel.*away from the optical delay [0-9]*' $$log)"; \
+	  else \
+	    echo "FAIL $$run: $$(grep -m1 'BENCH FAIL' $$log || tail -1 $$log)"; exit 1; \
+	  fi; \
+	done
+
+# the release's engine must differ from the model on the untracked wide runs
+eco1-bench-wide-bad: $(ECO1)/mutants/release/obj/bench
+	$(call eco1_wide_run,$(ECO1)/mutants/release/obj/bench,$(ECO1)/mutants/release/wide)
+	@for run in $(ECO1_WIDE_RUNS); do \
+	  message=$$(grep -m1 'BENCH FAIL' $(ECO1)/mutants/release/wide/$${run}_untracked.log) || \
+	    { echo "FAIL: eco1-bench-wide-bad: the release's engine passed $$run untracked"; exit 1; }; \
+	  echo "eco1-bench-wide-bad: $$run untracked refused the release's engine: $$message"; \
+	done
+
+$(ECO1)/mutants/release/obj/bench: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory eco1-mutant-release

@@ -156,8 +156,54 @@ index 2c69087..23cb24d 100644
    assign update_column = correction_column;
    assign update_covariance = correction_covariance;
  
+diff --git a/tb/kaval_tdc_tb.sv b/tb/kaval_tdc_tb.sv
+index 8451ea9..70b13d9 100644
+--- a/tb/kaval_tdc_tb.sv
++++ b/tb/kaval_tdc_tb.sv
+@@ -88,6 +88,8 @@ module kaval_tdc_tb;
+   int             track_row;
+   int             track_delay;
+   int             track_tolerance;
++  bit             track_untracked;
++  int             track_worst;
+   int             last_cal_accept;
+   int             free_edges_after_cal;
+   int             cal_words_in_readout;
+@@ -268,7 +270,9 @@ module kaval_tdc_tb;
+       for (int p = 0; p < 8; p++) begin
+         entry = data[32 * p +: 32];
+         time_error = int'(entry[29:0]) - track_delay;
+-        if (entry[31] && (time_error > track_tolerance || time_error < -track_tolerance)) begin
++        if (entry[31] && track_untracked) begin
++          track_worst = time_error > track_worst ? time_error : (-time_error > track_worst ? -time_error : track_worst);
++        end else if (entry[31] && (time_error > track_tolerance || time_error < -track_tolerance)) begin
+           fail($sformatf("frame %0d reference pixel of column %0d reads %0d, %0d away from the optical delay %0d",
+                          record.frame, 16 * (p / 2) + 2 * (record.index % 8) + p % 2, entry[29:0], time_error, track_delay));
+         end
+@@ -649,6 +653,11 @@ module kaval_tdc_tb;
+     if (!$value$plusargs("vectors=%s", folder)) begin
+       folder = "tests/cases/vectors";
+     end
++    // +untracked reports the reference pixels' distance from the delay
++    // instead of failing on it, so that a run over its tolerance is still
++    // compared beat for beat
++    track_untracked = $test$plusargs("untracked");
++    track_worst = 0;
+     $readmemh({folder, "/", test, ".script.hex"}, script);
+     step = script[0];
+     if (step[95:88] != OP_HEADER || step[79:64] != 16'h4b56 || step[87:80] == 0 || step[87:80] > MAX_FRAMES) begin
+@@ -711,6 +720,9 @@ module kaval_tdc_tb;
+     if (frames_checked == 0) begin
+       fail("no frame was checked");
+     end
++    if (track_untracked && track_from >= 0) begin
++      $display("FIGURE reference_distance %0d", track_worst);
++    end
+     if (measure) begin
+       $display("FIGURE latency_cycles %0d", latency_max);
+       $display("FIGURE frame_cycles %0d", frame_cycles_max);
 diff --git a/tb/make_vectors.py b/tb/make_vectors.py
-index cbec8e2..e9c6415 100644
+index cbec8e2..4a08f4e 100644
 --- a/tb/make_vectors.py
 +++ b/tb/make_vectors.py
 @@ -146,6 +146,8 @@ class Rings:
@@ -169,18 +215,58 @@ index cbec8e2..e9c6415 100644
      denominator = 32768 + lambda_field + ((raw * raw * cov) >> 24) + nudge[0]
      new_cov = min(cov * (1 << 16) // denominator, COVARIANCE_LIMIT) + nudge[1]
      gain = ((new_cov * raw) >> 12) + nudge[2]
-@@ -620,7 +622,10 @@ def malformed():
- def rls_row(name, row, seed, engines=None):
+@@ -617,10 +619,15 @@ def malformed():
+     return run
+ 
+ 
+-def rls_row(name, row, seed, engines=None):
++def rls_row(name, row, seed, engines=None, spread=0.015):
      run = Run(name, seed, engines)
      engines = run.engines
 -    run.rings = Rings(run.rng, spread=0.03, drift=0.001)
 +
 +    # A column more than 2 ns / 100 ns from INIT_PERIOD sees only limited
 +    # errors, which are dropped, so the rings here stay within 1.5% of it.
-+    run.rings = Rings(run.rng, spread=0.015, drift=0.001)
++    # The _wide runs keep the release's 3%, and their columns beyond that
++    # range keep INIT_PERIOD.
++    run.rings = Rings(run.rng, spread=spread, drift=0.001)
      start(run, trims=random_trims(run.rng, zero_row=row),
            config=[(REF_ROW, row), (LAMBDA, 0), (INIT_COVARIANCE, 262_143)])
      run.packet(rls_init())
+@@ -775,11 +782,18 @@ def runs():
+         shot_rules(),
+         nohit_wrap(),
+         rls_extremes(),
++        rls_row("rls_row0_wide", 0, 12, spread=0.03),
++        rls_row("rls_row63_wide", 63, 13, spread=0.03),
+         rls_row("rls_row0_engines1", 0, 12, engines=1),
+         rls_row("rls_row0_engines2", 0, 12, engines=2),
+     ]
+ 
+ 
++# runs with the release's rings, whose reference pixels may stay beyond the
++# tracking tolerance under ECO 1 (eco/README.md)
++TRACKING_MISSES = {"rls_row0_wide", "rls_row63_wide"}
++
++
+ def rtl_engines():
+     """The quadrant's RLS_ENGINES default, which is the configuration under test."""
+     text = (ROOT / "rtl" / "tdc_quadrant.sv").read_text()
+@@ -813,8 +827,12 @@ def main():
+             first_frame, _, _, tolerance = run.track
+             worst = reference_entries(run, first_frame)
+             untracked = reference_entries(run, 0)
+-            assert worst <= tolerance, f"{run.name}: reference entries {worst} from the delay, over {tolerance}"
+-            print(f"{run.name}: reference pixels within {worst} of the delay from frame {first_frame}, {untracked} before")
++            if worst > tolerance and run.name in TRACKING_MISSES:
++                print(f"{run.name}: listed miss, reference pixels {worst} from the delay from frame {first_frame}, "
++                      f"over {tolerance}")
++            else:
++                assert worst <= tolerance, f"{run.name}: reference entries {worst} from the delay, over {tolerance}"
++                print(f"{run.name}: reference pixels within {worst} of the delay from frame {first_frame}, {untracked} before")
+         run.write(arguments.out)
+         print(f"{run.name}: {run.frame_next} frames, {len(run.lines)} script lines")
+ 
 diff --git a/tests/cases/rls_corners/README b/tests/cases/rls_corners/README
 index 3e429e5..178d3ce 100644
 --- a/tests/cases/rls_corners/README
