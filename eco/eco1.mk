@@ -194,6 +194,115 @@ eco1-function: $(ECO1_SRC)/applied
 	signoff run signoff/eco1/tdc_quadrant.toml --only design,bench --out $(ECO1)/signoff_function/tdc_quadrant
 	signoff run signoff/eco1/kaval_tdc.toml --only design,bench --out $(ECO1)/signoff_function/kaval_tdc
 
+# layout of ECO 1
+# The routed partition of release 1.3 is the start, where a release build
+# leaves it (6_final.odb, .def, .v, the spef and signoff_extract folders and
+# the views). eco1-import copies them there from another build folder.
+ECO1_START := $(QUADRANT)
+ECO1_START_FILES := 6_final.odb 6_final.def 6_final.v 1_synth.v spef signoff_extract views
+ECO1_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ECO1_LAYOUT := $(ECO1_QUADRANT)/6_final.odb
+ECO1_REPORTS := $(ECO1_QUADRANT)/reports
+
+.PHONY: eco1-import eco1-signoff-quadrant eco1-layout eco1-layout-check eco1-layout-check-bad eco1-timing eco1-gds eco1-views
+
+eco1-import:
+	@[ -n "$(ECO1_FROM)" ] || { echo "FAIL: eco1-import needs ECO1_FROM, the partition folder of a release build"; exit 1; }
+	@mkdir -p $(ECO1_START)
+	cp -r $(addprefix $(ECO1_FROM)/,$(ECO1_START_FILES)) $(ECO1_START)/
+
+# The start is not a prerequisite, since make would rebuild it by the flow's
+# own rules. Its content counts in the stage's signature instead.
+$(ECO1_QUADRANT)/stamps/layout.sig: eco/eco1_layout.py FORCE
+	@mkdir -p $(@D)
+	@for file in $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.def; do \
+	  [ -f $$file ] || { echo "FAIL: no $$file, the release's routed partition (make eco1-import)"; exit 1; }; done
+	@sha256sum $(ECO1_START)/6_final.odb eco/eco1_layout.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco1-layout: $(ECO1_LAYOUT)
+
+$(ECO1_LAYOUT): $(ECO1_QUADRANT)/stamps/layout.sig
+	$(call run,SOURCE=$(ECO1_START)/6_final.odb RESULT=$@ DEF=$(ECO1_QUADRANT)/6_final.def VERILOG=$(ECO1_QUADRANT)/6_final.v \
+	  REPORT=$(ECO1_REPORTS)/eco1_layout.txt $(OPENROAD_PYTHON) eco/eco1_layout.py,$(ECO1_QUADRANT)/logs/eco1_layout.log)
+
+# no cell added, removed, moved, resized or turned, li1, mcon and the
+# supply wiring as they were, and no more antenna violations than before;
+# wire of the touched nets by layer
+eco1-layout-check: $(ECO1_LAYOUT)
+	$(OPENROAD_PYTHON) eco/eco1_check.py $(ECO1_START)/6_final.odb $< $(ECO1_QUADRANT)/eco1_renames.txt \
+	  $(ECO1_QUADRANT)/eco1_touched_nets.txt $(ECO1_REPORTS)/eco1_layout.txt | tee $(ECO1_REPORTS)/eco1_layout_check.txt
+
+# a moved, a resized and an added cell must be refused
+eco1-layout-check-bad: $(ECO1_LAYOUT)
+	@mkdir -p $(ECO1_QUADRANT)/cases
+	$(OPENROAD_PYTHON) eco/eco1_spoil.py $< $(ECO1_QUADRANT)/cases/spoiled.odb
+	@if $(OPENROAD_PYTHON) eco/eco1_check.py $(ECO1_START)/6_final.odb $(ECO1_QUADRANT)/cases/spoiled.odb \
+	    $(ECO1_QUADRANT)/eco1_renames.txt $(ECO1_QUADRANT)/eco1_touched_nets.txt $(ECO1_REPORTS)/eco1_layout.txt \
+	    > $(ECO1_QUADRANT)/cases/spoiled.log 2>&1; then \
+	  cat $(ECO1_QUADRANT)/cases/spoiled.log; echo "FAIL: eco1-layout-check-bad: the spoiled layout passed"; exit 1; fi
+	@for problem in ": moved from" ": resized from" ": added"; do \
+	  grep -q -- "$$problem" $(ECO1_QUADRANT)/cases/spoiled.log || \
+	    { cat $(ECO1_QUADRANT)/cases/spoiled.log; echo "FAIL: eco1-layout-check-bad: no '$$problem'"; exit 1; }; done
+	@grep "^FAIL" $(ECO1_QUADRANT)/cases/spoiled.log
+	@echo "eco1-layout-check-bad: the moved, resized and added cells were refused"
+
+# extraction and the engine's paths before and after
+# The release is timed on the extraction that its last ECO round wrote of
+# 6_final.odb (spef/eco_6_final_*), by the same method as flow/extract.tcl.
+$(ECO1_QUADRANT)/spef/6_final_%.spef: $(ECO1_LAYOUT) flow/extract.tcl flow/common.tcl
+	$(call run,SOURCE=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl,$(ECO1_QUADRANT)/logs/eco1_extract_$*.log)
+
+ECO1_TIMING_SDC := constraints/tdc_quadrant.func.sdc constraints/tdc_quadrant.budget.sdc
+
+eco1-timing: $(foreach corner,$(ECO1_CORNERS),$(ECO1_QUADRANT)/spef/6_final_$(corner).spef)
+	$(call run,SOURCE=$(ECO1_START)/6_final.odb $(foreach corner,$(ECO1_CORNERS),SPEF_$(corner)=$(ECO1_START)/spef/eco_6_final_$(corner).spef) \
+	  SDC="$(ECO1_TIMING_SDC)" REPORT=$(ECO1_REPORTS)/eco1_timing_before.txt $(OPENROAD) eco/eco1_timing.tcl,$(ECO1_QUADRANT)/logs/eco1_timing_before.log)
+	$(call run,SOURCE=$(ECO1_LAYOUT) $(foreach corner,$(ECO1_CORNERS),SPEF_$(corner)=$(ECO1_QUADRANT)/spef/6_final_$(corner).spef) \
+	  SDC="$(ECO1_TIMING_SDC)" REPORT=$(ECO1_REPORTS)/eco1_timing_after.txt $(OPENROAD) eco/eco1_timing.tcl,$(ECO1_QUADRANT)/logs/eco1_timing_after.log)
+	@cat $(ECO1_REPORTS)/eco1_timing_before.txt $(ECO1_REPORTS)/eco1_timing_after.txt
+
+# GDS by the method of flow/gds.mk
+eco1-gds: $(ECO1_QUADRANT)/6_final.gds
+
+$(ECO1_QUADRANT)/gds/stream.def: $(ECO1_LAYOUT) flow/gds_def.tcl
+	$(call run,SOURCE=$< DEF=$@ $(OPENROAD) flow/gds_def.tcl,$(ECO1_QUADRANT)/logs/eco1_gds_def.log)
+
+$(ECO1_QUADRANT)/gds/klayout.lyt: $(GDS_STOCK_LYT) $(GDS_CELL_LEFS) flow/gds_lyt.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds_lyt.py $< $@ $(GDS_CELL_LEFS)
+
+$(ECO1_QUADRANT)/6_final.gds: $(ECO1_QUADRANT)/gds/stream.def $(ECO1_QUADRANT)/gds/klayout.lyt $(GDS_CELL_GDS) $(GDS_SCRIPTS)
+	$(call run,$(PYTHON) flow/stream_gds.py --lyt $(ECO1_QUADRANT)/gds/klayout.lyt --def $< \
+	  --gds $(GDS_CELL_GDS) --out $@,$(ECO1_QUADRANT)/logs/eco1_gds.log)
+	$(call run,$(PYTHON) flow/check_gds.py --def $< --gds $@ --tech-lef $(GDS_TECH_LEF) \
+	  --source $(GDS_CELL_GDS),$(ECO1_QUADRANT)/logs/eco1_gds_check.log)
+
+# views as the release's: abstract, sign-off's extraction, one corner a session
+ECO1_SIGNOFF_EXTRACT := $(ECO1_QUADRANT)/signoff_extract
+ECO1_VIEWS := $(ECO1_QUADRANT)/views/tdc_quadrant.lef $(foreach corner,$(CORNERS),$(ECO1_QUADRANT)/views/tdc_quadrant_$(corner).lib)
+
+eco1-views: $(ECO1_VIEWS)
+
+$(ECO1_QUADRANT)/views/tdc_quadrant.lef: $(ECO1_LAYOUT) flow/abstract.tcl
+	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(ECO1_QUADRANT)/logs/eco1_abstract.log)
+
+$(foreach corner,$(CORNERS),$(ECO1_SIGNOFF_EXTRACT)/parasitics/$(corner).spef) &: $(ECO1_LAYOUT) signoff/eco1/tdc_quadrant.toml
+	$(call run,rm -rf $(ECO1_SIGNOFF_EXTRACT) && \
+	  signoff run signoff/eco1/tdc_quadrant.toml -j 4 --only parasitics --out $(ECO1_SIGNOFF_EXTRACT),$(ECO1_QUADRANT)/logs/eco1_signoff_extract.log)
+	@grep -q "^PASS  *parasitics" $(ECO1_QUADRANT)/logs/eco1_signoff_extract.log || \
+	  { tail -5 $(ECO1_QUADRANT)/logs/eco1_signoff_extract.log; echo "FAIL: sign-off's parasitics check did not pass"; exit 1; }
+	@cmp -s $(ECO1_SIGNOFF_EXTRACT)/layout/final.odb $< || \
+	  { echo "FAIL: $(ECO1_SIGNOFF_EXTRACT) was not extracted from $<"; exit 1; }
+
+$(ECO1_QUADRANT)/views/tdc_quadrant_%.lib: $(ECO1_LAYOUT) $(ECO1_SIGNOFF_EXTRACT)/parasitics/%.spef flow/abstract.tcl
+	$(call run,TOP=tdc_quadrant CORNER=$* SOURCE=$< SPEF=$(ECO1_SIGNOFF_EXTRACT)/parasitics/$*.spef \
+	  SDC=constraints/tdc_quadrant.func.sdc LIBERTY=$@ $(OPENROAD) flow/abstract.tcl,$(ECO1_QUADRANT)/logs/eco1_views_$*.log)
+
+# sign-off of the partition's ECO
+eco1-signoff-quadrant: $(ECO1_LAYOUT) $(ECO1_QUADRANT)/6_final.gds
+	signoff run signoff/eco1/tdc_quadrant.toml -j 4 --out build/signoff/tdc_quadrant-eco1
+
 # The release's 3% rings beside the patched 1.5% runs, on the patched
 # model's vectors. Tracked, a wide run may stop only on the reference
 # pixels' tolerance, which is a listed miss (eco/README.md). Untracked, it

@@ -1,4 +1,4 @@
-include = "signoff/tdc_quadrant.limits.toml"
+include = ["signoff/tdc_quadrant.limits.toml", "signoff/tdc_quadrant.budgets.toml"]
 name = "tdc_quadrant-eco1"
 design = "eco/tdc_quadrant.json"
 patience = 2
@@ -24,54 +24,12 @@ sdc = ["constraints/tdc_quadrant.func.sdc", "constraints/tdc_quadrant.budget.sdc
 name = "shift"
 sdc = ["constraints/tdc_quadrant.shift.sdc", "constraints/tdc_quadrant.budget.sdc"]
 
-# port budgets of release 1.3, as in its own configuration
+# port budgets of release 1.3 from its generated file, which comes first;
+# this entry gives only the drivers and loads
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
-input_ns = [0.25, 3.45]
-output_ns = [0.40, 4.90]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
-
-[[timing.port]]
-name = "code_*"
-input_ns = [0.05, 4.65]
-
-[[timing.port]]
-name = "cal_*"
-input_ns = [0.00, 3.45]
-
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.20, 5.20]
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.25, 4.55]
-
-[[timing.port]]
-name = "stamp_*"
-output_ns = [-0.10, 4.90]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [-0.10, 10.25]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.40, 10.20]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.00, 17.05]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.40, 15.35]
 
 [[inserted]]
 hold = { scan_en = 0 }
