@@ -14,23 +14,23 @@ set_propagated_clock [all_clocks]
 
 # path groups of the engine
 # The valid register is update_valid_reg in the release and tail_valid[3]_reg
-# after the ECO, so it is found by either name.
-set engine {g_engine\[0\].u_engine}
-set valid [get_cells -quiet [list $engine.update_valid_reg $engine.tail_valid\[3\]_reg]]
+# after the ECO, so it is found by either name. Brackets in the names are
+# matched by wildcards.
+set valid [get_cells -quiet {*.u_engine.update_valid_reg *.u_engine.tail_valid?3?_reg}]
 if {[llength $valid] != 1} {
   fail "timing: [llength $valid] valid registers found"
 }
-set error_bits [get_cells $engine.gain_error*_reg]
+set error_bits [get_cells *.u_engine.gain_error*_reg]
 if {[llength $error_bits] != 24} {
   fail "timing: [llength $error_bits] gain_error registers found"
 }
 set groups [list \
-  engine_registers [list -to [get_cells $engine.*]] \
+  engine_registers [list -to [get_cells *.u_engine.*]] \
   period_table_writes [list -to [get_cells {u_period_table.theta* u_period_table.covariance*}]] \
   from_valid [list -from $valid] \
   from_error_bits [list -from $error_bits] \
 ]
-set flags [get_cells -quiet [list $engine.read_limited_reg $engine.correction_limited_reg]]
+set flags [get_cells -quiet {*.u_engine.read_limited_reg *.u_engine.correction_limited_reg}]
 if {[llength $flags]} {
   lappend groups from_flags [list -from $flags] to_flags [list -to $flags]
 }

@@ -21,6 +21,36 @@ of the engine alone.
 | `eco1-synth` | the patched partition by `flow/synth.tcl`, into `build/eco1/tdc_quadrant/1_synth.v` |
 | `eco1-function` | sign-off's design and bench checks of both ECO configurations |
 | `eco1-bad` | refusals: a patch on a changed engine, the release's engine, a flag one stage early, the patched vectors taken for the locked ones |
+| `eco1-bench-wide` | `rls_row0_wide` and `rls_row63_wide` with the release's 3% rings, tracked and untracked |
+| `eco1-bench-wide-bad` | the release's engine must fail both wide runs untracked |
+| `eco1-import` | copies a release build's routed partition into `build/tdc_quadrant` (`ECO1_FROM=folder`) |
+| `eco1-layout` | the metal-only change on spare cells, `eco/eco1_layout.py`, into `build/eco1/tdc_quadrant/6_final.odb`, `.def` and `.v` |
+| `eco1-layout-check` | no cell added, removed, moved, resized or turned, li1, mcon and the supply wiring unchanged, wire of the touched nets by layer |
+| `eco1-layout-check-bad` | a moved, a resized and an added cell must be refused |
+| `eco1-timing` | the engine's worst paths before and after, setup at ss and hold at ff, on each layout's own extraction |
+| `eco1-gds`, `eco1-views` | GDS by the method of `flow/gds.mk`, abstract and timing views as for a release |
+| `eco1-signoff-quadrant` | the partition's sign-off run into `build/signoff/tdc_quadrant-eco1` |
+
+## Layout
+
+`eco/eco1_layout.py` makes the change on a copy of release 1.3's routed
+partition by connecting spare cells of the RLS engine region alone. It
+finds the 24 `gain_error` registers by name and the valid register behind
+`update_valid`, and moves behind the new gate exactly those loads of the
+valid whose logic reaches only the period table's `theta` and `covariance`
+data inputs. Each new cell takes the free spare of its type in the region
+nearest to the mean of the cells that it joins and that are already fixed,
+from the register bits towards the gate. The valid register and the two
+spare flip-flops take the patched synthesis's register names. The touched
+nets are routed again with `global_route -start_incremental`,
+`odb::dbWire_destroy`, `global_route -end_incremental` and
+`detailed_route`, and no cell is added, moved or resized.
+
+The run, its figures and what failed are in the run record ECO 1 on the
+routed partition (`runs/eco_1.rst`). The layout is not signed off: the
+`nor4_1` and `nand4_1` spares, two to a group, spread the compare over four
+groups up to 320 um apart, which breaks the slew, capacitance and antenna
+limits although the paths meet timing.
 
 ## Databases
 
@@ -56,7 +86,25 @@ folder. Only what needs no database was run.
 | synthesis of the partition | 22,302 cells, 4,701 flip-flops (release sources: 22,290 and 4,699) |
 
 Sign-off's other checks (gatesim, equiv, frozen, layout, timing and the decks)
-were not run, because the ECO's databases do not exist yet.
+were not run at 75abcf5, because the ECO's databases did not exist yet.
+
+Build `/var/cache/eco1-build` at commit b12857d, on the routed partition of
+a release 1.3 build at ea09792:
+
+| check | result |
+|---|---|
+| `make eco1-bench eco1-synth` | 13 of 13 runs passed, synthesis unchanged |
+| `make eco1-bench-wide`, `eco1-bench-wide-bad` | 2 listed misses as below, untracked both pass; the release's engine refused on both |
+| `make eco1-layout` | 23 spares connected, 66 nets routed again, no routing violation, 865 s |
+| `make eco1-layout-check` | fails: no cell changed, but 2 antenna violations (0 before) and 109 `mcon` vias placed against 97 removed |
+| `make eco1-gds`, `eco1-views` | GDS and its check passed; abstract and three timing views, 752 check arcs each, on sign-off's extraction |
+| `make eco1-layout-check-bad` | the moved, resized and added cells refused |
+| `make eco1-timing` | setup +2.571 ns into the new flags at ss; hold +0.030 ns at ff on the valid's scan path |
+| sign-off of the partition | SIGNOFF FAIL: antenna, electrical and record fail, 27 checks pass, among them equiv, frozen, slack, routing, LVS and DRC |
+
+The record check fails because `runs/signoff.csv` has no row for
+`tdc_quadrant-eco1`, and none was recorded for a layout that is not signed
+off. The top's ECO stage was not run.
 
 The release's vectors hold reference events at the error limit in every run
 (42 in `workload`, 205 in `rls_extremes`), so the patched design cannot pass
@@ -67,3 +115,20 @@ pixels stayed 12,750 units (3.2 ns) from the delay against a tolerance of
 2,000. The patch spreads them by 1.5%, and they come within 1,207 and 1,481
 units. The corner run's divider case relied on a limited error and now starts
 from `INIT_PERIOD` = 81,860, where its error is -7,312,980.
+
+The release's 3% rings stay in the bench beside the 1.5% runs, as
+`rls_row0_wide` and `rls_row63_wide`, with vectors from the patched model.
+Their columns beyond the capture range keep `INIT_PERIOD`, and their
+reference pixels stay up to 12,750 and 14,250 units from the delay. Tracked,
+each run stops on the bench's tolerance of 2,000 in frame 6, so both are
+listed misses of `make eco1-bench-wide`. Run with `+untracked`, the same
+vectors pass beat for beat against the model, and the bench prints the
+distance as the figure `reference_distance`. The wide runs are not in the
+configurations' bench lists, whose `rls_row0` and `rls_row63` use 1.5%.
+
+| run | rings | tracked | untracked | reference distance |
+|---|---|---|---|---|
+| `rls_row0` | 1.5% | pass | | 1,207 |
+| `rls_row63` | 1.5% | pass | | 1,481 |
+| `rls_row0_wide` | 3% | miss, column 48 at -9,750 in frame 6 | pass | 12,750 |
+| `rls_row63_wide` | 3% | miss, column 32 at +9,375 in frame 6 | pass | 14,250 |
