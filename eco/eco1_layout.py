@@ -261,11 +261,12 @@ def main():
         if not net.isSpecial():
             before[net.getName()] = sorted(f"{i.getInst().getName()}/{i.getMTerm().getName()}" for i in net.getITerms())
 
-    # The touched nets are routed on met1 and met2 alone. Routed up to met4,
-    # the long nets of the compare broke the side-area antenna rule on met2
-    # and met3 at 5 pins, and jumpers from repair_antennas did not clear them;
-    # a diode would be a new cell. With no layer above met2, every piece
-    # reaches its driver by the met2 step.
+    # The global router is set to met1 and met2 for the touched nets, the
+    # detailed router to the release's met1 to met4. With met1 to met4 for
+    # both, the long nets of the compare broke the side-area antenna rule at
+    # 5 pins, and jumpers from repair_antennas did not clear them; a diode
+    # would be a new cell. This setting left 2, and the nets still reached
+    # met3 and met4, so it did not hold them to met2.
     tcl(design, "set_routing_layers -signal met1-met2 -clock met3-met4")
     for layer, adjustment in (("met1", 0.4), ("met2", 0.3), ("met3", 0.15), ("met4", 0.1)):
         tcl(design, f"set_global_routing_layer_adjustment {layer} {adjustment}")
@@ -302,6 +303,9 @@ def main():
         tie.setDoNotTouch(True)
 
     # register names of the patched synthesis
+    # Renamed here, ahead of the comparison of pins below, the registers'
+    # clock and data nets count as touched and are routed again (6 nets in
+    # the recorded run).
     renames = dict(RENAMES)
     renames[chosen["read_limited"].getName()] = READ_FLAG
     renames[chosen["correction_limited"].getName()] = CORRECTION_FLAG
