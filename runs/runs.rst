@@ -690,3 +690,13 @@ is global routing's, in tracks. Area is the die.
      - clean
      - 518.42 x 932.96
      - Spare cells
+   * - ECO 1 in metal on spares of release 1.3's routed partition
+     - b12857d
+     - partition SIGNOFF FAIL (27 passed; electrical on 36 spare pins, antenna on 2 nets, no record row); equiv and frozen pass
+     - +0.346
+     - 0
+     - +0.029
+     - 
+     - clean
+     - 518.42 x 932.96
+     - ECO 1 on the routed partition
