@@ -3,8 +3,8 @@ ECO 1 on the routed partition
 
 ECO 1 (Kaval-TDC specification, ECO 1) was made in metal on release 1.3's
 routed partition, from the ``6_final.odb`` of a release 1.3 build at commit
-ea09792, with ``make eco1-layout`` at commit b12857d in build
-``/var/cache/eco1-build``. Only spare cells of the RLS engine region were
+ea09792, with ``make eco1-layout`` at commit b12857d in the branch's
+``build/``. Only spare cells of the RLS engine region were
 connected. The layout keeps every cell, and sign-off proves it equal to the
 patched RTL's synthesis and meets timing, but it fails the electrical and
 antenna checks, so the spares as placed do not carry the change.

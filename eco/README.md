@@ -69,7 +69,7 @@ partition's ECO run at `build/signoff/tdc_quadrant-eco1/report.json`.
 
 ## Results
 
-Build `/var/cache/eco1-build` at commit 75abcf5, with no layout in the build
+The build in `build/` at commit 75abcf5, with no layout in the build
 folder. Only what needs no database was run.
 
 | check | result |
@@ -88,7 +88,7 @@ folder. Only what needs no database was run.
 Sign-off's other checks (gatesim, equiv, frozen, layout, timing and the decks)
 were not run at 75abcf5, because the ECO's databases did not exist yet.
 
-Build `/var/cache/eco1-build` at commit b12857d, on the routed partition of
+The build in `build/` at commit b12857d, on the routed partition of
 a release 1.3 build at ea09792:
 
 | check | result |
