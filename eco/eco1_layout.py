@@ -302,21 +302,6 @@ def main():
     for tie in ties:
         tie.setDoNotTouch(True)
 
-    # register names of the patched synthesis
-    # Renamed here, ahead of the comparison of pins below, the registers'
-    # clock and data nets count as touched and are routed again (6 nets in
-    # the recorded run).
-    renames = dict(RENAMES)
-    renames[chosen["read_limited"].getName()] = READ_FLAG
-    renames[chosen["correction_limited"].getName()] = CORRECTION_FLAG
-    for old, new in renames.items():
-        inst = block.findInst(old)
-        if inst is None or block.findInst(new) is not None or not inst.rename(new):
-            fail(f"{old} cannot be renamed {new}")
-        lines.append(f"renamed {old} -> {new}")
-    with open(os.path.join(os.path.dirname(result), "eco1_renames.txt"), "w") as channel:
-        channel.write("".join(f"{old} -> {new}\n" for old, new in renames.items()))
-
     # every net whose pins changed is routed again
     touched = []
     for net in block.getNets():
@@ -328,6 +313,21 @@ def main():
     lines.append(f"{len(touched)} nets with changed pins: " + " ".join(sorted(net.getName() for net in touched)))
     with open(os.path.join(os.path.dirname(result), "eco1_touched_nets.txt"), "w") as channel:
         channel.write("\n".join(sorted(net.getName() for net in touched)) + "\n")
+
+    # register names of the patched synthesis
+    # Renamed after the comparison of pins, so that the registers' clock and
+    # data nets keep their wires. The run of runs/eco_1.rst renamed them
+    # first and routed 6 such nets again.
+    renames = dict(RENAMES)
+    renames[chosen["read_limited"].getName()] = READ_FLAG
+    renames[chosen["correction_limited"].getName()] = CORRECTION_FLAG
+    for old, new in renames.items():
+        inst = block.findInst(old)
+        if inst is None or block.findInst(new) is not None or not inst.rename(new):
+            fail(f"{old} cannot be renamed {new}")
+        lines.append(f"renamed {old} -> {new}")
+    with open(os.path.join(os.path.dirname(result), "eco1_renames.txt"), "w") as channel:
+        channel.write("".join(f"{old} -> {new}\n" for old, new in renames.items()))
 
     for net in touched:
         wire = net.getWire()
