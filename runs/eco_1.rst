@@ -93,7 +93,8 @@ each net whose pins changed, ``global_route -end_incremental`` and
 renamed registers' pins, among them two clock leaves and
 ``eco_clock_split_net_5``. Those six changed only in name, because the
 script renamed the registers before it compared the nets' pins, and they
-should have kept their wires. The router also redrew 20 untouched
+should have kept their wires. Since a6fbe2a the script renames them after the
+comparison; that version was not run. The router also redrew 20 untouched
 neighbours. Detailed routing ended with no violation (14 minutes).
 
 Wire of the 66 nets, from ``make eco1-layout-check``:
