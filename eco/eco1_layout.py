@@ -317,7 +317,7 @@ def main():
     # register names of the patched synthesis
     # Renamed after the comparison of pins, so that the registers' clock and
     # data nets keep their wires. The run of runs/eco_1.rst renamed them
-    # first and routed 6 such nets again.
+    # first and routed 7 such nets again.
     renames = dict(RENAMES)
     renames[chosen["read_limited"].getName()] = READ_FLAG
     renames[chosen["correction_limited"].getName()] = CORRECTION_FLAG

@@ -89,13 +89,17 @@ Routing
 ``global_route -start_incremental``, the edits, ``odb::dbWire_destroy`` on
 each net whose pins changed, ``global_route -end_incremental`` and
 ``detailed_route`` routed 66 nets again: the 24 register bits, 23 new nets,
-11 spare tie nets, the valid and its buffered branch, and 6 nets on the
-renamed registers' pins, among them two clock leaves and
-``eco_clock_split_net_5``. Those six changed only in name, because the
-script renamed the registers before it compared the nets' pins, and they
-should have kept their wires. Since a6fbe2a the script renames them after the
-comparison; that version was not run. The router also redrew 20 untouched
-neighbours. Detailed routing ended with no violation (14 minutes).
+11 spare tie nets, the valid and its buffered branch, and 6 more on the
+renamed registers' pins. Seven of the 66 changed only in the names of their
+pins, because the script renamed the registers before it compared the nets'
+pins: three clock nets (``clknet_leaf_10``, ``clknet_leaf_27`` and
+``eco_clock_split_net_5``), ``_01710_``, ``net164``,
+``u_period_table.covariance[36]`` and ``spare_rls_4_hi``. They should have
+kept their wires. Since a6fbe2a the script renames the registers after the
+comparison, and its trial run touched 59 nets, without those seven.
+
+The router also redrew 20 untouched neighbours. Detailed routing ended with
+no violation (14 minutes).
 
 Wire of the 66 nets, from ``make eco1-layout-check``:
 
