@@ -96,7 +96,9 @@ pins: three clock nets (``clknet_leaf_10``, ``clknet_leaf_27`` and
 ``eco_clock_split_net_5``), ``_01710_``, ``net164``,
 ``u_period_table.covariance[36]`` and ``spare_rls_4_hi``. They should have
 kept their wires. Since a6fbe2a the script renames the registers after the
-comparison, and its trial run touched 59 nets, without those seven.
+comparison. Its trial run into ``build/eco1/rerun`` (not signed off)
+touched 59 nets, without those seven, redrew 19 neighbours and left 1
+antenna violation, so ``eco1_check.py`` fails it too.
 
 The router also redrew 20 untouched neighbours. Detailed routing ended with
 no violation (14 minutes).
