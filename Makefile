@@ -463,5 +463,6 @@ scan-spares-bad:
 -include scripts/figures.mk
 -include formal/proofs.mk
 -include tests/survivors.mk
+-include eco/eco1.mk
 
 endif

@@ -1,0 +1,134 @@
+# ECO 1
+
+ECO 1 drops every RLS update whose prediction error is at either limit
+(Kaval-TDC specification, ECO 1). The frozen release 1.3 sources stay as they
+are. `eco1.patch` changes the engine, the model, the model tests, the vector
+generators, the corner run, the specification and the integration notes.
+`make eco1-src` applies it to a copy in `build/eco1/src` and generates that
+copy's vectors again. The patch adds `tests/rls_engine_limits_tb.sv`, a bench
+of the engine alone.
+
+## Targets
+
+| target | what it does |
+|---|---|
+| `eco1-src` | copies rtl, model, tb, tests and doc, applies the patch with `git apply` (no fuzz), generates the vectors again |
+| `eco1-vectors-release` | the repository's generators, unpatched, give the locked vectors byte for byte |
+| `eco1-model` | the patched model's tests |
+| `eco1-engine` | the engine bench: update_valid, update_column and theta' checked at every edge where an event is in the last stage |
+| `eco1-bench` | the chip bench on the copy, every run of the top's and the partition's benches |
+| `eco1-mutants` | ten mutants of the changed logic, each run on the engine bench and on `rls_corners` |
+| `eco1-synth` | the patched partition by `flow/synth.tcl`, into `build/eco1/tdc_quadrant/1_synth.v` |
+| `eco1-function` | sign-off's design and bench checks of both ECO configurations |
+| `eco1-bad` | refusals: a patch on a changed engine, the release's engine, a flag one stage early, the patched vectors taken for the locked ones |
+| `eco1-bench-wide` | `rls_row0_wide` and `rls_row63_wide` with the release's 3% rings, tracked and untracked |
+| `eco1-bench-wide-bad` | the release's engine must fail both wide runs untracked |
+| `eco1-import` | copies a release build's routed partition into `build/tdc_quadrant` (`ECO1_FROM=folder`) |
+| `eco1-layout` | the metal-only change on spare cells, `eco/eco1_layout.py`, into `build/eco1/tdc_quadrant/6_final.odb`, `.def` and `.v` |
+| `eco1-layout-check` | no cell added, removed, moved, resized or turned, li1, mcon and the supply wiring unchanged, wire of the touched nets by layer |
+| `eco1-layout-check-bad` | a moved, a resized and an added cell must be refused |
+| `eco1-timing` | the engine's worst paths before and after, setup at ss and hold at ff, on each layout's own extraction |
+| `eco1-gds`, `eco1-views` | GDS by the method of `flow/gds.mk`, abstract and timing views as for a release |
+| `eco1-signoff-quadrant` | the partition's sign-off run into `build/signoff/tdc_quadrant-eco1` |
+
+## Layout
+
+`eco/eco1_layout.py` makes the change on a copy of release 1.3's routed
+partition by connecting spare cells of the RLS engine region alone. It
+finds the 24 `gain_error` registers by name and the valid register behind
+`update_valid`, and moves behind the new gate exactly those loads of the
+valid whose logic reaches only the period table's `theta` and `covariance`
+data inputs. Each new cell takes the free spare of its type in the region
+nearest to the mean of the cells that it joins and that are already fixed,
+from the register bits towards the gate. The valid register and the two
+spare flip-flops take the patched synthesis's register names. The touched
+nets are routed again with `global_route -start_incremental`,
+`odb::dbWire_destroy`, `global_route -end_incremental` and
+`detailed_route`, and no cell is added, moved or resized.
+
+The run, its figures and what failed are in the run record ECO 1 on the
+routed partition (`runs/eco_1.rst`). The layout is not signed off: the
+`nor4_1` and `nand4_1` spares, two to a group, spread the compare over four
+groups up to 320 um apart, which breaks the slew, capacitance and antenna
+limits although the paths meet timing.
+
+## Databases
+
+The configurations in `signoff/eco1` include the release's limits files and
+read the copy. They expect these files, which the layout ECO will write.
+
+| level | start ([frozen]) | ECO result |
+|---|---|---|
+| partition | `build/tdc_quadrant/6_final.odb` | `build/eco1/tdc_quadrant/6_final.odb`, `6_final.gds`, `views/` |
+| top | `build/kaval_tdc/6_final.odb` | `build/eco1/kaval_tdc/6_final.odb`, `6_final.gds` |
+
+The partition keeps its base layers, pins and outline, and its `files.synth`
+is the patched synthesis. The top keeps its ports, netlist, clock tree,
+placement, pins, outline and every layer, and its level check reads the
+partition's ECO run at `build/signoff/tdc_quadrant-eco1/report.json`.
+
+## Results
+
+The build in `build/` at commit 75abcf5, with no layout in the build
+folder. Only what needs no database was run.
+
+| check | result |
+|---|---|
+| `make eco1 eco1-bad eco1-function` | passed, 53 s |
+| model tests | 27 passed |
+| engine bench | 56 events, 28 written, 28 dropped |
+| chip bench on the copy | 13 of 13 runs passed |
+| own mutants of the changed logic | 10 of 10 caught by both benches |
+| sign-off design and bench, both levels | 15 of 15 items passed each |
+| sign-off mutants, partition | 29 of 30, control 18 of 20, 70 s; five draws in the new logic, all caught |
+| sign-off mutants, top | 26 of 30, control 19 of 20, 348 s; two draws in the new logic, both caught |
+| sign-off coverage | partition 97.6% lines, 95.7% branches; top 98.4%, 97.4% |
+| synthesis of the partition | 22,302 cells, 4,701 flip-flops (release sources: 22,290 and 4,699) |
+
+Sign-off's other checks (gatesim, equiv, frozen, layout, timing and the decks)
+were not run at 75abcf5, because the ECO's databases did not exist yet.
+
+The build in `build/` at commit b12857d, on the routed partition of
+a release 1.3 build at ea09792:
+
+| check | result |
+|---|---|
+| `make eco1-bench eco1-synth` | 13 of 13 runs passed, synthesis unchanged |
+| `make eco1-bench-wide`, `eco1-bench-wide-bad` | 2 listed misses as below, untracked both pass; the release's engine refused on both |
+| `make eco1-layout` | 23 spares connected, 66 nets routed again, no routing violation, 865 s |
+| `make eco1-layout-check` | fails: no cell changed, but 2 antenna violations (0 before) and 109 `mcon` vias placed against 97 removed |
+| `make eco1-gds`, `eco1-views` | GDS and its check passed; abstract and three timing views, 752 check arcs each, on sign-off's extraction |
+| `make eco1-layout-check-bad` | the moved, resized and added cells refused |
+| `make eco1-timing` | setup +2.571 ns into the new flags at ss; hold +0.030 ns at ff on the valid's scan path |
+| sign-off of the partition | SIGNOFF FAIL: antenna, electrical and record fail, 27 checks pass, among them equiv, frozen, slack, routing, LVS and DRC |
+
+The record check fails because `runs/signoff.csv` has no row for
+`tdc_quadrant-eco1`, and none was recorded for a layout that is not signed
+off. The top's ECO stage was not run.
+
+The release's vectors hold reference events at the error limit in every run
+(42 in `workload`, 205 in `rls_extremes`), so the patched design cannot pass
+them, and the copy's vectors are generated again by the patched model. With
+the rings of `rls_row0` and `rls_row63` spread by 3%, as in the release,
+columns more than 2.05% from `INIT_PERIOD` never updated and the reference
+pixels stayed 12,750 units (3.2 ns) from the delay against a tolerance of
+2,000. The patch spreads them by 1.5%, and they come within 1,207 and 1,481
+units. The corner run's divider case relied on a limited error and now starts
+from `INIT_PERIOD` = 81,860, where its error is -7,312,980.
+
+The release's 3% rings stay in the bench beside the 1.5% runs, as
+`rls_row0_wide` and `rls_row63_wide`, with vectors from the patched model.
+Their columns beyond the capture range keep `INIT_PERIOD`, and their
+reference pixels stay up to 12,750 and 14,250 units from the delay. Tracked,
+each run stops on the bench's tolerance of 2,000 in frame 6, so both are
+listed misses of `make eco1-bench-wide`. Run with `+untracked`, the same
+vectors pass beat for beat against the model, and the bench prints the
+distance as the figure `reference_distance`. The wide runs are not in the
+configurations' bench lists, whose `rls_row0` and `rls_row63` use 1.5%.
+
+| run | rings | tracked | untracked | reference distance |
+|---|---|---|---|---|
+| `rls_row0` | 1.5% | pass | | 1,207 |
+| `rls_row63` | 1.5% | pass | | 1,481 |
+| `rls_row0_wide` | 3% | miss, column 48 at -9,750 in frame 6 | pass | 12,750 |
+| `rls_row63_wide` | 3% | miss, column 32 at +9,375 in frame 6 | pass | 14,250 |
