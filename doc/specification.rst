@@ -1124,26 +1124,26 @@ part for each group.
    * - ``kaval_tdc``
      - ``sequencer``
      - registers ``u_readout_sequencer.*`` and ``u_command_parser.*``
-     - 149
+     - 224
      - 1
      - 15
      - 97.6
    * - ``kaval_tdc``
      - ``capture``
      - capture band, y 1,850.00 to 1,901.68 um
-     - 1,937
+     - 1,907
      - 2
      - 30
      - 195.2
    * - ``kaval_tdc``
      - ``merger``
      - merger band, y 2.72 to 152.32 um
-     - 9,749
+     - 9,748
      - 8
      - 120
      - 780.7
 
-The counts are those of the spare-cell build (flow at commit 54c44f1).
+The counts are those of release 1.3 (commit 39bd5f1).
 The partition holds 11 groups (165 cells, 1,073.5 um2), and so does the
 top, where they bring placement to 77.76% of the core and leave the merger
 band at 54.1%. The partition's placement must stay within the floorplan

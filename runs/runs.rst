@@ -700,3 +700,23 @@ is global routing's, in tracks. Area is the die.
      - clean
      - 518.42 x 932.96
      - ECO 1 on the routed partition
+   * - release 1.3 first builds, two fresh clones side by side
+     - ea09792
+     - partition SIGNOFF PASS (29 passed) in both; both stopped at the top's global route on 3 tracks in a cell against the cap of 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,184.08 x 2,094.40
+     - Release 1.3
+   * - release 1.3 builds, two fresh clones side by side
+     - 39bd5f1
+     - both levels SIGNOFF PASS (29 and 31 passed) in both; every own check passed; every stage's result and the hand-off byte-identical
+     - +0.308
+     - 0
+     - +0.073
+     - 
+     - clean
+     - 2,184.08 x 2,094.40
+     - Release 1.3

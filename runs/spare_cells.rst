@@ -138,3 +138,17 @@ Own checks
        and 588, no mismatch
    * - ``scan-sim-top``, the other own checks
      - not run, since the top was not routed
+
+After this build
+----------------
+
+Both failures of the partition's sign-off were mended before release 1.3.
+The spare flip-flops now take the clock of most registers in their region,
+which in the partition is a clock gate's output (``engine_clk`` for the RLS
+engine's eight), so they no longer toggle on the free branch of ``clk``;
+the release builds read 9.337 mW at tt against the recorded 9.336 mW. The
+ECO now judges capacitance 3% under each limit in the partition and puts a
+buffer beside each driver over it. On this build's antenna-stage database
+with those settings, the round flagged ``_16927_/Y`` with two others and
+buffered them, and its own extraction then showed no capacitance violation
+under the scaled limits (run record Release 1.3).

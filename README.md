@@ -11,9 +11,59 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level, final layout](runs/kaval_tdc_layout.png)
 
-The latest release is 1.2, commit 61ab752 (`runs/release_1_2.rst`); release
-1.1 is commit a30bf75 (`runs/release_1_1.rst`) and release 1.0 commit
-e25515f (`runs/release_1_0.rst`).
+The latest release is 1.3, commit 39bd5f1 (`runs/release_1_3.rst`); release
+1.2 is commit 61ab752 (`runs/release_1_2.rst`), release 1.1 commit a30bf75
+and release 1.0 commit e25515f. ECO 1, the first metal-only change on
+release 1.3, is in progress and not signed off (`runs/eco_1.rst`).
+
+## Release 1.3
+
+| item | value |
+| --- | --- |
+| commit | 39bd5f1 |
+| run | two fresh clones side by side, `make signoff SIGNOFF_ARGS="-j 4"`, `make handoff`, `make stage-hashes`, `make figures` |
+| verdicts | partition SIGNOFF PASS (29 passed) and top SIGNOFF PASS (31 passed) in both builds; `make signoff: every step passed` (every own check, `views-agreement` included), `make handoff`, `make stage-hashes` and `make figures` passed in both; every stage's result (67 hashes) and the hand-off folder (36 files) byte-identical |
+| record | `runs/release_1_3.rst` (wall times, verdicts, figures, the first builds at ea09792 that stopped at the top's congestion cap) |
+
+Changes since release 1.2, each for a finding of the review of release 1.2
+(Kaval-TDC design review, R31 to R35):
+
+- Partition views (R31) hold setup and hold arcs as tables over the clock
+  and data pins' slews, and clock-to-output arcs over clock slew and load,
+  so that the top's timer takes the slews that its layout gives. The
+  agreement check takes the five worst paths of every port group in each
+  direction.
+- Budgets (R32) stand in one table, from which one generator writes the
+  budget SDC's lines, the sign-off port entries and the specification's
+  table, checked in CI; each group's sign-off entry now binds its ports.
+- ECO (R33): a round repairs slack under its margins and the last round
+  fails below them; the partition's rounds read the budget SDC and repair
+  hold to 0.06 ns and capacitance to 3% under each limit.
+- Congestion (R34): caps by the stated rule from release 1.3's top and
+  three placements of it, and a missing report passes only on its route's
+  own zero overflow.
+- Spare cells (R35): 11 groups of 15 in each level (1,073.5 um2), spread
+  over the lanes and the RLS engine in the partition and over the capture
+  band, the sequencer and the merger band at the top.
+
+Before and after (release 1.2 from its release builds; release 1.3 from its
+release builds; ECO 1 from its trial on release 1.3's partition, not signed
+off):
+
+| figure | release 1.2 | release 1.3 | ECO 1 trial |
+| --- | --- | --- | --- |
+| partition cells placed / spares | 23,752 / 0 | 23,867 / 165 | unchanged cells, 23 spares used |
+| top cells placed / spares | 18,902 / 0 | 19,104 / 165 | not run |
+| partition utilization, placement / routed | 53.60% / 56.35% | 53.83% / 56.56% | unchanged |
+| top utilization at placement | 77.74% | 77.76% | not run |
+| setup at ss / hold at ff, partition (sign-off) | +0.358 / +0.049 ns | +0.346 / +0.067 ns | +0.346 (engine) / +0.029 ns, electrical and antenna failed |
+| setup at ss / hold at ff, top (sign-off) | +0.213 / +0.078 ns | +0.308 / +0.073 ns | not run |
+| setup at ss / hold at ff, flat on the hand-off | +0.213 / +0.058 ns | +0.308 / +0.067 ns | not run |
+| views' worst gap, view minus flat, ss setup / ff hold | +28 / -41 ps (worst path each way; the check then counted the launch reference twice in hold) | -12 / +2 ps (five worst paths of each of seven port groups, each way; into a partition +5 / -1 ps) | not run |
+| power at tt, partition / top (sign-off) | 9.336 / 126.626 mW | 9.337 / 126.293 mW | not run |
+| congestion, first route: RAM north edges, front end, RAM3 port 1, elsewhere, worst cell | 20, 0, 0, 0 cells, 1 track | 20, 2, 0, 1 cells, 3 tracks (caps 34, 6, 2, 11, 5) | not run |
+| partition ECO, first round: buffers, resized, diodes | 7 clock splits, 2, 4 | 8 clock splits and 5 hold buffers, 1, 3 | 23 spares connected, 66 nets routed again |
+| top ECO: setup at ss before / after each round | +0.006 / +0.169 / +0.214 / +0.214 ns | -0.184 / +0.020 / +0.192 / +0.310 ns | not run |
 
 ## Release 1.2
 
@@ -126,36 +176,36 @@ Changes since release 1.0, each for a finding of the review of release 1.0
 
 ## Targets and results
 
-Figures are from the release 1.2 builds (commit 61ab752,
-`runs/release_1_2.rst`), which gave the same figures, unless a row names
-release 1.1 (commit a30bf75), whose figure was not read again.
+Figures are from the release 1.3 builds (commit 39bd5f1,
+`runs/release_1_3.rst`), which gave the same figures, unless a row names
+an earlier release, whose figure was not read again.
 Figures resting on the typical-only RAM model or on the front end's own
 views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.358 ns (with its budgets); top +0.213 ns | sign-off, both levels | met |
-| hold at ff | partition +0.049 ns; top +0.078 ns | sign-off, both levels | met |
-| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.213 ns (ss), hold +0.058 ns (ff) | `make flat-timing` on `build/handoff/`, both modes at three corners | met |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | setup / hold at ss +2.341 / +0.260 ns, tt +5.005 / +0.451 ns, ff +6.057 / +0.567 ns, alike in sign-off and on the hand-off | `make frontend-margin` (24 passed), func (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | setup / hold at ss +6.656 / +1.656 ns, ff +9.348 / +0.286 ns, alike in sign-off and on the hand-off | `make frontend-margin`, func (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.346 ns (with its budgets); top +0.308 ns | sign-off, both levels | met |
+| hold at ff | partition +0.067 ns; top +0.073 ns | sign-off, both levels | met |
+| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.308 ns (ss), hold +0.067 ns (ff) | `make flat-timing` on `build/handoff/`, both modes at three corners | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | setup / hold at ss +2.499 / +0.129 ns, tt +5.026 / +0.406 ns, ff +6.055 / +0.540 ns, alike in sign-off and on the hand-off | `make frontend-margin` (24 passed), func (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | setup / hold at ss +6.852 / +1.877 ns, ff +9.414 / +0.351 ns, alike in sign-off and on the hand-off | `make frontend-margin`, func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
-| partition utilization 54% | 53.60% at placement with its port buffers, 56.35% routed (floorplan check window 53 to 54%; release 1.1: 54.68% and 57.33%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | met at placement |
+| partition utilization 54% | 53.83% at placement with its port buffers and 165 spare cells, 56.56% routed (floorplan check window 53 to 54%; release 1.2: 53.60% and 56.35%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | met at placement |
 | static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.584%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
-| static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.584% | `make frontend-ir` (estimate) | met |
+| static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.583% | `make frontend-ir` (estimate) | met |
 | clock slew 150 ps at tt | sign-off clocks passed at both levels (release 1.1: partition 97.5 ps, top 106.2 ps) | sign-off clocks | met |
-| electrical limits | both levels clean, and the ECO's last round found no violation on its own extraction | sign-off electrical, ECO | met |
-| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on the release 1.2 top, margins at least 0.408 ns (max) and 0.052 ns (min); func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
+| electrical limits | both levels clean, and the ECO's last round found no violation on its own extraction (the partition's capacitance judged 3% under each limit) | sign-off electrical, ECO | met |
+| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on the release 1.2 top, margins at least 0.009 ns (max, `cfg_ref_row[3]`) and 0.036 ns (min, `stamp_data[23]`); budget SDC, sign-off entries and specification written from one table; func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
 | coverage 90%, mutants | top: 28 of 30 and 19 of 20 mutants (lines 98.4%, branches 97.4% at release 1.1); partition: 30 of 30 and 18 of 20 | sign-off, both levels | met |
 | gate-level simulation from random starts | 24 of 24 at each level | sign-off gatesim | met |
 | DRC and LVS | no marker at either level, LVS clean | sign-off | met |
-| about 77,000 cells placed | release 1.1: 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells; the partition now places 23,751 | sign-off placed_cells and all_levels_cells | over the estimate, see below |
+| about 77,000 cells placed | release 1.1: 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells; the partition now places 23,867 with its spares | sign-off placed_cells and all_levels_cells | over the estimate, see below |
 | partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,160 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
 
 The requirements' estimate of 16,000 cells a partition was made for two RLS
@@ -194,56 +244,65 @@ those files is refused unless `HANDOFF_DIRTY=1` marks the folder, and
 
 ## Status
 
-Figures below are from the release 1.2 builds (commit 61ab752) unless a
+Figures below are from the release 1.3 builds (commit 39bd5f1) unless a
 line names another run.
 
 Closed: specification, RTL (frozen at commit 12be263, then changed at commit
 8c5c457 for the top's worst path, with the bench, the clock-gate check and
 two proofs in CI), bench with coverage, mutants and the clock-gate check in
 CI, constraints, scan and its shift simulations, the four-state simulation,
-both levels from RTL to a signed-off GDS in releases 1.0, 1.1 and 1.2, the
+both levels from RTL to a signed-off GDS in releases 1.0 to 1.3, the
 hand-off folder with its constraint lists, file list and checksums checked,
 early and late front-end views with sign-off's margins carried in the
-hand-off, the front end's current in the hand-off, the partition's views on
-sign-off's extraction with derated check arcs, the congestion cap by hot
-spot, the repeated clock trunk and the ECO's antenna repair at their causes
-(review findings R25 and R26), the tool versions and outside files listed,
-the integration notes, the partition's port budgets chosen on the release
-1.2 top, a layout that rebuilds byte for byte (release 1.2's two builds agree at every stage), and the partition
-at 53.60% of its core at placement.
+hand-off, the front end's current in the hand-off, the repeated clock trunk,
+the tool versions and outside files listed, the integration notes, and, in
+release 1.3, the review findings R31 to R35: partition views with
+slew-indexed arcs (five worst paths of every port group within 12 ps of flat timing), one source for the port budgets with
+each group held to its own budget by sign-off, the ECO's margins checked in
+its last round and the partition's hold margin set from the measured spread
+(sign-off hold +0.067 ns, against +0.049 ns in release 1.2), congestion caps
+by the stated rule with a missing report refused unless its route logged no
+overflow, and spare cells in both levels (11 groups of 15 each, the
+partition at 53.83% of its core at placement).
 
 Open:
-- The partition views against flat timing: `make views-agreement` fails on
-  the release layout, with the worst paths into a partition 28 ps (ss
-  setup) and -41 ps (ff hold) apart against 20 ps, so `make signoff` ends
-  failed on that own check (run record Release 1.2, Partition views and
-  flat timing).
+- ECO 1 (drop an RLS update whose error is at either limit) is made in
+  metal on release 1.3's partition as a trial and is not signed off: its
+  sign-off passes equivalence, frozen base layers, timing, routing, LVS and
+  DRC, and fails electrical (36 pins, the worst a spare `nor4_1` driving
+  80 fF against 20 fF) and antenna (2 nets). The RLS engine's spares hold
+  two 4-input gates a group, so the compare spans four groups up to 320 um
+  apart; the set that would carry it (8 `nand4` and 8 `nor4` within about
+  50 um of the `gain_error` registers, or stronger drives with buffers) is
+  in the run record ECO 1 on the routed partition. The top's ECO stage and
+  release 1.3.1 are not made. Connecting a spare's open output adds a
+  contact below met1, so the spares as drawn cannot give a change in met1
+  and above only.
+- ECO 1 narrows what the period tracking can capture: a column more than
+  about 2% off `INIT_PERIOD` never updates, since its first errors all lie
+  at the limit. The patched bench keeps the release's 3% rings as runs that
+  stop on the bench's reference tolerance (12,750 and 14,250 units against
+  2,000), listed as misses in `eco/README.md`.
 - The clock targets of review finding R17 (partition insertion at most
   2.2 ns, top at most 3.5 ns, at most 32 balance buffers, 20% less clock
-  power at each level). Trees that met the insertion targets moved the clock
-  gates to the leaves and raised the clock power; the best trial reached
-  2.160 ns routed in the partition at 4.96 against 2.80 mW of clock power.
-  The top's mean register arrival rose to 5.28 ns at ss with the
-  repeated trunk and the branch repeaters.
+  power at each level).
 - The ECO's setup repair still neither inserts nor removes buffers
-  (GRT-0703 on a routed database), so the ECO can only size cells.
+  (GRT-0703 on a routed database), so the ECO can only size cells and cut
+  nets for slew.
 - Whether repair on global-route parasitics could take the ECO's
-  routed-slew cuts away was not settled; the cut nets were not timed on
-  their global routes.
-
+  routed-slew cuts away was not settled.
 Weaknesses:
-- The top's worst setup path, from `ts_ready` (6.0 ns after the registers'
-  mean) through five gates and eight wire buffers to the pitch-3 copies of
-  the FIFO entries' clock gates, which see the clock 1.75 ns before the
-  registers' mean, keeps 13 ps over the 0.2 ns target (+0.213 ns), and only
-  after the ECO's second round. Synthesis did not keep `ts_ready` at the
-  enable's last term. Repair to 0.05 ns before routing ended at +0.052 ns,
-  so the 0.3 ns margin stays.
-- The partition views' pin slews are fixed numbers measured on one top
-  layout (0.09, 0.06 and 0.04 ns on `clk`, 0.08 ns on data), and go stale
-  when the top's buffering changes.
-- The partition's hold at ff is +0.049 ns with the budgets chosen on the
-  release top, 1 ps under the 0.05 ns that the top keeps.
+- The congestion caps are loose where placements differ most: the spread
+  over four placements of release 1.3's top gives the RAM north edges 34
+  cells, cells outside the named spots 11 and the worst cell 5 tracks. A
+  spot in the channel between the first two partitions (x 517 to 552 um,
+  y 593 to 607 um) shows in three of the four placements and is not yet
+  named. The spare cells of the capture region and the sequencer stand in
+  or beside the recorded hot spots; the placement does not keep them out.
+- The top's worst setup path runs from `ts_ready` to the pitch-3 copies of
+  the FIFO entries' clock gates, and the top's setup before the ECO read
+  -0.184 ns on the antenna stage's extraction; the ECO's rounds
+  bring it over the 0.2 ns margin.
 - The credit-bound proof assumes three rules on the quadrants'
   `stamp_valid`; the proofs run on the RTL only, and the entry-enable proof
   needs the repository's history (commit 433aee6).
@@ -257,10 +316,13 @@ Weaknesses:
 - The ECO turns an `and2_0` that abuts an `a32oi_1` into an `and2_1`
   (npc.2); other abutting pairs that break npc.2 are found only by
   sign-off's DRC.
+- A used spare flip-flop is a plain flip-flop outside the scan chains, which
+  the floorplan check and the scan shift run refuse until the change records
+  it; the spare flip-flops at the top are on the free `clk`.
 - The front end's window is timed 10% wider on each side than the
   specification's (0.90 to 4.95 ns) in sign-off, since sign-off takes views
-  that are alike at every corner as typical-only; the hand-off now carries
-  the same margins.
+  that are alike at every corner as typical-only; the hand-off carries the
+  same margins.
 - Sign-off's IR gives each RAM 6.3 mA, the limits' macro_mw of 7.2 mW on top
   of the 4.17 mW that the RAM's view states, which errs on the safe side for
   the drop and overstates the RAMs' power.
