@@ -36,6 +36,10 @@ def center(inst):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
 def mean(points):
     if not points:
         fail("no point to take the mean of")
@@ -77,7 +81,7 @@ def endpoints(iterm, seen):
     return found
 
 
-def classify(found, engine_gate):
+def classify(found):
     write = any(PERIOD_TABLE.search(pin.rsplit("/", 1)[0]) and pin.endswith("/D") for pin in found)
     other = any(
         not pin.endswith(("/SCD", "/SCE")) and not (PERIOD_TABLE.search(pin.rsplit("/", 1)[0]) and pin.endswith("/D"))
@@ -86,7 +90,7 @@ def classify(found, engine_gate):
     return write, other
 
 
-def write_loads(net, engine_gate):
+def write_loads(net):
     """loads of the valid net whose logic reaches only the period table's writes"""
     moved = []
     kept = []
@@ -96,7 +100,7 @@ def write_loads(net, engine_gate):
         inst = load.getInst()
         name = f"{inst.getName()}/{load.getMTerm().getName()}"
         found = endpoints(load, set())
-        write, other = classify(found, engine_gate)
+        write, other = classify(found)
         if is_sequential(inst.getMaster()):
             kept.append((name, "register input"))
         elif write and not other:
@@ -104,7 +108,7 @@ def write_loads(net, engine_gate):
         elif not write:
             kept.append((name, f"{len(found)} endpoints, none a period table write"))
         elif BUFFERS.match(inst.getMaster().getName()):
-            inner_moved, inner_kept = write_loads(output_of(inst).getNet(), engine_gate)
+            inner_moved, inner_kept = write_loads(output_of(inst).getNet())
             moved += inner_moved
             kept += inner_kept
         else:
@@ -168,7 +172,7 @@ def main():
     lines.append(f"engine clock gate {engine_gate.getName()}, valid net {valid_net.getName()}")
 
     # write enable loads of the valid
-    moved, kept = write_loads(valid_net, engine_gate)
+    moved, kept = write_loads(valid_net)
     if not moved:
         fail(f"no load of {valid_net.getName()} reaches the period table's writes")
     for name, why in kept:
@@ -240,11 +244,11 @@ def main():
         candidates = free.get(PREFIX + kind, [])
         if not candidates:
             fail(f"no free spare {kind} left in region {REGION} for {name}")
-        inst = min(candidates, key=lambda cell: (abs(center(cell)[0] - anchor[0]) + abs(center(cell)[1] - anchor[1]), cell.getName()))
+        inst = min(candidates, key=lambda cell: (manhattan(center(cell), anchor), cell.getName()))
         candidates.remove(inst)
         chosen[name] = inst
         places[name] = center(inst)
-        distance = (abs(center(inst)[0] - anchor[0]) + abs(center(inst)[1] - anchor[1])) / dbu
+        distance = manhattan(center(inst), anchor) / dbu
         lines.append(f"{name:20s} {inst.getName():28s} {kind:8s} at ({center(inst)[0] / dbu:.2f}, {center(inst)[1] / dbu:.2f}) "
                      f"{distance:.1f} um from its anchor")
 
