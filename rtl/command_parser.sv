@@ -1,5 +1,6 @@
 module command_parser (
   input  logic        clk,
+  input  logic        reset_next,
   input  logic        reset,
   input  logic        cmd_valid,
   input  logic [31:0] cmd_data,
@@ -106,8 +107,10 @@ module command_parser (
   end
 
   // link held while the buffer is full
+  // Ready drops one edge ahead of the reset, so that no word is taken at the
+  // edge where the parser is reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       cmd_ready <= 1'b0;
     end
     else begin

@@ -14,6 +14,7 @@ module kaval_tdc (
   output logic [39:0]  scan_out
 );
 
+  logic         reset_next;
   logic         reset;
   logic         quadrant_rst_n;
 
@@ -70,6 +71,7 @@ module kaval_tdc (
   reset_pipeline u_reset_pipeline (
     .clk            (clk),
     .rst_n          (rst_n),
+    .reset_next     (reset_next),
     .reset          (reset),
     .quadrant_rst_n (quadrant_rst_n)
   );
@@ -77,6 +79,7 @@ module kaval_tdc (
   // command link
   command_parser u_command_parser (
     .clk                  (clk),
+    .reset_next           (reset_next),
     .reset                (reset),
     .cmd_valid            (cmd_valid),
     .cmd_data             (cmd_data),
