@@ -157,10 +157,13 @@ clock trunk channel. The top's Liberty states the block's timing from its
 The reset and ``shot_start`` rules are those of the specification
 (Kaval-TDC specification, reset and flow control). ``rst_n`` is active low
 and synchronous to ``clk``, and it is timed as a data input. It must be
-sampled low at 4 or more consecutive rising edges of ``clk``. Counting the first rising edge at which ``rst_n`` is sampled high
-as edge 1, ``cmd_ready`` and ``ts_valid`` are low after edges 1 and 2 and
-can rise after edge 3, so the first command word is transferred at edge 4
-at the earliest.
+sampled low at 4 or more consecutive rising edges of ``clk``. While it is
+sampled low, ``cmd_ready`` is low from the third such edge on and
+``ts_valid`` from the fourth, so a command word can still be transferred at
+the first two and a beat at the first three. Counting the first rising edge
+at which ``rst_n`` is sampled high as edge 1, ``cmd_ready`` and ``ts_valid``
+are low after edges 1 and 2 and can rise after edge 3, so the first command
+word is transferred at edge 4 at the earliest.
 
 ``shot_start`` is a one-cycle pulse, and it is taken only while the
 sequencer is idle. The first edge at which it can be taken after reset is
@@ -346,6 +349,10 @@ clock tree delay.
 The front end's clock pin is balanced as an ordinary sink at the mean
 register arrival of the top. The top GDS holds ``readout_frontend`` as an
 empty cell, which the chip fills with the front end's layout.
+
+The front end has no reset pin. A reset of the block can leave it acquiring,
+or frozen with a frame unread, and the sequencer's next ``shot`` pulse starts
+a new acquisition from either state.
 
 Estimates
 ---------

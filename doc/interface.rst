@@ -128,12 +128,15 @@ L other than 1, WRITE_CAL with L = 0, RLS_INIT with L other than 0), makes
 the packet malformed. A malformed packet is consumed with its L payload
 words and changes nothing, and the next word is taken as a header.
 
-``cmd_ready`` is low during reset and until the third rising edge with
-``rst_n`` sampled high, so the first word after reset is transferred at the
-fourth such edge at the earliest. It is also low while a calibration word
-waits for its RAM (below). It is high at every
-other time, so register writes, RLS initialise and malformed packets never
-wait.
+While ``rst_n`` is sampled low, ``cmd_ready`` is low from the third such
+edge on, so a word can still be transferred at the first two. It stays low
+until the third rising edge with ``rst_n`` sampled high, so the first word
+after reset is transferred at the fourth such edge at the earliest. With the
+RAM free, ``cmd_ready`` is low for the cycle after every calibration word, so
+the words of a WRITE_CAL payload are taken at most every second cycle. It is
+also low while a calibration word waits for its RAM (below). It is high at
+every other time, so register writes, RLS initialise and malformed packets
+never wait, except behind a calibration word.
 
 Registers
 ~~~~~~~~~
@@ -179,7 +182,7 @@ nothing.
      - ``ACQ_WINDOW``
      - 15:0
      - 80
-     - cycles from ``shot`` to ``freeze``
+     - cycles from ``shot`` to ``freeze``; 0 acts as 1
 
 Calibration RAMs
 ~~~~~~~~~~~~~~~~
@@ -205,11 +208,13 @@ Order where requests meet
        waits for the frame after
    * - RLS initialise during a frame
      - applied at the next frame start, before the period table is loaded;
-       two initialises before one frame start act once
+       an initialise accepted at the frame start or later is applied at the
+       frame start after; two initialises before one frame start act once
    * - calibration write during a frame
-     - the word waits in a one-word buffer until the frame's last read has
-       been launched; ``cmd_ready`` is low while the buffer is full; the
-       frame uses the old word
+     - the word waits in a one-word buffer and goes to the RAM at the edge
+       after the frame's last read is launched; ``cmd_ready`` is low while
+       the buffer is full, so the next word can be taken at the second edge
+       after that launch; the frame uses the old word
    * - calibration write just before a frame
      - a word accepted at least two edges before the frame's first read is
        used by that frame; later, by the next
@@ -250,7 +255,8 @@ pin; codes appear 1.0 to 4.5 ns after that pin. Its internal clock latency is
    * - ``shot``
      - in
      - 1
-     - one-cycle pulse: rings start
+     - one-cycle pulse: rings start and a new acquisition begins in any
+       state, also when a reset of the block left a frame unread
    * - ``freeze``
      - in
      - 1

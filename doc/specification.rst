@@ -156,15 +156,16 @@ With one engine, the two events of a read meet, and the engine takes lane 0
 in even frames and lane 1 in odd frames, counting frames from 0 after reset.
 Each column then updates every second frame.
 
-Each frame is decoded with one set of periods. At the frame start (the first
-read of the frame reaching the quadrant), the active period table is loaded
-from the RLS state. A pending RLS initialise is applied first: every column's
-state is set to ``INIT_PERIOD`` and ``INIT_COVARIANCE``, and the active table
-takes those values. The sequencer launches the first read of a frame no
-earlier than ``RLS_SETTLE`` = 48 cycles after the last read of the previous
-frame. An engine writes its update at most 40 cycles after the read of its
-event, so every update of a frame is written before the next frame start,
-however long ``ts_ready`` has held the readout back.
+Each frame is decoded with one set of periods. The frame start is the edge
+that launches the frame's first read, and the quadrant loads its active period
+table from the RLS state when that read reaches it. A pending RLS initialise
+is applied first: every column's state is set to ``INIT_PERIOD`` and
+``INIT_COVARIANCE``, and the active table takes those values. The sequencer
+launches the first read of a frame no earlier than ``RLS_SETTLE`` = 48 cycles
+after the last read of the previous frame. An engine writes its update at
+most 40 cycles after the read of its event, so every update of a frame is
+written before the next frame start, however long ``ts_ready`` has held the
+readout back.
 
 Configuration and commands
 --------------------------
@@ -173,10 +174,9 @@ Configuration registers are written by packets on the command link. A write
 changes the register's shadow value at the edge that accepts the packet's
 last word. Every frame start copies all shadow values into the active
 registers that the sequencer and the quadrants use, so a frame runs with one
-configuration. The frame start here is the edge that launches the frame's
-first read. A write accepted at that edge or later is applied at the next
-frame start. The ``ACQ_WINDOW`` in use for a shot is the active value at the
-time the shot is taken.
+configuration. A write accepted at a frame start or later is applied at the
+next frame start. The ``ACQ_WINDOW`` in use for a shot is the active value at
+the time the shot is taken.
 
 An RLS initialise is likewise held pending and applied at the next frame
 start, before the active period table is loaded.
@@ -232,9 +232,11 @@ start state, in the middle of traffic or not.
    * - after reset
      - state
    * - sequencer
-     - idle, no frame in progress, front-end pins low
+     - idle, no frame in progress, front-end pins low; the front end can be
+       left acquiring or frozen, and the next ``shot`` restarts it
    * - command parser
-     - waiting for a header; a packet cut by the reset is lost
+     - waiting for a header; a packet cut by the reset is lost, and so is a
+       calibration word still in the one-word buffer when the reset acts
    * - registers
      - reset values (Kaval-TDC interface), nothing pending
    * - RLS state
@@ -246,8 +248,9 @@ Counting from the first rising edge at which ``rst_n`` is sampled high as
 edge 1, ``cmd_ready`` and ``ts_valid`` are low after edges 1 and 2 and can
 rise after edge 3. The first command word is therefore transferred at edge 4
 at the earliest, and ``shot_start`` is taken when it is sampled at edge 3 or
-later. While ``rst_n`` is sampled low, both outputs are low from the third
-such edge on.
+later. While ``rst_n`` is sampled low, ``cmd_ready`` is low from the third
+such edge on, and ``ts_valid`` from the fourth. A beat transferred at the
+first three belongs to the frame that the reset cuts.
 
 Pipeline and latency
 --------------------
