@@ -307,7 +307,8 @@ clean-quadrant:
 
 # Full sign-off from a clean checkout: both levels to GDS, the command on
 # each (the partition first, since the top reads its run), then the
-# project's own checks. Every step runs, and the target fails if any did.
+# project's own checks, and ECO 1 beside them. Every step runs, and the
+# target fails if any did.
 .PHONY: signoff signoff-quadrant signoff-top own-checks
 SIGNOFF_ARGS ?= -j 4
 
@@ -319,13 +320,25 @@ signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 
 own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan check-spares clock-report check-budgets check-scan-inputs gate-check gate-check-fault
 
+# ECO 1's steps (eco/eco1.mk) read only the routed databases and views and
+# write under build/eco1, so they run beside the others once both levels
+# are laid out.
+SIGNOFF_LAYOUTS := $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds $(QUADRANT_VIEWS) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+SIGNOFF_FAILED := build/signoff_failed.txt
+
+.PHONY: layouts
+layouts: $(SIGNOFF_LAYOUTS)
+
 signoff:
-	@failed=""; \
-	for step in signoff-quadrant signoff-top own-checks; do \
-	  $(MAKE) -k $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	@$(MAKE) --no-print-directory layouts || { echo "make signoff: failed: layout"; exit 1; }
+	@rm -f $(SIGNOFF_FAILED)
+	@{ for step in signoff-quadrant signoff-top own-checks; do \
+	    $(MAKE) -k $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	  done; } & \
+	$(MAKE) -k eco1-signoff || echo eco1-signoff >> $(SIGNOFF_FAILED); \
+	wait
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff: every step passed"
 
 # SHA-256 of every stage's result of both levels and of the hand-off folder,
 # so that two builds can be compared stage by stage; a missing stage fails

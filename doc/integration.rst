@@ -550,8 +550,8 @@ from another register than sign-off does.
 Spare cells
 -----------
 
-Both levels carry spare cells for a change in metal alone (Kaval-TDC
-specification, Spare cells). They stand in groups of 15 cells around a
+Both levels carry spare cells for a change in the contact (mcon) and metal
+layers alone (Kaval-TDC specification, Spare cells). They stand in groups of 15 cells around a
 ``conb_1`` of their own. Every input is on the group's tie and every output
 is open, and each flip-flop is on the clock of most registers in its region
 (``engine_clk`` for the RLS engine's), so it is clocked by the tree.

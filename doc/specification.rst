@@ -1004,7 +1004,8 @@ Spare cells
 -----------
 
 Both levels carry spare cells in their base layers, so that a later change
-can be made in metal alone. The spares come in groups of one fixed mix,
+can be made in the contact layer (mcon) and the metals alone. A spare's open
+output has no contact, so its first connection adds one. The spares come in groups of one fixed mix,
 chosen for the gates that such changes most often need. The four-input
 gates let a wide compare be built from few spares.
 

@@ -300,8 +300,74 @@ $(ECO1_QUADRANT)/views/tdc_quadrant_%.lib: $(ECO1_LAYOUT) $(ECO1_SIGNOFF_EXTRACT
 	  SDC=constraints/tdc_quadrant.func.sdc LIBERTY=$@ $(OPENROAD) flow/abstract.tcl,$(ECO1_QUADRANT)/logs/eco1_views_$*.log)
 
 # sign-off of the partition's ECO
-eco1-signoff-quadrant: $(ECO1_LAYOUT) $(ECO1_QUADRANT)/6_final.gds
-	signoff run signoff/eco1/tdc_quadrant.toml -j 4 --out build/signoff/tdc_quadrant-eco1
+ECO1_SIGNOFF := $(ECO1)/signoff
+
+eco1-signoff-quadrant: $(ECO1_LAYOUT) $(ECO1_QUADRANT)/6_final.gds $(ECO1_QUADRANT)/1_synth.v $(ECO1_SRC)/applied
+	signoff run signoff/eco1/tdc_quadrant.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF)/tdc_quadrant
+
+# The top keeps its database and netlist, and its GDS is streamed again with
+# the ECO's partition. Like the partition's start, the top's database counts
+# by content.
+ECO1_TOP := $(ECO1)/kaval_tdc
+ECO1_TOP_LEFS := $(KIT)/$(GDS_RAM).lef views/readout_frontend.lef $(ECO1_QUADRANT)/views/tdc_quadrant.lef
+ECO1_TOP_GDS := $(GDS_CELL_GDS) $(GDS_RAM_GDS) $(ECO1_QUADRANT)/6_final.gds
+
+.PHONY: eco1-top eco1-signoff-top eco1-handoff eco1-checks eco1-signoff
+
+$(ECO1_TOP)/stamps/top.sig: FORCE
+	@mkdir -p $(@D)
+	@[ -f $(TOP_BUILD)/6_final.odb ] || { echo "FAIL: no $(TOP_BUILD)/6_final.odb, the routed top"; exit 1; }
+	@sha256sum $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/stamps/top.sig
+	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(ECO1_TOP)/
+
+$(ECO1_TOP)/gds/stream.def: $(ECO1_TOP)/6_final.odb flow/gds_def.tcl
+	$(call run,SOURCE=$< DEF=$@ $(OPENROAD) flow/gds_def.tcl,$(ECO1_TOP)/logs/eco1_gds_def.log)
+
+$(ECO1_TOP)/gds/klayout.lyt: $(GDS_STOCK_LYT) $(GDS_CELL_LEFS) $(ECO1_TOP_LEFS) flow/gds_lyt.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds_lyt.py $< $@ $(GDS_CELL_LEFS) $(ECO1_TOP_LEFS)
+
+$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/gds/stream.def $(ECO1_TOP)/gds/klayout.lyt $(ECO1_TOP_GDS) $(GDS_SCRIPTS)
+	$(call run,$(PYTHON) flow/stream_gds.py --lyt $(ECO1_TOP)/gds/klayout.lyt --def $< \
+	  $(foreach gds,$(ECO1_TOP_GDS),--gds $(gds)) --black-box readout_frontend --out $@,$(ECO1_TOP)/logs/eco1_gds.log)
+	$(call run,$(PYTHON) flow/check_gds.py --def $< --gds $@ --tech-lef $(GDS_TECH_LEF) --black-box readout_frontend \
+	  $(foreach gds,$(ECO1_TOP_GDS),--source $(gds)) $(foreach lef,$(ECO1_TOP_LEFS),--macro-lef $(lef)),$(ECO1_TOP)/logs/eco1_gds_check.log)
+
+eco1-top: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds
+
+# the top's level check reads the partition's ECO run
+eco1-signoff-top: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds $(ECO1_VIEWS) $(ECO1_SRC)/applied
+	@[ -f $(ECO1_SIGNOFF)/tdc_quadrant/report.json ] || { echo "FAIL: no $(ECO1_SIGNOFF)/tdc_quadrant/report.json"; exit 1; }
+	signoff run signoff/eco1/kaval_tdc.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF)/kaval_tdc
+
+# the hand-off of the ECO's design, and the flat checks on it
+ECO1_HANDOFF_VARS := HANDOFF=$(ECO1)/handoff HANDOFF_RUN=$(ECO1)/handoff_run SIGNOFF_RUNS=$(ECO1_SIGNOFF) \
+	HANDOFF_TOP=$(ECO1_TOP) HANDOFF_QUADRANT=$(ECO1_QUADRANT) \
+	HANDOFF_TOP_CONFIG=signoff/eco1/kaval_tdc.toml HANDOFF_QUADRANT_CONFIG=signoff/eco1/tdc_quadrant.toml
+ECO1_CHECK_VARS := $(ECO1_HANDOFF_VARS) FLAT=$(ECO1)/flat \
+	SIGNOFF_TOP=$(ECO1_SIGNOFF)/kaval_tdc SIGNOFF_QUADRANT=$(ECO1_SIGNOFF)/tdc_quadrant \
+	AGREEMENT_VIEWS=$(ECO1_QUADRANT)/views AGREEMENT_QUADRANT_NETLIST=$(ECO1_QUADRANT)/6_final.v \
+	AGREEMENT_QUADRANT_SPEF=$(ECO1_SIGNOFF_EXTRACT)/parasitics/CORNER.spef
+
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_VARS)
+
+eco1-checks:
+	$(MAKE) --no-print-directory -k flat-timing frontend-margin frontend-ir ir-levels views-agreement $(ECO1_CHECK_VARS)
+
+# every ECO step of make signoff; each runs, and the target fails if any did
+ECO1_SIGNOFF_STEPS := eco1-layout-check eco1-signoff-quadrant eco1-top eco1-signoff-top eco1-handoff eco1-checks
+
+eco1-signoff:
+	@failed=""; \
+	for step in $(ECO1_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco1-signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco1-signoff: every step passed"
 
 # The release's 3% rings beside the patched 1.5% runs, on the patched
 # model's vectors. Tracked, a wide run may stop only on the reference

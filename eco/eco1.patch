@@ -1,8 +1,8 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 18373e0..a96c067 100644
+index c2b6e09..fb9e5ad 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -608,3 +608,20 @@ A used spare flip-flop is a plain flip-flop outside the scan chains, so the
+@@ -615,3 +615,20 @@ A used spare flip-flop is a plain flip-flop outside the scan chains, so the
  floorplan check and the scan shift run refuse it until the change records
  it. A flip-flop used in its own region needs no new clock wiring. One used
  on another clock is moved to that clock's nearest leaf net.
@@ -13,18 +13,18 @@ index 18373e0..a96c067 100644
 +ECO 1 changes the partition's period tracking (Kaval-TDC specification, ECO
 +1): a reference event whose prediction error is at either limit no longer
 +updates its column, so that a stray photon in the reference row cannot move
-+the period. The change is made in metal on spare cells of release 1.3's routed
++the period. The change is made in metal on spare cells of the routed
 +partition. The partition keeps its outline, pins and base layers, and the top
 +keeps its whole layout and takes the partition's new views and layout.
 +
-+For the chip, the hand-off's GDS, netlist and partition views change, and its
-+pins and outline are as in release 1.3. The period that each column
++For the chip, the hand-off's GDS, netlist and partition views change, and the
++pins and outline stay as they are. The period that each column
 +can acquire after RLS initialise narrows to a difference from
 +``INIT_PERIOD`` of less than 8192 / ``REF_DELAY`` of it (2.05% at 100 ns).
 +Firmware must set ``INIT_PERIOD`` within that range of every column's ring
 +period, or a column keeps ``INIT_PERIOD`` until the next initialise.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ac0b3b4..b1c42ce 100644
+index 46a6734..0557ff0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -146,9 +146,18 @@ raw code r, ``theta = theta[c]``, ``P = cov[c]``, ``d = REF_DELAY`` and
@@ -49,55 +49,63 @@ index ac0b3b4..b1c42ce 100644
  
  Column c (0 to 15 within the quadrant) is served by engine c mod
  ``RLS_ENGINES``. With two or three engines every reference event is taken.
-@@ -644,8 +653,46 @@ calibration words and the scan chains, all running east to west. The channel
+@@ -647,6 +656,56 @@ calibration words and the scan chains, all running east to west. The channel
  was widened to 81.62 um to carry them below the RAMs, for 57 um of die
  height.
  
--Partition port budgets
------------------------
 +ECO 1
 +-----
 +
-+The first change after release 1.3 is the dropped update of `Period
-+tracking`_: an event whose prediction error is at either limit writes neither
-+``theta`` nor ``P``. Before it, such an event moved the period by the gain
-+times 2 ns. A stray photon in the reference row is enough to give that error,
-+so one such photon in a frame set the column's period wrong for the frame
-+after it.
++ECO 1 drops the update of `Period tracking`_ for an event whose prediction
++error is at either limit, so such an event writes neither ``theta`` nor
++``P``. A stray photon in the reference row gives such an error, and the
++limited error alone would still move the period by the gain times 2 ns.
 +
-+The change is made on release 1.3's routed partition, in metal only, with
-+spare cells. The engine compares the limited error with its two limits where
-+the error reaches the gain stage (``gain_error``), carries the result in two
-+flip-flops on the engine's gated clock beside ``read_column`` and
-+``correction_column``, and clears ``update_valid`` with it. The logic needs
-+the cells below.
++The change is made in metal only on the routed partition, with spare cells
++of the RLS engine's region (`Spare cells`_). The engine compares the error
++with its two limits where it reaches the gain stage (``gain_error``),
++carries the result in two flip-flops on the engine's gated clock beside
++``read_column`` and ``correction_column``, and clears ``update_valid`` with
++it. Bit 23 decides which limit applies, so bits 22:0 are tested for all zero
++and for all one, and bit 23 selects between the two.
++
++The spare gates have unit drive and their groups lie up to about 600 um
++apart, so the compare is split where the bits run, and no new net is longer
++than 350 um. Two groups near the registers each test nine bits and send "not all
++zero" and "all one" to the group beside the registers, each on an inv_2.
++That group tests the other five bits and joins the results under the mux.
++The "all one" nets end on an inv_2 as well, whose larger gate keeps them
++within the side-area antenna ratio. Each bit is taken from the register's
++net or from a buffer behind it, whichever passes nearest the gate.
 +
 +.. list-table::
 +   :header-rows: 1
 +
 +   * - function
 +     - cells
-+   * - bits 22:0 all zero
-+     - five nor4, one nor3, then nand4, nand2 and nor2
-+   * - bits 22:0 all one
-+     - five nand4, one nand3, then nor4, nor2 and and2
++   * - nine bits, in each of two groups
++     - two nor4, two nand4, two nand2, two nor2 and two inv
++   * - five bits and the join, beside the registers
++     - two nor2, one nand2, two nand4, two inv and two nor4
 +   * - select by bit 23 (``gain_limited``)
 +     - one mux2
 +   * - ``read_limited``, ``correction_limited``
-+     - two flip-flops on the engine's gated clock
++     - two flip-flops on the engine's gated clock, and one inv at each of
++       two points of the net between them
 +   * - ``update_valid``
-+     - one and2b
++     - one mux2 with one data input tied low
 +
-+That is 20 gates and two flip-flops. A nor3 or nand3 can be a four-input
-+gate with one input tied. The flags are not reset, because ``update_valid``
-+is held low by the valid pipeline until an event reaches the end.
++That is 33 gates and two flip-flops. The flags are not reset, because
++``update_valid`` is held low by the valid pipeline until an event reaches
++the end.
 +
 +The change narrows the period that a column can acquire to the range given in
 +`Period tracking`_. The bench's tracking runs (``rls_row0``, ``rls_row63``)
 +therefore spread the rings by 1.5% instead of 3%.
++
+ Partition port budgets
+ ----------------------
  
- Every quadrant input and output is registered at the partition edge, so a
- port path crosses one level with a register at each end, and the cycle is
 diff --git a/model/kaval_model.py b/model/kaval_model.py
 index 4769cf7..bac05ef 100644
 --- a/model/kaval_model.py
@@ -157,7 +165,7 @@ index 2c69087..23cb24d 100644
    assign update_covariance = correction_covariance;
  
 diff --git a/tb/kaval_tdc_tb.sv b/tb/kaval_tdc_tb.sv
-index 8451ea9..70b13d9 100644
+index dd80738..4992708 100644
 --- a/tb/kaval_tdc_tb.sv
 +++ b/tb/kaval_tdc_tb.sv
 @@ -88,6 +88,8 @@ module kaval_tdc_tb;
@@ -180,7 +188,7 @@ index 8451ea9..70b13d9 100644
            fail($sformatf("frame %0d reference pixel of column %0d reads %0d, %0d away from the optical delay %0d",
                           record.frame, 16 * (p / 2) + 2 * (record.index % 8) + p % 2, entry[29:0], time_error, track_delay));
          end
-@@ -649,6 +653,11 @@ module kaval_tdc_tb;
+@@ -654,6 +658,11 @@ module kaval_tdc_tb;
      if (!$value$plusargs("vectors=%s", folder)) begin
        folder = "tests/cases/vectors";
      end
@@ -192,7 +200,7 @@ index 8451ea9..70b13d9 100644
      $readmemh({folder, "/", test, ".script.hex"}, script);
      step = script[0];
      if (step[95:88] != OP_HEADER || step[79:64] != 16'h4b56 || step[87:80] == 0 || step[87:80] > MAX_FRAMES) begin
-@@ -711,6 +720,9 @@ module kaval_tdc_tb;
+@@ -716,6 +725,9 @@ module kaval_tdc_tb;
      if (frames_checked == 0) begin
        fail("no frame was checked");
      end

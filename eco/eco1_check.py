@@ -10,7 +10,9 @@ PATCHED_REGISTERS = {
     "g_engine\\[0\\].u_engine.correction_limited_reg",
 }
 RENAMED_FROM = re.compile(r"g_engine\\\[0\\\]\.u_engine\.update_valid_reg$|spare_rls_\d+_dfrtp_\d+$")
-BASE_LAYERS = ("li1", "mcon")
+# The change may add and move contacts (mcon), because an open spare output
+# has none, so only li1 is held as it was.
+BASE_LAYERS = ("li1",)
 
 
 def read(path):
@@ -61,9 +63,12 @@ def base_layer_shapes(nets):
         for shape in shapes:
             if shape[0] == "wire" and shape[1] in BASE_LAYERS:
                 found[shape[1:]] += 1
-            elif shape[0] == "via" and shape[2] in BASE_LAYERS:
-                found[shape[1:]] += 1
     return found
+
+
+def contacts(nets):
+    return collections.Counter(shape[1:] for shapes in nets.values() for shape in shapes
+                               if shape[0] == "via" and shape[2] == "li1")
 
 
 def by_layer(shapes, dbu):
@@ -145,6 +150,10 @@ def main():
         problems.append(f"{sum(lost.values()) + sum(gained.values())} base-layer shapes differ in all")
     print(f"base layers {', '.join(BASE_LAYERS)}: {sum(start_base.values())} shapes in signal routing before, "
           f"{sum(eco_base.values())} after, {sum(lost.values())} removed, {sum(gained.values())} added")
+    start_contacts = contacts(start_nets)
+    eco_contacts = contacts(eco_nets)
+    print(f"contacts (mcon) in signal routing: {sum(start_contacts.values())} before, {sum(eco_contacts.values())} after, "
+          f"{sum((start_contacts - eco_contacts).values())} removed, {sum((eco_contacts - start_contacts).values())} added")
     if start_special != eco_special:
         problems.append(f"supply wiring differs ({sum((start_special - eco_special).values())} shapes removed, "
                         f"{sum((eco_special - start_special).values())} added)")

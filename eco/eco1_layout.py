@@ -1,4 +1,6 @@
 import collections
+import functools
+import heapq
 import os
 import re
 import sys
@@ -12,6 +14,10 @@ REGION = "rls"
 SPARE_NAME = re.compile(r"spare_(\w+)_(\d+)_([a-z0-9]+)_(\d+)$")
 PERIOD_TABLE = re.compile(r"u_period_table\.(theta|covariance)\\\[\d+\\\]_reg$")
 BUFFERS = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_\d+$|^sky130_fd_sc_hd__dlygate")
+PLAIN_BUFFERS = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_\d+$")
+LOCAL_BITS = 5
+SLICE_BITS = 9
+SPAN_UM = 350
 
 # registers of the change, by their names in the patched synthesis
 RENAMES = {
@@ -139,6 +145,7 @@ def main():
     result = os.environ["RESULT"]
     report = os.environ["REPORT"]
     kit = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd")
+    os.makedirs(os.path.dirname(report), exist_ok=True)
 
     tech = Tech()
     tech.readLiberty(os.path.join(kit, "lib/sky130_fd_sc_hd__ss_100C_1v60.lib"))
@@ -180,14 +187,16 @@ def main():
     for load in moved:
         lines.append(f"valid load gated: {load.getInst().getName()}/{load.getMTerm().getName()} on {load.getNet().getName()}")
 
-    # free spares of the engine region
+    # free spares of the engine region, by group
     free = collections.defaultdict(list)
+    group_cells = collections.defaultdict(list)
     for inst in block.getInsts():
         match = SPARE_NAME.fullmatch(inst.getName())
         if match is None or match.group(1) != REGION:
             continue
-        group = f"spare_{REGION}_{match.group(2)}"
-        ties = {f"{group}_hi", f"{group}_lo"}
+        group = int(match.group(2))
+        ties = {f"spare_{REGION}_{group}_hi", f"spare_{REGION}_{group}_lo"}
+        group_cells[group].append(inst)
         loose = False
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
@@ -198,59 +207,210 @@ def main():
             elif pin != "CLK":
                 loose |= iterm.getNet() is None or iterm.getNet().getName() not in ties
         if not loose:
-            free[inst.getMaster().getName()].append(inst)
-    lines.append("free spares of region " + REGION + ": " +
-                 ", ".join(f"{len(cells)} {master.replace(PREFIX, '')}" for master, cells in sorted(free.items())))
+            free[(group, re.sub(r"_\d+$", "", inst.getMaster().getName().replace(PREFIX, "")))].append(inst)
+    if not group_cells:
+        fail(f"no spare cells in region {REGION}")
+    for cells in free.values():
+        cells.sort(key=lambda cell: cell.getName())
+    group_places = {group: mean([center(inst) for inst in cells]) for group, cells in group_cells.items()}
+    for group in sorted(group_cells):
+        counts = ", ".join(f"{len(cells)} {kind}" for (number, kind), cells in sorted(free.items()) if number == group)
+        lines.append(f"group {group} at ({group_places[group][0] / dbu:.0f}, {group_places[group][1] / dbu:.0f}): {counts}")
 
-    # The new logic, from the register bits to the gate. Each cell takes the
-    # free spare of its type in the region nearest to the mean of the cells
-    # that it joins and that are already fixed.
-    error_nets = [flop.findITerm("Q").getNet() for flop in error_flops]
-    nets = {f"e{bit}": net for bit, net in enumerate(error_nets)}
-    nets["valid"] = valid_net
-    places = {f"e{bit}": center(flop) for bit, flop in enumerate(error_flops)}
-    places["valid"] = center(valid_flop)
+    def take(group, kind):
+        cells = free.get((group, kind), [])
+        if not cells:
+            fail(f"no free spare {kind} left in group {group}")
+        return cells.pop(0)
+
+    # Each bit is taken from the net of its register or of a buffer behind
+    # it, whichever comes nearest to the gate's group, so that the new
+    # branches stay short and the registers keep their load.
+    def tap_nets(net):
+        found = [net]
+        for load in net.getITerms():
+            inst = load.getInst()
+            if load.isInputSignal() and PLAIN_BUFFERS.match(inst.getMaster().getName()):
+                output = output_of(inst).getNet()
+                if output is not None:
+                    found += tap_nets(output)
+        return found
+
+    def reach(net, point):
+        return min(manhattan(center(iterm.getInst()), point) for iterm in net.getITerms())
+
+    taps = [tap_nets(flop.findITerm("Q").getNet()) for flop in error_flops]
+
+    @functools.lru_cache(maxsize=None)
+    def tap(bit, group):
+        return min(taps[bit], key=lambda net: (reach(net, group_places[group]), net.getName()))
+
+    def cost(bit, group):
+        return reach(tap(bit, group), group_places[group])
+
+    # The compare of bits 22:0 is split over three groups: two slices of nine
+    # bits, each of which sends "not all zero" and "all one" on an inv_2,
+    # and the group nearest the registers, which tests the other five
+    # and joins the slices under the mux by bit 23. A slice lies within
+    # SPAN_UM of that group, so that a single-drive gate carries its nets.
+    median = (sorted(center(flop)[0] for flop in error_flops)[12], sorted(center(flop)[1] for flop in error_flops)[12])
+    local = min(group_cells, key=lambda group: (manhattan(group_places[group], median), group))
+    sizes = {"local": LOCAL_BITS, "first": SLICE_BITS, "second": SLICE_BITS}
+
+    def assign(groups):
+        # greedy by cost, then pairwise swaps while they gain
+        slots = {}
+        room = dict(sizes)
+        for value, bit, slot in sorted((cost(bit, groups[slot]), bit, slot) for bit in range(23) for slot in sizes):
+            if bit not in slots and room[slot]:
+                slots[bit] = slot
+                room[slot] -= 1
+        improved = True
+        while improved:
+            improved = False
+            for first in range(23):
+                for second in range(first + 1, 23):
+                    a, b = slots[first], slots[second]
+                    if a == b:
+                        continue
+                    change = (cost(first, groups[b]) + cost(second, groups[a])) - (cost(first, groups[a]) + cost(second, groups[b]))
+                    if change < 0:
+                        slots[first], slots[second] = b, a
+                        improved = True
+        return sum(cost(bit, groups[slot]) for bit, slot in slots.items()), slots
+
+    slice_kinds = {"nor4": 2, "nand4": 2, "nand2": 2, "nor2": 2, "inv": 2}
+    candidates = [group for group in sorted(group_cells) if group != local and
+                  manhattan(group_places[group], group_places[local]) <= SPAN_UM * dbu and
+                  all(len(free.get((group, kind), [])) >= count for kind, count in slice_kinds.items())]
+    best = None
+    for first in candidates:
+        for second in candidates:
+            if first < second:
+                groups = {"local": local, "first": first, "second": second}
+                total, slots = assign(groups)
+                # each slice sends two nets back to the local group
+                total += 2 * sum(manhattan(group_places[group], group_places[local]) for group in (first, second))
+                if best is None or total < best[0]:
+                    best = (total, groups, slots)
+    if best is None:
+        fail("no two groups can take a slice of the compare")
+    total, groups, slots = best
+    bits = {slot: sorted(bit for bit, where in slots.items() if where == slot) for slot in sizes}
+    for slot in sizes:
+        lines.append(f"{slot} slice in group {groups[slot]}: bits " + " ".join(
+            f"{bit} ({tap(bit, groups[slot]).getName()}, {cost(bit, groups[slot]) / dbu:.0f} um)" for bit in bits[slot]))
+
+    nets = {}
     roles = []
-    for index in range(6):
-        bits = [f"e{bit}" for bit in range(4 * index, min(4 * index + 4, 23))]
-        roles.append((f"zero_{index}", "nor4_1", dict(zip("ABCD", bits)), []))
-        roles.append((f"one_{index}", "nand4_1", dict(zip("ABCD", bits)), []))
-    roles += [
-        ("zero_low_n", "nand4_1", {"A": "zero_0", "B": "zero_1", "C": "zero_2", "D": "zero_3"}, []),
-        ("zero_high_n", "nand2_1", {"A": "zero_4", "B": "zero_5"}, []),
-        ("all_zero", "nor2_1", {"A": "zero_low_n", "B": "zero_high_n"}, []),
-        ("one_low", "nor4_1", {"A": "one_0", "B": "one_1", "C": "one_2", "D": "one_3"}, []),
-        ("one_high", "nor2_1", {"A": "one_4", "B": "one_5"}, []),
-        ("all_one_n", "nand2_1", {"A": "one_low", "B": "one_high"}, []),
-        ("all_one", "inv_2", {"A": "all_one_n"}, []),
-        # e[23] selects the all-zero test of a negative error
-        ("gain_limited", "mux2_1", {"A0": "all_one", "A1": "all_zero", "S": "e23"}, []),
-        ("read_limited", "dfrtp_1", {"D": "gain_limited"}, []),
-        # A1 stays on the group's LO, so the mux passes the valid only while the flag is clear
-        ("update_valid", "mux2_1", {"A0": "valid", "S": "correction_limited"}, moved),
-        ("correction_limited", "dfrtp_1", {"D": "read_limited"}, ["update_valid"]),
-    ]
+
+    def role(name, group, kind, inputs):
+        roles.append((name, kind, inputs, take(group, kind)))
+
+    def bit_net(bit, group):
+        signal = f"e{bit}@{group}"
+        nets[signal] = tap(bit, group)
+        return signal
+
+    for slot in ("first", "second"):
+        group = groups[slot]
+        signals = [bit_net(bit, group) for bit in bits[slot]]
+        role(f"{slot}_zero_a", group, "nor4", dict(zip("ABCD", signals[0:4])))
+        role(f"{slot}_zero_b", group, "nor4", dict(zip("ABCD", signals[4:8])))
+        role(f"{slot}_zero_ab_n", group, "nand2", {"A": f"{slot}_zero_a", "B": f"{slot}_zero_b"})
+        role(f"{slot}_zero", group, "nor2", {"A": f"{slot}_zero_ab_n", "B": signals[8]})
+        role(f"{slot}_zero_n", group, "inv", {"A": f"{slot}_zero"})
+        role(f"{slot}_one_a_n", group, "nand4", dict(zip("ABCD", signals[0:4])))
+        role(f"{slot}_one_b_n", group, "nand4", dict(zip("ABCD", signals[4:8])))
+        role(f"{slot}_one_ab", group, "nor2", {"A": f"{slot}_one_a_n", "B": f"{slot}_one_b_n"})
+        role(f"{slot}_one_n", group, "nand2", {"A": f"{slot}_one_ab", "B": signals[8]})
+        role(f"{slot}_one", group, "inv", {"A": f"{slot}_one_n"})
+
+    # Five local bits p q r s t and the join. The unused nand2 and nand4
+    # inputs stay on HI. The slices' "not all one" nets run from an inv_2 to
+    # an inv_2, whose larger gate keeps the net within the side-area antenna
+    # ratio; a nor4 input alone broke it by 12% on one of them.
+    p, q, r, s_, t = [bit_net(bit, local) for bit in bits["local"]]
+    for slot in ("first", "second"):
+        role(f"{slot}_one_n_local", local, "inv", {"A": f"{slot}_one"})
+    role("local_zero_pq", local, "nor2", {"A": p, "B": q})
+    role("local_zero_rs", local, "nor2", {"A": r, "B": s_})
+    role("local_zero_n", local, "nand4", {"A": "local_zero_pq", "B": "local_zero_rs"})
+    role("local_one_n", local, "nand4", {"A": p, "B": q, "C": r, "D": s_})
+    role("local_t_n", local, "nand2", {"A": t})
+    # The "not all zero" nets end on a nor4 input, whose small gate broke
+    # the side-area antenna ratio on met2 by 6% on one of them. Every input
+    # of a spare a21oi or o21ai beside it joins each such net to add gate
+    # area, as a diode would add diffusion; its output stays open.
+    role("first_zero_n_load", local, "a21oi", {"A1": "first_zero_n", "A2": "first_zero_n", "B1": "first_zero_n"})
+    role("second_zero_n_load", local, "o21ai", {"A1": "second_zero_n", "A2": "second_zero_n", "B1": "second_zero_n"})
+    role("all_zero", local, "nor4", {"A": "first_zero_n", "B": "second_zero_n", "C": "local_zero_n", "D": t})
+    role("all_one", local, "nor4", {"A": "first_one_n_local", "B": "second_one_n_local", "C": "local_one_n", "D": "local_t_n"})
+    # e[23] selects the all-zero test of a negative error
+    sign = f"e23@{local}"
+    nets[sign] = min(tap_nets(error_flops[23].findITerm("Q").getNet()),
+                     key=lambda net: (reach(net, group_places[local]), net.getName()))
+    role("gain_limited", local, "mux2", {"A0": "all_one", "A1": "all_zero", "S": sign})
+    role("read_limited", local, "dfrtp", {"D": "gain_limited"})
+
+    # The gate goes to the free mux2 nearest the moved loads, and the second
+    # flag to the free flip-flop nearest that mux. The flag's net from the
+    # first flag runs through an even number of inv_2 in other groups, none
+    # of its pieces longer than SPAN_UM, by the shortest such path.
+    moved_place = mean([center(load.getInst()) for load in moved])
+    gate_group = min((group for (group, kind), cells in free.items() if kind == "mux2" and cells and group != local),
+                     key=lambda group: (manhattan(center(free[(group, "mux2")][0]), moved_place), group))
+    gate_place = center(free[(gate_group, "mux2")][0])
+    flag_group = min((group for (group, kind), cells in free.items() if kind == "dfrtp" and cells and group != local),
+                     key=lambda group: (manhattan(center(free[(group, "dfrtp")][0]), gate_place), group))
+    flag_place = center(free[(flag_group, "dfrtp")][0])
+    read_place = center(next(inst for name, _, _, inst in roles if name == "read_limited"))
+    stops = {group: center(cells[0]) for (group, kind), cells in free.items() if kind == "inv" and cells}
+    places = {"read": read_place, "flag": flag_place, **stops}
+    limit = SPAN_UM * dbu
+    queue = [(0, "read", 0, ())]
+    settled = set()
+    path = None
+    while queue:
+        length, node, parity, route = heapq.heappop(queue)
+        if (node, parity) in settled:
+            continue
+        settled.add((node, parity))
+        if node == "flag":
+            path = route
+            break
+        for other in list(stops) + ["flag"]:
+            if other == node or other in route:
+                continue
+            step = manhattan(places[node], places[other])
+            if step > limit:
+                continue
+            if other == "flag":
+                if parity == 0:
+                    heapq.heappush(queue, (length + step, other, 0, route))
+            else:
+                heapq.heappush(queue, (length + step, other, 1 - parity, route + (other,)))
+    if path is None:
+        fail(f"no path of inverters within {SPAN_UM} um from the first flag to the second")
+    source = "read_limited"
+    for index, group in enumerate(path):
+        role(f"read_limited_{index + 1}", group, "inv", {"A": source})
+        source = f"read_limited_{index + 1}"
+    role("correction_limited", flag_group, "dfrtp", {"D": source})
+    # A1 stays on the group's LO, so the mux passes the valid only while the flag is clear
+    nets["valid"] = valid_net
+    role("update_valid", gate_group, "mux2", {"A0": "valid", "S": "correction_limited"})
+
     chosen = {}
-    order = ["zero_%d" % i for i in range(6)] + ["one_%d" % i for i in range(6)]
-    by_name = {role[0]: role for role in roles}
-    order += ["zero_low_n", "zero_high_n", "all_zero", "one_low", "one_high", "all_one_n", "all_one",
-              "gain_limited", "read_limited", "update_valid", "correction_limited"]
-    for name in order:
-        _, kind, inputs, loads = by_name[name]
-        points = [places[signal] for signal in inputs.values() if signal in places]
-        for load in loads:
-            points.append(places[load] if isinstance(load, str) else center(load.getInst()))
-        anchor = mean(points)
-        candidates = free.get(PREFIX + kind, [])
-        if not candidates:
-            fail(f"no free spare {kind} left in region {REGION} for {name}")
-        inst = min(candidates, key=lambda cell: (manhattan(center(cell), anchor), cell.getName()))
-        candidates.remove(inst)
+    by_name = {}
+    order = []
+    for name, kind, inputs, inst in roles:
         chosen[name] = inst
-        places[name] = center(inst)
-        distance = manhattan(center(inst), anchor) / dbu
-        lines.append(f"{name:20s} {inst.getName():28s} {kind:8s} at ({center(inst)[0] / dbu:.2f}, {center(inst)[1] / dbu:.2f}) "
-                     f"{distance:.1f} um from its anchor")
+        by_name[name] = (name, kind, inputs, moved if name == "update_valid" else [])
+        order.append(name)
+        lines.append(f"{name:20s} {inst.getName():28s} at ({center(inst)[0] / dbu:.2f}, {center(inst)[1] / dbu:.2f})")
+    lines.append(f"{len(order)} spares: " + ", ".join(
+        f"{sum(1 for _, kind, _, _ in roles if kind == k)} {k}" for k in sorted({kind for _, kind, _, _ in roles})))
 
     # clocks of the flags
     for name in ("read_limited", "correction_limited"):
@@ -265,13 +425,8 @@ def main():
         if not net.isSpecial():
             before[net.getName()] = sorted(f"{i.getInst().getName()}/{i.getMTerm().getName()}" for i in net.getITerms())
 
-    # The global router is set to met1 and met2 for the touched nets, the
-    # detailed router to the release's met1 to met4. With met1 to met4 for
-    # both, the long nets of the compare broke the side-area antenna rule at
-    # 5 pins, and jumpers from repair_antennas did not clear them; a diode
-    # would be a new cell. This setting left 2, and the nets still reached
-    # met3 and met4, so it did not hold them to met2.
-    tcl(design, "set_routing_layers -signal met1-met2 -clock met3-met4")
+    # the flow's layers and adjustments
+    tcl(design, "set_routing_layers -signal met1-met4 -clock met3-met4")
     for layer, adjustment in (("met1", 0.4), ("met2", 0.3), ("met3", 0.15), ("met4", 0.1)):
         tcl(design, f"set_global_routing_layer_adjustment {layer} {adjustment}")
     antennas_before = int(design.evalTclString("check_antennas"))
@@ -295,6 +450,8 @@ def main():
             iterm = inst.findITerm(pin)
             iterm.disconnect()
             iterm.connect(nets[signal] if signal in nets else nets.setdefault(signal, odb.dbNet_create(block, f"eco1_{signal}")))
+        if name.endswith("_load"):
+            continue
         output = output_of(inst)
         net = nets.get(name) or odb.dbNet_create(block, f"eco1_{name}")
         nets[name] = net
@@ -341,8 +498,6 @@ def main():
 
     reports = os.path.dirname(report)
 
-    # the router reads the release's range, which its other nets use
-    tcl(design, "set_routing_layers -signal met1-met4 -clock met3-met4")
     tcl(design, f"detailed_route -output_drc {reports}/eco1_route_drc.rpt -verbose 1")
     violations = design.evalTclString("drt::detailed_route_num_drvs")
     if not violations.isdigit():

@@ -4,13 +4,19 @@ SIGNOFF_RUNS := build/signoff
 HANDOFF_LEVELS := kaval_tdc tdc_quadrant
 HANDOFF_STA := sta -no_init -exit
 
-# each level's build folder, its sign-off configuration and the macro views
-# that it is timed with
-handoff_build.kaval_tdc := $(TOP_BUILD)
-handoff_build.tdc_quadrant := $(QUADRANT)
-handoff_config.kaval_tdc := signoff/kaval_tdc.toml
-handoff_config.tdc_quadrant := signoff/tdc_quadrant.toml
-handoff_libs.kaval_tdc = $(call top_macro_libs,$(1),views)
+# Each level's build folder, its sign-off configuration and the macro views
+# that it is timed with. An ECO hands over its own folders and
+# configurations by these names (eco/eco1.mk).
+HANDOFF_TOP ?= $(TOP_BUILD)
+HANDOFF_QUADRANT ?= $(QUADRANT)
+HANDOFF_TOP_CONFIG ?= signoff/kaval_tdc.toml
+HANDOFF_QUADRANT_CONFIG ?= signoff/tdc_quadrant.toml
+handoff_build.kaval_tdc := $(HANDOFF_TOP)
+handoff_build.tdc_quadrant := $(HANDOFF_QUADRANT)
+handoff_config.kaval_tdc := $(HANDOFF_TOP_CONFIG)
+handoff_config.tdc_quadrant := $(HANDOFF_QUADRANT_CONFIG)
+handoff_macro_libs = $(RAM_LIB) views/readout_frontend_$(1).lib $(HANDOFF_QUADRANT)/views/tdc_quadrant_$(1).lib
+handoff_libs.kaval_tdc = $(call handoff_macro_libs,$(1))
 handoff_libs.tdc_quadrant =
 
 # The modes and their constraint lists are read from the configuration and
@@ -78,14 +84,14 @@ $(HANDOFF_RUN)/stamps/views.sig: flow/abstract.tcl flow/common.tcl FORCE
 
 # The top's GDS already holds the partitions' and the RAMs' layouts, and the
 # front end as an empty cell, so it is copied once it is seen to stand alone.
-$(HANDOFF)/kaval_tdc.gds: $(TOP_BUILD)/6_final.gds $(HANDOFF_RUN)/stamps/gds.sig
+$(HANDOFF)/kaval_tdc.gds: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_RUN)/stamps/gds.sig
 	$(call run,$(PYTHON) flow/handoff_gds.py --gds $< --top kaval_tdc --black-box readout_frontend \
 	  --macro tdc_quadrant --macro $(RAM) --out $@,$(HANDOFF_RUN)/logs/gds.log)
 
 # One netlist: the partition's module from its final stage, then the top's.
 # Each final netlist is written with its database, which stands for it here.
-$(HANDOFF)/kaval_tdc.v: $(TOP_BUILD)/6_final.odb $(QUADRANT)/6_final.odb $(RAM_LIB) $(FRONTEND_LIBS) $(HANDOFF_RUN)/stamps/netlist.sig
-	$(call run,CORNER=ss_100C_1v60 TOP_NETLIST=$(TOP_BUILD)/6_final.v QUADRANT_NETLIST=$(QUADRANT)/6_final.v \
+$(HANDOFF)/kaval_tdc.v: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_QUADRANT)/6_final.odb $(RAM_LIB) $(FRONTEND_LIBS) $(HANDOFF_RUN)/stamps/netlist.sig
+	$(call run,CORNER=ss_100C_1v60 TOP_NETLIST=$(HANDOFF_TOP)/6_final.v QUADRANT_NETLIST=$(HANDOFF_QUADRANT)/6_final.v \
 	  RAM_LIB=$(RAM_LIB) FRONTEND_LIB=views/readout_frontend_ss_100C_1v60.lib NETLIST=$@ \
 	  $(HANDOFF_STA) flow/handoff_netlist.tcl,$(HANDOFF_RUN)/logs/netlist.log)
 
@@ -244,21 +250,21 @@ handoff-lists:
 
 # the top's abstract and timing views, one corner a session, from the
 # hand-off constraints with no driver on clk
-$(HANDOFF)/kaval_tdc.lef: $(TOP_BUILD)/6_final.odb $(HANDOFF_RUN)/stamps/views.sig
+$(HANDOFF)/kaval_tdc.lef: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_RUN)/stamps/views.sig
 	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(HANDOFF_RUN)/logs/abstract.log)
 
-$(HANDOFF)/kaval_tdc_%.lib: $(TOP_BUILD)/6_final.odb $(HANDOFF)/kaval_tdc_%.spef $(HANDOFF)/kaval_tdc.func.%.sdc \
-	  $(RAM_LIB) views/readout_frontend_%.lib $(QUADRANT)/views/tdc_quadrant_%.lib $(HANDOFF_RUN)/stamps/views.sig
+$(HANDOFF)/kaval_tdc_%.lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF)/kaval_tdc_%.spef $(HANDOFF)/kaval_tdc.func.%.sdc \
+	  $(RAM_LIB) views/readout_frontend_%.lib $(HANDOFF_QUADRANT)/views/tdc_quadrant_%.lib $(HANDOFF_RUN)/stamps/views.sig
 	$(call run,TOP=kaval_tdc CORNER=$* SOURCE=$< SPEF=$(HANDOFF)/kaval_tdc_$*.spef SDC=$(HANDOFF)/kaval_tdc.func.$*.sdc \
-	  LIBERTY=$@ MACRO_LIBS_$*="$(call top_macro_libs,$*,views)" $(OPENROAD) flow/abstract.tcl,$(HANDOFF_RUN)/logs/views_$*.log)
+	  LIBERTY=$@ MACRO_LIBS_$*="$(call handoff_macro_libs,$*)" $(OPENROAD) flow/abstract.tcl,$(HANDOFF_RUN)/logs/views_$*.log)
 
 # the partition's views, with which the top was signed off, and the front
 # end's early and late views
-$(HANDOFF)/tdc_quadrant.lef: $(QUADRANT)/views/tdc_quadrant.lef
+$(HANDOFF)/tdc_quadrant.lef: $(HANDOFF_QUADRANT)/views/tdc_quadrant.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/tdc_quadrant_%.lib: $(QUADRANT)/views/tdc_quadrant_%.lib
+$(HANDOFF)/tdc_quadrant_%.lib: $(HANDOFF_QUADRANT)/views/tdc_quadrant_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -280,7 +286,7 @@ $(HANDOFF)/readout_frontend_power.csv: views/readout_frontend_power.csv
 # front end's derates or without its early one, and the cases below.
 HANDOFF_CASES := $(HANDOFF_RUN)/cases
 
-handoff-bad: handoff-lists-bad $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HANDOFF)/kaval_tdc.func.ff_n40C_1v95.sdc $(TOP_BUILD)/6_final.gds
+handoff-bad: handoff-lists-bad $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HANDOFF)/kaval_tdc.func.ff_n40C_1v95.sdc $(HANDOFF_TOP)/6_final.gds
 	@mkdir -p $(HANDOFF_CASES)
 	@if CHECK=1 $(call handoff_sdc_env,kaval_tdc,func,ff_n40C_1v95) RESULT=$(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc \
 	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_CASES)/slow_at_fast.log 2>&1; then \
@@ -288,7 +294,7 @@ handoff-bad: handoff-lists-bad $(HANDOFF)/kaval_tdc.func.ss_100C_1v60.sdc $(HAND
 	@grep -q "^FAIL: .* port slacks of .* differ" $(HANDOFF_CASES)/slow_at_fast.log || { tail -20 $(HANDOFF_CASES)/slow_at_fast.log; exit 1; }
 	@grep "^FAIL" $(HANDOFF_CASES)/slow_at_fast.log
 	@echo "handoff-bad: the slow-corner constraints at the fast corner were refused"
-	$(PYTHON) tests/cases/empty_cell.py $(TOP_BUILD)/6_final.gds $(RAM) $(HANDOFF_CASES)/ram_empty.gds
+	$(PYTHON) tests/cases/empty_cell.py $(HANDOFF_TOP)/6_final.gds $(RAM) $(HANDOFF_CASES)/ram_empty.gds
 	@if $(PYTHON) flow/handoff_gds.py --gds $(HANDOFF_CASES)/ram_empty.gds --top kaval_tdc --black-box readout_frontend \
 	    --macro tdc_quadrant --macro $(RAM) --out $(HANDOFF_CASES)/ram_empty_copy.gds > $(HANDOFF_CASES)/ram_empty.log 2>&1; then \
 	  cat $(HANDOFF_CASES)/ram_empty.log; echo "FAIL: the check passed a GDS whose RAM has no layout"; exit 1; fi

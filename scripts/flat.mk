@@ -261,6 +261,7 @@ AGREEMENT := $(FLAT)/views
 AGREEMENT_CASES := ss_100C_1v60-max ff_n40C_1v95-min
 AGREEMENT_LIMIT_PS := 20
 AGREEMENT_VIEWS ?= $(QUADRANT)/views
+AGREEMENT_QUADRANT_NETLIST ?= $(QUADRANT)/6_final.v
 AGREEMENT_TOP_SPEF ?= $(TOP_BUILD)/spef/eco_6_final_CORNER.spef
 AGREEMENT_QUADRANT_SPEF ?= $(QUADRANT_SIGNOFF_EXTRACT)/parasitics/CORNER.spef
 AGREEMENT_STA := scripts/view_agreement.tcl
@@ -269,7 +270,7 @@ AGREEMENT_STA := scripts/view_agreement.tcl
 agreement_run = for case in $(AGREEMENT_CASES); do \
 	  corner=$${case%-*}; side=$${case\#*-}; folder=$(1)/$$case; mkdir -p $$folder; rm -f $$folder/status; \
 	  top_spef=$(subst CORNER,$$corner,$(AGREEMENT_TOP_SPEF)); quadrant_spef=$(subst CORNER,$$corner,$(AGREEMENT_QUADRANT_SPEF)); \
-	  for file in $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(QUADRANT)/6_final.v $(2)/tdc_quadrant_$$corner.lib $$top_spef $$quadrant_spef; do \
+	  for file in $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(AGREEMENT_QUADRANT_NETLIST) $(2)/tdc_quadrant_$$corner.lib $$top_spef $$quadrant_spef; do \
 	    test -s $$file || { echo "FAIL: no $$file"; exit 1; }; done; \
 	  echo "$$folder"; rm -f $$folder/table.txt $$folder/paths.*.flat.rpt; \
 	  env ROLE=views CORNER=$$corner SIDE=$$side OUT=$$folder/paths.txt SOURCE=$(TOP_BUILD)/6_final.odb \
@@ -278,7 +279,7 @@ agreement_run = for case in $(AGREEMENT_CASES); do \
 	    $(OPENROAD) $(AGREEMENT_STA) > $$folder/views.log 2>&1 || { tail -20 $$folder/views.log; echo "FAIL: $$folder/views.log"; exit 1; }; \
 	  if ROLE=flat CORNER=$$corner SIDE=$$side PATHS=$$folder/paths.txt TABLE=$$folder/table.txt LIMIT_PS=$(AGREEMENT_LIMIT_PS) \
 	    RAM_LIB=$(FLAT_RAM_LIB) FRONTEND_LIB=views/readout_frontend_$$corner.lib SDC=constraints/kaval_tdc.func.sdc \
-	    NETLISTS="$(QUADRANT)/6_final.v $(TOP_BUILD)/6_final.v" TOP_SPEF=$$top_spef QUADRANT_SPEF=$$quadrant_spef \
+	    NETLISTS="$(AGREEMENT_QUADRANT_NETLIST) $(TOP_BUILD)/6_final.v" TOP_SPEF=$$top_spef QUADRANT_SPEF=$$quadrant_spef \
 	    sta -no_init -exit $(AGREEMENT_STA) > $$folder/flat.log 2>&1; \
 	  then echo 0 > $$folder/status; else echo $$? > $$folder/status; fi; \
 	  test -s $$folder/table.txt || { tail -20 $$folder/flat.log; echo "FAIL: $$folder/flat.log has no result"; exit 1; }; \

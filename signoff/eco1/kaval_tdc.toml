@@ -3,8 +3,8 @@ name = "kaval_tdc-eco1"
 design = "eco/kaval_tdc.json"
 patience = 3
 
-# ECO 1 at the top (Kaval-TDC specification, ECO 1). The top's layout and
-# netlist are release 1.3's, and only the partition's views and GDS are new,
+# ECO 1 at the top (Kaval-TDC specification, ECO 1). The top keeps its
+# routed layout and netlist, and only the partition's views and GDS are new,
 # so its database is streamed again with the ECO's partition.
 [files]
 synth = "build/kaval_tdc/1_synth.v"
@@ -15,7 +15,7 @@ gds = "build/eco1/kaval_tdc/6_final.gds"
 start = "build/kaval_tdc/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
-reason = "the top keeps release 1.3's layout and takes only the partition's new views and GDS"
+reason = "the top keeps its routed layout and takes only the partition's new views and GDS"
 
 [[macro]]
 name = "readout_frontend"
@@ -34,7 +34,7 @@ name = "tdc_quadrant"
 lef = "build/eco1/tdc_quadrant/views/tdc_quadrant.lef"
 gds = "build/eco1/tdc_quadrant/6_final.gds"
 lib = { slow = "build/eco1/tdc_quadrant/views/tdc_quadrant_ss_100C_1v60.lib", typical = "build/eco1/tdc_quadrant/views/tdc_quadrant_tt_025C_1v80.lib", fast = "build/eco1/tdc_quadrant/views/tdc_quadrant_ff_n40C_1v95.lib" }
-report = "build/signoff/tdc_quadrant-eco1/report.json"
+report = "build/eco1/signoff/tdc_quadrant/report.json"
 
 # The RAM's Liberty limits these inputs to 0.04 ns of slew, which no cell of
 # the kit meets across the RAM's pin spacing; they are held to the SDC's limit.

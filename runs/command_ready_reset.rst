@@ -1,0 +1,47 @@
+Command link at the reset edge
+==============================
+
+The top takes its reset at the third rising edge at which ``rst_n`` is
+sampled low, since ``rst_n`` passes two registers (``reset_pipeline``)
+before it reaches the logic. ``command_parser`` cleared ``cmd_ready`` only on
+the second register, so the clear showed from the fourth such edge, and a
+word offered at the third was transferred at the very edge at which every
+parser register took its reset value. The word was lost, and the sensor
+controller saw a completed transfer.
+
+The bench's monitor now fails when ``cmd_ready`` is high at the third edge
+with ``rst_n`` sampled low. On the RTL of release 1.3 (commit 39bd5f1 with
+that monitor, ``make -f tb/bench.mk bench``), three runs failed:
+
+.. code-block:: text
+
+   FAIL reset_mid: BENCH FAIL cmd_ready is high at the third edge with rst_n sampled low, where the command parser is reset (test reset_mid, edge 5655, script line 2074)
+   FAIL reset_random: BENCH FAIL cmd_ready is high at the third edge with rst_n sampled low, where the command parser is reset (test reset_random, edge 6265, script line 2119)
+   FAIL shot_rules: BENCH FAIL cmd_ready is high at the third edge with rst_n sampled low, where the command parser is reset (test shot_rules, edge 5332, script line 2072)
+
+Fix
+---
+
+``reset_pipeline`` also gives ``reset_next``, the inverse of its first
+register, which is high from the edge after the first low sample of
+``rst_n``. ``command_parser`` clears ``cmd_ready`` on ``reset`` or
+``reset_next``, so ``cmd_ready`` is low when sampled at the third edge and
+stays low until the third edge with ``rst_n`` sampled high, as before. The
+first word after reset is still taken at the fourth edge after release. The
+parser is the only port of the top whose ready is decided from the reset;
+``ts_valid`` is an output, and a beat taken at the first three low edges
+belongs to the frame that the reset cuts (Kaval-TDC interface, Command
+link; Kaval-TDC specification, Reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - release 1.3 RTL
+     - commit 03487f4
+   * - ``reset_mid``, ``reset_random``, ``shot_rules``
+     - fail at the third low edge
+     - pass
+   * - the other nine runs
+     - pass
+     - pass

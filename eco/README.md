@@ -1,8 +1,10 @@
 # ECO 1
 
 ECO 1 drops every RLS update whose prediction error is at either limit
-(Kaval-TDC specification, ECO 1). The frozen release 1.3 sources stay as they
-are. `eco1.patch` changes the engine, the model, the model tests, the vector
+(Kaval-TDC specification, ECO 1). It is made in metal on the routed partition
+of the design that the repository's sources build, whose partition sources
+are frozen, and `make signoff` makes and signs it off beside the design's own
+sign-off. `eco1.patch` changes the engine, the model, the model tests, the vector
 generators, the corner run, the specification and the integration notes.
 `make eco1-src` applies it to a copy in `build/eco1/src` and generates that
 copy's vectors again. The patch adds `tests/rls_engine_limits_tb.sv`, a bench
@@ -25,32 +27,41 @@ of the engine alone.
 | `eco1-bench-wide-bad` | the release's engine must fail both wide runs untracked |
 | `eco1-import` | copies a release build's routed partition into `build/tdc_quadrant` (`ECO1_FROM=folder`) |
 | `eco1-layout` | the metal-only change on spare cells, `eco/eco1_layout.py`, into `build/eco1/tdc_quadrant/6_final.odb`, `.def` and `.v` |
-| `eco1-layout-check` | no cell added, removed, moved, resized or turned, li1, mcon and the supply wiring unchanged, wire of the touched nets by layer |
+| `eco1-layout-check` | no cell added, removed, moved, resized or turned, li1 and the supply wiring unchanged, no antenna violation added; contacts (mcon) and wire of the touched nets by layer |
 | `eco1-layout-check-bad` | a moved, a resized and an added cell must be refused |
 | `eco1-timing` | the engine's worst paths before and after, setup at ss and hold at ff, on each layout's own extraction |
 | `eco1-gds`, `eco1-views` | GDS by the method of `flow/gds.mk`, abstract and timing views as for a release |
-| `eco1-signoff-quadrant` | the partition's sign-off run into `build/signoff/tdc_quadrant-eco1` |
+| `eco1-signoff-quadrant` | the partition's sign-off run into `build/eco1/signoff/tdc_quadrant` |
+| `eco1-top` | the top's database, netlist and DEF copied, and its GDS streamed again with the ECO's partition |
+| `eco1-signoff-top` | the top's sign-off run into `build/eco1/signoff/kaval_tdc`, which reads the partition's run |
+| `eco1-handoff` | the hand-off of the changed design into `build/eco1/handoff`, by `make handoff` on the ECO's folders and configurations |
+| `eco1-checks` | flat timing, front-end margins, IR at the front end and summed over the levels, and the views' agreement, on the ECO's hand-off and sign-off runs, into `build/eco1/flat` |
+| `eco1-signoff` | the steps of `make signoff`: `eco1-layout-check`, both sign-off runs, `eco1-top`, `eco1-handoff` and `eco1-checks` |
 
 ## Layout
 
-`eco/eco1_layout.py` makes the change on a copy of release 1.3's routed
-partition by connecting spare cells of the RLS engine region alone. It
-finds the 24 `gain_error` registers by name and the valid register behind
-`update_valid`, and moves behind the new gate exactly those loads of the
-valid whose logic reaches only the period table's `theta` and `covariance`
-data inputs. Each new cell takes the free spare of its type in the region
-nearest to the mean of the cells that it joins and that are already fixed,
-from the register bits towards the gate. The valid register and the two
-spare flip-flops take the patched synthesis's register names. The touched
-nets are routed again with `global_route -start_incremental`,
-`odb::dbWire_destroy`, `global_route -end_incremental` and
-`detailed_route`, and no cell is added, moved or resized.
+`eco/eco1_layout.py` makes the change on a copy of the routed partition by
+connecting spare cells of the RLS engine region alone. It finds the 24
+`gain_error` registers by name and the valid register behind `update_valid`,
+and moves behind the new gate exactly those loads of the valid whose logic
+reaches only the period table's `theta` and `covariance` data inputs.
 
-The run, its figures and what failed are in the run record ECO 1 on the
-routed partition (`runs/eco_1.rst`). The layout is not signed off: the
-`nor4_1` and `nand4_1` spares, two to a group, spread the compare over four
-groups up to 320 um apart, which breaks the slew, capacitance and antenna
-limits although the paths meet timing.
+The compare is split over three spare groups, since the gates have unit
+drive and the groups lie up to about 600 um apart. The group nearest the
+registers tests five bits and joins the results. Two other groups within
+`SPAN_UM` (350 um) of it each test nine bits, chosen by the least added wire,
+and each bit is taken from the register's net or from a buffer behind it,
+whichever passes nearest. The net from the first flag to the second runs
+through an even number of `inv_2` in other groups, none of its pieces longer
+than `SPAN_UM`. Long nets that end on small gates get gate area: the "all
+one" nets end on an `inv_2`, and every input of a spare `a21oi` or `o21ai`
+joins each "not all zero" net, with its output open.
+
+The valid register and the two spare flip-flops take the patched
+synthesis's register names. The touched nets are routed again with
+`global_route -start_incremental`, `odb::dbWire_destroy`, `global_route
+-end_incremental` and `detailed_route`, on the flow's layers and
+adjustments, and no cell is added, moved or resized.
 
 ## Databases
 
@@ -65,7 +76,7 @@ read the copy. They expect these files, which the layout ECO will write.
 The partition keeps its base layers, pins and outline, and its `files.synth`
 is the patched synthesis. The top keeps its ports, netlist, clock tree,
 placement, pins, outline and every layer, and its level check reads the
-partition's ECO run at `build/signoff/tdc_quadrant-eco1/report.json`.
+partition's ECO run at `build/eco1/signoff/tdc_quadrant/report.json`.
 
 ## Results
 
