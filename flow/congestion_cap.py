@@ -73,8 +73,10 @@ warnings = sum(WARNING in line for line in lines)
 router_lines = sum(any(code in line for code in (TABLE, WARNING, REROUTE)) for line in lines)
 unrouted = bool(args.unrouted) and router_lines == 0 and any(args.unrouted in line for line in lines)
 
-# The router rewrites its report at every route until the script renames it,
-# so the last report is the last route's, and a route between holds none.
+# The router writes its report only for a route with overflow, and rewrites
+# it at every such route until the script renames it. The last report is
+# therefore the last congested route's, or the last route's when none was
+# congested, and an earlier congested route has lost its report.
 failures = []
 own_route = {}
 if routes:
@@ -82,10 +84,10 @@ if routes:
         sys.exit(f"FAIL: {args.log} holds {len(routes)} congestion tables for {len(args.report)} reports")
     for index in range(len(args.report) - 1):
         own_route[index] = routes[index]
-    own_route[len(args.report) - 1] = routes[-1]
-    for index in range(len(args.report) - 1, len(routes) - 1):
-        if routes[index] > 0:
-            failures.append(f"{args.log}: route {index + 1} has {routes[index]} tracks of overflow, and a later route overwrote its report")
+    congested = [index for index in range(len(args.report) - 1, len(routes)) if routes[index] > 0]
+    own_route[len(args.report) - 1] = routes[congested[-1]] if congested else routes[-1]
+    for index in congested[:-1]:
+        failures.append(f"{args.log}: route {index + 1} has {routes[index]} tracks of overflow, and a later route overwrote its report")
     print(f"global route: {args.log}: {len(routes)} routes, total overflow {' '.join(map(str, routes))}")
 
 

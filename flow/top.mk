@@ -202,8 +202,10 @@ congestion-cap-bad: congestion-caps-bad
 	$(call congestion_case,eco_unrouted,pass,,--incremental --unrouted "$(ECO_UNROUTED)" --report $(CONGESTION_CASES)/eco_unrouted/congestion.rpt)
 	$(call congestion_case,eco_unrouted,fail,has no congestion table,--incremental --report $(CONGESTION_CASES)/eco_unrouted/congestion.rpt)
 	$(call congestion_case,eco_replayed,fail,the cells are an earlier route's,--incremental --report $(CONGESTION_CASES)/eco_replayed/congestion.rpt)
+	$(call congestion_case,eco_cleared,pass,,--incremental --spots $(CONGESTION_CASES)/eco_cleared/spots.csv --worst 5 --report $(CONGESTION_CASES)/eco_cleared/congestion.rpt)
+	$(call congestion_case,eco_overwritten,fail,a later route overwrote its report,--incremental --spots $(CONGESTION_CASES)/eco_cleared/spots.csv --worst 5 --report $(CONGESTION_CASES)/eco_overwritten/congestion.rpt)
 	@echo "congestion-cap-bad: an excess at a spot, a worse cell, a new spot, a missing report without its route's clean table," \
-	  "an unreadable table and a report that its route's table contradicts were refused"
+	  "an unreadable table, a report that its route's table contradicts and a congested route whose report a later one overwrote were refused"
 
 $(TOP_BUILD)/stamps/detail_route.sig: flow/detail_route.tcl flow/common.tcl FORCE
 	$(call signature)

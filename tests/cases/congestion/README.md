@@ -33,3 +33,5 @@ a congestion table (GRT-0096) whose `Total` row gives its overflow.
 congestion markers stored in the database by the last full route (the same
 23 cells as the global route step's `congestion.rpt`, byte for byte), and
 not the incremental route's own overflow.
+| `eco_cleared` | the two routes of a development build's first top ECO round (commit 03487f4): the repair's route with total overflow 4, in four cells, then the route after antenna repair with none | the report that the first route wrote, 4 cells; `spots.csv`, a copy of `flow/congestion_spots.csv` at that commit | pass |
+| `eco_overwritten` | `eco_cleared` with the second route's total overflow set to 3 | the same report, which the second route would have overwritten | fail |
