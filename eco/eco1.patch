@@ -1,5 +1,5 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index c2b6e09..fb9e5ad 100644
+index be5b0dd..3bf21e5 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -615,3 +615,20 @@ A used spare flip-flop is a plain flip-flop outside the scan chains, so the
@@ -24,7 +24,7 @@ index c2b6e09..fb9e5ad 100644
 +Firmware must set ``INIT_PERIOD`` within that range of every column's ring
 +period, or a column keeps ``INIT_PERIOD`` until the next initialise.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 46a6734..0557ff0 100644
+index 44b3d39..2b6db6d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -146,9 +146,18 @@ raw code r, ``theta = theta[c]``, ``P = cov[c]``, ``d = REF_DELAY`` and
@@ -49,7 +49,7 @@ index 46a6734..0557ff0 100644
  
  Column c (0 to 15 within the quadrant) is served by engine c mod
  ``RLS_ENGINES``. With two or three engines every reference event is taken.
-@@ -647,6 +656,56 @@ calibration words and the scan chains, all running east to west. The channel
+@@ -647,6 +656,65 @@ calibration words and the scan chains, all running east to west. The channel
  was widened to 81.62 um to carry them below the RAMs, for 57 um of die
  height.
  
@@ -74,9 +74,11 @@ index 46a6734..0557ff0 100644
 +than 350 um. Two groups near the registers each test nine bits and send "not all
 +zero" and "all one" to the group beside the registers, each on an inv_2.
 +That group tests the other five bits and joins the results under the mux.
-+The "all one" nets end on an inv_2 as well, whose larger gate keeps them
-+within the side-area antenna ratio. Each bit is taken from the register's
-+net or from a buffer behind it, whichever passes nearest the gate.
++The "all one" nets end on an inv_2 as well, and every input of a spare
++a21oi or o21ai joins each "not all zero" net, with its output open, so that
++the gate area at the end of each long net keeps it within the side-area
++antenna ratio. Each bit is taken from the register's net or from a buffer
++behind it, whichever passes nearest the gate.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -87,6 +89,8 @@ index 46a6734..0557ff0 100644
 +     - two nor4, two nand4, two nand2, two nor2 and two inv
 +   * - five bits and the join, beside the registers
 +     - two nor2, one nand2, two nand4, two inv and two nor4
++   * - gate area on the "not all zero" nets
++     - one a21oi and one o21ai
 +   * - select by bit 23 (``gain_limited``)
 +     - one mux2
 +   * - ``read_limited``, ``correction_limited``
@@ -94,8 +98,13 @@ index 46a6734..0557ff0 100644
 +       two points of the net between them
 +   * - ``update_valid``
 +     - one mux2 with one data input tied low
++   * - scan load of the valid register
++     - two inv
 +
-+That is 33 gates and two flip-flops. The flags are not reset, because
++That is 37 gates and two flip-flops. The valid register drives little more
++than its scan load once the period table's writes move behind the mux, so
++its scan path to the next register takes two inverters to keep its hold
++margin. The flags are not reset, because
 +``update_valid`` is held low by the valid pipeline until an event reaches
 +the end.
 +

@@ -401,6 +401,19 @@ def main():
     nets["valid"] = valid_net
     role("update_valid", gate_group, "mux2", {"A0": "valid", "S": "correction_limited"})
 
+    # With the period table's writes behind the gate, the valid register
+    # drives little more than its scan load, and the scan path to the next
+    # register fell to +0.026 ns of hold at ff, under the flat check's
+    # 0.05 ns. The scan load takes the valid through two inv_2 of the
+    # group nearest the register instead.
+    scan_loads = [iterm for iterm in valid_net.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD"]
+    if len(scan_loads) != 1:
+        fail(f"the valid drives {len(scan_loads)} scan inputs, not one")
+    scan_group = min((group for (group, kind), cells in free.items() if kind == "inv" and len(cells) >= 2),
+                     key=lambda group: (manhattan(group_places[group], center(valid_flop)), group))
+    role("valid_scan_n", scan_group, "inv", {"A": "valid"})
+    role("valid_scan", scan_group, "inv", {"A": "valid_scan_n"})
+
     chosen = {}
     by_name = {}
     order = []
@@ -460,6 +473,8 @@ def main():
     for load in moved:
         load.disconnect()
         load.connect(nets["update_valid"])
+    scan_loads[0].disconnect()
+    scan_loads[0].connect(nets["valid_scan"])
     for tie in ties:
         tie.setDoNotTouch(True)
 

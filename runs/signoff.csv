@@ -35,11 +35,11 @@ tdc_quadrant-eco1,core_area_um2,469542
 tdc_quadrant-eco1,die_area_um2,483665
 tdc_quadrant-eco1,excepted_endpoints,16
 tdc_quadrant-eco1,exceptions,4
-tdc_quadrant-eco1,hold_slack_ns,0.026006
+tdc_quadrant-eco1,hold_slack_ns,0.066231
 tdc_quadrant-eco1,multicycles,3
 tdc_quadrant-eco1,period_ns,13.333
-tdc_quadrant-eco1,power_mw,9.33833
-tdc_quadrant-eco1,setup_slack_ns,0.344466
+tdc_quadrant-eco1,power_mw,9.33839
+tdc_quadrant-eco1,setup_slack_ns,0.344508
 tdc_quadrant-eco1,synth_cells,22302
 tdc_quadrant-eco1,timed_endpoints,18924
-tdc_quadrant-eco1,wire_length_um,870717
+tdc_quadrant-eco1,wire_length_um,870874
