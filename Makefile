@@ -340,19 +340,22 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every step passed"
 
-# SHA-256 of every stage's result of both levels and of the hand-off folder,
-# so that two builds can be compared stage by stage; a missing stage fails
+# SHA-256 of every stage's result of both levels and of ECO 1, and of both
+# hand-off folders, so that two builds can be compared stage by stage; a
+# missing stage fails
 STAGES := 1_synth.v 2_1_floorplan.odb 2_floorplan.odb 3_pdn.odb 4_2_legal.odb 4_place.odb 5_1_tree.odb 5_cts.odb \
 	6_1_global_route.odb 6_2_route.odb 6_3_antenna.odb 6_4_eco.odb 6_final.odb 6_final.gds
 STAGE_FILES := $(addprefix $(QUADRANT)/,4_1_global.odb $(STAGES)) $(addprefix $(TOP_BUILD)/,$(STAGES) 6_5_eco.odb)
 .PHONY: stage-hashes tool-versions tool-versions-bad
 stage-hashes: tool-versions
-	@for file in $(STAGE_FILES); do \
+	@for file in $(STAGE_FILES) $(ECO1_STAGE_FILES); do \
 	  [ -f $$file ] || { echo "FAIL: no $$file"; exit 1; }; \
 	  sha256sum $$file; \
 	done > build/stage_hashes.txt
-	@[ -d $(HANDOFF) ] || { echo "FAIL: no $(HANDOFF)"; exit 1; }
-	@find $(HANDOFF) -type f | LC_ALL=C sort | xargs sha256sum >> build/stage_hashes.txt
+	@for folder in $(HANDOFF) $(ECO1_HANDOFF); do \
+	  [ -d $$folder ] || { echo "FAIL: no $$folder"; exit 1; }; \
+	  find $$folder -type f | LC_ALL=C sort | xargs sha256sum >> build/stage_hashes.txt; \
+	done
 	@cat build/stage_hashes.txt
 
 # Tool versions and the hashes of every file that the flow, the benches and

@@ -320,8 +320,12 @@ $(ECO1_TOP)/stamps/top.sig: FORCE
 	@sha256sum $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The copy is the routed top byte for byte, so that its placement and every
+# layer stay as they were; sign-off's [frozen] then holds its netlist.
 $(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/stamps/top.sig
 	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(ECO1_TOP)/
+	@for file in 6_final.odb 6_final.v 6_final.def; do \
+	  cmp -s $(TOP_BUILD)/$$file $(ECO1_TOP)/$$file || { echo "FAIL: $(ECO1_TOP)/$$file is not the routed top's"; exit 1; }; done
 
 $(ECO1_TOP)/gds/stream.def: $(ECO1_TOP)/6_final.odb flow/gds_def.tcl
 	$(call run,SOURCE=$< DEF=$@ $(OPENROAD) flow/gds_def.tcl,$(ECO1_TOP)/logs/eco1_gds_def.log)
@@ -344,7 +348,9 @@ eco1-signoff-top: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds $(ECO1_VIEWS) 
 	signoff run signoff/eco1/kaval_tdc.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF)/kaval_tdc
 
 # the hand-off of the ECO's design, and the flat checks on it
-ECO1_HANDOFF_VARS := HANDOFF=$(ECO1)/handoff HANDOFF_RUN=$(ECO1)/handoff_run SIGNOFF_RUNS=$(ECO1_SIGNOFF) \
+ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_STAGE_FILES = $(ECO1_QUADRANT)/1_synth.v $(ECO1_LAYOUT) $(ECO1_QUADRANT)/6_final.gds $(ECO1_TOP)/6_final.gds
+ECO1_HANDOFF_VARS := HANDOFF=$(ECO1_HANDOFF) HANDOFF_RUN=$(ECO1)/handoff_run SIGNOFF_RUNS=$(ECO1_SIGNOFF) \
 	HANDOFF_TOP=$(ECO1_TOP) HANDOFF_QUADRANT=$(ECO1_QUADRANT) \
 	HANDOFF_TOP_CONFIG=signoff/eco1/kaval_tdc.toml HANDOFF_QUADRANT_CONFIG=signoff/eco1/tdc_quadrant.toml
 ECO1_CHECK_VARS := $(ECO1_HANDOFF_VARS) FLAT=$(ECO1)/flat \
@@ -359,7 +365,7 @@ eco1-checks:
 	$(MAKE) --no-print-directory -k flat-timing frontend-margin frontend-ir ir-levels views-agreement $(ECO1_CHECK_VARS)
 
 # every ECO step of make signoff; each runs, and the target fails if any did
-ECO1_SIGNOFF_STEPS := eco1-layout-check eco1-signoff-quadrant eco1-top eco1-signoff-top eco1-handoff eco1-checks
+ECO1_SIGNOFF_STEPS := eco1 eco1-bad eco1-layout-check eco1-signoff-quadrant eco1-top eco1-signoff-top eco1-handoff eco1-checks
 
 eco1-signoff:
 	@failed=""; \

@@ -45,6 +45,20 @@ $(if $(filter $(TOP_BUILD),$(1)),$$(TOP_CONGESTION_CAP) --incremental --unrouted
 	  --report $(1)/reports/eco_$(2)_congestion.rpt --log $(1)/logs/$(3).log | tee -a $(1)/logs/$(3).log)
 endef
 
+# The router keeps the report name of -start_incremental, and a later route
+# in the same session (repair_antennas' own) wrote the database's congestion
+# markers to a file whose name was garbage ("\004", 704 bytes, in the
+# repository's root), which then stopped the hand-off as an untracked file.
+# Files that a round leaves in the root are listed and removed.
+define eco_stray_files
+	@ls -A | comm -13 $(1) - > $(1).new; \
+	  while IFS= read -r name; do \
+	    [ -f "$$$$name" ] || continue; \
+	    echo "eco: removed $$$$(wc -c < "$$$$name") bytes that the round wrote to the stray file '$$$$(printf %q "$$$$name")' in the root"; \
+	    rm -f -- "$$$$name"; \
+	  done < $(1).new; rm -f $(1) $(1).new
+endef
+
 # round 1: $(1) level folder, $(2) SDC, $(3) layers, $(4) options and views
 define eco_first_round
 $(1)/spef/$(ECO_FROM)_%.spef: $(1)/$(ECO_FROM).odb $(1)/stamps/extract.sig
@@ -52,10 +66,12 @@ $(1)/spef/$(ECO_FROM)_%.spef: $(1)/$(ECO_FROM).odb $(1)/stamps/extract.sig
 
 $(1)/6_4_eco.odb: $(1)/$(ECO_FROM).odb $(foreach corner,$(ECO_CORNERS),$(1)/spef/$(ECO_FROM)_$(corner).spef) $(1)/stamps/eco.sig
 	@rm -f $(1)/reports/eco_6_4_eco_congestion.rpt
+	@ls -A > $(1)/logs/6_4_eco.root
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/6_4_eco.def VERILOG=$(1)/6_4_eco.v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/$(ECO_FROM)_$(corner).spef) \
 	  SDC="$(2)" REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/6_4_eco.log)
+	$(call eco_stray_files,$(1)/logs/6_4_eco.root)
 	$(call eco_congestion_cap,$(1),6_4_eco,6_4_eco)
 endef
 
@@ -65,10 +81,12 @@ endef
 define eco_next_round
 $(1)/$(6).odb: $(1)/$(5).odb $(1)/stamps/eco.sig
 	@rm -f $(1)/reports/eco_$(6)_congestion.rpt
+	@ls -A > $(1)/logs/$(7).root
 	$$(call run,SOURCE=$$< RESULT=$$@ DEF=$(1)/$(6).def VERILOG=$(1)/$(6).v \
 	  $(foreach corner,$(ECO_CORNERS),SPEF_$(corner)=$(1)/spef/eco_$(5)_$(corner).spef) \
 	  SDC="$(2)" REPORTS=$(1)/reports ROUTING_LAYERS=$(3) $(4) $(if $(filter 6_final,$(6)),ECO_LAST_ROUND=1) \
 	  $$(OPENROAD) flow/eco.tcl,$(1)/logs/$(7).log)
+	$(call eco_stray_files,$(1)/logs/$(7).root)
 	$(call eco_congestion_cap,$(1),$(6),$(7))
 endef
 

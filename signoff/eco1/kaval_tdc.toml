@@ -12,10 +12,9 @@ odb = "build/eco1/kaval_tdc/6_final.odb"
 gds = "build/eco1/kaval_tdc/6_final.gds"
 
 [frozen]
-start = "build/kaval_tdc/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
-reason = "the top keeps its routed layout and takes only the partition's new views and GDS"
+start = "build/kaval_tdc/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the top's database is the routed top's, copied; its netlist, ports and tree stay as they are, and only the partition's views and GDS are new"
 
 [[macro]]
 name = "readout_frontend"

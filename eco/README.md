@@ -36,7 +36,7 @@ of the engine alone.
 | `eco1-signoff-top` | the top's sign-off run into `build/eco1/signoff/kaval_tdc`, which reads the partition's run |
 | `eco1-handoff` | the hand-off of the changed design into `build/eco1/handoff`, by `make handoff` on the ECO's folders and configurations |
 | `eco1-checks` | flat timing, front-end margins, IR at the front end and summed over the levels, and the views' agreement, on the ECO's hand-off and sign-off runs, into `build/eco1/flat` |
-| `eco1-signoff` | the steps of `make signoff`: `eco1-layout-check`, both sign-off runs, `eco1-top`, `eco1-handoff` and `eco1-checks` |
+| `eco1-signoff` | the steps of `make signoff`: `eco1`, `eco1-bad`, `eco1-layout-check`, both sign-off runs, `eco1-top`, `eco1-handoff` and `eco1-checks` |
 
 ## Layout
 
@@ -80,42 +80,16 @@ partition's ECO run at `build/eco1/signoff/tdc_quadrant/report.json`.
 
 ## Results
 
-The build in `build/` at commit 75abcf5, with no layout in the build
-folder. Only what needs no database was run.
+Development runs at commits 0440d36 and after, on the routed partition and
+top of a development build of 908d8d3, whose partition is byte-identical to
+release 1.3's. The release's runs are in its record.
 
 | check | result |
 |---|---|
-| `make eco1 eco1-bad eco1-function` | passed, 53 s |
-| model tests | 27 passed |
-| engine bench | 56 events, 28 written, 28 dropped |
-| chip bench on the copy | 13 of 13 runs passed |
-| own mutants of the changed logic | 10 of 10 caught by both benches |
-| sign-off design and bench, both levels | 15 of 15 items passed each |
-| sign-off mutants, partition | 29 of 30, control 18 of 20, 70 s; five draws in the new logic, all caught |
-| sign-off mutants, top | 26 of 30, control 19 of 20, 348 s; two draws in the new logic, both caught |
-| sign-off coverage | partition 97.6% lines, 95.7% branches; top 98.4%, 97.4% |
-| synthesis of the partition | 22,302 cells, 4,701 flip-flops (release sources: 22,290 and 4,699) |
-
-Sign-off's other checks (gatesim, equiv, frozen, layout, timing and the decks)
-were not run at 75abcf5, because the ECO's databases did not exist yet.
-
-The build in `build/` at commit b12857d, on the routed partition of
-a release 1.3 build at ea09792:
-
-| check | result |
-|---|---|
-| `make eco1-bench eco1-synth` | 13 of 13 runs passed, synthesis unchanged |
-| `make eco1-bench-wide`, `eco1-bench-wide-bad` | 2 listed misses as below, untracked both pass; the release's engine refused on both |
-| `make eco1-layout` | 23 spares connected, 66 nets routed again, no routing violation, 865 s |
-| `make eco1-layout-check` | fails: no cell changed, but 2 antenna violations (0 before) and 109 `mcon` vias placed against 97 removed |
-| `make eco1-gds`, `eco1-views` | GDS and its check passed; abstract and three timing views, 752 check arcs each, on sign-off's extraction |
-| `make eco1-layout-check-bad` | the moved, resized and added cells refused |
-| `make eco1-timing` | setup +2.571 ns into the new flags at ss; hold +0.030 ns at ff on the valid's scan path |
-| sign-off of the partition | SIGNOFF FAIL: antenna, electrical and record fail, 27 checks pass, among them equiv, frozen, slack, routing, LVS and DRC |
-
-The record check fails because `runs/signoff.csv` has no row for
-`tdc_quadrant-eco1`, and none was recorded for a layout that is not signed
-off. The top's ECO stage was not run.
+| `make eco1-layout` | 39 spares connected (1 a21oi, 2 dfrtp, 10 inv, 2 mux2, 5 nand2, 6 nand4, 6 nor2, 6 nor4, 1 o21ai), 73 nets touched, no routing violation, 743 s |
+| `make eco1-layout-check` | passed: no cell added, removed, moved, resized or turned; li1 and the supply wiring unchanged; no antenna violation before or after; contacts 97 removed and 125 added |
+| partition sign-off, with `--record` | SIGNOFF PASS, 29 passed; setup +0.345 ns, hold +0.066 ns, power 9.338 mW |
+| top sign-off, with `--record` | 30 passed, frozen failed on the configuration then in force (its start was the copied database itself); setup +0.241 ns, hold +0.070 ns, power 126.340 mW. `--only frozen` with the top's netlist as the start then passed (4 of 4) |
 
 The release's vectors hold reference events at the error limit in every run
 (42 in `workload`, 205 in `rls_extremes`), so the patched design cannot pass
