@@ -67,4 +67,4 @@ Runs
    * - with the valid's scan load through two ``inv_2``
      - 39
      - 0
-     - see below
+     - partition sign-off SIGNOFF PASS (29 passed, recorded), hold +0.066 ns; in the release builds partition and top SIGNOFF PASS (record Release 1.3.1)

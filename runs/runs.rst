@@ -720,3 +720,43 @@ is global routing's, in tracks. Area is the die.
      - clean
      - 2,184.08 x 2,094.40
      - Release 1.3
+   * - command link reset fix, bench on the RTL
+     - 03487f4
+     - bench: 12 of 12 runs pass; release 1.3's RTL fails reset_mid, reset_random and shot_rules on the locked bench's new monitor
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Command link at the reset edge
+   * - ECO 1 over three spare groups, development runs on the routed partition of 03487f4 (release 1.3's)
+     - 72b75bf to 0440d36
+     - partition ECO SIGNOFF PASS (29 passed, recorded) after four runs: a crash on a missing folder, one antenna violation twice, hold +0.026 ns against the flat check's 0.05 ns
+     - +0.345
+     - 0
+     - +0.066
+     - 
+     - clean
+     - 518.42 x 932.96
+     - ECO 1 over three spare groups
+   * - top of 03487f4, development build
+     - 03487f4
+     - stopped at the top's first ECO round: the congestion cap took the report for the last route's (4 tracks in route 1 within caps, none in route 2)
+     - +0.238
+     - 0
+     - +0.071
+     - 4 tracks, then 0
+     - 
+     - 2,184.08 x 2,094.40
+     - Release 1.3.1
+   * - release 1.3.1 builds, two fresh clones side by side
+     - 908d8d3 (layouts), b0093c3 (sign-off)
+     - both levels SIGNOFF PASS before ECO 1 (29, 31 passed) and with it (30, 32 passed) in both; every own check and every ECO step passed; every stage's result and both hand-offs byte-identical
+     - +0.241
+     - 0
+     - +0.070
+     - 
+     - clean
+     - 2,184.08 x 2,094.40
+     - Release 1.3.1

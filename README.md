@@ -11,10 +11,64 @@ calibration RAMs, the command parser and the stamp merger, four hardened
 
 ![top level, final layout](runs/kaval_tdc_layout.png)
 
-The latest release is 1.3, commit 39bd5f1 (`runs/release_1_3.rst`); release
-1.2 is commit 61ab752 (`runs/release_1_2.rst`), release 1.1 commit a30bf75
-and release 1.0 commit e25515f. ECO 1, the first metal-only change on
-release 1.3, is in progress and not signed off (`runs/eco_1.rst`).
+The latest release is 1.3.1, commit b0093c3 (`runs/release_1_3_1.rst`):
+release 1.3 with the command link's reset fix, for which the top was laid
+out again from its RTL, and ECO 1 made in contacts and metal on spare cells
+of the partition, whose sources and layout are release 1.3's. Release 1.3 is
+commit 39bd5f1 (`runs/release_1_3.rst`), release 1.2 commit 61ab752
+(`runs/release_1_2.rst`), release 1.1 commit a30bf75 and release 1.0 commit
+e25515f.
+
+## Release 1.3.1
+
+| item | value |
+| --- | --- |
+| commit | b0093c3 |
+| run | two fresh clones of 908d8d3 side by side, `make layouts`; then each checked out at b0093c3, which changes no file that the layout stages read, and `make signoff SIGNOFF_ARGS="-j 4"`, `make handoff`, `make stage-hashes`, `make figures` |
+| verdicts | partition SIGNOFF PASS (29 passed) and top SIGNOFF PASS (31 passed) before ECO 1, and with it partition SIGNOFF PASS (30 passed) and top SIGNOFF PASS (32 passed), in both builds; `make signoff: every step passed` (every own check, and `eco1-signoff: every step passed`) in both; `make handoff`, `make stage-hashes` and `make figures` passed in both; every stage's result, both hand-off folders (36 files each) and the tool list byte-identical (108 hashes) |
+| record | `runs/release_1_3_1.rst`; the runs behind the changes in `runs/command_ready_reset.rst` and `runs/eco_1_groups.rst` |
+
+Changes since release 1.3:
+
+- The command link takes no word at the edge at which the top's reset acts.
+  `cmd_ready` now drops one edge ahead of the reset, from the first
+  register of `rst_n`, so it is low when sampled at the third edge with
+  `rst_n` low. The top was laid out again from this RTL. The partition's
+  sources and flow did not change, and its layout is release 1.3's byte for
+  byte.
+- ECO 1 drops an RLS update whose prediction error is at either limit
+  (Kaval-TDC specification, ECO 1). `eco/eco1_layout.py` makes it on 39
+  spare cells of the partition's RLS region, in contacts and metal, and
+  `eco/eco1.patch` changes a copy of the sources for its bench and its
+  equivalence reference. Both levels are signed off with the ECO's own
+  configurations (`signoff/eco1/`), and the hand-off of the changed design
+  is `build/eco1/handoff/`. The first trial of the layout script, whose
+  spare choice broke the electrical and antenna limits, ran at commit
+  e082127 (`runs/eco_1.rst`).
+- `make signoff` lays out both levels, then runs the design's sign-off and
+  own checks beside ECO 1's steps (`make eco1-signoff`): the ECO's model,
+  bench and mutant checks, its layout check, both ECO sign-offs, the top's
+  ECO stage, the ECO's hand-off, and flat timing, front-end margins, IR and
+  the views' agreement on that hand-off.
+- The documents give the reset edges of `cmd_ready` and `ts_valid`, the
+  rate and wait of calibration words, one definition of the frame start,
+  an `ACQ_WINDOW` of 0 and the front end after a reset.
+
+Before and after (release 1.3 from its release builds, release 1.3.1 from
+its release builds; the ECO's figures are those of the design handed off):
+
+| figure | release 1.3 | release 1.3.1, before ECO 1 | release 1.3.1 with ECO 1 |
+| --- | --- | --- | --- |
+| partition cells placed / spares used | 23,867 / 0 of 165 | the same layout | the same cells / 39 of 165 |
+| top cells placed / synthesized | 19,104 / 11,077 | 19,165 / 11,199 | the same layout |
+| setup at ss / hold at ff, partition (sign-off) | +0.346 / +0.067 ns | +0.346 / +0.067 ns | +0.345 / +0.066 ns |
+| setup at ss / hold at ff, top (sign-off) | +0.308 / +0.073 ns | +0.241 / +0.070 ns | +0.241 / +0.070 ns |
+| setup at ss / hold at ff, flat on the hand-off | +0.308 / +0.067 ns | +0.241 / +0.067 ns | +0.241 / +0.066 ns |
+| views' gap, view minus flat, ss setup | -12 to +5 ps | -12 to +5 ps | -12 to +5 ps |
+| power at tt, partition / top (sign-off) | 9.337 / 126.293 mW | 9.337 / 126.336 mW | 9.338 / 126.340 mW |
+| IR summed over the levels, VPWR / VGND | 0.609% / 0.598% | 0.609% / 0.598% | 0.609% / 0.598% |
+| congestion, first route: RAM north edges, front end, RAM3 port 1, elsewhere, worst cell | 20, 2, 0, 1 cells, 3 tracks | 22, 0, 0, 2 cells, 1 track | the same layout |
+| top ECO: setup at ss before / after the first round | -0.184 / +0.020 ns | +0.236 / +0.238 ns | not rerun |
 
 ## Release 1.3
 
@@ -176,33 +230,34 @@ Changes since release 1.0, each for a finding of the review of release 1.0
 
 ## Targets and results
 
-Figures are from the release 1.3 builds (commit 39bd5f1,
-`runs/release_1_3.rst`), which gave the same figures, unless a row names
-an earlier release, whose figure was not read again.
+Figures are from the release 1.3.1 builds (commit b0093c3,
+`runs/release_1_3_1.rst`), which gave the same figures, and are those of the
+design handed off, with ECO 1, unless a row says otherwise or names an
+earlier release, whose figure was not read again.
 Figures resting on the typical-only RAM model or on the front end's own
 views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.346 ns (with its budgets); top +0.308 ns | sign-off, both levels | met |
-| hold at ff | partition +0.067 ns; top +0.073 ns | sign-off, both levels | met |
-| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.308 ns (ss), hold +0.067 ns (ff) | `make flat-timing` on `build/handoff/`, both modes at three corners | met |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | setup / hold at ss +2.499 / +0.129 ns, tt +5.026 / +0.406 ns, ff +6.055 / +0.540 ns, alike in sign-off and on the hand-off | `make frontend-margin` (24 passed), func (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | setup / hold at ss +6.852 / +1.877 ns, ff +9.414 / +0.351 ns, alike in sign-off and on the hand-off | `make frontend-margin`, func (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.345 ns (with its budgets; +0.346 before ECO 1); top +0.241 ns | sign-off of both ECO configurations | met |
+| hold at ff | partition +0.066 ns (+0.067 before ECO 1); top +0.070 ns | sign-off of both ECO configurations | met |
+| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.241 ns (ss), hold +0.066 ns (ff); before ECO 1 +0.241 and +0.067 ns | `make eco1-checks` on `build/eco1/handoff/`, `make flat-timing` on `build/handoff/`, both modes at three corners | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | setup / hold at ss +2.945 / +0.332 ns, tt +5.328 / +0.494 ns, ff +6.255 / +0.601 ns, alike in sign-off and on the hand-off | `make eco1-checks` (front-end margins, 24 passed), func (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | setup / hold at ss +6.780 / +1.350 ns, ff +9.371 / +0.190 ns, alike in sign-off and on the hand-off | `make eco1-checks`, func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
 | partition utilization 54% | 53.83% at placement with its port buffers and 165 spare cells, 56.56% routed (floorplan check window 53 to 54%; release 1.2: 53.60% and 56.35%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | met at placement |
-| static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.584%, partition 0.014%) | `make ir-levels` on both sign-off runs (estimate) | met |
-| static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.583% | `make frontend-ir` (estimate) | met |
+| static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.583%, partition 0.015%) | `make eco1-checks` on both ECO sign-off runs (estimate) | met |
+| static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.583% | `make eco1-checks` (estimate) | met |
 | clock slew 150 ps at tt | sign-off clocks passed at both levels (release 1.1: partition 97.5 ps, top 106.2 ps) | sign-off clocks | met |
-| electrical limits | both levels clean, and the ECO's last round found no violation on its own extraction (the partition's capacitance judged 3% under each limit) | sign-off electrical, ECO | met |
-| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on the release 1.2 top, margins at least 0.009 ns (max, `cfg_ref_row[3]`) and 0.036 ns (min, `stamp_data[23]`); budget SDC, sign-off entries and specification written from one table; func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met |
-| scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch | `make scan-sim` on the final netlists | met |
+| electrical limits | both levels clean with ECO 1 and before it, and the flow's ECO's last round found no violation on its own extraction (the partition's capacitance judged 3% under each limit) | sign-off electrical, flow ECO | met |
+| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on the release 1.2 top, margins at least 0.056 ns (max, `cfg_init_period[11]`) and 0.092 ns (min, `code_data[13]`) on the top before ECO 1; budget SDC, sign-off entries and specification written from one table; func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met before ECO 1; not run on the ECO's design, whose ports and port paths the ECO does not touch |
+| scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch, before ECO 1 | `make scan-sim` on the final netlists before ECO 1 | met before ECO 1; the ECO's netlist was not flushed (its two flags are plain flip-flops outside the chains, which the shift run refuses) |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
-| coverage 90%, mutants | top: 28 of 30 and 19 of 20 mutants (lines 98.4%, branches 97.4% at release 1.1); partition: 30 of 30 and 18 of 20 | sign-off, both levels | met |
+| coverage 90%, mutants | with ECO 1: top 26 of 30 and 19 of 20 mutants (lines 98.4%, branches 97.4%), partition 29 of 30 and 18 of 20 (97.6%, 95.7%); before it: top 27 of 30, partition 30 of 30 | sign-off of both levels, both configurations | met |
 | gate-level simulation from random starts | 24 of 24 at each level | sign-off gatesim | met |
 | DRC and LVS | no marker at either level, LVS clean | sign-off | met |
 | about 77,000 cells placed | release 1.1: 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells; the partition now places 23,867 with its spares | sign-off placed_cells and all_levels_cells | over the estimate, see below |
@@ -244,45 +299,42 @@ those files is refused unless `HANDOFF_DIRTY=1` marks the folder, and
 
 ## Status
 
-Figures below are from the release 1.3 builds (commit 39bd5f1) unless a
+Figures below are from the release 1.3.1 builds (commit b0093c3) unless a
 line names another run.
 
 Closed: specification, RTL (frozen at commit 12be263, then changed at commit
-8c5c457 for the top's worst path, with the bench, the clock-gate check and
-two proofs in CI), bench with coverage, mutants and the clock-gate check in
-CI, constraints, scan and its shift simulations, the four-state simulation,
-both levels from RTL to a signed-off GDS in releases 1.0 to 1.3, the
-hand-off folder with its constraint lists, file list and checksums checked,
-early and late front-end views with sign-off's margins carried in the
-hand-off, the front end's current in the hand-off, the repeated clock trunk,
-the tool versions and outside files listed, the integration notes, and, in
-release 1.3, the review findings R31 to R35: partition views with
-slew-indexed arcs (five worst paths of every port group within 12 ps of flat timing), one source for the port budgets with
-each group held to its own budget by sign-off, the ECO's margins checked in
-its last round and the partition's hold margin set from the measured spread
-(sign-off hold +0.067 ns, against +0.049 ns in release 1.2), congestion caps
-by the stated rule with a missing report refused unless its route logged no
-overflow, and spare cells in both levels (11 groups of 15 each, the
-partition at 53.83% of its core at placement).
+8c5c457 for the top's worst path and at 03487f4 for the command link's reset
+edge, with the bench, the clock-gate check and two proofs in CI), bench with
+coverage, mutants and the clock-gate check in CI, constraints, scan and its
+shift simulations, the four-state simulation, both levels from RTL to a
+signed-off GDS in releases 1.0 to 1.3.1, the hand-off folder with its
+constraint lists, file list and checksums checked, early and late front-end
+views with sign-off's margins carried in the hand-off, the front end's
+current in the hand-off, the repeated clock trunk, the tool versions and
+outside files listed, the integration notes, the review findings R31 to R35
+of release 1.3, and, in release 1.3.1, the command link's reset fix and ECO 1
+in contacts and metal on 39 spares of the partition, signed off at both
+levels with the ECO's hand-off, flat timing, front-end margins, IR and the
+views' agreement passing on it.
 
 Open:
-- ECO 1 (drop an RLS update whose error is at either limit) is made in
-  metal on release 1.3's partition as a trial and is not signed off: its
-  sign-off passes equivalence, frozen base layers, timing, routing, LVS and
-  DRC, and fails electrical (36 pins, the worst a spare `nor4_1` driving
-  80 fF against 20 fF) and antenna (2 nets). The RLS engine's spares hold
-  two 4-input gates a group, so the compare spans four groups up to 320 um
-  apart; the set that would carry it (8 `nand4` and 8 `nor4` within about
-  50 um of the `gain_error` registers, or stronger drives with buffers) is
-  in the run record ECO 1 on the routed partition. The top's ECO stage and
-  release 1.3.1 are not made. Connecting a spare's open output adds a
-  contact below met1, so the spares as drawn cannot give a change in met1
-  and above only.
-- ECO 1 narrows what the period tracking can capture: a column more than
-  about 2% off `INIT_PERIOD` never updates, since its first errors all lie
-  at the limit. The patched bench keeps the release's 3% rings as runs that
-  stop on the bench's reference tolerance (12,750 and 14,250 units against
-  2,000), listed as misses in `eco/README.md`.
+- The release 1.3.1 builds made their layouts in fresh clones of 908d8d3
+  and were signed off at b0093c3, which changes no file that the layout
+  stages read; the layout stages did not run again there. The top's first
+  ECO round at 908d8d3 left a stray file in each clone's root (the router's
+  congestion markers under a garbage name, 704 bytes), which the release
+  script removed before `make signoff`; since b0093c3 the round removes it.
+- The ECO's design was not run through the scan shift simulation, which
+  refuses its two flags as plain flip-flops outside the chains, nor through
+  `make check-budgets`; its scan path change is an inverter pair on the
+  valid register's scan load.
+- `tb/sim.mk`'s `fourstate-bad` fails since the reset fix: it requires a
+  one-edge reset to leave `cmd_ready` unknown, which it no longer does. It
+  is outside CI, and `make fourstate-short-reset` refuses the short reset
+  on `ts_valid` instead.
+- The top's setup at ss is +0.241 ns against +0.308 ns in release 1.3; the
+  new top's placement gave it, and it meets the 0.2 ns margin of the flat
+  check.
 - The clock targets of review finding R17 (partition insertion at most
   2.2 ns, top at most 3.5 ns, at most 32 balance buffers, 20% less clock
   power at each level).
@@ -292,6 +344,15 @@ Open:
 - Whether repair on global-route parasitics could take the ECO's
   routed-slew cuts away was not settled.
 Weaknesses:
+- ECO 1 narrows what the period tracking can capture: a column more than
+  about 2% off `INIT_PERIOD` never updates, since its first errors all lie
+  at the limit. The patched bench keeps the release's 3% rings as runs that
+  stop on the bench's reference tolerance (12,750 and 14,250 units against
+  2,000), listed as misses of `make eco1-bench-wide` in `eco/README.md`.
+- ECO 1's two "not all zero" nets meet the side-area antenna ratio through
+  the gate area of a spare `a21oi` and `o21ai` whose outputs are open. The
+  RLS region's eight groups keep 81 of their 120 spares free, but only one
+  of them stands beside the engine's pipeline registers.
 - The congestion caps are loose where placements differ most: the spread
   over four placements of release 1.3's top gives the RAM north edges 34
   cells, cells outside the named spots 11 and the worst cell 5 tracks. A

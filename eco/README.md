@@ -90,6 +90,7 @@ release 1.3's. The release's runs are in its record.
 | `make eco1-layout-check` | passed: no cell added, removed, moved, resized or turned; li1 and the supply wiring unchanged; no antenna violation before or after; contacts 97 removed and 125 added |
 | partition sign-off, with `--record` | SIGNOFF PASS, 29 passed; setup +0.345 ns, hold +0.066 ns, power 9.338 mW |
 | top sign-off, with `--record` | 30 passed, frozen failed on the configuration then in force (its start was the copied database itself); setup +0.241 ns, hold +0.070 ns, power 126.340 mW. `--only frozen` with the top's netlist as the start then passed (4 of 4) |
+| release 1.3.1 builds (b0093c3) | `make eco1-signoff` passed every step in both; partition SIGNOFF PASS (30 passed), top SIGNOFF PASS (32 passed); the same figures |
 
 The release's vectors hold reference events at the error limit in every run
 (42 in `workload`, 205 in `rls_extremes`), so the patched design cannot pass
