@@ -412,7 +412,7 @@ ci-budgets: check-budget-files check-budget-files-bad port-limits-bad
 # global route's congestion cap
 ci-ir: frontend-ir-bad ir-levels-bad check-scan-inputs-bad congestion-cap-bad
 
-ci-fourstate: fourstate fourstate-short-reset
+ci-fourstate: fourstate fourstate-bad
 
 ci-model:
 	$(PYTHON) tests/test_model.py
@@ -480,18 +480,5 @@ scan-spares-bad:
 -include formal/proofs.mk
 -include tests/survivors.mk
 -include eco/eco1.mk
-
-# tb/sim.mk's fourstate-bad refuses a reset of one edge only if cmd_ready is
-# unknown after it. Since cmd_ready is cleared one edge ahead of the top's
-# reset, from the first register of rst_n, it is known there, and that case
-# fails; it stays in tb/sim.mk, outside CI. The short reset must still be
-# refused for the other control outputs that it leaves unknown.
-.PHONY: fourstate-short-reset
-fourstate-short-reset: $(FOURSTATE_DIR)/fourstate.vvp
-	@$(call fourstate_run,$(SHORT_RESET),$(FOURSTATE_DIR)/short_reset_outputs.log)
-	@if grep -q '^exit status 0$$' $(FOURSTATE_DIR)/short_reset_outputs.log || ! grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/short_reset_outputs.log \
-	  || ! grep -q '): ts_valid is unknown' $(FOURSTATE_DIR)/short_reset_outputs.log; then \
-	  echo "FAIL: a reset of $(SHORT_RESET) edge was not refused for an unknown ts_valid"; exit 1; fi
-	@echo "fourstate-short-reset: the reset of $(SHORT_RESET) edge was refused, ts_valid unknown after it"
 
 endif

@@ -45,3 +45,31 @@ link; Kaval-TDC specification, Reset).
    * - the other nine runs
      - pass
      - pass
+
+Four-state refusal of a short reset
+-----------------------------------
+
+With ``cmd_ready`` cleared from the first register of ``rst_n``, a reset of
+one edge leaves ``cmd_ready`` known, so a refusal case that asks for it to
+be unknown after such a reset fails although the four-state bench still
+refuses the reset. ``tb/sim.mk``'s ``fourstate-bad`` judges ``ts_valid``
+instead: the minimum reset of 4 edges must leave it known, and a reset of
+one edge must be refused with it unknown. ``make ci`` runs it beside
+``make fourstate``. Runs of ``make fourstate fourstate-bad`` on the
+RTL of release 1.3.1, in a development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``fourstate`` (reset of 4 edges)
+     - FOURSTATE PASS: control outputs known at 982 edges
+   * - ``fourstate-bad``, minimum reset
+     - FOURSTATE PASS, no report of ``ts_valid`` unknown
+   * - ``fourstate-bad``, reset of 1 edge
+     - FOURSTATE FAIL: 47,583 findings; ``ts_valid`` and ``ts_last`` unknown
+       at 3,958 edges, ``cmd_ready`` never reported; the target prints
+       "fourstate-bad: the reset of 1 edge was refused"
+   * - ``fourstate-bad SHORT_RESET=4``
+     - fails: "a reset of 4 edge was not refused for an unknown ts_valid"

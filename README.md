@@ -328,10 +328,6 @@ Open:
   refuses its two flags as plain flip-flops outside the chains, nor through
   `make check-budgets`; its scan path change is an inverter pair on the
   valid register's scan load.
-- `tb/sim.mk`'s `fourstate-bad` fails since the reset fix: it requires a
-  one-edge reset to leave `cmd_ready` unknown, which it no longer does. It
-  is outside CI, and `make fourstate-short-reset` refuses the short reset
-  on `ts_valid` instead.
 - The top's setup at ss is +0.241 ns against +0.308 ns in release 1.3; the
   new top's placement gave it, and it meets the 0.2 ns margin of the flat
   check.
