@@ -55,8 +55,9 @@ be unknown after such a reset fails although the four-state bench still
 refuses the reset. ``tb/sim.mk``'s ``fourstate-bad`` judges ``ts_valid``
 instead: the minimum reset of 4 edges must leave it known, and a reset of
 one edge must be refused with it unknown. ``make ci`` runs it beside
-``make fourstate``. Runs of ``make fourstate fourstate-bad`` on the
-RTL of release 1.3.1, in a development build:
+``make fourstate``. Runs of ``make fourstate fourstate-bad`` in a clean
+clone of commit f08d22c (the RTL of release 1.3.1), the same as in a
+development build of that tree before the commit:
 
 .. list-table::
    :header-rows: 1

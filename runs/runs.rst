@@ -760,3 +760,13 @@ is global routing's, in tracks. Area is the die.
      - clean
      - 2,184.08 x 2,094.40
      - Release 1.3.1
+   * - four-state, minimum reset and one-edge reset (``make fourstate fourstate-bad``; ``SHORT_RESET=4`` refused)
+     - f08d22c
+     - RTL simulation: FOURSTATE PASS after 4 edges; the one-edge reset refused with ``ts_valid`` unknown at 3,958 edges
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Command link at the reset edge
