@@ -11,19 +11,38 @@ ECO1_TREES := rtl model tb tests doc
 ECO1_TREE_FILES := $(shell find $(ECO1_TREES) -type f -not -path '*/__pycache__/*')
 ECO1_VERILATOR := verilator
 
-.PHONY: eco1 eco1-bad eco1-src eco1-vectors-release eco1-vectors-release-bad eco1-model eco1-engine eco1-engine-bad eco1-patch-bad eco1-bench \
+.PHONY: eco1 eco1-bad eco1-src eco1-vectors-release eco1-vectors-release-bad eco1-model eco1-engine eco1-engine-bad eco1-patch-bad eco1-applied-bad eco1-bench \
 	eco1-mutants eco1-synth eco1-function
 
 eco1: eco1-vectors-release eco1-model eco1-engine eco1-bench eco1-mutants eco1-synth
-eco1-bad: eco1-patch-bad eco1-engine-bad eco1-vectors-release-bad
+eco1-bad: eco1-patch-bad eco1-applied-bad eco1-engine-bad eco1-vectors-release-bad
 
 # copy and patch
 # The patch must apply exactly, with no fuzz. The vectors are generated again
 # in the copy by its patched generators, because the release's vectors hold
 # reference events at the error limit, which the patched model drops.
+#
+# Run inside a git work tree, git apply takes the patch's paths from the
+# top of that tree and skips every file outside the current folder with no
+# error; a build folder inside the checkout lies in the work tree. The
+# ceiling ends git's search for a repository at the copy, so the patch
+# applies to the copy wherever the build folder lies. Every file that the
+# patch names must then differ from the repository's.
+ECO1_GIT = GIT_CEILING_DIRECTORIES="$$(cd $(1)/.. && pwd -P)" git -C $(1)
+
 ECO1_APPLY = rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO1_TREES) $(1)/ && \
 	find $(1) -name __pycache__ -prune -exec rm -rf {} + && $(if $(2),$(2) &&) \
-	cd $(1) && git apply --check $(CURDIR)/$(ECO1_PATCH) && git apply $(CURDIR)/$(ECO1_PATCH)
+	$(ECO1_GIT) apply --check $(CURDIR)/$(ECO1_PATCH) && $(ECO1_GIT) apply $(CURDIR)/$(ECO1_PATCH) && \
+	$(call ECO1_APPLIED,$(1))
+
+# every file that the patch names differs from the repository's or is new: $(1) copy
+ECO1_APPLIED = { files=$$($(ECO1_GIT) apply --numstat $(CURDIR)/$(ECO1_PATCH) | cut -f3) && [ -n "$$files" ] || \
+	  { echo "FAIL: no file named by the patch could be read"; exit 1; }; \
+	for path in $$files; do \
+	  [ -f $(1)/$$path ] || { echo "FAIL: $(1)/$$path is missing after the patch"; exit 1; }; \
+	  ! cmp -s $$path $(1)/$$path || { echo "FAIL: the patch left $(1)/$$path as the repository's"; exit 1; }; \
+	done; \
+	echo "eco1: the patch changed all $$(echo $$files | wc -w) files that it names in $(1)"; }
 
 eco1-src: $(ECO1_SRC)/applied
 
@@ -62,6 +81,18 @@ eco1-vectors-release-bad: $(ECO1_SRC)/applied
 	@if ( $(call ECO1_COMPARE,$(ECO1_SRC)/tests/cases) ) > $(ECO1)/logs/vectors_bad.log 2>&1; then \
 	  echo "FAIL: eco1-vectors-release-bad: the patched vectors were taken for the locked ones"; exit 1; fi
 	@echo "eco1-vectors-release-bad: refused, $$(grep -m1 '^FAIL' $(ECO1)/logs/vectors_bad.log)"
+
+# a copy that the patch did not change must be refused
+ECO1_UNPATCHED := $(ECO1)/unpatched
+
+eco1-applied-bad:
+	@mkdir -p $(ECO1)/logs
+	@rm -rf $(ECO1_UNPATCHED) && mkdir -p $(ECO1_UNPATCHED) && cp -r $(ECO1_TREES) $(ECO1_UNPATCHED)/
+	@if ( $(call ECO1_APPLIED,$(ECO1_UNPATCHED)) ) > $(ECO1)/logs/applied_bad.log 2>&1; then \
+	  cat $(ECO1)/logs/applied_bad.log; echo "FAIL: eco1-applied-bad: a copy without the patch was taken for the patched one"; exit 1; fi
+	@grep -q "^FAIL: the patch left .* as the repository's" $(ECO1)/logs/applied_bad.log || \
+	  { cat $(ECO1)/logs/applied_bad.log; echo "FAIL: eco1-applied-bad: refused for another reason"; exit 1; }
+	@echo "eco1-applied-bad: refused, $$(grep -m1 '^FAIL' $(ECO1)/logs/applied_bad.log)"
 
 # a copy whose engine lost one line of the patch's context must be refused
 ECO1_PATCH_BAD := $(ECO1)/patch_bad
