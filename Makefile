@@ -27,6 +27,9 @@ CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 QUADRANT := build/tdc_quadrant
 TOP_BUILD := build/kaval_tdc
+# run-time copies of the kit's views (flow/kit_views.py, flow/top.mk)
+KIT := build/kit
+KIT_CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
 QUADRANT_RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tdc_quadrant.json)
 QUADRANT_SDC := constraints/tdc_quadrant.func.sdc constraints/tdc_quadrant.shift.sdc
 QUADRANT_VIEWS := $(QUADRANT)/views/tdc_quadrant.lef $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib)
@@ -78,11 +81,11 @@ $(QUADRANT)/1_synth.v: $(QUADRANT)/stamps/synth.sig
 # floorplan and scan flops
 # the netlist counts by content, so a synthesis that gives the same netlist
 # does not start the layout again
-$(QUADRANT)/stamps/floorplan.sig: $(QUADRANT)/1_synth.v flow/quadrant_floorplan.py flow/scan_swap.py FORCE
+$(QUADRANT)/stamps/floorplan.sig: $(QUADRANT)/1_synth.v flow/quadrant_floorplan.py flow/scan_swap.py $(KIT_CELL_LEF) FORCE
 	$(call signature)
 
 $(QUADRANT)/2_floorplan.odb: $(QUADRANT)/stamps/floorplan.sig | $(QUADRANT)/1_synth.v
-	$(call run,TOP=tdc_quadrant NETLIST=$(QUADRANT)/1_synth.v RESULT=$(QUADRANT)/2_1_floorplan.odb \
+	$(call run,TOP=tdc_quadrant NETLIST=$(QUADRANT)/1_synth.v CELL_LEF=$(KIT_CELL_LEF) RESULT=$(QUADRANT)/2_1_floorplan.odb \
 	  $(OPENROAD_PYTHON) flow/quadrant_floorplan.py,$(QUADRANT)/logs/2_1_floorplan.log)
 	$(call run,SOURCE=$(QUADRANT)/2_1_floorplan.odb RESULT=$@ \
 	  $(OPENROAD_PYTHON) flow/scan_swap.py,$(QUADRANT)/logs/2_2_scan_swap.log)

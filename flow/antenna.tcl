@@ -19,25 +19,6 @@ proc route_clean {report} {
   }
 }
 
-for {set round 1} {$round <= 3} {incr round} {
-  set count [check_antennas -report_file $reports/antenna_round_$round.rpt]
-  puts "antenna round $round: $count nets"
-  if {$count == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
-  detailed_placement
-  filler_placement $::fill_cells
-  global_connect
-  check_placement -verbose
-  route_clean $reports/antenna_route_drc.rpt
-}
-
-# The repair skips a net that holds diodes already (GRT-0243), however far
-# they are from the pin that breaks the rule. Each pin that the report still
-# names gets a diode of its own beside its cell, with every other cell
-# locked, and its net is routed again from new guides.
 proc violating_pins {report} {
   set pins [dict create]
   set net ""
@@ -58,6 +39,48 @@ proc violating_pins {report} {
   return $pins
 }
 
+# Partition pins first. At the top each stands for a gate of 0.06 um2, and
+# a long wire into one outgrows what diodes beside it can give, so each
+# partition pin that breaks the rule gets a buffer (flow/common.tcl) before
+# the diode rounds, which then see the buffer's gate at the wire's end.
+check_antennas -report_file $reports/antenna_blocks.rpt
+set block_pins [dict create]
+dict for {pin name} [violating_pins $reports/antenna_blocks.rpt] {
+  if {[[[[$block findITerm $pin] getInst] getMaster] isBlock]} {
+    dict set block_pins $pin $name
+  }
+}
+puts "antenna: [dict size $block_pins] partition pins break the rule"
+if {[dict size $block_pins]} {
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  add_pin_buffers $block $block_pins ANTENNA_BUFFER_0
+  global_route -end_incremental -allow_congestion
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  route_clean $reports/antenna_route_drc.rpt
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set count [check_antennas -report_file $reports/antenna_round_$round.rpt]
+  puts "antenna round $round: $count nets"
+  if {$count == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+  detailed_placement
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  route_clean $reports/antenna_route_drc.rpt
+}
+
+# The repair skips a net that holds diodes already (GRT-0243), however far
+# they are from the pin that breaks the rule. Each pin that the report still
+# names gets a diode of its own beside its cell, with every other cell
+# locked, and its net is routed again from new guides.
 proc add_pin_diodes {block pins round} {
   set master [[ord::get_db] findMaster $::diode_cell]
   set nets [dict create]
@@ -98,7 +121,23 @@ proc add_pin_diodes {block pins round} {
   puts "antenna: pin round $round, $index diodes on [dict size $nets] nets: [dict keys $nets]"
 }
 
+# Pins that the diode rounds left get buffers (flow/common.tcl), and then
+# the pin rounds give diodes to what remains.
+set count [check_antennas -report_file $reports/antenna_buffers_0.rpt]
+if {$count > 0} {
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  set buffers [add_pin_buffers $block [violating_pins $reports/antenna_buffers_0.rpt] ANTENNA_BUFFER_1]
+  global_route -end_incremental -allow_congestion
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  route_clean $reports/antenna_route_drc.rpt
+  puts "antenna buffer round: $buffers buffers"
+}
+
 set count [check_antennas -report_file $reports/antenna_pins_0.rpt]
+puts "antenna pin round 0: $count nets"
 for {set round 1} {$count > 0 && $round <= 2} {incr round} {
   remove_fillers
   global_route -start_incremental -allow_congestion

@@ -246,3 +246,80 @@ proc median_clusters {points max_count max_span} {
   return [concat [median_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
     [median_clusters [lrange $sorted $half end] $max_count $max_span]]
 }
+
+# A long wire can need more diffusion than diodes beside its gate can give
+# (a diode adds 0.43 um2, and the side-area limit rises by 400 for each um2),
+# and at the top a partition pin stands for a gate of only 0.06 um2. Each
+# pin that the diode rounds left gets a buffer of a large input gate beside
+# it, or beside the partition's edge at its pin, so that the long wire ends
+# on that gate and the pin on a short wire from the buffer. Clock pins keep
+# to diodes, since a buffer would move their arrival.
+set ::antenna_buffer sky130_fd_sc_hd__buf_8
+
+proc buffer_place {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    return [$inst getLocation]
+  }
+  # beside the block's edge nearest the pin, outside it
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set step [expr {5 * [[$inst getBlock] getDbUnitsPerMicron]}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+proc add_pin_buffers {block pins prefix} {
+  set master [[ord::get_db] findMaster $::antenna_buffer]
+  set buffers {}
+  set left {}
+  set index 0
+  dict for {pin name} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $name} {
+      fail "antenna: no pin $pin on net $name"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend left $pin
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set stub [odb::dbNet_create $block [string tolower ${prefix}_$index]]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    $buffer setLocation {*}[buffer_place $iterm]
+    $buffer setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend buffers $buffer
+    puts "antenna: ${prefix}_$index before $pin on $name"
+    incr index
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $left]} {
+    puts "antenna: clock pins left to diodes: $left"
+  }
+  return $index
+}

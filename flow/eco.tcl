@@ -735,7 +735,8 @@ foreach name $unrouted {
   }
 }
 
-# detailed route, then pin diodes for what remains
+# detailed route, then pin diodes for what remains, buffers (flow/common.tcl)
+# for what the diodes left, and diodes again for the buffers' nets
 for {set round 1} {1} {incr round} {
   filler_placement $fill_cells
   global_connect
@@ -746,12 +747,16 @@ for {set round 1} {1} {incr round} {
   if {$antennas <= $antennas_before} {
     break
   }
-  if {$round == 3} {
+  if {$round == 4} {
     fail "$antennas antenna violations against $antennas_before before the edits, see $reports/eco_${tag}_antenna.rpt"
   }
   remove_fillers
   global_route -start_incremental -allow_congestion
-  add_pin_diodes $block [violating_pins $reports/eco_${tag}_antenna.rpt] $round
+  if {$round == 2} {
+    add_pin_buffers $block [violating_pins $reports/eco_${tag}_antenna.rpt] ANTENNA_BUFFER_ECO_${tag}
+  } else {
+    add_pin_diodes $block [violating_pins $reports/eco_${tag}_antenna.rpt] $round
+  }
   global_route -end_incremental -allow_congestion -verbose
 }
 

@@ -148,7 +148,11 @@ def main():
 
     tech = Tech()
     tech.readLef(os.path.join(kit, "techlef/sky130_fd_sc_hd__nom.tlef"))
-    tech.readLef(os.path.join(kit, "lef/sky130_fd_sc_hd.lef"))
+    # the kit's cells from the run-time copy of flow/kit_views.py
+    cell_lef = os.environ["CELL_LEF"]
+    if not os.path.isfile(cell_lef):
+        fail(f"no cell LEF {cell_lef}")
+    tech.readLef(cell_lef)
     tech.readLiberty(os.path.join(kit, "lib/sky130_fd_sc_hd__ss_100C_1v60.lib"))
     design = Design(tech)
     design.readVerilog(netlist)

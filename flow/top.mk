@@ -1,4 +1,3 @@
-KIT := build/kit
 TOP_RTL := $(sort $(wildcard $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)))
 TOP_SDC := constraints/kaval_tdc.func.sdc constraints/kaval_tdc.shift.sdc
 
@@ -28,7 +27,7 @@ place-top: $(TOP_BUILD)/4_place.odb
 $(KIT)/stamps/views.sig: flow/kit_views.py FORCE
 	$(call signature)
 
-$(RAM_LEF) $(RAM_LIB) &: $(KIT)/stamps/views.sig
+$(RAM_LEF) $(RAM_LIB) $(KIT_CELL_LEF) &: $(KIT)/stamps/views.sig
 	$(PYTHON) flow/kit_views.py $(KIT)
 
 # front-end views, committed
@@ -44,11 +43,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.sig $(RAM_LIB)
 	  MACRO_LIBS="$(RAM_LIB)" NETLIST=$@ REPORTS=$(TOP_BUILD)/reports yosys -c flow/synth.tcl,$(TOP_BUILD)/logs/1_synth.log)
 
 # floorplan and scan flops
-$(TOP_BUILD)/stamps/floorplan.sig: $(TOP_BUILD)/1_synth.v flow/top_floorplan.py flow/scan_swap.py $(TOP_MACRO_LEFS) FORCE
+$(TOP_BUILD)/stamps/floorplan.sig: $(TOP_BUILD)/1_synth.v flow/top_floorplan.py flow/scan_swap.py $(KIT_CELL_LEF) $(TOP_MACRO_LEFS) FORCE
 	$(call signature)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sig | $(TOP_BUILD)/1_synth.v
-	$(call run,NETLIST=$(TOP_BUILD)/1_synth.v MACRO_LEFS="$(TOP_MACRO_LEFS)" RESULT=$(TOP_BUILD)/2_1_floorplan.odb \
+	$(call run,NETLIST=$(TOP_BUILD)/1_synth.v CELL_LEF=$(KIT_CELL_LEF) MACRO_LEFS="$(TOP_MACRO_LEFS)" RESULT=$(TOP_BUILD)/2_1_floorplan.odb \
 	  $(OPENROAD_PYTHON) flow/top_floorplan.py,$(TOP_BUILD)/logs/2_1_floorplan.log)
 	$(call run,SOURCE=$(TOP_BUILD)/2_1_floorplan.odb RESULT=$@ \
 	  $(OPENROAD_PYTHON) flow/scan_swap.py,$(TOP_BUILD)/logs/2_2_scan_swap.log)

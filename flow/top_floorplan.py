@@ -46,11 +46,12 @@ MACRO_X_GRID = 0.92
 # overflowed 32 gcells at global route.
 PORT1_ACCESS = 4.6
 
-for name in ("NETLIST", "MACRO_LEFS", "RESULT"):
+for name in ("NETLIST", "CELL_LEF", "MACRO_LEFS", "RESULT"):
     if not os.environ.get(name):
         sys.exit(f"top_floorplan: {name} is not set")
 kit = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd")
-lefs = [f"{kit}/techlef/sky130_fd_sc_hd__nom.tlef", f"{kit}/lef/sky130_fd_sc_hd.lef"] + os.environ["MACRO_LEFS"].split()
+# the kit's cells from the run-time copy of flow/kit_views.py
+lefs = [f"{kit}/techlef/sky130_fd_sc_hd__nom.tlef", os.environ["CELL_LEF"]] + os.environ["MACRO_LEFS"].split()
 
 tech = Tech()
 for lef in lefs:
