@@ -404,7 +404,8 @@ tool-versions-bad:
 # constraint lists and folder check, and of the tool-version record
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir ci-budgets
 ci:
-	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs ci-budgets handoff-lists-bad handoff-sums-bad tool-versions-bad
+	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs ci-budgets handoff-lists-bad handoff-sums-bad tool-versions-bad \
+	  kit-views-bad
 	$(MAKE) ci-floorplan check-spares-bad
 
 # the partition's budget files against their table, and the refused cases of

@@ -30,6 +30,23 @@ $(KIT)/stamps/views.sig: flow/kit_views.py FORCE
 $(RAM_LEF) $(RAM_LIB) $(KIT_CELL_LEF) &: $(KIT)/stamps/views.sig
 	$(PYTHON) flow/kit_views.py $(KIT)
 
+# The cell LEF's copy must refuse a kit LEF whose diode states no gate area,
+# since the copy would then be the kit's own.
+KIT_CASES := build/kit_cases
+KIT_CASE_ROOT := $(KIT_CASES)/pdk/sky130A/libs.ref
+.PHONY: kit-views-bad
+kit-views-bad:
+	@rm -rf $(KIT_CASES) && mkdir -p $(KIT_CASE_ROOT)/sky130_fd_sc_hd/lef $(KIT_CASE_ROOT)/sky130_sram_macros
+	@ln -s $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib \
+	  $(KIT_CASE_ROOT)/sky130_sram_macros/
+	@sed '/^ *ANTENNAGATEAREA 0\.434700 ;/d' $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  > $(KIT_CASE_ROOT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@if PDK_ROOT=$(CURDIR)/$(KIT_CASES)/pdk $(PYTHON) flow/kit_views.py $(KIT_CASES)/views > $(KIT_CASES)/no_diode.log 2>&1; then \
+	  cat $(KIT_CASES)/no_diode.log; echo "FAIL: kit-views-bad: a cell LEF without the diode's gate area was copied"; exit 1; fi
+	@grep -q "no diode gate area found" $(KIT_CASES)/no_diode.log || \
+	  { cat $(KIT_CASES)/no_diode.log; echo "FAIL: kit-views-bad: refused for another reason"; exit 1; }
+	@echo "kit-views-bad: refused, $$(tail -1 $(KIT_CASES)/no_diode.log)"
+
 # front-end views, committed
 frontend-views:
 	$(PYTHON) views/make_frontend_views.py views

@@ -14,7 +14,7 @@ of the engine alone.
 
 | target | what it does |
 |---|---|
-| `eco1-src` | copies rtl, model, tb, tests and doc, applies the patch with `git apply` (no fuzz), generates the vectors again |
+| `eco1-src` | copies rtl, model, tb, tests and doc, applies the patch with `git apply` (no fuzz), with git's search for a repository stopped at the copy, so that a build folder inside the checkout is patched too; every file that the patch names must then differ from the repository's; generates the vectors again |
 | `eco1-vectors-release` | the repository's generators, unpatched, give the locked vectors byte for byte |
 | `eco1-model` | the patched model's tests |
 | `eco1-engine` | the engine bench: update_valid, update_column and theta' checked at every edge where an event is in the last stage |
@@ -22,7 +22,7 @@ of the engine alone.
 | `eco1-mutants` | ten mutants of the changed logic, each run on the engine bench and on `rls_corners` |
 | `eco1-synth` | the patched partition by `flow/synth.tcl`, into `build/eco1/tdc_quadrant/1_synth.v` |
 | `eco1-function` | sign-off's design and bench checks of both ECO configurations |
-| `eco1-bad` | refusals: a patch on a changed engine, the release's engine, a flag one stage early, the patched vectors taken for the locked ones |
+| `eco1-bad` | refusals: a patch on a changed engine, a copy that the patch left unchanged, the release's engine, a flag one stage early, the patched vectors taken for the locked ones |
 | `eco1-bench-wide` | `rls_row0_wide` and `rls_row63_wide` with the release's 3% rings, tracked and untracked |
 | `eco1-bench-wide-bad` | the release's engine must fail both wide runs untracked |
 | `eco1-import` | copies a release build's routed partition into `build/tdc_quadrant` (`ECO1_FROM=folder`) |
