@@ -45,10 +45,10 @@ CELLS = "sky130_fd_sc_hd"
 
 def cell_lef(text):
     # The kit's diode_2 states its diffusion as a gate area too, and
-    # check_antennas and repair_antennas add that gate area to the net's, so
-    # that each diode seemed to lower the ratio in place of adding only its
-    # diffusion. Diodes (CLASS CORE ANTENNACELL) lose their gate area here;
-    # any other input pin without one gets the gate area of a macro pin.
+    # check_antennas and repair_antennas add every pin's gate area to its
+    # net's, so a diode would count as a gate as well as a diffusion. Diodes
+    # (CLASS CORE ANTENNACELL) lose their gate area here; any other input
+    # pin without one gets the gate area of a macro pin.
     lines = []
     macro = None
     antenna_cell = False
