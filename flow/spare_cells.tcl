@@ -125,6 +125,16 @@ proc spare_anchors {points count} {
     [spare_anchors [lrange $sorted $split end] [expr {$count - $first}]]]
 }
 
+# width of a group's cluster as create_spare_group lays it: the tie cell
+# and every spare side by side
+proc spare_cluster_width {} {
+  set width [[[ord::get_db] findMaster $::tie_cell] getWidth]
+  foreach {master_name count tie_output} $::spare_group {
+    incr width [expr {$count * [[[ord::get_db] findMaster $master_name] getWidth]}]
+  }
+  return $width
+}
+
 proc create_spare_group {block name anchor clock_net} {
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::tie_cell] ${name}_tie]
   set nets [dict create]
@@ -169,6 +179,51 @@ proc create_spare_group {block name anchor clock_net} {
   return $cells
 }
 
+proc spare_box_clear {x y width height boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A group whose cluster would stand in a keep-out box (the top's recorded
+# congestion spots, SPARE_KEEP_OUT in um) moves to the nearest anchor from
+# which its cluster (width wide, two rows high) clears every box.
+proc spare_anchor_clear {block anchor width height} {
+  if {![info exists ::env(SPARE_KEEP_OUT)] || [llength $::env(SPARE_KEEP_OUT)] == 0} {
+    return $anchor
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+  set boxes {}
+  foreach {x0 y0 x1 y1} $::env(SPARE_KEEP_OUT) {
+    lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+  lassign $anchor x y
+  if {[spare_box_clear $x $y $width $height $boxes]} {
+    return $anchor
+  }
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach candidate [list [list [expr {$x0 - $width - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+        [list $x [expr {$y0 - $height - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+      lassign $candidate cx cy
+      set moved [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {[spare_box_clear $cx $cy $width $height $boxes] && ($best eq "" || $moved < [lindex $best 0])} {
+        set best [list $moved $cx $cy]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "spare cells: no anchor near ($x, $y) clears the keep-out boxes"
+  }
+  return [lrange $best 1 2]
+}
+
 proc place_spare_cells {block regions cells_per_group report} {
   set found [spare_region_cells $block $regions [env_value SPARE_BIN_UM 30]]
   set dbu [$block getDbUnitsPerMicron]
@@ -189,7 +244,11 @@ proc place_spare_cells {block regions cells_per_group report} {
     set spares 0
     set number 0
     foreach anchor [spare_anchors $points $groups] {
-      set cells [create_spare_group $block $::spare_prefix${region}_$number $anchor $clock_net]
+      set cleared [spare_anchor_clear $block $anchor [spare_cluster_width] [expr {2 * [[[ord::get_db] findMaster $::tie_cell] getHeight]}]]
+      if {$cleared ne $anchor} {
+        puts "spare cells: group $::spare_prefix${region}_$number moved from ([join $anchor {, }]) to ([join $cleared {, }]), out of the keep-out boxes"
+      }
+      set cells [create_spare_group $block $::spare_prefix${region}_$number $cleared $clock_net]
       # global_connect skips a dont_touch cell (ODB-0383), so supplies first
       global_connect
       foreach inst $cells {

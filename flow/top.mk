@@ -86,6 +86,11 @@ TOP_PLACE_ARGS := OUTPUT_BUFFER=sky130_fd_sc_hd__buf_4 TIE_SEPARATION_UM=2
 TOP_SPARE_REGIONS := sequencer name {u_readout_sequencer. u_command_parser.} capture band {1850.00 1901.68} \
 	merger band {2.72 152.32}
 TOP_PLACE_ARGS += SPARE_CELLS_PER_GROUP=$(SPARE_CELLS_PER_GROUP) SPARE_REGIONS="$(TOP_SPARE_REGIONS)"
+# Spare groups keep out of the recorded congestion spots (flow/congestion_spots.csv,
+# all but "elsewhere", which is the whole die), whose caps count overflowing
+# cells that the spares' tie nets would add to.
+TOP_SPARE_KEEP_OUT := $(shell awk -F, '!/^\#/ && $$1 != "spot" && $$1 != "elsewhere" {print $$2, $$3, $$4, $$5}' flow/congestion_spots.csv)
+TOP_PLACE_ARGS += SPARE_KEEP_OUT="$(TOP_SPARE_KEEP_OUT)"
 
 $(TOP_BUILD)/stamps/place.sig: flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
 	  $(QUADRANT_PLACE_VIEWS) FORCE
