@@ -11,11 +11,60 @@ set top_layer [lindex [split $layers -] 1]
 set_routing_layers -signal $layers -clock met3-$top_layer
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
+# Detailed routing must end clean. Where it leaves violations, the signal
+# nets that they name lose their wires and are routed again from new
+# guides, twice at most.
 proc route_clean {report} {
-  detailed_route -output_drc $report -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0} {
-    fail "$violations routing violations, see $report"
+  for {set attempt 1} {1} {incr attempt} {
+    detailed_route -output_drc $report -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0} {
+      return
+    }
+    if {$attempt == 3} {
+      fail "$violations routing violations, see $report"
+    }
+    set nets [dict create]
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources] " "] {
+          if {[regexp {^net:(.+)$} $source -> name] && $name ni {VPWR VGND}} {
+            dict set nets $name 1
+          }
+        }
+      }
+    }
+    close $channel
+    if {[dict size $nets] == 0} {
+      fail "$violations routing violations and no signal net named, see $report"
+    }
+    puts "antenna: route attempt $attempt left $violations violations; routing again [dict keys $nets]"
+    global_route -start_incremental -allow_congestion
+    dict for {name value} $nets {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        fail "no net $name of $report"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+}
+
+# The buffer rounds route many long nets again, and their incremental routes
+# take the flow's layer adjustments (flow/global_route.tcl), which the router
+# otherwise drops and then routes more than the detailed router can place.
+proc route_adjustments {top_layer} {
+  set_global_routing_layer_adjustment met1 0.4
+  set_global_routing_layer_adjustment met2 0.3
+  set_global_routing_layer_adjustment met3 0.15
+  set_global_routing_layer_adjustment met4 0.1
+  if {$top_layer eq "met5"} {
+    set_global_routing_layer_adjustment met5 0.1
   }
 }
 
@@ -53,6 +102,7 @@ dict for {pin name} [violating_pins $reports/antenna_blocks.rpt] {
 puts "antenna: [dict size $block_pins] partition pins break the rule"
 if {[dict size $block_pins]} {
   remove_fillers
+  route_adjustments $top_layer
   global_route -start_incremental -allow_congestion
   add_pin_buffers $block $block_pins ANTENNA_BUFFER_0
   global_route -end_incremental -allow_congestion
@@ -126,6 +176,7 @@ proc add_pin_diodes {block pins round} {
 set count [check_antennas -report_file $reports/antenna_buffers_0.rpt]
 if {$count > 0} {
   remove_fillers
+  route_adjustments $top_layer
   global_route -start_incremental -allow_congestion
   set buffers [add_pin_buffers $block [violating_pins $reports/antenna_buffers_0.rpt] ANTENNA_BUFFER_1]
   global_route -end_incremental -allow_congestion
