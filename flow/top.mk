@@ -121,8 +121,15 @@ TOP_SETUP_MARGIN := REPAIR_SETUP_MARGIN=0.3
 TOP_CTS_ARGS += $(TOP_SETUP_MARGIN)
 TOP_CTS_ARGS += PRE_REPAIR_HOOK=flow/top_port_chains.tcl PORT_CHAIN_MIN_UM=500 PORT_CHAIN_STEP_UM=400 \
 	PORT_CHAIN_CELL=sky130_fd_sc_hd__buf_8
+# Macro input pins driven from more than 300 um get a buf_8 beside the
+# macro's edge (flow/top_macro_buffers.tcl), for the antenna rule at their
+# pins. At 100 um, 835 pins took one, and the first global route overflowed
+# in 16 cells outside the recorded spots against a cap of 11; at 300 um, 572
+# pins, and 4 cells in the spots.
+TOP_CTS_ARGS += MACRO_BUFFER_CELL=sky130_fd_sc_hd__buf_8 MACRO_BUFFER_MIN_UM=300
 
 $(TOP_BUILD)/stamps/cts.sig: flow/cts.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/clock_leaf_split.tcl flow/top_port_chains.tcl \
+	  flow/top_macro_buffers.tcl \
 	  flow/common.tcl $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) $(QUADRANT)/reports/clock_ss_100C_1v60.txt \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
 	$(call signature,$(TOP_CTS_ARGS))

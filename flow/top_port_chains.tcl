@@ -145,4 +145,7 @@ proc build_port_chains {} {
 }
 
 build_port_chains
+if {[info exists ::env(MACRO_BUFFER_CELL)]} {
+  source [file dirname [info script]]/top_macro_buffers.tcl
+}
 estimate_parasitics -placement
