@@ -17,7 +17,7 @@ top_macro_libs = $(RAM_LIB) views/readout_frontend_$(1).lib $(QUADRANT)/$(2)/tdc
 	check-floorplan check-floorplan-ci check-floorplan-bad picture-top picture-quadrant clean-top
 
 top: place-top
-kit-views: $(RAM_LEF) $(RAM_LIB)
+kit-views: $(RAM_LEF) $(RAM_LIB) $(KIT_CELL_LEF)
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
