@@ -770,3 +770,53 @@ is global routing's, in tracks. Area is the die.
      - 
      - 
      - Command link at the reset edge
+   * - partition antenna-stage database of a development build of 50ebb4d, read with the cell LEF whose diode has no gate area
+     - 50ebb4d
+     - ``check_antennas``: 11 nets over the side-area limit on met4 (0 with the kit's LEF)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Antennas with the diode as diffusion alone
+   * - partition with the diode's diffusion alone, a development build and a fresh clone with a plain ``build/``
+     - 20254f2
+     - sign-off: SIGNOFF PASS, 29 passed (the same ``6_final.odb`` in both); ECO 1 on it SIGNOFF PASS, 30 passed
+     - +0.348
+     - 0
+     - +0.060
+     - 
+     - clean
+     - 518.42 x 932.96
+     - Antennas with the diode as diffusion alone
+   * - top of 20254f2, development build
+     - 20254f2
+     - stopped at global route on the congestion cap (front end's west end 7 cells against 6)
+     - 
+     - 
+     - 
+     - 185, 170
+     - 
+     - 2,184.08 x 2,094.40
+     - Antennas with the diode as diffusion alone
+   * - top with the spare groups out of the recorded spots, development build
+     - 97f22f5, abd377e
+     - antenna stage: 264 macro pins buffered, detailed route stalled at 23 violations, 48 after routing the five nets again; stopped
+     - +0.302 (global route)
+     - 
+     - +0.080 (global route)
+     - 192, 152
+     - 23 (antenna stage)
+     - 2,184.08 x 2,094.40
+     - Antennas with the diode as diffusion alone
+   * - top with 572 macro pins buffered at the tree step, development build
+     - ddd2f9c
+     - antenna stage: 24 macro pins buffered, route clean; first diode round 1,213 diodes, whose guides the detailed router refused as congested (DRT-0352)
+     - +0.345 (global route)
+     - 
+     - +0.081 (global route)
+     - 133, 140
+     - 0 (after the 24 buffers)
+     - 2,184.08 x 2,094.40
+     - Antennas with the diode as diffusion alone

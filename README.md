@@ -19,6 +19,44 @@ commit 39bd5f1 (`runs/release_1_3.rst`), release 1.2 commit 61ab752
 (`runs/release_1_2.rst`), release 1.1 commit a30bf75 and release 1.0 commit
 e25515f.
 
+## Since release 1.3.1
+
+Not released; release 1.3.1 stays the released design. The commits after
+50ebb4d change the flow of both levels. Runs are in `runs/antennas.rst`.
+
+- ECO 1's copy of the sources (`build/eco1/src`) is patched wherever the
+  build folder lies, a plain folder of the checkout included: git's search
+  for a repository stops at the copy, every file that the patch names must
+  then differ from the repository's, and `eco1-applied-bad` (in
+  `eco1-bad`) refuses an unpatched copy.
+- The flow reads `build/kit/sky130_fd_sc_hd.lef`, a run-time copy of the
+  kit's cell LEF whose diode states its diffusion and no gate area
+  (`flow/kit_views.py`; `kit-views-bad`, in CI, refuses a kit LEF whose
+  diode states none). The partition's antenna stage then counts each
+  diode by its diffusion alone and puts 1,021 diodes, and sign-off passes (29 passed, setup +0.348 ns, hold +0.060 ns), as does
+  ECO 1's on it (30 passed).
+- The partition's abstract gives each of its 190 input pins
+  `ANTENNAGATEAREA 0.06`, so that the top's antenna check sees a gate behind
+  every partition pin.
+- At the top, each macro input pin driven from more than 300 um gets a
+  `buf_8` beside the macro's edge ahead of the tree step's repair (572 pins
+  on the development build). The antenna stage buffers the macro pins that
+  still break the rule before its diode rounds, and every other non-clock
+  pin that the diode rounds leave; the buffer rounds route with the flow's
+  layer adjustments, and a detailed route of the stage that ends with
+  violations routes their nets again, twice at most.
+- The top's spare groups keep out of the recorded congestion spots.
+
+Open at the top: no top layout has been completed at these commits. On the
+development build of ddd2f9c the top's global route kept within its caps
+and its detailed route ended clean, and the antenna stage found 358 nets
+(396 pins) over the limit, 24 of them at macro pins. After those 24
+buffers its route ended clean; its first diode round put 1,213 diodes, and
+the detailed router then refused their incremental route's guides as
+congested (DRT-0352), so the stage fails and `make signoff` stops there.
+The top's ECO rounds, GDS, views and sign-off, and ECO 1's top stage, were
+not run at these commits.
+
 ## Release 1.3.1
 
 | item | value |
@@ -318,6 +356,17 @@ levels with the ECO's hand-off, flat timing, front-end margins, IR and the
 views' agreement passing on it.
 
 Open:
+- Antennas. Release 1.3.1's layouts were checked with the kit's cell LEF,
+  whose diode counts as a gate too, and with no gate behind a partition
+  pin: its partition's antenna-stage database, read with the diode's
+  diffusion alone, has 11 nets over the limit on met4
+  (`runs/antennas.rst`), and the top's nets into partition pins were not
+  checked. Since release 1.3.1 the partition is laid out and signed off
+  with the diode's diffusion alone; the top's antenna stage does not yet end
+  clean (Since release 1.3.1), so the main line has no top layout.
+- Release 1.3.1's `make signoff` in a checkout whose `build/` is a plain
+  folder fails ECO 1's steps, since its recipe leaves the copy unpatched;
+  fixed since.
 - The release 1.3.1 builds made their layouts in fresh clones of 908d8d3
   and were signed off at b0093c3, which changes no file that the layout
   stages read; the layout stages did not run again there. The top's first
@@ -340,6 +389,10 @@ Open:
 - Whether repair on global-route parasitics could take the ECO's
   routed-slew cuts away was not settled.
 Weaknesses:
+- The top's antenna check takes a partition pin for a gate of 0.06 um2 with
+  no metal behind it; the partition's own wire from the pin to its input
+  buffer is not counted at the top. No antenna measurement was made on a
+  GDS here.
 - ECO 1 narrows what the period tracking can capture: a column more than
   about 2% off `INIT_PERIOD` never updates, since its first errors all lie
   at the limit. The patched bench keeps the release's 3% rings as runs that
@@ -422,8 +475,8 @@ checks, `signoff run --early` on both levels, the four-state simulation and
 its short-reset case, the floorplan and scan check with its refused cases,
 the stamp merger's two proofs with their refused cases, and the refused
 cases of the IR checks, of the `scan_in` proof, of the
-congestion cap, of the hand-off's constraint lists and checksums and of the
-tool-version list, and the agreement of the partition's budget files with
+congestion cap, of the hand-off's constraint lists and checksums, of the
+tool-version list and of the cell LEF's run-time copy, and the agreement of the partition's budget files with
 its budget table, with the refused cases of that check and of sign-off's
 port limits.
 
@@ -450,6 +503,7 @@ port limits.
 | `make ci-proofs` | the stamp merger's entry enables against the merger before the late credit, and its FIFO bound with the late credit (`proof-entry-enable-bad` and `proof-credit-bound-bad` show two changes refused) |
 | `make survivor-capture-reset` | the top's mutant survivor 13 in a copy of the RTL, passing the workload at the ports and refused by the gate check (`survivor-capture-reset-bad` shows the design's own enable refused as a survivor) |
 | `make stage-hashes` | SHA-256 of every stage's result of both levels and of the hand-off folder, after `make tool-versions` |
+| `make kit-views` | run-time copies of the kit's views in `build/kit/`: the RAM's LEF with gate areas and its Liberty without the 0.04 ns pin limit, and the cell LEF whose diode states no gate area (`kit-views-bad` shows a cell LEF without the diode's gate area refused) |
 | `make tool-versions` | tool versions and the SHA-256 of the kit and tool files that the flow reads, in `build/tool_versions.txt` (`tool-versions-bad` shows two cases refused) |
 | `make figures` | port groups' delays, clock insertion and power by group, for both levels |
 | `make ci` | the CI checks |
