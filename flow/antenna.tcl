@@ -58,13 +58,14 @@ proc route_clean {report} {
 # The buffer rounds route many long nets again, and their incremental routes
 # take the flow's layer adjustments (flow/global_route.tcl), which the router
 # otherwise drops and then routes more than the detailed router can place.
-proc route_adjustments {top_layer} {
-  set_global_routing_layer_adjustment met1 0.4
-  set_global_routing_layer_adjustment met2 0.3
-  set_global_routing_layer_adjustment met3 0.15
-  set_global_routing_layer_adjustment met4 0.1
-  if {$top_layer eq "met5"} {
-    set_global_routing_layer_adjustment met5 0.1
+# The adjustments are lifted again after each buffer round, since the diode
+# rounds' routes, judged on them, read the die as congested and the detailed
+# router refused their guides (DRT-0352).
+proc route_adjustments {top_layer {scale 1.0}} {
+  foreach {layer adjustment} {met1 0.4 met2 0.3 met3 0.15 met4 0.1 met5 0.1} {
+    if {$layer ne "met5" || $top_layer eq "met5"} {
+      set_global_routing_layer_adjustment $layer [expr {$adjustment * $scale}]
+    }
   }
 }
 
@@ -106,6 +107,7 @@ if {[dict size $block_pins]} {
   global_route -start_incremental -allow_congestion
   add_pin_buffers $block $block_pins ANTENNA_BUFFER_0
   global_route -end_incremental -allow_congestion
+  route_adjustments $top_layer 0.0
   filler_placement $::fill_cells
   global_connect
   check_placement -verbose
@@ -180,6 +182,7 @@ if {$count > 0} {
   global_route -start_incremental -allow_congestion
   set buffers [add_pin_buffers $block [violating_pins $reports/antenna_buffers_0.rpt] ANTENNA_BUFFER_1]
   global_route -end_incremental -allow_congestion
+  route_adjustments $top_layer 0.0
   filler_placement $::fill_cells
   global_connect
   check_placement -verbose
