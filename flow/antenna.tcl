@@ -114,6 +114,9 @@ if {[dict size $block_pins]} {
   route_clean $reports/antenna_route_drc.rpt
 }
 
+# Diode rounds. The repair's own route may end with a few congested cells
+# where the diodes crowd a macro's edge; it is allowed them, as the ECO's
+# is, and the detailed route must still end clean.
 for {set round 1} {$round <= 3} {incr round} {
   set count [check_antennas -report_file $reports/antenna_round_$round.rpt]
   puts "antenna round $round: $count nets"
@@ -121,7 +124,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   remove_fillers
-  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_placement
   filler_placement $::fill_cells
   global_connect
