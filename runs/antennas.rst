@@ -116,15 +116,26 @@ byte):
        round found 337 nets; ``repair_antennas`` put 1,173, 31 and 9
        diodes, and the detailed route then stopped:
        ``[ERROR DRT-0352] Input route guides are congested.``
+   * - d3, 2804302
+     - the layer adjustments lifted after the buffer round
+     - the same 24 buffers and route; the first diode round put 1,173, 17
+       and 9 diodes and stopped on DRT-0352 as before
+   * - d3, 0939065 (its ``flow/antenna.tcl`` then lacked the commit's new
+       comment alone)
+     - the diode rounds' repair with ``-allow_congestion``
+     - the same first round; its detailed route ended clean (4,089
+       violations after the first iteration, 0 at the end), and the second
+       round found 24 nets. The run had not ended when this record was
+       written.
 
 A fresh clone of ddd2f9c with ``build/`` a plain folder (r1) gave the same
 ``5_cts.odb`` (65c3e8fd...) and ``6_2_route.odb`` (4f075264...) as d3, and
 its partition the same ``6_3_antenna.odb`` and ``6_final.odb`` as at 20254f2;
 it was stopped at the top's antenna stage.
 
-The top's antenna stage therefore does not end at these commits, and
-``make signoff`` stops there. Its ECO rounds, GDS, views and sign-off, ECO
-1's top stage and the hand-off were not run.
+No run of the top's antenna stage has ended clean at these commits, so
+whether ``make signoff`` passes it is not known. The top's ECO rounds, GDS,
+views and sign-off, ECO 1's top stage and the hand-off were not run.
 
 Not run
 -------

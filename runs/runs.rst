@@ -820,3 +820,13 @@ is global routing's, in tracks. Area is the die.
      - 0 (after the 24 buffers)
      - 2,184.08 x 2,094.40
      - Antennas with the diode as diffusion alone
+   * - top as above, the diode rounds' repair allowed its congestion, development build
+     - 0939065
+     - antenna stage: first diode round's route clean, second round 24 nets; not ended when recorded
+     - +0.345 (global route)
+     - 
+     - +0.081 (global route)
+     - 133, 140
+     - 0 (first diode round)
+     - 2,184.08 x 2,094.40
+     - Antennas with the diode as diffusion alone

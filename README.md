@@ -43,7 +43,8 @@ Not released; release 1.3.1 stays the released design. The commits after
   on the development build). The antenna stage buffers the macro pins that
   still break the rule before its diode rounds, and every other non-clock
   pin that the diode rounds leave; the buffer rounds route with the flow's
-  layer adjustments, and a detailed route of the stage that ends with
+  layer adjustments, the diode rounds' repair may leave congested cells for
+  the detailed router, and a detailed route of the stage that ends with
   violations routes their nets again, twice at most.
 - The top's spare groups keep out of the recorded congestion spots.
 
@@ -52,10 +53,12 @@ development build of ddd2f9c the top's global route kept within its caps
 and its detailed route ended clean, and the antenna stage found 358 nets
 (396 pins) over the limit, 24 of them at macro pins. After those 24
 buffers its route ended clean; its first diode round put 1,213 diodes, and
-the detailed router then refused their incremental route's guides as
-congested (DRT-0352), so the stage fails and `make signoff` stops there.
-The top's ECO rounds, GDS, views and sign-off, and ECO 1's top stage, were
-not run at these commits.
+the detailed router refused their route's guides as congested (DRT-0352).
+With the repair allowed that congestion (0939065) the same round's route
+ended clean and the second round found 24 nets; that run had not ended
+when these records were written, so whether the stage ends clean is not
+known. The top's ECO rounds, GDS, views and sign-off, ECO 1's top stage and
+the hand-off were not run at these commits.
 
 ## Release 1.3.1
 
@@ -362,8 +365,8 @@ Open:
   diffusion alone, has 11 nets over the limit on met4
   (`runs/antennas.rst`), and the top's nets into partition pins were not
   checked. Since release 1.3.1 the partition is laid out and signed off
-  with the diode's diffusion alone; the top's antenna stage does not yet end
-  clean (Since release 1.3.1), so the main line has no top layout.
+  with the diode's diffusion alone; no run of the top's antenna stage has
+  yet ended clean (Since release 1.3.1), so the main line has no top layout.
 - Release 1.3.1's `make signoff` in a checkout whose `build/` is a plain
   folder fails ECO 1's steps, since its recipe leaves the copy unpatched;
   fixed since.
