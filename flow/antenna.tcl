@@ -89,6 +89,15 @@ proc violating_pins {report} {
   return $pins
 }
 
+# The short wires from the tree step's macro buffers (flow/top_macro_buffers.tcl)
+# are dont_touch so that repair keeps the buffers; the diode repair must be
+# able to join a diode to them (ODB-0373 otherwise).
+foreach net [$block getNets] {
+  if {[string match macro_buffer_* [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Partition pins first. At the top each stands for a gate of 0.06 um2, and
 # a long wire into one outgrows what diodes beside it can give, so each
 # partition pin that breaks the rule gets a buffer (flow/common.tcl) before
