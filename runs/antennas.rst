@@ -124,9 +124,12 @@ byte):
        comment alone)
      - the diode rounds' repair with ``-allow_congestion``
      - the same first round; its detailed route ended clean (4,089
-       violations after the first iteration, 0 at the end), and the second
-       round found 24 nets. The run had not ended when this record was
-       written.
+       violations after the first iteration, 0 at the end). The second
+       round found 24 nets and stopped:
+       ``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net
+       macro_buffer_374``, a short wire of a tree-step macro buffer. The
+       next commit lifts dont_touch from those wires at the antenna stage;
+       it was not run.
 
 A fresh clone of ddd2f9c with ``build/`` a plain folder (r1) gave the same
 ``5_cts.odb`` (65c3e8fd...) and ``6_2_route.odb`` (4f075264...) as d3, and

@@ -822,7 +822,7 @@ is global routing's, in tracks. Area is the die.
      - Antennas with the diode as diffusion alone
    * - top as above, the diode rounds' repair allowed its congestion, development build
      - 0939065
-     - antenna stage: first diode round's route clean, second round 24 nets; not ended when recorded
+     - antenna stage: first diode round's route clean; second round (24 nets) stopped on ODB-0373, a diode for a dont_touch macro-buffer wire
      - +0.345 (global route)
      - 
      - +0.081 (global route)

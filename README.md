@@ -55,9 +55,10 @@ and its detailed route ended clean, and the antenna stage found 358 nets
 buffers its route ended clean; its first diode round put 1,213 diodes, and
 the detailed router refused their route's guides as congested (DRT-0352).
 With the repair allowed that congestion (0939065) the same round's route
-ended clean and the second round found 24 nets; that run had not ended
-when these records were written, so whether the stage ends clean is not
-known. The top's ECO rounds, GDS, views and sign-off, ECO 1's top stage and
+ended clean, and the second round (24 nets) stopped when the repair tried
+to join a diode to a dont_touch wire of a macro buffer (ODB-0373). Since
+then the antenna stage lifts dont_touch from those wires; no run has been
+made with that change, so whether the stage ends clean is not known. The top's ECO rounds, GDS, views and sign-off, ECO 1's top stage and
 the hand-off were not run at these commits.
 
 ## Release 1.3.1
