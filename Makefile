@@ -196,16 +196,25 @@ report-quadrant: $(QUADRANT)/reports/final_func_summary.txt $(QUADRANT)/reports/
 # along its west edge, which sign-off's LVS read as 7 shorts. The top is
 # placed with the timing views of the placed partition and routed with those
 # of the routed one.
-$(QUADRANT)/stamps/views.sig: flow/abstract.tcl flow/common.tcl $(QUADRANT_SDC) FORCE
+$(QUADRANT)/stamps/views.sig: flow/abstract.tcl flow/pin_antenna.py flow/common.tcl $(QUADRANT_SDC) FORCE
 	$(call signature)
 
+# each input pin states the gate area that keeps the net within the rule
+# with the partition's own wire and gates behind the pin
+TECH_LEF = $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
+define abstract_lef
+	$(call run,SOURCE=$(1) LEF=$(2) $(OPENROAD) flow/abstract.tcl,$(3).log)
+	$(call run,SOURCE=$(1) LEF=$(2) TECH_LEF=$(TECH_LEF) REPORT=$(4) \
+	  $(OPENROAD_PYTHON) flow/pin_antenna.py,$(3)_pins.log)
+endef
+
 $(QUADRANT)/views/tdc_quadrant.lef: $(QUADRANT)/6_final.odb $(QUADRANT)/stamps/views.sig
-	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/9_abstract.log)
+	$(call abstract_lef,$<,$@,$(QUADRANT)/logs/9_abstract,$(QUADRANT)/reports/pin_antenna.csv)
 
 # abstract of the placed partition: its pins and outline are final, so CI
 # judges the top's floorplan with it rather than route the partition
 $(QUADRANT)/views_place/tdc_quadrant.lef: $(QUADRANT)/4_place.odb $(QUADRANT)/stamps/views.sig
-	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(QUADRANT)/logs/9_abstract_place.log)
+	$(call abstract_lef,$<,$@,$(QUADRANT)/logs/9_abstract_place,$(QUADRANT)/reports/pin_antenna_place.csv)
 
 # Sign-off's extraction of the routed partition, from its parasitics check
 # alone. The views are characterised on it, since sign-off's timing and the

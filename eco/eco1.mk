@@ -315,8 +315,8 @@ ECO1_VIEWS := $(ECO1_QUADRANT)/views/tdc_quadrant.lef $(foreach corner,$(CORNERS
 
 eco1-views: $(ECO1_VIEWS)
 
-$(ECO1_QUADRANT)/views/tdc_quadrant.lef: $(ECO1_LAYOUT) flow/abstract.tcl
-	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(ECO1_QUADRANT)/logs/eco1_abstract.log)
+$(ECO1_QUADRANT)/views/tdc_quadrant.lef: $(ECO1_LAYOUT) flow/abstract.tcl flow/pin_antenna.py
+	$(call abstract_lef,$<,$@,$(ECO1_QUADRANT)/logs/eco1_abstract,$(ECO1_QUADRANT)/reports/pin_antenna.csv)
 
 $(foreach corner,$(CORNERS),$(ECO1_SIGNOFF_EXTRACT)/parasitics/$(corner).spef) &: $(ECO1_LAYOUT) signoff/eco1/tdc_quadrant.toml
 	$(call run,rm -rf $(ECO1_SIGNOFF_EXTRACT) && \

@@ -4,42 +4,10 @@ set_thread_count 4
 read_db [require_env SOURCE]
 
 # abstract
-# write_abstract_lef states no antenna values, so the top's check_antennas
-# would see no gate behind a partition pin and pass every net into one. Each
-# input pin gets 0.06 um2 under its DIRECTION line, as flow/kit_views.py
-# gives the pins of the kit's views that state none.
-proc add_pin_gate_areas {path area} {
-  set channel [open $path]
-  set lines [split [read $channel] \n]
-  close $channel
-  set output {}
-  set pin ""
-  set added 0
-  foreach line $lines {
-    lappend output $line
-    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
-      set pin $name
-    } elseif {$pin ne "" && [regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
-      lappend output "${indent}ANTENNAGATEAREA $area ;"
-      incr added
-    } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\b} $line]} {
-      fail "$path: pin $pin already states a gate area"
-    } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
-      set pin ""
-    }
-  }
-  if {$added == 0} {
-    fail "$path: no input pin found"
-  }
-  set channel [open $path w]
-  puts -nonewline $channel [join $output \n]
-  close $channel
-  puts "abstract: $added input pins given ANTENNAGATEAREA $area"
-}
-
+# write_abstract_lef states no antenna values: flow/pin_antenna.py gives each
+# input pin its gate area from the wire and gates behind it.
 if {[info exists ::env(LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
-  add_pin_gate_areas $::env(LEF) 0.06
   exit 0
 }
 

@@ -79,7 +79,7 @@ $(HANDOFF_RUN)/stamps/gds.sig: flow/handoff_gds.py FORCE
 $(HANDOFF_RUN)/stamps/netlist.sig: flow/handoff_netlist.tcl flow/common.tcl FORCE
 	$(call signature)
 
-$(HANDOFF_RUN)/stamps/views.sig: flow/abstract.tcl flow/common.tcl FORCE
+$(HANDOFF_RUN)/stamps/views.sig: flow/abstract.tcl flow/pin_antenna.py flow/common.tcl FORCE
 	$(call signature)
 
 # The top's GDS already holds the partitions' and the RAMs' layouts, and the
@@ -251,7 +251,7 @@ handoff-lists:
 # the top's abstract and timing views, one corner a session, from the
 # hand-off constraints with no driver on clk
 $(HANDOFF)/kaval_tdc.lef: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_RUN)/stamps/views.sig
-	$(call run,SOURCE=$< LEF=$@ $(OPENROAD) flow/abstract.tcl,$(HANDOFF_RUN)/logs/abstract.log)
+	$(call abstract_lef,$<,$@,$(HANDOFF_RUN)/logs/abstract,$(HANDOFF_RUN)/pin_antenna.csv)
 
 $(HANDOFF)/kaval_tdc_%.lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF)/kaval_tdc_%.spef $(HANDOFF)/kaval_tdc.func.%.sdc \
 	  $(RAM_LIB) views/readout_frontend_%.lib $(HANDOFF_QUADRANT)/views/tdc_quadrant_%.lib $(HANDOFF_RUN)/stamps/views.sig

@@ -1,7 +1,7 @@
 # Buffers at the macros' input pins, sourced by flow/top_port_chains.tcl
 # ahead of the tree step's timing repair.
 #
-# A partition pin stands for a gate of 0.06 um2 (flow/abstract.tcl), as does
+# A partition pin stands for a gate of 0.06 um2 or less (flow/pin_antenna.py), as does
 # a RAM pin (flow/kit_views.py), and a long wire into such a pin breaks the
 # antenna rule by more than diodes beside it can give. Each input pin of a
 # macro whose driver stands more than MACRO_BUFFER_MIN_UM from it gets a
