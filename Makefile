@@ -330,7 +330,7 @@ signoff-quadrant: $(QUADRANT)/6_final.odb $(QUADRANT)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/kaval_tdc.toml $(SIGNOFF_ARGS)
 
-own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan check-spares clock-report check-budgets check-scan-inputs gate-check gate-check-fault
+own-checks: scan-sim fourstate flat-timing frontend-margin views-agreement frontend-ir ir-levels check-floorplan check-spares clock-report check-budgets check-scan-inputs gate-check gate-check-fault gds-antenna
 
 # ECO 1's steps (eco/eco1.mk) read only the routed databases and views and
 # write under build/eco1, so they run beside the others once both levels
@@ -410,11 +410,12 @@ tool-versions-bad:
 # floorplan check and the spare cells' refusal cases, the stamp merger's proofs, the partition's budget files,
 # and the refusal cases of the IR checks, of the scan_in proof, of the
 # merger's proofs, of the budget files and port limits, of the hand-off's
-# constraint lists and folder check, and of the tool-version record
+# constraint lists and folder check, of the tool-version record, of the kit
+# views and of the GDS antenna measurement
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir ci-budgets
 ci:
 	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs ci-budgets handoff-lists-bad handoff-sums-bad tool-versions-bad \
-	  kit-views-bad
+	  kit-views-bad gds-antenna-bad
 	$(MAKE) ci-floorplan check-spares-bad
 
 # the partition's budget files against their table, and the refused cases of

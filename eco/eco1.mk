@@ -395,8 +395,21 @@ eco1-handoff:
 eco1-checks:
 	$(MAKE) --no-print-directory -k flat-timing frontend-margin frontend-ir ir-levels views-agreement $(ECO1_CHECK_VARS)
 
+# antennas on the ECO's GDS at both levels, as on the release's
+.PHONY: eco1-gds-antenna eco1-gds-antenna-quadrant eco1-gds-antenna-top
+eco1-gds-antenna: eco1-gds-antenna-quadrant eco1-gds-antenna-top
+
+eco1-gds-antenna-quadrant: $(ECO1_QUADRANT)/6_final.gds
+	$(call run,$(PYTHON) flow/gds_antenna.py --gds $< --top tdc_quadrant --tech-lef $(GDS_TECH_LEF) \
+	  --report $(ECO1_QUADRANT)/reports/gds_antenna.rpt,$(ECO1_QUADRANT)/logs/eco1_gds_antenna.log)
+
+eco1-gds-antenna-top: $(ECO1_TOP)/6_final.gds
+	$(call run,$(PYTHON) flow/gds_antenna.py --gds $< --top kaval_tdc --tech-lef $(GDS_TECH_LEF) \
+	  --report $(ECO1_TOP)/reports/gds_antenna.rpt,$(ECO1_TOP)/logs/eco1_gds_antenna.log)
+
 # every ECO step of make signoff; each runs, and the target fails if any did
-ECO1_SIGNOFF_STEPS := eco1 eco1-bad eco1-layout-check eco1-signoff-quadrant eco1-top eco1-signoff-top eco1-handoff eco1-checks
+ECO1_SIGNOFF_STEPS := eco1 eco1-bad eco1-layout-check eco1-signoff-quadrant eco1-top eco1-signoff-top eco1-handoff eco1-checks \
+	eco1-gds-antenna
 
 eco1-signoff:
 	@failed=""; \

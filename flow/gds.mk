@@ -61,3 +61,30 @@ gds-bad: $(QUADRANT)/gds/stream.def $(QUADRANT)/gds/klayout.lyt $(GDS_CELL_GDS)
 	@grep -q "^FAIL vias/" $(QUADRANT)/cases/no_lef.log || { cat $(QUADRANT)/cases/no_lef.log; exit 1; }
 	@grep "^FAIL" $(QUADRANT)/cases/no_lef.log
 	@echo "gds-bad: the GDS streamed without LEF files was refused"
+
+# Antennas measured on the flat GDS, with the metal and gates inside the
+# partitions and RAMs that the routers' checks see only through abstracts.
+.PHONY: gds-antenna gds-antenna-quadrant gds-antenna-top gds-antenna-bad
+gds-antenna: gds-antenna-quadrant gds-antenna-top
+
+gds-antenna-quadrant: $(QUADRANT)/6_final.gds
+	$(call run,$(PYTHON) flow/gds_antenna.py --gds $< --top tdc_quadrant --tech-lef $(GDS_TECH_LEF) \
+	  --report $(QUADRANT)/reports/gds_antenna.rpt,$(QUADRANT)/logs/10_4_gds_antenna.log)
+
+gds-antenna-top: $(TOP_BUILD)/6_final.gds
+	$(call run,$(PYTHON) flow/gds_antenna.py --gds $< --top kaval_tdc --tech-lef $(GDS_TECH_LEF) \
+	  --report $(TOP_BUILD)/reports/gds_antenna.rpt,$(TOP_BUILD)/logs/10_4_gds_antenna.log)
+
+# a gate at the end of a long met1 wire must be refused, and passed once a
+# diode joins the wire
+GDS_ANTENNA_CASES := build/gds_antenna_cases
+gds-antenna-bad:
+	@$(PYTHON) flow/gds_antenna_cases.py --out $(GDS_ANTENNA_CASES)
+	@status=0; $(PYTHON) flow/gds_antenna.py --gds $(GDS_ANTENNA_CASES)/antenna_bad.gds --tech-lef $(GDS_TECH_LEF) \
+	  --report $(GDS_ANTENNA_CASES)/bad.rpt > $(GDS_ANTENNA_CASES)/bad.log 2>&1 || status=$$?; \
+	  if [ $$status != 1 ]; then cat $(GDS_ANTENNA_CASES)/bad.log; echo "FAIL: gds-antenna-bad: status $$status on the bad case"; exit 1; fi
+	@grep -q "^met1 ratio" $(GDS_ANTENNA_CASES)/bad.rpt || { cat $(GDS_ANTENNA_CASES)/bad.rpt; echo "FAIL: gds-antenna-bad: no met1 violation"; exit 1; }
+	@$(PYTHON) flow/gds_antenna.py --gds $(GDS_ANTENNA_CASES)/antenna_good.gds --tech-lef $(GDS_TECH_LEF) \
+	  --report $(GDS_ANTENNA_CASES)/good.rpt > $(GDS_ANTENNA_CASES)/good.log 2>&1 || \
+	  { cat $(GDS_ANTENNA_CASES)/good.log; echo "FAIL: gds-antenna-bad: the case with a diode was refused"; exit 1; }
+	@echo "gds-antenna-bad: refused, $$(grep '^met1 ratio' $(GDS_ANTENNA_CASES)/bad.rpt); the case with a diode passed"

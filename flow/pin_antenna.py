@@ -5,6 +5,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from antenna_rules import least_gate, technology
+
 STATED_MAX = 0.06
 
 
@@ -18,53 +21,6 @@ def require_env(name):
     if not value:
         fail(f"{name} is not set")
     return value
-
-
-def technology(path):
-    text = open(path).read()
-    rules = {}
-    for block in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
-        name, body = block.group(1), block.group(2)
-        kind = re.search(r"^\s*TYPE\s+(\S+)\s*;", body, re.M)
-        pwl = re.search(r"ANTENNADIFF(SIDE)?AREARATIO\s+PWL\s*\((.*?)\)\s*;", body, re.S)
-        if not kind or not pwl:
-            continue
-        points = [(float(x), float(y)) for x, y in re.findall(r"\(\s*([\d.]+)\s+([\d.]+)\s*\)", pwl.group(2))]
-        if len(points) < 2:
-            fail(f"{path}: layer {name} has an unreadable PWL")
-        rule = {"points": points, "side": pwl.group(1) is not None}
-        if rule["side"]:
-            thickness = re.search(r"^\s*THICKNESS\s+([\d.]+)\s*;", body, re.M)
-            if not thickness:
-                fail(f"{path}: layer {name} has a side-area rule and no THICKNESS")
-            rule["thickness"] = float(thickness.group(1))
-        rules[name] = rule
-    for name in ("li1", "met1", "met2", "met3", "met4", "met5", "mcon", "via", "via4"):
-        if name not in rules:
-            fail(f"{path}: no antenna rule read for {name}")
-    return rules
-
-
-def limit(points, diffusion):
-    if diffusion <= points[0][0]:
-        return points[0][1]
-    for (x0, y0), (x1, y1) in zip(points, points[1:]):
-        if diffusion <= x1:
-            return y0 + (y1 - y0) * (diffusion - x0) / (x1 - x0)
-    return points[-1][1]
-
-
-def least_gate(points, gate, joined, amount):
-    # Largest gate area that the top may take for this pin: with it, any top
-    # wire that passes the top's check (diffusion d of its own) keeps the
-    # whole net within limit(d + joined). The quotient is monotone between
-    # breakpoints, so its least value lies on one.
-    candidates = {0.0}
-    for x, _ in points:
-        candidates.add(x)
-        if x - joined > 0:
-            candidates.add(x - joined)
-    return min((gate * limit(points, d + joined) - amount) / limit(points, d) for d in candidates)
 
 
 def gate_area(mterm):
@@ -218,7 +174,10 @@ tech = Tech()
 design = Design(tech)
 design.readDb(require_env("SOURCE"))
 block = design.getBlock()
-rules = technology(require_env("TECH_LEF"))
+try:
+    rules = technology(require_env("TECH_LEF"))
+except ValueError as error:
+    fail(str(error))
 rows = stated_gate_areas(block, rules)
 
 # A bound at or below zero means the partition's own wire breaks the rule

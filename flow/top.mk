@@ -23,29 +23,45 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 
-# run-time copies of the RAM views
-$(KIT)/stamps/views.sig: flow/kit_views.py FORCE
+# run-time copies of the RAM views, with what lies behind each RAM input
+# pin measured on the kit's GDS
+RAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+RAM_PINS := $(KIT)/ram_pin_antenna.csv
+
+$(KIT)/stamps/views.sig: flow/kit_views.py flow/antenna_rules.py flow/macro_pin_antenna.py FORCE
 	$(call signature)
 
-$(RAM_LEF) $(RAM_LIB) $(KIT_CELL_LEF) &: $(KIT)/stamps/views.sig
-	$(PYTHON) flow/kit_views.py $(KIT)
+$(RAM_PINS): $(KIT)/stamps/views.sig
+	$(PYTHON) flow/macro_pin_antenna.py --gds $(RAM_KIT)/gds/$(RAM).gds --lef $(RAM_KIT)/lef/$(RAM).lef \
+	  --tech-lef $(TECH_LEF) --top $(RAM) --out $@
+
+$(RAM_LEF) $(RAM_LIB) $(KIT_CELL_LEF) &: $(KIT)/stamps/views.sig $(RAM_PINS)
+	$(PYTHON) flow/kit_views.py $(KIT) $(RAM_PINS) $(TECH_LEF)
 
 # The cell LEF's copy must refuse a kit LEF whose diode states no gate area,
-# since the copy would then be the kit's own.
+# since the copy would then be the kit's own, and the RAM's a pin whose own
+# wire breaks the rule.
 KIT_CASES := build/kit_cases
 KIT_CASE_ROOT := $(KIT_CASES)/pdk/sky130A/libs.ref
 .PHONY: kit-views-bad
-kit-views-bad:
+kit-views-bad: $(RAM_PINS)
 	@rm -rf $(KIT_CASES) && mkdir -p $(KIT_CASE_ROOT)/sky130_fd_sc_hd/lef $(KIT_CASE_ROOT)/sky130_sram_macros
 	@ln -s $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib \
 	  $(KIT_CASE_ROOT)/sky130_sram_macros/
 	@sed '/^ *ANTENNAGATEAREA 0\.434700 ;/d' $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  > $(KIT_CASE_ROOT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-	@if PDK_ROOT=$(CURDIR)/$(KIT_CASES)/pdk $(PYTHON) flow/kit_views.py $(KIT_CASES)/views > $(KIT_CASES)/no_diode.log 2>&1; then \
+	@if PDK_ROOT=$(CURDIR)/$(KIT_CASES)/pdk $(PYTHON) flow/kit_views.py $(KIT_CASES)/views $(RAM_PINS) $(TECH_LEF) \
+	    > $(KIT_CASES)/no_diode.log 2>&1; then \
 	  cat $(KIT_CASES)/no_diode.log; echo "FAIL: kit-views-bad: a cell LEF without the diode's gate area was copied"; exit 1; fi
 	@grep -q "no diode gate area found" $(KIT_CASES)/no_diode.log || \
 	  { cat $(KIT_CASES)/no_diode.log; echo "FAIL: kit-views-bad: refused for another reason"; exit 1; }
-	@echo "kit-views-bad: refused, $$(tail -1 $(KIT_CASES)/no_diode.log)"
+	@awk -F, -v OFS=, 'NR == 2 {$$9 = 500} {print}' $(RAM_PINS) > $(KIT_CASES)/long_wire.csv
+	@if $(PYTHON) flow/kit_views.py $(KIT_CASES)/views $(KIT_CASES)/long_wire.csv $(TECH_LEF) \
+	    > $(KIT_CASES)/long_wire.log 2>&1; then \
+	  cat $(KIT_CASES)/long_wire.log; echo "FAIL: kit-views-bad: a RAM pin with 500 um2 of met3 behind it was stated"; exit 1; fi
+	@grep -q "breaks the antenna rule on its own wire" $(KIT_CASES)/long_wire.log || \
+	  { cat $(KIT_CASES)/long_wire.log; echo "FAIL: kit-views-bad: refused for another reason"; exit 1; }
+	@echo "kit-views-bad: refused, $$(tail -1 $(KIT_CASES)/no_diode.log); $$(tail -1 $(KIT_CASES)/long_wire.log)"
 
 # front-end views, committed
 frontend-views:
