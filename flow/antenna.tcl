@@ -98,10 +98,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Partition pins first. At the top each stands for a gate of 0.06 um2, and
-# a long wire into one outgrows what diodes beside it can give, so each
-# partition pin that breaks the rule gets a buffer (flow/common.tcl) before
-# the diode rounds, which then see the buffer's gate at the wire's end.
+# Partition pins first. At the top each stands for a gate of 0.06 um2 or
+# less (flow/pin_antenna.py), and a long wire into one outgrows what diodes
+# beside it can give, so each partition pin that breaks the rule gets a
+# buffer (flow/common.tcl) before the diode rounds, which then see the
+# buffer's gate at the wire's end.
 check_antennas -report_file $reports/antenna_blocks.rpt
 set block_pins [dict create]
 dict for {pin name} [violating_pins $reports/antenna_blocks.rpt] {

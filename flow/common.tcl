@@ -249,7 +249,7 @@ proc median_clusters {points max_count max_span} {
 
 # A long wire can need more diffusion than diodes beside its gate can give
 # (a diode adds 0.43 um2, and the side-area limit rises by 400 for each um2),
-# and at the top a partition pin stands for a gate of only 0.06 um2. Each
+# and at the top a partition pin stands for a gate of 0.06 um2 or less. Each
 # pin that the diode rounds left gets a buffer of a large input gate beside
 # it, or beside the partition's edge at its pin, so that the long wire ends
 # on that gate and the pin on a short wire from the buffer. Clock pins keep

@@ -1,9 +1,9 @@
 # Buffers at the macros' input pins, sourced by flow/top_port_chains.tcl
 # ahead of the tree step's timing repair.
 #
-# A partition pin stands for a gate of 0.06 um2 or less (flow/pin_antenna.py), as does
-# a RAM pin (flow/kit_views.py), and a long wire into such a pin breaks the
-# antenna rule by more than diodes beside it can give. Each input pin of a
+# A partition pin stands for a gate of 0.06 um2 or less (flow/pin_antenna.py),
+# as does a RAM pin (flow/kit_views.py), and a long wire into such a pin
+# breaks the antenna rule by more than diodes beside it can give. Each input pin of a
 # macro whose driver stands more than MACRO_BUFFER_MIN_UM from it gets a
 # MACRO_BUFFER_CELL beside the macro's edge here (add_pin_buffers,
 # flow/common.tcl), before repair and routing, so that the long wire ends on
