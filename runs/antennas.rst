@@ -1,17 +1,23 @@
-Antennas with the diode as diffusion alone
-==========================================
+Antennas at the kit's diode and behind macro pins
+=================================================
 
 The kit's cell LEF states the 0.4347 um2 of ``sky130_fd_sc_hd__diode_2`` as
 both a diffusion and a gate area. ``check_antennas`` and ``repair_antennas``
 add every pin's gate area on a net to the net's gate area, so that a diode
 there counts as a gate as well as a diffusion, and a net with diodes reads
-far under its ratio. The flow now reads ``build/kit/sky130_fd_sc_hd.lef``,
+far under its ratio. The flow reads ``build/kit/sky130_fd_sc_hd.lef``,
 which ``flow/kit_views.py`` writes from the kit's LEF without the diode's
 gate area (``make kit-views-bad``, in CI, refuses a kit LEF whose diode
-states none). The partition's abstract, which ``write_abstract_lef`` writes
-with no antenna values, gives each of its 190 input pins
-``ANTENNAGATEAREA 0.06``, so that the top's check sees a gate behind every
-partition pin.
+states none).
+
+Neither ``write_abstract_lef`` nor the kit's RAM LEF states antenna values,
+so the routers' checks would see no gate behind a partition or RAM pin and
+none of the metal inside. Each input pin of the partition's abstract (and of
+the top's hand-off abstract) now states the gate area that
+``flow/pin_antenna.py`` derives from the routed database, and each RAM
+input pin the one that ``flow/kit_views.py`` derives from
+``flow/macro_pin_antenna.py``'s measurement of the kit's GDS. The layouts
+are measured on their flat GDS by ``flow/gds_antenna.py``.
 
 The release's antenna stage, read again
 ---------------------------------------
@@ -140,10 +146,127 @@ No run of the top's antenna stage has ended clean at these commits, so
 whether ``make signoff`` passes it is not known. The top's ECO rounds, GDS,
 views and sign-off, ECO 1's top stage and the hand-off were not run.
 
-Not run
--------
+What lies behind a macro pin
+----------------------------
 
-- No antenna measurement was made on the GDS here. The top's check sees a
-  partition pin as a gate of 0.06 um2 with no metal behind it; the wire
-  inside the partition from the pin to its input buffer is not counted at
-  the top.
+A pin's stated gate area must keep the whole net within the rule once the
+wire and gates inside the macro are added. Take a layer whose limit is
+L(d) for a diffusion d (the technology LEF's PWL), a macro net with gate
+area G, diffusion D and side area S on that layer, and an outside wire that
+the top's check passes against the stated area g, with its own gate G'
+and diffusion d: its side area is then at most (G' + g) L(d), and the flat
+net stays within (G' + G) L(d + D) whenever g is at most
+(G L(d + D) - S) / L(d) for every d. That quotient is monotone between the
+PWL's breakpoints, so its least value lies on one; the same holds for the
+cut layers' area ratios. Each pin states the least value over its layers,
+and never more than 0.06 um2. Where the net inside rises above the pin's
+layer, its gates and diodes join the pin only from that higher layer, so
+only that layer and those above are bounded, and the wire below is
+reported as exposed and left to the GDS measurement.
+
+On the routed partition of the development builds (``6_final.odb``,
+MD5 dd5413b6...):
+
+.. code-block:: text
+
+   pin_antenna: 190 input pins, least bound 0.0302 um2 (cal_data[2]), 22 stated below 0.06, 21 with wire exposed below the net's top layer
+
+``cal_data[2]`` has 38.3 um2 of met3 side area behind a 0.126 um2 gate with
+no diode, a ratio of 304 against 400, so the top may add no more than
+0.0302 x 400 = 12.1 um2 on that layer. Pins whose nets hold a diode inside
+come out far higher (``code_pair[2]``, 118 um2 of met4 behind a 0.126 um2
+gate and a diode: 0.089).
+
+The RAM's 59 input pins, measured on the kit's GDS by
+``flow/macro_pin_antenna.py`` (9 s): gates of 0.6 um2 (0.222 at the clock
+pins), no diffusion, every net inside on its pin's layer and below, at most
+114.4 um2 of met3 side area (``addr0[7]``). No pin comes out below 0.06:
+
+.. code-block:: text
+
+   kit_views: 59 input pins given gate areas in build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef, 0 below 0.06 um2, least bound 0.0966 um2 (clk0)
+
+so the RAM view is unchanged. Seen to fail: ``flow/pin_antenna.py`` on the
+same partition with met3's limit without diffusion lowered from 400 to 100
+in a copy of the technology LEF refused it (``pin_antenna: FAIL 29 pins
+break the rule on their own wire``), and ``make kit-views-bad`` refuses a
+RAM pin given 500 um2 of met3.
+
+The GDS measurement
+-------------------
+
+``flow/gds_antenna.py`` reads a flat GDS with KLayout's netter (``klayout.db``
+0.30), joins the layers one at a time from diffusion and poly up to met5,
+and after each layer runs ``antenna_check`` with the technology LEF's rule
+for it: side area (perimeter times thickness) for li1 and the metals, area
+for the cuts, over the gate area (poly over diffusion) of the net as it
+stands when that layer is made, with the diffusion (diffusion outside the
+gates, drains and diodes alike) joined by then raising the limit. Each
+layer takes three passes, since KLayout's limit is linear in the
+diffusion: none, the PWL's last segment as a line, and its flat top. The
+line is the PWL's only above 0.0225 um2; the smallest diffusion on a net
+with a gate in every layout measured here is 0.14 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - result
+     - time, memory
+   * - ``make gds-antenna-bad`` cases: a gate at the end of a 200 um met1
+       wire, and the same with a 0.25 um2 diode
+     - refused (met1 2,227.6 against 400); passed
+     - seconds
+   * - partition of release 1.3.1's flow (development build of 50ebb4d,
+       antenna-stage DEF streamed)
+     - 11 violations, all met4, among them ``net1607`` at 5,234.8
+       against 2,952.1 and ``net1608`` at 4,071.5 against 2,952.1
+     - 2 min 38 s, 0.58 GB
+   * - partition of the development builds (``6_final.gds`` of dd5413b6)
+     - 0 violations; with every limit halved, the worst net is met4 at
+       69.8% of its limit
+     - 2 min 42 s, 0.56 GB
+   * - top of d3 after detailed route (``6_2_route.odb`` streamed with the
+       partition's and the RAM's GDS)
+     - 316 violations: met1 44, met2 20, met3 212, met4 33, via4 1, met5 6
+     - 9 min 55 s
+   * - top of d3 after its antenna stage at 2212ebc (``6_3_antenna.odb``
+       streamed likewise)
+     - 0 violations
+     - 10 min 18 s, 1.7 GB
+
+The measurement of ``net1607`` agrees with the figure of 5,247 against
+2,952 on release 1.3.1's partition GDS within 0.3%.
+
+The top's antenna stage at 2212ebc
+----------------------------------
+
+The antenna stage of 2212ebc, run by hand in d3 on its ``6_2_route.odb`` of
+0939065 (the partition's abstract then stated 0.06 at every pin), ended
+clean in 30 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - nets over the limit
+     - repair
+   * - check after routing
+     - 358 (396 pins)
+     - 24 macro pins buffered, route clean
+   * - diode round 1
+     - 337
+     - 1,173, 17 and 9 diodes; route clean
+   * - diode round 2
+     - 24
+     - 127 and 30 diodes; route clean
+   * - diode round 3
+     - 4
+     - 19 diodes; route clean
+   * - diode round 4
+     - 1
+     - buffer round, 1 buffer; route clean
+   * - pin round
+     - 0
+     -
+

@@ -779,7 +779,7 @@ is global routing's, in tracks. Area is the die.
      - 
      - 
      - 
-     - Antennas with the diode as diffusion alone
+     - Antennas at the kit's diode and behind macro pins
    * - partition with the diode's diffusion alone, a development build and a fresh clone with a plain ``build/``
      - 20254f2
      - sign-off: SIGNOFF PASS, 29 passed (the same ``6_final.odb`` in both); ECO 1 on it SIGNOFF PASS, 30 passed
@@ -789,7 +789,7 @@ is global routing's, in tracks. Area is the die.
      - 
      - clean
      - 518.42 x 932.96
-     - Antennas with the diode as diffusion alone
+     - Antennas at the kit's diode and behind macro pins
    * - top of 20254f2, development build
      - 20254f2
      - stopped at global route on the congestion cap (front end's west end 7 cells against 6)
@@ -799,7 +799,7 @@ is global routing's, in tracks. Area is the die.
      - 185, 170
      - 
      - 2,184.08 x 2,094.40
-     - Antennas with the diode as diffusion alone
+     - Antennas at the kit's diode and behind macro pins
    * - top with the spare groups out of the recorded spots, development build
      - 97f22f5, abd377e
      - antenna stage: 264 macro pins buffered, detailed route stalled at 23 violations, 48 after routing the five nets again; stopped
@@ -809,7 +809,7 @@ is global routing's, in tracks. Area is the die.
      - 192, 152
      - 23 (antenna stage)
      - 2,184.08 x 2,094.40
-     - Antennas with the diode as diffusion alone
+     - Antennas at the kit's diode and behind macro pins
    * - top with 572 macro pins buffered at the tree step, development build
      - ddd2f9c
      - antenna stage: 24 macro pins buffered, route clean; first diode round 1,213 diodes, whose guides the detailed router refused as congested (DRT-0352)
@@ -819,7 +819,7 @@ is global routing's, in tracks. Area is the die.
      - 133, 140
      - 0 (after the 24 buffers)
      - 2,184.08 x 2,094.40
-     - Antennas with the diode as diffusion alone
+     - Antennas at the kit's diode and behind macro pins
    * - top as above, the diode rounds' repair allowed its congestion, development build
      - 0939065
      - antenna stage: first diode round's route clean; second round (24 nets) stopped on ODB-0373, a diode for a dont_touch macro-buffer wire
@@ -829,4 +829,24 @@ is global routing's, in tracks. Area is the die.
      - 133, 140
      - 0 (first diode round)
      - 2,184.08 x 2,094.40
-     - Antennas with the diode as diffusion alone
+     - Antennas at the kit's diode and behind macro pins
+   * - top's antenna stage by hand on the development build's ``6_2_route.odb`` (0939065), dont_touch lifted from the macro buffers' wires
+     - 2212ebc
+     - antenna stage ended clean: 358 nets after routing, diode rounds of 337, 24, 4 and 1 nets, one buffer, 0 at the end (30 min)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 2,184.08 x 2,094.40
+     - Antennas at the kit's diode and behind macro pins
+   * - flat GDS antenna measurement (``flow/gds_antenna.py``) of the release flow's partition, the development partition, and the top of 2212ebc before and after its antenna stage
+     - fc05c50
+     - 11, 0, 316 and 0 violations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Antennas at the kit's diode and behind macro pins
