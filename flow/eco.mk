@@ -34,6 +34,9 @@ QUADRANT_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ECO_HOLD_MARGIN=0.06 CAPACITANCE_MARG
 # spread between a changed net's estimate and its extraction.
 TOP_ECO_OPTIONS := SPLIT_CLOCK_NETS=1 ROUTED_SLEW_NS=0.70 ROUTED_SLEW_CLOCK_NS=0.75 TRUNK_SLEW_NS=0.45 \
 	ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.07
+# The last round also sizes the buffers on the path to a partition input
+# that comes within 0.05 ns of its budget (below).
+TOP_BUDGET_OPTIONS := BUDGET_MARGIN=0.05
 
 # The top's incremental routes in the ECO are capped by the global route's
 # spots: $(1) level folder, $(2) round's result name, $(3) its log. A round
@@ -99,13 +102,26 @@ $(eval $(call eco_next_round,$(QUADRANT),$(QUADRANT_ECO_SDC),met1-met4,$(QUADRAN
 
 # top, with the views of the routed partition
 $(TOP_BUILD)/stamps/eco.sig: flow/eco.tcl flow/common.tcl flow/congestion_cap.py $(TOP_CONGESTION_SPOTS) $(TOP_SDC) $(RAM_LIB) $(FRONTEND_LIBS) \
+	  scripts/port_budgets.tcl $(BUDGET_SDC) \
 	  $(foreach corner,$(CORNERS),$(QUADRANT)/views/tdc_quadrant_$(corner).lib) FORCE
-	$(call signature,$(TOP_ECO_OPTIONS))
+	$(call signature,$(TOP_ECO_OPTIONS) $(TOP_BUDGET_OPTIONS))
 
 $(eval $(call eco_first_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS)))
 $(eval $(call eco_next_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_4_eco,6_5_eco,6_5_eco))
-# round 3, for what round 2's routes changed
-$(eval $(call eco_next_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS),6_5_eco,6_final,6_6_eco))
+# Round 3, for what round 2's routes changed and for the partitions' input
+# budgets, measured on round 2's database and extraction at ss as
+# make check-budgets measures them on sign-off's. A pin within
+# BUDGET_MARGIN of its budget has its path's buffers sized up.
+TOP_ECO_BUDGETS := $(TOP_BUILD)/reports/eco_budgets_6_5_eco.txt
+$(TOP_ECO_BUDGETS): $(TOP_BUILD)/6_5_eco.odb $(QUADRANT)/reports/clock_ss_100C_1v60.txt $(BUDGET_SDC) scripts/port_budgets.tcl
+	$(call run,MODE=func CORNER=ss_100C_1v60 SOURCE=$< SPEF=$(TOP_BUILD)/spef/eco_6_5_eco_ss_100C_1v60.spef \
+	  SDC=constraints/kaval_tdc.func.sdc QUADRANT_CLOCK=$(QUADRANT)/reports/clock_ss_100C_1v60.txt REPORT=$@ \
+	  MACRO_LIBS_ss_100C_1v60="$(call top_macro_libs,ss_100C_1v60,views)" \
+	  $(OPENROAD) scripts/port_budgets.tcl,$(TOP_BUILD)/logs/6_6_budgets.log)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_ECO_BUDGETS)
+$(eval $(call eco_next_round,$(TOP_BUILD),constraints/kaval_tdc.func.sdc,met1-met5,$(TOP_ECO_OPTIONS) $(TOP_ROUTED_LIBS) \
+  BUDGET_TABLE=$(TOP_ECO_BUDGETS) BUDGET_SDC=$(BUDGET_SDC) $(TOP_BUDGET_OPTIONS),6_5_eco,6_final,6_6_eco))
 
 # The ECO must refuse a clock net over its slew limit rather than cut it:
 # the partition's antenna-stage database, with a clock limit of 0.05 ns.

@@ -394,6 +394,56 @@ if {[llength $clock_nets]} {
 }
 puts "eco: [llength $slew_nets] nets with a load over the routed slew threshold, [llength $capacitance_nets] drivers over their capacitance limit"
 
+# partition input budgets
+# The top's SDC times a partition pin against the partition's view alone, and
+# the partition was signed off against its budget SDC. A pin whose outside
+# delay, as scripts/port_budgets.tcl measured it on this round's source, lies
+# within BUDGET_MARGIN of its budget or over it has the buffers of its worst
+# path sized up below.
+set budget_pins {}
+if {[info exists ::env(BUDGET_TABLE)]} {
+  set budget_margin [require_env BUDGET_MARGIN]
+  set channel [open [require_env BUDGET_SDC]]
+  set budgets {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_input_delay \S+ -max ([\d.]+) \[get_ports \{([^\}]+)\}\]} $line -> value pattern] &&
+        ![string match scan* $pattern]} {
+      lappend budgets $pattern $value
+    }
+  }
+  close $channel
+  if {![llength $budgets]} {
+    fail "eco: no input budget read from [require_env BUDGET_SDC]"
+  }
+  set channel [open [require_env BUDGET_TABLE]]
+  set rows 0
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^port \S+ input (\S+) (-?[\d.]+)$} $line -> pin measured]} {
+      continue
+    }
+    incr rows
+    set port [lindex [split $pin /] end]
+    foreach {pattern value} $budgets {
+      if {[string match $pattern $port]} {
+        set need [expr {$measured - ($value - $budget_margin)}]
+        if {$need > 0} {
+          lappend budget_pins [list $pin $need $measured $value]
+        }
+        break
+      }
+    }
+  }
+  close $channel
+  if {$rows == 0} {
+    fail "eco: no input row in [require_env BUDGET_TABLE]"
+  }
+  foreach entry $budget_pins {
+    lassign $entry pin need measured value
+    puts [format "eco: budget: %s measured %.3f ns against %.3f ns, %.3f ns to gain" $pin $measured $value $need]
+  }
+  puts "eco: [llength $budget_pins] partition input pins within $budget_margin ns of their budgets or over them"
+}
+
 # An unflipped and2_0 abutting an unflipped a32oi_1 on its left breaks npc.2,
 # and an and2_1 of the same outline does not.
 set edges [dict create]
@@ -413,7 +463,8 @@ puts "eco: [llength $npc_cells] and2_0 cells abut an a32oi_1 (npc.2)"
 
 # nothing to mend
 # The copies are dated now, since make would take the source's date as older.
-if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0 && [llength $npc_cells] == 0} {
+if {$violations == 0 && [dict size $mixed] == 0 && [llength $slew_nets] == 0 && [llength $npc_cells] == 0 &&
+    [llength $budget_pins] == 0} {
   puts "eco: no setup, hold, slew or capacitance violation or slack under the margins, no clock net to split and no net over the routed slew threshold, so the database is written unchanged"
   file copy -force [require_env SOURCE] $result
   file mtime $result [clock seconds]
@@ -672,6 +723,48 @@ if {[llength $buffered_nets]} {
     puts "eco: $reason on $name, $loads loads behind eco_cap_${tag}_[expr {$count - 1}]"
   }
   puts "eco: $count buffers beside drivers, for routed capacitance or for routed slew near the driver"
+}
+
+# budget buffers
+# Walking back from the pin through buffers, each buffer whose output slew
+# at ss passes 0.15 ns becomes a buf_16, and the pin's arrival must then have
+# gained what it needs.
+set budget_corner [lsearch -inline -glob $::corners ss_*]
+set budget_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+proc budget_arrival {pin corner} {
+  set ends [find_timing_paths -through $pin -path_delay max -corner $corner]
+  if {![llength $ends]} {
+    fail "eco: budget: no path through [get_full_name $pin]"
+  }
+  # seconds to ns
+  return [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]
+}
+foreach entry $budget_pins {
+  lassign $entry name need
+  set pin [get_pins $name]
+  set before_arrival [budget_arrival $pin $budget_corner]
+  set path [[lindex [find_timing_paths -through $pin -path_delay max -corner $budget_corner] 0] path]
+  set sized {}
+  foreach path_pin [lrange [$path pins] 1 end] {
+    if {[get_property $path_pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $path_pin]]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__buf_(\d+)$} $master -> drive]} {
+      break
+    }
+    if {$drive < 16 && ![$inst isDoNotTouch] && [get_property $path_pin slew_max] > 0.15} {
+      $inst swapMaster $budget_buffer
+      lappend sized "[$inst getName] ($master)"
+    }
+  }
+  set gained [expr {$before_arrival - [budget_arrival $pin $budget_corner]}]
+  puts [format "eco: budget: %s gained %.3f ns of %.3f ns, %s" $name $gained $need \
+    [expr {[llength $sized] ? "sized [join $sized {, }]" : "no buffer to size"}]]
+  if {$gained < $need} {
+    fail [format "eco: budget: %s gained %.3f ns, %.3f ns needed" $name $gained $need]
+  }
 }
 
 # repair
