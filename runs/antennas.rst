@@ -270,3 +270,39 @@ clean in 30 minutes:
      - 0
      -
 
+The reset budget after the macro buffers
+----------------------------------------
+
+A fresh clone of 44b7a12 with ``build/`` a plain folder (r2) laid out both
+levels with ``make signoff``. Its partition's ``6_final.odb`` was the
+development builds' (dd5413b6...), and its top's the same as a development
+build of db82036 (d4) gave (0729d6fe...). Every step passed but three: the
+top's and ECO 1's top sign-off failed ``record`` alone (cell area 293,474
+um2 against the recorded 287,098 and 285,907 um2, outside its 2%), and
+``make check-budgets`` failed:
+
+.. code-block:: text
+
+   FAIL func max: rst_n input measured 4.623 ns on u_quadrant_3/rst_n, beyond its budget of 4.550 ns
+
+The top's reset chain runs east from ``quadrant_rst_n_reg`` through seven
+buffers, and the tree step's macro buffer (``MACRO_BUFFER_565``, a buf_8
+beside the fourth partition's edge) now ends it. The top's SDC times the pin
+against the partition's view, which had 7.27 ns to spare, so no ECO round
+saw the budget. The last ECO round now reads a budget table that
+``scripts/port_budgets.tcl`` measures on the second round's database and
+extraction at ss, and sizes up the buffers on the worst path to each pin
+within 0.05 ns of its budget (cf3047b):
+
+.. code-block:: text
+
+   eco: budget: u_quadrant_3/rst_n measured 4.622 ns against 4.550 ns, 0.122 ns to gain
+   eco: budget: u_quadrant_3/rst_n gained 0.294 ns of 0.122 ns, sized place7219 (sky130_fd_sc_hd__buf_6), place7220 (sky130_fd_sc_hd__buf_6), wire9639 (sky130_fd_sc_hd__buf_8), place7222 (sky130_fd_sc_hd__buf_12)
+
+The flow's table read 4.622 ns where sign-off's extraction gave 4.623 ns.
+On the round's own extraction the pin then reads 4.324 ns, and the round
+ends with setup +0.240 ns at ss and hold +0.076 ns at ff; its antenna loop
+put one diode. In r2, brought to cf3047b, ``make layouts`` ran the
+partition's ECO rounds again (``flow/eco.tcl`` changed) to the same
+``6_final.odb``, and the top's three ECO rounds to a ``6_final.odb``
+(7910af84...) equal to the run by hand.

@@ -1,32 +1,32 @@
 name,figure,value
 kaval_tdc,bench_frame_cycles,512
 kaval_tdc,bench_latency_cycles,11
-kaval_tdc,cell_area_um2,287098
+kaval_tdc,cell_area_um2,293529
 kaval_tdc,core_area_um2,4.55285e+06
 kaval_tdc,die_area_um2,4.57434e+06
 kaval_tdc,excepted_endpoints,0
 kaval_tdc,exceptions,2
-kaval_tdc,hold_slack_ns,0.072687
+kaval_tdc,hold_slack_ns,0.074818
 kaval_tdc,period_ns,13.333
-kaval_tdc,power_mw,126.293
-kaval_tdc,setup_slack_ns,0.307738
-kaval_tdc,synth_cells,11077
+kaval_tdc,power_mw,126.652
+kaval_tdc,setup_slack_ns,0.236797
+kaval_tdc,synth_cells,11199
 kaval_tdc,timed_endpoints,24198
-kaval_tdc,wire_length_um,1.80949e+06
+kaval_tdc,wire_length_um,1.81866e+06
 kaval_tdc-eco1,bench_frame_cycles,512
 kaval_tdc-eco1,bench_latency_cycles,11
-kaval_tdc-eco1,cell_area_um2,285907
+kaval_tdc-eco1,cell_area_um2,293529
 kaval_tdc-eco1,core_area_um2,4.55285e+06
 kaval_tdc-eco1,die_area_um2,4.57434e+06
 kaval_tdc-eco1,excepted_endpoints,0
 kaval_tdc-eco1,exceptions,2
-kaval_tdc-eco1,hold_slack_ns,0.069823
+kaval_tdc-eco1,hold_slack_ns,0.074818
 kaval_tdc-eco1,period_ns,13.333
-kaval_tdc-eco1,power_mw,126.34
-kaval_tdc-eco1,setup_slack_ns,0.240806
+kaval_tdc-eco1,power_mw,126.657
+kaval_tdc-eco1,setup_slack_ns,0.236797
 kaval_tdc-eco1,synth_cells,11199
 kaval_tdc-eco1,timed_endpoints,24198
-kaval_tdc-eco1,wire_length_um,1.81714e+06
+kaval_tdc-eco1,wire_length_um,1.81866e+06
 tdc_quadrant,bench_frame_cycles,512
 tdc_quadrant,bench_latency_cycles,11
 tdc_quadrant,cell_area_um2,257892

@@ -480,9 +480,10 @@ its short-reset case, the floorplan and scan check with its refused cases,
 the stamp merger's two proofs with their refused cases, and the refused
 cases of the IR checks, of the `scan_in` proof, of the
 congestion cap, of the hand-off's constraint lists and checksums, of the
-tool-version list and of the cell LEF's run-time copy, and the agreement of the partition's budget files with
-its budget table, with the refused cases of that check and of sign-off's
-port limits.
+tool-version list, of the kit's run-time views and of the GDS antenna
+measurement, and the agreement of the partition's budget files with its
+budget table, with the refused cases of that check and of sign-off's port
+limits.
 
 ## Build
 
@@ -507,7 +508,8 @@ port limits.
 | `make ci-proofs` | the stamp merger's entry enables against the merger before the late credit, and its FIFO bound with the late credit (`proof-entry-enable-bad` and `proof-credit-bound-bad` show two changes refused) |
 | `make survivor-capture-reset` | the top's mutant survivor 13 in a copy of the RTL, passing the workload at the ports and refused by the gate check (`survivor-capture-reset-bad` shows the design's own enable refused as a survivor) |
 | `make stage-hashes` | SHA-256 of every stage's result of both levels and of the hand-off folder, after `make tool-versions` |
-| `make kit-views` | run-time copies of the kit's views in `build/kit/`: the RAM's LEF with gate areas and its Liberty without the 0.04 ns pin limit, and the cell LEF whose diode states no gate area (`kit-views-bad` shows a cell LEF without the diode's gate area refused) |
+| `make kit-views` | run-time copies of the kit's views in `build/kit/`: the RAM's LEF with each input pin's gate area from what lies behind it in the RAM's GDS, its Liberty without the 0.04 ns pin limit, and the cell LEF whose diode states no gate area (`kit-views-bad` shows a cell LEF without the diode's gate area and a RAM pin with 500 um2 of met3 behind it refused) |
+| `make gds-antenna` | the antenna rule measured on each level's flat GDS, with the partitions' and the RAMs' own metal and gates (`eco1-gds-antenna` on ECO 1's; `gds-antenna-bad` shows a gate at the end of a long met1 wire refused) |
 | `make tool-versions` | tool versions and the SHA-256 of the kit and tool files that the flow reads, in `build/tool_versions.txt` (`tool-versions-bad` shows two cases refused) |
 | `make figures` | port groups' delays, clock insertion and power by group, for both levels |
 | `make ci` | the CI checks |
