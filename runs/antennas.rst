@@ -306,3 +306,47 @@ put one diode. In r2, brought to cf3047b, ``make layouts`` ran the
 partition's ECO rounds again (``flow/eco.tcl`` changed) to the same
 ``6_final.odb``, and the top's three ECO rounds to a ``6_final.odb``
 (7910af84...) equal to the run by hand.
+
+make signoff at 06b9c57
+-----------------------
+
+The records of the top and of ECO 1's top were written again by
+``signoff run --record`` on the layout of cf3047b in r2 (the top's cell area
+now 293,529 um2), and r2, brought to 06b9c57, which changes
+``runs/signoff.csv`` alone, ran ``make signoff`` in 38 minutes on the
+layouts that it had made:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdc_quadrant: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS tdc_quadrant-eco1: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS kaval_tdc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS kaval_tdc-eco1: 32 passed; not applicable: rebuilt, faults
+   BUDGETS PASS
+   eco1-signoff: every step passed
+   make signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - antenna violations
+     - time
+   * - partition (``make gds-antenna``)
+     - 0
+     - 145 s
+   * - top, with the partitions' and the RAMs' GDS
+     - 0
+     - 588 s
+   * - ECO 1's partition (``make eco1-gds-antenna``)
+     - 0
+     - 159 s
+   * - ECO 1's top
+     - 0
+     - 587 s
+
+Every net of the flat top was measured, those into partition and RAM pins
+with the metal and gates behind them included, and none is over its limit.
+The top holds 572 macro-input buffers and 1,369 diodes; the four buffers
+sized for the reset budget are ``place7219``, ``place7220``, ``wire9639``
+and ``place7222``.

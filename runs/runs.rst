@@ -850,3 +850,23 @@ is global routing's, in tracks. Area is the die.
      - 
      - 
      - Antennas at the kit's diode and behind macro pins
+   * - both levels from a fresh clone with a plain ``build/`` (r2), ``make signoff``
+     - 44b7a12
+     - failed ``record`` at the top and ECO 1's top (cell area over 2%) and ``check-budgets`` (``rst_n`` of the fourth partition 4.623 ns against 4.550 ns); every other step passed, GDS antennas 0 at both levels
+     - +0.237
+     - 0
+     - +0.075
+     - 133, 140
+     - 0
+     - 2,184.08 x 2,094.40
+     - Antennas at the kit's diode and behind macro pins
+   * - r2 at cf3047b, ``make layouts`` (the top's last ECO round sizes the reset chain's buffers), then ``make signoff`` at 06b9c57
+     - 06b9c57
+     - SIGNOFF PASS at both levels and with ECO 1 (29, 31, 30, 32 passed); ``make signoff: every step passed``; ``rst_n`` at 4.326 ns
+     - +0.237
+     - 0
+     - +0.075
+     - 133, 140
+     - 0
+     - 2,184.08 x 2,094.40
+     - Antennas at the kit's diode and behind macro pins

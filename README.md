@@ -21,8 +21,10 @@ e25515f.
 
 ## Since release 1.3.1
 
-Not released; release 1.3.1 stays the released design. The commits after
-50ebb4d change the flow of both levels. Runs are in `runs/antennas.rst`.
+Not released; release 1.3.1 stays the released design. The flow of both
+levels changed after 50ebb4d for the antenna rule, and both levels were laid
+out again and signed off with ECO 1, in a fresh clone whose `build/` is a
+plain folder of the checkout (below). Runs are in `runs/antennas.rst`.
 
 - ECO 1's copy of the sources (`build/eco1/src`) is patched wherever the
   build folder lies, a plain folder of the checkout included: git's search
@@ -32,34 +34,53 @@ Not released; release 1.3.1 stays the released design. The commits after
 - The flow reads `build/kit/sky130_fd_sc_hd.lef`, a run-time copy of the
   kit's cell LEF whose diode states its diffusion and no gate area
   (`flow/kit_views.py`; `kit-views-bad`, in CI, refuses a kit LEF whose
-  diode states none). The partition's antenna stage then counts each
-  diode by its diffusion alone and puts 1,021 diodes, and sign-off passes (29 passed, setup +0.348 ns, hold +0.060 ns), as does
-  ECO 1's on it (30 passed).
-- The partition's abstract gives each of its 190 input pins
-  `ANTENNAGATEAREA 0.06`, so that the top's antenna check sees a gate behind
-  every partition pin.
+  diode states none). The partition's antenna stage then counts each diode
+  by its diffusion alone and puts 1,021 diodes.
+- Each input pin of the partition's abstract, and of the top's hand-off
+  abstract, states the largest gate area at which any wire outside that
+  passes the antenna check against it keeps the whole net, the level's own
+  wire and gates behind the pin included, within the technology LEF's
+  limit, and at most 0.06 um2 (`flow/pin_antenna.py`). In the partition 22
+  of the 190 pins state less than 0.06 um2, the least 0.0302 um2
+  (`cal_data[2]`), and in the top's 2 of its 78, the least 0.0538 um2
+  (`cmd_data[22]`). The RAM's input pins state theirs from what lies behind
+  them in the kit's GDS (`flow/macro_pin_antenna.py`); none comes below
+  0.06 um2, so its view is unchanged.
+- Antennas are measured on the flat GDS of each level and of ECO 1's, with
+  the partitions' and the RAMs' own metal and gates (`make gds-antenna`,
+  `make eco1-gds-antenna`, `flow/gds_antenna.py`, with KLayout's netter and
+  the technology LEF's rules). On release 1.3.1's partition flow it finds 11
+  nets over the limit, `net1607` at 5,235 against 2,952 on met4.
 - At the top, each macro input pin driven from more than 300 um gets a
-  `buf_8` beside the macro's edge ahead of the tree step's repair (572 pins
-  on the development build). The antenna stage buffers the macro pins that
-  still break the rule before its diode rounds, and every other non-clock
-  pin that the diode rounds leave; the buffer rounds route with the flow's
-  layer adjustments, the diode rounds' repair may leave congested cells for
-  the detailed router, and a detailed route of the stage that ends with
-  violations routes their nets again, twice at most.
+  `buf_8` beside the macro's edge ahead of the tree step's repair (572
+  pins). The antenna stage buffers the macro pins that still break the rule
+  before its diode rounds, and every other non-clock pin that the diode
+  rounds leave; the diode rounds' repair may leave congested cells for the
+  detailed router, the macro buffers' wires lose dont_touch there, and a
+  detailed route of the stage that ends with violations routes their nets
+  again, twice at most.
+- The top's last ECO round sizes up the buffers on the worst path to each
+  partition input that comes within 0.05 ns of its budget, as measured on
+  the round's source at ss by `scripts/port_budgets.tcl`.
 - The top's spare groups keep out of the recorded congestion spots.
 
-Open at the top: no top layout has been completed at these commits. On the
-development build of ddd2f9c the top's global route kept within its caps
-and its detailed route ended clean, and the antenna stage found 358 nets
-(396 pins) over the limit, 24 of them at macro pins. After those 24
-buffers its route ended clean; its first diode round put 1,213 diodes, and
-the detailed router refused their route's guides as congested (DRT-0352).
-With the repair allowed that congestion (0939065) the same round's route
-ended clean, and the second round (24 nets) stopped when the repair tried
-to join a diode to a dont_touch wire of a macro buffer (ODB-0373). Since
-then the antenna stage lifts dont_touch from those wires; no run has been
-made with that change, so whether the stage ends clean is not known. The top's ECO rounds, GDS, views and sign-off, ECO 1's top stage and
-the hand-off were not run at these commits.
+| item | value |
+| --- | --- |
+| run | a fresh clone of 44b7a12 with `build/` a plain folder of the checkout (r2): `make signoff`, which laid out both levels and failed three steps (the top's and ECO 1's top sign-off on `record`, `make check-budgets` on the fourth partition's `rst_n`, `runs/antennas.rst`); brought to cf3047b, which changes the top's last ECO round, `make layouts`, `signoff run --record` of the top and of ECO 1's top, and brought to 06b9c57, which changes `runs/signoff.csv` alone, `make signoff`, then `make handoff`, `make stage-hashes` and `make figures` |
+| layouts | partition `6_final.odb` MD5 dd5413b6..., as in the development builds since 20254f2; top `6_final.odb` 7910af84... |
+| verdicts | at 06b9c57: partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), with ECO 1 partition SIGNOFF PASS (30 passed) and top SIGNOFF PASS (32 passed); `make signoff: every step passed`, every own check and `eco1-signoff: every step passed` among them |
+| antennas on the GDS | 0 violations at each level and on ECO 1's partition and top (`make gds-antenna`, `make eco1-gds-antenna`) |
+
+| figure | release 1.3.1 with ECO 1 | main line, before ECO 1 | main line with ECO 1 |
+| --- | --- | --- | --- |
+| partition cells placed / diodes | 23,867 / not counted here | 24,270 / 1,021 | the same layout, 39 spares used |
+| top cells placed / macro-input buffers / diodes | 19,165 / none | 19,717 / 572 / 1,369 | the same layout |
+| setup at ss / hold at ff, partition (sign-off) | +0.345 / +0.066 ns | +0.348 / +0.060 ns | +0.346 / +0.060 ns |
+| setup at ss / hold at ff, top (sign-off) | +0.241 / +0.070 ns | +0.237 / +0.075 ns | +0.237 / +0.075 ns |
+| setup at ss / hold at ff, flat on the hand-off | +0.241 / +0.066 ns | +0.237 / +0.060 ns | +0.237 / +0.060 ns |
+| power at tt, partition / top (sign-off) | 9.338 / 126.340 mW | 9.348 / 126.652 mW | 9.349 / 126.657 mW |
+| IR summed over the levels, VPWR / VGND | 0.609% / 0.598% | 0.609% / 0.598% | 0.609% / 0.598% |
+| port budgets, least margin max / min | 0.056 / 0.092 ns (before ECO 1) | 0.141 / 0.096 ns | not run |
 
 ## Release 1.3.1
 
@@ -272,37 +293,38 @@ Changes since release 1.0, each for a finding of the review of release 1.0
 
 ## Targets and results
 
-Figures are from the release 1.3.1 builds (commit b0093c3,
-`runs/release_1_3_1.rst`), which gave the same figures, and are those of the
-design handed off, with ECO 1, unless a row says otherwise or names an
-earlier release, whose figure was not read again.
+Figures are from the main line's build of `make signoff` at 06b9c57 in a
+fresh clone (Since release 1.3.1), and are those of the design handed off,
+with ECO 1, unless a row says otherwise or names an earlier release, whose
+figure was not read again.
 Figures resting on the typical-only RAM model or on the front end's own
 views are estimates.
 
 | target (requirement) | measured | run | status |
 | --- | --- | --- | --- |
-| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.345 ns (with its budgets; +0.346 before ECO 1); top +0.241 ns | sign-off of both ECO configurations | met |
-| hold at ff | partition +0.066 ns (+0.067 before ECO 1); top +0.070 ns | sign-off of both ECO configurations | met |
-| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.241 ns (ss), hold +0.066 ns (ff); before ECO 1 +0.241 and +0.067 ns | `make eco1-checks` on `build/eco1/handoff/`, `make flat-timing` on `build/handoff/`, both modes at three corners | met |
-| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | setup / hold at ss +2.945 / +0.332 ns, tt +5.328 / +0.494 ns, ff +6.255 / +0.601 ns, alike in sign-off and on the hand-off | `make eco1-checks` (front-end margins, 24 passed), func (estimate) | met |
-| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | setup / hold at ss +6.780 / +1.350 ns, ff +9.371 / +0.190 ns, alike in sign-off and on the hand-off | `make eco1-checks`, func (estimate) | met |
+| clk 75 MHz at ss, 0.4 ns setup uncertainty, 5% derate | partition +0.346 ns (with its budgets; +0.348 before ECO 1); top +0.237 ns | sign-off of both ECO configurations | met |
+| hold at ff | partition +0.060 ns (+0.060 before ECO 1); top +0.075 ns | sign-off of both ECO configurations | met |
+| flat timing across both levels, with the top's margins of 0.2 ns setup at ss and 0.05 ns hold at ff | setup +0.237 ns (ss), hold +0.060 ns (ff), alike before ECO 1 | `make eco1-checks` on `build/eco1/handoff/`, `make flat-timing` on `build/handoff/`, both modes at three corners | met |
+| front-end code window, codes valid 1.0 to 4.5 ns after its clock pin, with sign-off's 10% each way | setup / hold at ss +2.575 / +0.370 ns, tt +5.162 / +0.500 ns, ff +6.148 / +0.605 ns, alike in sign-off and on the hand-off | `make eco1-checks` (front-end margins, 24 passed), func (estimate) | met |
+| front-end row select, 2.0 ns setup and 0.3 ns hold, with a 10% check derate | setup / hold at ss +6.889 / +1.264 ns, ff +9.425 / +0.165 ns, alike in sign-off and on the hand-off | `make eco1-checks`, func (estimate) | met |
 | code strobe to timestamp at most 12 cycles | 11 cycles | sign-off bench | met |
 | frame of 512 reads in 512 cycles | 512 cycles | sign-off bench | met |
 | outline a rectangle near 1.1:1, wider than tall; die-area goal 4,575,500 um2 | 2,184.08 x 2,094.40 um, 1.043:1, 4,574,337 um2 | top sign-off (goals) | met |
 | front end 25 um clear of cells on every side | 25.00 um on all four sides inside the core, one hard blockage | `make check-floorplan` | met |
-| partition utilization 54% | 53.83% at placement with its port buffers and 165 spare cells, 56.56% routed (floorplan check window 53 to 54%; release 1.2: 53.60% and 56.35%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | met at placement |
+| partition utilization 54% | 53.83% at placement with its port buffers and 165 spare cells, 56.77% routed (floorplan check window 53 to 54%; release 1.3.1: 53.83% and 56.56%) | `make check-floorplan`, `make area-quadrant`, partition sign-off | met at placement |
 | static IR, 3% per rail summed over the levels | VPWR 0.609%, VGND 0.598% (top 0.595% and 0.583%, partition 0.015%) | `make eco1-checks` on both ECO sign-off runs (estimate) | met |
 | static IR at the front end's supply pins, 2% | VPWR 0.595%, VGND 0.583% | `make eco1-checks` (estimate) | met |
 | clock slew 150 ps at tt | sign-off clocks passed at both levels (release 1.1: partition 97.5 ps, top 106.2 ps) | sign-off clocks | met |
 | electrical limits | both levels clean with ECO 1 and before it, and the flow's ECO's last round found no violation on its own extraction (the partition's capacitance judged 3% under each limit) | sign-off electrical, flow ECO | met |
-| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on the release 1.2 top, margins at least 0.056 ns (max, `cfg_init_period[11]`) and 0.092 ns (min, `code_data[13]`) on the top before ECO 1; budget SDC, sign-off entries and specification written from one table; func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met before ECO 1; not run on the ECO's design, whose ports and port paths the ECO does not touch |
+| partition port budgets | 14 of 14 groups within the budgets chosen by the rule on the release 1.2 top, margins at least 0.141 ns (max, `cfg_ref_row[0]`) and 0.096 ns (min, `scan_in[3]`) on the top before ECO 1, the fourth partition's `rst_n` at 4.326 ns against 4.550 ns after the budget repair; budget SDC, sign-off entries and specification written from one table; func `scan_in` paths on two setup cycles, proved | `make check-budgets`, `make check-scan-inputs` | met before ECO 1; not run on the ECO's design, whose ports and port paths the ECO does not touch |
 | scan: chains of at most about 1,000 flops, flushed | 8 partition chains of 587 to 588, 40 chains of the top flushed with no mismatch, before ECO 1 | `make scan-sim` on the final netlists before ECO 1 | met before ECO 1; the ECO's netlist was not flushed (its two flags are plain flip-flops outside the chains, which the shift run refuses) |
 | four-state: no control output unknown after reset | FOURSTATE PASS | `make fourstate` | met |
 | clock gates closed when idle | both faulted gates refused, 12 runs pass | `make -f tb/bench.mk gate-check gate-check-fault` | met |
 | coverage 90%, mutants | with ECO 1: top 26 of 30 and 19 of 20 mutants (lines 98.4%, branches 97.4%), partition 29 of 30 and 18 of 20 (97.6%, 95.7%); before it: top 27 of 30, partition 30 of 30 | sign-off of both levels, both configurations | met |
 | gate-level simulation from random starts | 24 of 24 at each level | sign-off gatesim | met |
 | DRC and LVS | no marker at either level, LVS clean | sign-off | met |
-| about 77,000 cells placed | release 1.1: 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells; the partition now places 23,867 with its spares | sign-off placed_cells and all_levels_cells | over the estimate, see below |
+| antenna rule of the technology LEF, on the GDS with the partitions' and the RAMs' own metal and gates | 0 violations on both levels' GDS and on ECO 1's; sign-off's check on each level's database passed | `make gds-antenna`, `make eco1-gds-antenna`, sign-off antenna | met |
+| about 77,000 cells placed | release 1.1: 119,754 placed (top 19,114 and 4 x 25,160), 100,192 logic cells; the partition now places 24,270 with its spares and 1,021 diodes, the top 19,717 | sign-off placed_cells and all_levels_cells | over the estimate, see below |
 | partition size with `RLS_ENGINES` at 1 | 23,666 cells synthesized, 25,160 placed, against 16,000 planned with two engines | synthesis, partition sign-off | planned size corrected from synthesis |
 
 The requirements' estimate of 16,000 cells a partition was made for two RLS
@@ -341,8 +363,8 @@ those files is refused unless `HANDOFF_DIRTY=1` marks the folder, and
 
 ## Status
 
-Figures below are from the release 1.3.1 builds (commit b0093c3) unless a
-line names another run.
+Figures below are from the main line's build at 06b9c57 (Since release
+1.3.1) unless a line names another run.
 
 Closed: specification, RTL (frozen at commit 12be263, then changed at commit
 8c5c457 for the top's worst path and at 03487f4 for the command link's reset
@@ -357,17 +379,18 @@ outside files listed, the integration notes, the review findings R31 to R35
 of release 1.3, and, in release 1.3.1, the command link's reset fix and ECO 1
 in contacts and metal on 39 spares of the partition, signed off at both
 levels with the ECO's hand-off, flat timing, front-end margins, IR and the
-views' agreement passing on it.
+views' agreement passing on it; on the main line since release 1.3.1, the
+antenna rule at the kit's diode and behind every partition and RAM pin,
+measured on the flat GDS of both levels and of ECO 1's, and both levels
+laid out again and signed off with ECO 1 from a fresh clone whose `build/`
+is a plain folder.
 
 Open:
-- Antennas. Release 1.3.1's layouts were checked with the kit's cell LEF,
-  whose diode counts as a gate too, and with no gate behind a partition
-  pin: its partition's antenna-stage database, read with the diode's
-  diffusion alone, has 11 nets over the limit on met4
-  (`runs/antennas.rst`), and the top's nets into partition pins were not
-  checked. Since release 1.3.1 the partition is laid out and signed off
-  with the diode's diffusion alone; no run of the top's antenna stage has
-  yet ended clean (Since release 1.3.1), so the main line has no top layout.
+- Release 1.3.1's layouts break the antenna rule where the kit's diode
+  counted as a gate and the partition's pins stated none: its partition's
+  antenna-stage database has 11 nets over the limit on met4
+  (`runs/antennas.rst`), and its top's nets into partition pins were not
+  measured here. The main line's layouts meet it (Since release 1.3.1).
 - Release 1.3.1's `make signoff` in a checkout whose `build/` is a plain
   folder fails ECO 1's steps, since its recipe leaves the copy unpatched;
   fixed since.
@@ -381,9 +404,9 @@ Open:
   refuses its two flags as plain flip-flops outside the chains, nor through
   `make check-budgets`; its scan path change is an inverter pair on the
   valid register's scan load.
-- The top's setup at ss is +0.241 ns against +0.308 ns in release 1.3; the
-  new top's placement gave it, and it meets the 0.2 ns margin of the flat
-  check.
+- The top's setup at ss is +0.237 ns on the main line (+0.241 ns in release
+  1.3.1, +0.308 ns in release 1.3); the top's placement of release 1.3.1
+  gave most of that loss, and it meets the 0.2 ns margin of the flat check.
 - The clock targets of review finding R17 (partition insertion at most
   2.2 ns, top at most 3.5 ns, at most 32 balance buffers, 20% less clock
   power at each level).
@@ -393,10 +416,24 @@ Open:
 - Whether repair on global-route parasitics could take the ECO's
   routed-slew cuts away was not settled.
 Weaknesses:
-- The top's antenna check takes a partition pin for a gate of 0.06 um2 with
-  no metal behind it; the partition's own wire from the pin to its input
-  buffer is not counted at the top. No antenna measurement was made on a
-  GDS here.
+- A macro pin's stated gate area bounds the layers at and above the highest
+  one that its net uses inside. Below it, a gate inside may join the pin only
+  through a higher metal, so 21 of the partition's input pins have wire
+  that the routers' checks do not see; the flat GDS measurement covers
+  them. Nets into the front end, an empty cell in the GDS, are judged only
+  against the 0.06 um2 that its views state.
+- The GDS measurement judges a net's diffusion below 0.0225 um2 on the
+  PWL's upper line; the smallest diffusion on a net with a gate in every
+  layout measured is 0.14 um2. `flow/pin_antenna.py` was seen to refuse a
+  partition only by hand (a copy of the technology LEF with met3's limit
+  lowered to 100), not in CI, which routes no partition.
+- The top's budget repair only sizes buffers, and its round fails where
+  sizing cannot win what a pin needs.
+- The antenna stage's layer adjustments are a third copy of those of
+  `flow/global_route.tcl` and `flow/eco.tcl`; `flow/top_macro_buffers.tcl`
+  hands its cell to `add_pin_buffers` through a global and repeats its box
+  centre; and the macro buffers' wires are set dont_touch at the tree step
+  and found again by name at the antenna stage.
 - ECO 1 narrows what the period tracking can capture: a column more than
   about 2% off `INIT_PERIOD` never updates, since its first errors all lie
   at the limit. The patched bench keeps the release's 3% rings as runs that

@@ -91,7 +91,8 @@ release 1.3's. The release's runs are in its record.
 | partition sign-off, with `--record` | SIGNOFF PASS, 29 passed; setup +0.345 ns, hold +0.066 ns, power 9.338 mW |
 | top sign-off, with `--record` | 30 passed, frozen failed on the configuration then in force (its start was the copied database itself); setup +0.241 ns, hold +0.070 ns, power 126.340 mW. `--only frozen` with the top's netlist as the start then passed (4 of 4) |
 | release 1.3.1 builds (b0093c3) | `make eco1-signoff` passed every step in both; partition SIGNOFF PASS (30 passed), top SIGNOFF PASS (32 passed); the same figures |
-| development build of 97f22f5, on its partition laid out with the diode's diffusion alone (6_final.odb 2b2d7b3b) | `make eco1-src eco1-synth eco1-layout eco1-layout-check`: 39 spares, 73 nets touched, 712 s, layout check passed, antennas 0 before and 0 after; `make eco1-gds eco1-views eco1-signoff-quadrant`: SIGNOFF PASS (30 passed), setup +0.346 ns, hold +0.060 ns, power 9.349 mW. The top's ECO stage was not run, since the top has no final database at these commits |
+| development build of 97f22f5, on its partition laid out with the diode's diffusion alone (6_final.odb 2b2d7b3b) | `make eco1-src eco1-synth eco1-layout eco1-layout-check`: 39 spares, 73 nets touched, 712 s, layout check passed, antennas 0 before and 0 after; `make eco1-gds eco1-views eco1-signoff-quadrant`: SIGNOFF PASS (30 passed), setup +0.346 ns, hold +0.060 ns, power 9.349 mW. The top's ECO stage was not run, since the top had no final database at that commit |
+| main line at 06b9c57, fresh clone with `build/` a plain folder (README, Since release 1.3.1) | `make eco1-signoff` passed every step, `eco1-gds-antenna` included (0 violations on the ECO's partition and top GDS); partition SIGNOFF PASS (30 passed), setup +0.346 ns, hold +0.060 ns, 9.349 mW; top SIGNOFF PASS (32 passed), setup +0.237 ns, hold +0.075 ns, 126.657 mW |
 
 The release's vectors hold reference events at the error limit in every run
 (42 in `workload`, 205 in `rls_extremes`), so the patched design cannot pass
