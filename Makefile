@@ -411,11 +411,11 @@ tool-versions-bad:
 # and the refusal cases of the IR checks, of the scan_in proof, of the
 # merger's proofs, of the budget files and port limits, of the hand-off's
 # constraint lists and folder check, of the tool-version record, of the kit
-# views and of the GDS antenna measurement
+# views, of the GDS antenna measurement and of ECO 1's patched copy
 .PHONY: ci ci-model ci-function ci-engines ci-gates ci-floorplan ci-fourstate ci-ir ci-budgets
 ci:
 	$(MAKE) -j 4 ci-model ci-function ci-engines ci-gates ci-flow early-top ci-fourstate ci-ir ci-proofs ci-budgets handoff-lists-bad handoff-sums-bad tool-versions-bad \
-	  kit-views-bad gds-antenna-bad
+	  kit-views-bad gds-antenna-bad eco1-applied-bad
 	$(MAKE) ci-floorplan check-spares-bad
 
 # the partition's budget files against their table, and the refused cases of

@@ -30,7 +30,7 @@ plain folder of the checkout (below). Runs are in `runs/antennas.rst`.
   build folder lies, a plain folder of the checkout included: git's search
   for a repository stops at the copy, every file that the patch names must
   then differ from the repository's, and `eco1-applied-bad` (in
-  `eco1-bad`) refuses an unpatched copy.
+  `eco1-bad` and in CI) refuses an unpatched copy.
 - The flow reads `build/kit/sky130_fd_sc_hd.lef`, a run-time copy of the
   kit's cell LEF whose diode states its diffusion and no gate area
   (`flow/kit_views.py`; `kit-views-bad`, in CI, refuses a kit LEF whose
@@ -517,8 +517,8 @@ its short-reset case, the floorplan and scan check with its refused cases,
 the stamp merger's two proofs with their refused cases, and the refused
 cases of the IR checks, of the `scan_in` proof, of the
 congestion cap, of the hand-off's constraint lists and checksums, of the
-tool-version list, of the kit's run-time views and of the GDS antenna
-measurement, and the agreement of the partition's budget files with its
+tool-version list, of the kit's run-time views, of the GDS antenna
+measurement and of ECO 1's patched copy of the sources, and the agreement of the partition's budget files with its
 budget table, with the refused cases of that check and of sign-off's port
 limits.
 
