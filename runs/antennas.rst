@@ -312,9 +312,9 @@ make signoff at 06b9c57
 
 The records of the top and of ECO 1's top were written again by
 ``signoff run --record`` on the layout of cf3047b in r2 (the top's cell area
-now 293,529 um2), and r2, brought to 06b9c57, which changes
-``runs/signoff.csv`` alone, ran ``make signoff`` in 38 minutes on the
-layouts that it had made:
+now 293,529 um2), and r2, brought to 06b9c57, which changes records and
+documents alone (``runs/signoff.csv`` among them), ran ``make signoff`` in
+38 minutes on the layouts that it had made:
 
 .. code-block:: text
 
