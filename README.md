@@ -66,7 +66,7 @@ plain folder of the checkout (below). Runs are in `runs/antennas.rst`.
 
 | item | value |
 | --- | --- |
-| run | a fresh clone of 44b7a12 with `build/` a plain folder of the checkout (r2): `make signoff`, which laid out both levels and failed three steps (the top's and ECO 1's top sign-off on `record`, `make check-budgets` on the fourth partition's `rst_n`, `runs/antennas.rst`); brought to cf3047b, which changes the top's last ECO round, `make layouts`, `signoff run --record` of the top and of ECO 1's top, and brought to 06b9c57, which changes records and documents alone (`runs/signoff.csv` among them), `make signoff`, then `make handoff`, `make stage-hashes` and `make figures` |
+| run | a fresh clone of 44b7a12 with `build/` a plain folder of the checkout (r2): `make signoff`, which laid out both levels and failed three steps (the top's and ECO 1's top sign-off on `record`, `make check-budgets` on the fourth partition's `rst_n`, `runs/antennas.rst`); brought to cf3047b, which changes the top's last ECO round, `make layouts`, `signoff run --record` of the top and of ECO 1's top, and brought to 06b9c57, which changes records and documents alone (`runs/signoff.csv` among them), `make signoff`, then `make handoff` (36 files, checked against `SHA256SUMS`), `make stage-hashes` and `make figures`. The commits after 06b9c57 change documents and the CI target's list alone |
 | layouts | partition `6_final.odb` MD5 dd5413b6..., as in the development builds since 20254f2; top `6_final.odb` 7910af84... |
 | verdicts | at 06b9c57: partition SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed), with ECO 1 partition SIGNOFF PASS (30 passed) and top SIGNOFF PASS (32 passed); `make signoff: every step passed`, every own check and `eco1-signoff: every step passed` among them |
 | antennas on the GDS | 0 violations at each level and on ECO 1's partition and top (`make gds-antenna`, `make eco1-gds-antenna`) |
