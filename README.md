@@ -434,6 +434,13 @@ Weaknesses:
   hands its cell to `add_pin_buffers` through a global and repeats its box
   centre; and the macro buffers' wires are set dont_touch at the tree step
   and found again by name at the antenna stage.
+- The top's budget repair (`flow/eco.tcl`) reads the budget SDC with a
+  parser of its own beside that of `scripts/check_budgets.py`, asks the
+  timer for each pin's worst path twice before sizing, and its table's
+  recipe in `flow/eco.mk` writes out again the environment that
+  `budget_env` in `scripts/budget.mk` builds. The budgets reach the ECO as
+  a list of pins to size, not as constraints that the round's own repair
+  would meet.
 - ECO 1 narrows what the period tracking can capture: a column more than
   about 2% off `INIT_PERIOD` never updates, since its first errors all lie
   at the limit. The patched bench keeps the release's 3% rings as runs that
